@@ -1,0 +1,179 @@
+Flint-HSE interface
+===================
+
+The block has three interfaces: the hit input on the west edge, the track output on the east edge and an APB slave
+on the south edge. This document gives everything that is seen at the ports and registers. The function behind them is
+in the block specification.
+
+Ports
+-----
+
+=================  =====  =====  =======  ====================================================
+port               dir    width  clock    use
+=================  =====  =====  =======  ====================================================
+``clk``            in     1               core clock, 80 MHz
+``rst_n``          in     1               core reset, active low, asynchronous assertion
+``pclk``           in     1               APB clock, 25 MHz
+``presetn``        in     1               APB reset, active low, asynchronous assertion
+``hit_valid``      in     1      clk      a hit word is offered
+``hit_ready``      out    1      clk      the block takes the offered word
+``hit_data``       in     32     clk      coordinate (31:16, signed, 1/16 mm) and hit identifier (15:0)
+``hit_layer``      in     4      clk      layer tag
+``hit_last``       in     1      clk      last word of the event
+``trk_valid``      out    1      clk      an output word is offered
+``trk_ready``      in     1      clk      the receiver takes the offered word
+``trk_data``       out    64     clk      track or trailer word
+``apb_psel``       in     1      pclk     APB select
+``apb_penable``    in     1      pclk     APB enable
+``apb_pwrite``     in     1      pclk     APB write
+``apb_paddr``      in     12     pclk     byte address, bits 1:0 ignored
+``apb_pwdata``     in     32     pclk     write data
+``apb_prdata``     out    32     pclk     read data
+``apb_pready``     out    1      pclk     transfer completes
+``apb_pslverr``    out    1      pclk     transfer failed
+``test_mode``      in     1               1 in the shift mode
+``scan_en``        in     1               1 while the scan chains shift
+``scan_in``        in     8               scan chain inputs
+``scan_out``       out    8               scan chain outputs
+=================  =====  =====  =======  ====================================================
+
+Both streaming ports use the usual valid/ready rule. A word moves at a rising edge of ``clk`` at which both valid and
+ready are high. The sender keeps valid high and the word unchanged until the word moves. ``hit_ready`` and
+``trk_valid`` come straight from flops. While the core reset or its synchronized release is active, ``hit_ready`` and
+``trk_valid`` are low. After the reset, ``hit_ready`` stays low until the core has loaded its configuration.
+
+The input port budgets are 8.1 ns outside the block for the hit port, 5.6 ns for the track port and 20 ns for APB,
+counted from the mean clock arrival at the block's registers.
+
+Hit words
+---------
+
+Each event is a sequence of words ending with one that has ``hit_last`` set. Within a layer the hits arrive in
+ascending coordinate. All x-layer hits of an event should come before its stereo hits, or the event rate drops.
+
+=========  ==========================================================
+tag        word
+=========  ==========================================================
+0 to 11    a hit, stored (the 129th and later hits of a layer are dropped and counted)
+12 to 14   dropped and counted as invalid
+15         carries no hit, only ``hit_last``
+=========  ==========================================================
+
+Output words
+------------
+
+Every accepted track gives one track word, and every event ends with one trailer word. All words of an event leave
+before the first word of the next event, and the order of the track words within an event is free.
+
+Track word:
+
+=======  ===================================================================
+bits     field
+=======  ===================================================================
+63       0 (track word)
+62:59    event sequence (low four bits of the event number)
+58       seeding case (0 or 1)
+57:55    missing x layer (0 to 5), or 7 when all six x hits are found
+54       y line valid (peak at least ``y_min``)
+53:48    y bin (0 to 63)
+47:44    y peak count (0 to 15)
+43:42    0
+41:0     hit index in x layer ``j`` at bits ``7j+6:7j``, 0 for the missing layer
+=======  ===================================================================
+
+Trailer word:
+
+=======  ===================================================================
+bits     field
+=======  ===================================================================
+63       1 (trailer word)
+62:59    event sequence
+58:50    track words sent for the event
+49:41    candidates formed for the event
+40:0     0
+=======  ===================================================================
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address. Unused bits read as 0. An address that is not listed reads as 0
+and ignores writes, without an error. Constants are signed two's complement where marked.
+
+==========  ==========  ====  =========================================================  =================
+address     name        type  fields                                                     reset
+==========  ==========  ====  =========================================================  =================
+0x000       ``ID``      RO    31:0 identification                                        0x48534531
+0x004       ``CTRL``    WO    0 ``COMMIT``, 1 ``CLEAR``                                  reads 0
+0x008       ``STATUS``  RO    0 ``COMMIT_BUSY``, 1 ``CORE_READY``                        0
+0x010       ``SEED``    RW    15:0 ``window``, 27:16 ``tol_mid``                         256, 32
+0x014       ``SEARCH``  RW    11:0 ``tol_search``, 27:16 ``margin``                      16, 64
+0x018       ``STEREO``  RW    11:0 ``ywin``, 19:16 ``y_min``                             2048, 3
+0x020       ``GEOM0_0`` RW    11:0 ``B``, 27:16 ``C`` (signed) for case 0, layer 0       see below
+...         ...               nine registers for case 0 (0x020 to 0x040)
+0x044       ``GEOM1_0`` RW    nine registers for case 1 (0x044 to 0x064)                 see below
+0x070       ``SLOPE0``  RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
+0x074       ``SLOPE1``  RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
+0x078       ``SLOPE2``  RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
+0x080       counters    RO    23:0, in the order ``events``, ``hits_loaded``,            0
+                              ``hits_overflow``, ``hits_invalid``, ``candidates``,
+                              ``candidates_dropped``, ``tracks``, ``clones_dropped``,
+                              ``stereo_excess`` (0x080 to 0x0A0)
+==========  ==========  ====  =========================================================  =================
+
+The geometry register of case ``c`` and predicted layer ``i`` is at ``0x020 + 36*c + 4*i``. Layers ``i = 0, 1, 2``
+are the searched x layers of stations 0, 1 and 2 (x2 layers for case 0, x1 layers for case 1), and ``i = 3..8`` are
+the stereo layers ``l = i - 3``. The defaults follow stations one unit of ``z`` apart with layers 0.05 apart inside a
+station.
+
+=====  ==========================================  ==========================================
+``i``  case 0 (``B``, ``C``)                       case 1 (``B``, ``C``)
+=====  ==========================================  ==========================================
+0      -218, 185                                   -294, 339
+1      38, 6                                       -38, 6
+2      294, 339                                    218, 185
+3      -243, 231                                   -282, 310
+4      -230, 207                                   -269, 282
+5      13, 1                                       -26, 3
+6      26, 3                                       -13, 1
+7      269, 282                                    230, 207
+8      282, 310                                    243, 231
+=====  ==========================================  ==========================================
+
+Writes to ``SEED`` through ``SLOPE2`` go to staging registers and complete at once. Reads return the staged values.
+Writing 1 to ``COMMIT`` copies the staged set into the transfer register and sends it to the core, which applies it at
+the next event boundary at which it holds no work. ``COMMIT_BUSY`` is 1 from that write until the core has taken the set.
+``CORE_READY`` is 1 while the core is out of reset and configured.
+
+APB transfers
+-------------
+
+Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS`` and the staging
+registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write need the core
+and complete within 20 ``pclk`` cycles.
+
+==========================================================  ===============================================
+case                                                        outcome
+==========================================================  ===============================================
+``COMMIT`` while ``COMMIT_BUSY`` is 1                       ``apb_pslverr``, nothing changes
+counter read or ``CLEAR`` while the core is in reset        ``apb_pslverr``, read data 0, nothing changes
+core reset during a counter read or ``CLEAR``               ``apb_pslverr``, read data 0
+``COMMIT`` while the core is in reset                       accepted, the core takes the set as its reload
+transfer held through the APB reset                         completes after the reset ends
+``COMMIT`` and ``CLEAR`` in one write                       both act, the clear first
+==========================================================  ===============================================
+
+Where requests meet
+-------------------
+
+================================================================  =============================================
+requests                                                          outcome
+================================================================  =============================================
+a counter event in the same cycle as the clear                    the event is not counted
+a counter event in the same cycle as a snapshot                   it shows in the next snapshot
+a commit that arrives while the core reloads after its reset      one transfer serves both
+two clones of one track in one event                              the one whose search ends first is sent
+================================================================  =============================================
+
+Inside the block, a loader write and a triplet-former read of one SRAM port in the same cycle are served write first,
+and search lanes that want one bank in the same cycle are served in a fixed order. Neither is visible at the ports
+except as timing.

@@ -1,0 +1,246 @@
+Flint-HSE block specification
+=============================
+
+Flint-HSE is one hybrid track-seeding engine of the scintillating-fiber tracker trigger ASIC. The chip carries
+sixteen of them. Each takes whole events of sorted hits on its west edge, stores them in nine SRAMs, forms three-hit
+seeds in the x layers, extends every seed through the other x layers, fits a y line from the stereo layers, and sends
+one 64-bit word per track out of its east edge. Configuration and counters are on an APB slave. The block is built in
+sky130hd with the kit's 1rw1r SRAM macros and runs at 80 MHz at the slow corner.
+
+This document fixes the function. The reference model (``model/flint_model.py``) implements exactly these rules and
+is the judge of the testbench. Ports and registers are in the interface document, the floorplan and clocking in the
+implementation plan.
+
+Geometry and data
+-----------------
+
+An event has twelve layers in three stations. The layer tag on ``hit_layer`` is ``4*s + k`` for station ``s`` (0 to
+2) and layer ``k`` within the station (0 x1, 1 u, 2 v, 3 x2).
+
+================  ======================  ==========================================
+tag               meaning                 stored in
+================  ======================  ==========================================
+0, 3, 4, 7, 8, 11 x layers                x bank 0 to 5, in this order
+1, 2, 5, 6, 9, 10 stereo layers u and v   stereo bank 0, 1, 2 (station), v in the upper half of the bank half
+12, 13, 14        invalid                 dropped and counted (``hits_invalid``)
+15                no hit                  nothing (a word that only carries ``hit_last``)
+================  ======================  ==========================================
+
+We number the x layers ``j = 0..5`` in tag order, so x layer ``j`` is x bank ``j``, and station ``s`` has its x1
+layer at ``j = 2s`` and its x2 layer at ``j = 2s+1``. The stereo layers are numbered ``l = 2s + (k-1)``, so ``l = 0``
+is the u layer of station 0 and ``l = 5`` the v layer of station 2.
+
+A hit word on ``hit_data`` holds the coordinate in bits 31:16 as a signed 16-bit number in units of 1/16 mm
+(62.5 um), and a hit identifier in bits 15:0 that the block stores but does not interpret. For an x layer the
+coordinate is x, for a stereo layer it is the coordinate across the tilted fibers (u or v). Within a layer the hits of
+an event arrive in ascending coordinate (equal values allowed). Layers may be interleaved in any order, but for the
+stated event rate every x-layer hit of an event must arrive before its first stereo hit.
+
+A layer holds at most 128 hits per event. The 129th and later hits of a layer are dropped and counted in
+``hits_overflow``. The hit at position ``i`` of layer ``t`` (0 for the first one sent) is stored at index ``i`` and is
+named by that index in the track word. At the end of each event the twelve layer counts ``n_t`` (0 to 128) are
+latched with the event. Every reader treats an index ``i >= n_t`` as holding the largest coordinate, +32767, for
+steering a search, and never takes such an entry as a hit. Entries at or beyond the count hold older data, which no
+result may depend on.
+
+Events
+------
+
+An event ends with the word that has ``hit_last`` set, which may carry a hit or be a tag-15 word. An event with no
+hits is a single tag-15 word with ``hit_last``. Events are numbered from 0 after the core reset, and the low four bits
+of that number (the event sequence) are carried in every output word.
+
+Events are stored alternately in two halves. Event ``e`` uses half ``e mod 2`` of all nine banks. The x half and the
+stereo half of a half change hands separately:
+
+* The loader owns an x half until it has taken the last word of the event in it and its write pipeline is empty.
+  The half then passes to the seeding and search side and returns to the loader when the last search decision of
+  that event is made.
+* The loader owns a stereo half on the same terms. The half passes to the projector with the event and returns when
+  the projector has finished the event's trailer.
+* A word is taken only when the loader owns the half it is written to (x words the x half, stereo words the stereo
+  half). The word with ``hit_last`` is taken only when the loader owns both halves of its event, because it latches
+  all twelve counts. Words that are stored nowhere (tags 12 to 15 without ``hit_last``) need no half.
+* While a word cannot be taken, ``hit_ready`` is low.
+
+Seeding
+-------
+
+Seeding runs in two cases so that the search traffic spreads over all six x banks. For an event, let ``n0`` be the
+tag-0 count and ``m = n0 >> 1``. The cut is the coordinate of tag-0 entry ``m`` when ``n0 > 0``, and -32768 when the
+tag-0 layer is empty.
+
+* Case 0 seeds from the x1 layers (x layers 0, 2, 4): first hit in layer 0, middle hit in layer 2, last hit in layer
+  4. Its first hits are the tag-0 entries with index below ``m``. It searches the x2 layers 1, 3 and 5.
+* Case 1 seeds from the x2 layers (x layers 1, 3, 5). Its first hits are the tag-3 entries with a coordinate at or
+  above ``cut - margin``, computed with saturation at -32768. It searches the x1 layers 0, 2 and 4.
+
+For both cases, with first, middle and last layers ``F``, ``M``, ``L`` of the case:
+
+1. First hits are taken in index order. For each first hit ``xf``, the last-layer partners are the hits with
+   ``|xl - xf| <= window``, in index order. Only the first eight partners are used.
+2. The middle layer is searched among the first eight hits, in index order, whose coordinate is at or above
+   ``xf - (window >> 1) - tol_mid`` (computed in 18-bit signed arithmetic) and at most
+   ``xf + (window >> 1) + tol_mid``.
+3. For each partner, the midpoint is ``mid = (xf + xl) >>> 1`` (arithmetic shift). The middle hit is the one of those
+   (up to eight) hits nearest to ``mid``, the lower index winning a tie. It is taken if ``|xm - mid| <= tol_mid``.
+   Otherwise the pair gives no candidate.
+4. A candidate carries the three seed indices and the parabola coefficients ``a = xm``, ``b = xl - xf`` and
+   ``c = xf + xl - 2*xm`` (signed, exact).
+5. Each case keeps at most 128 candidates per event, in the order of steps 1 to 3. Further candidates are not formed
+   and are counted once each in ``candidates_dropped``.
+
+Each x layer is read once per case for this, in address order.
+
+Prediction
+----------
+
+The parabola is written in a station coordinate ``z`` that is -1, 0 and +1 at the case's first, middle and last
+seed layers. A layer at ``z`` is predicted at ``a + (b*z + c*z*z)/2``. The block takes ``z*256`` and ``z*z*256`` as
+configured constants, ``B`` and ``C`` (signed 12-bit), one pair for each case and each of the nine layers that the case
+predicts (its three searched x layers and the six stereo layers). The prediction is
+
+    ``p = a + ((B*b + C*c) >>> 9)``
+
+computed exactly in at least 32-bit signed arithmetic and then saturated to the 16-bit range.
+
+Search
+------
+
+For each searched layer, the lane finds the insertion point of the prediction ``p`` by seven bisection probes over
+indices 0 to 127, in this order: ``pos = 0``, and for ``step`` in 64, 32, 16, 8, 4, 2, 1 the entry at
+``pos + step - 1`` is read and ``pos`` advances by ``step`` when that entry is below ``p``. An index at or above the
+layer count reads as +32767 and is never a hit.
+
+The nearest hit of the layer is the probed entry with index below the count that has the smallest ``|x - p|``, the
+lower index winning a tie. It is found if ``|x - p| <= tol``, where ``tol`` is the candidate's search tolerance (the
+configured ``tol_search``). The candidate is accepted as a track when at least two of its three searched layers have a
+found hit, so every track has five or six x hits.
+
+A case-1 track is then dropped, as a duplicate of a case-0 track, when either holds:
+
+* its tag-0 hit is found and has an index below ``m``;
+* ``m >= 1`` and the tag-0 entry ``m - 1`` lies within ``tol`` of the tag-0 prediction (``|x - p| <= tol``).
+
+A track is near the cut when its tag-0 coordinate (the found tag-0 hit, or else its tag-0 prediction) lies within
+``margin`` of the cut, both sides included.
+
+Stereo projection
+-----------------
+
+For each track and each of the six stereo layers, the projector computes the x prediction ``p`` at that layer as
+above. The window holds the entries with ``p - ywin <= u <= p + ywin`` and index below the count. The window start is
+found by the same seven-probe bisection, for ``p - ywin`` (in 18-bit signed arithmetic). Entries are then converted in
+index order, at most 16 for each window. When the window holds a seventeenth entry, ``stereo_excess`` counts the window
+once.
+
+A converted entry ``u`` gives the y-slope bin ``bin = (((u - p) * K) >>> 12) + 32``, with ``K`` the layer's signed
+12-bit slope scale. Bins outside 0 to 63 are not counted.
+
+Y histogram
+-----------
+
+Each track has its own 64-bin histogram, cleared before its first conversion. Every counted bin adds one, and a bin
+saturates at 15. The y line is the bin with the largest count, the lowest bin winning a tie, and its count is the peak.
+The track's y line is valid when the peak is at least ``y_min``. A track without a valid y line is sent all the same.
+
+Clone filter
+------------
+
+Rare clones remain where the two cases' predictions differ by more than the tolerance. The track output drops a track
+that is near the cut and shares four or more x hits (the same index in the same x layer, both found) with a track of
+the same event that was already sent and was also near the cut. It keeps up to 16 such sent tracks per event. A
+near-cut track that finds the list full is sent unchecked and is not listed. Each dropped track counts in
+``clones_dropped``. Which of two clones is sent depends on the order in which their searches end, and that order is
+free.
+
+Output words
+------------
+
+Every accepted track that the clone filter keeps leaves as one track word, and every event ends with one trailer word,
+also an event without tracks. All words of an event leave before any word of the next event. The order of the track
+words within an event is free. The formats are in the interface document.
+
+Miss patterns
+-------------
+
+Like any triplet seeding, this one misses tracks in known ways. The bench holds the block to the model, and the model
+to these rules:
+
+* A case-0 track (tag-0 hit below the cut) with no hit in x layer 0, 2 or 4 is not seeded by case 0. It is found by
+  case 1 only when its tag-3 hit lies at or above ``cut - margin`` and no case-1 drop rule applies.
+* A case-1 track with no hit in x layer 1, 3 or 5 is not found.
+* A track with two or more missing x layers is not found.
+* A track whose partner is beyond the first eight within the window, or whose middle hit is beyond the first eight
+  hits of the middle range, is not found.
+* Candidates past the 128th of a case in an event are not formed.
+* When the tag-0 layer is empty, the cut is -32768, case 0 has no seeds and case 1 takes every tag-3 hit, so tracks
+  with a complete x2 triplet are still found.
+
+Configuration
+-------------
+
+The register file holds every constant in staging registers that APB writes at any time. Writing the commit bit
+copies the whole staged set into a transfer register and starts one request to the core. The core applies a
+committed set at the first event boundary at which the seeding, search and projection stages hold no work. While a
+commit waits, the triplet former does not start the next event, so every event is processed from start to end with
+one complete set. When nothing is in flight the set is applied within a few cycles.
+
+After the core reset ends, the core asks the register file for the last committed set and keeps ``hit_ready`` low
+until it has loaded it. After the register file's reset ends, the transfer register is loaded with the default values
+before any request is answered, so a core that has never seen a commit runs on the defaults.
+
+Counters and status
+-------------------
+
+The core keeps these counters, each 24 bits wide, wrapping, cleared by the core reset and by the clear command.
+
+=====================  ==============================================================
+counter                counts
+=====================  ==============================================================
+``events``             events taken (words with ``hit_last``)
+``hits_loaded``        hits stored (tags 0 to 11, within the 128 limit)
+``hits_overflow``      hits dropped past the 128th of a layer
+``hits_invalid``       words with tags 12 to 14
+``candidates``         candidates formed by both cases
+``candidates_dropped`` candidates not formed past the 128th of a case
+``tracks``             track words sent
+``clones_dropped``     tracks dropped by the clone filter
+``stereo_excess``      stereo windows that held more than 16 entries
+=====================  ==============================================================
+
+An APB read of a counter takes a snapshot of all counters in the core and returns the one addressed.
+
+Clocks and resets
+-----------------
+
+``clk`` (80 MHz) runs everything but the register file, which runs on ``pclk`` (25 MHz). The clocks are asynchronous.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain.
+
+While ``rst_n`` or its synchronized release is active, ``hit_ready`` and ``trk_valid`` are low, every half is empty,
+the event number returns to 0, the counters are cleared and the core's configuration returns to the defaults. The
+core then reloads the last committed set as described above.
+
+While ``presetn`` or its synchronized release is active, ``apb_pready`` is low and the staging registers return to the
+defaults. An APB transfer held through that time completes once the register file is out of reset. The core keeps the
+set it last loaded.
+
+An APB access that needs the core (a counter read or a command) while the core is in reset, or whose handshake a core
+reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes nothing. A commit written while the core
+is in reset is kept and is taken by the core as its reload.
+
+Modes
+-----
+
+In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both are 1, both clocks run at 25 MHz
+and the eight scan chains shift from ``scan_in`` to ``scan_out``. ``test_mode`` bypasses both reset synchronizers.
+``scan_en`` opens every clock gate.
+
+Event rate
+----------
+
+With four lanes each lane extends one candidate every 24 cycles (eight steps of three cycles over three interleaved
+layers), so an event of 256 candidates takes 1,536 cycles of search. Loading takes one cycle a hit, so a full event of
+1,536 hits also loads in 1,536 cycles, under the search of the previous event. The limit is 1,575 cycles per event at
+four lanes, that is ``event_cycles * lanes <= 6,300``, measured on the sustained workload of the testbench.
