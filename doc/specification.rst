@@ -46,7 +46,9 @@ result may depend on.
 Events
 ------
 
-An event ends with the word that has ``hit_last`` set, which may carry a hit or be a tag-15 word. An event with no
+An event ends with the word that has ``hit_last`` set, which may carry a hit or be a tag-15 word. The last word still
+ends the event when its hit is dropped (tags 12 to 14, counted as invalid, or past the 128th of its layer, counted as
+overflow). A tag-15 word without ``hit_last`` is ignored and not counted. An event with no
 hits is a single tag-15 word with ``hit_last``. Events are numbered from 0 after the core reset, and the low four bits
 of that number (the event sequence) are carried in every output word.
 
@@ -88,7 +90,9 @@ For both cases, with first, middle and last layers ``F``, ``M``, ``L`` of the ca
 4. A candidate carries the three seed indices and the parabola coefficients ``a = xm``, ``b = xl - xf`` and
    ``c = xf + xl - 2*xm`` (signed, exact).
 5. Each case keeps at most 128 candidates per event, in the order of steps 1 to 3. Further candidates are not formed
-   and are counted once each in ``candidates_dropped``.
+   and are counted once each in ``candidates_dropped``, over all remaining first hits of the case.
+
+With a single tag-0 hit, ``m`` is 0, so case 0 has no seeds and that hit is the cut.
 
 Each x layer is read once per case for this, in address order.
 
@@ -107,9 +111,10 @@ computed exactly in at least 32-bit signed arithmetic and then saturated to the 
 Search
 ------
 
-For each searched layer, the lane finds the insertion point of the prediction ``p`` by seven bisection probes over
-indices 0 to 127, in this order: ``pos = 0``, and for ``step`` in 64, 32, 16, 8, 4, 2, 1 the entry at
-``pos + step - 1`` is read and ``pos`` advances by ``step`` when that entry is below ``p``. An index at or above the
+For each searched layer, the lane makes eight probes. Seven bisection probes over indices 0 to 127 find the
+insertion point of the prediction ``p``, in this order: ``pos = 0``, and for ``step`` in 64, 32, 16, 8, 4, 2, 1 the
+entry at ``pos + step - 1`` is read and ``pos`` advances by ``step`` when that entry is below ``p``. The eighth probe
+reads the entry at ``pos`` itself, which the bisection has not read when ``pos`` is 127. An index at or above the
 layer count reads as +32767 and is never a hit.
 
 The nearest hit of the layer is the probed entry with index below the count that has the smallest ``|x - p|``, the
@@ -122,7 +127,7 @@ A case-1 track is then dropped, as a duplicate of a case-0 track, when either ho
 * its tag-0 hit is found and has an index below ``m``;
 * ``m >= 1`` and the tag-0 entry ``m - 1`` lies within ``tol`` of the tag-0 prediction (``|x - p| <= tol``).
 
-A track is near the cut when its tag-0 coordinate (the found tag-0 hit, or else its tag-0 prediction) lies within
+Only tracks that survive these rules go on to the projector. A track is near the cut when its tag-0 coordinate (the found tag-0 hit, or else its tag-0 prediction) lies within
 ``margin`` of the cut, both sides included.
 
 Stereo projection
@@ -130,8 +135,9 @@ Stereo projection
 
 For each track and each of the six stereo layers, the projector computes the x prediction ``p`` at that layer as
 above. The window holds the entries with ``p - ywin <= u <= p + ywin`` and index below the count. The window start is
-found by the same seven-probe bisection, for ``p - ywin`` (in 18-bit signed arithmetic). Entries are then converted in
-index order, at most 16 for each window. When the window holds a seventeenth entry, ``stereo_excess`` counts the window
+found by the seven bisection probes of the search, for ``p - ywin`` (in 18-bit signed arithmetic), without the eighth.
+Entries are then read from ``pos`` on in index order, and those inside the window are converted, at most 16 for each
+window. (Only entry 127 can lie below the window there.) When the window holds a seventeenth entry, ``stereo_excess`` counts the window
 once.
 
 A converted entry ``u`` gives the y-slope bin ``bin = (((u - p) * K) >>> 12) + 32``, with ``K`` the layer's signed
@@ -141,14 +147,16 @@ Y histogram
 -----------
 
 Each track has its own 64-bin histogram, cleared before its first conversion. Every counted bin adds one, and a bin
-saturates at 15. The y line is the bin with the largest count, the lowest bin winning a tie, and its count is the peak.
+saturates at 15. The y line is the bin with the largest count, the lowest bin winning a tie, and its count is the peak. A track with
+no counted entry gets bin 0 and peak 0.
 The track's y line is valid when the peak is at least ``y_min``. A track without a valid y line is sent all the same.
 
 Clone filter
 ------------
 
 Rare clones remain where the two cases' predictions differ by more than the tolerance. The track output drops a track
-that is near the cut and shares four or more x hits (the same index in the same x layer, both found) with a track of
+that is near the cut and shares four or more x hits (the same index in the same x layer, both found, seed hits
+included) with a track of
 the same event that was already sent and was also near the cut. It keeps up to 16 such sent tracks per event. A
 near-cut track that finds the list full is sent unchecked and is not listed. Each dropped track counts in
 ``clones_dropped``. Which of two clones is sent depends on the order in which their searches end, and that order is

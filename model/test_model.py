@@ -1,0 +1,181 @@
+"""Hand-worked checks of the reference model."""
+
+import filecmp
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import flint_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+COMMITTED_CASES = make_cases.CASES_DIR
+
+
+def event_words(hits, last_tag=15):
+    """(tag, coordinate) pairs to hit words, closed by a tag-15 word."""
+    words = [model.hit_word(0, tag, x, n) for n, (tag, x) in enumerate(hits)]
+    words.append(model.hit_word(1, last_tag, 0))
+    return words
+
+
+# a straight case-0 track: a = 0, b = 200, c = 0
+STRAIGHT = [(0, -100), (0, 5000), (3, -85), (4, 0), (7, 15), (8, 100), (11, 115)]
+
+
+def test_straight_track_word_and_trailer():
+    results, counters = model.run(event_words(STRAIGHT))
+    result = results[0]
+
+    # cut is tag-0 entry 1, so only entry 0 seeds case 0 and no tag-3 hit reaches case 1
+    assert result.cut == 5000
+    assert result.case_candidates == (1, 0)
+
+    # predictions -86, 14 and 114 find the x2 hits within one unit, no stereo hit gives peak 0
+    track = result.tracks[0]
+    assert track.indices == [0, 0, 0, 0, 0, 0]
+    assert track.missing == 7
+    assert not track.near_cut
+    assert track.word == 0x0380000000000000
+    assert result.trailer == 1 << 63 | 1 << 50 | 1 << 41
+    assert counters["hits_loaded"] == 7
+    assert counters["tracks"] == 1
+
+
+def test_prediction_floor_and_saturation():
+    candidate = {"a": 0, "b": 200, "c": 0}
+    assert model.predict(candidate, -218, 185) == -86
+    assert model.predict(candidate, 38, 6) == 14
+    assert model.predict({"a": 32760, "b": 200, "c": 0}, 294, 339) == 32767
+    assert model.predict({"a": -32760, "b": 200, "c": 0}, -218, 185) == -32768
+
+
+def test_eighth_probe_reads_index_127():
+    layer = list(range(0, 1280, 10))
+    pos, probed = model.bisect(layer, 1275)
+    assert probed == [63, 95, 111, 119, 123, 125, 126, 127]
+    assert pos == 127
+    assert model.nearest(layer, 1275) == (127, 5)
+
+    # entries past the count read as +32767
+    pos, probed = model.bisect([5, 9], 100)
+    assert pos == 2
+    assert model.nearest([5, 9], 100) == (1, 91)
+    assert model.nearest([], 100) is None
+
+
+def test_missing_x_hit_gives_five_hit_track():
+    hits = [h for h in STRAIGHT if h[0] != 7]
+    track = model.run(event_words(hits))[0][0].tracks[0]
+    assert track.missing == 3
+    assert track.indices[3] == 0
+
+    # two missing layers: no track
+    hits = [h for h in STRAIGHT if h[0] not in (7, 11)]
+    assert model.run(event_words(hits))[0][0].tracks == []
+
+
+def test_case1_drop_rules():
+    # tag-0 hits -8 and 6: m = 1, cut = 6, case 0 seeds from entry 0 and case 1 finds it below m
+    base = [(3, -6), (7, 1), (11, 8), (4, 0), (8, 0)]
+    results, _ = model.run(event_words(base + [(0, -8), (0, 6)]))
+    result = results[0]
+    assert result.cut == 6
+    assert [t.case for t in result.tracks] == [0]
+    assert result.case1_duplicates == 1
+
+    # tag-0 hits far from the prediction: case 1 keeps the track with layer 0 missing
+    results, _ = model.run(event_words(base + [(0, -9000), (0, -8990)]))
+    track = results[0].tracks[0]
+    assert track.case == 1 and track.missing == 0
+
+
+def test_stereo_bin_and_window_limit():
+    config = model.Config()
+    candidate = {"a": 0, "b": 0, "c": 0}
+    event = model.Event(0)
+
+    # u - p = 500 at K0 = 38: (500 * 38) >> 12 = 4, so bin 36
+    event.layers[1] = [(500, 0)]
+    assert model.y_line(candidate, 0, event, config) == (36, 1, 0)
+
+    # u - p = -500: floor of -4.6 is -5, so bin 27
+    event.layers[1] = [(-500, 0)]
+    assert model.y_line(candidate, 0, event, config) == (27, 1, 0)
+
+    # seventeen entries: sixteen converted, the window counted once
+    event.layers[1] = [(500 + k, 0) for k in range(17)]
+    assert model.y_line(candidate, 0, event, config) == (36, 15, 1)
+
+
+def test_load_counters():
+    words = [model.hit_word(0, 4, k, 0) for k in range(130)]
+    words += [model.hit_word(0, 12, 0), model.hit_word(0, 15, 0), model.hit_word(1, 14, 0)]
+    words += [model.hit_word(1, 15, 0)]
+    _, counters = model.run(words)
+    assert counters["events"] == 2
+    assert counters["hits_loaded"] == 128
+    assert counters["hits_overflow"] == 2
+    assert counters["hits_invalid"] == 2
+
+
+def clone_pair():
+    common = dict(case=0, candidate=0, missing=7, near_cut=True, y_valid=True, y_bin=32, y_peak=6)
+    first = model.Track(indices=[1, 2, 3, 4, 5, 6], **common)
+    second = model.Track(indices=[9, 2, 3, 4, 5, 9], **common)
+    first.word, second.word = 1, 2
+    return first, second
+
+
+def test_clone_filter_drops_one_of_a_pair():
+    first, second = clone_pair()
+    assert first.shares_with(second) == 4
+    sent, dropped = model.clone_filter([first, second])
+    assert sent == [first] and dropped == 1
+    assert model.check_sent([first, second], [2]) == []
+
+
+def test_check_fails_on_bad_output():
+    first, second = clone_pair()
+    assert model.check_sent([first, second], [1, 2]) == ["clones 0000000000000001 and 0000000000000002 both sent"]
+    assert model.check_sent([first, second], []) != []
+    assert model.check_sent([first, second], [1, 7])[0] == "track word 0000000000000007 is not in the model's list"
+
+
+def test_read_hex_rejects_wrong_count(tmp_path):
+    path = tmp_path / "bad.hits.hex"
+    path.write_text("// generated\n3\n1\n2\n")
+    with pytest.raises(ValueError):
+        model.read_hex(path)
+
+
+def test_config_from_event(tmp_path):
+    writes = [(2, model.ADDR_SEARCH, 64 << 16)]
+    words = event_words(STRAIGHT) * 3
+    results, _ = model.run(words, writes)
+    assert [len(r.tracks) for r in results] == [1, 1, 0]
+
+
+def test_cases_regenerate_byte_for_byte(tmp_path, monkeypatch):
+    monkeypatch.setattr(make_cases, "CASES_DIR", tmp_path)
+    monkeypatch.setattr(sys, "argv", ["make_cases.py"])
+    make_cases.main()
+    names = sorted(p.name for p in tmp_path.iterdir())
+    assert names == sorted(p.name for p in COMMITTED_CASES.iterdir())
+    _, mismatch, errors = filecmp.cmpfiles(tmp_path, COMMITTED_CASES, names, shallow=False)
+    assert mismatch == [] and errors == []
+
+
+def test_committed_cases_pass_their_own_checks():
+    for path in sorted(COMMITTED_CASES.glob("*.hits.hex")):
+        name = path.name.removesuffix(".hits.hex")
+        writes = model.read_config(COMMITTED_CASES / f"{name}.config.hex")
+        results, counters = model.run(model.read_hex(path), writes)
+        assert model.read_hex(COMMITTED_CASES / f"{name}.expect.hex") == model.expect_words(results)
+        assert model.read_hex(COMMITTED_CASES / f"{name}.counters.hex") == [counters[n] for n in model.COUNTER_NAMES]
+        for result in results:
+            assert model.check_sent(result.tracks, [t.word for t in result.sent]) == []
+            if name != "near_cut_full":
+                assert sum(t.near_cut for t in result.tracks) <= 16
