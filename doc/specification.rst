@@ -248,7 +248,10 @@ and the eight scan chains shift from ``scan_in`` to ``scan_out``. ``test_mode`` 
 Event rate
 ----------
 
-With four lanes each lane extends one candidate every 24 cycles (eight steps of three cycles over three interleaved
-layers), so an event of 256 candidates takes 1,536 cycles of search. Loading takes one cycle a hit, so a full event of
-1,536 hits also loads in 1,536 cycles, under the search of the previous event. The limit is 1,575 cycles per event at
-four lanes, that is ``event_cycles * lanes <= 6,300``, measured on the sustained workload of the testbench.
+The block is built with three search lanes, the count whose first synthesis came nearest the planned size (41,447
+cells, against 45,096 at four lanes and 49,123 at five). Each lane extends one candidate every 24 cycles (eight probes
+of three cycles, with the three searched layers interleaved), so an event of 256 candidates takes about 2,048 cycles of
+search. Three lanes at three different phases never want one bank in the same cycle, whatever their cases. Loading
+takes one cycle a hit, so a full event of 1,536 hits loads in 1,536 cycles under the search of the previous event, and
+the projector has about 2,048 cycles for the event's tracks. The limit is ``event_cycles * lanes <= 6,300``, that is
+2,100 cycles per event at three lanes, measured on the sustained workload of the testbench.

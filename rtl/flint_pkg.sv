@@ -2,7 +2,7 @@
 package flint_pkg;
 
   // sizing
-  parameter int N_LANES = 4;
+  parameter int N_LANES = 3;
   parameter int N_XLAYERS = 6;
   parameter int N_SLAYERS = 6;
   parameter int N_COUNTERS = 9;
