@@ -1,0 +1,85 @@
+# Shared by the layout stages
+
+proc read_views {} {
+    read_liberty $::env(SLOW_LIB)
+    foreach view $::env(SRAM_LIBS) { read_liberty $view }
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# A query that matches nothing stops the run, unless it says -quiet
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+proc load_stage {name} {
+    read_views
+    read_db $::env(RESULTS)/$name.odb
+}
+
+proc save_stage {name} {
+    write_def $::env(RESULTS)/$name.def
+    write_db $::env(RESULTS)/$name.odb
+}
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc check_supplies {args} {
+    foreach net [list $::env(POWER_NET) $::env(GROUND_NET)] {
+        check_power_grid -net $net {*}$args
+    }
+}
+
+# Macros lie inside the core, on the manufacturing grid, and apart from each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set inst
+    }]
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced]} {
+            error "macro $name is not placed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name reaches outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name lies off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set next [$other getBBox]
+            if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] \
+                    && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+    return [llength $macros]
+}

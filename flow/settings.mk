@@ -1,0 +1,72 @@
+# Flow settings, by stage
+
+# Kit and views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Cells kept out of the netlist: kit probes and power-domain cells, latches, tri-states and clock gates without a
+# test enable. Enable flops are left out because their scan twins are slow. Synthesis also leaves out the scan flops,
+# which only the scan swap places.
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__ebufn_* \
+    sky130_fd_sc_hd__einv* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+SYNTH_DONT_USE := $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf*
+
+# Constraints by mode
+# The flow leaves scan_en and test_mode free, so that shift paths are repaired too.
+FLOW_SDC := constraints/func_clocks.sdc constraints/derates.sdc constraints/ports.sdc constraints/crossings.sdc
+FUNC_SDC := constraints/func_clocks.sdc constraints/func_case.sdc constraints/derates.sdc constraints/ports.sdc \
+    constraints/crossings.sdc
+SHIFT_SDC := constraints/shift_clocks.sdc constraints/derates.sdc constraints/ports.sdc constraints/crossings.sdc
+
+# Floorplan
+CORE_UTILIZATION := 44
+CORE_ASPECT := 1.5
+CORE_MARGIN := 10
+SITE := unithd
+SIGNAL_LAYERS := met1-met4
+CLOCK_LAYERS := met3-met4
+
+# Macro placement
+MACRO_HALO := 40
+MACRO_TOP_PITCH := 6.9
+MACRO_TOP_OFFSET := 0.8
+CHANNEL_TRACK_SHARE := 0.5
+CHANNEL_MOUTH := 30
+WEST_SHARE := 0.22
+LANE_SHARE := 0.36
+MIDDLE_SHARE := 0.14
+SOUTH_SHARE := 0.6
+
+# Pins
+PIN_PITCH_SIDE := 10
+PIN_PITCH_SOUTH := 8
+PIN_LAYER_SIDE := met3
+PIN_LAYER_SOUTH := met2
+
+# Power grid
+POWER_NET := vccd1
+GROUND_NET := vssd1
+STRAP_MET4_WIDTH := 1.6
+STRAP_MET4_PITCH := 54.28
+STRAP_MET5_WIDTH := 3.2
+STRAP_MET5_PITCH := 54.4
+
+# Taps
+TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE := 14
+
+# Placement
+PLACE_DENSITY := 0.55
+TIE_CELL := sky130_fd_sc_hd__conb_1
+
+# Scan chains
+# The chains in SCAN_PCLK_CHAINS hold the register file and the others hold the core.
+SCAN_CHAINS := 8
+SCAN_PCLK_CHAINS := 7
