@@ -12,6 +12,15 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --v
 # Simulation: $(SIMULATE) -f FILES.f --top TB --seed N
 SIMULATE = poppy sim
 
+# A bench in four states from an unknown start: $(call SIMULATE_BENCH,TOP,SOURCES,CELL MODELS,DEFINES,PLUSARGS,DIR).
+# Cell models are read as libraries, so that only the cells in use are built. The run fails on an $error, and the
+# end of its log is shown then.
+define SIMULATE_BENCH
+{ printf -- '-D%s\n' $(4); printf -- '-v %s\n' $(3); printf '%s\n' $(2); } > $(6)/files.f
+$(SIMULATE) -f $(6)/files.f --top $(1) --timescale 1ns/1ps --seed 1 $(5) > $(6)/sim.log 2>&1 || \
+    { tail -n 30 $(6)/sim.log; false; }
+endef
+
 # Equivalence: $(REFERENCE) writes the RTL as a reference, $(EQUIVALENCE) JOB proves a netlist against it
 REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck --config
