@@ -1,6 +1,54 @@
 # Flint-HSE build
 
 TOP := flint_hse
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-include flow/flow.mk
 include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: test model-test function signoff xprop scan-sim ci-scan cases
+
+# The test command of CI: model, bench and mutants, the four-state start, the flow through placement with its
+# checks, a shift through every chain of the placed netlist, and early sign-off
+test: model-test function xprop ci-flow ci-scan early
+
+ci-scan: $(B)/3_3_place_func.v
+	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist
+VERIF_DIR := build/verif
+CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+# Flops switch 1 ns after their clock edge, so that in a netlist every flop has taken its edge through the clock
+# tree's zero-delay buffers before the output of the flop ahead of it moves.
+CELL_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
+SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
+
+xprop:
+	mkdir -p $(VERIF_DIR)/xprop
+	$(call SIMULATE_BENCH,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xprop_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(VERIF_DIR)/xprop)
+	grep -q '^XPROP PASS' $(VERIF_DIR)/xprop/sim.log
+
+# The shift runs on the final netlist unless SCAN_NETLIST and SCAN_CHAIN_LIST name others.
+SCAN_NETLIST ?= $(B)/6_final.v
+SCAN_CHAIN_LIST ?= $(B)/3_2_scan_chains.txt
+$(B)/6_final.v: $(B)/6_final.odb ;
+$(B)/3_2_scan_chains.txt: $(B)/3_2_stitch.odb ;
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+	mkdir -p $(VERIF_DIR)/scan_sim
+	$(call SIMULATE_BENCH,scan_shift_tb,$(SCAN_NETLIST) $(SRAM_MODELS) tests/scan_shift_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),+chains=$(SCAN_CHAIN_LIST),$(VERIF_DIR)/scan_sim)
+	grep '^chain' $(VERIF_DIR)/scan_sim/sim.log
+	grep -q '^SCAN SHIFT PASS' $(VERIF_DIR)/scan_sim/sim.log

@@ -355,8 +355,17 @@ def case_projector_load(summary):
         for a in positions:
             builder.track(a, rng.randint(-100, 100), rng.randint(-16, 16), rng.randint(-12, 12))
         events.append(builder.words())
-    write_case("projector_load", "three events of 90 accepted tracks each, more than the projector takes per event",
-               events, summary=summary)
+    description = "three events of 90 accepted tracks each, more than the projector takes per event"
+    base, _ = write_case("projector_load", description, events, summary=summary)
+
+    # A commit under traffic replays these hits on a second set, which must change the result of every event
+    retuned = model.Config(window=80, tol_mid=20, tol_search=8, margin=40, ywin=800, y_min=4)
+    description = "projector_load's hits on a second set, which changes the tracks and the trailer of every event"
+    results, _ = write_case("projector_retuned", description, events, groups=[(0, retuned.registers()[:3])],
+                            summary=summary)
+    for old, new in zip(base, results):
+        if old.trailer == new.trailer or {t.word for t in old.tracks} == {t.word for t in new.tracks}:
+            raise SystemExit(f"projector_retuned: event {old.number} gives the same result on both sets")
 
 
 def case_config_change(summary):

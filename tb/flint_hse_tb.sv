@@ -540,6 +540,7 @@ module flint_hse_tb;
   int events_checked = 0;
   int events_on_old = 0;
   int events_on_new = 0;
+  int events_on_both = 0;
   bit new_set_seen = 1'b0;
   longint trailer_cycle[$];
   longint tally [0:N_COUNTERS - 1];
@@ -681,7 +682,10 @@ module flint_hse_tb;
       end else if (old_ok && !new_ok) begin
         events_on_old++;
         if (new_set_seen)
-          fail("an event ran on the old set after an event had run on the new one");
+          fail($sformatf("%s ran on the old set after an event had run on the new one",
+                         describe_event(front.event_old)));
+      end else begin
+        events_on_both++;
       end
     end
 
@@ -1432,9 +1436,25 @@ module flint_hse_tb;
     reload_case = -1;
     reload_words = 0;
     defaults_case = -1;
+
+    // Two cases with the same hits on different sets. The second one serves the commit run alone, so
+    // that its long events do not become probes.
+    foreach (case_name[a]) begin
+      foreach (case_name[b]) begin
+        if (twin_old >= 0 || a == b || !case_has_one_set(a) || !case_has_one_set(b))
+          continue;
+        event_set(a, 0, set_a);
+        event_set(b, 0, set_b);
+        if (!sets_equal(set_a, set_b) && same_hits(a, b)) begin
+          twin_old = a;
+          twin_new = b;
+        end
+      end
+    end
+
     foreach (case_name[c]) begin
       int start;
-      if (case_name[c] == "workload")
+      if (case_name[c] == "workload" || c == twin_new)
         continue;
       if (case_config_count[c] == 0 && case_words(c) > 0 &&
           (defaults_case < 0 || case_words(c) < case_words(defaults_case)))
@@ -1488,20 +1508,6 @@ module flint_hse_tb;
       end
     end
 
-    // two cases with the same hits on different sets
-    foreach (case_name[a]) begin
-      foreach (case_name[b]) begin
-        if (twin_old >= 0 || a == b || !case_has_one_set(a) || !case_has_one_set(b))
-          continue;
-        event_set(a, 0, set_a);
-        event_set(b, 0, set_b);
-        if (!sets_equal(set_a, set_b) && same_hits(a, b)) begin
-          twin_old = a;
-          twin_new = b;
-        end
-      end
-    end
-
     if (probe_case.size() < 2)
       fail($sformatf("only %0d sets among the cases' events", probe_case.size()));
     if (reload_case < 0)
@@ -1513,29 +1519,6 @@ module flint_hse_tb;
     if (reload_case >= 0)
       $display("reload stretch: %s events %0d to %0d", case_name[reload_case], reload_first,
                reload_first + reload_count - 1);
-  endfunction
-
-  // The case on one set with the most tracks per event, to back the block up quickly.
-  function automatic int busiest_case();
-    int best;
-    real best_rate;
-    best = -1;
-    best_rate = -1.0;
-    foreach (case_name[c]) begin
-      int tracks;
-      real rate;
-      if (!case_has_one_set(c) || case_event_count[c] == 0)
-        continue;
-      tracks = 0;
-      for (int i = 0; i < case_event_count[c]; i++)
-        tracks += ev_track_count[case_event_first[c] + i];
-      rate = real'(tracks) / case_event_count[c];
-      if (rate > best_rate) begin
-        best = c;
-        best_rate = rate;
-      end
-    end
-    return best;
   endfunction
 
   // Commits the set of probe p (unless the core has it) and plays the probe event.
@@ -1959,19 +1942,18 @@ module flint_hse_tb;
     bit new_set_taken;
     bit traffic_done;
     bit stuck;
+    int offered_after;
 
     test_register_file();
     pick_events();
     if (defaults_case < 0)
       return;
-    if (twin_old >= 0) begin
-      old_case = twin_old;
-      new_case = twin_new;
-    end else begin
-      note("no two cases share their hits on different sets; the commit under traffic re-commits one set");
-      old_case = busiest_case();
-      new_case = old_case;
+    if (twin_old < 0) begin
+      fail("no two cases share their hits on different sets, so no commit under traffic can be judged");
+      return;
     end
+    old_case = twin_old;
+    new_case = twin_new;
     $display("commit under traffic, %s then %s", case_name[old_case], case_name[new_case]);
 
     commit_case_set(old_case, CTRL_COMMIT);
@@ -1984,12 +1966,14 @@ module flint_hse_tb;
     new_set_taken = 1'b0;
     traffic_done = 1'b0;
     last_hit_cycle = cycle;
+    offered_after = 0;
     fork
       begin
         for (int i = 0; i < case_event_count[old_case]; i++) begin
-          if (new_set_taken)
+          if (new_set_taken) begin
             expect_event(case_event_first[new_case] + i, -1);
-          else
+            offered_after++;
+          end else
             expect_event(case_event_first[old_case] + i, case_event_first[new_case] + i);
           send_event(case_event_first[old_case] + i);
         end
@@ -2057,8 +2041,16 @@ module flint_hse_tb;
       end
     join
     wait_drained();
-    $display("commit under traffic: %0d events on the old set, %0d on the new, %0d on either", events_on_old,
-             events_on_new, case_event_count[old_case] - events_on_old - events_on_new);
+    $display("commit under traffic: %0d events on the old set, %0d on the new, %0d offered after the commit was taken",
+             events_on_old, events_on_new, offered_after);
+
+    // Every event of the pair differs between the sets, so each event names its set.
+    if (events_on_both != 0)
+      fail($sformatf("%0d events of the commit under traffic match both sets", events_on_both));
+    if (events_on_old == 0)
+      fail("no event of the commit under traffic ran on the old set");
+    if (events_on_new + offered_after == 0)
+      fail("no event of the commit under traffic ran on the new set");
     check_counters(-1, "commit under traffic");
 
     // the whole new case on the new set
