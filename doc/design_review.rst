@@ -50,7 +50,8 @@ Plan review
      - A held handshake stalled APB or split a multi-register update across events.
      - serious
      - Staging registers, one commit, applied at a drained event boundary, ``COMMIT_BUSY`` and ``apb_pslverr``.
-     - Commits during traffic with ``trk_ready`` held low, APB completion bound, one set per event.
+     - ``test=commit``: a commit during traffic with ``trk_ready`` held low, every APB transfer within its bound, a
+       second commit refused, each event matched whole to the old or the new set.
    * - DR-7
      - A reset of one domain alone desynchronized or tore the crossings.
      - serious
@@ -125,18 +126,20 @@ Second set of cases
      - With no tag-0 hits the cut became the largest x, so case 1 took no seed and every track of the event was lost.
      - serious
      - An empty tag-0 layer gives the cut -32768 and the margin subtraction saturates, so case 1 seeds every tag-3 hit.
-     - A directed event with an empty tag-0 layer and a complete x2 triplet.
+     - Case ``empty_cut`` in ``test=cases``.
    * - RC-2
      - An event without stereo hits latched zero stereo counts over a half that the projector still read.
      - serious
      - The last word of an event is taken only when the loader owns both halves of its event.
-     - Events with no stereo hits between full events.
+     - Case ``stereo_free`` in ``test=cases``: two events that keep the projector busy, then events with no stereo
+       hits.
    * - RC-3
      - A commit took effect in the middle of an event, or between search and projection of one track.
      - serious
      - A pending commit holds the former at the next event boundary until seeding, search and projection are empty,
        then one set is applied to all stages.
-     - Commits during traffic, checked against the model event by event.
+     - ``test=commit``: the hits of ``projector_load`` with a second set committed during traffic, each event matched
+       whole to one set, never the old after the new.
    * - RC-4
      - With stereo hits interleaved, the third event's first stereo word waited about 1,300 cycles for a stereo half.
      - serious
@@ -148,9 +151,10 @@ Second set of cases
      - serious
      - No candidate of the next event is dispatched before the current event's last one, and the x-track stream and
        output send all words of an event, then its trailer, before the next event.
-     - Every run checks event order through the trailer words.
+     - Every run checks the words of each event against that event's expectation, up to its trailer.
    * - RC-6
      - After power-up the core loaded its set from a transfer register that had never been written.
      - serious
      - After each ``presetn`` release the transfer register is loaded with the defaults before any request is answered.
-     - A run that sends hits after power-up without a commit, and a ``presetn`` then ``rst_n`` sequence.
+     - ``test=workload`` runs on the defaults with no commit, and ``test=apb_reset`` resets ``presetn`` and later
+       ``rst_n`` and checks that the core reloads the defaults.

@@ -494,6 +494,24 @@ def case_near_cut_full(summary):
                events, groups=[(0, wide.registers()[1:2])], summary=summary)
 
 
+def case_stereo_free(summary):
+    rng = random.Random(1012)
+    events = []
+
+    # A busy projector, then x-only events: their loads must leave the stereo counts of the busy event alone
+    for number in range(4):
+        builder = EventBuilder()
+        if number in (0, 1):
+            positions = [-31000 + 690 * k + rng.randint(-40, 40) for k in range(80)]
+            for a in positions:
+                builder.track(a, rng.randint(-100, 100), rng.randint(-16, 16), rng.randint(-12, 12))
+        else:
+            quiet_tracks(builder, rng, [rng.randint(-28000, 28000) for k in range(6)], skip=model.STEREO_TAGS)
+        events.append(builder.words())
+    write_case("stereo_free", "two busy events, then events with no stereo hits loaded while the projector works",
+               events, summary=summary)
+
+
 def main():
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     summary = []
@@ -508,6 +526,7 @@ def main():
     case_miss_patterns(summary)
     case_mixed_order(summary)
     case_near_cut_full(summary)
+    case_stereo_free(summary)
     manifest = [HEADER.replace("//", "#")]
     for name, description, results, counters, count in summary:
         manifest.append(f"{name} {description}")
