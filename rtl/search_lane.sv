@@ -572,8 +572,11 @@ module search_lane
     end
   end
 
+  // a lane never sends an end record, so these fields are tied rather than registered
+  assign out_data.is_end = 1'b0;
+  assign out_data.candidates = '0;
+
   always_ff @(posedge out_gclk) begin
-    out_data.is_end <= 1'b0;
     out_data.half <= track_half;
     out_data.seq <= track_seq;
     out_data.seed_case <= track_case;
@@ -583,7 +586,6 @@ module search_lane
     out_data.a <= track_a;
     out_data.b <= track_b;
     out_data.c <= track_c;
-    out_data.candidates <= '0;
   end
 
   // work of each half held by this lane

@@ -49,7 +49,7 @@ module stereo_proj
     logic signed [17:0] c;
   } queue_entry_t;
 
-  queue_entry_t queue_data [QUEUE_DEPTH];
+  queue_entry_t queue_data [16];
   logic [3:0] queue_wr;
   logic [3:0] queue_rd;
   logic [3:0] queue_count;
@@ -87,6 +87,12 @@ module stereo_proj
     end
 
     assign queue_data[i] = entry;
+  end
+
+  // The read mux has sixteen inputs, the last four repeating entries 8 to 11, so a pointer past the queue reads
+  // defined data and synthesis may ignore bit 2 when bit 3 is set.
+  for (genvar i = QUEUE_DEPTH; i < 16; i++) begin : g_queue_alias
+    assign queue_data[i] = queue_data[i - 4];
   end
 
   assign head = queue_data[queue_rd];
@@ -162,6 +168,14 @@ module stereo_proj
   logic [3:0] predict_step0;
   logic signed [17:0] operand0;
   logic [11:0] geom0;
+  logic [7:0][11:0] stereo_b;
+  logic [7:0][11:0] stereo_c;
+
+  // stereo constants of the case; layers 6 and 7 never issue and repeat layers 2 and 3
+  for (genvar l = 0; l < 8; l++) begin : g_stereo_geom
+    assign stereo_b[l] = cfg.geom_b[predict_entry.seed_case][3 + (l < LAYER_COUNT ? l : l - 4)];
+    assign stereo_c[l] = cfg.geom_c[predict_entry.seed_case][3 + (l < LAYER_COUNT ? l : l - 4)];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,11 +189,7 @@ module stereo_proj
     if (predict_issue) begin
       predict_step0 <= predict_step;
       operand0 <= predict_step[0] ? $signed(predict_entry.c) : 18'($signed(predict_entry.b));
-      if (predict_step[0]) begin
-        geom0 <= cfg.geom_c[predict_entry.seed_case][4'(predict_step[3:1]) + 4'd3];
-      end else begin
-        geom0 <= cfg.geom_b[predict_entry.seed_case][4'(predict_step[3:1]) + 4'd3];
-      end
+      geom0 <= predict_step[0] ? stereo_c[predict_step[3:1]] : stereo_b[predict_step[3:1]];
     end
   end
 
@@ -531,32 +541,39 @@ module stereo_proj
     end
   end
 
-  // one conversion read a cycle, banks taken in turn
-  logic [1:0] walk_turn;
+  // one conversion read a cycle, banks taken in turn from the one-hot walk_turn
+  logic [2:0] walk_turn;
   logic walk_issue;
-  logic [1:0] walk_bank;
+  logic [2:0] walk_layer;
+  coord_t walk_p;
 
-  always_comb begin
-    convert_issue = '0;
-    walk_bank = '0;
-    for (int k = 2; k >= 0; k--) begin
-      logic [1:0] bank;
-      bank = walk_turn + 2'(k) >= 2'd3 ? walk_turn + 2'(k) - 2'd3 : walk_turn + 2'(k);
-      if (walk_want[bank]) begin
-        convert_issue = '0;
-        convert_issue[bank] = 1'b1;
-        walk_bank = bank;
-      end
-    end
+  for (genvar s = 0; s < 3; s++) begin : g_walk_grant
+    localparam int NEXT = (s + 1) % 3;
+    localparam int PREVIOUS = (s + 2) % 3;
+
+    assign convert_issue[s] = walk_want[s] && (walk_turn[s]
+      || (walk_turn[PREVIOUS] && !walk_want[PREVIOUS])
+      || (walk_turn[NEXT] && !walk_want[NEXT] && !walk_want[PREVIOUS]));
   end
 
   assign walk_issue = |convert_issue;
 
+  always_comb begin
+    walk_layer = '0;
+    walk_p = '0;
+    for (int s = 0; s < 3; s++) begin
+      if (convert_issue[s]) begin
+        walk_layer = 3'(2 * s) + 3'(walk_v[s]);
+        walk_p = walk_v[s] ? convert_p[2 * s + 1] : convert_p[2 * s];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_turn <= '0;
+      walk_turn <= 3'b001;
     end else begin
-      walk_turn <= walk_turn == 2'd2 ? 2'd0 : walk_turn + 2'd1;
+      walk_turn <= {walk_turn[1:0], walk_turn[2]};
     end
   end
 
@@ -618,9 +635,6 @@ module stereo_proj
   logic done_a;
   logic done_b;
   logic done_c;
-  logic [1:0] bank_a;
-  logic [1:0] bank_b;
-  logic [1:0] bank_c;
   logic [2:0] layer_a;
   logic [2:0] layer_b;
   logic [2:0] layer_c;
@@ -648,14 +662,11 @@ module stereo_proj
 
   always_ff @(posedge clk) begin
     if (walk_issue) begin
-      bank_a <= walk_bank;
-      layer_a <= {walk_bank, walk_v[walk_bank]};
-      p_a <= convert_p[{walk_bank, walk_v[walk_bank]}];
+      layer_a <= walk_layer;
+      p_a <= walk_p;
     end
-    bank_b <= bank_a;
     layer_b <= layer_a;
     p_b <= p_a;
-    bank_c <= bank_b;
     layer_c <= layer_b;
     p_c <= p_b;
   end
@@ -666,8 +677,15 @@ module stereo_proj
   logic signed [16:0] x1_offset;
   logic [11:0] x1_slope;
   coord_t convert_u;
+  logic [7:0][11:0] slope_layer;
 
-  assign convert_u = bank_data[bank_c];
+  // slope constants; layers 6 and 7 never occur and repeat layers 2 and 3
+  for (genvar l = 0; l < 8; l++) begin : g_slope
+    assign slope_layer[l] = cfg.slope_k[l < LAYER_COUNT ? l : l - 4];
+  end
+
+  // the bank is the upper part of the layer number
+  assign convert_u = layer_c[2] ? bank_data[2] : layer_c[1] ? bank_data[1] : bank_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -682,7 +700,7 @@ module stereo_proj
   always_ff @(posedge clk) begin
     if (conv_c) begin
       x1_offset <= $signed({convert_u[15], convert_u}) - $signed({p_c[15], p_c});
-      x1_slope <= cfg.slope_k[layer_c];
+      x1_slope <= slope_layer[layer_c];
     end
   end
 

@@ -76,7 +76,7 @@ module triplet_former
   coord_t           cut;
   logic             median_second;
   coord_t           first_floor;
-  bound_t           reach;
+  logic [15:0]      reach;
   logic             launch;
   logic [1:0]       running;
   logic [1:0]       half_formed;
@@ -237,7 +237,7 @@ module triplet_former
       median_second <= 1'b0;
       reach <= '0;
     end else begin
-      reach <= bound_t'({cfg.window[15:1]}) + bound_t'(cfg.tol_mid);
+      reach <= 16'(cfg.window[15:1]) + 16'(cfg.tol_mid);
       case (state)
         START_IDLE: begin
           if (start) begin
@@ -488,8 +488,8 @@ module triplet_former
         cur_idx[c] <= next_idx[c];
         bound_lo[c][1] <= widen(next_x[c]) - bound_t'(cfg.window);
         bound_hi[c][1] <= widen(next_x[c]) + bound_t'(cfg.window);
-        bound_lo[c][0] <= widen(next_x[c]) - reach;
-        bound_hi[c][0] <= widen(next_x[c]) + reach;
+        bound_lo[c][0] <= widen(next_x[c]) - bound_t'(reach);
+        bound_hi[c][0] <= widen(next_x[c]) + bound_t'(reach);
       end
     end
   end
@@ -758,7 +758,7 @@ module triplet_former
         push_entry[c].first_x = p3_mid[c] - coord_t'(p3_b[c] >>> 1);
         push_entry[c].a = p3_mid[c] + coord_t'(d);
         push_entry[c].b = p3_b[c];
-        push_entry[c].c = 14'(p3_b[c][0]) - (d <<< 1);
+        push_entry[c].c = {13'd0, p3_b[c][0]} - (d <<< 1);
       end
     end
   end
