@@ -489,9 +489,26 @@ def case_near_cut_full(summary):
         builder.noise(rng, (0,), 30, -30000, -5000)
         builder.noise(rng, (0,), 30, 5000, 30000)
         events.append(builder.words())
+
+    # twelve clone pairs, each sharing x layers 2 to 5 and an even tag-8 index, so every list entry is checked
+    builder = EventBuilder()
+    for k in range(12):
+        builder.track(-1800 + 155 * k, rng.randint(-30, 30), rng.randint(-4, 4), rng.randint(-10, 10), shift={0: 25})
+    for x in list(builder.hits[8]):
+        builder.add(8, x + 80)
+    builder.add(0, 150)
+    builder.noise(rng, (0,), 11, 6000, 30000)
+    events.append(builder.words())
+
     wide = model.Config(margin=2000)
-    write_case("near_cut_full", "more than 16 near-cut tracks in an event with clones (margin 2000)",
-               events, groups=[(0, wide.registers()[1:2])], summary=summary)
+    results, _ = write_case("near_cut_full", "more than 16 near-cut tracks in an event with clones (margin 2000)",
+                            events, groups=[(0, wide.registers()[1:2])], summary=summary)
+    pairs = results[-1]
+    shared = {(a.word, b.word) for a in pairs.tracks for b in pairs.tracks
+              if a.case == 0 and b.case == 1 and a.shares_with(b) == 4 and a.indices[4] == b.indices[4]
+              and a.indices[4] % 2 == 0 and a.near_cut and b.near_cut}
+    if len(pairs.tracks) != 24 or len(shared) != 12 or pairs.clones_dropped != 12:
+        raise SystemExit("near_cut_full: the last event does not hold twelve clone pairs on even tag-8 indices")
 
 
 def case_stereo_free(summary):
@@ -512,6 +529,49 @@ def case_stereo_free(summary):
                events, summary=summary)
 
 
+def edge_track(builder, rng, case, a, edge_layer, sign, config, copies=1):
+    """A track of one case whose searched hit in edge_layer lies exactly tol_search from the case's prediction."""
+    c = rng.choice((-1, 1)) * rng.randint(150, 600)
+    b = rng.randint(max(-200, -200 - c * 3 // 10), min(200, 200 - c * 3 // 10))
+    seed_tags = X1_TAGS if case == 0 else X2_TAGS
+    searched_tags = X2_TAGS if case == 0 else X1_TAGS
+    seeds = []
+    for tag in seed_tags:
+        z = layer_z(tag)
+        seeds.append(round(a + (b * z + c * z * z) / 2))
+    candidate = {"a": seeds[1], "b": seeds[2] - seeds[0], "c": seeds[0] + seeds[2] - 2 * seeds[1]}
+    for tag, x in zip(seed_tags, seeds):
+        builder.add(tag, x)
+
+    # equal middle hits below the midpoint, of which the first must be taken
+    if candidate["c"] > 0:
+        for _ in range(copies):
+            builder.add(seed_tags[1], seeds[1])
+    for i, tag in enumerate(searched_tags):
+        p = model.predict(candidate, *config.geometry[case][i])
+        builder.add(tag, p + (sign * config.tol_search if i == edge_layer else 0))
+    builder.track(a, b, c, rng.randint(-12, 12), skip=model.X_TAGS)
+
+
+def case_search_edges(summary):
+    rng = random.Random(1013)
+    config = model.Config(tol_mid=400, tol_search=17, margin=600)
+    events = []
+    for number in range(2):
+        builder = EventBuilder()
+        for k in range(16):
+            edge_track(builder, rng, 0, -30000 + 1700 * k, (k + number) % 3, 1 - 2 * (k % 2), config, 1 + k % 7)
+        for k in range(16):
+            edge_track(builder, rng, 1, 3000 + 1700 * k, (k + number + 1) % 3, 2 * (k % 2) - 1, config, 1 + k % 7)
+        events.append(builder.words())
+    results, _ = write_case("search_edges", "strongly curved tracks with a searched hit at an odd tol_search from its "
+                            "prediction and equal middle hits (tol_mid 400, tol_search 17, margin 600)",
+                            events, groups=[(0, config.registers()[:2])], summary=summary)
+    for result in results:
+        if len(result.tracks) != 32 or any(t.missing != 7 for t in result.tracks):
+            raise SystemExit(f"search_edges: event {result.number} does not find its 32 tracks with six hits")
+
+
 def main():
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     summary = []
@@ -527,6 +587,7 @@ def main():
     case_mixed_order(summary)
     case_near_cut_full(summary)
     case_stereo_free(summary)
+    case_search_edges(summary)
     manifest = [HEADER.replace("//", "#")]
     for name, description, results, counters, count in summary:
         manifest.append(f"{name} {description}")

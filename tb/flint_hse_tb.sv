@@ -43,6 +43,7 @@ module flint_hse_tb;
   // event rate
   localparam int LANES = 3;
   localparam int SKIP_EVENTS = 2;
+  localparam int EVENT_LANE_CYCLES_LIMIT = 6300;
 
   // trk_ready modes
   localparam int READY_ALWAYS = 0;
@@ -476,6 +477,10 @@ module flint_hse_tb;
   logic [31:0] staged [0:REGISTER_WORDS - 1];
   logic [31:0] transfer [0:REGISTER_WORDS - 1];
 
+  // An APB reset returns the transfer register to the defaults, but the core keeps the set it runs on until
+  // its own reset reloads it, so the bench tracks that set apart.
+  logic [31:0] core_set [0:REGISTER_WORDS - 1];
+
   logic [31:0] defaults [0:REGISTER_WORDS - 1];
   int config_list [$];
 
@@ -860,8 +865,10 @@ module flint_hse_tb;
       ACCESS_CTRL: begin
         check_bound(request_address, reply_cycles, reply_held,
                     request_data[1] ? CORE_ACCESS_LIMIT : LOCAL_ACCESS_LIMIT);
-        if (request_data[0] && !reply_error)
+        if (request_data[0] && !reply_error) begin
           transfer = staged;
+          core_set = staged;
+        end
       end
       ACCESS_COUNTER: begin
         check_bound(request_address, reply_cycles, reply_held, CORE_ACCESS_LIMIT);
@@ -1102,7 +1109,7 @@ module flint_hse_tb;
     logic [31:0] set [0:REGISTER_WORDS - 1];
     event_set(c, e, set);
     stage_set(set);
-    if (!sets_equal(transfer, set) || ctrl_value != CTRL_COMMIT)
+    if (!sets_equal(core_set, set) || ctrl_value != CTRL_COMMIT)
       commit(ctrl_value);
   endtask
 
@@ -1272,6 +1279,7 @@ module flint_hse_tb;
   task automatic assert_core_reset();
     core_abort = 1'b1;
     rst_n = 1'b0;
+    core_set = transfer;
     expected.delete();
     received.delete();
     events_since_reset = 0;
@@ -1352,6 +1360,9 @@ module flint_hse_tb;
              trailer_cycle.size(), span);
     $display("FIGURE event_cycles %0d", event_cycles);
     $display("FIGURE lanes %0d", LANES);
+    if (event_cycles * LANES > EVENT_LANE_CYCLES_LIMIT)
+      fail($sformatf("event rate: %0d cycles an event at %0d lanes exceeds %0d", event_cycles, LANES,
+                     EVENT_LANE_CYCLES_LIMIT));
   endtask
 
   // Register file seen from APB alone.
@@ -2106,6 +2117,7 @@ module flint_hse_tb;
       rng_state = 1;
     init_register_map();
     image_defaults();
+    core_set = defaults;
     clear_tally();
     load_all_cases();
 
