@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: test model-test function signoff xprop scan-sim ci-scan cases
+.PHONY: test model-test function signoff xprop scan-sim ci-scan cases readme-picture
 
 # The test command of CI: model, bench and mutants, the four-state start, the flow through placement with its
 # checks, a shift through every chain of the placed netlist, and early sign-off
@@ -52,3 +52,8 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 	$(call SIMULATE_BENCH,scan_shift_tb,$(SCAN_NETLIST) $(SRAM_MODELS) tests/scan_shift_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),+chains=$(SCAN_CHAIN_LIST),$(VERIF_DIR)/scan_sim)
 	grep '^chain' $(VERIF_DIR)/scan_sim/sim.log
 	grep -q '^SCAN SHIFT PASS' $(VERIF_DIR)/scan_sim/sim.log
+
+# The README's picture of the final layout, committed; it is redrawn from the final DEF by flow/picture.tcl
+readme-picture: $(B)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=4 DEF=$(B)/6_final.def IMAGE=runs/layout.png \
+	    openroad -no_splash -exit flow/picture.tcl > $(B)/readme_picture.log 2>&1
