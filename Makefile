@@ -3,8 +3,8 @@
 TOP := flint_hse
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-include tools/tools.mk
 include flow/flow.mk
+include tools/tools.mk
 
 .PHONY: test model-test function signoff xprop scan-sim ci-scan cases readme-picture
 
