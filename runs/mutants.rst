@@ -1,0 +1,48 @@
+Mutants and the first bench gaps
+================================
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic, and first runs
+the bench on the RTL as Yosys reads it.
+
+First run: the bench failed on the Yosys reading
+------------------------------------------------
+
+With no mutant on, the workload run failed on three track words whose y peak count was one off::
+
+    ERROR at 67443.8 ns: workload event 1 (sequence 1): track word 0fe2a2850a142850 is not among the 20 expected
+
+Comparing internal signals of the two simulations traced it to the triplet former's curvature
+``c = xf + xl - 2*xm``, built from the low bit of the signed ``b``. A one-bit select of a signed element was
+zero-extended in simulation and sign-extended by synthesis, so every candidate with an odd ``b`` had ``c`` off by 2 in
+the netlist, which moved a stereo entry across a window edge now and then. The netlist would have been wrong in
+silicon. The select now zero-extends explicitly. Out-of-range indices in the projector were made provably in range at
+the same time.
+
+Second run: 25 of 30
+--------------------
+
+=========  ==================================  ===========================================================
+mutant     place                               test added
+=========  ==================================  ===========================================================
+6          clone list entry 9, one index bit   ``near_cut_full`` event 2: twelve clone pairs near the cut
+23         tie among equal middle hits         ``search_edges``: 2 to 8 equal middle hits below the midpoint
+28         lane 2 tolerance, low bit           ``search_edges``: odd ``tol_search`` with hits exactly at it
+94         lane 0 sign of ``c`` not loaded     ``search_edges``: strongly curved tracks
+=========  ==================================  ===========================================================
+
+The workload run also fails now when ``event_cycles * lanes`` exceeds the specification's 6,300.
+
+Result
+------
+
+28 of 30 over all modules and 19 of 20 in control logic, on the same draw, with the bench at about 21 s for its nine
+runs. Three mutants survive and are listed here as weaknesses of the bench:
+
+* 26, ``stereo_proj.sv``: the next track's stereo prediction waits for the current search to end. Results are
+  unchanged and the projector is not the bottleneck of the workload, so only a bound on the projector's own rate
+  would catch it, and the specification states none.
+* 17, ``search_core.sv``: the lanes' term of ``search_idle`` stuck at idle. By reasoning, every cycle in which a lane
+  holds work is also covered by another term of ``search_idle``, so the mutant looks equivalent, but the proof that
+  the sign-off command tried did not finish, and none of ours was made.
+* 96, ``search_lane.sv``: the probe index register also moves in cycles where no compare is valid. By reasoning it is
+  read only under a valid compare and reloaded at each start, so it looks equivalent at the ports. Not proved.
