@@ -22,6 +22,10 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 # Constraints
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 
+# The synchronized resets stay nets of their own. Logic merged across them let a raw reset pin reach a clock gate's
+# enable in functional mode, which the crossing check refuses.
+set_dont_touch [get_nets {u_core_reset_sync.rst_n_out u_apb_reset_sync.rst_n_out}]
+
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage > $::env(SYNTH_REPORT)
