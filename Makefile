@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .PHONY: test model-test function signoff xprop scan-sim ci-scan cases readme-picture
 
-# The test command of CI: model, bench and mutants, the four-state start, the flow through placement with its
+# The test command of CI: model, bench, coverage and mutants, the four-state start, the flow through placement with its
 # checks, a shift through every chain of the placed netlist, and early sign-off
 test: model-test function xprop ci-flow ci-scan early
 
@@ -19,7 +19,7 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 cases:
 	$(PYTHON) model/make_cases.py

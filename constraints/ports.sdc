@@ -31,8 +31,10 @@ set_output_delay {*}$apb_edge -max 20.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # Resets, bounded as crossings
-set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
-set_input_delay {*}$apb_edge 0.0 [get_ports presetn]
+# Their delays name the clock alone. A reference pin would add the tree's latency to the pin's arrival, which the
+# crossing bound then charges to the reset's own wiring despite -ignore_clock_latency.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports presetn]
 
 # Test controls and scan chains
 # Chain 7 holds the register file and the others hold the core.

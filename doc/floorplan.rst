@@ -11,19 +11,20 @@ Outline
 -------
 
 Utilization counts standard cells and macros over the core area, on the scan netlist as it enters floorplanning. The
-specification fixes it at 44% with an aspect of about 1.5 to 1. With the three-lane netlist the cells take
-535,569 um2 and the nine macros 1,997,891 um2, so the core needs (535,569 + 1,997,891) / 0.44 = 5.76 mm2, that is
-2,938 by 1,959 um at 1.5 to 1. Rounded to the placement sites and rows this gives:
+specification fixes it at 44% with an aspect of about 1.5 to 1. With the frozen three-lane RTL the cells take
+533,586 um2 and the nine macros 1,997,891 um2, so the core needs (533,586 + 1,997,891) / 0.44 = 5.75 mm2, that is
+2,938 by 1,958 um at 1.5 to 1. Rounded to the placement sites and rows this gives:
 
 ==============  ============================  ==========
 item            size (um)                     area (mm2)
 ==============  ============================  ==========
-die             2,958.72 x 1,982.88           5.87
-core            2,938.48 x 1,961.12           5.76
-utilization     43.96% of the core
+die             2,958.26 x 1,980.16           5.86
+core            2,938.02 x 1,958.40           5.75
+utilization     44.00% of the core
 ==============  ============================  ==========
 
-The core keeps about 10 um to the die edge for the pins. The outline becomes fixed at RTL freeze.
+The core keeps about 10 um to the die edge for the pins. The outline was fixed at RTL freeze and is a setting of
+the flow since.
 
 Macros
 ------

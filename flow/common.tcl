@@ -83,3 +83,36 @@ proc check_macros {} {
     }
     return [llength $macros]
 }
+
+# Both timing corners, with the SRAMs' typical views in each
+proc read_corner_views {} {
+    define_corners slow fast
+    foreach {corner lib} [list slow $::env(SLOW_LIB) fast $::env(FAST_LIB)] {
+        read_liberty -corner $corner $lib
+        foreach view $::env(SRAM_LIBS) { read_liberty -corner $corner $view }
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc load_corners {name} {
+    read_corner_views
+    read_db $::env(RESULTS)/$name.odb
+}
+
+# Wire estimates from the extraction rules that sign-off uses at the slow corner
+proc set_wire_values {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(RC_RULES_MAX)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+}
+
+proc report_timing_summary {} {
+    foreach corner {slow fast} {
+        report_checks -scenes $corner -path_delay min_max -format end -group_path_count 3
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--aspect", type=float, required=True, help="core width over height")
     parser.add_argument("--margin", type=float, required=True)
     parser.add_argument("--site", required=True)
+    parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed core size in um; the utilization is then only reported")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -88,9 +90,13 @@ def main():
         else:
             cell_area += count * width * height
 
-    core_area = (cell_area + macro_area) / (args.utilization / 100.0)
-    core_width = snap_up(math.sqrt(core_area * args.aspect), SITE_WIDTH)
-    core_height = snap_up(core_area / core_width, ROW_HEIGHT)
+    if args.core_size:
+        core_width = snap_up(args.core_size[0], SITE_WIDTH)
+        core_height = snap_up(args.core_size[1], ROW_HEIGHT)
+    else:
+        core_area = (cell_area + macro_area) / (args.utilization / 100.0)
+        core_width = snap_up(math.sqrt(core_area * args.aspect), SITE_WIDTH)
+        core_height = snap_up(core_area / core_width, ROW_HEIGHT)
     margin_x = snap_up(args.margin, SITE_WIDTH)
     margin_y = snap_up(args.margin, ROW_HEIGHT)
     die = [0.0, 0.0, round(core_width + 2 * margin_x, 3), round(core_height + 2 * margin_y, 3)]

@@ -1,4 +1,4 @@
-# Layout flow from RTL to a placed design
+# Layout flow from RTL to GDS and the hand-off views
 #
 # Every stage saves a database and a DEF. A stage reruns when the content of its inputs changes: its .inputs file
 # holds their checksums and settings and is rewritten only when they differ.
@@ -20,20 +20,28 @@ export TOP THREADS RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SR
 export DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SIGNAL_LAYERS CLOCK_LAYERS
 export MACRO_HALO MACRO_TOP_PITCH MACRO_TOP_OFFSET CHANNEL_TRACK_SHARE CHANNEL_MOUTH WEST_SHARE LANE_SHARE
 export MIDDLE_SHARE SOUTH_SHARE PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
-export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY
-export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS
+export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY GPL_PADDING
+export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS
 export RESULTS := $(B)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 FLOW_COMMON := flow/common.tcl
 
-.PHONY: synth floorplan place ci-flow check-floorplan early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-floorplan early flow-clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_6_taps.odb
 place: $(B)/3_3_place.odb $(B)/3_3_place.png
+cts: $(B)/4_1_cts.odb $(B)/4_1_cts_clock.rpt
+grt: $(B)/5_1_grt.odb $(B)/5_1_grt_congestion.png
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb $(B)/6_final_clock.rpt $(B)/6_final.png
+gds: $(B)/6_final.gds
+HANDOFF_DIR := $(B)/handoff
+handoff: $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc $(HANDOFF_CORNERS:%=_%.lib))
 ci-flow: check-floorplan $(B)/equiv/pass
 
 PLACED_DEF ?= $(B)/3_3_place.def
@@ -47,7 +55,7 @@ early: $(B)/3_3_place.odb
 flow-clean:
 	rm -rf $(B)
 
-$(B) $(VIEWS):
+$(B) $(VIEWS) $(HANDOFF_DIR):
 	mkdir -p $@
 
 # Input checksums of a stage: $(1) stage, $(2) files, $(3) settings
@@ -73,10 +81,10 @@ $(B)/1_synth.v: $(B)/1_synth.inputs
 	mv $@.new $@
 
 # Floorplan: outline from the scan netlist's area
-$(eval $(call stage_inputs,2_1_floorplan,$(B)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(SIGNAL_LAYERS)))
+$(eval $(call stage_inputs,2_1_floorplan,$(B)/1_synth.v flow/floorplan.py flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(SRAM_LEFS) $(SRAM_LIBS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(CORE_SIZE) $(SIGNAL_LAYERS)))
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.inputs
 	$(PYTHON) flow/floorplan.py --netlist $(B)/1_synth.v --lef $(LEF_FILES) --utilization $(CORE_UTILIZATION) \
-	    --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) --site $(SITE) --tcl $(B)/2_1_outline.tcl --json $(B)/2_1_outline.json
+	    --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) $(if $(CORE_SIZE),--core-size $(CORE_SIZE)) --site $(SITE) --tcl $(B)/2_1_outline.tcl --json $(B)/2_1_outline.json
 	$(LAYOUT) -log $(B)/2_1_floorplan.log flow/floorplan.tcl
 
 # Scan flop swap
@@ -108,7 +116,7 @@ $(B)/2_6_taps.odb: $(B)/2_6_taps.inputs
 	$(LAYOUT) -log $(B)/2_6_taps.log flow/taps.tcl
 
 # Global placement
-$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_PADDING) $(DONT_USE_CELLS)))
 $(B)/3_1_gpl.odb: $(B)/3_1_gpl.inputs
 	$(LAYOUT) -log $(B)/3_1_gpl.log flow/global_place.tcl
 
@@ -122,11 +130,62 @@ $(eval $(call stage_inputs,3_3_place,$(B)/3_2_stitch.odb flow/place.tcl $(FLOW_C
 $(B)/3_3_place.odb: $(B)/3_3_place.inputs
 	$(LAYOUT) -log $(B)/3_3_place.log flow/place.tcl
 
+# Clock tree and repair
+$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS)))
+$(B)/4_1_cts.odb: $(B)/4_1_cts.inputs
+	$(LAYOUT) -log $(B)/4_1_cts.log flow/cts.tcl
+
+# Global route, repair on the routes and antennas
+$(eval $(call stage_inputs,5_1_grt,$(B)/4_1_cts.odb flow/global_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(GRT_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS)))
+$(B)/5_1_grt.odb: $(B)/5_1_grt.inputs
+	$(LAYOUT) -log $(B)/5_1_grt.log flow/global_route.tcl
+
+# Map of the global route's overflow
+$(B)/5_1_grt_congestion.png: $(B)/5_1_grt.odb flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --report $(B)/5_1_grt_congestion.rpt --outline $(B)/2_1_outline.json \
+	    --plan $(B)/2_3_macro_plan.json --image $@
+
+# Detailed route and filler cells
+$(eval $(call stage_inputs,5_2_route,$(B)/5_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_SDC),$(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN)))
+$(B)/5_2_route.odb: $(B)/5_2_route.inputs
+	$(LAYOUT) -log $(B)/5_2_route.log flow/detail_route.tcl
+
+# Final database, netlist, SDC, parasitics and timing reports
+$(eval $(call stage_inputs,6_final,$(B)/5_2_route.odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(RC_RULES_MAX) $(RC_RULES_MIN)))
+$(B)/6_final.odb: $(B)/6_final.inputs
+	$(LAYOUT) -log $(B)/6_final.log flow/final.tcl
+
+# GDS: the final DEF with the kit's cell layouts and the SRAM layouts
+$(B)/6_final.gds: $(B)/6_final.odb flow/gds.py
+	$(PYTHON) flow/gds.py --def $(B)/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(LEF_FILES) \
+	    --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds) --out $@ \
+	    > $(B)/6_final_gds.log 2>&1
+
+# Hand-off views: GDS, abstract, netlist and constraints, and a timing view with its parasitics at each corner
+$(HANDOFF_DIR)/$(TOP).gds: $(B)/6_final.gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .sdc) &: $(B)/6_final.odb flow/handoff.tcl $(FUNC_SDC) | $(HANDOFF_DIR)
+	VIEW=block VIEW_LIB=$(SLOW_LIB) HANDOFF_DIR=$(HANDOFF_DIR) FUNC_SDC="$(FUNC_SDC)" \
+	    $(LAYOUT) -log $(HANDOFF_DIR)/block.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(B)/6_final.odb flow/handoff.tcl $(FUNC_SDC) | $(HANDOFF_DIR)
+	VIEW=$* VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib VIEW_RULES=$(RC_RULES_$*) HANDOFF_DIR=$(HANDOFF_DIR) \
+	    FUNC_SDC="$(FUNC_SDC)" $(LAYOUT) -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
+
+# Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics
+$(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl
+	STAGE=$* REPORT=$@ $(LAYOUT) -log $(B)/$*_clock.log flow/clock_report.tcl
+
+$(B)/6_final_clock.rpt: $(B)/6_final.odb flow/clock_report.tcl
+	STAGE=6_final REPORT=$@ SPEF_SLOW=$(B)/6_final_slow.spef SPEF_FAST=$(B)/6_final_fast.spef \
+	    $(LAYOUT) -log $(B)/6_final_clock.log flow/clock_report.tcl
+
 # Netlists of the placed design
 $(B)/3_3_place_func.v: $(B)/3_3_place.odb flow/netlist.tcl
 	STAGE=3_3_place $(LAYOUT) -log $(B)/3_3_netlist.log flow/netlist.tcl
 
-# Picture of the placed design
-$(B)/3_3_place.png: $(B)/3_3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(B)/3_3_place.def IMAGE=$@ openroad -no_splash -exit flow/picture.tcl \
-	    > $(B)/3_3_picture.log 2>&1
+# Pictures of a stage
+$(B)/%.png: $(B)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(B)/$*.def IMAGE=$@ openroad -no_splash -exit flow/picture.tcl \
+	    > $(B)/$*_picture.log 2>&1

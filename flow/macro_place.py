@@ -173,6 +173,12 @@ def main():
                 blockages.append([round(lower[0] - halo - mouth, 3), lower[3], round(lower[2] + halo + mouth, 3),
                                   upper[1]])
 
+    # The lane channel's south mouth, where it meets the south band at the level of the lowest x banks, carries
+    # every wire between the two and the lowest banks' bottom-edge pins. Lane logic packed there overflowed the
+    # global route, so the mouth is kept clear of cells from a halo below the banks to a mouth above their bottom.
+    lowest = min(entry["box"][1] for entry in slots[X_BANK])
+    blockages.append([round(west_x + x_width, 3), round(lowest - halo - mouth, 3), east_x, round(lowest + mouth, 3)])
+
     lane_region = [round(west_x + x_width, 3), core_y0, east_x, core_y1]
     plan = {"halo": halo, "x_channel": x_channel, "stereo_channel": s_channel, "lane_channel": lane_region,
             "bands": bands, "slots": slots, "soft_blockages": blockages}

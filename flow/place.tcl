@@ -9,6 +9,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # Tie cells keep a site free on either side, since some neighbours break a well rule against them
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
+# A buffer at every port that switches, kept through the later repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fanout, scan_en's buffer tree among them
 estimate_parasitics -placement
 repair_design

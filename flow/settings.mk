@@ -9,6 +9,9 @@ SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+RC_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RC_RULES_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 
 # Cells kept out of the netlist: kit probes and power-domain cells, latches, tri-states and clock gates without a
 # test enable. Enable flops are left out because their scan twins are slow. Synthesis also leaves out the scan flops,
@@ -20,7 +23,8 @@ SYNTH_DONT_USE := $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf*
 
 # Constraints by mode
 # The flow leaves scan_en and test_mode free, so that shift paths are repaired too.
-FLOW_SDC := constraints/func_clocks.sdc constraints/derates.sdc constraints/ports.sdc constraints/crossings.sdc
+FLOW_SDC := constraints/func_clocks.sdc constraints/derates.sdc constraints/ports.sdc constraints/crossings.sdc \
+    constraints/flow_test.sdc
 FUNC_SDC := constraints/func_clocks.sdc constraints/func_case.sdc constraints/derates.sdc constraints/ports.sdc \
     constraints/crossings.sdc
 SHIFT_SDC := constraints/shift_clocks.sdc constraints/derates.sdc constraints/ports.sdc constraints/crossings.sdc
@@ -29,6 +33,8 @@ SHIFT_SDC := constraints/shift_clocks.sdc constraints/derates.sdc constraints/po
 CORE_UTILIZATION := 44
 CORE_ASPECT := 1.5
 CORE_MARGIN := 10
+# Core fixed at RTL freeze: 44% of the frozen scan netlist's cells and macros at 1.5 to 1
+CORE_SIZE := 2938.02 1958.40
 SITE := unithd
 SIGNAL_LAYERS := met1-met4
 CLOCK_LAYERS := met3-met4
@@ -63,10 +69,32 @@ TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE := 14
 
 # Placement
-PLACE_DENSITY := 0.55
+PLACE_DENSITY := 0.45
+GPL_PADDING := 2
 TIE_CELL := sky130_fd_sc_hd__conb_1
 
 # Scan chains
 # The chains in SCAN_PCLK_CHAINS hold the register file and the others hold the core.
 SCAN_CHAINS := 8
 SCAN_PCLK_CHAINS := 7
+
+# Clock tree and timing repair
+CTS_MAX_SKEW := 0.25
+SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.1
+
+# Global route
+# Shares of each layer's capacity, met1 to met4, kept back for the detailed router
+GRT_ADJUSTMENTS := 0.45 0.35 0.1 0.1
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN := 30
+
+# Detailed route and fill
+DROUTE_END_ITER := 64
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Hand-off views: each corner's cells with its RC rules
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_RULES_ss_100C_1v60 := $(RC_RULES_MAX)
+RC_RULES_tt_025C_1v80 := $(RC_RULES_NOM)
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_MIN)

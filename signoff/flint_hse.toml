@@ -9,7 +9,7 @@ rev = "base"
 
 [files]
 synth = "build/flint_hse/1_synth.v"
-def = "build/flint_hse/3_3_place.def"
+def = "build/flint_hse/6_final.def"
 gds = "build/flint_hse/6_final.gds"
 
 # Modes
@@ -40,6 +40,32 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# Supply, fed where the chip's grid meets the block's met5 straps at its west and east edges. The chip's straps run at
+# twice the block's pitch, so every second strap of each net is fed, at both ends.
+[power]
+sources.vccd1 = [
+    ["met5", 12.0, 51.68], ["met5", 2946.0, 51.68], ["met5", 12.0, 160.48], ["met5", 2946.0, 160.48],
+    ["met5", 12.0, 269.28], ["met5", 2946.0, 269.28], ["met5", 12.0, 378.08], ["met5", 2946.0, 378.08],
+    ["met5", 12.0, 486.88], ["met5", 2946.0, 486.88], ["met5", 12.0, 595.68], ["met5", 2946.0, 595.68],
+    ["met5", 12.0, 704.48], ["met5", 2946.0, 704.48], ["met5", 12.0, 813.28], ["met5", 2946.0, 813.28],
+    ["met5", 12.0, 922.08], ["met5", 2946.0, 922.08], ["met5", 12.0, 1030.88], ["met5", 2946.0, 1030.88],
+    ["met5", 12.0, 1139.68], ["met5", 2946.0, 1139.68], ["met5", 12.0, 1248.48], ["met5", 2946.0, 1248.48],
+    ["met5", 12.0, 1357.28], ["met5", 2946.0, 1357.28], ["met5", 12.0, 1466.08], ["met5", 2946.0, 1466.08],
+    ["met5", 12.0, 1574.88], ["met5", 2946.0, 1574.88], ["met5", 12.0, 1683.68], ["met5", 2946.0, 1683.68],
+    ["met5", 12.0, 1792.48], ["met5", 2946.0, 1792.48], ["met5", 12.0, 1901.28], ["met5", 2946.0, 1901.28],
+]
+sources.vssd1 = [
+    ["met5", 12.0, 24.48], ["met5", 2946.0, 24.48], ["met5", 12.0, 133.28], ["met5", 2946.0, 133.28],
+    ["met5", 12.0, 242.08], ["met5", 2946.0, 242.08], ["met5", 12.0, 350.88], ["met5", 2946.0, 350.88],
+    ["met5", 12.0, 459.68], ["met5", 2946.0, 459.68], ["met5", 12.0, 568.48], ["met5", 2946.0, 568.48],
+    ["met5", 12.0, 677.28], ["met5", 2946.0, 677.28], ["met5", 12.0, 786.08], ["met5", 2946.0, 786.08],
+    ["met5", 12.0, 894.88], ["met5", 2946.0, 894.88], ["met5", 12.0, 1003.68], ["met5", 2946.0, 1003.68],
+    ["met5", 12.0, 1112.48], ["met5", 2946.0, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2946.0, 1221.28],
+    ["met5", 12.0, 1330.08], ["met5", 2946.0, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2946.0, 1438.88],
+    ["met5", 12.0, 1547.68], ["met5", 2946.0, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2946.0, 1656.48],
+    ["met5", 12.0, 1765.28], ["met5", 2946.0, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2946.0, 1874.08],
+]
+
 # SRAMs, with the run-time LEF that gives their inputs a gate area for antenna repair
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -60,6 +86,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement"
+
+# Port bits that the register file ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed by apb_paddr[11:2], and no register field reaches above bit 27 of apb_pwdata"
 
 # Resets
 [[crossing]]

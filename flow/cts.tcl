@@ -1,0 +1,34 @@
+# Clock tree, timing repair at both corners and detailed placement
+
+source flow/common.tcl
+load_corners 3_3_place
+read_constraints
+set_wire_values
+
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# The SRAMs' clock pins are leaves of the clk tree beside the registers. The lanes capture the half-cycle return
+# from their banks, so the tree is bounded in skew rather than allowed to spend it on data paths.
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_timing_summary
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_connect
+
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -placement
+report_design_area
+report_timing_summary
+
+save_stage 4_1_cts

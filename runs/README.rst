@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full block at three lanes, in the order they were made. Slack is the
+flow's own at the last stage reached (slow corner for setup, fast for hold), on estimated wires up to the global
+route and on extracted parasitics after it, except where the row names sign-off. Overflow counts the gcell edges and
+tracks over the capacity that the global route leaves to the detailed router. Area is that of all cells and macros.
+
+===  ============================  ==============  ========  ========  =========  ============  =====  ===========
+run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)  overflow      DRC    area (um2)
+===  ============================  ==============  ========  ========  =========  ============  =====  ===========
+1    first tree and repair         clock tree      -1.32     -1178     +0.10
+2    flow constraints on test      global route    +1.10     0         +0.10      226 / 235
+     controls, density 0.55
+3    density 0.45                  global route    +0.85     0         +0.10      101 / 112
+4    soft blockage at the lane     global route    -1.07     -110      +0.11      50 / 51
+     channel's south mouth
+5    reset delays on their clock   final           +0.61     0         +0.08      37 / 38       0      2,699,547
+     alone
+5    the same, sign-off timing     sign-off        +0.833    0         +0.073
+6    density 0.40, not kept        global route    +0.93     0         +0.10      46 / 47
+7    buffers at every port         final           +0.97     0         +0.07      71 / 72       0      2,703,327
+7    the same, whole sign-off      sign-off        +1.054    0         +0.078                   0
+8    RTL of the curvature and      final           +0.73     0         +0.10      62 / 66       0      2,693,831
+     projector fixes
+9    synchronized resets kept,     final           +0.67     0         +0.08      9 / 9         0      2,726,153
+     two sites of padding
+9    the same, whole sign-off      sign-off        +0.824    0         +0.079                   0
+===  ============================  ==============  ========  ========  =========  ============  =====  ===========
+
+The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's.
+
+Records
+-------
+
+``trial_synthesis.rst``
+    The first synthesis at three, four and five lanes, and the lane count.
+
+``mutants.rst``
+    The mutant check and the bench's first gaps.
+
+``flow_test_controls.rst``
+    Run 1 to 2: the flow's constraints on ``test_mode`` and ``scan_en``.
+
+``lane_channel_mouth.rst``
+    Runs 2 to 4, 6 and 9: overflow at the lane channel's south mouth, placement density, the mouth blockage and
+    the padding of global placement.
+
+``reset_budget.rst``
+    Run 4 to 5: the reset's crossing bound and the reference pin of its input delay.
+
+``port_buffers.rst``
+    Run 5 to 7: a buffer at every port, and the first whole sign-off run.
+
+``reset_crossing.rst``
+    Run 8 to 9: the raw reset at a clock gate's enable after synthesis of the changed RTL, and the whole sign-off
+    of run 9, which passed.
+
+Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
+``6_final.png``).
