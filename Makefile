@@ -24,7 +24,9 @@ function:
 cases:
 	$(PYTHON) model/make_cases.py
 
-signoff:
+# The whole sign-off from a clean checkout: the layout to GDS, the hand-off views, the project's own checks, then
+# the sign-off command
+signoff: gds handoff xprop scan-sim
 	signoff run $(SIGNOFF_CONFIG)
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist
