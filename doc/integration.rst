@@ -56,8 +56,10 @@ Power
 
 The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 um pitch over the whole block. The
 top's grid must join them on met5 or above. The specification allows 3% static IR drop per rail. That figure is shared
-between the levels, because their drops add: the block is held to its share measured from realistic feed points on
-its met5 straps, and the top's grid must keep its own drop to the rest.
+between the levels, because their drops add. Fed at every second met5 strap of each net at its west and east edges,
+as a chip grid at twice the block's strap pitch would feed it, the block drops 0.45% (8.1 mV) on the sustained
+workload in the sign-off run of the frozen RTL. We give the block 1.5% and the top's grid the other 1.5%, which leaves
+the block a margin of more than three times its measured drop.
 
 Test
 ----

@@ -99,26 +99,26 @@ Registers
 Every register is 32 bits wide at a word address. Unused bits read as 0. An address that is not listed reads as 0
 and ignores writes, without an error. Constants are signed two's complement where marked.
 
-==========  ==========  ====  =========================================================  =================
-address     name        type  fields                                                     reset
-==========  ==========  ====  =========================================================  =================
-0x000       ``ID``      RO    31:0 identification                                        0x48534531
-0x004       ``CTRL``    WO    0 ``COMMIT``, 1 ``CLEAR``                                  reads 0
-0x008       ``STATUS``  RO    0 ``COMMIT_BUSY``, 1 ``CORE_READY``                        0
-0x010       ``SEED``    RW    15:0 ``window``, 27:16 ``tol_mid``                         256, 32
-0x014       ``SEARCH``  RW    11:0 ``tol_search``, 27:16 ``margin``                      16, 64
-0x018       ``STEREO``  RW    11:0 ``ywin``, 19:16 ``y_min``                             2048, 3
-0x020       ``GEOM0_0`` RW    11:0 ``B``, 27:16 ``C`` (signed) for case 0, layer 0       see below
-...         ...               nine registers for case 0 (0x020 to 0x040)
-0x044       ``GEOM1_0`` RW    nine registers for case 1 (0x044 to 0x064)                 see below
-0x070       ``SLOPE0``  RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
-0x074       ``SLOPE1``  RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
-0x078       ``SLOPE2``  RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
-0x080       counters    RO    23:0, in the order ``events``, ``hits_loaded``,            0
-                              ``hits_overflow``, ``hits_invalid``, ``candidates``,
-                              ``candidates_dropped``, ``tracks``, ``clones_dropped``,
-                              ``stereo_excess`` (0x080 to 0x0A0)
-==========  ==========  ====  =========================================================  =================
+==========  ============  ====  =========================================================  =================
+address     name          type  fields                                                     reset
+==========  ============  ====  =========================================================  =================
+0x000       ``ID``        RO    31:0 identification                                        0x48534531
+0x004       ``CTRL``      WO    0 ``COMMIT``, 1 ``CLEAR``                                  reads 0
+0x008       ``STATUS``    RO    0 ``COMMIT_BUSY``, 1 ``CORE_READY``                        0
+0x010       ``SEED``      RW    15:0 ``window``, 27:16 ``tol_mid``                         256, 32
+0x014       ``SEARCH``    RW    11:0 ``tol_search``, 27:16 ``margin``                      16, 64
+0x018       ``STEREO``    RW    11:0 ``ywin``, 19:16 ``y_min``                             2048, 3
+0x020       ``GEOM0_0``   RW    11:0 ``B``, 27:16 ``C`` (signed) for case 0, layer 0       see below
+...         ...                 nine registers for case 0 (0x020 to 0x040)
+0x044       ``GEOM1_0``   RW    nine registers for case 1 (0x044 to 0x064)                 see below
+0x070       ``SLOPE0``    RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
+0x074       ``SLOPE1``    RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
+0x078       ``SLOPE2``    RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
+0x080       counters      RO    23:0, in the order ``events``, ``hits_loaded``,            0
+                                ``hits_overflow``, ``hits_invalid``, ``candidates``,
+                                ``candidates_dropped``, ``tracks``, ``clones_dropped``,
+                                ``stereo_excess`` (0x080 to 0x0A0)
+==========  ============  ====  =========================================================  =================
 
 The geometry register of case ``c`` and predicted layer ``i`` is at ``0x020 + 36*c + 4*i``. Layers ``i = 0, 1, 2``
 are the searched x layers of stations 0, 1 and 2 (x2 layers for case 0, x1 layers for case 1), and ``i = 3..8`` are

@@ -17,14 +17,14 @@ Geometry and data
 An event has twelve layers in three stations. The layer tag on ``hit_layer`` is ``4*s + k`` for station ``s`` (0 to
 2) and layer ``k`` within the station (0 x1, 1 u, 2 v, 3 x2).
 
-================  ======================  ==========================================
-tag               meaning                 stored in
-================  ======================  ==========================================
-0, 3, 4, 7, 8, 11 x layers                x bank 0 to 5, in this order
-1, 2, 5, 6, 9, 10 stereo layers u and v   stereo bank 0, 1, 2 (station), v in the upper half of the bank half
-12, 13, 14        invalid                 dropped and counted (``hits_invalid``)
-15                no hit                  nothing (a word that only carries ``hit_last``)
-================  ======================  ==========================================
+==================  ======================  ===================================================================
+tag                 meaning                 stored in
+==================  ======================  ===================================================================
+0, 3, 4, 7, 8, 11   x layers                x bank 0 to 5, in this order
+1, 2, 5, 6, 9, 10   stereo layers u and v   stereo bank 0, 1, 2 (station), v in the upper half of the bank half
+12, 13, 14          invalid                 dropped and counted (``hits_invalid``)
+15                  no hit                  nothing (a word that only carries ``hit_last``)
+==================  ======================  ===================================================================
 
 We number the x layers ``j = 0..5`` in tag order, so x layer ``j`` is x bank ``j``, and station ``s`` has its x1
 layer at ``j = 2s`` and its x2 layer at ``j = 2s+1``. The stereo layers are numbered ``l = 2s + (k-1)``, so ``l = 0``
@@ -203,19 +203,19 @@ Counters and status
 
 The core keeps these counters, each 24 bits wide, wrapping, cleared by the core reset and by the clear command.
 
-=====================  ==============================================================
-counter                counts
-=====================  ==============================================================
-``events``             events taken (words with ``hit_last``)
-``hits_loaded``        hits stored (tags 0 to 11, within the 128 limit)
-``hits_overflow``      hits dropped past the 128th of a layer
-``hits_invalid``       words with tags 12 to 14
-``candidates``         candidates formed by both cases
-``candidates_dropped`` candidates not formed past the 128th of a case
-``tracks``             track words sent
-``clones_dropped``     tracks dropped by the clone filter
-``stereo_excess``      stereo windows that held more than 16 entries
-=====================  ==============================================================
+======================  ==============================================================
+counter                 counts
+======================  ==============================================================
+``events``              events taken (words with ``hit_last``)
+``hits_loaded``         hits stored (tags 0 to 11, within the 128 limit)
+``hits_overflow``       hits dropped past the 128th of a layer
+``hits_invalid``        words with tags 12 to 14
+``candidates``          candidates formed by both cases
+``candidates_dropped``  candidates not formed past the 128th of a case
+``tracks``              track words sent
+``clones_dropped``      tracks dropped by the clone filter
+``stereo_excess``       stereo windows that held more than 16 entries
+======================  ==============================================================
 
 An APB read of a counter takes a snapshot of all counters in the core and returns the one addressed.
 
