@@ -58,3 +58,5 @@ Records
 
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
+
+``layout.png``, the README's picture, is drawn from the final DEF of the clean rebuild by ``make readme-picture``.
