@@ -255,3 +255,6 @@ search. Three lanes at three different phases never want one bank in the same cy
 takes one cycle a hit, so a full event of 1,536 hits loads in 1,536 cycles under the search of the previous event, and
 the projector has about 2,048 cycles for the event's tracks. The limit is ``event_cycles * lanes <= 6,300``, that is
 2,100 cycles per event at three lanes, measured on the sustained workload of the testbench.
+
+The projector finishes a track in 50 cycles or fewer on average while its six windows hold about six entries each,
+so an event of up to about 40 accepted tracks never holds the search back.

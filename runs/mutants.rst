@@ -36,11 +36,16 @@ Result
 ------
 
 28 of 30 over all modules and 19 of 20 in control logic, on the same draw, with the bench at about 21 s for its nine
-runs. Three mutants survive and are listed here as weaknesses of the bench:
+runs.
 
-* 26, ``stereo_proj.sv``: the next track's stereo prediction waits for the current search to end. Results are
-  unchanged and the projector is not the bottleneck of the workload, so only a bound on the projector's own rate
-  would catch it, and the specification states none.
+Mutant 26 (``stereo_proj.sv``) made the next track's stereo prediction wait for the current search to end. Results
+were unchanged and the projector is not the bottleneck of the workload, so it survived until the specification gained
+a projector rate (50 cycles a track on average at about six entries a window) and the workload run a check of it on
+``projector_load``, whose 90 tracks an event keep the projector busier than the lanes. The RTL takes 45 cycles a
+track there (8,143 cycles for 180 tracks), and the mutant about 16 more, which now fails the run.
+
+Two mutants survive and are listed here as weaknesses of the bench:
+
 * 17, ``search_core.sv``: the lanes' term of ``search_idle`` stuck at idle. By reasoning, every cycle in which a lane
   holds work is also covered by another term of ``search_idle``, so the mutant looks equivalent, but the proof that
   the sign-off command tried did not finish, and none of ours was made.

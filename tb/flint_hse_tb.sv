@@ -42,6 +42,8 @@ module flint_hse_tb;
 
   // event rate
   localparam int LANES = 3;
+  localparam int PROJECTOR_TRACK_CYCLES_LIMIT = 50;
+  localparam int PROJECTOR_LOAD_TRACKS = 90;
   localparam int SKIP_EVENTS = 2;
   localparam int EVENT_LANE_CYCLES_LIMIT = 6300;
 
@@ -1363,6 +1365,24 @@ module flint_hse_tb;
     if (event_cycles * LANES > EVENT_LANE_CYCLES_LIMIT)
       fail($sformatf("event rate: %0d cycles an event at %0d lanes exceeds %0d", event_cycles, LANES,
                      EVENT_LANE_CYCLES_LIMIT));
+
+    // Projector rate, on events whose 90 tracks each keep the projector busier than the lanes
+    c = find_case("projector_load");
+    if (c < 0) begin
+      fail("no projector_load case");
+      return;
+    end
+    trailer_cycle.delete();
+    run_case(c);
+    if (trailer_cycle.size() < 3) begin
+      fail($sformatf("only %0d trailers to measure the projector rate from", trailer_cycle.size()));
+      return;
+    end
+    span = trailer_cycle[trailer_cycle.size() - 1] - trailer_cycle[0];
+    $display("projector: %0d cycles for the tracks of %0d events", span, trailer_cycle.size() - 1);
+    if (span > longint'(PROJECTOR_TRACK_CYCLES_LIMIT) * PROJECTOR_LOAD_TRACKS * (trailer_cycle.size() - 1))
+      fail($sformatf("projector rate: %0d cycles for %0d tracks exceeds %0d a track", span,
+                     PROJECTOR_LOAD_TRACKS * (trailer_cycle.size() - 1), PROJECTOR_TRACK_CYCLES_LIMIT));
   endtask
 
   // Register file seen from APB alone.
