@@ -26,6 +26,8 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 9    synchronized resets kept,     final           +0.67     0         +0.08      9 / 9         0      2,726,153
      two sites of padding
 9    the same, whole sign-off      sign-off        +0.824    0         +0.079                   0
+10   clean rebuild of 88c0f88,     sign-off        +0.824    0         +0.079     9 / 9         0      2,726,153
+     ``make signoff``
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's.
@@ -51,6 +53,9 @@ Records
 
 ``port_buffers.rst``
     Run 5 to 7: a buffer at every port, and the first whole sign-off run.
+
+``signoff_base.rst``
+    Run 10: the clean rebuild with ``make signoff`` and the lines of its sign-off report.
 
 ``reset_crossing.rst``
     Run 8 to 9: the raw reset at a clock gate's enable after synthesis of the changed RTL, and the whole sign-off
