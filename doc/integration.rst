@@ -1,73 +1,194 @@
 Integration notes
 =================
 
-Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. This note lists
-what the top needs to know beyond the interface document.
+Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. The block is a
+rectangle of 2,958.26 by 1,980.16 um, routed on met1 to met4 with its supply straps on met5. Timing figures below
+name the run record they come from, which is written from the timing reports of ``make handoff``.
 
 Views
 -----
 
 ``make handoff`` builds the views of the final block under ``build/flint_hse/handoff``:
 
-=====================================  ==========================================================
-file                                   contents
-=====================================  ==========================================================
-``flint_hse.gds``                      layout, with the kit's cells and the SRAMs merged in
-``flint_hse.lef``                      abstract: outline, pins, obstructions on met1 to met4
-``flint_hse.v``                        final netlist, without taps and fill
-``flint_hse.sdc``                      the functional constraints as the block was timed
-``flint_hse_<corner>.lib``             timing view for each corner, each written in a session
-                                       with that corner alone loaded
-``flint_hse_<corner>.spef``            parasitics of each corner
-=====================================  ==========================================================
+==================================  ==========================================================================
+file                                contents
+==================================  ==========================================================================
+``flint_hse.gds``                   layout, with the kit's cells and the SRAMs merged in
+``flint_hse.lef``                   abstract: outline, pins, every layer blocked over the outline
+``flint_hse.v``                     final netlist, without taps and fill
+``flint_hse_func.sdc``              constraints of the functional mode
+``flint_hse_shift.sdc``             constraints of the scan shift mode
+``flint_hse_<corner>.lib``          timing view of one corner
+``flint_hse_<corner>.spef``         parasitics of one corner, extracted with that corner's RC rules
+``<mode>_setup_<corner>.rpt``       setup at the slow corner, with the worst paths and those of each interface
+``<mode>_hold_<corner>.rpt``        hold at the fast corner, the same
+``check_<mode>.log``                a fresh session that reads back every view, see below
+==================================  ==========================================================================
+
+==================  ==============  ===========  ============================
+corner              cells           RC rules     used for
+==================  ==============  ===========  ============================
+``ss_100C_1v60``    ss, 1.60 V      maximum      setup, Liberty and SPEF
+``tt_025C_1v80``    tt, 1.80 V      nominal      Liberty and SPEF
+``ff_n40C_1v95``    ff, 1.95 V      minimum      hold, Liberty and SPEF
+==================  ==============  ===========  ============================
+
+Each Liberty view and its SPEF are written in a session that has only that corner's cells loaded. With several
+corners in one session, the fast view would take the slow corner's clock arrivals and hide hold misses at the top.
+The views are written from the functional constraints without ``set_driving_cell``, so the top's own drivers set the
+port slews. Every arc of the views is a table over the input and clock slew.
+
+Each SDC stands alone. It holds the clocks, case analysis, derates, port budgets, loads and exceptions of its mode, as
+the block was timed, and sources nothing. Port budgets count from the mean clock arrival at the block's registers, so
+each input and output delay names a reference pin: the clock pin of the register nearest that mean at the slow corner.
+The SDC leaves out the port drivers, like the timing views.
+
+The timing reports read the final database with the parasitics of the final stage, one mode and corner in each
+session, and the constraints of sign-off with its ``sky130_fd_sc_hd__buf_4`` port drivers and 20 fF loads. Sign-off
+extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.672 ns
+of setup slack (hand-off of the base, ``runs/handoff_base.rst``), where sign-off gives 0.824 ns for the same layout
+(``runs/signoff_base.rst``).
+
+``check_<mode>.log`` comes from a fresh session that reads the LEF beside the kit's cells and SRAMs, every Liberty
+view, the netlist with every corner's SPEF, and that mode's SDC. It fails if the LEF, the Liberty views and the
+netlist disagree on a pin, if the SDC reads another file, or if any object that the SDC names is missing. It also
+times the netlist with the hand-off SDC at the slow corner. In the functional mode that gives the report's 0.672 ns.
+In the shift mode it gives 0.989 ns against the report's 0.915 ns, because the worst path there starts at ``rst_n``
+and the hand-off SDC has no driver on that port (hand-off of the base, ``runs/handoff_base.rst``).
 
 The SRAMs have typical views only, so every timing figure through them, in the block and in its Liberty views, is an
 estimate.
+
+Pins
+----
+
+Signal pins are placed by ``flow/pins.py`` on the routing tracks and stand at the die edge. Positions are measured
+along the edge from the die's lower left corner.
+
+==========  =====  =====  =====  ==============
+pins        edge   layer  pitch  span (um)
+==========  =====  =====  =====  ==============
+``hit_*``   west   met3   10 um  800 to 1,180
+``trk_*``   east   met3   10 um  665 to 1,315
+the rest    south  met2   8 um   1,071 to 1,887
+==========  =====  =====  =====  ==============
+
+On the west edge the order from the bottom is ``hit_valid``, ``hit_last``, ``hit_layer``, ``hit_data`` and
+``hit_ready``. On the east edge it is ``trk_ready``, ``trk_valid`` and ``trk_data``. On the south edge it runs from
+west to east: ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, the APB inputs, ``apb_prdata``,
+``apb_pready``, ``apb_pslverr``, ``presetn``, ``pclk`` and ``scan_out``. ``clk`` is at x = 1,158.97 um and ``pclk`` at
+x = 1,823.21 um. The side pins are 0.80 by 0.30 um on met3 and the south pins 0.14 by 0.49 um on met2. Nothing is
+pinned on the north edge.
 
 Clocks and resets
 -----------------
 
 ``clk`` (12.5 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
-at its south-edge clock pins. The port budgets were closed against the mean clock arrival at the block's registers, so
-the top must deliver each clock to the pin with the insertion it assumes for its own registers and add the block's
-insertion from its Liberty view.
+at its south-edge clock pins. The insertion delay from each clock pin to the block's registers, midway between the
+early and late arrival and with clock gates and SRAMs left out, is (hand-off of the base, ``runs/handoff_base.rst``):
+
+=====  ============  =========  ==============  =========
+clock  corner        registers  range (ns)      mean (ns)
+=====  ============  =========  ==============  =========
+clk    ss_100C_1v60  11,134     4.133 to 4.396  4.221
+clk    ff_n40C_1v95  11,134     1.529 to 1.641  1.571
+pclk   ss_100C_1v60  1,204      2.081 to 2.142  2.104
+pclk   ff_n40C_1v95  1,204      0.747 to 0.799  0.776
+=====  ============  =========  ==============  =========
+
+The port budgets were closed against the mean arrival, so the top should treat each clock pin as a sink with that
+mean insertion and deliver the clock to it that much before its own registers see the clock. The Liberty views carry
+the same insertion in their clock-to-output and check arcs.
 
 Both resets may be asserted at any time, independently. A reset of one domain alone is safe: the other domain keeps
 working, and APB accesses that need the core end with ``apb_pslverr`` while the core is in reset. After ``rst_n`` the
 core reloads the last committed configuration before it raises ``hit_ready``.
 
-Port budgets
-------------
+Port budgets and margins
+------------------------
 
-============  ========================  ================================================
-interface     budget outside the block  note
-============  ========================  ================================================
-hit input     8.1 ns in and out         the distributor feeds all sixteen engines from the die center
-track output  5.6 ns in and out
-APB           20 ns in and out
-scan          5 ns in and out           shift mode, 25 MHz
-============  ========================  ================================================
+The budgets outside the block are those of the specification. The hit inputs go straight into flops at the west
+pins, and ``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops at their pins. ``trk_ready`` drives the load enable
+of the output flops directly.
 
-The hit inputs go straight into flops at the west pins and ``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops at
-their pins. ``trk_ready`` drives the load enable of the output flops directly.
+The table gives the worst slack of each interface in the functional mode, from its inputs to the registers (in) and
+from the registers to its outputs (out), with the budgets applied (hand-off of the base, ``runs/handoff_base.rst``).
+Scan ports are given in the shift mode.
+
+============  ========================  =================  ================
+interface     budget outside the block  setup, ss, in/out  hold, ff, in/out
+============  ========================  =================  ================
+hit input     8.1 ns in and out         1.388 / 1.404      0.166 / 0.498
+track output  5.6 ns in and out         1.464 / 3.762      0.229 / 0.234
+APB           20 ns in and out          6.447 / 16.372     0.079 / 0.280
+scan          5 ns in and out, shift    31.984 / 31.995    0.139 / 0.323
+============  ========================  =================  ================
+
+The hold column is the margin left for the top. The minimum input and output delays are 0 at the block's mean clock
+arrival, so an input may change at most that much before the block's registers see the clock, and an output changes at
+least that much after it. For example, a ``hit_*`` input that changes 0.2 ns before the block's registers see the
+clock edge fails hold in the block. The APB inputs leave 0.079 ns, which is also the worst hold slack of the whole
+block. These figures include the ``buf_4`` drivers and 20 fF loads of the sign-off constraints.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 um pitch over the whole block. The
-top's grid must join them on met5 or above. The specification allows 3% static IR drop per rail. That figure is shared
-between the levels, because their drops add. Fed at every second met5 strap of each net at its west and east edges,
-as a chip grid at twice the block's strap pitch would feed it, the block drops 0.45% (8.1 mV) on the sustained
+The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 um pitch over the whole block. They
+run from the west edge to the east edge. The abstract blocks met5 over the outline like every other layer, so the
+top's met5 grid joins the straps at those edges. The specification allows 3% static IR drop per rail. That figure is
+shared between the levels, because their drops add. Fed at every second met5 strap of each net at its west and east
+edges, as a chip grid at twice the block's strap pitch would feed it, the block drops 0.45% (8.1 mV) on the sustained
 workload in the sign-off run of the frozen RTL. We give the block 1.5% and the top's grid the other 1.5%, which leaves
 the block a margin of more than three times its measured drop.
 
 Test
 ----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` domain and chain 7 the
-``pclk`` domain. In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode``
-bypasses both reset synchronizers, and ``scan_en`` opens every clock gate. The chain lengths are written by the flow to
-``build/flint_hse/3_2_scan_chains.txt``.
+Every flop is a scan flop on one of eight chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
+Chains never mix the two clock domains.
+
+=====  =====  =====
+chain  clock  flops
+=====  =====  =====
+0      clk    1,590
+1      clk    1,591
+2      clk    1,590
+3      clk    1,591
+4      clk    1,590
+5      clk    1,591
+6      clk    1,591
+7      pclk   1,204
+=====  =====  =====
+
+The lengths are those of the base revision's scan stitch (``build/flint_hse/3_2_scan_chains.txt``), which
+``make scan-sim`` shifted intact on the final netlist (``runs/signoff_base.rst``). In the shift mode ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses both reset synchronizers, and ``scan_en``
+opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on the scan ports against the mean
+clock arrival.
+
+Revision eco
+------------
+
+The revision handed over is ``eco``, which adds both late changes to the base. The first doubles the search
+tolerance for candidates whose curvature magnitude exceeds 32. It is internal and changes no register. The second
+adds a sticky status bit for dropped hits:
+
+==========  ===============  ====  =================================  =====
+address     name             type  fields                             reset
+==========  ===============  ====  =================================  =====
+0x004       ``CTRL``         WO    2 ``CLEAR_DROPPED`` (new)          reads 0
+0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED``, others read 0  0
+==========  ===============  ====  =================================  =====
+
+``HITS_DROPPED`` is set in every ``clk`` cycle in which the loader drops a hit word because its layer already holds
+128 hits, which is the same event that counts ``hits_overflow``. A hit dropped for an invalid tag does not set it. A
+read of ``LOAD_STATUS`` goes through the snapshot like a counter read, so it needs the core and completes within 20
+``pclk`` cycles, with ``apb_pslverr`` and read data 0 while the core is in reset. Writing 1 to ``CLEAR_DROPPED`` clears
+the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
+counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
+
+The ports, pins and outline do not change. The views of the eco revision are built the same way, with
+``make handoff REV=eco``, into ``build/flint_hse_eco/handoff``.
 
 Bring-up
 --------

@@ -41,7 +41,6 @@ route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb $(B)/6_final_clock.rpt $(B)/6_final.png
 gds: $(B)/6_final.gds
 HANDOFF_DIR := $(B)/handoff
-handoff: $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc $(HANDOFF_CORNERS:%=_%.lib))
 ci-flow: check-floorplan $(B)/equiv/pass
 
 PLACED_DEF ?= $(B)/3_3_place.def
@@ -161,17 +160,77 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/gds.py
 	    --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds) --out $@ \
 	    > $(B)/6_final_gds.log 2>&1
 
-# Hand-off views: GDS, abstract, netlist and constraints, and a timing view with its parasitics at each corner
+# Hand-off views: GDS, abstract and netlist, the constraints of each mode, and a timing view with its parasitics at
+# each corner. Timing reports of each mode come from the final database on the final stage's parasitics, setup at the
+# slow corner and hold at the fast one, and a fresh session of each mode loads every view.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_func := $(FUNC_SDC)
+HANDOFF_SDC_shift := $(SHIFT_SDC)
+HANDOFF_SLOW := $(firstword $(HANDOFF_CORNERS))
+HANDOFF_FAST := $(lastword $(HANDOFF_CORNERS))
+HANDOFF_SPEF_$(HANDOFF_SLOW) := $(B)/6_final_slow.spef
+HANDOFF_SPEF_$(HANDOFF_FAST) := $(B)/6_final_fast.spef
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) \
+    $(HANDOFF_CORNERS:%=_%.spef))
+HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_setup_$(HANDOFF_SLOW).rpt \
+    $(HANDOFF_DIR)/$(mode)_hold_$(HANDOFF_FAST).rpt)
+HANDOFF_CHECKS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/check_%.log)
+HANDOFF_EXCERPT := runs/handoff_$(or $(REV),base).rst
+corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+
+.PHONY: handoff-excerpt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
+
+$(B)/6_final_slow.spef $(B)/6_final_fast.spef: $(B)/6_final.odb ;
+
 $(HANDOFF_DIR)/$(TOP).gds: $(B)/6_final.gds | $(HANDOFF_DIR)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .sdc) &: $(B)/6_final.odb flow/handoff.tcl $(FUNC_SDC) | $(HANDOFF_DIR)
-	VIEW=block VIEW_LIB=$(SLOW_LIB) HANDOFF_DIR=$(HANDOFF_DIR) FUNC_SDC="$(FUNC_SDC)" \
-	    $(LAYOUT) -log $(HANDOFF_DIR)/block.log flow/handoff.tcl
+# Abstract and netlist
+$(eval $(call stage_inputs,handoff_block,$(B)/6_final.odb flow/handoff.tcl $(FLOW_COMMON),$(TAP_CELL) $(FILL_CELLS)))
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(B)/handoff_block.inputs | $(HANDOFF_DIR)
+	VIEW=block VIEW_LIB=$(SLOW_LIB) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/block.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(B)/6_final.odb flow/handoff.tcl $(FUNC_SDC) | $(HANDOFF_DIR)
-	VIEW=$* VIEW_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib VIEW_RULES=$(RC_RULES_$*) HANDOFF_DIR=$(HANDOFF_DIR) \
-	    FUNC_SDC="$(FUNC_SDC)" $(LAYOUT) -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
+# Constraints of each mode, with the reference registers of the slow corner
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage_inputs,handoff_$(mode)_sdc,$(B)/6_final.odb \
+    $(HANDOFF_SPEF_$(HANDOFF_SLOW)) flow/handoff.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(mode)) $(SRAM_LIBS),$(SLOW_LIB))))
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(B)/handoff_%_sdc.inputs | $(HANDOFF_DIR)
+	VIEW=sdc MODE=$* VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(SLOW_LIB) VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_SLOW)) \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/$*_sdc.log flow/handoff.tcl
+
+# Timing view and parasitics of each corner
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage_inputs,handoff_$(corner),$(B)/6_final.odb flow/handoff.tcl \
+    $(FLOW_COMMON) $(FUNC_SDC) $(SRAM_LIBS),$(call corner_lib,$(corner)) $(RC_RULES_$(corner)))))
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(B)/handoff_%.inputs | $(HANDOFF_DIR)
+	VIEW=$* VIEW_LIB=$(call corner_lib,$*) VIEW_RULES=$(RC_RULES_$*) VIEW_SDC="$(FUNC_SDC)" \
+	    HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
+
+# Timing reports of each mode
+$(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,$(eval $(call stage_inputs,handoff_$(mode)_$(check), \
+    $(B)/6_final.odb $(HANDOFF_SPEF_$(if $(filter setup,$(check)),$(HANDOFF_SLOW),$(HANDOFF_FAST))) \
+    flow/handoff_timing.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(mode)) $(SRAM_LIBS), \
+    $(call corner_lib,$(if $(filter setup,$(check)),$(HANDOFF_SLOW),$(HANDOFF_FAST)))))))
+$(HANDOFF_DIR)/%_setup_$(HANDOFF_SLOW).rpt: $(B)/handoff_%_setup.inputs | $(HANDOFF_DIR)
+	MODE=$* CHECK=setup CORNER=$(HANDOFF_SLOW) VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(call corner_lib,$(HANDOFF_SLOW)) \
+	    VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_SLOW)) REPORT=$@ \
+	    $(LAYOUT) -log $(HANDOFF_DIR)/$*_setup.log flow/handoff_timing.tcl
+
+$(HANDOFF_DIR)/%_hold_$(HANDOFF_FAST).rpt: $(B)/handoff_%_hold.inputs | $(HANDOFF_DIR)
+	MODE=$* CHECK=hold CORNER=$(HANDOFF_FAST) VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(call corner_lib,$(HANDOFF_FAST)) \
+	    VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_FAST)) REPORT=$@ \
+	    $(LAYOUT) -log $(HANDOFF_DIR)/$*_hold.log flow/handoff_timing.tcl
+
+# Every view loads into a fresh session, and each mode's constraints fit the netlist
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stage_inputs,handoff_check_$(mode),$(filter-out %.gds,$(HANDOFF_VIEWS)) \
+    flow/handoff.tcl $(FLOW_COMMON) $(SRAM_LIBS),$(SLOW_LIB) $(HANDOFF_CORNERS))))
+$(HANDOFF_DIR)/check_%.log: $(B)/handoff_check_%.inputs | $(HANDOFF_DIR)
+	VIEW=check MODE=$* VIEW_LIB=$(SLOW_LIB) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(LAYOUT) -log $@ flow/handoff.tcl
+
+# Lines of the reports for the run record
+handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
+	$(PYTHON) flow/handoff_excerpt.py --revision $(or $(REV),base) --database $(B)/6_final.odb \
+	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
 
 # Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics
 $(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl
