@@ -99,26 +99,30 @@ Registers
 Every register is 32 bits wide at a word address. Unused bits read as 0. An address that is not listed reads as 0
 and ignores writes, without an error. Constants are signed two's complement where marked.
 
-==========  ============  ====  =========================================================  =================
-address     name          type  fields                                                     reset
-==========  ============  ====  =========================================================  =================
-0x000       ``ID``        RO    31:0 identification                                        0x48534531
-0x004       ``CTRL``      WO    0 ``COMMIT``, 1 ``CLEAR``                                  reads 0
-0x008       ``STATUS``    RO    0 ``COMMIT_BUSY``, 1 ``CORE_READY``                        0
-0x010       ``SEED``      RW    15:0 ``window``, 27:16 ``tol_mid``                         256, 32
-0x014       ``SEARCH``    RW    11:0 ``tol_search``, 27:16 ``margin``                      16, 64
-0x018       ``STEREO``    RW    11:0 ``ywin``, 19:16 ``y_min``                             2048, 3
-0x020       ``GEOM0_0``   RW    11:0 ``B``, 27:16 ``C`` (signed) for case 0, layer 0       see below
-...         ...                 nine registers for case 0 (0x020 to 0x040)
-0x044       ``GEOM1_0``   RW    nine registers for case 1 (0x044 to 0x064)                 see below
-0x070       ``SLOPE0``    RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
-0x074       ``SLOPE1``    RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
-0x078       ``SLOPE2``    RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
-0x080       counters      RO    23:0, in the order ``events``, ``hits_loaded``,            0
-                                ``hits_overflow``, ``hits_invalid``, ``candidates``,
-                                ``candidates_dropped``, ``tracks``, ``clones_dropped``,
-                                ``stereo_excess`` (0x080 to 0x0A0)
-==========  ============  ====  =========================================================  =================
+==========  ===============  ====  =========================================================  =================
+address     name             type  fields                                                     reset
+==========  ===============  ====  =========================================================  =================
+0x000       ``ID``           RO    31:0 identification                                        0x48534531
+0x004       ``CTRL``         WO    0 ``COMMIT``, 1 ``CLEAR``, 2 ``CLEAR_DROPPED`` (eco)       reads 0
+0x008       ``STATUS``       RO    0 ``COMMIT_BUSY``, 1 ``CORE_READY``                        0
+0x010       ``SEED``         RW    15:0 ``window``, 27:16 ``tol_mid``                         256, 32
+0x014       ``SEARCH``       RW    11:0 ``tol_search``, 27:16 ``margin``                      16, 64
+0x018       ``STEREO``       RW    11:0 ``ywin``, 19:16 ``y_min``                             2048, 3
+0x020       ``GEOM0_0``      RW    11:0 ``B``, 27:16 ``C`` (signed) for case 0, layer 0       see below
+...         ...                    nine registers for case 0 (0x020 to 0x040)
+0x044       ``GEOM1_0``      RW    nine registers for case 1 (0x044 to 0x064)                 see below
+0x070       ``SLOPE0``       RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
+0x074       ``SLOPE1``       RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
+0x078       ``SLOPE2``       RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
+0x080       counters         RO    23:0, in the order ``events``, ``hits_loaded``,            0
+                                   ``hits_overflow``, ``hits_invalid``, ``candidates``,
+                                   ``candidates_dropped``, ``tracks``, ``clones_dropped``,
+                                   ``stereo_excess`` (0x080 to 0x0A0)
+0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED`` (eco)                                   0
+==========  ===============  ====  =========================================================  =================
+
+Fields marked (eco) exist from revision eco on. In the base and eco1 revisions 0x0A4 is an unlisted address and CTRL
+bit 2 is ignored.
 
 The geometry register of case ``c`` and predicted layer ``i`` is at ``0x020 + 36*c + 4*i``. Layers ``i = 0, 1, 2``
 are the searched x layers of stations 0, 1 and 2 (x2 layers for case 0, x1 layers for case 1), and ``i = 3..8`` are
@@ -144,12 +148,57 @@ Writing 1 to ``COMMIT`` copies the staged set into the transfer register and sen
 the next event boundary at which it holds no work. ``COMMIT_BUSY`` is 1 from that write until the core has taken the set.
 ``CORE_READY`` is 1 while the core is out of reset and configured.
 
+Load status
+-----------
+
+From revision eco on, ``HITS_DROPPED`` tells the acquisition software that hits were lost because a layer already
+held 128 hits of its event. The core sets the bit in every ``clk`` cycle in which the loader drops a hit for that
+reason, which is every hit that ``hits_overflow`` counts. A hit dropped for an invalid tag does not set it. The bit
+stays set until a write of 1 to ``CLEAR_DROPPED`` clears it, or the core reset does.
+
+A read of ``LOAD_STATUS`` works exactly like a counter read. The register file requests a snapshot, the core copies
+the counters and ``HITS_DROPPED`` together, and the read returns the copied bit with bits 31:1 at 0. A write of 1 to
+``CLEAR_DROPPED`` reaches the core in the command request, like ``CLEAR``. Writing 0 to bit 2 leaves the bit as it is.
+For example, software that reads ``LOAD_STATUS`` as 1 can read ``hits_overflow`` to see how many hits were lost, and
+then write 0x6 to clear both in one command.
+
+The bit and its clear use the existing crossings, so no new handshake is needed. The bit travels in the snapshot
+word, which the core holds while its acknowledge is up and the register file loads only after the synchronized
+acknowledge. The clear travels in the command word, which the register file holds while ``cmd_req`` is up and the
+core reads only after the synchronized request.
+
+=========================================================  ==========================================================
+case                                                       ``HITS_DROPPED`` afterwards
+=========================================================  ==========================================================
+``CLEAR`` alone                                            unchanged (the counters are cleared)
+``CLEAR_DROPPED`` alone                                    0 (the counters are unchanged)
+``CLEAR`` and ``CLEAR_DROPPED`` in one write               0, in the same ``clk`` cycle as the counters, by one
+                                                           command
+``COMMIT`` and ``CLEAR_DROPPED`` in one write              0, and the staged set is committed after the clear
+a drop in the cycle the core takes ``CLEAR_DROPPED``       1 (the set wins)
+the same, with ``CLEAR`` also in the command               1, while ``hits_overflow`` reads 0 (the drop is not
+                                                           counted)
+a drop in any later cycle                                  1
+a drop in the cycle in which the core takes the snapshot   1, seen by the next read (this read returns the old value)
+``rst_n`` alone                                            0
+``presetn`` alone                                          unchanged, so the first read after the reset returns 1 if
+                                                           the bit was set
+=========================================================  ==========================================================
+
 APB transfers
 -------------
 
 Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS`` and the staging
 registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write need the core
-and complete within 20 ``pclk`` cycles.
+and complete within 20 ``pclk`` cycles. From revision eco on, a read of ``LOAD_STATUS`` counts as a counter read and a
+write with ``CLEAR_DROPPED`` as a ``CLEAR`` write, in this rule and in the table below.
+
+The register file takes the core as in reset until its synchronized copy of the core's live flag is high. The core
+raises that flag 16 ``clk`` cycles after its synchronized reset release, so about 18 ``clk`` cycles after ``rst_n``
+ends, and the register file sees it two ``pclk`` cycles later (about 300 ns in all). A core access (a counter read or
+a ``CLEAR`` write) in that time fails like one made during the reset. The flag's synchronizer is not reset by
+``presetn``, so after an APB reset alone a core access goes ahead at once, and the counters and the core's other state
+are those from before that reset.
 
 ==========================================================  ===============================================
 case                                                        outcome
@@ -160,6 +209,8 @@ core reset during a counter read or ``CLEAR``               ``apb_pslverr``, rea
 ``COMMIT`` while the core is in reset                       accepted, the core takes the set as its reload
 transfer held through the APB reset                         completes after the reset ends
 ``COMMIT`` and ``CLEAR`` in one write                       both act, the clear first
+core access in the first ``pclk`` cycle after ``rst_n``     ``apb_pslverr``, read data 0, nothing changes
+core access in the first ``pclk`` cycle after ``presetn``   goes ahead, a read returns the current values
 ==========================================================  ===============================================
 
 Where requests meet

@@ -7,9 +7,9 @@ seeds in the x layers, extends every seed through the other x layers, fits a y l
 one 64-bit word per track out of its east edge. Configuration and counters are on an APB slave. The block is built in
 sky130hd with the kit's 1rw1r SRAM macros and runs at 80 MHz at the slow corner.
 
-This document fixes the function. The reference model (``model/flint_model.py``) implements exactly these rules and
-is the judge of the testbench. Ports and registers are in the interface document, the floorplan and clocking in the
-implementation plan.
+This document fixes the function. The reference model (``model/flint_model.py``) implements exactly these rules, for
+each revision of the block, and is the judge of the testbench. Ports and registers are in the interface document, the
+floorplan and clocking in the implementation plan.
 
 Geometry and data
 -----------------
@@ -119,8 +119,9 @@ layer count reads as +32767 and is never a hit.
 
 The nearest hit of the layer is the probed entry with index below the count that has the smallest ``|x - p|``, the
 lower index winning a tie. It is found if ``|x - p| <= tol``, where ``tol`` is the candidate's search tolerance (the
-configured ``tol_search``). The candidate is accepted as a track when at least two of its three searched layers have a
-found hit, so every track has five or six x hits.
+configured ``tol_search``, doubled for a strongly curved candidate from revision eco1 on, see Revisions). The
+candidate is accepted as a track when at least two of its three searched layers have a found hit, so every track has
+five or six x hits.
 
 A case-1 track is then dropped, as a duplicate of a case-0 track, when either holds:
 
@@ -129,6 +130,37 @@ A case-1 track is then dropped, as a duplicate of a case-0 track, when either ho
 
 Only tracks that survive these rules go on to the projector. A track is near the cut when its tag-0 coordinate (the found tag-0 hit, or else its tag-0 prediction) lies within
 ``margin`` of the cut, both sides included.
+
+Revisions
+---------
+
+The block exists in three revisions. ``base`` is the design frozen at netlist freeze, ``eco1`` adds the wide-curvature
+rule below, and ``eco``, the revision handed over, adds to eco1 a sticky status bit, ``HITS_DROPPED``. The core sets
+that bit whenever it drops a hit past the 128th of its layer (every hit that ``hits_overflow`` counts) and keeps it
+until a clear command or the core reset. Its register and the outcomes of its clear are in the interface document.
+Everything else in this specification holds for all three revisions, and the base revision is unchanged by the later
+two.
+
+From revision eco1 on, a candidate whose curvature ``c = xf + xl - 2*xm`` (exact, as formed in Seeding) has a
+magnitude strictly greater than 32 is searched with twice the configured tolerance:
+
+    ``tol = 2 * tol_search`` when ``|c| > 32``, else ``tol = tol_search``
+
+The bound 32 is a constant of the design (``WIDE_CURVATURE``), not a register. So ``c = 32`` and ``c = -32`` keep
+``tol_search``, while ``c = 33`` and ``c = -33`` get the double. The doubled value replaces ``tol`` in every use that
+the candidate makes of it: the found test in each of its three searched layers, and the case-1 drop rule on tag-0
+entry ``m - 1``. ``tol_mid``, ``margin``, ``window`` and ``ywin`` do not change.
+
+The double is exact. ``tol_search`` is a 12-bit field (at most 4095) and the lane keeps each candidate's tolerance in
+13 bits, so ``2 * 4095 = 8190`` neither wraps nor saturates, and the residual compare is 17 bits wide.
+
+=========================  ==============  ======================  ==============
+``c``                      ``tol_search``  ``tol`` in eco1, eco    ``tol`` in base
+=========================  ==============  ======================  ==============
+-32 to 32                  16              16                      16
+33 or -33                  16              32                      16
+beyond 32 in magnitude     4095            8190                    4095
+=========================  ==============  ======================  ==============
 
 Stereo projection
 -----------------

@@ -17,6 +17,10 @@ COORD_MAX = 32767
 COORD_MIN = -32768
 COUNTER_MASK = (1 << 24) - 1
 
+# revisions after netlist freeze, in build order
+REVISIONS = ("base", "eco1", "eco")
+WIDE_CURVATURE = 32
+
 COUNTER_NAMES = (
     "events",
     "hits_loaded",
@@ -214,6 +218,13 @@ def nearest(layer, prediction):
     return best
 
 
+def search_tolerance(candidate, config, revision):
+    """Tolerance of the found test and the case-1 duplicate rule for one candidate."""
+    if revision != "base" and abs(candidate["c"]) > WIDE_CURVATURE:
+        return 2 * config.tol_search
+    return config.tol_search
+
+
 def predict(candidate, b_const, c_const):
     a, b, c = candidate["a"], candidate["b"], candidate["c"]
     return saturate16(a + ((b_const * b + c_const * c) >> 9))
@@ -343,7 +354,9 @@ def check_sent(tracks, sent_words):
 
 # one event
 
-def process_event(event, config):
+def process_event(event, config, revision="base"):
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     layers = [event.coords(tag) for tag in X_TAGS]
     n0 = len(layers[0])
     m = n0 >> 1
@@ -366,9 +379,9 @@ def process_event(event, config):
     tracks = []
     duplicates = 0
     excess = 0
-    tol = config.tol_search
     for candidate in formed:
         case = candidate["case"]
+        tol = search_tolerance(candidate, config, revision)
         indices = [0] * 6
         for j, index in zip(CASE_SEED_LAYERS[case], candidate["seeds"]):
             indices[j] = index
@@ -433,14 +446,17 @@ def config_schedule(writes, base=None):
     return schedule
 
 
-def run(words, writes=()):
+def run(words, writes=(), revision="base"):
     """Whole case: per-event results and the final counters."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     events, counters = split_events(words)
+    overflowed = counters["hits_overflow"] > 0
     schedule = config_schedule(writes)
     results = []
     for event in events:
         config = [c for first, c in schedule if first <= event.number][-1]
-        result = process_event(event, config)
+        result = process_event(event, config, revision)
         results.append(result)
         counters["candidates"] += result.candidates
         counters["candidates_dropped"] += result.candidates_dropped
@@ -448,6 +464,10 @@ def run(words, writes=()):
         counters["clones_dropped"] += result.clones_dropped
         counters["stereo_excess"] += result.stereo_excess
     counters = {name: value & COUNTER_MASK for name, value in counters.items()}
+
+    # The model never clears the sticky bit, so it is set by any overflow, also one that wrapped the counter.
+    if revision == "eco":
+        counters["hits_dropped"] = int(overflowed)
     return results, counters
 
 
@@ -492,9 +512,10 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Run the reference model on a hit vector file.")
     parser.add_argument("hits", help="NAME.hits.hex")
     parser.add_argument("--config", help="NAME.config.hex")
+    parser.add_argument("--revision", choices=REVISIONS, default="base", help="design revision (default base)")
     args = parser.parse_args(argv)
     writes = read_config(args.config) if args.config else []
-    results, counters = run(read_hex(args.hits), writes)
+    results, counters = run(read_hex(args.hits), writes, args.revision)
     for result in results:
         print(f"event {result.number}: cut {result.cut} candidates {result.case_candidates[0]}+"
               f"{result.case_candidates[1]} dropped {result.candidates_dropped} tracks {len(result.tracks)} "
@@ -504,6 +525,8 @@ def main(argv=None):
                   f"y {track.y_bin}/{track.y_peak}")
     for name in COUNTER_NAMES:
         print(f"{name} {counters[name]}")
+    if "hits_dropped" in counters:
+        print(f"hits_dropped {counters['hits_dropped']}")
     return 0
 
 

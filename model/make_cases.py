@@ -91,9 +91,12 @@ def write_hex(path, words, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(name, description, events, groups=(), summary=None):
-    """events: lists of hit words; groups: (first event, [(address, value)]) applied before that event."""
-    words = [w for event in events for w in event]
+# Expected words and counters of each revision. The eco1 files hold ECO 1's tolerance rule and serve the eco
+# revision as well, because ECO 2 changes no output word and no counter.
+EXPECT_SUFFIX = {"base": "", "eco1": ".eco1"}
+
+
+def case_writes(groups):
     config_words = []
     writes = []
     for first, pairs in groups:
@@ -101,14 +104,34 @@ def write_case(name, description, events, groups=(), summary=None):
             config_words.append(first << 48 | address << 32 | value)
             writes.append((first, address, value))
         config_words.append(first << 48 | model.ADDR_CTRL << 32 | 1)
-    results, counters = model.run(words, writes)
+    return config_words, writes
+
+
+def write_case(name, description, events, groups=(), summary=None, revisions=("base", "eco1")):
+    """events: lists of hit words; groups: (first event, [(address, value)]) applied before that event.
+
+    Returns the results and counters of the first revision listed."""
+    words = [w for event in events for w in event]
+    config_words, writes = case_writes(groups)
     write_hex(CASES_DIR / f"{name}.hits.hex", words, 10)
     write_hex(CASES_DIR / f"{name}.config.hex", config_words, 16)
-    write_hex(CASES_DIR / f"{name}.expect.hex", model.expect_words(results), 18)
-    write_hex(CASES_DIR / f"{name}.counters.hex", [counters[n] for n in model.COUNTER_NAMES], 6)
+    outcome = {}
+    for revision in revisions:
+        results, counters = model.run(words, writes, revision=revision)
+        suffix = EXPECT_SUFFIX[revision]
+        write_hex(CASES_DIR / f"{name}{suffix}.expect.hex", model.expect_words(results), 18)
+        write_hex(CASES_DIR / f"{name}{suffix}.counters.hex", [counters[n] for n in model.COUNTER_NAMES], 6)
+        outcome[revision] = (results, counters)
+    results, counters = outcome[revisions[0]]
     if summary is not None:
         summary.append((name, description, results, counters, len(words)))
     return results, counters
+
+
+def run_case_words(events, groups=(), revision="base"):
+    """The model's results for a case without writing it."""
+    _, writes = case_writes(groups)
+    return model.run([w for event in events for w in event], writes, revision=revision)
 
 
 # workload
@@ -356,16 +379,19 @@ def case_projector_load(summary):
             builder.track(a, rng.randint(-100, 100), rng.randint(-16, 16), rng.randint(-12, 12))
         events.append(builder.words())
     description = "three events of 90 accepted tracks each, more than the projector takes per event"
-    base, _ = write_case("projector_load", description, events, summary=summary)
+    write_case("projector_load", description, events, summary=summary)
 
     # A commit under traffic replays these hits on a second set, which must change the result of every event
     retuned = model.Config(window=80, tol_mid=20, tol_search=8, margin=40, ywin=800, y_min=4)
     description = "projector_load's hits on a second set, which changes the tracks and the trailer of every event"
-    results, _ = write_case("projector_retuned", description, events, groups=[(0, retuned.registers()[:3])],
-                            summary=summary)
-    for old, new in zip(base, results):
-        if old.trailer == new.trailer or {t.word for t in old.tracks} == {t.word for t in new.tracks}:
-            raise SystemExit(f"projector_retuned: event {old.number} gives the same result on both sets")
+    write_case("projector_retuned", description, events, groups=[(0, retuned.registers()[:3])], summary=summary)
+    for revision in ("base", "eco1"):
+        old_results, _ = run_case_words(events, revision=revision)
+        new_results, _ = run_case_words(events, [(0, retuned.registers()[:3])], revision=revision)
+        for old, new in zip(old_results, new_results):
+            if old.trailer == new.trailer or {t.word for t in old.tracks} == {t.word for t in new.tracks}:
+                raise SystemExit(f"projector_retuned: event {old.number} gives the same result on both sets "
+                                 f"({revision})")
 
 
 def case_config_change(summary):
@@ -572,6 +598,198 @@ def case_search_edges(summary):
             raise SystemExit(f"search_edges: event {result.number} does not find its 32 tracks with six hits")
 
 
+# ECO 1: wide curvature doubles the search tolerance
+
+def seeded_track(builder, case, a, b, c, offsets, config):
+    """Seed hits of one case with curvature exactly c, and a hit in each searched layer at its offset from the
+    case's prediction (None leaves the layer empty). Returns the case's predictions."""
+    if (c - b) % 2:
+        raise SystemExit(f"seeded_track: b = {b} and c = {c} differ in parity")
+    seeds = ((c + 2 * a - b) // 2, a, (c + 2 * a + b) // 2)
+    seed_tags = X1_TAGS if case == 0 else X2_TAGS
+    searched_tags = X2_TAGS if case == 0 else X1_TAGS
+    for tag, x in zip(seed_tags, seeds):
+        builder.add(tag, x)
+    candidate = {"a": seeds[1], "b": seeds[2] - seeds[0], "c": seeds[0] + seeds[2] - 2 * seeds[1]}
+    predictions = []
+    for i, tag in enumerate(searched_tags):
+        p = model.predict(candidate, *config.geometry[case][i])
+        predictions.append(p)
+        if offsets[i] is not None:
+            builder.add(tag, p + offsets[i])
+    return predictions
+
+
+def fill_cut(builder, cut, high):
+    """Tag-0 hits from cut on, so that entry m of the tag-0 layer is the hit at cut."""
+    below = sum(1 for x in builder.hits[0] if x < cut)
+    above = len(builder.hits[0]) - below
+    builder.add(0, cut)
+    for k in range(below - above - 1):
+        builder.add(0, high + 40 * k)
+
+
+def track_words(result):
+    return sorted(t.word for t in result.tracks)
+
+
+def case_eco1_curvature(summary):
+    rng = random.Random(1101)
+    events = []
+
+    # Curvature 32 and 33 of both signs, with searched hits at tol, tol + 1, 2*tol and 2*tol + 1 from the
+    # prediction. The first two patterns give a track only under the double, the third never does, and the last one
+    # gives a track on both, with its third layer found only under the double.
+    near = model.Config(tol_search=21)
+    tol = near.tol_search
+    templates = ((0, 2 * tol, None), (None, -2 * tol, tol + 1), (0, 2 * tol + 1, None), (tol, -tol, -tol - 1))
+    builder = EventBuilder()
+    for case, start in ((0, -31000), (1, 2000)):
+        k = 0
+        for c in (32, 33, -32, -33):
+            for offsets in templates:
+                b = rng.randint(-60, 60) * 2 + c % 2
+                seeded_track(builder, case, start + 1500 * k, b, c, offsets, near)
+                k += 1
+    fill_cut(builder, 0, 30000)
+    events.append(builder.words())
+
+    # The largest tolerance, 4095, doubled to 8190: two case-0 tracks an event, far apart
+    wide = model.Config(tol_search=4095)
+    tol = wide.tol_search
+    pairs = (
+        ((33, (0, -2 * tol, None)), (-33, (0, 2 * tol, None))),
+        ((32, (0, -2 * tol, None)), (-32, (0, 2 * tol, None))),
+        ((33, (0, -2 * tol - 1, None)), (-33, (0, 2 * tol + 1, None))),
+        ((-33, (0, tol, -tol - 1)), (32, (0, tol, -tol - 1))),
+    )
+    for pair in pairs:
+        builder = EventBuilder()
+        for a, (c, offsets) in zip((-16000, 16000), pair):
+            seeded_track(builder, 0, a, rng.randint(-40, 40) * 2 + c % 2, c, offsets, wide)
+        fill_cut(builder, 30000, 31000)
+        events.append(builder.words())
+
+    groups = [(0, near.registers()[1:2]), (1, wide.registers()[1:2])]
+    results, _ = write_case("eco1_curvature", "curvature 32 and 33 of both signs, searched hits at tol, 2*tol and "
+                            "one past each (tol_search 21, then 4095)", events, groups=groups, summary=summary,
+                            revisions=("eco1",))
+    base, _ = run_case_words(events, groups)
+
+    # expected tracks under the double and without it
+    wanted = ((16, 8), (2, 0), (0, 0), (0, 0), (2, 2))
+    for number, (new, old) in enumerate(wanted):
+        if (len(results[number].tracks), len(base[number].tracks)) != (new, old):
+            raise SystemExit(f"eco1_curvature: event {number} has {len(results[number].tracks)} tracks with ECO 1 "
+                             f"and {len(base[number].tracks)} without, not {new} and {old}")
+    if track_words(results[4]) == track_words(base[4]):
+        raise SystemExit("eco1_curvature: event 4 gives the same words with and without ECO 1")
+
+
+def case_eco1_duplicate(summary):
+    rng = random.Random(1102)
+    config = model.Config(tol_search=21, margin=200)
+    tol = config.tol_search
+    events = []
+
+    # One case-1 track an event with its searched hits on its predictions, and tag-0 entry m - 1 at the given
+    # distance below the tag-0 prediction. Where the track has its own tag-0 hit, that hit is entry m and the second
+    # drop rule decides. Without it, entry m lies 100 above, so entry m - 1 is the nearest tag-0 hit and the first
+    # rule decides. Eight tag-8 hits ahead of the track's keep case 0 from seeding off entry m - 1.
+    plans = ((-33, 2 * tol, True), (33, tol + 1, True), (-32, 2 * tol, True), (33, 2 * tol + 1, True),
+             (33, 2 * tol, False), (-32, tol + 1, False))
+    for c, distance, own_hit in plans:
+        builder = EventBuilder()
+        b = rng.randint(-20, 20) * 2 + c % 2
+        p0, _, p4 = seeded_track(builder, 1, 0, b, c, (0 if own_hit else None, 0, 0), config)
+        builder.add(0, -25000)
+        builder.add(0, p0 - distance)
+        builder.add(0, p0 if own_hit else p0 + 100)
+        builder.add(0, 25000)
+        for k in range(8):
+            builder.add(8, p4 - 200 + 8 * k)
+        events.append(builder.words())
+
+    groups = [(0, config.registers()[1:2])]
+    description = ("case-1 drop rules with a doubled tolerance: tag-0 entry m - 1 at tol + 1, 2*tol and 2*tol + 1 "
+                   "from the prediction (tol_search 21, margin 200)")
+    results, _ = write_case("eco1_duplicate", description, events, groups=groups, summary=summary,
+                            revisions=("eco1",))
+    base, _ = run_case_words(events, groups)
+    for number, (c, distance, own_hit) in enumerate(plans):
+        doubled = abs(c) > model.WIDE_CURVATURE and distance <= 2 * tol
+        new = [t.case for t in results[number].tracks]
+        old = [t.case for t in base[number].tracks]
+        if old != [1] or new != ([] if doubled else [1]) or results[number].case1_duplicates != int(doubled):
+            raise SystemExit(f"eco1_duplicate: event {number} gives case-1 tracks {new} with ECO 1 and {old} without")
+
+
+# ECO 2: sticky status bit of hits dropped for overflow
+
+def case_eco2_drops(summary):
+    rng = random.Random(1201)
+    events = []
+
+    # invalid tags and a stereo layer of exactly 128 hits: nothing dropped for overflow
+    builder = EventBuilder()
+    quiet_tracks(builder, rng, (-9000, 2000, 14000))
+    builder.noise(rng, (5,), 128 - len(builder.hits[5]), -30000, 30000)
+    for position, tag in ((3, 12), (50, 13), (120, 14), (200, 14)):
+        builder.insert(position, tag, rng.randint(-100, 100))
+    events.append(builder.words())
+
+    # tag 10 passes 128 hits in mid-event, with other stereo words before and after the first drop
+    builder = EventBuilder()
+    quiet_tracks(builder, rng, (-15000, -4000, 7000, 21000))
+    builder.noise(rng, (10,), 150 - len(builder.hits[10]), -30000, 30000)
+    builder.noise(rng, (1, 2, 5, 6, 9), 60, -30000, 30000)
+    events.append(builder.words())
+
+    # 128 tag-10 hits, then 32 more that are dropped one at a time, then the end marker
+    builder = EventBuilder()
+    builder.noise(rng, (10,), 160, -30000, 30000)
+    events.append(builder.words(end_marker=True))
+
+    # traffic without drops
+    for number in range(2):
+        builder = EventBuilder()
+        quiet_tracks(builder, rng, [rng.randint(-28000, 28000) for k in range(5)])
+        builder.noise(rng, model.STEREO_TAGS, 20, -30000, 30000)
+        events.append(builder.words())
+
+    # the last word is the 129th tag-10 hit, dropped
+    builder = EventBuilder()
+    quiet_tracks(builder, rng, (-6000, 6000))
+    builder.noise(rng, (10,), 128 - len(builder.hits[10]), -30000, 30000)
+    builder.add(10, 32000)
+    events.append(builder.words())
+
+    description = "hits dropped for overflow: none with invalid tags, in mid-event, one at a time, on the last word"
+    write_case("eco2_drops", description, events, summary=summary, revisions=("eco1",))
+    for number, event in enumerate(events):
+        results, counters = model.run(event, revision="eco")
+        dropped = int(number in (1, 2, 5))
+        if counters["hits_dropped"] != dropped or (counters["hits_overflow"] > 0) != dropped:
+            raise SystemExit(f"eco2_drops: event {number} has hits_dropped {counters['hits_dropped']}")
+        if model.expect_words(results) != model.expect_words(model.run(event, revision="eco1")[0]):
+            raise SystemExit(f"eco2_drops: event {number} gives other words in the eco revision than in eco1")
+    tags = [(w >> 32) & 0xF for w in events[1]]
+    first_drop = [i for i in range(len(tags)) if tags[:i + 1].count(tags[i]) == 129 and tags[i] < 12][0]
+    if len(tags) - first_drop < 60:
+        raise SystemExit("eco2_drops: too few words follow the first drop of event 1")
+    if events[2][128] >> 32 & 0xF != 10 or events[2][127] >> 32 & 0xF != 10 or len(events[2]) != 161:
+        raise SystemExit("eco2_drops: event 2 is not 160 tag-10 hits and an end marker")
+    if events[5][-1] >> 32 & 0x1F != 0x1A:
+        raise SystemExit("eco2_drops: the last word of event 5 is not a tag-10 hit")
+
+
+def write_manifest(file_name, summary):
+    manifest = [HEADER.replace("//", "#")]
+    for name, description, results, counters, count in summary:
+        manifest.append(f"{name} {description}")
+    (CASES_DIR / file_name).write_text("\n".join(manifest) + "\n")
+
+
 def main():
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     summary = []
@@ -588,12 +806,19 @@ def main():
     case_near_cut_full(summary)
     case_stereo_free(summary)
     case_search_edges(summary)
-    manifest = [HEADER.replace("//", "#")]
-    for name, description, results, counters, count in summary:
-        manifest.append(f"{name} {description}")
-    (CASES_DIR / "manifest.txt").write_text("\n".join(manifest) + "\n")
+    write_manifest("manifest.txt", summary)
+
+    eco1_summary = []
+    case_eco1_curvature(eco1_summary)
+    case_eco1_duplicate(eco1_summary)
+    write_manifest("manifest_eco1.txt", eco1_summary)
+
+    eco2_summary = []
+    case_eco2_drops(eco2_summary)
+    write_manifest("manifest_eco2.txt", eco2_summary)
+
     if "-v" in sys.argv:
-        for name, description, results, counters, count in summary:
+        for name, description, results, counters, count in summary + eco1_summary + eco2_summary:
             print(f"{name}: {count} words, {len(results)} events")
             for r in results:
                 print(f"  event {r.number}: cut {r.cut} candidates {r.case_candidates} dropped "

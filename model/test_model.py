@@ -158,6 +158,120 @@ def test_config_from_event(tmp_path):
     assert [len(r.tracks) for r in results] == [1, 1, 0]
 
 
+# wide curvature
+
+def curved_event(c, offset):
+    """A case-0 seed of curvature c whose three x2 hits lie at offset from their predictions."""
+    xf = -100
+    xl = 100 + c % 2
+    xm = (xf + xl - c) // 2
+    candidate = {"a": xm, "b": xl - xf, "c": c}
+    assert xf + xl - 2 * xm == c
+    hits = [(0, xf), (0, 5000), (4, xm), (8, xl)]
+    for i, tag in enumerate((3, 7, 11)):
+        hits.append((tag, model.predict(candidate, *model.DEFAULT_GEOMETRY[0][i]) + offset))
+    return event_words(hits)
+
+
+def tracks_found(c, offset, revision, tol_search=16):
+    writes = [(0, model.ADDR_SEARCH, tol_search | 64 << 16)]
+    results, _ = model.run(curved_event(c, offset), writes, revision)
+    assert results[0].case_candidates == (1, 0)
+    return len(results[0].tracks)
+
+
+def test_wide_curvature_rule():
+    config = model.Config(tol_search=4095)
+    for c in (32, -32, 0):
+        assert model.search_tolerance({"c": c}, config, "eco1") == 4095
+    for c in (33, -33, 131070):
+        assert model.search_tolerance({"c": c}, config, "eco1") == 8190
+        assert model.search_tolerance({"c": c}, config, "eco") == 8190
+        assert model.search_tolerance({"c": c}, config, "base") == 4095
+
+
+@pytest.mark.parametrize("c", [32, -32, 33, -33])
+def test_wide_curvature_found_test(c):
+    wide = abs(c) > 32
+
+    # default tol_search of 16: 17 away is found only with the double, 33 away never
+    assert tracks_found(c, -17, "base") == 0
+    assert tracks_found(c, -17, "eco1") == int(wide)
+    assert tracks_found(c, -17, "eco") == int(wide)
+    assert tracks_found(c, 32, "eco1") == int(wide)
+    assert tracks_found(c, -33, "eco1") == 0
+    assert tracks_found(c, 16, "base") == 1
+    assert tracks_found(c, 16, "eco1") == 1
+
+
+@pytest.mark.parametrize("c", [32, 33, -33])
+def test_doubled_tolerance_does_not_wrap(c):
+    wide = abs(c) > 32
+    assert tracks_found(c, -4095, "base", 4095) == 1
+    assert tracks_found(c, -4096, "base", 4095) == 0
+    assert tracks_found(c, -4096, "eco1", 4095) == int(wide)
+    assert tracks_found(c, -8190, "eco1", 4095) == int(wide)
+    assert tracks_found(c, -8191, "eco1", 4095) == 0
+
+
+def test_case1_duplicate_rule_takes_the_doubled_tolerance():
+    # case-1 seed -100, -17, 100: c = 34, its tag-0 prediction p0 is -110
+    candidate = {"a": -17, "b": 200, "c": 34}
+    p0 = model.predict(candidate, *model.DEFAULT_GEOMETRY[1][0])
+    p2 = model.predict(candidate, *model.DEFAULT_GEOMETRY[1][1])
+    p4 = model.predict(candidate, *model.DEFAULT_GEOMETRY[1][2])
+    assert p0 == -110
+
+    # tag-0 entry m - 1 = 0 lies 20 from p0, the found entry 1 (the cut) lies 5 from it
+    hits = [(3, -100), (7, -17), (11, 100), (0, p0 - 20), (0, p0 + 5), (4, p2), (8, p4)]
+    for revision, duplicates in (("base", 0), ("eco1", 1), ("eco", 1)):
+        result = model.run(event_words(hits), revision=revision)[0][0]
+        assert result.case1_duplicates == duplicates
+        assert [t.case for t in result.tracks].count(1) == 1 - duplicates
+
+
+def test_hits_dropped_in_eco_counters():
+    overflow = [model.hit_word(0, 4, k, 0) for k in range(129)] + [model.hit_word(1, 15, 0)]
+    invalid = [model.hit_word(0, 12, 0), model.hit_word(1, 15, 0)]
+    assert model.run(overflow, revision="eco")[1]["hits_dropped"] == 1
+    assert model.run(invalid, revision="eco")[1]["hits_dropped"] == 0
+    assert "hits_dropped" not in model.run(overflow, revision="eco1")[1]
+    assert "hits_dropped" not in model.run(overflow)[1]
+    with pytest.raises(ValueError):
+        model.run(overflow, revision="eco2")
+
+
+def test_revision_on_the_command_line(tmp_path, capsys):
+    words = curved_event(33, -17)
+    path = tmp_path / "curved.hits.hex"
+    path.write_text("".join(f"{w:x}\n" for w in [len(words)] + words))
+    model.main([str(path)])
+    assert "tracks 0" in capsys.readouterr().out
+    model.main([str(path), "--revision", "eco"])
+    out = capsys.readouterr().out
+    assert "tracks 1" in out and "hits_dropped 0" in out
+
+
+def test_base_revision_unchanged(monkeypatch):
+    # the default is base, and base gives what eco1 gives with no candidate ever wide
+    words = model.read_hex(COMMITTED_CASES / "workload.hits.hex")
+    writes = model.read_config(COMMITTED_CASES / "workload.config.hex")
+    base = model.run(words, writes, "base")
+    assert base == model.run(words, writes)
+    assert list(base[1]) == list(model.COUNTER_NAMES)
+    monkeypatch.setattr(model, "WIDE_CURVATURE", 1 << 20)
+    assert model.run(words, writes, "eco1") == base
+
+
+def committed_runs():
+    """Every committed case with each revision that it has expected files for."""
+    for path in sorted(COMMITTED_CASES.glob("*.hits.hex")):
+        name = path.name.removesuffix(".hits.hex")
+        for revision, suffix in make_cases.EXPECT_SUFFIX.items():
+            if (COMMITTED_CASES / f"{name}{suffix}.expect.hex").exists():
+                yield path, name, revision, suffix
+
+
 def test_cases_regenerate_byte_for_byte(tmp_path, monkeypatch):
     monkeypatch.setattr(make_cases, "CASES_DIR", tmp_path)
     monkeypatch.setattr(sys, "argv", ["make_cases.py"])
@@ -169,12 +283,14 @@ def test_cases_regenerate_byte_for_byte(tmp_path, monkeypatch):
 
 
 def test_committed_cases_pass_their_own_checks():
-    for path in sorted(COMMITTED_CASES.glob("*.hits.hex")):
-        name = path.name.removesuffix(".hits.hex")
+    runs = list(committed_runs())
+    assert {revision for _, _, revision, _ in runs} == {"base", "eco1"}
+    for path, name, revision, suffix in runs:
         writes = model.read_config(COMMITTED_CASES / f"{name}.config.hex")
-        results, counters = model.run(model.read_hex(path), writes)
-        assert model.read_hex(COMMITTED_CASES / f"{name}.expect.hex") == model.expect_words(results)
-        assert model.read_hex(COMMITTED_CASES / f"{name}.counters.hex") == [counters[n] for n in model.COUNTER_NAMES]
+        results, counters = model.run(model.read_hex(path), writes, revision)
+        assert model.read_hex(COMMITTED_CASES / f"{name}{suffix}.expect.hex") == model.expect_words(results)
+        assert model.read_hex(COMMITTED_CASES / f"{name}{suffix}.counters.hex") == \
+            [counters[n] for n in model.COUNTER_NAMES]
         for result in results:
             assert model.check_sent(result.tracks, [t.word for t in result.sent]) == []
             if name != "near_cut_full":
