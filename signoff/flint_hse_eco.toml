@@ -11,6 +11,8 @@ gds = "build/flint_hse_eco/6_final.gds"
 [frozen]
 start = "build/flint_hse_eco1/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_regs_sdfxtp_1_*", "u_apb_regs.command*1]$_DFFE_PP_", "u_core_ctrl.hits_dropped$_DFFE_PN0P_",
+          "u_core_ctrl.snapshot_dropped$_DFF_P_"]
 reason = "ECO 2 adds the sticky status bit and its path through the snapshot and command words: ports, pins, outline and the clock tree stay as in the ECO 1 revision, except for the new flops on existing clock leaves"
 
 [[goal]]
