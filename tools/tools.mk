@@ -76,3 +76,74 @@ EQUIV_FINAL_DIR = $(B)/equiv_final
 equiv-final: $(EQUIV_FINAL_DIR)/pass
 $(EQUIV_FINAL_DIR)/pass: $(B)/6_final_func.v $(B)/1_synth.v $(RTL_FILES) $(SRAM_LIBS)
 	$(call EQUIV_PROOF,$(EQUIV_FINAL_DIR),$(B)/6_final_func.v)
+
+# Equivalence of a mutant with the RTL, for a survivor of the mutant check that no stimulus can show:
+#   make mutant-proof PATCH=tests/mutants/NN.patch [MUTANT_TOP=module]
+# The patch goes onto a copy of rtl/, which is synthesized with every register kept. The netlist is then proved
+# against the copy's own reference, as above, and against the reference of the unchanged RTL from reset, with the
+# scan enable low. Only the two passes together prove the mutant equal to the RTL. Registers without a reset power up
+# alike in both designs unless the reference leaves values open, since the checker refuses that setting beside them.
+# A module below the top is proved with all its inputs free, which covers every use of it.
+MUTANT_TOP ?= $(TOP)
+MUTANT_BUDGET ?= 1800
+MUTANT_DIR = $(BUILD_DIR)/mutants/$(basename $(notdir $(PATCH)))
+MUTANT_SOURCES := rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MUTANT_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
+MUTANT_AT_TOP = $(filter $(TOP),$(MUTANT_TOP))
+
+# $(call MUTANT_JOB,REFERENCE,MODE,JOB) proves in/net.v against in/REFERENCE.v
+define MUTANT_JOB
+{ echo "input_paths:"; \
+  echo "  - ['in/$(1).v', 'in/$(1).v.boxes']"; \
+  echo "  - ['in/net.v', 'in/$(1).v.boxes']"; \
+  echo "verilog_design1_top: '$(MUTANT_TOP)'"; \
+  echo "verilog_design2_top: '$(MUTANT_TOP)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(addprefix 'in/,$(addsuffix ',$(notdir $(MUTANT_LIBS)))))]"; \
+  echo "mode: $(2)"; \
+  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(MUTANT_DIR)/$(1).findings; then \
+      echo "golden_x: dont_care"; \
+  else \
+      echo "golden_x: free"; \
+      $(if $(filter reset,$(2)),echo "unset_registers: coupled";) \
+  fi; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(if $(MUTANT_AT_TOP),'clk'$(comma) 'pclk','clk')]"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0$(if $(MUTANT_AT_TOP),$(comma) test_mode: 0)}"; \
+  echo "reset: {rst_n: 0$(if $(MUTANT_AT_TOP),$(comma) presetn: 0)}"; \
+  echo "reset_cycles: 4"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: $(MUTANT_BUDGET)"; \
+  echo "threads: $(THREADS)"; \
+  echo "report_json: '$(3).json'"; } > $(MUTANT_DIR)/$(3).yaml
+endef
+
+.PHONY: mutant-proof
+mutant-proof: $(SRAM_LIBS)
+	test -f "$(PATCH)"
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
+	cp -r rtl $(MUTANT_DIR)/src/
+	patch -s -d $(MUTANT_DIR)/src -p1 < $(PATCH)
+	$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/rtl.findings \
+	    -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
+	$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/mutant.findings \
+	    -o $(MUTANT_DIR)/in/mutant.v $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%) > $(MUTANT_DIR)/mutant.log 2>&1
+	{ echo "set_thread_count $(THREADS)"; \
+	  for lib in $(MUTANT_LIBS); do echo "read_liberty $$lib"; done; \
+	  echo "set_design_rules -same_polarity"; \
+	  echo "set_register_policy keep"; \
+	  echo "set_keep_registers"; \
+	  echo "set_clock_gating -off"; \
+	  echo "read_rtl -top $(MUTANT_TOP) $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%)"; \
+	  echo "synthesize -provable -stages $(MUTANT_DIR)/in/stages"; \
+	  echo "write_netlist $(MUTANT_DIR)/in/net.v"; } > $(MUTANT_DIR)/synth.tcl
+	gatesyn $(MUTANT_DIR)/synth.tcl > $(MUTANT_DIR)/synth.log 2>&1
+	cp $(MUTANT_LIBS) $(MUTANT_DIR)/in/
+	$(call MUTANT_JOB,mutant,replace,against_mutant)
+	$(call MUTANT_JOB,rtl,reset,against_rtl)
+	cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_mutant.yaml > against_mutant.log 2>&1 || \
+	    { grep -h 'Verdict' against_mutant.log; false; }
+	cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_rtl.yaml > against_rtl.log 2>&1 || \
+	    { grep -h 'Verdict' against_rtl.log; false; }
+	grep -h 'Verdict' $(MUTANT_DIR)/against_mutant.log $(MUTANT_DIR)/against_rtl.log
