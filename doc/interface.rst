@@ -97,7 +97,9 @@ Registers
 ---------
 
 Every register is 32 bits wide at a word address. Unused bits read as 0. An address that is not listed reads as 0
-and ignores writes, without an error. Constants are signed two's complement where marked.
+and ignores writes, without an error. A write to a read-only register (``ID``, ``STATUS``, the counters and
+``LOAD_STATUS``) is ignored in the same way and completes in the access phase's first cycle. Constants are signed two's
+complement where marked.
 
 ==========  ===============  ====  =========================================================  =================
 address     name             type  fields                                                     reset
@@ -114,15 +116,19 @@ address     name             type  fields                                       
 0x070       ``SLOPE0``       RW    11:0 ``K0``, 27:16 ``K1`` (signed)                         38, -38
 0x074       ``SLOPE1``       RW    11:0 ``K2``, 27:16 ``K3`` (signed)                         35, -35
 0x078       ``SLOPE2``       RW    11:0 ``K4``, 27:16 ``K5`` (signed)                         32, -32
-0x080       counters         RO    23:0, in the order ``events``, ``hits_loaded``,            0
+0x080       counters         RO    23:0, in the order ``events``, ``hits_loaded``,            0 (``rst_n``)
                                    ``hits_overflow``, ``hits_invalid``, ``candidates``,
                                    ``candidates_dropped``, ``tracks``, ``clones_dropped``,
                                    ``stereo_excess`` (0x080 to 0x0A0)
-0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED`` (eco)                                   0
+0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED`` (eco)                                   0 (``rst_n``)
 ==========  ===============  ====  =========================================================  =================
 
 Fields marked (eco) exist from revision eco on. In the base and eco1 revisions 0x0A4 is an unlisted address and CTRL
 bit 2 is ignored.
+
+The counters and ``LOAD_STATUS`` are kept in the core, so only ``rst_n`` returns them to 0 and ``presetn`` leaves
+them. In ``STATUS``, ``COMMIT_BUSY`` returns to 0 with ``presetn`` and ``CORE_READY`` with ``rst_n``. The other
+registers are reset by ``presetn``.
 
 The geometry register of case ``c`` and predicted layer ``i`` is at ``0x020 + 36*c + 4*i``. Layers ``i = 0, 1, 2``
 are the searched x layers of stations 0, 1 and 2 (x2 layers for case 0, x1 layers for case 1), and ``i = 3..8`` are
@@ -159,8 +165,10 @@ stays set until a write of 1 to ``CLEAR_DROPPED`` clears it, or the core reset d
 A read of ``LOAD_STATUS`` works exactly like a counter read. The register file requests a snapshot, the core copies
 the counters and ``HITS_DROPPED`` together, and the read returns the copied bit with bits 31:1 at 0. A write of 1 to
 ``CLEAR_DROPPED`` reaches the core in the command request, like ``CLEAR``. Writing 0 to bit 2 leaves the bit as it is.
-For example, software that reads ``LOAD_STATUS`` as 1 can read ``hits_overflow`` to see how many hits were lost, and
-then write 0x6 to clear both in one command.
+For example, software that reads ``LOAD_STATUS`` as 1 first writes 0x4 (``CLEAR_DROPPED``), then reads
+``hits_overflow`` and subtracts its previous reading modulo 2^24 to learn how many hits were lost. A drop after the
+clear sets the bit again, so the next poll sees it. Writing 0x6 instead clears both in one command, but it discards
+the drops between the last counter read and the clear.
 
 The bit and its clear use the existing crossings, so no new handshake is needed. The bit travels in the snapshot
 word, which the core holds while its acknowledge is up and the register file loads only after the synchronized
@@ -185,6 +193,29 @@ a drop in the cycle in which the core takes the snapshot   1, seen by the next r
                                                            the bit was set
 =========================================================  ==========================================================
 
+The rows on a drop that meets a clear or a snapshot name a cycle inside the core, which the ports fix to within one
+``clk`` edge. A dropped hit sets ``HITS_DROPPED`` (and counts in ``hits_overflow``) at the third ``clk`` edge after the
+edge at which its word moved on the hit port, when the loader takes the word at once, that is when it owns the
+word's half and holds no earlier word. A word that waits inside the block is later by the cycles it waits. The core
+takes a clear or a snapshot in the ``clk`` cycle that begins at the second or third ``clk`` edge after the transfer's
+first access edge (the ``pclk`` edge at which ``apb_psel`` and ``apb_penable`` are first both high), and the clear or
+the copy acts at the edge that ends that cycle. This holds when the previous transfer that used the same handshake
+completed at least three ``pclk`` cycles before this one's setup edge, since otherwise the request waits for that
+handshake to end. Numbering the ``clk`` edges so that edge 0 is the last one at or before the
+first access edge, a single dropped word gives:
+
+===============================  ======================  ======================  ======================
+word moved at ``clk`` edge       ``HITS_DROPPED`` after  ``LOAD_STATUS`` read    ``hits_overflow``
+                                 ``CLEAR_DROPPED``       (bit 0 before)          after ``CLEAR``
+===============================  ======================  ======================  ======================
+-1 or earlier                    0                       1                       0
+0                                0 or 1                  0 or 1                  0
+1                                1                       0, 1 in the next read   0 or 1
+2 or later                       1                       0, 1 in the next read   1
+===============================  ======================  ======================  ======================
+
+A counter read sees the drop in ``hits_overflow`` as the ``LOAD_STATUS`` column shows.
+
 APB transfers
 -------------
 
@@ -200,18 +231,43 @@ a ``CLEAR`` write) in that time fails like one made during the reset. The flag's
 ``presetn``, so after an APB reset alone a core access goes ahead at once, and the counters and the core's other state
 are those from before that reset.
 
-==========================================================  ===============================================
+A core reset reaches the register file only through that synchronizer. The core's acknowledge comes through another
+one of the same depth. Both sample their inputs at the same ``pclk`` edge, two edges before ``apb_pready`` rises, and
+the register file checks the live flag first. A core reset that starts within the last three ``pclk`` cycles before the
+edge at which a core access completes (``apb_psel``, ``apb_penable`` and ``apb_pready`` high) can therefore come after
+the acknowledge has been seen. The access may then complete without ``apb_pslverr``: a read returns the values the
+core copied before the reset, and a clear has acted before it. Inside that window either outcome is allowed. A core
+reset that starts earlier in the access gives the outcome in the table.
+
+The register file checks a ``CTRL`` write in this order. A write with ``COMMIT`` while ``COMMIT_BUSY`` is 1 fails at
+once. Otherwise a write with ``CLEAR`` needs the core, and its ``COMMIT``, if set, is accepted only when the command
+completes without error. Otherwise ``COMMIT`` is accepted.
+
+A transfer held through the APB reset is decoded again once the reset ends. A ``CLEAR`` write whose command the core
+took before the reset is then carried out a second time, so it acts once or twice, and the cycle in which the core
+takes it, in the rows of Load status, means the last take. A drop between the two takes is undone by the second:
+``HITS_DROPPED`` ends at 0 after ``CLEAR_DROPPED``, and ``hits_overflow`` does not count it after ``CLEAR``. A
+``COMMIT`` held through the APB reset commits the staging registers as the reset left them, so the core receives the
+defaults. Before them it may apply the set of the first run, if that run's request reached the core before the reset.
+
+==========================================================  ===================================================
 case                                                        outcome
-==========================================================  ===============================================
+==========================================================  ===================================================
 ``COMMIT`` while ``COMMIT_BUSY`` is 1                       ``apb_pslverr``, nothing changes
+``COMMIT`` and ``CLEAR`` while ``COMMIT_BUSY`` is 1         ``apb_pslverr`` at once, nothing changes (no clear)
 counter read or ``CLEAR`` while the core is in reset        ``apb_pslverr``, read data 0, nothing changes
-core reset during a counter read or ``CLEAR``               ``apb_pslverr``, read data 0
+``COMMIT`` and ``CLEAR`` while the core is in reset         ``apb_pslverr``, nothing changes (no commit)
+core reset during a counter read or ``CLEAR``               ``apb_pslverr``, read data 0, except in the last
+                                                            three ``pclk`` cycles, where either outcome is
+                                                            allowed (see above)
 ``COMMIT`` while the core is in reset                       accepted, the core takes the set as its reload
 transfer held through the APB reset                         completes after the reset ends
+``CLEAR`` held through the APB reset                        completes after the reset, acts once or twice
+``COMMIT`` held through the APB reset                       completes after the reset, commits the defaults
 ``COMMIT`` and ``CLEAR`` in one write                       both act, the clear first
 core access in the first ``pclk`` cycle after ``rst_n``     ``apb_pslverr``, read data 0, nothing changes
 core access in the first ``pclk`` cycle after ``presetn``   goes ahead, a read returns the current values
-==========================================================  ===============================================
+==========================================================  ===================================================
 
 Where requests meet
 -------------------

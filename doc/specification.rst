@@ -137,9 +137,9 @@ Revisions
 The block exists in three revisions. ``base`` is the design frozen at netlist freeze, ``eco1`` adds the wide-curvature
 rule below, and ``eco``, the revision handed over, adds to eco1 a sticky status bit, ``HITS_DROPPED``. The core sets
 that bit whenever it drops a hit past the 128th of its layer (every hit that ``hits_overflow`` counts) and keeps it
-until a clear command or the core reset. Its register and the outcomes of its clear are in the interface document.
-Everything else in this specification holds for all three revisions, and the base revision is unchanged by the later
-two.
+until a write of ``CLEAR_DROPPED`` or the core reset (``CLEAR`` alone leaves it). Its register and the outcomes of
+its clear are in the interface document. Everything else in this specification holds for all three revisions, and the
+base revision is unchanged by the later two.
 
 From revision eco1 on, a candidate whose curvature ``c = xf + xl - 2*xm`` (exact, as formed in Seeding) has a
 magnitude strictly greater than 32 is searched with twice the configured tolerance:
@@ -210,6 +210,11 @@ to these rules:
 * A case-0 track (tag-0 hit below the cut) with no hit in x layer 0, 2 or 4 is not seeded by case 0. It is found by
   case 1 only when its tag-3 hit lies at or above ``cut - margin`` and no case-1 drop rule applies.
 * A case-1 track with no hit in x layer 1, 3 or 5 is not found.
+* A case-1 track whose tag-0 hit is entry ``m`` or above, so that case 0 does not seed it, is dropped when another
+  hit at tag-0 entry ``m - 1`` lies within ``tol`` of its tag-0 prediction. The doubled tolerance of a strongly
+  curved track widens this from revision eco1 on. For example, with ``n0 = 20`` (``m = 10``), entry 10 at 1000,
+  entry 9 at 975 and ``tol_search = 16``, a track through entry 10 with its tag-0 prediction at 1000 and ``c = 40``
+  is kept by the base (``|975 - 1000| = 25 > 16``) and dropped from eco1 on (``25 <= 32``).
 * A track with two or more missing x layers is not found.
 * A track whose partner is beyond the first eight within the window, or whose middle hit is beyond the first eight
   hits of the middle range, is not found.
@@ -267,8 +272,10 @@ defaults. An APB transfer held through that time completes once the register fil
 set it last loaded.
 
 An APB access that needs the core (a counter read or a command) while the core is in reset, or whose handshake a core
-reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes nothing. A commit written while the core
-is in reset is kept and is taken by the core as its reload.
+reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes nothing. A core reset that starts just
+before such an access completes may instead let it complete normally, within the window that the interface document
+gives in its section APB transfers. A commit written while the core is in reset is kept and is taken by the core as
+its reload.
 
 Modes
 -----
