@@ -13,6 +13,7 @@ BUFFER = re.compile(r'__(buf|clkbuf|bufbuf|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_
 REPEATER = re.compile(r'__(buf|clkbuf|bufbuf)_\d+$')
 INVERTER = re.compile(r'__(clk)?inv_\d+$|__bufinv_\d+$')
 CLOCK_GATE = re.compile(r'__s?dlclkp_\d+$')
+FLOP = re.compile(r'__s?e?df\w+_\d+$')
 
 
 def clock_pins(master):
@@ -626,11 +627,12 @@ def ungated(patch, register):
 
 
 def clock_siblings(patch, register):
-    """Registers of the database on the new register's clock net of the netlist."""
+    """Flip-flops of the database on the new register's clock net of the netlist."""
     netlist, db = patch.netlist, patch.db
     clock = patch.clock_of[register][1]
+    # A clock gate or a latch on that net hangs on a leaf balanced for its own branch, not for flops
     siblings = [db.find(cell) for cell, _ in netlist.sinks[clock]
-                if SEQUENTIAL.search(netlist.cells[cell][0]) and db.find(cell)]
+                if FLOP.search(netlist.cells[cell][0]) and db.find(cell)]
     if not siblings:
         sys.exit(f'no register of the database shares the clock of {register}')
     return siblings
