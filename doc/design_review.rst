@@ -200,8 +200,10 @@ of the eco revision's bench unless a row says otherwise.
      - The interface document, section Load status, writes ``CLEAR_DROPPED`` (0x4) first, then reads
        ``hits_overflow`` and takes the difference from the previous reading modulo 2^24, and says that 0x6 discards
        the drops between the last read and the clear.
-     - Not covered as a sequence. ``test=hits_dropped`` checks the rules it rests on: ``CLEAR_DROPPED`` alone leaves
-       the counters, and a drop after the clear sets the bit again.
+     - ``test=eco2_corners`` (eco revision's bench) runs the documented procedure as software would, polling
+       ``LOAD_STATUS`` while two overflow events arrive with random gaps, and checks that the differences add up to
+       every dropped hit once traffic has ended. Run with the order of the example (counter read, then 0x6), the same
+       check failed with 38 of 54 drops counted. ``test=hits_dropped`` checks the rules it rests on.
    * - ECO-3
      - The rows for a drop in the cycle in which the core takes ``CLEAR_DROPPED`` or the snapshot name an internal
        cycle, so a testbench cannot tell from the ports which outcome to expect.
@@ -223,8 +225,10 @@ of the eco revision's bench unless a row says otherwise.
      - The interface document, section APB transfers, gives the order of the RTL's checks and a row for each state.
        With ``COMMIT_BUSY`` at 1 the write fails at once and neither the clear nor the commit acts. With the core in
        reset it fails and the set is not committed. From revision eco on the clear test takes bit 1 or bit 2.
-     - Not covered. ``test=commit`` refuses a ``COMMIT`` alone while busy and ``test=hits_dropped`` refuses
-       ``CLEAR_DROPPED`` alone in reset, but no run writes ``COMMIT`` with a clear bit in either state.
+     - ``test=eco2_corners`` writes 0x5 and 0x7 while ``COMMIT_BUSY`` is 1 and again with the core in reset. Each
+       write must fail at once, the hit counters and ``HITS_DROPPED`` stay as they were, and the events that follow
+       run on the set committed before (the staged set differs in every event). In reset the counters are already 0,
+       so only the commit's outcome is seen there.
    * - ECO-5
      - The doubled tolerance in the second case-1 drop rule drops a strongly curved case-1 track that the base keeps.
        With ``n0 = 20`` (``m = 10``), entry 10 at 1000 and entry 9 at 975, a track through entry 10 with ``c = 40``
@@ -257,7 +261,9 @@ of the eco revision's bench unless a row says otherwise.
        and the cycle in which the core takes it means the last take.
      - ``test=apb_reset`` holds ``CLEAR`` writes through ``presetn`` at each handshake phase and checks that they
        complete without error and leave the counters at 0. It runs no traffic between the takes, so one take cannot
-       be told from two. ``CLEAR_DROPPED`` held through ``presetn`` is not covered.
+       be told from two. ``test=eco2_corners`` holds ``CLEAR_DROPPED`` through ``presetn`` at nine delays after one
+       drop, and checks that each write completes without error and leaves the bit at 0 and the counters unchanged. A
+       drop between the two takes, which the second would clear, is not covered.
    * - ECO-8
      - The specification, section Revisions, kept the bit "until a clear command", but ``CLEAR`` alone leaves it. The
        register table gave reset 0 for ``LOAD_STATUS`` and the counters, which ``presetn`` leaves unchanged, and did
@@ -268,8 +274,9 @@ of the eco revision's bench unless a row says otherwise.
        ``LOAD_STATUS`` is decoded in the RTL like one to an unlisted address: it completes in the access phase's first
        cycle without an error and changes nothing.
      - ``test=apb_reset`` (counters unchanged across APB resets) and ``test=hits_dropped`` (``LOAD_STATUS`` reads 1
-       after ``presetn``, and ``CLEAR`` alone leaves the bit). Writes to read-only registers are not covered, since
-       ``test=commit`` writes only unlisted addresses.
+       after ``presetn``, and ``CLEAR`` alone leaves the bit). ``test=eco2_corners`` writes 0x6 and 0 to ``ID``,
+       ``STATUS``, every counter and ``LOAD_STATUS`` with the bit set, and checks that each write completes in the
+       first access cycle without an error and that every value reads as before.
    * - ECO-9
      - The event-rate budget was not worked again for the wide-curvature rule, under which about twice as many fake
        tracks may reach the projector.
@@ -286,4 +293,6 @@ of the eco revision's bench unless a row says otherwise.
      - minor
      - The interface document, section APB transfers, says so. The core may apply the set of the first run before
        the defaults, when that run's request reached it before the reset.
-     - Not covered. ``test=apb_reset`` resets ``presetn`` only after a ``COMMIT`` has completed.
+     - ``test=eco2_corners`` holds a ``COMMIT`` through ``presetn`` (reset 0.3 and 1.3 ``pclk`` cycles after
+       ``apb_psel``) with the core on another set, and checks that the write completes and that the next events run
+       on the defaults. Whether the earlier set was applied first is not observed.

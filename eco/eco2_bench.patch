@@ -92,7 +92,7 @@
  
      reg_read(ADDR_ID, data);
      if (data != ID_VALUE)
-@@ -2126,6 +2153,288 @@
+@@ -2126,6 +2153,585 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -378,34 +378,334 @@
 +  endtask
 +
 +  // ------------------------------------------------------------------
++  // corners of the hits-dropped status
++
++  // Reads hits_overflow and returns its increase since the last reading, modulo 2^24.
++  task automatic overflow_since(inout logic [23:0] previous, output int increase);
++    logic [31:0] count;
++    bit error;
++    counter_read(CNT_HITS_OVERFLOW, count, error);
++    if (error)
++      fail("hits_overflow read ends with pslverr");
++    increase = int'(count[23:0] - previous);
++    previous = count[23:0];
++  endtask
++
++  // One poll as software counts lost hits. CLEAR_DROPPED goes before the counter read, so that a drop after the
++  // clear is either in this reading or sets the bit again for the next poll.
++  task automatic poll_drops(inout logic [23:0] previous, inout longint lost, output bit seen, output int increase);
++    logic [31:0] data;
++    bit error;
++    increase = 0;
++    dropped_read(data, error);
++    if (error)
++      fail("LOAD_STATUS read in the poll ends with pslverr");
++    seen = data[0];
++    if (!seen)
++      return;
++    ctrl_write(CTRL_CLEAR_DROPPED, error);
++    if (error)
++      fail("CLEAR_DROPPED in the poll ends with pslverr");
++    overflow_since(previous, increase);
++    lost += increase;
++  endtask
++
++  // A CTRL write that must fail, within limit access cycles.
++  task automatic refused_ctrl(input logic [31:0] value, input int limit, input string what);
++    logic [31:0] data;
++    bit error;
++    int cycles;
++    bit held;
++    apb_access(1'b1, ADDR_CTRL, value, data, error, cycles, held);
++    if (!error)
++      fail($sformatf("CTRL write %h %s does not end with pslverr", value, what));
++    check_bound(ADDR_CTRL, cycles, held, limit);
++  endtask
++
++  task automatic read_hit_counters(output logic [31:0] value [0:CNT_HITS_INVALID]);
++    bit error;
++    for (int i = 0; i <= CNT_HITS_INVALID; i++) begin
++      counter_read(i, value[i], error);
++      if (error)
++        fail($sformatf("counter %0d read ends with pslverr", i));
++    end
++  endtask
++
++  // Every event of projector_retuned differs from its twin in projector_load, so an event of projector_load that
++  // passes on the defaults shows that the core does not run on the retuned set.
++  task automatic test_eco2_corners();
++    string names [$];
++    int drops;
++    int load;
++    int retuned;
++    logic [31:0] set_retuned [0:REGISTER_WORDS - 1];
++    logic [11:0] read_only [$];
++    logic [31:0] write_values [0:1];
++    logic [31:0] data;
++    logic [31:0] status;
++    logic [31:0] counts_before [0:CNT_HITS_INVALID];
++    logic [31:0] counts_after [0:CNT_HITS_INVALID];
++    bit error;
++    int cycles;
++    bit held;
++    bit stuck;
++    bit traffic_done;
++    logic [23:0] previous;
++    longint lost;
++    bit seen;
++    int increase;
++    int polls;
++    int polls_with_drops;
++    int delays [0:8];
++    int held_count;
++    real reset_at [0:1];
++
++    read_manifest("manifest_eco2.txt", names);
++    drops = names.size() > 0 ? load_case(names[0]) : -1;
++    load = find_case("projector_load");
++    retuned = find_case("projector_retuned");
++    if (drops < 0 || case_event_count[drops] < 6 || case_config_count[drops] != 0) begin
++      fail("no hits-dropped case of six events on the defaults");
++      return;
++    end
++    if (load < 0 || retuned < 0 || case_config_count[load] != 0 || !case_has_one_set(retuned) ||
++        !same_hits(load, retuned)) begin
++      fail("projector_load and projector_retuned must share their hits, the first on the defaults");
++      return;
++    end
++    case_set(retuned, set_retuned);
++    if (sets_equal(set_retuned, defaults)) begin
++      fail("projector_retuned runs on the defaults");
++      return;
++    end
++    wait_core_ready();
++
++    // HITS_DROPPED set, counters running
++    clear_counters();
++    play_events(drops, 1, 1, 1'b1);
++    wait_drained();
++    expect_dropped(1'b1, "after the overflow event");
++
++    // writes to read-only registers
++    $display("writes to read-only registers");
++    read_only.push_back(ADDR_ID);
++    read_only.push_back(ADDR_STATUS);
++    for (int i = 0; i < N_COUNTERS; i++)
++      read_only.push_back(ADDR_COUNTERS + 12'(4 * i));
++    read_only.push_back(ADDR_LOAD_STATUS);
++    write_values = '{CTRL_CLEAR | CTRL_CLEAR_DROPPED, 32'h0};
++    foreach (read_only[i]) begin
++      foreach (write_values[k]) begin
++        apb_access(1'b1, read_only[i], write_values[k], data, error, cycles, held);
++        if (error)
++          fail($sformatf("write of %h to read-only %h ends with pslverr", write_values[k], read_only[i]));
++        check_bound(read_only[i], cycles, held, LOCAL_ACCESS_LIMIT);
++      end
++    end
++    reg_read(ADDR_ID, data);
++    if (data != ID_VALUE)
++      fail($sformatf("ID reads %h after writes to it", data));
++    reg_read(ADDR_STATUS, data);
++    if (data != STATUS_READY)
++      fail($sformatf("STATUS reads %h after writes to it", data));
++    check_counters(-1, "after writes to the counters");
++    expect_dropped(1'b1, "after writes to LOAD_STATUS");
++
++    // COMMIT with CLEAR_DROPPED, with and without CLEAR, while COMMIT_BUSY is 1
++    $display("COMMIT with clears while COMMIT_BUSY is 1");
++    ready_mode = READY_LOW;
++    traffic_done = 1'b0;
++    last_hit_cycle = cycle;
++    fork
++      begin
++        for (int i = 0; i < case_event_count[load]; i++) begin
++          expect_event(case_event_first[load] + i, -1);
++          send_event(case_event_first[load] + i);
++        end
++        traffic_done = 1'b1;
++      end
++      begin
++        while (!traffic_done && !(hit_valid && cycle - last_hit_cycle >= 300))
++          @(posedge clk);
++        stuck = !traffic_done;
++        if (!stuck)
++          fail("the block took every event with its output held, so no commit stays busy");
++        ctrl_write(CTRL_COMMIT, error);
++        if (error)
++          fail("a commit with work in flight ends with pslverr");
++        reg_read(ADDR_STATUS, status);
++        if (!status[0])
++          fail("COMMIT_BUSY is not set while the hit port and the output are stalled");
++        stage_set(set_retuned);
++        read_hit_counters(counts_before);
++        refused_ctrl(CTRL_COMMIT | CTRL_CLEAR_DROPPED, LOCAL_ACCESS_LIMIT, "while COMMIT_BUSY is 1");
++        refused_ctrl(CTRL_COMMIT | CTRL_CLEAR | CTRL_CLEAR_DROPPED, LOCAL_ACCESS_LIMIT, "while COMMIT_BUSY is 1");
++        read_hit_counters(counts_after);
++        for (int i = 0; i <= CNT_HITS_INVALID; i++)
++          if (counts_after[i] != counts_before[i])
++            fail($sformatf("counter %0d reads %0d after the refused writes, %0d before", i, counts_after[i],
++                           counts_before[i]));
++        expect_dropped(1'b1, "after the refused writes while COMMIT_BUSY is 1");
++        reg_read(ADDR_STATUS, status);
++        if (!status[0])
++          fail("COMMIT_BUSY fell while the output is still held");
++        ready_mode = READY_ALWAYS;
++      end
++    join
++    wait_drained();
++    wait_status(STATUS_BUSY, '0, "the commit taken");
++    play_events(load, 0, 1, 1'b1);
++    wait_drained();
++    check_counters(-1, "after the refused writes while COMMIT_BUSY is 1");
++    expect_dropped(1'b1, "after events that follow the refused writes");
++
++    // the same writes while the core is in reset
++    $display("COMMIT with clears while the core is in reset");
++    between_clk_edges();
++    assert_core_reset();
++    repeat (3) @(posedge pclk);
++    refused_ctrl(CTRL_COMMIT | CTRL_CLEAR_DROPPED, CORE_ACCESS_LIMIT, "while the core is in reset");
++    refused_ctrl(CTRL_COMMIT | CTRL_CLEAR | CTRL_CLEAR_DROPPED, CORE_ACCESS_LIMIT, "while the core is in reset");
++    reg_read(ADDR_STATUS, status);
++    if (status[0])
++      fail("COMMIT_BUSY is set after the refused writes in reset");
++    #(clk_period_ns * 0.37);
++    release_core_reset();
++    wait_core_ready();
++    reg_read(ADDR_STATUS, status);
++    if (status != STATUS_READY)
++      fail($sformatf("STATUS reads %h after the core reset, expected CORE_READY alone", status));
++    play_events(load, 1, 1, 1'b1);
++    wait_drained();
++    stage_set(defaults);
++
++    // the read procedure while drops arrive
++    $display("read procedure during drops");
++    clear_counters();
++    previous = '0;
++    lost = 0;
++    polls = 0;
++    polls_with_drops = 0;
++    traffic_done = 1'b0;
++    gap_pct = 40;
++    gap_max = 12;
++    fork
++      begin
++        play_events(drops, 1, 2, 1'b1);
++        wait_drained();
++        traffic_done = 1'b1;
++      end
++      begin
++        seen = 1'b1;
++        while (!traffic_done || seen) begin
++          poll_drops(previous, lost, seen, increase);
++          polls++;
++          if (!traffic_done && increase > 0)
++            polls_with_drops++;
++        end
++      end
++    join
++    gap_pct = 0;
++    $display("read procedure: %0d polls, %0d of them counted drops during traffic, %0d drops counted of %0d",
++             polls, polls_with_drops, lost, tally[CNT_HITS_OVERFLOW]);
++    if (polls_with_drops < 3)
++      fail("fewer than three polls of the read procedure met drops in progress");
++    if (lost != tally[CNT_HITS_OVERFLOW])
++      fail($sformatf("the read procedure counts %0d drops, %0d hits were dropped", lost, tally[CNT_HITS_OVERFLOW]));
++    check_counters(-1, "after the read procedure");
++
++    // CLEAR_DROPPED held through an APB reset
++    $display("CLEAR_DROPPED held through an APB reset");
++    delays = '{0, 1, 2, 3, 5, 8, 12, 17, 24};
++    held_count = 0;
++    foreach (delays[i]) begin
++      play_events(drops, 5, 1, 1'b1);
++      wait_drained();
++      expect_dropped(1'b1, "before CLEAR_DROPPED held through an APB reset");
++      fork
++        apb_access(1'b1, ADDR_CTRL, CTRL_CLEAR_DROPPED, data, error, cycles, held);
++        begin
++          repeat (delays[i]) @(posedge clk);
++          #(clk_period_ns * 0.29);
++          assert_apb_reset();
++          repeat (2 + i % 3) @(posedge pclk);
++          #(pclk_period_ns * 0.43);
++          release_apb_reset();
++        end
++      join
++      if (error)
++        fail($sformatf("CLEAR_DROPPED with an APB reset after %0d cycles ends with pslverr", delays[i]));
++      check_bound(ADDR_CTRL, cycles, held, CORE_ACCESS_LIMIT);
++      held_count += held;
++      expect_dropped(1'b0, $sformatf("after CLEAR_DROPPED with an APB reset after %0d cycles", delays[i]));
++      check_counters(-1, "after CLEAR_DROPPED held through an APB reset");
++    end
++    $display("CLEAR_DROPPED held through an APB reset: %0d of %0d writes held", held_count, $size(delays));
++    if (held_count < 4)
++      fail("fewer than four CLEAR_DROPPED writes were held through the APB reset");
++
++    // COMMIT held through an APB reset: the core ends on the defaults
++    $display("COMMIT held through an APB reset");
++    reset_at = '{0.3, 1.3};
++    foreach (reset_at[i]) begin
++      stage_set(set_retuned);
++      commit(CTRL_COMMIT);
++      fork
++        apb_access(1'b1, ADDR_CTRL, CTRL_COMMIT, data, error, cycles, held);
++        begin
++          wait (apb_psel === 1'b1);
++          #(pclk_period_ns * reset_at[i]);
++          assert_apb_reset();
++          repeat (2) @(posedge pclk);
++          #(pclk_period_ns * 0.43);
++          release_apb_reset();
++        end
++      join
++      if (error || !held)
++        fail($sformatf("COMMIT with an APB reset %.1f cycles into it: pslverr %0d, held %0d", reset_at[i], error,
++                       held));
++      check_bound(ADDR_CTRL, cycles, held, LOCAL_ACCESS_LIMIT);
++      transfer = defaults;
++      core_set = defaults;
++      wait_status(STATUS_BUSY, '0, "the held commit taken");
++      play_events(load, 2 - i, 1, 1'b1);
++      wait_drained();
++    end
++    check_counters(-1, "after the held commits");
++  endtask
++
++  // ------------------------------------------------------------------
    // run control
  
    // Simulated time that each run needs at most, with margin for a slower block.
-@@ -2138,6 +2447,7 @@
+@@ -2138,6 +2744,8 @@
        "core_reset": return 3000;
        "apb_reset": return 2000;
        "eco1_cases": return 400;
 +      "hits_dropped": return 400;
++      "eco2_corners": return 1200;
        default: return 100;
      endcase
    endfunction
-@@ -2215,6 +2525,7 @@
+@@ -2215,6 +2823,8 @@
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "eco1_cases": test_eco1_cases();
 +      "hits_dropped": test_hits_dropped();
++      "eco2_corners": test_eco2_corners();
        default: fail({"unknown test ", test_name});
      endcase
  
 --- a/design.json
 +++ b/design.json
-@@ -72,7 +72,8 @@
+@@ -72,7 +72,9 @@
        "+test=core_reset +seed=4",
        "+test=apb_reset +seed=1",
        "+test=apb_reset +seed=6",
 -      "+test=eco1_cases"
 +      "+test=eco1_cases",
-+      "+test=hits_dropped"
++      "+test=hits_dropped",
++      "+test=eco2_corners"
      ]
    },
    "spec": "doc/specification.rst",
