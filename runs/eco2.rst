@@ -18,8 +18,10 @@ The read data's input cone is the register file's whole read mux, and synthesis 
 in the database, so the stage copied 750 gates (21 of them onto spares of the register file group) and removed 1,138
 old gates that drove nothing afterwards. The command bit took the spare flop ``spare_regs_sdfxtp_1_1`` of the register
 file, which keeps its ``pclk`` leaf and its place in the scan chain. No ``clk`` spare flop lay within reach of the core
-control registers, so ``hits_dropped`` and ``snapshot_dropped`` are new scan flops placed beside a register of an
+control registers, so ``hits_dropped`` and ``snapshot_dropped`` are new scan flops placed beside a flip-flop of an
 existing ``clk`` leaf, on that leaf's net, and spliced into chain 5 (1,591 to 1,593 flops). No clock buffer was added.
+``hits_dropped`` sits on ``clknet_leaf_125_clk`` beside ``cfg[313]`` and ``snapshot_dropped`` on the gated leaf of the
+snapshot registers.
 
 ================================  ===============  =========================  ================  ==========
 step                              setup (ns)       hold (ns)                  cells             router
@@ -56,3 +58,9 @@ What failed on the way
 * ``snapshot_dropped``, placed first at the mean of its data pins, lay far from its gated clock leaf and broke the
   clock slew limit (189 ps against 150 ps). New flops now stand beside a register of their leaf, and a spare flop serves
   only a register of its own clock.
+* In run 13, ``hits_dropped`` took the leaf ``clknet_leaf_9_clk``, whose only load in eco1 is the configuration clock
+  gate. The tree balances that leaf for the gated branch behind the gate, so the flop was clocked at 3.2 ns at the slow
+  corner against about 4.2 ns for the registers around it, and the spread of clock arrival rose from 0.363 to 1.477
+  ns (run 14). Its paths met timing. The stage had counted the clock gate among the registers whose leaf a new flop
+  may share; it now takes flip-flops only. Rerun at commit bbc1ffa, the ``--only`` sign-off read a spread of 0.411
+  ns, setup +0.814 ns and hold +0.082 ns, with 1,797 cells added, 1,138 removed, none moved and 4,494 nets rerouted.
