@@ -190,9 +190,11 @@ of the eco revision's bench unless a row says otherwise.
        reads and twelve ``CLEAR`` writes it places against a core reset, three of each have ``rst_n`` fall 0.9 to 2.5
        ``pclk`` cycles before completion and complete without error, the reads with the value from before the reset.
        Every one whose reset fell earlier (3.3 to 4.0 cycles before completion, or before the access) ends with
-       ``apb_pslverr``. The bench accepts either outcome for every cut access, so the bound of the window is not
-       checked. ``test=hits_dropped`` places no core reset during a core access, so a ``LOAD_STATUS`` read inside the
-       window is not covered.
+       ``apb_pslverr``. The base bench accepts either outcome for every cut access. ``test=eco2_corners`` (eco
+       revision's bench) sweeps the fall of ``rst_n`` in quarter-cycle steps against a ``hits_loaded`` read, a
+       ``LOAD_STATUS`` read and a ``CLEAR`` write, and requires ``apb_pslverr`` (and data 0) for every reset earlier
+       than three ``pclk`` cycles before completion. Every one of the 12 points inside the window completed normally,
+       the reads with the value from before the reset.
    * - ECO-2
      - The example that reads ``LOAD_STATUS``, then ``hits_overflow``, then writes 0x6 loses the drops between the
        counter read and the clear: they are neither counted nor left in the bit.
@@ -216,8 +218,10 @@ of the eco revision's bench unless a row says otherwise.
        read), and a word at edge 0 may give either.
      - ``test=hits_dropped``, sweep "clear meets a drop": of 32 offsets exactly one meets the clear, the earlier ones
        read 0 and the later ones 1. In the RTL simulation the core takes the clear at the second edge, so the
-       meeting word is the one at edge 0. The bench checks the order and the single meeting, not the edge numbers. A
-       drop within a few cycles of a ``LOAD_STATUS`` read is not covered.
+       meeting word is the one at edge 0. The bench checks the order and the single meeting, not the edge numbers.
+       ``test=eco2_corners`` sweeps a dropped word from edge -5 to 6 against a ``LOAD_STATUS`` read and checks the
+       edge numbers: words at -1 and earlier read 1, at 1 and later 0, the next read always 1 (the word at edge 0
+       read 0). A ``hits_overflow`` read against a drop is not swept.
    * - ECO-4
      - A ``CTRL`` write of 0x5 or 0x7 while ``COMMIT_BUSY`` is 1, or while the core is in reset, matches two rows with
        opposite outcomes.
@@ -262,8 +266,9 @@ of the eco revision's bench unless a row says otherwise.
      - ``test=apb_reset`` holds ``CLEAR`` writes through ``presetn`` at each handshake phase and checks that they
        complete without error and leave the counters at 0. It runs no traffic between the takes, so one take cannot
        be told from two. ``test=eco2_corners`` holds ``CLEAR_DROPPED`` through ``presetn`` at nine delays after one
-       drop, and checks that each write completes without error and leaves the bit at 0 and the counters unchanged. A
-       drop between the two takes, which the second would clear, is not covered.
+       drop, and checks that each write completes without error and leaves the bit at 0 and the counters unchanged. It
+       also lowers ``presetn`` after the core's first take and drives a drop during the reset: after ``CLEAR_DROPPED``
+       the bit reads 0 with ``hits_overflow`` one higher, and after ``CLEAR`` the counter reads 0 with the bit at 1.
    * - ECO-8
      - The specification, section Revisions, kept the bit "until a clear command", but ``CLEAR`` alone leaves it. The
        register table gave reset 0 for ``LOAD_STATUS`` and the counters, which ``presetn`` leaves unchanged, and did

@@ -20,7 +20,16 @@
  
    bit apb_locked = 1'b0;
    int apb_issued = 0;
-@@ -868,7 +871,7 @@
+@@ -841,6 +844,8 @@
+   bit reply_error;
+   int reply_cycles;
+   bit reply_held;
++  real access_edge_ns;
++  real reply_edge_ns;
+ 
+   function automatic void check_bound(logic [11:0] address, int cycles, bit held, int limit);
+     int allowed;
+@@ -868,7 +873,7 @@
        end
        ACCESS_CTRL: begin
          check_bound(request_address, reply_cycles, reply_held,
@@ -29,7 +38,7 @@
          if (request_data[0] && !reply_error) begin
            transfer = staged;
            core_set = staged;
-@@ -881,6 +884,13 @@
+@@ -881,6 +886,13 @@
          if (reply_data[31:24] !== '0)
            fail($sformatf("counter at %h reads %h with unused bits set", request_address, reply_data));
        end
@@ -43,7 +52,27 @@
        default: ;
      endcase
    endfunction
-@@ -972,6 +982,22 @@
+@@ -903,8 +915,11 @@
+         reply_held = 1'b1;
+       leave_pclk_edge();
+       apb_penable = 1'b1;
++      access_edge_ns = -1.0;
+       forever begin
+         @(posedge pclk);
++        if (access_edge_ns < 0.0)
++          access_edge_ns = $realtime;
+         if (presetn && apb_release_edges >= 2)
+           reply_cycles++;
+         else
+@@ -918,6 +933,7 @@
+       end
+       reply_data = apb_prdata;
+       reply_error = (apb_pslverr === 1'b1);
++      reply_edge_ns = $realtime;
+       leave_pclk_edge();
+       apb_psel = 1'b0;
+       apb_penable = 1'b0;
+@@ -972,6 +988,22 @@
      error = reply_error;
    endtask
  
@@ -66,7 +95,7 @@
    task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
      logic [31:0] status;
      for (int i = 0; i < STATUS_POLLS; i++) begin
-@@ -994,7 +1020,7 @@
+@@ -994,7 +1026,7 @@
  
    task automatic clear_counters();
      bit error;
@@ -75,7 +104,7 @@
      if (error)
        fail("CLEAR ends with pslverr");
      clear_tally();
-@@ -1275,6 +1301,7 @@
+@@ -1275,6 +1307,7 @@
      end
      wait_drained();
      check_counters(c, case_name[c]);
@@ -83,7 +112,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -1412,7 +1439,7 @@
+@@ -1412,7 +1445,7 @@
      logic [31:0] data;
      logic [31:0] written [0:REGISTER_WORDS - 1];
      logic [11:0] unlisted [0:8];
@@ -92,7 +121,7 @@
  
      reg_read(ADDR_ID, data);
      if (data != ID_VALUE)
-@@ -2126,6 +2153,585 @@
+@@ -2126,6 +2159,870 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -100,6 +129,8 @@
 +
 +  localparam int DROP_SWEEP = 32;
 +  localparam int SWEEP_WRITE_AT = 14;
++
++  real word_moved_ns = 0.0;
 +
 +  // Offers words first .. stop-1 of event ev from the calling process, for tests that place single words in time.
 +  // It must not run while the hit driver serves an event.
@@ -115,8 +146,10 @@
 +      do
 +        @(posedge clk);
 +      while (hit_ready !== 1'b1 && !core_abort);
-+      if (!core_abort)
++      if (!core_abort) begin
 +        hit_words_sent++;
++        word_moved_ns = $realtime;
++      end
 +    end
 +    leave_clk_edge();
 +    idle_hit_port();
@@ -431,6 +464,273 @@
 +    end
 +  endtask
 +
++  // ------------------------------------------------------------------
++  // timing windows of the crossings
++
++  localparam int READ_SWEEP = 12;
++  localparam int SWEEP_READ_AT = 2;
++  localparam int RESET_STEP_NS = 10;
++
++  // index of the last clk rising edge at or before time t
++  function automatic longint clk_edge_at(real t);
++    return longint'($floor((t - clk_period_ns / 2.0) / clk_period_ns + 1.0e-6));
++  endfunction
++
++  // Both clocks repeat their phases every 16 clk cycles (200 ns), so every trial that starts here meets the same
++  // phase of pclk.
++  task automatic align_clocks();
++    @(posedge clk);
++    while (cycle % 16 != 0)
++      @(posedge clk);
++  endtask
++
++  // A LOAD_STATUS read meets a drop. The layer of event fill already holds 128 hits, and trial d offers its next word
++  // d clk cycles after the start and posts the read SWEEP_READ_AT cycles after it. Edges count from the last clk
++  // edge at or before the read's first access edge.
++  task automatic sweep_read_against_drop(input int fill);
++    string trace;
++    longint lowest;
++    longint highest;
++    longint previous;
++    bit zero_seen;
++    bit error;
++
++    drive_words(fill, 0, 128);
++    repeat (20) @(posedge clk);
++    ctrl_write(CTRL_CLEAR_DROPPED, error);
++    if (error)
++      fail("CLEAR_DROPPED ends with pslverr");
++    trace = "";
++    lowest = 0;
++    highest = 0;
++    previous = 0;
++    zero_seen = 1'b0;
++    for (int d = 0; d < READ_SWEEP; d++) begin
++      logic [31:0] first_read;
++      logic [31:0] next_read;
++      bit first_error;
++      bit next_error;
++      longint word_edge;
++      align_clocks();
++      fork
++        begin
++          repeat (SWEEP_READ_AT) @(posedge clk);
++          dropped_read(first_read, first_error);
++        end
++        begin
++          repeat (d) @(posedge clk);
++          drive_words(fill, 128, 129);
++        end
++      join
++      word_edge = clk_edge_at(word_moved_ns) - clk_edge_at(access_edge_ns);
++      dropped_read(next_read, next_error);
++      if (first_error || next_error) begin
++        fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: a read ends with pslverr", word_edge));
++      end else begin
++        if (word_edge <= -1 && first_read != 32'h1)
++          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the read gives %h, not 1", word_edge,
++                         first_read));
++        if (word_edge >= 1 && first_read != 32'h0)
++          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the read gives %h, not 0", word_edge,
++                         first_read));
++        if (next_read != 32'h1)
++          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the next read gives %h, not 1", word_edge,
++                         next_read));
++        if (first_read == 32'h1 && zero_seen)
++          fail($sformatf("word at clk edge %0d reads 1, a word at an earlier edge read 0", word_edge));
++        zero_seen |= (first_read == 32'h0);
++      end
++      if (d > 0 && word_edge != previous + 1)
++        fail($sformatf("the words of the sweep moved at clk edges %0d and %0d, not one apart", previous, word_edge));
++      if (d == 0 || word_edge < lowest)
++        lowest = word_edge;
++      if (d == 0 || word_edge > highest)
++        highest = word_edge;
++      previous = word_edge;
++      trace = {trace, $sformatf(" %0d:%0d", word_edge, first_read[0])};
++      ctrl_write(CTRL_CLEAR_DROPPED, error);
++      if (error)
++        fail("CLEAR_DROPPED ends with pslverr");
++    end
++    $display("LOAD_STATUS read meets a drop, clk edge of the word and bit read:%s", trace);
++    if (lowest > -2 || highest < 2)
++      fail($sformatf("the sweep reaches clk edges %0d to %0d, not -2 to 2", lowest, highest));
++  endtask
++
++  // A clear held through an APB reset, with a drop while presetn is low. presetn falls just after clk edge 5 or 7,
++  // counted as for the read above, when the core has taken the command once. The held write has it taken again after
++  // the reset, so the drop lies between the two takes.
++  task automatic clear_held_with_drop(input int fill);
++    logic [31:0] values [0:1];
++    int reset_edges [0:1];
++    int trials;
++    int errors_before;
++    errors_before = errors;
++    trials = 0;
++    values = '{CTRL_CLEAR_DROPPED, CTRL_CLEAR};
++    reset_edges = '{5, 7};
++    foreach (values[v]) begin
++      foreach (reset_edges[r]) begin
++        logic [31:0] count_before;
++        logic [31:0] count_after;
++        logic [31:0] status;
++        logic [31:0] data;
++        bit error;
++        int cycles;
++        bit held;
++        string what;
++        what = $sformatf("CTRL write %h with presetn from clk edge %0d and a drop", values[v], reset_edges[r]);
++        drive_words(fill, 128, 129);
++        repeat (4) @(posedge clk);
++        counter_read(CNT_HITS_OVERFLOW, count_before, error);
++        if (error)
++          fail("hits_overflow read ends with pslverr");
++        repeat (4) @(posedge pclk);
++        fork
++          apb_access(1'b1, ADDR_CTRL, values[v], data, error, cycles, held);
++          begin
++            real reset_at;
++            wait (apb_penable === 1'b1);
++            @(posedge pclk);
++            reset_at = clk_period_ns * (real'(clk_edge_at($realtime) + reset_edges[r]) + 0.8);
++            #(reset_at - $realtime);
++            assert_apb_reset();
++            drive_words(fill, 128, 129);
++            repeat (4) @(posedge pclk);
++            #(pclk_period_ns * 0.43);
++            if (word_moved_ns + 3.0 * clk_period_ns > $realtime)
++              fail($sformatf("%s: the drop does not set the bit before presetn ends", what));
++            release_apb_reset();
++          end
++        join
++        if (error || !held)
++          fail($sformatf("%s: pslverr %0d, held %0d", what, error, held));
++        check_bound(ADDR_CTRL, cycles, held, CORE_ACCESS_LIMIT);
++        dropped_read(status, error);
++        counter_read(CNT_HITS_OVERFLOW, count_after, error);
++        if (values[v] == CTRL_CLEAR_DROPPED) begin
++          if (status != 32'h0)
++            fail($sformatf("%s: LOAD_STATUS reads %h, the second take must clear the drop", what, status));
++          if (count_after != count_before + 1)
++            fail($sformatf("%s: hits_overflow reads %0d, %0d before", what, count_after, count_before));
++        end else begin
++          if (status != 32'h1)
++            fail($sformatf("%s: LOAD_STATUS reads %h, not 1", what, status));
++          if (count_after != 0)
++            fail($sformatf("%s: hits_overflow reads %0d, the second take must clear the drop", what, count_after));
++        end
++        trials++;
++      end
++    end
++    $display("clears held through an APB reset with a drop between the takes: %0d trials, %0d errors", trials,
++             errors - errors_before);
++  endtask
++
++  // A core reset of at least four cycles; then the core takes the first 129 words of event fill, so that hits_loaded
++  // reads 128 and HITS_DROPPED 1, and the next trial starts.
++  task automatic restart_core(input int fill);
++    if (rst_n) begin
++      between_clk_edges();
++      assert_core_reset();
++    end
++    repeat (4) @(posedge clk);
++    #(clk_period_ns * 0.37);
++    release_core_reset();
++    wait_core_ready();
++    if (fill < 0)
++      return;
++    drive_words(fill, 0, 129);
++    repeat (8) @(posedge pclk);
++    align_clocks();
++  endtask
++
++  // Posted four clk cycles after the start, so that the earliest resets of a sweep come before the transfer.
++  task automatic core_access(input int kind, output logic [31:0] data, output bit error);
++    repeat (4) @(posedge clk);
++    case (kind)
++      0: counter_read(CNT_HITS_LOADED, data, error);
++      1: dropped_read(data, error);
++      default: begin
++        ctrl_write(CTRL_CLEAR, error);
++        data = '0;
++      end
++    endcase
++  endtask
++
++  // Core accesses against a core reset. A reference access without a reset gives the completing edge, and the trials
++  // let rst_n fall from just after the start down to 5 ns before that edge, RESET_STEP_NS apart. A reset inside the
++  // last three pclk cycles may let the access complete normally, at the reference edge and with the values from
++  // before the reset. Every earlier one must give pslverr, and read data 0.
++  task automatic sweep_core_reset(input int fill);
++    string names [0:2];
++    names = '{"hits_loaded read", "LOAD_STATUS read", "CLEAR write"};
++    for (int kind = 0; kind < 3; kind++) begin
++      real start;
++      real reference_ns;
++      logic [31:0] reference_data;
++      bit error;
++      int trials;
++      int normal;
++      real latest_error;
++      string trace;
++
++      restart_core(fill);
++      start = $realtime;
++      core_access(kind, reference_data, error);
++      reference_ns = reply_edge_ns - start;
++      if (error || (kind == 0 && reference_data != 32'd128) || (kind == 1 && reference_data != 32'h1))
++        fail($sformatf("%s without a core reset gives %h, pslverr %0d", names[kind], reference_data, error));
++      $display("%s without a core reset: setup edge %.1f ns and completing edge %.1f ns after the start", names[kind],
++               access_edge_ns - pclk_period_ns - start, reference_ns);
++
++      trials = int'($floor((reference_ns - 10.0) / RESET_STEP_NS));
++      if (5.0 + RESET_STEP_NS * (trials - 1) < 4.0 * pclk_period_ns)
++        fail($sformatf("%s completes %.1f ns after its start, too soon for the sweep", names[kind], reference_ns));
++      normal = 0;
++      latest_error = -1.0;
++      trace = "";
++      for (int j = trials - 1; j >= 0; j--) begin
++        real before_ns;
++        logic [31:0] data;
++        before_ns = 5.0 + RESET_STEP_NS * j;
++        restart_core(fill);
++        start = $realtime;
++        fork
++          core_access(kind, data, error);
++          begin
++            #(reference_ns - before_ns);
++            assert_core_reset();
++          end
++        join
++        if (error && data != '0)
++          fail($sformatf("%s with rst_n falling %.0f ns before the completing edge ends with pslverr and data %h",
++                         names[kind], before_ns, data));
++        if (before_ns > 3.0 * pclk_period_ns) begin
++          if (!error)
++            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge ends without pslverr",
++                           names[kind], before_ns));
++        end else if (!error) begin
++          if (reply_edge_ns - start > reference_ns + 0.01 || reply_edge_ns - start < reference_ns - 0.01)
++            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge completes after %.1f ns, not %.1f",
++                           names[kind], before_ns, reply_edge_ns - start, reference_ns));
++          if (kind < 2 && data != reference_data)
++            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge returns %h, not %h",
++                           names[kind], before_ns, data, reference_data));
++        end
++        if (error)
++          latest_error = before_ns;
++        else
++          normal++;
++        trace = {trace, error ? "e" : "n"};
++      end
++      $display("%s against a core reset, rst_n %0d down to 5 ns before the completing edge: %s (e pslverr, n normal)",
++               names[kind], 5 + RESET_STEP_NS * (trials - 1), trace);
++      $display("%s: %0d of %0d complete normally, the latest reset with pslverr falls %.0f ns before the edge",
++               names[kind], normal, trials, latest_error);
++    end
++    restart_core(-1);
++  endtask
++
 +  // Every event of projector_retuned differs from its twin in projector_load, so an event of projector_load that
 +  // passes on the defaults shows that the core does not run on the retuned set.
 +  task automatic test_eco2_corners();
@@ -459,6 +759,7 @@
 +    int delays [0:8];
 +    int held_count;
 +    real reset_at [0:1];
++    int fill;
 +
 +    read_manifest("manifest_eco2.txt", names);
 +    drops = names.size() > 0 ? load_case(names[0]) : -1;
@@ -672,22 +973,35 @@
 +      wait_drained();
 +    end
 +    check_counters(-1, "after the held commits");
++
++    // timing windows, on the layer of 160 hits
++    fill = case_event_first[drops] + 2;
++    if (first_drop(fill) != 128 || ev_hit_count[fill] < 129) begin
++      fail("event 2 of the hits-dropped case does not fill a layer first");
++      return;
++    end
++    $display("LOAD_STATUS read meets a drop");
++    sweep_read_against_drop(fill);
++    $display("a drop between the two takes of a clear held through an APB reset");
++    clear_held_with_drop(fill);
++    $display("core reset during core accesses");
++    sweep_core_reset(fill);
 +  endtask
 +
 +  // ------------------------------------------------------------------
    // run control
  
    // Simulated time that each run needs at most, with margin for a slower block.
-@@ -2138,6 +2744,8 @@
+@@ -2138,6 +3035,8 @@
        "core_reset": return 3000;
        "apb_reset": return 2000;
        "eco1_cases": return 400;
 +      "hits_dropped": return 400;
-+      "eco2_corners": return 1200;
++      "eco2_corners": return 1600;
        default: return 100;
      endcase
    endfunction
-@@ -2215,6 +2823,8 @@
+@@ -2215,6 +3114,8 @@
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "eco1_cases": test_eco1_cases();
