@@ -188,7 +188,21 @@ the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the 
 counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
 
 The ports, pins and outline do not change. The views of the eco revision are built the same way, with
-``make handoff REV=eco``, into ``build/flint_hse_eco/handoff``.
+``make handoff REV=eco``, into ``build/flint_hse_eco/handoff``. Their clock insertion and port margins differ a little
+from the base tables above (hand-off of the eco revision in the release run, ``runs/handoff_eco.rst``):
+
+=====  ============  =========
+clock  corner        mean (ns)
+=====  ============  =========
+clk    ss_100C_1v60  4.240
+clk    ff_n40C_1v95  1.576
+pclk   ss_100C_1v60  2.172
+pclk   ff_n40C_1v95  0.794
+=====  ============  =========
+
+The hold margins left for the top are 0.165 ns at the hit inputs, 0.233 and 0.194 ns at the track inputs and outputs,
+0.084 ns at the APB inputs and 0.132 ns at the scan inputs, so a top built against the eco views keeps the APB inputs
+as its tightest hold.
 
 Bring-up
 --------

@@ -40,6 +40,11 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      whole sign-off
 15   eco1 revision, whole          sign-off        +0.814    0         +0.079                   0
      sign-off
+16   release run of 2535fd4,       sign-off        +0.824    0         +0.079     9 / 9         0      2,726,153
+     base
+16   the same, eco1                sign-off        +0.814    0         +0.079                   0
+16   the same, eco (sticky flop    sign-off        +0.814    0         +0.082                   0
+     on a flip-flop's leaf)
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's.
@@ -75,10 +80,15 @@ Records
     and the revision's whole sign-off.
 
 ``eco2.rst``
-    Run 13: ECO 2 on the routed eco1 revision, the same.
+    Run 13: ECO 2 on the routed eco1 revision, the same, and the sticky flop's clock leaf.
 
 ``signoff_eco.rst``
-    Run 14: the whole sign-off of the eco revision, its report lines and what moved against the base.
+    Run 14: the whole sign-off of the eco revision before the clock leaf of its sticky flop was corrected, its
+    report lines and what moved against the base.
+
+``release.rst``
+    Run 16: ``make signoff`` of base, eco1 and eco from a clean checkout of the release commit, its figures for
+    each revision and the eco revision's report lines.
 
 ``handoff_base.rst``, ``handoff_eco.rst``
     Timing of the hand-off views of the base and of the eco revision: worst slack by mode and corner, port paths

@@ -64,3 +64,4 @@ What failed on the way
   ns (run 14). Its paths met timing. The stage had counted the clock gate among the registers whose leaf a new flop
   may share; it now takes flip-flops only. Rerun at commit bbc1ffa, the ``--only`` sign-off read a spread of 0.411
   ns, setup +0.814 ns and hold +0.082 ns, with 1,797 cells added, 1,138 removed, none moved and 4,494 nets rerouted.
+  The whole sign-off of the release run (run 16, ``runs/release.rst``) gave the same figures and ``SIGNOFF PASS``.

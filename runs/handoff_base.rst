@@ -2,7 +2,7 @@ Hand-off timing of the base revision
 ====================================
 
 This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time the final
-database of the base revision (``build/flint_hse/6_final.odb``, built from commit 092b27a) on the final stage's own
+database of the base revision (``build/flint_hse/6_final.odb``, built from commit 2535fd4) on the final stage's own
 parasitics, one mode and corner in each session: setup at ss_100C_1v60 with maximum RC
 (``build/flint_hse/6_final_slow.spef``) and hold at ff_n40C_1v95 with minimum RC
 (``build/flint_hse/6_final_fast.spef``). The constraints are those of sign-off, port drivers included. Sign-off

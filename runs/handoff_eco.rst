@@ -2,7 +2,7 @@ Hand-off timing of the eco revision
 ===================================
 
 This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time the final
-database of the eco revision (``build/flint_hse_eco/6_final.odb``, built from commit b281717) on the final stage's own
+database of the eco revision (``build/flint_hse_eco/6_final.odb``, built from commit 2535fd4) on the final stage's own
 parasitics, one mode and corner in each session: setup at ss_100C_1v60 with maximum RC
 (``build/flint_hse_eco/6_final_slow.spef``) and hold at ff_n40C_1v95 with minimum RC
 (``build/flint_hse_eco/6_final_fast.spef``). The constraints are those of sign-off, port drivers included. Sign-off
@@ -15,29 +15,29 @@ Worst slack
 =====  =====  ============  ==========
 mode   check  corner        slack (ns)
 =====  =====  ============  ==========
-func   setup  ss_100C_1v60  0.630
+func   setup  ss_100C_1v60  0.628
 func   hold   ff_n40C_1v95  0.084
-shift  setup  ss_100C_1v60  0.890
+shift  setup  ss_100C_1v60  0.889
 shift  hold   ff_n40C_1v95  0.084
 =====  =====  ============  ==========
 
 The worst path of each report::
 
-    func, setup at ss_100C_1v60: 0.630 ns
+    func, setup at ss_100C_1v60: 0.628 ns
         from u_search_core.g_lane[1].u_lane.pred_count[0]$_DFFE_PN0P_/Q
         to   u_search_core.g_lane[1].u_lane.pred_acc[1][22]$_DFFE_PP_/D
 
     func, hold at ff_n40C_1v95: 0.084 ns
-        from apb_pwdata[19]
-        to   u_apb_regs.tol_mid[3]$_DFF_PN0_/D
+        from apb_pwdata[25]
+        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
 
-    shift, setup at ss_100C_1v60: 0.890 ns
+    shift, setup at ss_100C_1v60: 0.889 ns
         from rst_n
         to   u_core_ctrl.cfg[290]$_DFF_PN1_/SET_B
 
     shift, hold at ff_n40C_1v95: 0.084 ns
-        from apb_pwdata[19]
-        to   u_apb_regs.tol_mid[3]$_DFF_PN0_/D
+        from apb_pwdata[25]
+        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
 
 Port paths
 ----------
@@ -47,14 +47,14 @@ Worst slack in ns from an interface's inputs to the registers (in) and from the 
 =============  ==========  =========  ===========  ==========
 ports          func setup  func hold  shift setup  shift hold
 =============  ==========  =========  ===========  ==========
-``hit_`` in    1.376       0.166      28.876       0.166
-``hit_`` out   1.396       0.515      28.896       0.515
+``hit_`` in    1.377       0.165      28.877       0.165
+``hit_`` out   1.394       0.515      28.894       0.515
 ``trk_`` in    1.448       0.233      28.948       0.233
 ``trk_`` out   3.882       0.194      31.382       0.194
-``apb_`` in    5.080       0.084      5.080        0.084
-``apb_`` out   16.252      0.325      16.252       0.325
-``scan_`` in   4.468       0.136      31.968       0.136
-``scan_`` out  4.494       0.346      31.994       0.346
+``apb_`` in    4.926       0.084      4.926        0.084
+``apb_`` out   16.280      0.329      16.280       0.329
+``scan_`` in   4.469       0.132      31.969       0.132
+``scan_`` out  4.492       0.348      31.992       0.348
 =============  ==========  =========  ===========  ==========
 
 Clock insertion
@@ -66,10 +66,10 @@ SRAMs left out.
 =====  ============  =========  =====  =====  =====
 clock  corner        registers  least  mean   most
 =====  ============  =========  =====  =====  =====
-clk    ss_100C_1v60  11,136     3.055  4.241  4.480
-pclk   ss_100C_1v60  1,204      2.125  2.171  2.225
-clk    ff_n40C_1v95  11,136     1.126  1.577  1.643
-pclk   ff_n40C_1v95  1,204      0.757  0.794  0.822
+clk    ss_100C_1v60  11,136     4.149  4.240  4.447
+pclk   ss_100C_1v60  1,204      2.120  2.172  2.230
+clk    ff_n40C_1v95  11,136     1.531  1.576  1.642
+pclk   ff_n40C_1v95  1,204      0.756  0.794  0.823
 =====  ============  =========  =====  =====  =====
 
 Views read back
@@ -83,6 +83,6 @@ report's.
 =====  =================  ===========  ====================
 mode   hand-off SDC (ns)  report (ns)  worst path starts at
 =====  =================  ===========  ====================
-func   0.630              0.630        register
-shift  0.964              0.890        rst_n
+func   0.628              0.628        register
+shift  0.962              0.889        rst_n
 =====  =================  ===========  ====================

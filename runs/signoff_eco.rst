@@ -60,4 +60,5 @@ from 0.363 to 1.477 ns. The new sticky flop ``u_core_ctrl.hits_dropped`` took th
 other loads in the base are a clock gate and a clock inverter that start further branches, so it is clocked at 3.2
 ns at the slow corner where the gated registers around it see about 4.2 ns. Setup and hold on its paths are met (a
 hold delay cell sits on its output), and the port registers stay within 0.166 ns of their mean arrival, but the ECO
-stage should choose a leaf whose sinks are registers. This is listed as open.
+stage should choose a leaf whose sinks are registers. The stage was corrected at commit bbc1ffa (``runs/eco2.rst``),
+and in the release run (run 16, ``runs/release.rst``) the eco revision's clock skew is 0.411 ns.

@@ -1,0 +1,110 @@
+Release 1.0
+===========
+
+Run 16 is the release run: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit
+2535fd4, with an empty build folder and an empty ``HOME``. It built the three revisions in turn from the committed
+sources. For the base it synthesized the frozen RTL and ran the layout to GDS, and for eco1 and eco it applied the
+patches of ``eco/`` to a copy, synthesized it and ran the ECO stage on the routed database of the revision before.
+Each revision then got its hand-off views, ``make xprop``, ``make scan-sim`` with its own chain list, ``make
+equiv-final`` (the two ECO revisions) and the whole sign-off. The run took 149 minutes and ended with exit code 0.
+
+==========  ========  ==================  ======================================================  ==========
+revision    minutes   sign-off            project checks                                          goals
+==========  ========  ==================  ======================================================  ==========
+base        52        ``SIGNOFF PASS``,   xprop, scan-sim (8 chains), hand-off read-back pass     3 of 3
+                      29 passed
+eco1        48        ``SIGNOFF PASS``,   xprop, scan-sim, equiv-final (equivalent), hand-off     4 of 4
+                      30 passed
+eco         48        ``SIGNOFF PASS``,   xprop, scan-sim (chain 5 at 1,593), equiv-final         4 of 4
+                      30 passed           (equivalent), hand-off
+==========  ========  ==================  ======================================================  ==========
+
+The last line of each revision's report::
+
+    SIGNOFF PASS flint_hse-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS flint_hse-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS flint_hse-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures
+-------
+
+========================================  ===============  ===============  ===============
+figure                                    base             eco1             eco
+========================================  ===============  ===============  ===============
+setup, ss, func / shift (ns)              +0.824 / +0.920  +0.814 / +0.913  +0.814 / +0.898
+hold, ff (ns)                             +0.079           +0.079           +0.082
+clock skew (ns)                           0.363            0.353            0.411
+port registers against the mean (ns)      0.138            0.130            0.169
+IR drop                                   0.44% (7.9 mV)   0.44% (7.9 mV)   0.44% (7.9 mV)
+power on the workload (mW)                127.86           127.91           127.94
+DRC markers, LVS                          0, clean         0, clean         0, clean
+lines / branches covered                  98.4% / 96.9%                     98.9% / 97.7%
+mutants, all / control                    29 of 30 /       29 of 30 /       29 of 30 /
+                                          19 of 20         19 of 20         19 of 20
+synthesized cells                         41,329           41,873           41,426
+cells added / removed / resized / moved                    230 / 107 /      1,797 / 1,138 /
+                                                           0 / 0            0 / 0
+nets rerouted                                              579              4,494
+RTL check, compare points on random       122 of 37,591                     114 of 37,600
+cycles
+========================================  ===============  ===============  ===============
+
+The ECO figures of eco1 are against the base and those of eco against eco1. ``runs/signoff.csv`` holds the recorded
+figures of all three. The base and eco1 rows came out equal to those of runs 11 and 15, and the excerpt of the base's
+hand-off reports (``runs/handoff_base.rst``) equals run 11's but for the commit it names, so the flow repeats from a
+clean checkout. The eco revision
+differs from run 14 because its ECO stage now clocks the sticky flop from a flip-flop's leaf (``runs/eco2.rst``): the
+clock skew fell from 1.477 to 0.411 ns and setup rose from +0.808 to +0.814 ns. Its bench holds the directed cases of
+``test=eco2_corners`` as well, so its coverage rose from 98.4% and 96.9%.
+
+Lines of the eco revision's report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 125 s
+    PASS  crossings    8 of 8 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 285 s
+    PASS  parasitics   3 of 3 items passed, 295 s
+    PASS  electrical   19 of 19 items passed, 297 s
+    PASS  slack        45 of 45 items passed, 306 s
+    PASS  corners      12 of 12 items passed, 310 s
+    PASS  placement    4 of 4 items passed, 348 s
+    PASS  antenna      1 of 1 items passed, 416 s
+    PASS  coverage     3 of 3 items passed, 478 s
+    PASS  exceptions   3 of 3 items passed, 574 s
+    PASS  constrained  19 of 19 items passed, 575 s
+    PASS  clocks       16 of 16 items passed, 576 s
+    PASS  sdc          21 of 21 items passed, 578 s
+    PASS  frozen       6 of 6 items passed, 591 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  grid         7 of 7 items passed, 607 s
+    PASS  gatesim      24 of 24 items passed, 745 s
+    PASS  power        4 of 4 items passed, 757 s
+    PASS  macros       11 of 11 items passed, 758 s
+    PASS  routing      6 of 6 items passed, 945 s
+    PASS  ir           2 of 2 items passed, 1002 s
+    PASS  mutants      2 of 2 items passed, 1082 s
+    PASS  rtl          7 of 7 items passed, 1244 s
+    PASS  lvs          11 of 11 items passed, 1761 s
+    PASS  drc          3 of 3 items passed, 2747 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+            note: cells_added = 1797, with no bound
+            note: cells_removed = 1138, with no bound
+            note: cells_resized = 0, with no bound
+            note: nets_rerouted = 4494, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+What the run leaves unchecked
+-----------------------------
+
+The notes of the three reports name what the checks did not cover. The SRAMs are black boxes to DRC and LVS, and
+their timing and power rest on the kit's typical views, so paths through them and the power figure are estimates. DRC
+did not check density. The RTL check compared with ``scan_en`` at 0 and leaves the compare points in the table to
+random cycles (the projector's products and the lanes' prediction sums, ``runs/signoff_base.rst``). Mutants 17 and 96
+survive at every revision (``runs/mutants.rst``). The crossings check verified the synchronizers' structure, while
+``rst_n`` stands listed with a reason.
