@@ -182,8 +182,9 @@ address     name             type  fields                             reset
 
 ``HITS_DROPPED`` is set in every ``clk`` cycle in which the loader drops a hit word because its layer already holds
 128 hits, which is the same event that counts ``hits_overflow``. A hit dropped for an invalid tag does not set it. A
-read of ``LOAD_STATUS`` goes through the snapshot like a counter read, so it needs the core and completes within 20
-``pclk`` cycles, with ``apb_pslverr`` and read data 0 while the core is in reset. Writing 1 to ``CLEAR_DROPPED`` clears
+read of ``LOAD_STATUS`` is a plain register read of the bit through a two-flop synchronizer. It completes in the
+access phase's first cycle without ``apb_pslverr``, reads 0 while the core is in reset, and shows a drop about three
+``pclk`` cycles after the core has set the bit. Writing 1 to ``CLEAR_DROPPED`` clears
 the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
 counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
 

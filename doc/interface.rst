@@ -162,18 +162,24 @@ held 128 hits of its event. The core sets the bit in every ``clk`` cycle in whic
 reason, which is every hit that ``hits_overflow`` counts. A hit dropped for an invalid tag does not set it. The bit
 stays set until a write of 1 to ``CLEAR_DROPPED`` clears it, or the core reset does.
 
-A read of ``LOAD_STATUS`` works exactly like a counter read. The register file requests a snapshot, the core copies
-the counters and ``HITS_DROPPED`` together, and the read returns the copied bit with bits 31:1 at 0. A write of 1 to
-``CLEAR_DROPPED`` reaches the core in the command request, like ``CLEAR``. Writing 0 to bit 2 leaves the bit as it is.
-For example, software that reads ``LOAD_STATUS`` as 1 first writes 0x4 (``CLEAR_DROPPED``), then reads
+A read of ``LOAD_STATUS`` is a plain register read, like one of ``ID`` or ``STATUS``. It completes in the access
+phase's first cycle, never ends with ``apb_pslverr`` and does not need the core. It returns the bit as a two-flop
+synchronizer in the register file passes it on, with bits 31:1 at 0. A write of 1 to ``CLEAR_DROPPED`` reaches the
+core in the command request, like ``CLEAR``, and needs the core in the same way. Writing 0 to bit 2 leaves the bit as
+it is. For example, software that reads ``LOAD_STATUS`` as 1 first writes 0x4 (``CLEAR_DROPPED``), then reads
 ``hits_overflow`` and subtracts its previous reading modulo 2^24 to learn how many hits were lost. A drop after the
-clear sets the bit again, so the next poll sees it. Writing 0x6 instead clears both in one command, but it discards
+clear sets the bit again, so a later poll sees it. Writing 0x6 instead clears both in one command, but it discards
 the drops between the last counter read and the clear.
 
-The bit and its clear use the existing crossings, so no new handshake is needed. The bit travels in the snapshot
-word, which the core holds while its acknowledge is up and the register file loads only after the synchronized
-acknowledge. The clear travels in the command word, which the register file holds while ``cmd_req`` is up and the
-core reads only after the synchronized request.
+The bit is a ``clk`` flop that only ``rst_n`` resets. Its synchronizer is not reset, like the one of the core's live
+flag, so it follows the core through an APB reset. While the core is in reset the bit is 0 and a read returns 0. After
+``presetn`` alone the first read returns the bit as it was before. The clear travels in the command word, which the
+register file holds while ``cmd_req`` is up and the core reads only after the synchronized request.
+
+Release 1.0 carried the bit in the counter snapshot, so a read of ``LOAD_STATUS`` worked like a counter read and
+failed while the core was in reset. ECO 2 is made in metal on spare cells, and that read path needed changes to the
+register file's transfer state machine, ``apb_pready``, ``apb_pslverr`` and the commit state. The synchronized read
+changes only bit 0 of the read data and adds the two synchronizer flops.
 
 =========================================================  ==========================================================
 case                                                       ``HITS_DROPPED`` afterwards
@@ -187,42 +193,56 @@ a drop in the cycle the core takes ``CLEAR_DROPPED``       1 (the set wins)
 the same, with ``CLEAR`` also in the command               1, while ``hits_overflow`` reads 0 (the drop is not
                                                            counted)
 a drop in any later cycle                                  1
-a drop in the cycle in which the core takes the snapshot   1, seen by the next read (this read returns the old value)
 ``rst_n`` alone                                            0
 ``presetn`` alone                                          unchanged, so the first read after the reset returns 1 if
                                                            the bit was set
 =========================================================  ==========================================================
 
-The rows on a drop that meets a clear or a snapshot name a cycle inside the core, which the ports fix to within one
-``clk`` edge. A dropped hit sets ``HITS_DROPPED`` (and counts in ``hits_overflow``) at the third ``clk`` edge after the
-edge at which its word moved on the hit port, when the loader takes the word at once, that is when it owns the
-word's half and holds no earlier word. A word that waits inside the block is later by the cycles it waits. The core
-takes a clear or a snapshot in the ``clk`` cycle that begins at the second or third ``clk`` edge after the transfer's
-first access edge (the ``pclk`` edge at which ``apb_psel`` and ``apb_penable`` are first both high), and the clear or
-the copy acts at the edge that ends that cycle. This holds when the previous transfer that used the same handshake
-completed at least three ``pclk`` cycles before this one's setup edge, since otherwise the request waits for that
-handshake to end. Numbering the ``clk`` edges so that edge 0 is the last one at or before the
-first access edge, a single dropped word gives:
+The table gives the bit inside the core. A read of ``LOAD_STATUS`` returns the bit as the synchronizer's first flop
+took it at the ``pclk`` edge three before the read's first access edge (the ``pclk`` edge at which ``apb_psel`` and
+``apb_penable`` are first both high), and a change after that edge shows only in a later read. A change near that
+edge may show in this read or only in the next one.
 
-===============================  ======================  ======================  ======================
-word moved at ``clk`` edge       ``HITS_DROPPED`` after  ``LOAD_STATUS`` read    ``hits_overflow``
-                                 ``CLEAR_DROPPED``       (bit 0 before)          after ``CLEAR``
-===============================  ======================  ======================  ======================
--1 or earlier                    0                       1                       0
-0                                0 or 1                  0 or 1                  0
-1                                1                       0, 1 in the next read   0 or 1
-2 or later                       1                       0, 1 in the next read   1
-===============================  ======================  ======================  ======================
+A ``CLEAR_DROPPED`` write completes three ``pclk`` edges after the synchronizer's first flop has taken the cleared
+bit, because the core raises its acknowledge at the ``clk`` edge at which the clear acts, the acknowledge passes a
+synchronizer of the same depth sampled at the same edges, and ``apb_pready`` rises one edge after the synchronized
+acknowledge is seen. A read in the first ``pclk`` cycle after the write (its setup edge at the first edge after the
+completing one) therefore returns 0, unless a drop has set the bit again, with two ``pclk`` cycles to spare. In the
+same way a read returns 0 when the core reset started before the ``pclk`` edge three before its first access edge,
+and may return the bit from before the reset when the core reset started later.
 
-A counter read sees the drop in ``hits_overflow`` as the ``LOAD_STATUS`` column shows.
+The rows on a drop that meets a clear name a cycle inside the core, which the ports fix to within one ``clk`` edge. A
+dropped hit sets ``HITS_DROPPED`` (and counts in ``hits_overflow``) at the third ``clk`` edge after the edge at which
+its word moved on the hit port, when the loader takes the word at once, that is when it owns the word's half and
+holds no earlier word. A word that waits inside the block is later by the cycles it waits. The core takes a clear or a
+counter snapshot in the ``clk`` cycle that begins at the second or third ``clk`` edge after the transfer's first
+access edge, and the clear or the copy acts at the edge that ends that cycle. This holds when the previous transfer
+that used the same handshake completed at least three ``pclk`` cycles before this one's setup edge, since otherwise
+the request waits for that handshake to end. Three ``pclk`` cycles are 9.6 ``clk`` cycles, so a ``LOAD_STATUS`` read
+sees a drop some ten ``clk`` cycles later than a counter read does. Numbering the ``clk`` edges so that edge 0 is the
+last one at or before the first access edge of the transfer in the column's heading, a single dropped word gives:
+
+==========================  ======================  ======================  ======================  ======================
+word moved at ``clk`` edge  ``HITS_DROPPED`` after  ``LOAD_STATUS`` read    ``hits_overflow`` read  ``hits_overflow``
+                            ``CLEAR_DROPPED``       (bit 0 before)          (count before)          after ``CLEAR``
+==========================  ======================  ======================  ======================  ======================
+-13 or earlier              0                       1                       counted                 0
+-12                         0                       0 or 1                  counted                 0
+-11 to -1                   0                       0                       counted                 0
+0                           0 or 1                  0                       counted or not          0
+1                           1                       0                       not counted             0 or 1
+2 or later                  1                       0                       not counted             1
+==========================  ======================  ======================  ======================  ======================
+
+A drop that a read does not see shows in the next read that the same rule allows.
 
 APB transfers
 -------------
 
-Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS`` and the staging
-registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write need the core
-and complete within 20 ``pclk`` cycles. From revision eco on, a read of ``LOAD_STATUS`` counts as a counter read and a
-write with ``CLEAR_DROPPED`` as a ``CLEAR`` write, in this rule and in the table below.
+Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS``, ``LOAD_STATUS`` and
+the staging registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write
+need the core and complete within 20 ``pclk`` cycles. From revision eco on, a write with ``CLEAR_DROPPED`` counts as a
+``CLEAR`` write, in this rule and in the table below, while a read of ``LOAD_STATUS`` never needs the core.
 
 The register file takes the core as in reset until its synchronized copy of the core's live flag is high. The core
 raises that flag 16 ``clk`` cycles after its synchronized reset release, so about 18 ``clk`` cycles after ``rst_n``
@@ -267,6 +287,14 @@ transfer held through the APB reset                         completes after the 
 ``COMMIT`` and ``CLEAR`` in one write                       both act, the clear first
 core access in the first ``pclk`` cycle after ``rst_n``     ``apb_pslverr``, read data 0, nothing changes
 core access in the first ``pclk`` cycle after ``presetn``   goes ahead, a read returns the current values
+``LOAD_STATUS`` read while the core is in reset             completes at once without ``apb_pslverr``, reads 0
+                                                            once the reset is three ``pclk`` edges old (see Load
+                                                            status)
+core reset during a ``LOAD_STATUS`` read                    completes at once without ``apb_pslverr``, with the
+                                                            bit from before the reset or 0 (see Load status)
+``LOAD_STATUS`` read in the first cycle after ``rst_n``     completes at once without ``apb_pslverr``, reads 0
+``LOAD_STATUS`` read in the first cycle after ``presetn``   completes at once, returns the bit as it was before the
+                                                            reset
 ==========================================================  ===================================================
 
 Where requests meet

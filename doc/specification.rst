@@ -137,9 +137,13 @@ Revisions
 The block exists in three revisions. ``base`` is the design frozen at netlist freeze, ``eco1`` adds the wide-curvature
 rule below, and ``eco``, the revision handed over, adds to eco1 a sticky status bit, ``HITS_DROPPED``. The core sets
 that bit whenever it drops a hit past the 128th of its layer (every hit that ``hits_overflow`` counts) and keeps it
-until a write of ``CLEAR_DROPPED`` or the core reset (``CLEAR`` alone leaves it). Its register and the outcomes of
-its clear are in the interface document. Everything else in this specification holds for all three revisions, and the
-base revision is unchanged by the later two.
+until a write of ``CLEAR_DROPPED`` or the core reset (``CLEAR`` alone leaves it). The bit reaches the register file
+through a two-flop synchronizer, so a read of it never needs the core or fails, and shows a drop or a clear a few
+``pclk`` cycles after the core has made it. Release 1.0 carried the bit in the counter snapshot instead, and the read
+was changed so that ECO 2 can be made in metal on spare cells. The clear still travels in the command request and
+fails while the core is in reset. Its register, the edge rules of its read and the outcomes of its clear
+are in the interface document. Everything else in this specification holds for all three revisions, and the base
+revision is unchanged by the later two.
 
 From revision eco1 on, a candidate whose curvature ``c = xf + xl - 2*xm`` (exact, as formed in Seeding) has a
 magnitude strictly greater than 32 is searched with twice the configured tolerance:
@@ -271,11 +275,11 @@ While ``presetn`` or its synchronized release is active, ``apb_pready`` is low a
 defaults. An APB transfer held through that time completes once the register file is out of reset. The core keeps the
 set it last loaded.
 
-An APB access that needs the core (a counter read or a command) while the core is in reset, or whose handshake a core
-reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes nothing. A core reset that starts just
-before such an access completes may instead let it complete normally, within the window that the interface document
-gives in its section APB transfers. A commit written while the core is in reset is kept and is taken by the core as
-its reload.
+An APB access that needs the core (a counter read or a command, but not a read of ``LOAD_STATUS``) while the core is
+in reset, or whose handshake a core reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes
+nothing. A core reset that starts just before such an access completes may instead let it complete normally, within
+the window that the interface document gives in its section APB transfers. A commit written while the core is in
+reset is kept and is taken by the core as its reload.
 
 Modes
 -----
