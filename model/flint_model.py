@@ -52,6 +52,7 @@ ADDR_STEREO = 0x018
 ADDR_GEOM = 0x020
 ADDR_SLOPE = 0x070
 ADDR_COUNTERS = 0x080
+ADDR_LOAD_STATUS = 0x0A4
 
 
 def signed(value, bits):
@@ -469,6 +470,27 @@ def run(words, writes=(), revision="base"):
     if revision == "eco":
         counters["hits_dropped"] = int(overflowed)
     return results, counters
+
+
+def core_read(address, counters, revision="base", core_in_reset=False):
+    """pslverr and read data of an APB read of a register that the core keeps.
+
+    counters is what run gives for the revision. The model has no time, so the read is taken to come long after the
+    last drop, clear or core reset, when the register file's synchronizer has passed the bit on.
+    """
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    if ADDR_COUNTERS <= address < ADDR_COUNTERS + 4 * len(COUNTER_NAMES) and address % 4 == 0:
+        if core_in_reset:
+            return 1, 0
+        return 0, counters[COUNTER_NAMES[(address - ADDR_COUNTERS) // 4]]
+
+    # LOAD_STATUS needs no core: rst_n clears the bit, and the read never fails
+    if address == ADDR_LOAD_STATUS:
+        if revision != "eco" or core_in_reset:
+            return 0, 0
+        return 0, counters["hits_dropped"]
+    raise ValueError(f"register {address:03x} is not kept in the core")
 
 
 # vector files

@@ -241,6 +241,26 @@ def test_hits_dropped_in_eco_counters():
         model.run(overflow, revision="eco2")
 
 
+def test_load_status_read():
+    overflow = [model.hit_word(0, 4, k, 0) for k in range(129)] + [model.hit_word(1, 15, 0)]
+    overflow_address = model.ADDR_COUNTERS + 4 * model.COUNTER_NAMES.index("hits_overflow")
+    counters = model.run(overflow, revision="eco")[1]
+    assert model.core_read(model.ADDR_LOAD_STATUS, counters, "eco") == (0, 1)
+    assert model.core_read(overflow_address, counters, "eco") == (0, 1)
+
+    # in reset the bit reads 0 without an error, while a counter read fails
+    assert model.core_read(model.ADDR_LOAD_STATUS, counters, "eco", core_in_reset=True) == (0, 0)
+    assert model.core_read(overflow_address, counters, "eco", core_in_reset=True) == (1, 0)
+
+    # before revision eco the address is unlisted
+    for revision in ("base", "eco1"):
+        counters = model.run(overflow, revision=revision)[1]
+        assert model.core_read(model.ADDR_LOAD_STATUS, counters, revision) == (0, 0)
+        assert model.core_read(model.ADDR_LOAD_STATUS, counters, revision, core_in_reset=True) == (0, 0)
+    with pytest.raises(ValueError):
+        model.core_read(model.ADDR_STATUS, counters)
+
+
 def test_revision_on_the_command_line(tmp_path, capsys):
     words = curved_event(33, -17)
     path = tmp_path / "curved.hits.hex"
