@@ -163,8 +163,10 @@ Review of the late changes
 --------------------------
 
 The two changes made after netlist freeze, the wide-curvature rule of revision eco1 and the sticky status bit of
-revision eco, were reviewed the same way, by working concrete cases through the documents. Runs named here are those
-of the eco revision's bench unless a row says otherwise.
+revision eco, were reviewed the same way, by working concrete cases through the documents. ECO 2's read of
+``LOAD_STATUS`` was later moved from the counter snapshot to a synchronizer of its own (ECO-11), and the rows give the
+tests of the eco revision as it is now. Runs named here are those of the eco revision's bench unless a row says
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -176,25 +178,29 @@ of the eco revision's bench unless a row says otherwise.
      - fix
      - covered by
    * - ECO-1
-     - A core reset that starts two or three ``pclk`` cycles before a counter or ``LOAD_STATUS`` read completes lets
-       the read finish without ``apb_pslverr``, with the value copied before the reset, where the documents promised
-       ``apb_pslverr`` and data 0. The register file sees the reset only through the live flag's synchronizer, which
-       is no faster than the acknowledge's. The base has the same window for its counters.
+     - A core reset that starts two or three ``pclk`` cycles before a counter read completes lets the read finish
+       without ``apb_pslverr``, with the value copied before the reset, where the documents promised ``apb_pslverr``
+       and data 0. The register file sees the reset only through the live flag's synchronizer, which is no faster
+       than the acknowledge's. The base has the same window for its counters, and release 1.0 had it for
+       ``LOAD_STATUS`` too.
      - serious
      - The interface document, section APB transfers, gives the window from the RTL. Both synchronizers sample at the
        ``pclk`` edge two before ``apb_pready`` rises and the live flag is checked first, so a core reset within the
        last three ``pclk`` cycles before the completing edge may let a core read or clear complete normally (a read
        with the values from before the reset), and an earlier one gives ``apb_pslverr`` and data 0. The specification
-       points to that window.
+       points to that window. A ``LOAD_STATUS`` read now never fails, and returns the bit from before the reset when
+       ``rst_n`` falls within the last three ``pclk`` cycles before its first access edge, else 0.
      - ``test=core_reset`` (``seed=1`` and ``seed=4``, in the base bench and in the eco revision's): of the twelve
        reads and twelve ``CLEAR`` writes it places against a core reset, three of each have ``rst_n`` fall 0.9 to 2.5
        ``pclk`` cycles before completion and complete without error, the reads with the value from before the reset.
        Every one whose reset fell earlier (3.3 to 4.0 cycles before completion, or before the access) ends with
        ``apb_pslverr``. The base bench accepts either outcome for every cut access. ``test=eco2_corners`` (eco
-       revision's bench) sweeps the fall of ``rst_n`` in quarter-cycle steps against a ``hits_loaded`` read, a
-       ``LOAD_STATUS`` read and a ``CLEAR`` write, and requires ``apb_pslverr`` (and data 0) for every reset earlier
-       than three ``pclk`` cycles before completion. Every one of the 12 points inside the window completed normally,
-       the reads with the value from before the reset.
+       revision's bench) sweeps the fall of ``rst_n`` in quarter-cycle steps against a ``hits_loaded`` read and a
+       ``CLEAR`` write, and requires ``apb_pslverr`` (and data 0) for every reset earlier than three ``pclk`` cycles
+       before completion. Every one of the 12 points inside the window completed normally, the read with the value
+       from before the reset. The same run sweeps ``rst_n`` from 225 down to 5 ns before a ``LOAD_STATUS`` read's
+       first access edge: every read completes at that edge without ``apb_pslverr``, those with ``rst_n`` 125 ns or
+       more before it read 0, and those 115 ns or less before it read 1.
    * - ECO-2
      - The example that reads ``LOAD_STATUS``, then ``hits_overflow``, then writes 0x6 loses the drops between the
        counter read and the clear: they are neither counted nor left in the bit.
@@ -214,14 +220,15 @@ of the eco revision's bench unless a row says otherwise.
        third ``clk`` edge after it moved on the hit port (when the loader takes it at once), and the core takes a
        clear or a snapshot in the cycle that begins at the second or third ``clk`` edge after the first access edge.
        With edge 0 the last ``clk`` edge at or before that access edge, a word at edge -1 or earlier always gives 0
-       after ``CLEAR_DROPPED`` (1 in a ``LOAD_STATUS`` read), a word at edge 1 or later always gives 1 (0 in the
-       read), and a word at edge 0 may give either.
+       after ``CLEAR_DROPPED`` (and is counted by a ``hits_overflow`` read), a word at edge 1 or later always gives 1
+       (and is not counted), and a word at edge 0 may give either.
      - ``test=hits_dropped``, sweep "clear meets a drop": of 32 offsets exactly one meets the clear, the earlier ones
        read 0 and the later ones 1. In the RTL simulation the core takes the clear at the second edge, so the
        meeting word is the one at edge 0. The bench checks the order and the single meeting, not the edge numbers.
-       ``test=eco2_corners`` sweeps a dropped word from edge -5 to 6 against a ``LOAD_STATUS`` read and checks the
-       edge numbers: words at -1 and earlier read 1, at 1 and later 0, the next read always 1 (the word at edge 0
-       read 0). A ``hits_overflow`` read against a drop is not swept.
+       ``test=eco2_corners`` sweeps a dropped word against a ``hits_overflow`` read at each of the five phases that
+       ``pclk`` takes against ``clk`` in the bench, from edge -5 or -4 to 3 or 4, and checks the edge numbers: a word
+       at -1 or earlier is counted, one at 1 or later is not, and the next read counts it. The word at edge 0 was
+       never counted. The ``LOAD_STATUS`` read has its own rule now (ECO-11).
    * - ECO-4
      - A ``CTRL`` write of 0x5 or 0x7 while ``COMMIT_BUSY`` is 1, or while the core is in reset, matches two rows with
        opposite outcomes.
@@ -279,7 +286,9 @@ of the eco revision's bench unless a row says otherwise.
        ``LOAD_STATUS`` is decoded in the RTL like one to an unlisted address: it completes in the access phase's first
        cycle without an error and changes nothing.
      - ``test=apb_reset`` (counters unchanged across APB resets) and ``test=hits_dropped`` (``LOAD_STATUS`` reads 1
-       after ``presetn``, and ``CLEAR`` alone leaves the bit). ``test=eco2_corners`` writes 0x6 and 0 to ``ID``,
+       in the first ``pclk`` cycle after ``presetn`` and in a read held through it, ``CLEAR`` alone leaves the bit,
+       and the bit reads 0 without ``apb_pslverr`` while the core is in reset and in the first ``pclk`` cycle after
+       ``rst_n``). ``test=eco2_corners`` writes 0x6 and 0 to ``ID``,
        ``STATUS``, every counter and ``LOAD_STATUS`` with the bit set, and checks that each write completes in the
        first access cycle without an error and that every value reads as before.
    * - ECO-9
@@ -301,3 +310,22 @@ of the eco revision's bench unless a row says otherwise.
      - ``test=eco2_corners`` holds a ``COMMIT`` through ``presetn`` (reset 0.3 and 1.3 ``pclk`` cycles after
        ``apb_psel``) with the core on another set, and checks that the write completes and that the next events run
        on the defaults. Whether the earlier set was applied first is not observed.
+   * - ECO-11
+     - Release 1.0 read ``LOAD_STATUS`` through the counter snapshot. Made as an ECO on the routed database, that
+       path changes the register file's transfer state machine, ``apb_pready``, ``apb_pslverr`` and the commit state,
+       more than a metal-only change on spare cells can carry.
+     - serious
+     - ``hits_dropped`` crosses to the register file through a two-flop synchronizer without reset, and the read is a
+       plain register read that completes in the access phase's first cycle and never fails. The interface document,
+       section Load status, gives its edge rule: the read returns the bit as it stood at the ``pclk`` edge three
+       before its first access edge, so a word moved at ``clk`` edge -13 or earlier reads 1, one at -11 or later 0,
+       and one at -12 either. A read in the first ``pclk`` cycle after ``CLEAR_DROPPED`` completes returns 0, since
+       the write completes three ``pclk`` edges after the cleared bit entered the synchronizer.
+     - ``test=eco2_corners`` sweeps a dropped word from edge -15 to -8 against a ``LOAD_STATUS`` read at each of the
+       five phases of ``pclk`` against ``clk`` in the bench: words at -13 and earlier read 1, at -11 and later 0, a
+       read four ``pclk`` cycles later 1. The word at -12 read 1 at the two phases in which the first access edge lies
+       8.25 and 10.75 ns after a ``clk`` edge and 0 at the other three, so both sides of the window were seen. After
+       each of the 40 trials a ``CLEAR_DROPPED`` is followed by a read in the first ``pclk`` cycle, which must return
+       0. Every ``LOAD_STATUS`` read of every run must complete in the first access cycle without ``apb_pslverr``.
+       ``test=hits_dropped`` reads the bit in reset and right after each reset (ECO-8), and the core reset sweep of
+       ECO-1 covers a reset during the read.

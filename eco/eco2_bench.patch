@@ -43,9 +43,9 @@
            fail($sformatf("counter at %h reads %h with unused bits set", request_address, reply_data));
        end
 +      ACCESS_DROPPED: begin
-+        check_bound(request_address, reply_cycles, reply_held, CORE_ACCESS_LIMIT);
-+        if (reply_error && reply_data !== '0)
-+          fail($sformatf("LOAD_STATUS read with pslverr returns %h, not zero", reply_data));
++        check_bound(request_address, reply_cycles, reply_held, LOCAL_ACCESS_LIMIT);
++        if (reply_error)
++          fail("LOAD_STATUS read ends with pslverr");
 +        if (reply_data[31:1] !== '0)
 +          fail($sformatf("LOAD_STATUS reads %h with unused bits set", reply_data));
 +      end
@@ -121,7 +121,7 @@
  
      reg_read(ADDR_ID, data);
      if (data != ID_VALUE)
-@@ -2126,6 +2159,870 @@
+@@ -2126,6 +2159,1007 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -387,9 +387,10 @@
 +        assert_core_reset();
 +      end
 +    join
++    // A LOAD_STATUS read needs no core, so it completes at once in reset, and rst_n has cleared the bit.
 +    repeat (3) @(posedge pclk);
 +    dropped_read(data, error);
-+    if (!error || data != '0)
++    if (error || data != '0)
 +      fail($sformatf("LOAD_STATUS read while the core is in reset gives %h, pslverr %0d", data, error));
 +    ctrl_write(CTRL_CLEAR_DROPPED, error);
 +    if (!error)
@@ -397,9 +398,8 @@
 +    #(clk_period_ns * 0.37);
 +    release_core_reset();
 +    dropped_read(data, error);
-+    if (data != '0)
-+      fail($sformatf("LOAD_STATUS read in the first cycle after the core reset gives %h", data));
-+    $display("LOAD_STATUS read in the first cycle after the core reset: pslverr %0d", error);
++    if (error || data != '0)
++      fail($sformatf("LOAD_STATUS read in the first cycle after the core reset gives %h, pslverr %0d", data, error));
 +    wait_core_ready();
 +    expect_dropped(1'b0, "after the core reset");
 +    play_events(c, 5, 1, 1'b1);
@@ -467,9 +467,19 @@
 +  // ------------------------------------------------------------------
 +  // timing windows of the crossings
 +
-+  localparam int READ_SWEEP = 12;
-+  localparam int SWEEP_READ_AT = 2;
++  localparam int PHASES = 5;
++  localparam int DROP_OFFSETS = 8;
++  localparam int STATUS_READ_AT = 3;
++  localparam int COUNTER_OFFSETS = 9;
 +  localparam int RESET_STEP_NS = 10;
++
++  // Edges of the rules in the interface document, counted from the last clk edge at or before the first access edge:
++  // a LOAD_STATUS read returns a drop moved at edge -13 or earlier and not one moved at -11 or later, and a counter
++  // read counts a drop moved at -1 or earlier and not one moved at 1 or later.
++  localparam int STATUS_SEEN_EDGE = -13;
++  localparam int STATUS_UNSEEN_EDGE = -11;
++  localparam int COUNTER_SEEN_EDGE = -1;
++  localparam int COUNTER_UNSEEN_EDGE = 1;
 +
 +  // index of the last clk rising edge at or before time t
 +  function automatic longint clk_edge_at(real t);
@@ -484,77 +494,187 @@
 +      @(posedge clk);
 +  endtask
 +
-+  // A LOAD_STATUS read meets a drop. The layer of event fill already holds 128 hits, and trial d offers its next word
-+  // d clk cycles after the start and posts the read SWEEP_READ_AT cycles after it. Edges count from the last clk
-+  // edge at or before the read's first access edge.
-+  task automatic sweep_read_against_drop(input int fill);
++  // Start of trial p of a sweep, at a pclk edge. A pclk cycle is 3.2 clk cycles, so each further pclk edge after
++  // the aligned start moves the pclk edges by a fifth of a clk cycle against the clk edges, and five starts meet every
++  // phase that the two clocks have in this bench.
++  task automatic phase_start(input int p);
++    align_clocks();
++    repeat (p + 1) @(posedge pclk);
++  endtask
++
++  // Time from the last clk edge to the first access edge of the last transfer, in ns.
++  function automatic real access_phase_ns();
++    return access_edge_ns - (clk_period_ns / 2.0 + clk_period_ns * real'(clk_edge_at(access_edge_ns)));
++  endfunction
++
++  // One more word of event fill, offered d clk cycles after the start, against a read of LOAD_STATUS posted
++  // STATUS_READ_AT pclk edges after the start, or of hits_overflow posted at the start. The word's clk edge counts from
++  // the last clk edge at or before the read's first access edge.
++  task automatic read_against_drop(input bit status, input int fill, input int d, output logic [31:0] data,
++                                   output bit error, output longint word_edge);
++    fork
++      begin
++        if (status) begin
++          repeat (STATUS_READ_AT) @(posedge pclk);
++          dropped_read(data, error);
++        end else begin
++          counter_read(CNT_HITS_OVERFLOW, data, error);
++        end
++      end
++      begin
++        repeat (d) @(posedge clk);
++        drive_words(fill, 128, 129);
++      end
++    join
++    word_edge = clk_edge_at(word_moved_ns) - clk_edge_at(access_edge_ns);
++  endtask
++
++  // A LOAD_STATUS read meets a drop. The layer of event fill already holds 128 hits. Trial d of phase p offers the
++  // next word d clk cycles after the start and posts the read STATUS_READ_AT pclk edges after it, so that the word
++  // lies between clk edges -15 and -8 of the read. A read a few pclk cycles later must show the drop, and after the
++  // CLEAR_DROPPED that ends the trial, a read in the first pclk cycle after the write must show 0.
++  task automatic sweep_status_against_drop(input int fill);
 +    string trace;
++    string window;
 +    longint lowest;
 +    longint highest;
 +    longint previous;
 +    bit zero_seen;
 +    bit error;
++    logic [31:0] data;
++    real phase_seen [$];
++    real cleared_edge_ns;
 +
 +    drive_words(fill, 0, 128);
 +    repeat (20) @(posedge clk);
 +    ctrl_write(CTRL_CLEAR_DROPPED, error);
 +    if (error)
 +      fail("CLEAR_DROPPED ends with pslverr");
-+    trace = "";
-+    lowest = 0;
-+    highest = 0;
-+    previous = 0;
-+    zero_seen = 1'b0;
-+    for (int d = 0; d < READ_SWEEP; d++) begin
-+      logic [31:0] first_read;
-+      logic [31:0] next_read;
-+      bit first_error;
-+      bit next_error;
-+      longint word_edge;
-+      align_clocks();
-+      fork
-+        begin
-+          repeat (SWEEP_READ_AT) @(posedge clk);
-+          dropped_read(first_read, first_error);
++    window = "";
++    for (int p = 0; p < PHASES; p++) begin
++      real phase;
++      trace = "";
++      zero_seen = 1'b0;
++      lowest = 0;
++      highest = 0;
++      previous = 0;
++      for (int d = 0; d < DROP_OFFSETS; d++) begin
++        logic [31:0] first_read;
++        bit first_error;
++        longint word_edge;
++        phase_start(p);
++        read_against_drop(1'b1, fill, d, first_read, first_error, word_edge);
++        phase = access_phase_ns();
++        if (d == 0) begin
++          foreach (phase_seen[i])
++            if (phase_seen[i] > phase - 0.01 && phase_seen[i] < phase + 0.01)
++              fail($sformatf("LOAD_STATUS sweep: phase %0d meets pclk at %.2f ns after clk, as an earlier one", p,
++                             phase));
++          phase_seen.push_back(phase);
 +        end
-+        begin
-+          repeat (d) @(posedge clk);
-+          drive_words(fill, 128, 129);
-+        end
-+      join
-+      word_edge = clk_edge_at(word_moved_ns) - clk_edge_at(access_edge_ns);
-+      dropped_read(next_read, next_error);
-+      if (first_error || next_error) begin
-+        fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: a read ends with pslverr", word_edge));
-+      end else begin
-+        if (word_edge <= -1 && first_read != 32'h1)
++        if (word_edge <= STATUS_SEEN_EDGE && first_read != 32'h1)
 +          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the read gives %h, not 1", word_edge,
 +                         first_read));
-+        if (word_edge >= 1 && first_read != 32'h0)
++        if (word_edge >= STATUS_UNSEEN_EDGE && first_read != 32'h0)
 +          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the read gives %h, not 0", word_edge,
 +                         first_read));
-+        if (next_read != 32'h1)
-+          fail($sformatf("word at clk edge %0d of a LOAD_STATUS read: the next read gives %h, not 1", word_edge,
-+                         next_read));
 +        if (first_read == 32'h1 && zero_seen)
 +          fail($sformatf("word at clk edge %0d reads 1, a word at an earlier edge read 0", word_edge));
 +        zero_seen |= (first_read == 32'h0);
++        if (word_edge == STATUS_SEEN_EDGE + 1)
++          window = {window, $sformatf(" %.2f:%0d", phase, first_read[0])};
++        if (d > 0 && word_edge != previous + 1)
++          fail($sformatf("the words of the sweep moved at clk edges %0d and %0d, not one apart", previous, word_edge));
++        if (d == 0 || word_edge < lowest)
++          lowest = word_edge;
++        if (d == 0 || word_edge > highest)
++          highest = word_edge;
++        previous = word_edge;
++        trace = {trace, $sformatf(" %0d:%0d", word_edge, first_read[0])};
++
++        repeat (4) @(posedge pclk);
++        expect_dropped(1'b1, $sformatf("four pclk cycles after the read of a word at clk edge %0d", word_edge));
++        ctrl_write(CTRL_CLEAR_DROPPED, error);
++        if (error)
++          fail("CLEAR_DROPPED ends with pslverr");
++        cleared_edge_ns = reply_edge_ns;
++        expect_dropped(1'b0, "in the first pclk cycle after CLEAR_DROPPED");
++        if (access_edge_ns > cleared_edge_ns + 2.0 * pclk_period_ns + 0.01)
++          fail("the read after CLEAR_DROPPED does not start in the first pclk cycle after the write");
 +      end
-+      if (d > 0 && word_edge != previous + 1)
-+        fail($sformatf("the words of the sweep moved at clk edges %0d and %0d, not one apart", previous, word_edge));
-+      if (d == 0 || word_edge < lowest)
-+        lowest = word_edge;
-+      if (d == 0 || word_edge > highest)
-+        highest = word_edge;
-+      previous = word_edge;
-+      trace = {trace, $sformatf(" %0d:%0d", word_edge, first_read[0])};
-+      ctrl_write(CTRL_CLEAR_DROPPED, error);
-+      if (error)
-+        fail("CLEAR_DROPPED ends with pslverr");
++      $display("LOAD_STATUS read meets a drop, pclk %.2f ns after clk, clk edge of the word and bit read:%s", phase,
++               trace);
++      if (lowest > STATUS_SEEN_EDGE - 1 || highest < STATUS_UNSEEN_EDGE + 1)
++        fail($sformatf("the sweep at phase %0d reaches clk edges %0d to %0d, not %0d to %0d", p, lowest, highest,
++                       STATUS_SEEN_EDGE - 1, STATUS_UNSEEN_EDGE + 1));
 +    end
-+    $display("LOAD_STATUS read meets a drop, clk edge of the word and bit read:%s", trace);
-+    if (lowest > -2 || highest < 2)
-+      fail($sformatf("the sweep reaches clk edges %0d to %0d, not -2 to 2", lowest, highest));
++    $display("LOAD_STATUS read, word at clk edge %0d by phase (either value allowed):%s", STATUS_SEEN_EDGE + 1,
++             window);
++  endtask
++
++  // A hits_overflow read meets a drop, as above. Each trial's counter read follows the last one by more than three
++  // pclk cycles, so the snapshot request never waits for the previous handshake.
++  task automatic sweep_counter_against_drop(input int fill);
++    string trace;
++    string window;
++    logic [23:0] count;
++    logic [31:0] data;
++    bit error;
++
++    counter_read(CNT_HITS_OVERFLOW, data, error);
++    count = data[23:0];
++    window = "";
++    for (int p = 0; p < PHASES; p++) begin
++      longint lowest;
++      longint highest;
++      bit zero_seen;
++      trace = "";
++      zero_seen = 1'b0;
++      lowest = 0;
++      highest = 0;
++      for (int d = 1; d <= COUNTER_OFFSETS; d++) begin
++        logic [31:0] first_read;
++        logic [31:0] next_read;
++        bit first_error;
++        bit next_error;
++        longint word_edge;
++        int increase;
++        repeat (4) @(posedge pclk);
++        phase_start(p);
++        read_against_drop(1'b0, fill, d, first_read, first_error, word_edge);
++        increase = int'(first_read[23:0] - count);
++        if (first_error || (increase != 0 && increase != 1))
++          fail($sformatf("word at clk edge %0d of a hits_overflow read: the read gives %0d, before %0d, pslverr %0d",
++                         word_edge, first_read, count, first_error));
++        if (word_edge <= COUNTER_SEEN_EDGE && increase != 1)
++          fail($sformatf("word at clk edge %0d of a hits_overflow read: the read does not count it", word_edge));
++        if (word_edge >= COUNTER_UNSEEN_EDGE && increase != 0)
++          fail($sformatf("word at clk edge %0d of a hits_overflow read: the read counts it", word_edge));
++        if (increase == 1 && zero_seen)
++          fail($sformatf("word at clk edge %0d is counted, a word at an earlier edge was not", word_edge));
++        zero_seen |= (increase == 0);
++        if (word_edge == 0)
++          window = {window, $sformatf(" %.2f:%0d", access_phase_ns(), increase)};
++        if (d == 1 || word_edge < lowest)
++          lowest = word_edge;
++        if (d == 1 || word_edge > highest)
++          highest = word_edge;
++        trace = {trace, $sformatf(" %0d:%0d", word_edge, increase)};
++
++        repeat (4) @(posedge pclk);
++        counter_read(CNT_HITS_OVERFLOW, next_read, next_error);
++        if (next_error || next_read[23:0] != count + 24'd1)
++          fail($sformatf("word at clk edge %0d of a hits_overflow read: the next read gives %0d, not %0d", word_edge,
++                         next_read, count + 24'd1));
++        count = next_read[23:0];
++      end
++      $display("hits_overflow read meets a drop, pclk %.2f ns after clk, clk edge of the word and count:%s",
++               access_phase_ns(), trace);
++      if (lowest > COUNTER_SEEN_EDGE - 1 || highest < COUNTER_UNSEEN_EDGE + 1)
++        fail($sformatf("the sweep at phase %0d reaches clk edges %0d to %0d, not %0d to %0d", p, lowest, highest,
++                       COUNTER_SEEN_EDGE - 1, COUNTER_UNSEEN_EDGE + 1));
++    end
++    $display("hits_overflow read, word at clk edge 0 by phase (either count allowed):%s", window);
 +  endtask
 +
 +  // A clear held through an APB reset, with a drop while presetn is low. presetn falls just after clk edge 5 or 7,
@@ -644,9 +764,11 @@
 +    align_clocks();
 +  endtask
 +
-+  // Posted four clk cycles after the start, so that the earliest resets of a sweep come before the transfer.
++  // Posted four clk cycles after the start, so that the earliest resets of a sweep come before the transfer. A
++  // LOAD_STATUS read completes at once and goes out 16 cycles after the start, so that its sweep begins more than
++  // three pclk cycles before the read's first access edge.
 +  task automatic core_access(input int kind, output logic [31:0] data, output bit error);
-+    repeat (4) @(posedge clk);
++    repeat (kind == 1 ? 16 : 4) @(posedge clk);
 +    case (kind)
 +      0: counter_read(CNT_HITS_LOADED, data, error);
 +      1: dropped_read(data, error);
@@ -659,8 +781,10 @@
 +
 +  // Core accesses against a core reset. A reference access without a reset gives the completing edge, and the trials
 +  // let rst_n fall from just after the start down to 5 ns before that edge, RESET_STEP_NS apart. A reset inside the
-+  // last three pclk cycles may let the access complete normally, at the reference edge and with the values from
-+  // before the reset. Every earlier one must give pslverr, and read data 0.
++  // last three pclk cycles may let a counter read or CLEAR complete normally, at the reference edge and with the
++  // values from before the reset. Every earlier one must give pslverr, and read data 0. A LOAD_STATUS read always
++  // completes at the reference edge without pslverr, with the bit from before the reset when rst_n falls inside the
++  // last three pclk cycles and 0 when it falls earlier.
 +  task automatic sweep_core_reset(input int fill);
 +    string names [0:2];
 +    names = '{"hits_loaded read", "LOAD_STATUS read", "CLEAR write"};
@@ -705,7 +829,14 @@
 +        if (error && data != '0)
 +          fail($sformatf("%s with rst_n falling %.0f ns before the completing edge ends with pslverr and data %h",
 +                         names[kind], before_ns, data));
-+        if (before_ns > 3.0 * pclk_period_ns) begin
++        if (kind == 1) begin
++          if (reply_edge_ns - start > reference_ns + 0.01 || reply_edge_ns - start < reference_ns - 0.01)
++            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge completes after %.1f ns, not %.1f",
++                           names[kind], before_ns, reply_edge_ns - start, reference_ns));
++          if (data != (before_ns < 3.0 * pclk_period_ns ? reference_data : 32'h0))
++            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge returns %h", names[kind],
++                           before_ns, data));
++        end else if (before_ns > 3.0 * pclk_period_ns) begin
 +          if (!error)
 +            fail($sformatf("%s with rst_n falling %.0f ns before the completing edge ends without pslverr",
 +                           names[kind], before_ns));
@@ -721,10 +852,14 @@
 +          latest_error = before_ns;
 +        else
 +          normal++;
-+        trace = {trace, error ? "e" : "n"};
++        trace = {trace, kind == 1 ? $sformatf("%0d", data[0]) : error ? "e" : "n"};
 +      end
-+      $display("%s against a core reset, rst_n %0d down to 5 ns before the completing edge: %s (e pslverr, n normal)",
-+               names[kind], 5 + RESET_STEP_NS * (trials - 1), trace);
++      if (kind == 1)
++        $display("%s against a core reset, rst_n %0d down to 5 ns before the completing edge: %s (the bit read)",
++                 names[kind], 5 + RESET_STEP_NS * (trials - 1), trace);
++      else
++        $display("%s against a core reset, rst_n %0d down to 5 ns before the completing edge: %s (e pslverr, n normal)",
++                 names[kind], 5 + RESET_STEP_NS * (trials - 1), trace);
 +      $display("%s: %0d of %0d complete normally, the latest reset with pslverr falls %.0f ns before the edge",
 +               names[kind], normal, trials, latest_error);
 +    end
@@ -981,7 +1116,9 @@
 +      return;
 +    end
 +    $display("LOAD_STATUS read meets a drop");
-+    sweep_read_against_drop(fill);
++    sweep_status_against_drop(fill);
++    $display("hits_overflow read meets a drop");
++    sweep_counter_against_drop(fill);
 +    $display("a drop between the two takes of a clear held through an APB reset");
 +    clear_held_with_drop(fill);
 +    $display("core reset during core accesses");
@@ -992,7 +1129,7 @@
    // run control
  
    // Simulated time that each run needs at most, with margin for a slower block.
-@@ -2138,6 +3035,8 @@
+@@ -2138,6 +3172,8 @@
        "core_reset": return 3000;
        "apb_reset": return 2000;
        "eco1_cases": return 400;
@@ -1001,7 +1138,7 @@
        default: return 100;
      endcase
    endfunction
-@@ -2215,6 +3114,8 @@
+@@ -2215,6 +3251,8 @@
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "eco1_cases": test_eco1_cases();
