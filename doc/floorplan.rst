@@ -127,6 +127,70 @@ after placement with the SRAM clock pins in the same tree as the registers, and 
 The port budgets count from the mean clock arrival at the block's registers, so the constraints are read again after
 the tree is built and the ports are timed against the measured arrival.
 
+Spare cells
+-----------
+
+A change in a later stepping is made in metal on the first stepping's cells, so the base carries spare cells where
+such changes land. How far a spare can be from the logic it serves was measured first (``make spare-reach``, which
+times each spare cell at ss, 1.60 V, 100 C on a wire of 0.2 fF/um with one input pin at its end):
+
+===============================================  =====================  ========================
+spare cell                                       wire within 0.75 ns    wire within 1.25 ns
+                                                 slew (um)              delay (um)
+===============================================  =====================  ========================
+``mux2_1``, ``a21o_1``, ``sdfrtp_1``             250                    325 to 500
+``and2_1``, ``and3_1``, ``or2_1`` to ``or4_1``,  225                    400 to 450, ``or3_1``
+``o21a_1``, ``sdfxtp_1``                                                150, ``or4_1`` none
+``nand2_1``                                      200                    450
+``nand4_1``, ``nand4b_1``, ``o21ai_1``           100                    175 to 225
+``nor2_1``, ``nor3_1``, ``nor4_1``, ``a21oi_1``,  25 to 100             50 to 225
+``xor2_1``, ``xnor2_1``
+``buf_2``, ``buf_4``                             475, 850               900, 1,575
+===============================================  =====================  ========================
+
+A spare of size 1 with an output stage therefore serves logic within 250 um, and the stacked inverting gates serve
+only their own group. The groups stand on a grid of 240 um, so that a group at the centre of a tile's registers is
+within 240 um of each of them. Every tile of the core that holds registers or clock gates gets a group at their centre,
+with the general mix. Where a quarter of the tile's registers belong to the loader, it gets the loader's mix as well.
+The registers of each lane, of the register file and of the core control get a group of their own in every tile where
+they hold 16 registers or more, at their own centre. These are the places where the late changes of this block land
+(the search step's compare and select logic, status, command and read data), and their flops are mostly of size 1,
+which can carry only a short branch of new wire. A tile's centre can lie 200 um from them.
+
+===========  ===============================================================================================
+group        cells
+===========  ===============================================================================================
+general      ``mux2_1`` 2, ``nand2_1`` 2, ``nor2_1`` 2, ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``,
+             ``a21o_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``inv_1`` 2, ``buf_2``, ``buf_4``,
+             ``dlygate4sd3_1`` for hold, and ``sdfxtp_1`` and ``sdfrtp_1`` for each clock of its registers
+lane         ``mux2_1`` 6, ``or4_1`` 4, ``nand4_1`` 3, ``or3_1`` 2, ``o21a_1``, ``and3_1``, ``or2_1``,
+             ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_2``, ``buf_4``, ``sdfxtp_1``
+register     the general mix and ``mux2_1`` 2, ``or4_1`` 2, ``or2_1`` 2, ``or3_1``, ``nand4_1``, ``nor4_1``,
+file, core   ``nand4b_1``, ``a21o_1``, with ``sdfxtp_1`` 2 and ``sdfrtp_1`` 2 for each clock
+loader       the general mix and ``mux2_1`` 2, ``xor2_1``, ``xnor2_1``, ``a21o_1``, ``and2_1``, ``or2_1``
+===========  ===============================================================================================
+
+The lane mix holds a magnitude compare of a register and a mux for each bit of a small register, and the register
+file's mix an address decode, a synchronizer and a read data term. The mixes were chosen from what the two changes
+of the specification needed, ECO 1 in the lanes and ECO 2 at the register file and core control, plus a general one.
+In the base of run 17, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2% of the
+standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share for a
+block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise the
+utilization of the core, counted as at the floorplan, from 44.0% to 44.5%.
+
+The groups are placed after global placement, in columns of eight rows around their centre, and the detailed
+placement makes room for them. Gates have their inputs on the group's tie cell (``spare_<group>_low``, and
+``spare_<group>_high`` for set and reset pins) and are kept by ``dont_touch``. Flops are clocked from their domain's
+port, so the tree builder takes them as leaves, and the scan stitch chains them. A spare is named
+``spare_<tile>[_<owner>]_<cell>[_<clock>]_<n>``, for example ``spare_r03c04_lane1_or4_1_2`` (tile row 3, column
+4, lane 1's group) or ``spare_r00c11_regs_sdfxtp_1_pclk_1``.
+
+An ECO is a layout patch in ``eco/`` that names the spares it takes and the nets it joins
+(``flow/eco.tcl`` with ``flow/eco_patch.py``). Nets are named by the register or pin they leave from, so the patch
+reads like the logic it adds. The stage checks that every spare named is still on its ties, connects it, moves the
+pins that the change takes over, and routes only the nets that changed. No cell is added, removed, resized or moved,
+and antenna violations of the new wires are cured with metal bridges alone.
+
 Scan
 ----
 

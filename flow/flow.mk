@@ -21,6 +21,7 @@ export DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC CORE_UTILIZATION CORE_ASPECT CORE_
 export MACRO_HALO MACRO_TOP_PITCH MACRO_TOP_OFFSET CHANNEL_TRACK_SHARE CHANNEL_MOUTH WEST_SHARE LANE_SHARE
 export MIDDLE_SHARE SOUTH_SHARE PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
 export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY GPL_PADDING
+export SPARE_PITCH SPARE_REACH
 export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS
 export RESULTS := $(B)
@@ -46,6 +47,11 @@ ci-flow: check-floorplan $(B)/equiv/pass
 PLACED_DEF ?= $(B)/3_3_place.def
 check-floorplan: $(B)/3_3_place.odb
 	$(PYTHON) flow/check_floorplan.py --results $(B) --placed $(PLACED_DEF) --lef $(LEF_FILES)
+
+# Reach of the spare cells at the slow corner, which sets the pitch of the spare groups
+.PHONY: spare-reach
+spare-reach: | $(B)
+	$(LAYOUT) -log $(B)/spare_reach.log flow/spare_reach.tcl
 
 # Constraints and taps of the placed design, judged by sign-off
 early: $(B)/3_3_place.odb
@@ -115,7 +121,7 @@ $(B)/2_6_taps.odb: $(B)/2_6_taps.inputs
 	$(LAYOUT) -log $(B)/2_6_taps.log flow/taps.tcl
 
 # Global placement
-$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_PADDING) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_PADDING) $(SPARE_PITCH) $(SPARE_REACH) $(DONT_USE_CELLS)))
 $(B)/3_1_gpl.odb: $(B)/3_1_gpl.inputs
 	$(LAYOUT) -log $(B)/3_1_gpl.log flow/global_place.tcl
 

@@ -11,47 +11,119 @@ set_placement_padding -global -left $::env(GPL_PADDING) -right $::env(GPL_PADDIN
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set_placement_padding -global -left 0 -right 0
 
-# Spare cells for the late changes, one group where each lane's registers gather, one at the loader and one at the
-# register file. Gates have their inputs tied low and are kept by dont_touch. Flops are clocked from their domain's
-# port and left free, so that the tree builder can take them as leaves and the scan stitch can chain them.
+# Spare cells for the late changes
+# The core is cut into square tiles of SPARE_PITCH, and every tile that holds registers or clock gates gets a group at
+# their centre, so that each of them lies within SPARE_REACH of a group. A group holds the general mix, and more where
+# a quarter of the tile's registers belong to the loader. The registers of each lane, of the register file and of the
+# core control in a tile get a group of their own at their centre, with the mix of the search step's compare and
+# select logic or of status, command and read data, since a change there taps flops that drive little wire and the
+# tile's centre can lie 200 um from them. Gates have their inputs tied low and are
+# kept by dont_touch. Flops of each clock domain found with the registers are clocked from that domain's port and left
+# free, so that the tree builder takes them as leaves and the scan stitch chains them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-set lane_cells {
-    mux2_1 14 nand2_1 6 nor2_1 6 inv_1 6 a21oi_1 4 o21ai_1 4 nand3_1 2 nor3_1 2 and2_1 2 or2_1 2 xnor2_1 2
-    a22oi_1 2 buf_2 2 sdfxtp_1 2
+set spare_mix {
+    general {mux2_1 2 nand2_1 2 nor2_1 2 nand3_1 1 nor3_1 1 a21oi_1 1 o21ai_1 1 a21o_1 1 and2_1 1 or2_1 1 xor2_1 1
+             xnor2_1 1 inv_1 2 buf_2 1 buf_4 1 dlygate4sd3_1 1}
+    control {mux2_1 2 or4_1 2 or3_1 1 nand4_1 1 nor4_1 1 nand4b_1 1 a21o_1 1 or2_1 2}
+    loader {mux2_1 2 xor2_1 1 xnor2_1 1 a21o_1 1 and2_1 1 or2_1 1}
+    lane {mux2_1 6 or4_1 4 nand4_1 3 or3_1 2 o21a_1 1 and3_1 1 or2_1 1 nand2_1 1 nor2_1 1 inv_1 1 buf_2 1 buf_4 1}
 }
-set control_cells {
-    mux2_1 2 nand2_1 4 nor2_1 4 inv_1 4 a21oi_1 2 o21ai_1 2 and2_1 2 or2_1 2 buf_2 1 sdfxtp_1 2 sdfrtp_1 2
+set spare_flops {
+    general {sdfxtp_1 1 sdfrtp_1 1}
+    control {sdfxtp_1 2 sdfrtp_1 2}
+    loader {sdfxtp_1 1 sdfrtp_1 1}
+    lane {sdfxtp_1 1}
+}
+set kinds {
+    control {u_apb_regs.* u_core_ctrl.*}
+    loader {u_hit_loader.* u_hit_in.*}
+}
+set own_group_size 16
+
+# The clock port behind a register, through any clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    error "no clock port behind [$inst getName]"
 }
 
-# Instance names keep the netlist's escaped brackets
-set spare_groups [list \
-    lane0 {u_search_core.g_lane\[0\].} clk $lane_cells \
-    lane1 {u_search_core.g_lane\[1\].} clk $lane_cells \
-    lane2 {u_search_core.g_lane\[2\].} clk $lane_cells \
-    loader u_hit_loader. clk $control_cells \
-    regs u_apb_regs. pclk $control_cells]
+# Registers and clock gates by tile, and a lane's apart
+set core [$block getCoreArea]
+set pitch [um $::env(SPARE_PITCH)]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {__(sdf|df|sdlclkp)} [[$inst getMaster] getName]]} continue
+    set kind general
+    foreach {name patterns} $kinds {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set kind $name
+            }
+        }
+    }
+    lassign [$inst getLocation] x y
+    set tile [format {r%02dc%02d} [expr {($y - [$core yMin]) / $pitch}] [expr {($x - [$core xMin]) / $pitch}]]
+    set key $tile
+    if {[regexp {^u_search_core\.g_lane\\?\[(\d+)} [$inst getName] - lane]} {
+        set key ${tile}_lane$lane
+    } elseif {[string match u_apb_regs.* [$inst getName]]} {
+        set key ${tile}_regs
+    } elseif {[string match u_core_ctrl.* [$inst getName]]} {
+        set key ${tile}_core
+    }
+    dict lappend clusters $key [list $x $y $kind [clock_port $inst]]
+}
+dict for {key members} $clusters {
+    if {[regexp {^(r\d+c\d+)_} $key - tile] && [llength $members] < $own_group_size} {
+        dict lappend clusters $tile {*}$members
+        dict unset clusters $key
+    }
+}
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {group prefix clock cells} $spare_groups {
-    set members [lmap inst [$block getInsts] {
-        if {[string first $prefix [$inst getName]] != 0} continue
-        set inst
-    }]
-    if {![llength $members]} {
-        error "spare group $group: no instance name starts with $prefix"
-    }
+set groups {}
+set spare_count 0
+set spare_area 0
+foreach group [lsort -dictionary [dict keys $clusters]] {
+    set members [dict get $clusters $group]
     set x 0
     set y 0
-    foreach inst $members {
-        lassign [$inst getLocation] left bottom
+    set votes [dict create general 0 control 0 loader 0]
+    set domains [dict create]
+    foreach member $members {
+        lassign $member left bottom kind clock
         incr x $left
         incr y $bottom
+        dict incr votes $kind
+        dict set domains $clock 1
     }
     set x [expr {$x / [llength $members]}]
     set y [expr {$y / [llength $members]}]
+
+    # A tile takes the mix of the late-change area that holds a quarter of its registers or more
+    set kind general
+    set most 0
+    dict for {name count} $votes {
+        if {$name ne "general" && $count > $most && 4 * $count >= [llength $members]} {
+            set kind $name
+            set most $count
+        }
+    }
+    if {[string match *_lane* $group]} {
+        set kind lane
+    } elseif {[regexp {_(regs|core)$} $group]} {
+        set kind control
+    }
 
     set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_CELL)] spare_${group}_tie]
     set low [odb::dbNet_create $block spare_${group}_low]
@@ -60,18 +132,33 @@ foreach {group prefix clock cells} $spare_groups {
     [$tie findITerm HI] connect $high
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    set clock_net [[$block findBTerm $clock] getNet]
 
-    # The group is laid out in columns of eight rows around the registers' centre
+    set cells [dict get $spare_mix $kind]
+    if {$kind in {control loader}} {
+        set cells [concat [dict get $spare_mix general] $cells]
+    }
+    foreach clock [lsort [dict keys $domains]] {
+        foreach {cell count} [dict get $spare_flops $kind] {
+            lappend cells $cell:$clock $count
+        }
+    }
+
+    # Columns of eight rows around the registers' centre
     set index 0
+    set numbers [dict create]
     foreach {cell count} $cells {
+        lassign [split $cell :] cell clock
         set master [$db findMaster sky130_fd_sc_hd__$cell]
         for {set i 0} {$i < $count} {incr i} {
-            set inst [odb::dbInst_create $block $master spare_${group}_${cell}_$i]
+            set kind_name [join [concat $cell $clock] _]
+            set number [expr {[dict exists $numbers $kind_name] ? [dict get $numbers $kind_name] : 0}]
+            dict set numbers $kind_name [expr {$number + 1}]
+            set name spare_${group}_${kind_name}_$number
+            set inst [odb::dbInst_create $block $master $name]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 switch [[$iterm getMTerm] getName] {
-                    CLK { $iterm connect $clock_net }
+                    CLK { $iterm connect [[$block findBTerm $clock] getNet] }
                     SCE { $iterm connect $scan_enable }
                     SET_B - RESET_B { $iterm connect $high }
                     default { $iterm connect $low }
@@ -79,20 +166,48 @@ foreach {group prefix clock cells} $spare_groups {
             }
             set output [$inst findITerm Q]
             if {$output ne "NULL"} {
-                set net [odb::dbNet_create $block spare_${group}_${cell}_${i}_q]
+                set net [odb::dbNet_create $block ${name}_q]
                 $output connect $net
                 [$inst findITerm SCD] connect $net
             } else {
-                set_dont_touch [$inst getName]
+                set_dont_touch $name
             }
             $inst setLocation [expr {$x + ($index / 8 - 2) * [um 6]}] [expr {$y + ($index % 8 - 4) * $row_height}]
             $inst setPlacementStatus PLACED
             incr index
+            incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
         }
     }
     set_dont_touch [list [$tie getName] [$low getName] [$high getName]]
-    puts "spare group $group: $index cells at [format {%.1f %.1f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um"
+    lappend groups [list $x $y]
+    incr spare_count $index
+    puts "spare group $group ($kind, [join [dict keys $domains] /]): $index cells at\
+          [format {%.1f %.1f} [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] um"
 }
+
+# Distance from each register and clock gate to its nearest group
+set farthest 0
+set beyond 0
+dict for {group members} $clusters {
+    foreach member $members {
+        lassign $member left bottom
+        set nearest {}
+        foreach group $groups {
+            lassign $group x y
+            set distance [expr {abs($x - $left) + abs($y - $bottom)}]
+            if {$nearest eq {} || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest > [um $::env(SPARE_REACH)]} {
+            incr beyond
+        }
+    }
+}
+puts [format {spares: %d cells in %d groups, %.0f um2; farthest register %.0f um from a group, %d beyond %s um} \
+          $spare_count [llength $groups] [expr {$spare_area / double([um 1]) / [um 1]}] \
+          [ord::dbu_to_microns $farthest] $beyond $::env(SPARE_REACH)]
 global_connect
 
 save_stage 3_1_gpl

@@ -71,6 +71,11 @@ TAP_DISTANCE := 14
 # Placement
 PLACE_DENSITY := 0.45
 GPL_PADDING := 2
+
+# Spare cells: a spare gate of size 1 drives 250 um of wire within the slew limit at the slow corner, so every
+# register lies within that of a group when the groups stand on a grid of 240 um
+SPARE_PITCH := 240
+SPARE_REACH := 250
 TIE_CELL := sky130_fd_sc_hd__conb_1
 
 # Scan chains
