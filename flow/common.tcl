@@ -116,3 +116,23 @@ proc report_timing_summary {} {
     report_tns -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Detailed route, a repair where the router's own cure left antenna violations, then filler cells alone, since decaps
+# drawn after routing can break spacing to the wires. A metal-only change cures antennas with metal bridges alone.
+proc finish_routing {stage {metal_only 0}} {
+    set drc $::env(RESULTS)/${stage}_drc.rpt
+    set antennas $::env(RESULTS)/${stage}_antenna.rpt
+    set route_options [expr {$metal_only ? "-bridge_antennas" : ""}]
+    set repair_options [expr {$metal_only ? "-jumper_only" : ""}]
+    detailed_route -output_drc $drc -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 {*}$route_options
+    if {[check_antennas -report_file $antennas]} {
+        repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) {*}$repair_options
+        detailed_route -output_drc $drc -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 {*}$route_options
+        check_antennas -report_file $antennas
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    check_supplies
+    puts "router violations: [detailed_route_num_drvs]"
+}
