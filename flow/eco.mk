@@ -28,24 +28,27 @@ $(RTL_FILES): $(SRC)/design.json ;
 endif
 
 ifneq ($(REV),base)
-# The ECO stage: the changed registers' input cones from the revision's netlist, patched into the routed database of
-# the revision before. Spares serve a gate within ECO_SPARE_REACH um of its place; farther off it is a new cell.
+# The ECO stage: a metal-only patch of the routed database of the revision before, which takes spare cells into use
+# as eco/$(ECO_NAME).layout says
 ECO_NAME_eco1 := eco1
 ECO_NAME_eco := eco2
 ECO_NAME := $(ECO_NAME_$(REV))
-ECO_REGISTERS := eco/$(ECO_NAME).registers
-ECO_SPARE_REACH ?= 250
+ECO_PATCH := eco/$(ECO_NAME).layout
 
 $(eval $(call stage_inputs,7_eco,$(REV_START)/6_final.odb $(REV_START)/6_final_slow.spef $(REV_START)/6_final_fast.spef \
-    $(B)/1_synth.v $(ECO_REGISTERS) flow/eco.tcl flow/eco_patch.py $(FLOW_COMMON) $(FLOW_SDC),$(ECO_SPARE_REACH) \
-    $(SETUP_MARGIN) $(HOLD_MARGIN) $(GRT_ADJUSTMENTS) $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) \
-    $(TIE_CELL) $(SCAN_CHAINS) $(SCAN_PCLK_CHAINS)))
+    $(ECO_PATCH) flow/eco.tcl flow/eco_patch.py $(FLOW_COMMON) $(FLOW_SDC),$(SPARE_REACH) $(GRT_ADJUSTMENTS) \
+    $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(SCAN_CHAINS) $(SCAN_PCLK_CHAINS)))
 $(B)/7_eco.odb: $(B)/7_eco.inputs $(SRAM_LIBS) $(SRAM_LEFS)
-	ECO_START=$(REV_START) ECO_NETLIST=$(B)/1_synth.v ECO_REGISTERS=$(ECO_REGISTERS) ECO_PREFIX=$(ECO_NAME)_ \
-	    ECO_SPARE_REACH=$(ECO_SPARE_REACH) PYTHON=$(PYTHON) $(LAYOUT) -log $(B)/7_eco.log flow/eco.tcl
+	ECO_START=$(REV_START) ECO_PATCH=$(ECO_PATCH) PYTHON=$(PYTHON) $(LAYOUT) -log $(B)/7_eco.log flow/eco.tcl
 
-.PHONY: eco
+.PHONY: eco eco-spares
 eco: $(B)/7_eco.odb
+
+# The layout patch written anew, its spares chosen on the start database: the change's logic is in
+# flow/eco_spares.py, and the patch it writes is committed
+eco-spares: $(SRAM_LIBS) $(SRAM_LEFS)
+	ECO_START=$(REV_START) ECO_DUMP_ONLY=1 $(LAYOUT) -log $(B)/eco_spares.log flow/eco.tcl
+	$(PYTHON) flow/eco_spares.py $(ECO_NAME) --database $(B)/7_eco_cells.txt --out $(ECO_PATCH)
 
 # The shift simulation follows the chains as the ECO left them
 SCAN_CHAIN_LIST := $(B)/7_eco_scan_chains.txt

@@ -1,4 +1,5 @@
-# Functional ECO on the routed database of the revision before
+# Metal-only ECO on the routed database of the revision before: the layout patch takes spare cells into use and moves
+# pins onto their nets. No cell is added, removed, resized or moved, so only the touched nets are routed again.
 
 source flow/common.tcl
 read_corner_views
@@ -11,7 +12,6 @@ foreach corner {slow fast} {
 }
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc is_filler {inst} {
     return [expr {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}}]
@@ -21,7 +21,7 @@ proc is_filler {inst} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Cells and nets for the patch script
+# Cells and nets for the patch resolver
 set dump $::env(RESULTS)/7_eco_cells.txt
 set out [open $dump w]
 foreach inst [$block getInsts] {
@@ -29,82 +29,64 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
     puts $out [join [list inst [$inst getName] [$master getName] [$inst getPlacementStatus] $x $y \
-                         [$master getWidth] [$master getHeight] [$inst isDoNotTouch]] \t]
+                         [$master getWidth] [$master getHeight]] \t]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         puts $out [join [list pin [[$iterm getMTerm] getName] [$net getName] [$iterm getIoType]] \t]
     }
 }
-set core [$block getCoreArea]
-puts $out [join [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]] \t]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     puts $out [join [list port [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}] [$bterm getIoType]] \t]
 }
 close $out
-
-set patch $::env(RESULTS)/7_eco_patch.txt
-puts [exec $::env(PYTHON) flow/eco_patch.py --netlist $::env(ECO_NETLIST) --database $dump \
-          --registers $::env(ECO_REGISTERS) --lef {*}$::env(LEF_FILES) --prefix $::env(ECO_PREFIX) \
-          --reach $::env(ECO_SPARE_REACH) --dbu [$block getDbUnitsPerMicron] --out $patch]
-
-# Cells before the change, with their places
-set before [dict create]
-foreach inst [$block getInsts] {
-    if {[is_filler $inst]} continue
-    dict set before [$inst getName] [$inst getLocation]
+if {[info exists ::env(ECO_DUMP_ONLY)]} {
+    exit
 }
 
-set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set resolved $::env(RESULTS)/7_eco_patch.txt
+puts [exec $::env(PYTHON) flow/eco_patch.py --patch $::env(ECO_PATCH) --database $dump \
+          --dbu [$block getDbUnitsPerMicron] --reach $::env(SPARE_REACH) --out $resolved]
+
+# Cells before the change, with their masters and places
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-# The patch: new nets and cells, spares taken into use, pins moved to new nets, dead gates swept
+# Spares leave their ties and pins move to their new nets. The tie nets keep their dont_touch afterwards.
 set touched [dict create]
-set tie_nets [dict create]
-set created {}
-set reused {}
-set file [open $patch]
+set held_ties [dict create]
+set taken {}
+set file [open $resolved]
 set lines [split [string trim [read $file]] \n]
 close $file
 foreach line $lines {
     set fields [split $line \t]
     switch [lindex $fields 0] {
+        use {
+            set inst [$block findInst [lindex $fields 1]]
+            $inst setDoNotTouch 0
+            lappend taken [$inst getName]
+        }
         net {
             odb::dbNet_create $block [lindex $fields 1]
-        }
-        cell {
-            lassign $fields - name master x y
-            set master [$db findMaster $master]
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $inst setPlacementStatus PLACED
-            lappend created $name
-        }
-        reuse {
-            lassign $fields - spare name
-            set inst [$block findInst $spare]
-            unset_dont_touch $spare
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net isDoNotTouch]} {
-                    $net setDoNotTouch 0
-                    dict set tie_nets [$net getName] 1
-                }
-            }
-            if {$name ne ""} {
-                $inst rename $name
-            }
-            lappend reused [$inst getName]
         }
         connect {
             lassign $fields - name pin net_name
             set iterm [[$block findInst $name] findITerm $pin]
             set old [$iterm getNet]
             if {$old ne "NULL"} {
+                if {[$old isDoNotTouch]} {
+                    $old setDoNotTouch 0
+                    dict set held_ties [$old getName] 1
+                }
                 dict set touched [$old getName] 1
                 $iterm disconnect
             }
@@ -112,167 +94,34 @@ foreach line $lines {
             if {$net eq "NULL"} {
                 error "patch line names no net: $line"
             }
+            if {[$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                dict set held_ties $net_name 1
+            }
             $iterm connect $net
             dict set touched $net_name 1
         }
-        remove {
-            set inst [$block findInst [lindex $fields 1]]
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched [$net getName] 1
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
     }
 }
+global_connect
 
-# Nets left without pins go
+# Wires of every net whose pins changed are routed anew
 foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-        dict unset touched $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
-global_connect
-
-proc touch_cell {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set ::touched [$net getName] 1
-        }
-    }
-}
-
-# Only the given cells move: the rest is locked while the placer and the repairs work
-proc lock_except {movable} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Wires of every net whose pins changed or moved are routed anew
-proc destroy_wires {} {
-    foreach name [dict keys $::touched] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            dict unset ::touched $name
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-
-proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-remove_fillers
-set movable [dict create]
-foreach name $created {
-    dict set movable $name 1
-    touch_cell [$block findInst $name]
-}
-set locked [lock_except $movable]
-detailed_placement
-destroy_wires
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_eco_congestion.rpt
-
-# Timing after the change, on global routes
-estimate_parasitics -global_routing
-report_timing_summary
-
-# Repair of the new logic alone: every other cell and net is held by dont_touch
-global_route -start_incremental
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $movable [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-set masters [cell_masters]
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-foreach object $held {
-    $object setDoNotTouch 0
-}
-
-set repaired [dict create]
-dict for {name master} [cell_masters] {
-    if {![dict exists $masters $name] || [dict get $masters $name] ne $master} {
-        dict set repaired $name 1
-        touch_cell [$block findInst $name]
-    }
-}
-puts "repair: [dict size $repaired] cells added or resized"
-unlock [lock_except [dict merge $movable $repaired]]
-detailed_placement
-unlock $locked
-destroy_wires
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/7_eco_congestion.rpt
 
 estimate_parasitics -global_routing
 report_timing_summary
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-        incr moved
-        puts "moved: $name from [dict get $before $name] to [$inst getLocation]"
-        touch_cell $inst
-    }
-}
-destroy_wires
-set rerouted [dict size $touched]
-
-detailed_route -output_drc $::env(RESULTS)/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-if {[check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt]} {
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $::env(RESULTS)/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-    check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies
-
-# The spares' tie nets keep their mark for the next change
-foreach name [dict keys $tie_nets] {
+# Antenna violations of the new wires are cured by bridges alone, since a diode would be a new cell
+finish_routing 7_eco 1
+foreach name [dict keys $held_ties] {
     [$block findNet $name] setDoNotTouch 1
 }
-
-puts "router violations: [detailed_route_num_drvs]"
 
 # Scan chains as the database has them, through the buffers and inverter pairs that repair put between the flops
 proc next_in_chain {net} {
@@ -334,15 +183,28 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 }
 close $chains
 
-set after 0
+# The change against the start: cells added, removed, resized or moved
 set added 0
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
-    if {[is_filler $inst]} continue
-    incr after
-    if {![dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
         incr added
+        puts "added: $name [[$inst getMaster] getName]"
+        continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        puts "resized: $name from $master"
+    }
+    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+        puts "moved: $name from $location"
     }
 }
-puts "eco: cells added $added, removed [expr {[dict size $before] + $added - $after}], reused spares\
-      [llength $reused], moved $moved, nets rerouted $rerouted"
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, spares taken [llength $taken],\
+      nets rerouted [dict size $touched]"
 save_stage 7_eco

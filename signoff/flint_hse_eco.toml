@@ -1,5 +1,5 @@
-# ECO revision with both changes: the frozen RTL with eco/eco1_*.patch and eco/eco2_*.patch, laid out by a second ECO
-# on the ECO 1 revision's routed database
+# ECO revision with both changes: the frozen RTL with eco/eco1_*.patch and eco/eco2_*.patch, laid out by a second
+# metal-only ECO on the ECO 1 revision's routed database
 
 design = "build/flint_hse_eco/src/design.json"
 
@@ -10,23 +10,24 @@ gds = "build/flint_hse_eco/6_final.gds"
 
 [frozen]
 start = "build/flint_hse_eco1/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_regs_sdfxtp_1_*", "u_apb_regs.command*1]$_DFFE_PP_", "u_core_ctrl.hits_dropped$_DFFE_PN0P_",
-          "u_core_ctrl.snapshot_dropped$_DFF_P_"]
-reason = "ECO 2 adds the sticky status bit and its path through the snapshot and command words: ports, pins, outline and the clock tree stay as in the ECO 1 revision, except for the new flops on existing clock leaves"
-
-[[goal]]
-figure = "cells_moved"
-max = 400
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "ECO 2 is a change of metal on the cells of the ECO 1 revision: its four flops and their logic are spare cells taken into use, so every cell stays where the base placed it"
 
 [[goal]]
 figure = "cells_added"
+max = 0
 
 [[goal]]
 figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
