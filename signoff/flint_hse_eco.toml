@@ -31,3 +31,14 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Crossings of ECO 2, on spare flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_r00c10_core_sdfrtp_1_clk_0"]
+reason = "the sticky hits_dropped flop of the core, read by the register file through a two-flop synchronizer of spare pclk flops without reset, like the core state synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_r00c11_regs_sdfxtp_1_pclk_1"]
+reason = "command bit 1, CLEAR_DROPPED, loaded with the command word and held by the register file while cmd_req is up; the core takes it only with the synchronized request"
