@@ -59,7 +59,8 @@ CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.
 CELL_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
 SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 
-xprop:
+# A later revision's sources are its patched copy, made here when no synthesis has made it yet
+xprop: $(RTL_FILES)
 	mkdir -p $(VERIF_DIR)/xprop
 	$(call SIMULATE_BENCH,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xprop_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(VERIF_DIR)/xprop)
 	grep -q '^XPROP PASS' $(VERIF_DIR)/xprop/sim.log

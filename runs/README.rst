@@ -45,6 +45,13 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 16   the same, eco1                sign-off        +0.814    0         +0.079                   0
 16   the same, eco (sticky flop    sign-off        +0.814    0         +0.082                   0
      on a flip-flop's leaf)
+17   release 1.1: base with the    final           +0.44     0         +0.08      21 / 22       0      2,750,711
+     spare plan, flow
+17   the same, base, sign-off      sign-off        «B_SETUP»    0         «B_HOLD»                   0
+17   the same, eco1, ECO 1 on 86   sign-off        «E1_SETUP»    0         «E1_HOLD»                   0
+     spares, metal-only
+17   the same, eco, ECO 2 on 18    sign-off        «E_SETUP»    0         «E_HOLD»                   0
+     spares, metal-only
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's.
@@ -75,20 +82,25 @@ Records
     Run 11: the clean rebuild with ``make signoff``, the lines of its sign-off report and of the release bars, and
     the compare points that the RTL check leaves to random cycles.
 
+``spares.rst``
+    Run 17: the spare plan in the base of release 1.1, and what it changed against the base of run 16.
+
 ``eco1.rst``
-    Runs 12 and 15: ECO 1 on the routed base, what changed, the cells it added and removed, the timing on the way,
-    and the revision's whole sign-off.
+    Run 17: ECO 1 as a metal-only change on the spares of the base, what changed in RTL and layout, the spares it
+    took, the timing before and after, and what failed on the way. Runs 12 and 15 of release 1.0 are in the file's
+    history.
 
 ``eco2.rst``
-    Run 13: ECO 2 on the routed eco1 revision, the same, and the sticky flop's clock leaf.
+    Run 17: ECO 2 as a metal-only change on the spares of eco1, with its rewritten RTL patch, the same. Runs 13 and
+    14 of release 1.0 are in the file's history.
 
 ``signoff_eco.rst``
     Run 14: the whole sign-off of the eco revision before the clock leaf of its sticky flop was corrected, its
     report lines and what moved against the base.
 
 ``release.rst``
-    Run 16: ``make signoff`` of base, eco1 and eco from a clean checkout of the release commit, its figures for
-    each revision and the eco revision's report lines.
+    Runs 16 and 17, the release runs of 1.0 and 1.1: ``make signoff`` of base, eco1 and eco from a clean checkout of
+    the release commit, its figures for each revision and the eco revision's report lines.
 
 ``handoff_base.rst``, ``handoff_eco.rst``
     Timing of the hand-off views of the base and of the eco revision: worst slack by mode and corner, port paths

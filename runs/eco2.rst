@@ -1,67 +1,89 @@
-ECO 2: sticky hits-dropped bit on the routed eco1 revision
-==========================================================
+ECO 2: sticky hits-dropped bit, metal-only on the routed eco1 revision
+======================================================================
 
-Run 13 is the ECO stage of revision eco (``make REV=eco eco final gds THREADS=8``) on the final database of revision
-eco1 (run 12), so the last revision holds both changes.
+This record is of release 1.1. Run 17 (``runs/release.rst``, commit 62d7f52) made the ECO stage of revision eco
+(``make REV=eco eco final``) on the final database of revision eco1 of the same run, so the last revision holds both
+changes. Release 1.0 made this change with 1,797 cells added and 1,138 removed (run 16); its record is in the history
+of this file.
 
-What changed
-------------
+What changed in the RTL
+-----------------------
 
-In the RTL (``eco/eco2_rtl.patch``), the core gains the sticky flop ``hits_dropped`` (set by the loader's overflow
-strobe, cleared by command bit 1, the set winning, reset by the core reset) and its snapshot bit, and the register
-file gains command bit 1 (``CTRL.CLEAR_DROPPED``) and answers a read of ``LOAD_STATUS`` through the counter read path.
-That adds three flops. It also changes the next-state logic of 40 register-file flops: the APB state, the read data,
-``pready`` and ``pslverr``, and the commit state with the transfer clock gate, because a commit written with
-``CLEAR_DROPPED`` now waits for the command. ``eco/eco2.registers`` names all 43.
+The patch (``eco/eco2_rtl.patch``) was rewritten for 1.1 so that it changes the least logic:
 
-The read data's input cone is the register file's whole read mux, and synthesis rebuilt it differently from the one
-in the database, so the stage copied 750 gates (21 of them onto spares of the register file group) and removed 1,138
-old gates that drove nothing afterwards. The command bit took the spare flop ``spare_regs_sdfxtp_1_1`` of the register
-file, which keeps its ``pclk`` leaf and its place in the scan chain. No ``clk`` spare flop lay within reach of the core
-control registers, so ``hits_dropped`` and ``snapshot_dropped`` are new scan flops placed beside a flip-flop of an
-existing ``clk`` leaf, on that leaf's net, and spliced into chain 5 (1,591 to 1,593 flops). No clock buffer was added.
-``hits_dropped`` sits on ``clknet_leaf_125_clk`` beside ``cfg[313]`` and ``snapshot_dropped`` on the gated leaf of the
-snapshot registers.
+* The core gains the sticky flop ``hits_dropped``, set by the loader's overflow strobe, cleared by command bit 1
+  (``CLEAR_DROPPED``), the set winning, and reset by the core reset, as in 1.0.
+* The register file gains command bit 1, loaded from ``apb_pwdata[2]`` with the command word, and asks for the command
+  when a write to ``CTRL`` has ``CLEAR`` or ``CLEAR_DROPPED`` set.
+* A read of ``LOAD_STATUS`` is a plain register read of the bit through a two-flop synchronizer without reset, like
+  that of the core's live flag. In 1.0 it ran through the counter snapshot, and that path changed the next state of 40
+  register-file flops: the APB state, the read data, ``apb_pready``, ``apb_pslverr`` and the commit state with the
+  transfer clock gate. Now only read data bit 0 changes, besides the four new flops.
 
-================================  ===============  =========================  ================  ==========
-step                              setup (ns)       hold (ns)                  cells             router
-================================  ===============  =========================  ================  ==========
-eco1, extracted                   +0.63            +0.08
-cones copied, global routes       -12.45           +0.08                      +750 / -1,138
-after repair                      +0.62            +0.10                      +989 buffers,
-                                                                              +77 hold buffers
-final, extracted                  +0.63            +0.09                      +1,798 / -1,138   0 markers
-sign-off (``--only``)             +0.808 (ss)      +0.080 (ff)
-================================  ===============  =========================  ================  ==========
+One outcome changes with this: a read of ``LOAD_STATUS`` never fails, and returns 0 while the core is in reset, where
+1.0 ended it with ``apb_pslverr``. It returns the bit as the synchronizer took it three ``pclk`` edges before the
+read's first access edge. The specification, ``doc/interface.rst`` (its ``LOAD_STATUS`` rows and the table of a drop
+against a read), the model and the eco bench changed with it. The bench's directed cases of 1.0 on the snapshot read
+were replaced by ones on the synchronized read: the read swept against a drop at five ``clk`` phases (a word moved at
+``clk`` edge -13 or earlier reads 1, -12 either, -11 or later 0), against a core reset, and right after
+``CLEAR_DROPPED``, each checked as a one-cycle read with no error. A ``hits_overflow`` read is swept against a drop as
+well, which the review of 1.0 had left open (``doc/design_review.rst``).
 
-Sign-off figures of the ``--only`` run (equiv, rtl, frozen, placement, routing, antenna, slack, clocks, electrical,
-goals): cells added 1,798, removed 1,138, resized 0, moved 0 (the goal allows 400), nets rerouted 4,467. Every check
-passed but ``goals``, whose one failing item was the event rate, since the bench that gives its figure was not in the
-list. The ``[frozen]`` table lists the spare flop and the three new flops under ``except``, since its clock-tree item
-counts them as new sinks. The final netlist is proved equal to the patched RTL (``make REV=eco equiv-final``), and
-every chain shifted a pattern through intact with the new length of chain 5. The whole sign-off of the revision is
-part of the release run.
+What changed in the layout
+--------------------------
 
-The change is large for three flops. Copying whole cones ties its cost to how synthesis rebuilt the read mux, and
-matching the copied gates against the database by structure found only seven equal ones. A patch computed by
-function, keeping the old mux and adding the new select at its output, would have been a few dozen cells, but no tool
-here computes one, so this is listed as a weakness of the method rather than of the result.
+The layout patch (``eco/eco2.layout``) keeps every old gate and takes 18 spares of the control groups at the south
+edge, where the register file and the core control lie:
+
+==============================  =================================================================================
+function                        spares
+==============================  =================================================================================
+sticky flop and its next state  ``sdfrtp_1`` of the ``clk`` group r00c10_core, on the reset of the command
+                                acknowledge; ``nand4b_1`` and ``a21o_1`` of r00c11_regs (keep while no clear is
+                                taken, or set by the overflow strobe)
+command bit 1                   ``sdfxtp_1`` of the ``pclk`` group r00c11_regs and a ``mux2_1`` that loads
+                                ``apb_pwdata[2]`` where command bit 0 loads
+command request                 ``or2_1`` of r00c10_regs (``apb_pwdata[1]`` or ``apb_pwdata[2]``), which takes the
+                                place of ``apb_pwdata[1]`` at the inputs of the command request's logic
+synchronizer                    two ``sdfxtp_1`` of the ``pclk`` group r00c10_regs
+read decode and read data       ``or4_1`` two, ``nand4_1`` and ``or3_1`` of the groups of tile r00c05 beside the
+                                address buffers (word 41, write low, select high); three ``buf_4`` through r00c05,
+                                r00c07 and r00c08; ``or3_1`` (APB state not idle), ``nor2_1`` and ``a21o_1`` of
+                                r00c10_regs, whose output takes the place of the old next value at read data bit 0
+==============================  =================================================================================
+
+Two input pins move: the read data flop's ``D`` onto the new term, and the command request logic's ``apb_pwdata[1]``
+inputs onto the ``or2_1``. The spare flops keep their leaf of the clock tree and their place in the scan chains, so
+the chain lengths stay those of the base. No cell is added, removed, resized or moved.
+
+=============================================  ==================  =================  ===================
+step (run 17)                                  setup, ss (ns)      hold, ff (ns)      cells
+=============================================  ==================  =================  ===================
+eco1, extracted (flow)                         +0.44               +0.08
+spares connected, global routes (flow)         +0.48               +0.10              18 spares taken
+final, extracted (flow)                        +0.44               +0.08              0 added, 0 removed
+worst path through the ECO's nets              +5.85               +0.33
+sign-off, whole block                          SETUP_ECO           HOLD_ECO
+=============================================  ==================  =================  ===================
+
+The ECO's paths have several nanoseconds to spare: read data bit 0 +5.85 ns against the APB port budget, the sticky
+flop's next state +7.97 ns in ``clk``, and hold +0.33 ns at command bit 1. The slowest transition on its nets is 0.71 ns, at the three old inputs
+that the ``or2_1`` now drives, under the 0.75 ns limit.
+
+The stage rerouted NETS_ECO_FLOW nets, and the router ended with no violation; three antenna violations of the new
+wires were cured with bridges. The final netlist is proved equal to the patched RTL (``make REV=eco equiv-final``),
+every chain shifted a pattern through intact with the base's lengths, and the revision's whole sign-off in run 17 gave
+``SIGNOFF PASS`` with cells added, removed, resized and moved all 0 and NETS_ECO nets rerouted. Its configuration
+lists the two new crossings, the synchronizer and the command bit qualified by the command request, with their
+reasons.
 
 What failed on the way
 ----------------------
 
-* The first run placed every new cell at the register file's corner, and detailed routing ended with about 55,000
-  violations. New cells are now spread over 20 um bins at half their area, placed by the median or the mean of their
-  connections, whichever gives less wire. The router then ended with none.
-* A clock gate's ``GATE`` pin was taken for its clock, so the transfer clock gate's enable was left unpatched. The
-  sign-off ``equiv`` check then found 572 transfer registers different, and the project's own proof ran out of time.
-* ``snapshot_dropped``, placed first at the mean of its data pins, lay far from its gated clock leaf and broke the
-  clock slew limit (189 ps against 150 ps). New flops now stand beside a register of their leaf, and a spare flop serves
-  only a register of its own clock.
-* In run 13, ``hits_dropped`` took the leaf ``clknet_leaf_9_clk``, whose only load in eco1 is the configuration clock
-  gate. The tree balances that leaf for the gated branch behind the gate, so the flop was clocked at 3.2 ns at the slow
-  corner against about 4.2 ns for the registers around it, and the spread of clock arrival rose from 0.363 to 1.477
-  ns (run 14). Its paths met timing. The stage had counted the clock gate among the registers whose leaf a new flop
-  may share; it now takes flip-flops only. Rerun at commit bbc1ffa, the ``--only`` sign-off read a spread of 0.411
-  ns, setup +0.814 ns and hold +0.082 ns, with 1,797 cells added, 1,138 removed, none moved and 4,494 nets rerouted.
-  The whole sign-off of the release run (run 16, ``runs/release.rst``) gave the same figures and ``SIGNOFF PASS``.
+* With the 1.0 patch, the change could not be made on spares: copying the read data's input cone brought in the whole
+  read mux as synthesis rebuilt it, and no ``clk`` spare flop lay within reach of the core control. The RTL patch was
+  rewritten as above, and the spare plan puts ``clk`` and ``pclk`` flops with and without reset into the control
+  groups.
+* The word decode first took spares of several groups along the south edge, with the twelve address and control nets
+  running to each. It now stands in the groups beside the address buffers, and three buffers carry its one output to
+  the read data.
