@@ -171,10 +171,10 @@ loader       the general mix and ``mux2_1`` 2, ``xor2_1``, ``xnor2_1``, ``a21o_1
 ===========  ===============================================================================================
 
 The lane mix holds a magnitude compare of a register and a mux for each bit of a small register, and the register
-file's mix an address decode, a synchronizer and a read data term. The mixes were chosen from what the two changes
-of the specification needed, ECO 1 in the lanes and ECO 2 at the register file and core control, plus a general one.
-In the base of run 17, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2% of the
-standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share for a
+file's mix an address decode, a synchronizer and a read data term. The mixes were chosen from what the two changes of
+the specification needed, ECO 1 in the lanes and ECO 2 at the register file and core control, plus a general one. In
+the base of run 17, the release run of 1.1, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2% of
+the standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share for a
 block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise the
 utilization of the core, counted as at the floorplan, from 44.0% to 44.5%.
 

@@ -45,16 +45,16 @@ The SDC leaves out the port drivers, like the timing views.
 
 The timing reports read the final database with the parasitics of the final stage, one mode and corner in each
 session, and the constraints of sign-off with its ``sky130_fd_sc_hd__buf_4`` port drivers and 20 fF loads. Sign-off
-extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.672 ns
-of setup slack (hand-off of the base, ``runs/handoff_base.rst``), where sign-off gives 0.824 ns for the same layout
-(``runs/signoff_base.rst``).
+extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.443 ns
+of setup slack (hand-off of the base in run 17, ``runs/handoff_base.rst``), where sign-off gives 0.584 ns for the same
+layout (``runs/release.rst``).
 
 ``check_<mode>.log`` comes from a fresh session that reads the LEF beside the kit's cells and SRAMs, every Liberty
 view, the netlist with every corner's SPEF, and that mode's SDC. It fails if the LEF, the Liberty views and the
 netlist disagree on a pin, if the SDC reads another file, or if any object that the SDC names is missing. It also
-times the netlist with the hand-off SDC at the slow corner. In the functional mode that gives the report's 0.672 ns.
-In the shift mode it gives 0.989 ns against the report's 0.915 ns, because the worst path there starts at ``rst_n``
-and the hand-off SDC has no driver on that port (hand-off of the base, ``runs/handoff_base.rst``).
+times the netlist with the hand-off SDC at the slow corner. In the functional mode that gives the report's 0.443 ns.
+In the shift mode it gives 1.305 ns against the report's 1.261 ns, because the worst path there starts at ``rst_n``
+and the hand-off SDC has no driver on that port (hand-off of the base in run 17, ``runs/handoff_base.rst``).
 
 The SRAMs have typical views only, so every timing figure through them, in the block and in its Liberty views, is an
 estimate.
@@ -85,15 +85,16 @@ Clocks and resets
 
 ``clk`` (12.5 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
 at its south-edge clock pins. The insertion delay from each clock pin to the block's registers, midway between the
-early and late arrival and with clock gates and SRAMs left out, is (hand-off of the base, ``runs/handoff_base.rst``):
+early and late arrival and with clock gates and SRAMs left out, is (hand-off of the base in run 17,
+``runs/handoff_base.rst``; the registers include the spare flops):
 
 =====  ============  =========  ==============  =========
 clock  corner        registers  range (ns)      mean (ns)
 =====  ============  =========  ==============  =========
-clk    ss_100C_1v60  11,134     4.133 to 4.396  4.221
-clk    ff_n40C_1v95  11,134     1.529 to 1.641  1.571
-pclk   ss_100C_1v60  1,204      2.081 to 2.142  2.104
-pclk   ff_n40C_1v95  1,204      0.747 to 0.799  0.776
+clk    ss_100C_1v60  11,348     3.868 to 4.127  3.950
+clk    ff_n40C_1v95  11,348     1.405 to 1.522  1.460
+pclk   ss_100C_1v60  1,244      1.943 to 2.007  1.972
+pclk   ff_n40C_1v95  1,244      0.709 to 0.757  0.733
 =====  ============  =========  ==============  =========
 
 The port budgets were closed against the mean arrival, so the top should treat each clock pin as a sink with that
@@ -112,23 +113,24 @@ pins, and ``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops at their pin
 of the output flops directly.
 
 The table gives the worst slack of each interface in the functional mode, from its inputs to the registers (in) and
-from the registers to its outputs (out), with the budgets applied (hand-off of the base, ``runs/handoff_base.rst``).
+from the registers to its outputs (out), with the budgets applied (hand-off of the base in run 17,
+``runs/handoff_base.rst``).
 Scan ports are given in the shift mode.
 
 ============  ========================  =================  ================
 interface     budget outside the block  setup, ss, in/out  hold, ff, in/out
 ============  ========================  =================  ================
-hit input     8.1 ns in and out         1.388 / 1.404      0.166 / 0.498
-track output  5.6 ns in and out         1.464 / 3.762      0.229 / 0.234
-APB           20 ns in and out          6.447 / 16.372     0.079 / 0.280
-scan          5 ns in and out, shift    31.984 / 31.995    0.139 / 0.323
+hit input     8.1 ns in and out         1.433 / 1.483      0.127 / 0.547
+track output  5.6 ns in and out         1.610 / 3.792      0.224 / 0.228
+APB           20 ns in and out          7.477 / 16.521     0.082 / 0.265
+scan          5 ns in and out, shift    32.075 / 32.035    0.106 / 0.262
 ============  ========================  =================  ================
 
 The hold column is the margin left for the top. The minimum input and output delays are 0 at the block's mean clock
 arrival, so an input may change at most that much before the block's registers see the clock, and an output changes at
 least that much after it. For example, a ``hit_*`` input that changes 0.2 ns before the block's registers see the
-clock edge fails hold in the block. The APB inputs leave 0.079 ns, which is also the worst hold slack of the whole
-block. These figures include the ``buf_4`` drivers and 20 fF loads of the sign-off constraints.
+clock edge fails hold in the block. The APB inputs leave 0.082 ns, which is also the worst hold slack of the whole
+block in these reports. These figures include the ``buf_4`` drivers and 20 fF loads of the sign-off constraints.
 
 Power
 -----
@@ -137,9 +139,10 @@ The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 
 run from the west edge to the east edge. The abstract blocks met5 over the outline like every other layer, so the
 top's met5 grid joins the straps at those edges. The specification allows 3% static IR drop per rail. That figure is
 shared between the levels, because their drops add. Fed at every second met5 strap of each net at its west and east
-edges, as a chip grid at twice the block's strap pitch would feed it, the block drops 0.45% (8.1 mV) on the sustained
-workload in the sign-off run of the frozen RTL. We give the block 1.5% and the top's grid the other 1.5%, which leaves
-the block a margin of more than three times its measured drop.
+edges, as a chip grid at twice the block's strap pitch would feed it, the block drops 0.44% (8.0 mV, on ``vssd1``;
+0.43%, 7.8 mV, on ``vccd1``) on the sustained workload in the sign-off of the base in run 17, the release run of 1.1,
+and the same in the eco revision. We give the block 1.5% and the top's grid the other 1.5%, which leaves the block a
+margin of more than three times its measured drop.
 
 Test
 ----
@@ -190,19 +193,19 @@ counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` c
 
 The ports, pins and outline do not change. The views of the eco revision are built the same way, with
 ``make handoff REV=eco``, into ``build/flint_hse_eco/handoff``. Their clock insertion and port margins differ a little
-from the base tables above (hand-off of the eco revision in the release run, ``runs/handoff_eco.rst``):
+from the base tables above (hand-off of the eco revision in run 17, ``runs/handoff_eco.rst``):
 
 =====  ============  =========
 clock  corner        mean (ns)
 =====  ============  =========
-clk    ss_100C_1v60  4.240
-clk    ff_n40C_1v95  1.576
-pclk   ss_100C_1v60  2.172
-pclk   ff_n40C_1v95  0.794
+clk    ss_100C_1v60  3.951
+clk    ff_n40C_1v95  1.460
+pclk   ss_100C_1v60  1.977
+pclk   ff_n40C_1v95  0.735
 =====  ============  =========
 
-The hold margins left for the top are 0.165 ns at the hit inputs, 0.233 and 0.194 ns at the track inputs and outputs,
-0.084 ns at the APB inputs and 0.132 ns at the scan inputs, so a top built against the eco views keeps the APB inputs
+The hold margins left for the top are 0.127 ns at the hit inputs, 0.224 and 0.228 ns at the track inputs and outputs,
+0.083 ns at the APB inputs and 0.106 ns at the scan inputs, so a top built against the eco views keeps the APB inputs
 as its tightest hold.
 
 Bring-up

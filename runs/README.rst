@@ -47,10 +47,11 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      on a flip-flop's leaf)
 17   release 1.1: base with the    final           +0.44     0         +0.08      21 / 22       0      2,750,711
      spare plan, flow
-17   the same, base, sign-off      sign-off        «B_SETUP»    0         «B_HOLD»                   0
-17   the same, eco1, ECO 1 on 86   sign-off        «E1_SETUP»    0         «E1_HOLD»                   0
+17   the same, base, whole         sign-off        +0.584    0         +0.087                   0
+     sign-off
+17   the same, eco1, ECO 1 on 86   sign-off        +0.584    0         +0.087                   0
      spares, metal-only
-17   the same, eco, ECO 2 on 18    sign-off        «E_SETUP»    0         «E_HOLD»                   0
+17   the same, eco, ECO 2 on 18    sign-off        +0.584    0         +0.087                   0
      spares, metal-only
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
@@ -113,4 +114,4 @@ Records
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
-``layout.png``, the README's picture, is drawn from the final DEF of the clean rebuild by ``make readme-picture``.
+``layout.png``, the README's picture, is drawn from the final DEF of run 17's base by ``make readme-picture``.

@@ -1,7 +1,7 @@
 ECO 1: wide-curvature tolerance, metal-only on the routed base
 ==============================================================
 
-This record is of release 1.1. Run 17 (``runs/release.rst``, commit 62d7f52) made the ECO stage of revision eco1
+This record is of release 1.1. Run 17 (``runs/release.rst``, commit bd5e588) made the ECO stage of revision eco1
 (``make REV=eco1 eco final``) on the final database of its own base layout, which holds the spare plan of
 ``doc/floorplan.rst``. Release 1.0 made the same change with 230 new cells (run 16); its record is in the history of
 this file.
@@ -37,20 +37,23 @@ step (run 17)                                 setup, ss (ns)      hold, ff (ns) 
 base, extracted (flow)                        +0.44               +0.08
 spares connected, global routes (flow)        +0.48               +0.10              86 spares taken
 final, extracted (flow)                       +0.44               +0.08              0 added, 0 removed
-worst path through the ECO's nets             +2.62               +0.36
-sign-off, whole block                         SETUP_ECO1          HOLD_ECO1
+worst path through the ECO's nets (flow)      +2.62               +0.36
+base, sign-off                                +0.584              +0.087
+eco1, sign-off                                +0.584              +0.087             0 added, removed,
+                                                                                     resized, moved
 ============================================  ==================  =================  ===================
 
-The worst path through the new logic runs from ``pred_c[6]`` of lane 2 through two ``or4_1``, the sign mux, the
-three relay buffers and the bit's mux into ``pred_tol[8]``, 13.05 ns after the edge against 15.66 required. The
-slowest input transition on the ECO's nets is 0.69 ns (``or3_1`` input of lane 0), under the 0.75 ns limit, and the
-muxes' select inputs see 0.59 ns. The worst path of the block is the reset recovery path of the base, which the ECO
-does not touch, so the block's slack is unchanged.
+The worst path through the new logic runs from ``pred_c[6]`` of lane 2 through two ``or4_1``, the sign mux, the three
+relay buffers and the bit's mux into ``pred_tol[8]``, 13.05 ns after the edge against 15.66 required. The slowest
+input transition on the ECO's nets is 0.69 ns (``or3_1`` input of lane 0), under the 0.75 ns limit, and the muxes'
+select inputs see 0.59 ns. The worst path of the block is the triplet former's of the base (``runs/spares.rst``),
+which the ECO does not touch, so the block's slack is unchanged.
 
-The stage rerouted NETS_ECO1_FLOW nets, and the router ended with no violation. 13 antenna violations of the new wires
-were cured with metal bridges alone. The final netlist is proved equal to the patched RTL (``make REV=eco1
-equiv-final``), the shift simulation passed with the base's chain lengths, and the revision's whole sign-off in run 17
-gave ``SIGNOFF PASS`` with cells added, removed, resized and moved all 0 and NETS_ECO1 nets rerouted.
+The stage rerouted 189 nets, and the router ended with no violation. 13 antenna violations of the new wires were cured
+with metal bridges alone. The final netlist is proved equal to the patched RTL (``make REV=eco1 equiv-final``), the
+shift simulation passed with the base's chain lengths, and the revision's whole sign-off in run 17 gave ``SIGNOFF
+PASS`` with its seven goals met: cells added, removed, resized and moved all 0, and 225 nets rerouted by sign-off's
+count, which compares each net's wires with those of the base. The wire length grew by 15.5 mm, from 4.891 to 4.906 m.
 
 What failed on the way
 ----------------------

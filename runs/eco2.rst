@@ -1,7 +1,7 @@
 ECO 2: sticky hits-dropped bit, metal-only on the routed eco1 revision
 ======================================================================
 
-This record is of release 1.1. Run 17 (``runs/release.rst``, commit 62d7f52) made the ECO stage of revision eco
+This record is of release 1.1. Run 17 (``runs/release.rst``, commit bd5e588) made the ECO stage of revision eco
 (``make REV=eco eco final``) on the final database of revision eco1 of the same run, so the last revision holds both
 changes. Release 1.0 made this change with 1,797 cells added and 1,138 removed (run 16); its record is in the history
 of this file.
@@ -62,20 +62,22 @@ step (run 17)                                  setup, ss (ns)      hold, ff (ns)
 eco1, extracted (flow)                         +0.44               +0.08
 spares connected, global routes (flow)         +0.48               +0.10              18 spares taken
 final, extracted (flow)                        +0.44               +0.08              0 added, 0 removed
-worst path through the ECO's nets              +5.85               +0.33
-sign-off, whole block                          SETUP_ECO           HOLD_ECO
+worst path through the ECO's nets (flow)       +5.85               +0.33
+eco1, sign-off                                 +0.584              +0.087
+eco, sign-off                                  +0.584              +0.087             0 added, removed,
+                                                                                      resized, moved
 =============================================  ==================  =================  ===================
 
 The ECO's paths have several nanoseconds to spare: read data bit 0 +5.85 ns against the APB port budget, the sticky
-flop's next state +7.97 ns in ``clk``, and hold +0.33 ns at command bit 1. The slowest transition on its nets is 0.71 ns, at the three old inputs
-that the ``or2_1`` now drives, under the 0.75 ns limit.
+flop's next state +7.97 ns in ``clk``, and hold +0.33 ns at command bit 1. The slowest transition on its nets is 0.71
+ns, at the three old inputs that the ``or2_1`` now drives, under the 0.75 ns limit.
 
-The stage rerouted NETS_ECO_FLOW nets, and the router ended with no violation; three antenna violations of the new
-wires were cured with bridges. The final netlist is proved equal to the patched RTL (``make REV=eco equiv-final``),
-every chain shifted a pattern through intact with the base's lengths, and the revision's whole sign-off in run 17 gave
-``SIGNOFF PASS`` with cells added, removed, resized and moved all 0 and NETS_ECO nets rerouted. Its configuration
-lists the two new crossings, the synchronizer and the command bit qualified by the command request, with their
-reasons.
+The stage rerouted 51 nets, and the router ended with no violation; three antenna violations of the new wires were
+cured with bridges. The final netlist is proved equal to the patched RTL (``make REV=eco equiv-final``), every chain
+shifted a pattern through intact with the base's lengths, and the revision's whole sign-off in run 17 gave ``SIGNOFF
+PASS`` with its seven goals met: cells added, removed, resized and moved all 0, and 51 nets rerouted by sign-off's
+count against eco1. The wire length grew by 6.8 mm, from 4.906 to 4.913 m. Its configuration lists the two new
+crossings, the synchronizer and the command bit qualified by the command request, with their reasons.
 
 What failed on the way
 ----------------------

@@ -2,7 +2,7 @@ Hand-off timing of the base revision
 ====================================
 
 This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time the final
-database of the base revision (``build/flint_hse/6_final.odb``, built from commit 2535fd4) on the final stage's own
+database of the base revision (``build/flint_hse/6_final.odb``, built from commit bd5e588) on the final stage's own
 parasitics, one mode and corner in each session: setup at ss_100C_1v60 with maximum RC
 (``build/flint_hse/6_final_slow.spef``) and hold at ff_n40C_1v95 with minimum RC
 (``build/flint_hse/6_final_fast.spef``). The constraints are those of sign-off, port drivers included. Sign-off
@@ -15,29 +15,29 @@ Worst slack
 =====  =====  ============  ==========
 mode   check  corner        slack (ns)
 =====  =====  ============  ==========
-func   setup  ss_100C_1v60  0.672
-func   hold   ff_n40C_1v95  0.079
-shift  setup  ss_100C_1v60  0.915
-shift  hold   ff_n40C_1v95  0.079
+func   setup  ss_100C_1v60  0.443
+func   hold   ff_n40C_1v95  0.082
+shift  setup  ss_100C_1v60  1.261
+shift  hold   ff_n40C_1v95  0.082
 =====  =====  ============  ==========
 
 The worst path of each report::
 
-    func, setup at ss_100C_1v60: 0.672 ns
-        from u_search_core.g_lane[2].u_lane.pred_count[0]$_DFFE_PN0P_/Q
-        to   u_search_core.g_lane[2].u_lane.pred_acc[2][33]$_DFFE_PP_/D
+    func, setup at ss_100C_1v60: 0.443 ns
+        from u_triplet_former.p1_mid[17]$_DFF_P_/Q
+        to   u_triplet_former.p2_above_dist[33]$_DFF_P_/D
 
-    func, hold at ff_n40C_1v95: 0.079 ns
-        from apb_pwdata[25]
-        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
+    func, hold at ff_n40C_1v95: 0.082 ns
+        from apb_pwdata[19]
+        to   u_apb_regs.margin[3]$_DFF_PN0_/D
 
-    shift, setup at ss_100C_1v60: 0.915 ns
+    shift, setup at ss_100C_1v60: 1.261 ns
         from rst_n
-        to   u_core_ctrl.cfg[290]$_DFF_PN1_/SET_B
+        to   u_back_core.u_stereo_proj.queue_rd[1]$_DFFE_PN0P_/RESET_B
 
-    shift, hold at ff_n40C_1v95: 0.079 ns
-        from apb_pwdata[25]
-        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
+    shift, hold at ff_n40C_1v95: 0.082 ns
+        from apb_pwdata[19]
+        to   u_apb_regs.margin[3]$_DFF_PN0_/D
 
 Port paths
 ----------
@@ -47,14 +47,14 @@ Worst slack in ns from an interface's inputs to the registers (in) and from the 
 =============  ==========  =========  ===========  ==========
 ports          func setup  func hold  shift setup  shift hold
 =============  ==========  =========  ===========  ==========
-``hit_`` in    1.388       0.166      28.888       0.166
-``hit_`` out   1.404       0.498      28.904       0.498
-``trk_`` in    1.464       0.229      28.964       0.229
-``trk_`` out   3.762       0.234      31.262       0.234
-``apb_`` in    6.447       0.079      6.447        0.079
-``apb_`` out   16.372      0.280      16.372       0.280
-``scan_`` in   4.484       0.139      31.984       0.139
-``scan_`` out  4.495       0.323      31.995       0.323
+``hit_`` in    1.433       0.127      28.933       0.127
+``hit_`` out   1.483       0.547      28.983       0.547
+``trk_`` in    1.610       0.224      29.110       0.224
+``trk_`` out   3.792       0.228      31.292       0.228
+``apb_`` in    7.477       0.082      7.477        0.082
+``apb_`` out   16.521      0.265      16.521       0.265
+``scan_`` in   4.575       0.106      32.075       0.106
+``scan_`` out  4.535       0.262      32.035       0.262
 =============  ==========  =========  ===========  ==========
 
 Clock insertion
@@ -66,10 +66,10 @@ SRAMs left out.
 =====  ============  =========  =====  =====  =====
 clock  corner        registers  least  mean   most
 =====  ============  =========  =====  =====  =====
-clk    ss_100C_1v60  11,134     4.133  4.221  4.396
-pclk   ss_100C_1v60  1,204      2.081  2.104  2.142
-clk    ff_n40C_1v95  11,134     1.529  1.571  1.641
-pclk   ff_n40C_1v95  1,204      0.747  0.776  0.799
+clk    ss_100C_1v60  11,348     3.868  3.950  4.127
+pclk   ss_100C_1v60  1,244      1.943  1.972  2.007
+clk    ff_n40C_1v95  11,348     1.405  1.460  1.522
+pclk   ff_n40C_1v95  1,244      0.709  0.733  0.757
 =====  ============  =========  =====  =====  =====
 
 Views read back
@@ -83,6 +83,6 @@ report's.
 =====  =================  ===========  ====================
 mode   hand-off SDC (ns)  report (ns)  worst path starts at
 =====  =================  ===========  ====================
-func   0.672              0.672        register
-shift  0.989              0.915        rst_n
+func   0.443              0.443        register
+shift  1.305              1.261        rst_n
 =====  =================  ===========  ====================

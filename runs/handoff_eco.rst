@@ -2,7 +2,7 @@ Hand-off timing of the eco revision
 ===================================
 
 This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time the final
-database of the eco revision (``build/flint_hse_eco/6_final.odb``, built from commit 2535fd4) on the final stage's own
+database of the eco revision (``build/flint_hse_eco/6_final.odb``, built from commit bd5e588) on the final stage's own
 parasitics, one mode and corner in each session: setup at ss_100C_1v60 with maximum RC
 (``build/flint_hse_eco/6_final_slow.spef``) and hold at ff_n40C_1v95 with minimum RC
 (``build/flint_hse_eco/6_final_fast.spef``). The constraints are those of sign-off, port drivers included. Sign-off
@@ -15,29 +15,29 @@ Worst slack
 =====  =====  ============  ==========
 mode   check  corner        slack (ns)
 =====  =====  ============  ==========
-func   setup  ss_100C_1v60  0.628
-func   hold   ff_n40C_1v95  0.084
-shift  setup  ss_100C_1v60  0.889
-shift  hold   ff_n40C_1v95  0.084
+func   setup  ss_100C_1v60  0.443
+func   hold   ff_n40C_1v95  0.083
+shift  setup  ss_100C_1v60  1.260
+shift  hold   ff_n40C_1v95  0.083
 =====  =====  ============  ==========
 
 The worst path of each report::
 
-    func, setup at ss_100C_1v60: 0.628 ns
-        from u_search_core.g_lane[1].u_lane.pred_count[0]$_DFFE_PN0P_/Q
-        to   u_search_core.g_lane[1].u_lane.pred_acc[1][22]$_DFFE_PP_/D
+    func, setup at ss_100C_1v60: 0.443 ns
+        from u_triplet_former.p1_mid[17]$_DFF_P_/Q
+        to   u_triplet_former.p2_above_dist[33]$_DFF_P_/D
 
-    func, hold at ff_n40C_1v95: 0.084 ns
-        from apb_pwdata[25]
-        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
+    func, hold at ff_n40C_1v95: 0.083 ns
+        from apb_pwdata[19]
+        to   u_apb_regs.margin[3]$_DFF_PN0_/D
 
-    shift, setup at ss_100C_1v60: 0.889 ns
+    shift, setup at ss_100C_1v60: 1.260 ns
         from rst_n
-        to   u_core_ctrl.cfg[290]$_DFF_PN1_/SET_B
+        to   u_back_core.u_stereo_proj.queue_rd[1]$_DFFE_PN0P_/RESET_B
 
-    shift, hold at ff_n40C_1v95: 0.084 ns
-        from apb_pwdata[25]
-        to   u_apb_regs.gen_case[1].gen_layer[3].c_value[9]$_DFF_PN0_/D
+    shift, hold at ff_n40C_1v95: 0.083 ns
+        from apb_pwdata[19]
+        to   u_apb_regs.margin[3]$_DFF_PN0_/D
 
 Port paths
 ----------
@@ -47,14 +47,14 @@ Worst slack in ns from an interface's inputs to the registers (in) and from the 
 =============  ==========  =========  ===========  ==========
 ports          func setup  func hold  shift setup  shift hold
 =============  ==========  =========  ===========  ==========
-``hit_`` in    1.377       0.165      28.877       0.165
-``hit_`` out   1.394       0.515      28.894       0.515
-``trk_`` in    1.448       0.233      28.948       0.233
-``trk_`` out   3.882       0.194      31.382       0.194
-``apb_`` in    4.926       0.084      4.926        0.084
-``apb_`` out   16.280      0.329      16.280       0.329
-``scan_`` in   4.469       0.132      31.969       0.132
-``scan_`` out  4.492       0.348      31.992       0.348
+``hit_`` in    1.432       0.127      28.932       0.127
+``hit_`` out   1.447       0.557      28.947       0.557
+``trk_`` in    1.609       0.224      29.109       0.224
+``trk_`` out   3.695       0.228      31.195       0.228
+``apb_`` in    7.238       0.083      7.238        0.083
+``apb_`` out   16.510      0.263      16.510       0.263
+``scan_`` in   4.574       0.106      32.074       0.106
+``scan_`` out  4.545       0.262      32.045       0.262
 =============  ==========  =========  ===========  ==========
 
 Clock insertion
@@ -66,10 +66,10 @@ SRAMs left out.
 =====  ============  =========  =====  =====  =====
 clock  corner        registers  least  mean   most
 =====  ============  =========  =====  =====  =====
-clk    ss_100C_1v60  11,136     4.149  4.240  4.447
-pclk   ss_100C_1v60  1,204      2.120  2.172  2.230
-clk    ff_n40C_1v95  11,136     1.531  1.576  1.642
-pclk   ff_n40C_1v95  1,204      0.756  0.794  0.823
+clk    ss_100C_1v60  11,348     3.868  3.951  4.128
+pclk   ss_100C_1v60  1,244      1.948  1.977  2.013
+clk    ff_n40C_1v95  11,348     1.405  1.460  1.522
+pclk   ff_n40C_1v95  1,244      0.710  0.735  0.759
 =====  ============  =========  =====  =====  =====
 
 Views read back
@@ -83,6 +83,6 @@ report's.
 =====  =================  ===========  ====================
 mode   hand-off SDC (ns)  report (ns)  worst path starts at
 =====  =================  ===========  ====================
-func   0.628              0.628        register
-shift  0.962              0.889        rst_n
+func   0.443              0.443        register
+shift  1.304              1.260        rst_n
 =====  =================  ===========  ====================

@@ -1,5 +1,119 @@
+Release runs
+============
+
+Release 1.1
+-----------
+
+Run 17 is the release run of 1.1: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit
+bd5e588, with an empty build folder and an empty ``HOME``. It built the three revisions in turn from the committed
+sources. For the base it synthesized the frozen RTL and ran the layout, with its spare plan, to GDS. For eco1 and eco
+it applied the RTL patches of ``eco/`` to a copy and ran the metal-only ECO stage, with the revision's layout patch,
+on the routed database of the revision before. Each revision then got its hand-off views, ``make xprop``, ``make
+scan-sim`` with its own chain list, ``make equiv-final`` (the two ECO revisions) and the whole sign-off. The run took
+175 minutes and ended with exit code 0.
+
+A first release run, at commit 62d7f52, passed the base and then stopped at ``make xprop`` of eco1 and of eco: the
+ECO stage no longer synthesizes, so nothing had made the revision's patched sources before the four-state
+simulation read them. ``make xprop`` now makes them first (commit bd5e588). The base of that run gave the same
+figures as run 17's.
+
+==========  ========  ==================  ======================================================  ==========
+revision    minutes   sign-off            project checks                                          goals
+==========  ========  ==================  ======================================================  ==========
+base        55        ``SIGNOFF PASS``,   xprop, scan-sim (8 chains), hand-off read-back pass     3 of 3
+                      29 passed
+eco1        58        ``SIGNOFF PASS``,   xprop, scan-sim (base lengths), equiv-final             7 of 7
+                      30 passed           (equivalent), hand-off
+eco         62        ``SIGNOFF PASS``,   xprop, scan-sim (base lengths), equiv-final             7 of 7
+                      30 passed           (equivalent), hand-off
+==========  ========  ==================  ======================================================  ==========
+
+The last line of each revision's report::
+
+    SIGNOFF PASS flint_hse-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS flint_hse-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS flint_hse-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ===============  ===============  ===============
+figure                                    base             eco1             eco
+========================================  ===============  ===============  ===============
+setup, ss, func / shift (ns)              +0.584 / +1.258  +0.584 / +1.258  +0.584 / +1.254
+hold, ff (ns)                             +0.087           +0.087           +0.087
+clock skew (ns)                           0.337            0.337            0.337
+port registers against the mean (ns)      0.093            0.094            0.094
+IR drop, worst rail                       0.44% (8.0 mV)   0.44% (8.0 mV)   0.44% (8.0 mV)
+power on the workload (mW)                128.48           128.50           128.50
+DRC markers, LVS                          0, clean         0, clean         0, clean
+lines / branches covered                  98.4% / 96.9%    98.4% / 96.9%    98.9% / 97.8%
+mutants, all / control                    29 of 30 /       29 of 30 /       29 of 30 /
+                                          19 of 20         19 of 20         19 of 20
+synthesized cells                         41,329           41,873           41,643
+spares taken                                               86               18
+cells added / removed / resized / moved                    0 / 0 / 0 / 0    0 / 0 / 0 / 0
+nets rerouted                                              225              51
+wire length (m)                           4.891            4.906            4.913
+RTL check, compare points on random       107 of 37,591    107 of 37,591    110 of 37,603
+cycles
+========================================  ===============  ===============  ===============
+
+The ECO figures of eco1 are against the base and those of eco against eco1. ``runs/signoff.csv`` holds the recorded
+figures of all three. The synthesized cells of eco1 and eco are those of the patched RTL, which the equivalence
+checks use as their reference; the layout keeps the base's cells. The base's figures equal those of the first
+attempt at 62d7f52. Against run 16, the spares cost 0.24 ns of setup slack and 0.62 mW (``runs/spares.rst``), and
+each ECO leaves the block's timing as the base's.
+
+Lines of the eco revision's report, in the order the checks ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  bench        16 of 16 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 316 s
+    PASS  crossings    10 of 10 items passed, 341 s
+    PASS  antenna      1 of 1 items passed, 438 s
+    PASS  parasitics   3 of 3 items passed, 504 s
+    PASS  electrical   19 of 19 items passed, 506 s
+    PASS  slack        45 of 45 items passed, 531 s
+    PASS  corners      12 of 12 items passed, 546 s
+    PASS  placement    4 of 4 items passed, 568 s
+    PASS  equiv        6 of 6 items passed, 574 s
+    PASS  grid         7 of 7 items passed, 614 s
+    PASS  macros       11 of 11 items passed, 669 s
+    PASS  exceptions   3 of 3 items passed, 774 s
+    PASS  constrained  19 of 19 items passed, 778 s
+    PASS  clocks       16 of 16 items passed, 778 s
+    PASS  sdc          21 of 21 items passed, 800 s
+    PASS  power        4 of 4 items passed, 847 s
+    PASS  gatesim      24 of 24 items passed, 858 s
+    PASS  frozen       7 of 7 items passed, 920 s
+    PASS  ir           2 of 2 items passed, 1188 s
+    PASS  mutants      2 of 2 items passed, 1209 s
+    PASS  routing      6 of 6 items passed, 1243 s
+    PASS  rtl          7 of 7 items passed, 1649 s
+    PASS  lvs          11 of 11 items passed, 2190 s
+    PASS  drc          3 of 3 items passed, 3486 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+            note: nets_rerouted = 51, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+What run 17 leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in run 16: the SRAMs are black boxes to DRC and LVS, and their timing and power rest on the kit's typical views,
+so paths through them and the power figure are estimates. DRC did not check density. The RTL check compared with
+``scan_en`` at 0 and leaves the compare points in the table to random cycles. Mutants 17 and 96 survive at every
+revision (``runs/mutants.rst``). The crossings check verified the synchronizers' structure, while ``rst_n`` stands
+listed with a reason.
+
 Release 1.0
-===========
+-----------
 
 Run 16 is the release run: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit
 2535fd4, with an empty build folder and an empty ``HOME``. It built the three revisions in turn from the committed
@@ -25,8 +139,8 @@ The last line of each revision's report::
     SIGNOFF PASS flint_hse-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS flint_hse-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Figures
--------
+Figures of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ===============  ===============  ===============
 figure                                    base             eco1             eco
@@ -99,8 +213,8 @@ Lines of the eco revision's report, in the order the checks ended::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
 
-What the run leaves unchecked
------------------------------
+What run 16 leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The notes of the three reports name what the checks did not cover. The SRAMs are black boxes to DRC and LVS, and
 their timing and power rest on the kit's typical views, so paths through them and the power figure are estimates. DRC
