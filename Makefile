@@ -1,24 +1,18 @@
 # Flint-HSE build
 
 TOP := flint_hse
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-
-# Revision: base, or a revision after netlist freeze built from a patched copy of the sources (flow/eco.mk)
-REV ?= base
-ifneq ($(REV),base)
-BUILD_DIR := build/$(TOP)_$(REV)
-RTL_FILES := $(addprefix $(BUILD_DIR)/src/,rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-endif
+GRADE := 100mhz
+GRADE_NAME := 100 MHz grade
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
 
 include flow/flow.mk
-include flow/eco.mk
 include tools/tools.mk
 
-.PHONY: test model-test function function-revisions signoff signoff-revision xprop scan-sim ci-scan cases readme-picture
+.PHONY: test model-test function bench-src signoff xprop scan-sim ci-scan cases readme-picture
 
-# The test command of CI: model, bench, coverage and mutants, the bench of each later revision, the four-state start,
-# the flow through placement with its checks, a shift through every chain of the placed netlist, and early sign-off
-test: model-test function function-revisions xprop ci-flow ci-scan early
+# The test command of CI: model, bench, coverage and mutants, the four-state start, the flow through placement with
+# its checks, a shift through every chain of the placed netlist, and early sign-off
+test: model-test function xprop ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
@@ -26,29 +20,29 @@ ci-scan: $(B)/3_3_place_func.v
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+# The bench of the handed-over function: tb/ with the bench patches of both late changes, in a copy with a design
+# description that names it
+BENCH_DIR := $(B)/bench
+BENCH_PATCHES := eco/eco1_bench.patch eco/eco2_bench.patch
+$(BENCH_DIR)/design.json: $(BENCH_PATCHES) design.json $(wildcard tb/*.sv tb/models/*.sv) | $(B)
+	rm -rf $(BENCH_DIR)
+	mkdir -p $(BENCH_DIR)
+	cp -r tb design.json $(BENCH_DIR)/
+	for patch in $(BENCH_PATCHES); do patch -s -d $(BENCH_DIR) -p1 < $$patch || exit 1; done
+	sed -i 's|"tb/|"$(BENCH_DIR)/tb/|' $(BENCH_DIR)/design.json
+bench-src: $(BENCH_DIR)/design.json
 
-# The bench of each revision after netlist freeze, on its patched sources
-function-revisions:
-	for rev in eco1 eco; do \
-	    $(MAKE) --no-print-directory REV=$$rev rev-src && \
-	    signoff run $(SIGNOFF_CONFIG) -D rev=$$rev --only design,bench || exit 1; \
-	done
+function: $(BENCH_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole sign-off from a clean checkout: each revision's layout to GDS, its hand-off views, the project's own
-# checks (for a later revision also the equivalence of its final netlist with its RTL) and the sign-off command, base first since each ECO starts from the revision before it. SIGNOFF_ARGS passes
-# more options to the command (--release, --record).
-REVISIONS := base eco1 eco
+# The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks and the
+# sign-off command. SIGNOFF_ARGS passes more options to the command (--release, --record).
 SIGNOFF_ARGS ?=
-signoff:
-	status=0; for rev in $(REVISIONS); do $(MAKE) signoff-revision REV=$$rev || status=1; done; exit $$status
-
-signoff-revision: gds handoff xprop scan-sim $(if $(filter-out base,$(REV)),equiv-final)
-	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) $(SIGNOFF_ARGS)
+signoff: gds handoff xprop scan-sim equiv-final $(BENCH_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist
 VERIF_DIR := $(B)/verif
@@ -59,7 +53,6 @@ CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.
 CELL_DEFINES := FUNCTIONAL UNIT_DELAY=\#1
 SRAM_MODELS := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 
-# A later revision's sources are its patched copy, made here when no synthesis has made it yet
 xprop: $(RTL_FILES)
 	mkdir -p $(VERIF_DIR)/xprop
 	$(call SIMULATE_BENCH,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xprop_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(VERIF_DIR)/xprop)

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.5,
-      "target_ns": 12.5
+      "period_ns": 10,
+      "target_ns": 10
     },
     {
       "port": "pclk",

@@ -2,8 +2,8 @@
 
 # The register file and the core meet only through four-phase handshakes. Request and acknowledge pass a sync_2ff,
 # and the transfer and snapshot words stay unchanged while a request is up. We bound every path between the two clocks
-# to 10 ns, less than one core period, so a word has settled before its synchronized request is seen. Hold does not
-# apply, since the receiving flops never sample a word while it changes.
+# to 10 ns, one core period, so a word has settled before its synchronized request is seen two edges later. Hold does
+# not apply, since the receiving flops never sample a word while it changes.
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pclk] -to [get_clocks clk]

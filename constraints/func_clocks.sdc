@@ -1,7 +1,7 @@
 # Functional clocks
 
 # Core clock
-create_clock -name clk -period 12.5 [get_ports clk]
+create_clock -name clk -period 10.0 [get_ports clk]
 
 # Register-file clock
 create_clock -name pclk -period 40.0 [get_ports pclk]

@@ -55,7 +55,7 @@ spare-reach: | $(B)
 
 # Constraints and taps of the placed design, judged by sign-off
 early: $(B)/3_3_place.odb
-	signoff run signoff/$(TOP).toml --early $(B)/3_3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_3_place.def
 
 flow-clean:
 	rm -rf $(B)
@@ -155,9 +155,8 @@ $(eval $(call stage_inputs,5_2_route,$(B)/5_1_grt.odb flow/detail_route.tcl $(FL
 $(B)/5_2_route.odb: $(B)/5_2_route.inputs
 	$(LAYOUT) -log $(B)/5_2_route.log flow/detail_route.tcl
 
-# Final database, netlist, SDC, parasitics and timing reports, from the routed database or, in a revision after
-# netlist freeze, from its ECO stage
-FINAL_FROM ?= $(if $(filter-out base,$(REV)),7_eco,5_2_route)
+# Final database, netlist, SDC, parasitics and timing reports, from the routed database
+FINAL_FROM ?= 5_2_route
 $(eval $(call stage_inputs,6_final,$(B)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(RC_RULES_MAX) $(RC_RULES_MIN)))
 $(B)/6_final.odb: $(B)/6_final.inputs
 	FINAL_FROM=$(FINAL_FROM) $(LAYOUT) -log $(B)/6_final.log flow/final.tcl
@@ -184,7 +183,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v $(HANDOFF_MODES:
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_setup_$(HANDOFF_SLOW).rpt \
     $(HANDOFF_DIR)/$(mode)_hold_$(HANDOFF_FAST).rpt)
 HANDOFF_CHECKS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/check_%.log)
-HANDOFF_EXCERPT := runs/handoff_$(or $(REV),base).rst
+HANDOFF_EXCERPT := runs/handoff_$(GRADE).rst
 corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 
 .PHONY: handoff-excerpt
@@ -238,7 +237,7 @@ $(HANDOFF_DIR)/check_%.log: $(B)/handoff_check_%.inputs | $(HANDOFF_DIR)
 
 # Lines of the reports for the run record
 handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
-	$(PYTHON) flow/handoff_excerpt.py --revision $(or $(REV),base) --database $(B)/6_final.odb \
+	$(PYTHON) flow/handoff_excerpt.py --design "$(GRADE_NAME)" --database $(B)/6_final.odb \
 	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
 
 # Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics

@@ -65,7 +65,7 @@ def slack_text(value):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--revision", required=True)
+    parser.add_argument("--design", required=True)
     parser.add_argument("--database", required=True)
     parser.add_argument("--commit", help="commit that the database was built from; default the checkout's HEAD")
     parser.add_argument("--reports", nargs="+", required=True)
@@ -83,11 +83,11 @@ def main():
     slow = setup[0]["corner"]
     fast = hold[0]["corner"]
 
-    title = f"Hand-off timing of the {args.revision} revision"
+    title = f"Hand-off timing of the {args.design}"
     out = [title, "=" * len(title), ""]
     out += paragraph(
         f"This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time "
-        f"the final database of the {args.revision} revision (``{args.database}``, built from commit {commit}) on "
+        f"the final database of the {args.design} (``{args.database}``, built from commit {commit}) on "
         f"the final stage's own parasitics, one mode and corner in each session: setup at {slow} with maximum RC "
         f"(``{setup[0]['spef']}``) and hold at {fast} with minimum RC (``{hold[0]['spef']}``). The constraints are "
         f"those of sign-off, port drivers included. Sign-off extracts its own parasitics, so its slack differs "

@@ -1,7 +1,8 @@
 // APB register file in the pclk domain, with the staging, transfer and command registers toward the core.
 // Staging writes and simple reads complete in the access phase's first cycle. A commit copies the staged set into the
-// transfer register and raises cfg_req, which also serves the core's reload after its reset. Counter reads and CLEAR
-// run a snapshot or command handshake and fail when the core is in reset, or goes into reset, before it answers.
+// transfer register and raises cfg_req, which also serves the core's reload after its reset. Counter reads and the two
+// clear bits run a snapshot or command handshake and fail when the core is in reset, or goes into reset, before it
+// answers. The load status is a level from the core, read through a synchronizer like a staging register.
 module apb_regs
   import flint_pkg::*;
 #(
@@ -29,8 +30,9 @@ module apb_regs
   input  logic                        snap_ack,
   input  logic [N_COUNTERS-1:0][23:0] snapshot,
   output logic                        cmd_req,
-  output logic [0:0]                  command,
+  output logic [1:0]                  command,
   input  logic                        cmd_ack,
+  input  logic                        hits_dropped,
   input  logic                        core_live,
   input  logic                        core_ready
 );
@@ -45,6 +47,7 @@ module apb_regs
   localparam logic [9:0] WORD_GEOM = 10'd8;
   localparam logic [9:0] WORD_SLOPE = 10'd28;
   localparam logic [9:0] WORD_COUNTER = 10'd32;
+  localparam logic [9:0] WORD_LOAD_STATUS = 10'd41;
   localparam logic [31:0] ID_VALUE = 32'h4853_4531;
 
   typedef enum logic [2:0] {
@@ -96,6 +99,8 @@ module apb_regs
   logic [3:0]    counter_index;
   logic          commit_bit;
   logic          clear_bit;
+  logic          clear_dropped_bit;
+  logic          dropped_sync;
   cfg_t          staged;
   logic [17:0][31:0] geom_word;
   logic [2:0][31:0]  slope_word;
@@ -138,6 +143,14 @@ module apb_regs
     .q     (ready_sync)
   );
 
+  // The load status synchronizer has no reset either, so that the first read after an APB reset returns the bit.
+  sync_2ff u_dropped_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (hits_dropped),
+    .q     (dropped_sync)
+  );
+
   // address decode
   assign word = apb_paddr[11:2];
   assign is_geom = (word >= WORD_GEOM) && (word < WORD_GEOM + 10'd18);
@@ -148,6 +161,7 @@ module apb_regs
   assign counter_index = 4'(word - WORD_COUNTER);
   assign commit_bit = apb_pwdata[0];
   assign clear_bit = apb_pwdata[1];
+  assign clear_dropped_bit = apb_pwdata[2];
   assign stage_write = (state == APB_IDLE) & apb_psel & apb_pwrite;
   assign stage_open = !presetn;
 
@@ -292,6 +306,7 @@ module apb_regs
         WORD_SEED:   register_value = {4'b0, tol_mid, window};
         WORD_SEARCH: register_value = {4'b0, margin, 4'b0, tol_search};
         WORD_STEREO: register_value = {12'b0, y_min, 4'b0, ywin};
+        WORD_LOAD_STATUS: register_value = {31'b0, dropped_sync};
         default:     register_value = '0;
       endcase
     end
@@ -321,7 +336,7 @@ module apb_regs
             if (commit_bit && commit_busy) begin
               respond = 1'b1;
               fail = 1'b1;
-            end else if (clear_bit) begin
+            end else if (clear_bit || clear_dropped_bit) begin
               if (live_sync) begin
                 next_state = APB_CMD_START;
               end else begin
@@ -433,7 +448,7 @@ module apb_regs
   // The command word is held data for the core, read only while cmd_req is up.
   always_ff @(posedge pclk) begin
     if (cmd_start) begin
-      command <= apb_pwdata[1:1];
+      command <= apb_pwdata[2:1];
     end
   end
 

@@ -1,4 +1,4 @@
-// Core side of the register file crossings: applied configuration, counters and their snapshot.
+// Core side of the register file crossings: applied configuration, counters and their snapshot, and load status.
 // Three four-phase handshakes arrive from the pclk domain (configuration, snapshot, command), each request through
 // sync_2ff and each answer on a flop. After the core reset we take the first configuration request as the reload and
 // keep core_ready low until then. Later requests are commits, which raise cfg_hold and are applied once the former,
@@ -20,8 +20,9 @@ module core_ctrl
   output logic                        snap_ack,
   output logic [N_COUNTERS-1:0][23:0] snapshot,
   input  logic                        cmd_req,
-  input  logic [0:0]                  command,
+  input  logic [1:0]                  command,
   output logic                        cmd_ack,
+  output logic                        hits_dropped,
   output logic                        core_live,
 
   // core side
@@ -35,6 +36,7 @@ module core_ctrl
 );
 
   localparam int CMD_CLEAR_COUNTERS = 0;
+  localparam int CMD_CLEAR_DROPPED = 1;
 
   typedef enum logic [2:0] {
     CFG_RELOAD,
@@ -55,6 +57,8 @@ module core_ctrl
   logic       snap_clk;
   logic       cmd_take;
   logic       clear_counters;
+  logic       clear_dropped;
+  logic       overflow_strobe;
   logic [3:0] settle;
   logic [N_COUNTERS-1:0][23:0] counter;
 
@@ -177,6 +181,7 @@ module core_ctrl
   assign snap_take = snap_req_sync & !snap_ack & core_live;
   assign cmd_take = cmd_req_sync & !cmd_ack & core_live;
   assign clear_counters = cmd_take & command[CMD_CLEAR_COUNTERS];
+  assign clear_dropped = cmd_take & command[CMD_CLEAR_DROPPED];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,6 +205,19 @@ module core_ctrl
           counter[n] <= counter[n] + 24'(count_inc[n]);
         end
       end
+    end
+  end
+
+  // sticky load status, a drop wins over the clear
+  assign overflow_strobe = count_inc[CNT_HITS_OVERFLOW] != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits_dropped <= 1'b0;
+    end else if (overflow_strobe) begin
+      hits_dropped <= 1'b1;
+    end else if (clear_dropped) begin
+      hits_dropped <= 1'b0;
     end
   end
 

@@ -166,8 +166,9 @@ module flint_hse
   logic                        snap_ack;
   logic [N_COUNTERS-1:0][23:0] snapshot;
   logic                        cmd_req;
-  logic [0:0]                  command;
+  logic [1:0]                  command;
   logic                        cmd_ack;
+  logic                        hits_dropped;
   logic                        core_live;
 
   // reset synchronizers
@@ -465,6 +466,7 @@ module flint_hse
     .cmd_req     (cmd_req),
     .command     (command),
     .cmd_ack     (cmd_ack),
+    .hits_dropped (hits_dropped),
     .core_live   (core_live),
     .core_ready  (core_ready)
   );
@@ -484,6 +486,7 @@ module flint_hse
     .cmd_req     (cmd_req),
     .command     (command),
     .cmd_ack     (cmd_ack),
+    .hits_dropped (hits_dropped),
     .core_live   (core_live),
     .cfg         (cfg),
     .cfg_hold    (cfg_hold),

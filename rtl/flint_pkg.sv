@@ -9,6 +9,9 @@ package flint_pkg;
   parameter int MAX_HITS = 128;
   parameter int CAND_LIMIT = 128;
 
+  // candidates curved beyond this get twice the search tolerance
+  parameter int WIDE_CURVATURE = 32;
+
   typedef logic signed [15:0] coord_t;
   typedef logic [6:0] index_t;
   typedef logic [7:0] count_t;

@@ -177,13 +177,17 @@ module search_lane
   assign step_horner = pred_valid && !pred_done && pred_count != 3'd0;
   assign acc_enable = take || step_first || step_horner;
 
+  logic wide_curve;
+
+  assign wide_curve = (pred_c > 18'(WIDE_CURVATURE)) || (pred_c < -18'(WIDE_CURVATURE));
+
   clk_gate u_acc_gate (.clk(clk), .enable(acc_enable), .scan_en(scan_en), .gclk(acc_gclk));
 
   always_ff @(posedge acc_gclk) begin
     if (step_first) begin
       pred_b_neg <= -19'(pred_b);
       pred_c_neg <= -19'(pred_c);
-      pred_tol <= {1'b0, cfg.tol_search};
+      pred_tol <= wide_curve ? {cfg.tol_search, 1'b0} : {1'b0, cfg.tol_search};
     end
   end
 

@@ -1,12 +1,15 @@
-# Sign-off configuration of the flat block
+# Sign-off configuration of the 100 MHz grade
 
-# The revision's own part (sources, layout files, frozen table and goals) is in signoff/flint_hse_$rev.toml: base, or
-# eco1 and eco after netlist freeze.
-include = ["signoff/flint_hse.limits.toml", "signoff/flint_hse_$rev.toml"]
-name = "flint_hse-$rev"
+include = "signoff/flint_hse_100mhz.limits.toml"
+name = "flint_hse_100mhz"
 
-[vars]
-rev = "base"
+# The bench is tb/ with the bench patches of both late changes, in the copy that make bench-src writes
+design = "build/flint_hse/bench/design.json"
+
+[files]
+synth = "build/flint_hse/1_synth.v"
+def = "build/flint_hse/6_final.def"
+gds = "build/flint_hse/6_final.gds"
 
 # Modes
 [[mode]]
@@ -110,8 +113,8 @@ reason = "four-phase requests from the register file, each through a sync_2ff in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.cfg_ack", "*.snap_ack", "*.cmd_ack", "*.core_live", "*.core_ready"]
-reason = "acknowledges and core state towards the register file, each through a sync_2ff in the pclk domain"
+from = ["*.cfg_ack", "*.snap_ack", "*.cmd_ack", "*.core_live", "*.core_ready", "*.hits_dropped"]
+reason = "acknowledges, core state and the sticky load status towards the register file, each through a sync_2ff in the pclk domain"
 
 [[crossing]]
 scheme = "qualified"
