@@ -70,7 +70,7 @@ endef
 $(EQUIV_DIR)/pass: $(B)/3_3_place_func.v $(B)/1_synth.v $(RTL_FILES) $(SRAM_LIBS)
 	$(call EQUIV_PROOF,$(EQUIV_DIR),$(B)/3_3_place_func.v)
 
-# The same proof for the final netlist, which for a revision after netlist freeze is the ECO's
+# The same proof for the final netlist
 EQUIV_FINAL_DIR = $(B)/equiv_final
 .PHONY: equiv-final
 equiv-final: $(EQUIV_FINAL_DIR)/pass
