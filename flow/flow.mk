@@ -248,6 +248,15 @@ $(B)/6_final_clock.rpt: $(B)/6_final.odb flow/clock_report.tcl
 	STAGE=6_final REPORT=$@ SPEF_SLOW=$(B)/6_final_slow.spef SPEF_FAST=$(B)/6_final_fast.spef \
 	    $(LAYOUT) -log $(B)/6_final_clock.log flow/clock_report.tcl
 
+# Failing setup endpoints of a stage in functional mode, by unit and path class
+$(B)/%_paths.txt: $(B)/%.odb flow/path_classes.tcl
+	STAGE=$* REPORT=$@ TREE_BUILT=$(if $(filter 2_% 3_%,$*),0,1) FLOW_SDC="$(FUNC_SDC)" \
+	    $(LAYOUT) -log $(B)/$*_paths.log flow/path_classes.tcl
+
+.PRECIOUS: $(B)/%_paths.txt
+$(B)/%_paths.rpt: $(B)/%_paths.txt flow/path_classes.py
+	$(PYTHON) flow/path_classes.py --examples 3 $< > $@
+
 # Netlists of the placed design
 $(B)/3_3_place_func.v: $(B)/3_3_place.odb flow/netlist.tcl
 	STAGE=3_3_place $(LAYOUT) -log $(B)/3_3_netlist.log flow/netlist.tcl
