@@ -218,21 +218,32 @@ holds no earlier word. A word that waits inside the block is later by the cycles
 counter snapshot in the ``clk`` cycle that begins at the second or third ``clk`` edge after the transfer's first
 access edge, and the clear or the copy acts at the edge that ends that cycle. This holds when the previous transfer
 that used the same handshake completed at least three ``pclk`` cycles before this one's setup edge, since otherwise
-the request waits for that handshake to end. Three ``pclk`` cycles are 9.6 ``clk`` cycles, so a ``LOAD_STATUS`` read
-sees a drop some ten ``clk`` cycles later than a counter read does. Numbering the ``clk`` edges so that edge 0 is the
-last one at or before the first access edge of the transfer in the column's heading, a single dropped word gives:
+the request waits for that handshake to end.
 
-==========================  ======================  ======================  ======================  ======================
-word moved at ``clk`` edge  ``HITS_DROPPED`` after  ``LOAD_STATUS`` read    ``hits_overflow`` read  ``hits_overflow``
-                            ``CLEAR_DROPPED``       (bit 0 before)          (count before)          after ``CLEAR``
-==========================  ======================  ======================  ======================  ======================
--13 or earlier              0                       1                       counted                 0
--12                         0                       0 or 1                  counted                 0
--11 to -1                   0                       0                       counted                 0
-0                           0 or 1                  0                       counted or not          0
-1                           1                       0                       not counted             0 or 1
-2 or later                  1                       0                       not counted             1
-==========================  ======================  ======================  ======================  ======================
+A ``LOAD_STATUS`` read sees a dropped word when the bit, set at the third ``clk`` edge after the word moved, is set
+before the ``pclk`` edge three before the read's first access edge. Three ``pclk`` cycles are 9.6 ``clk`` cycles at
+12.5 ns and 12 at 10 ns, so a ``LOAD_STATUS`` read sees a drop some ten or twelve ``clk`` cycles later than a counter
+read does. Numbering the ``clk`` edges so that edge 0 is the last one at or before the first access edge of the transfer
+in the column's heading, every ``LOAD_STATUS`` read sees a word moved at edge -4 - N or earlier, where N is the number
+of whole ``clk`` cycles in three ``pclk`` cycles. That is edge -13 at 12.5 ns (N = 9) and edge -16 at 10 ns (N = 12). No
+read sees a word moved two edges later or after, and a word at the edge between shows or not, depending on where the
+first access edge falls in its ``clk`` cycle. The counter read and the clears do not depend on the ratio of the clocks.
+A single dropped word gives:
+
+==========================  =================  ===============  ===============  =================  =================
+word moved at ``clk`` edge  ``HITS_DROPPED``   ``LOAD_STATUS``  ``LOAD_STATUS``  ``hits_overflow``  ``hits_overflow``
+                            after              read, 12.5 ns    read, 10 ns      read               after ``CLEAR``
+                            ``CLEAR_DROPPED``  (bit 0 before)   (bit 0 before)   (count before)
+==========================  =================  ===============  ===============  =================  =================
+-16 or earlier              0                  1                1                counted            0
+-15                         0                  1                0 or 1           counted            0
+-14 or -13                  0                  1                0                counted            0
+-12                         0                  0 or 1           0                counted            0
+-11 to -1                   0                  0                0                counted            0
+0                           0 or 1             0                0                counted or not     0
+1                           1                  0                0                not counted        0 or 1
+2 or later                  1                  0                0                not counted        1
+==========================  =================  ===============  ===============  =================  =================
 
 A drop that a read does not see shows in the next read that the same rule allows.
 
