@@ -24,7 +24,7 @@ foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 
 # The synchronized resets stay nets of their own. Logic merged across them let a raw reset pin reach a clock gate's
 # enable in functional mode, which the crossing check refuses.
-set_dont_touch [get_nets {u_core_reset_sync.rst_n_out u_apb_reset_sync.rst_n_out}]
+set_dont_touch [get_nets {u_core_reset_sync.rst_n_out* u_apb_reset_sync.rst_n_out*}]
 
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
