@@ -256,8 +256,9 @@ need the core and complete within 20 ``pclk`` cycles. From revision eco on, a wr
 ``CLEAR`` write, in this rule and in the table below, while a read of ``LOAD_STATUS`` never needs the core.
 
 The register file takes the core as in reset until its synchronized copy of the core's live flag is high. The core
-raises that flag 16 ``clk`` cycles after its synchronized reset release, so about 18 ``clk`` cycles after ``rst_n``
-ends, and the register file sees it two ``pclk`` cycles later (about 300 ns in all). A core access (a counter read or
+raises that flag 16 ``clk`` cycles after its synchronized reset release, which passes one more flop on its way to each
+unit, so about 19 ``clk`` cycles after ``rst_n`` ends, and the register file sees it two ``pclk`` cycles later (about
+300 ns in all). A core access (a counter read or
 a ``CLEAR`` write) in that time fails like one made during the reset. The flag's synchronizer is not reset by
 ``presetn``, so after an APB reset alone a core access goes ahead at once, and the counters and the core's other state
 are those from before that reset.

@@ -27,11 +27,34 @@ proc statistics {values} {
     return [list [llength $values] [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# A register is gated when a clock gate stands between it and the clock port
+proc gated {cell} {
+    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[$driver getInst] getMaster]
+        if {[regexp {dlclkp} [$master getName]]} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 set report [open $::env(REPORT) w]
 foreach clock {clk pclk} {
     # Registers of the clock, without clock gates and macros, and the lane registers among them
     set registers {}
     set lanes {}
+    set gated_pins {}
+    set free_pins {}
     foreach pin [all_registers -clock [get_clocks $clock] -rise_clock [get_clocks $clock] -clock_pins] {
         set cell [$pin instance]
         if {[get_property $cell is_macro]} continue
@@ -40,12 +63,23 @@ foreach clock {clk pclk} {
         if {[string match {u_search_core.g_lane*} [get_full_name $cell]]} {
             lappend lanes $pin
         }
+        if {[gated $cell]} {
+            lappend gated_pins $pin
+        } else {
+            lappend free_pins $pin
+        }
     }
     foreach corner {slow fast} {
         set all [lmap pin $registers { latency $pin $corner }]
         lassign [statistics $all] count least mean most
         puts $report [format "%-5s %-4s registers %5d  latency %.3f to %.3f ns, mean %.3f, spread %.3f" \
             $clock $corner $count $least $most $mean [expr {$most - $least}]]
+        foreach {name pins} [list gated $gated_pins ungated $free_pins] {
+            if {![llength $pins]} continue
+            lassign [statistics [lmap pin $pins { latency $pin $corner }]] count least group_mean most
+            puts $report [format "%-5s %-4s %-9s %5d  latency %.3f to %.3f ns, mean %.3f, %+.3f against all" \
+                $clock $corner $name $count $least $most $group_mean [expr {$group_mean - $mean}]]
+        }
         if {![llength $lanes]} continue
         lassign [statistics [lmap pin $lanes { latency $pin $corner }]] count least lane_mean most
         puts $report [format "%-5s %-4s lanes     %5d  latency %.3f to %.3f ns, mean %.3f" \

@@ -9,7 +9,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # The SRAMs' clock pins are leaves of the clk tree beside the registers. The lanes capture the half-cycle return
 # from their banks, so the tree is bounded in skew rather than allowed to spend it on data paths.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_OPTIONS)
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands
 set ::clock_tree_built 1

@@ -21,8 +21,9 @@ export DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC CORE_UTILIZATION CORE_ASPECT CORE_
 export MACRO_HALO MACRO_TOP_PITCH MACRO_TOP_OFFSET CHANNEL_TRACK_SHARE CHANNEL_MOUTH WEST_SHARE LANE_SHARE
 export MIDDLE_SHARE SOUTH_SHARE PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
 export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY GPL_PADDING
+export PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH
-export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN
+export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS
 export RESULTS := $(B)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
@@ -121,7 +122,7 @@ $(B)/2_6_taps.odb: $(B)/2_6_taps.inputs
 	$(LAYOUT) -log $(B)/2_6_taps.log flow/taps.tcl
 
 # Global placement
-$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_PADDING) $(SPARE_PITCH) $(SPARE_REACH) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_PADDING) $(PORT_REGISTER_OFFSET) $(SPARE_PITCH) $(SPARE_REACH) $(DONT_USE_CELLS)))
 $(B)/3_1_gpl.odb: $(B)/3_1_gpl.inputs
 	$(LAYOUT) -log $(B)/3_1_gpl.log flow/global_place.tcl
 
@@ -136,7 +137,7 @@ $(B)/3_3_place.odb: $(B)/3_3_place.inputs
 	$(LAYOUT) -log $(B)/3_3_place.log flow/place.tcl
 
 # Clock tree and repair
-$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CTS_MAX_SKEW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CTS_MAX_SKEW) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS)))
 $(B)/4_1_cts.odb: $(B)/4_1_cts.inputs
 	$(LAYOUT) -log $(B)/4_1_cts.log flow/cts.tcl
 

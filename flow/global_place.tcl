@@ -6,10 +6,89 @@ read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
+# Port registers beside their pins
+# A flop whose D comes straight from an input pin on the west or east edge, or whose Q goes straight to an output pin
+# there, is locked in the nearest row next to that pin before the rest is spread. The hit port keeps 1.9 ns of the cycle, which wire from
+# where the placer would put these flops does not leave. A strip at the core edge stays free for the port buffers.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_strip [um $::env(PORT_REGISTER_OFFSET)]
+
+# Cells already fixed near the west and east edges, by row
+set taken [dict create]
+set edge_reach [um 100]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] > [$core xMin] + $edge_reach && [$box xMax] < [$core xMax] - $edge_reach} continue
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Leftmost or rightmost start of a free span in a row
+proc free_span {spans left width step} {
+    while {1} {
+        set moved 0
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$left < $x1 && $x0 < $left + $width} {
+                set left [expr {$step > 0 ? $x1 : $x0 - $width}]
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            return $left
+        }
+    }
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set pins [expr {[$bterm getIoType] eq "INPUT" ? [$net getITerms] : [list [$net getFirstOutput]]}]
+    foreach iterm $pins {
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {__s?df} [[$inst getMaster] getName]] || $pin ni {D Q}} continue
+        set box [$bterm getBBox]
+        if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]} continue
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set row [expr {max(0, ($pin_y - [$core yMin]) / $row_height)}]
+        set row_y [expr {[$core yMin] + $row * $row_height}]
+        set width [[$inst getMaster] getWidth]
+        set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+        if {[$box xMin] < [$core xMin]} {
+            set left [free_span $spans [expr {[$core xMin] + $port_strip}] $width 1]
+        } else {
+            set left [free_span $spans [expr {[$core xMax] - $port_strip - $width}] $width -1]
+        }
+        set left [expr {[$core xMin] + (($left - [$core xMin]) / $site_width) * $site_width}]
+        if {[free_span $spans $left $width 1] != $left} {
+            set left [expr {$left + $site_width}]
+        }
+        $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus LOCKED
+        dict lappend taken $row_y [list $left [expr {$left + $width}]]
+        lappend port_registers $inst
+    }
+}
+puts "port registers locked beside their pins: [llength $port_registers]"
+
 # Sites kept free beside every cell while it is spread, which thins the pins of dense logic for the router
 set_placement_padding -global -left $::env(GPL_PADDING) -right $::env(GPL_PADDING)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set_placement_padding -global -left 0 -right 0
+
+# The port registers stay where they are, but detailed placement may now shift them within their rows
+foreach inst $port_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Spare cells for the late changes
 # The core is cut into square tiles of SPARE_PITCH, and every tile that holds registers or clock gates gets a group at
@@ -20,7 +99,6 @@ set_placement_padding -global -left 0 -right 0
 # tile's centre can lie 200 um from them. Gates have their inputs tied low and are
 # kept by dont_touch. Flops of each clock domain found with the registers are clocked from that domain's port and left
 # free, so that the tree builder takes them as leaves and the scan stitch chains them.
-set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -58,7 +136,6 @@ proc clock_port {inst} {
 }
 
 # Registers and clock gates by tile, and a lane's apart
-set core [$block getCoreArea]
 set pitch [um $::env(SPARE_PITCH)]
 set clusters [dict create]
 foreach inst [$block getInsts] {
@@ -90,7 +167,6 @@ dict for {key members} $clusters {
     }
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set groups {}
 set spare_count 0
 set spare_area 0

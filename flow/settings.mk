@@ -71,6 +71,8 @@ TAP_DISTANCE := 14
 # Placement
 PLACE_DENSITY := 0.45
 GPL_PADDING := 2
+# Port registers stand this far inside the core edge, beyond the port buffers
+PORT_REGISTER_OFFSET := 6
 
 # Spare cells: a spare gate of size 1 drives 250 um of wire within the slew limit at the slow corner, so every
 # register lies within that of a group when the groups stand on a grid of 240 um
@@ -85,6 +87,7 @@ SCAN_PCLK_CHAINS := 7
 
 # Clock tree and timing repair
 CTS_MAX_SKEW := 0.25
+CTS_OPTIONS :=
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
 

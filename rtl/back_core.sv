@@ -3,7 +3,7 @@ module back_core
   import flint_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic [2:0] rst_n,  // projector, histogram, track output
   input  logic scan_en,
   input  cfg_t cfg,
   output logic proj_idle,
@@ -35,7 +35,7 @@ module back_core
 
   stereo_proj u_stereo_proj (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n[0]),
     .scan_en(scan_en),
     .cfg(cfg),
     .xt_valid(xt_valid),
@@ -58,7 +58,7 @@ module back_core
 
   y_hist u_y_hist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n[1]),
     .scan_en(scan_en),
     .y_min(cfg.y_min),
     .conv_valid(conv_valid),
@@ -73,7 +73,7 @@ module back_core
 
   trk_out u_trk_out (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_n[2]),
     .scan_en(scan_en),
     .in_valid(hist_valid),
     .in_data(hist_data),

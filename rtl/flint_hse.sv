@@ -92,7 +92,19 @@ module flint_hse
 
   localparam cfg_t DEFAULTS = default_cfg();
 
-  logic                        core_rst_n;
+  // core reset of each unit
+  localparam int RST_HIT_IN = 0;
+  localparam int RST_LOADER = 1;
+  localparam int RST_EVENTS = 2;
+  localparam int RST_FORMER = 3;
+  localparam int RST_SEARCH = 4;
+  localparam int RST_PROJECTOR = 5;
+  localparam int RST_HISTOGRAM = 6;
+  localparam int RST_TRACKS = 7;
+  localparam int RST_CONTROL = 8;
+  localparam int RST_UNITS = 9;
+
+  logic [RST_UNITS-1:0]        core_rst_n;
   logic                        apb_rst_n;
 
   logic                        in_valid;
@@ -134,7 +146,13 @@ module flint_hse
   logic [2:0][8:0]             sbank_rd1_addr;
   logic [2:0][31:0]            sbank_rd1_data;
 
-  cfg_t                        cfg;
+  // configuration copy of each unit
+  localparam int CFG_FORMER = 0;
+  localparam int CFG_SEARCH = 1;
+  localparam int CFG_BACK = 2;
+  localparam int CFG_UNITS = 3;
+
+  cfg_t                        cfg [CFG_UNITS];
   logic                        cfg_hold;
   logic                        core_ready;
   logic                        former_idle;
@@ -172,7 +190,9 @@ module flint_hse
   logic                        core_live;
 
   // reset synchronizers
-  rst_sync u_core_reset_sync (
+  rst_sync #(
+    .COPIES (RST_UNITS)
+  ) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -189,7 +209,7 @@ module flint_hse
   // hit input and loading
   hit_in u_hit_in (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RST_HIT_IN]),
     .core_ready (core_ready),
     .hit_valid  (hit_valid),
     .hit_ready  (hit_ready),
@@ -205,7 +225,7 @@ module flint_hse
 
   hit_loader u_hit_loader (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (core_rst_n[RST_LOADER]),
     .in_valid          (in_valid),
     .in_ready          (in_ready),
     .in_data           (in_data),
@@ -232,7 +252,7 @@ module flint_hse
 
   event_ctrl u_event_ctrl (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RST_EVENTS]),
     .load_last           (load_last),
     .load_half           (load_half),
     .load_counts         (load_counts),
@@ -253,9 +273,9 @@ module flint_hse
   // seeding, search and projection
   triplet_former u_triplet_former (
     .clk                    (clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (core_rst_n[RST_FORMER]),
     .scan_en                (scan_en),
-    .cfg                    (cfg),
+    .cfg                    (cfg[CFG_FORMER]),
     .cfg_hold               (cfg_hold),
     .former_idle            (former_idle),
     .x_loaded               (x_loaded),
@@ -275,9 +295,9 @@ module flint_hse
 
   search_core u_search_core (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RST_SEARCH]),
     .scan_en             (scan_en),
-    .cfg                 (cfg),
+    .cfg                 (cfg[CFG_SEARCH]),
     .search_idle         (search_idle),
     .cand_valid          (cand_valid),
     .cand_data           (cand_data),
@@ -296,9 +316,9 @@ module flint_hse
 
   back_core u_back_core (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RST_TRACKS:RST_PROJECTOR]),
     .scan_en            (scan_en),
-    .cfg                (cfg),
+    .cfg                (cfg[CFG_BACK]),
     .proj_idle          (proj_idle),
     .xt_valid           (xt_valid),
     .xt_data            (xt_data),
@@ -472,10 +492,11 @@ module flint_hse
   );
 
   core_ctrl #(
-    .DEFAULTS (DEFAULTS)
+    .DEFAULTS   (DEFAULTS),
+    .CFG_COPIES (CFG_UNITS)
   ) u_core_ctrl (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[RST_CONTROL]),
     .scan_en     (scan_en),
     .cfg_req     (cfg_req),
     .xfer_cfg    (xfer_cfg),
