@@ -594,23 +594,33 @@ module stereo_proj
   end
 
   // excess windows are counted one a cycle
-  logic [3:0] excess_pending;
+  // The flags of a transfer are registered and summed a cycle later, which keeps the sum out of the path from the
+  // queue head. The pending count and the increments still follow the transfer exactly as if summed at once.
+  logic [LAYER_COUNT-1:0] excess_taken;
   logic [2:0] excess_windows;
+  logic [3:0] excess_pending;
+  logic [3:0] excess_total;
+  logic excess_busy;
 
   always_comb begin
     excess_windows = '0;
     for (int l = 0; l < LAYER_COUNT; l++) begin
-      excess_windows = excess_windows + 3'(excess[l]);
+      excess_windows = excess_windows + 3'(excess_taken[l]);
     end
   end
 
+  assign excess_total = excess_pending + 4'(excess_windows);
+  assign excess_busy = excess_pending != 4'd0 || excess_taken != '0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      excess_taken <= '0;
       excess_pending <= '0;
       stereo_excess_inc <= 1'b0;
     end else begin
-      excess_pending <= excess_pending - 4'(excess_pending != 4'd0) + (transfer && !head.is_end ? 4'(excess_windows) : 4'd0);
-      stereo_excess_inc <= excess_pending != 4'd0;
+      excess_taken <= transfer && !head.is_end ? excess : '0;
+      excess_pending <= excess_total - 4'(excess_busy);
+      stereo_excess_inc <= excess_busy;
     end
   end
 
@@ -753,6 +763,6 @@ module stereo_proj
   end
 
   assign done_in_pipe = done_a || done_b || done_c || x1_done || x2_done || track_done;
-  assign idle = queue_count == 0 && !convert_busy && !done_in_pipe && hist_free && excess_pending == 4'd0;
+  assign idle = queue_count == 0 && !convert_busy && !done_in_pipe && hist_free && !excess_busy;
 
 endmodule
