@@ -63,6 +63,30 @@ module triplet_former
     return bound_t'(x);
   endfunction
 
+  // A sum split at bit 9, with both upper halves formed at once, so that no carry runs through more than nine bits.
+  // The bounds and the distances take their sums from it.
+  function automatic logic [17:0] split_sum(logic [17:0] x, logic [17:0] y, logic carry);
+    logic [9:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carry;
+    low = {1'b0, x[8:0]} + {1'b0, y[8:0]} + 10'(carry);
+    high = x[17:9] + y[17:9];
+    high_carry = x[17:9] - ~y[17:9];
+    return {low[9] ? high_carry : high, low[8:0]};
+  endfunction
+
+  function automatic bound_t bound_add(coord_t x, logic [15:0] offset);
+    return bound_t'(split_sum(widen(x), 18'(offset), 1'b0));
+  endfunction
+
+  function automatic bound_t bound_sub(coord_t x, logic [15:0] offset);
+    return bound_t'(split_sum(widen(x), ~18'(offset), 1'b1));
+  endfunction
+
+  function automatic diff_t distance(coord_t x, coord_t y);
+    return diff_t'(split_sum(widen(x), ~widen(y), 1'b1));
+  endfunction
+
   function automatic logic [3:0] bank_tag(int bank);
     return 4'(4 * (bank / 2) + 3 * (bank % 2));
   endfunction
@@ -76,6 +100,7 @@ module triplet_former
   coord_t           cut;
   logic             median_second;
   coord_t           first_floor;
+  logic [8:0]       reach_low;
   logic [15:0]      reach;
   logic             launch;
   logic [1:0]       running;
@@ -235,9 +260,7 @@ module triplet_former
       median <= '0;
       below_valid <= 1'b0;
       median_second <= 1'b0;
-      reach <= '0;
     end else begin
-      reach <= 16'(cfg.window[15:1]) + 16'(cfg.tol_mid);
       case (state)
         START_IDLE: begin
           if (start) begin
@@ -266,6 +289,18 @@ module triplet_former
         end
         default: state <= START_IDLE;
       endcase
+    end
+  end
+
+  // The middle reach is summed in two steps of eight bits and so trails a commit by two cycles. The first swap of
+  // an event comes much later than that, since an event starts no earlier than the cycle after the commit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reach_low <= '0;
+      reach <= '0;
+    end else begin
+      reach_low <= {1'b0, cfg.window[8:1]} + {1'b0, cfg.tol_mid[7:0]};
+      reach <= {8'(cfg.window[15:9]) + 8'(cfg.tol_mid[11:8]) + 8'(reach_low[8]), reach_low[7:0]};
     end
   end
 
@@ -486,10 +521,10 @@ module triplet_former
       if (swap[c]) begin
         cur_x[c] <= next_x[c];
         cur_idx[c] <= next_idx[c];
-        bound_lo[c][1] <= widen(next_x[c]) - bound_t'(cfg.window);
-        bound_hi[c][1] <= widen(next_x[c]) + bound_t'(cfg.window);
-        bound_lo[c][0] <= widen(next_x[c]) - bound_t'(reach);
-        bound_hi[c][0] <= widen(next_x[c]) + bound_t'(reach);
+        bound_lo[c][1] <= bound_sub(next_x[c], cfg.window);
+        bound_hi[c][1] <= bound_add(next_x[c], cfg.window);
+        bound_lo[c][0] <= bound_sub(next_x[c], reach);
+        bound_hi[c][0] <= bound_add(next_x[c], reach);
       end
     end
   end
@@ -498,13 +533,13 @@ module triplet_former
   // windows
 
   // A window holds the first eight entries at or above its lower bound, and win_inside counts those at or below
-  // its upper bound (win_in marks their slots). Both bounds only rise within an event, so each entry is read once.
+  // its upper bound (win_in marks their slots). win_scan is the slot after them, win_hptr + win_inside kept in a
+  // register of its own. Both bounds only rise within an event, so each entry is read once.
   // The bound compares are registered and acted on in the next cycle, when no change in between made them stale.
   // This keeps the slot select and compare out of the issue and first-hit path, at one cycle per window step.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int w = 0; w < 2; w++) begin
-        win_scan[c][w] = win_hptr[c][w] + win_inside[c][w][2:0];
         head_below[c][w] = (win_count[c][w] != 4'd0) && (widen(win_x[c][w][win_hptr[c][w]]) < bound_lo[c][w]);
         scan_inside[c][w] = (win_inside[c][w] < win_count[c][w])
           && (widen(win_x[c][w][win_scan[c][w]]) <= bound_hi[c][w]);
@@ -541,6 +576,7 @@ module triplet_former
       win_head <= '0;
       win_hptr <= '0;
       win_tptr <= '0;
+      win_scan <= '0;
       win_in <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -551,6 +587,7 @@ module triplet_former
             win_head[c][w] <= '0;
             win_hptr[c][w] <= '0;
             win_tptr[c][w] <= '0;
+            win_scan[c][w] <= '0;
             win_in[c][w] <= '0;
           end else begin
             win_count[c][w] <= win_count[c][w] - 4'(win_drop[c][w]) + 4'(rd_ret[c][w+1]);
@@ -559,6 +596,8 @@ module triplet_former
             win_head[c][w] <= win_head[c][w] + 7'(win_drop[c][w]);
             win_hptr[c][w] <= win_hptr[c][w] + 3'(win_drop[c][w]);
             win_tptr[c][w] <= win_tptr[c][w] + 3'(rd_ret[c][w+1]);
+            win_scan[c][w] <= win_scan[c][w] + 3'(win_advance[c][w])
+              + 3'(win_drop[c][w] && win_inside[c][w] == 4'd0);
             for (int i = 0; i < WINDOW_DEPTH; i++) begin
               if (win_drop[c][w] && win_hptr[c][w] == 3'(i)) begin
                 win_in[c][w][i] <= 1'b0;
@@ -695,8 +734,8 @@ module triplet_former
       p2_above_ok[c] <= p1_above_ok[c];
       p2_below_rank[c] <= p1_below_slot[c] - run_length - p1_mid_hptr[c];
       p2_above_rank[c] <= p1_above_slot[c] - p1_mid_hptr[c];
-      p2_below_dist[c] <= diff_t'(p1_mid[c]) - diff_t'(p1_below_x[c]);
-      p2_above_dist[c] <= diff_t'(p1_above_x[c]) - diff_t'(p1_mid[c]);
+      p2_below_dist[c] <= distance(p1_mid[c], p1_below_x[c]);
+      p2_above_dist[c] <= distance(p1_above_x[c], p1_mid[c]);
       p2_mid[c] <= p1_mid[c];
       p2_b[c] <= p1_b[c];
       p2_idx_first[c] <= p1_idx_first[c];
@@ -852,6 +891,12 @@ module triplet_former
         else $error("triplet_former: pop of an empty case queue");
       assert (!(push[c] && !cand_pop[c] && queue_count[c] == 4'(QUEUE_DEPTH)))
         else $error("triplet_former: case queue overrun");
+      assert (!(swap[c] && reach != 16'(cfg.window[15:1]) + 16'(cfg.tol_mid)))
+        else $error("triplet_former: middle reach not settled at a swap");
+      for (int w = 0; w < 2; w++) begin
+        assert (win_scan[c][w] == win_hptr[c][w] + win_inside[c][w][2:0])
+          else $error("triplet_former: window scan slot out of step");
+      end
     end
   end
 
