@@ -318,14 +318,66 @@ otherwise.
      - ``hits_dropped`` crosses to the register file through a two-flop synchronizer without reset, and the read is a
        plain register read that completes in the access phase's first cycle and never fails. The interface document,
        section Load status, gives its edge rule: the read returns the bit as it stood at the ``pclk`` edge three
-       before its first access edge, so a word moved at ``clk`` edge -13 or earlier reads 1, one at -11 or later 0,
-       and one at -12 either. A read in the first ``pclk`` cycle after ``CLEAR_DROPPED`` completes returns 0, since
-       the write completes three ``pclk`` edges after the cleared bit entered the synchronizer.
-     - ``test=eco2_corners`` sweeps a dropped word from edge -15 to -8 against a ``LOAD_STATUS`` read at each of the
-       five phases of ``pclk`` against ``clk`` in the bench: words at -13 and earlier read 1, at -11 and later 0, a
-       read four ``pclk`` cycles later 1. The word at -12 read 1 at the two phases in which the first access edge lies
-       8.25 and 10.75 ns after a ``clk`` edge and 0 at the other three, so both sides of the window were seen. After
-       each of the 40 trials a ``CLEAR_DROPPED`` is followed by a read in the first ``pclk`` cycle, which must return
-       0. Every ``LOAD_STATUS`` read of every run must complete in the first access cycle without ``apb_pslverr``.
-       ``test=hits_dropped`` reads the bit in reset and right after each reset (ECO-8), and the core reset sweep of
-       ECO-1 covers a reset during the read.
+       before its first access edge, so with N whole ``clk`` cycles in three ``pclk`` cycles a word moved at ``clk``
+       edge -4 - N or earlier reads 1, one two edges later or after 0, and one in between either (-13, -12 and -11
+       at 12.5 ns, -16, -15 and -14 at 10 ns). A read in the first ``pclk`` cycle after ``CLEAR_DROPPED`` completes
+       returns 0, since the write completes three ``pclk`` edges after the cleared bit entered the synchronizer.
+     - ``test=eco2_corners`` sweeps a dropped word across that window against a ``LOAD_STATUS`` read at five phases
+       of ``pclk`` against ``clk``, moving ``pclk`` between phases, so the first access edge lies (p + 1/2)/5 of a
+       ``clk`` cycle after a ``clk`` edge. Words at -4 - N and earlier must read 1, two edges later and after 0, and a
+       read four ``pclk`` cycles later 1. At 10 ns on the grade's RTL (commit 8d61591) the word at -15 read 1 at all
+       five phases, so only one side of the open edge was seen there. After each trial a ``CLEAR_DROPPED`` is
+       followed by a read in the first ``pclk`` cycle, which must return 0. Every ``LOAD_STATUS`` read of every run
+       must complete in the first access cycle without ``apb_pslverr``. ``test=hits_dropped`` reads the bit in reset
+       and right after each reset (ECO-8), and the core reset sweep of ECO-1 covers a reset during the read.
+
+Review of the 100 MHz grade
+---------------------------
+
+These are the findings of the review of the grade's plan, each with its fix and the run that covers it. The grade's
+sign-off is configuration ``flint_hse_100mhz``, and its release run is recorded in the run records (release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - Sign-off runs the bench at the first clock's period. The ECO 2 bench's ``LOAD_STATUS`` sweep took a ``pclk``
+       cycle as 3.2 ``clk`` cycles, so at 10 ns every trial met ``pclk`` at one phase and ``test=eco2_corners``
+       failed on the unchanged eco RTL of release 1.1 (a word at edge -14 read 0 where 1 was demanded).
+     - serious
+     - The sweep's edges, offsets and phases are derived from both periods, and ``pclk`` moves between trials. No
+       check was removed or widened. The interface document, section Load status, gives the table for both clocks.
+     - The eco bench on the eco RTL of release 1.1 at 12.5 and 10 ns, both 16 of 16 items (commit 8d46d1d), and
+       the grade's bench at 10 ns in every sign-off run of the grade.
+   * - G-2
+     - Port budgets kept as a share of the period would leave the block 3.5 ns at the hit port and the chip's wires
+       1.6 ns less than they take.
+     - serious
+     - The grade keeps the 80 MHz delays outside the block, 8.1 ns at the hit port and 5.6 ns at the track port, so
+       the block has 1.9 and 4.4 ns. The registers at the west and east pins are placed beside them.
+     - Sign-off's port budgets of the grade (``slack``, ``clocks``), and the hand-off timing of the grade.
+   * - G-3
+     - The locked list of open items allows any row, so a failing bench, gate-level or mutant run could be listed.
+     - serious
+     - Only a timing target that three well-founded attempts missed may stay listed at a release. Bench,
+       gate-level, coverage and mutant items must pass.
+     - The release run's report.
+   * - G-4
+     - The locked bench fixes the lane count at three. One more cycle per candidate gives about 6,450 lane cycles
+       against 6,300, and a fourth lane would be reported as three.
+     - serious
+     - The grade keeps three lanes, the cycle counts of release 1.1 and the event rate goal in core cycles. The
+       timing changes of the grade add no cycle per candidate.
+     - ``event_lane_cycles`` of the grade's sign-off (2,067 x 3 = 6,201).
+   * - G-5
+     - An IR-drop limit of 3% for the block alone would let the chip reach about 4.4%, since the chip grid's drop
+       adds to the block's.
+     - serious
+     - The grade's limit is 1.5% per rail at 7.5 mW per SRAM.
+     - Sign-off's ``ir`` check of the grade.

@@ -110,19 +110,46 @@ of each rail with 6 mW for each SRAM, an estimate since the SRAM views are typic
 Clocking
 --------
 
-``clk`` enters on the south edge and drives about 11,000 registers, the 18 SRAM clock pins and the clock gates of
-the lanes, the queues and the histogram. ``pclk`` drives the 1,200 registers of the register file. The tree is built
-after placement with the SRAM clock pins in the same tree as the registers, and is then measured by
-``flow/clock_report.tcl`` against the lane registers, because the search step depends on their balance:
+``clk`` enters on the south edge and drives about 11,400 registers, the 18 SRAM clock pins and the clock gates of
+the lanes, the queues, the histogram and the configuration copies. ``pclk`` drives the 1,240 registers of the register
+file. The tree is built after placement with the SRAM clock pins in the same tree as the registers, bounded in skew,
+and is then measured by ``flow/clock_report.tcl``, which gives the spread of all registers, of the gated and ungated
+ones apart, and of each SRAM clock pin against the lanes.
 
-* The return has half a cycle, 6.25 ns, from the falling edge that launches the SRAM's read data to the lane's data
-  register. The macro takes about 0.58 ns (0.53 ns at the typical view plus the 10% typical-view derate, an estimate),
-  the setup uncertainty 0.375 ns and the 5% derate about 0.2 ns, and setup and the skew between the SRAM clock pin and
-  the lane registers take the rest of a nanosecond. About 4.5 ns remain for the six-way select (about 2 ns at the slow
-  corner) and a buffered wire of about 1 mm.
-* An early SRAM clock moves time from the address cycle to the return, and a late one the opposite. The tree keeps
-  every SRAM clock pin within 0.11 ns of the lanes' mean arrival at the slow corner in the first routed run, with the
-  lanes' own registers spread over 0.11 ns.
+At 100 MHz the period leaves little for the tree to spend. The port budgets count from the mean arrival, but the
+registers at the pins are timed with the 5% derate on their own branch against the reference's, and every path pays
+it on the part of its two branches that is not shared. We therefore hold the tree to these targets at the slow
+corner:
+
+========================================  ========================  =====================================
+figure                                    target                    why
+========================================  ========================  =====================================
+``clk`` insertion, mean over registers    3.5 ns at most            the derate on an unshared branch of
+                                                                    about 3 ns costs a path about 0.3 ns
+spread over all ``clk`` registers         0.25 ns at most           the skew limit of the tree builder
+gated against ungated registers           means within 0.05 ns      the clock gates sit a stage deeper
+SRAM clock pins against the lanes         within 0.15 ns            the half-cycle return, below
+========================================  ========================  =====================================
+
+Five settings of the tree builder were tried on one placement (commit e81e353, tree stage, slow corner): copied
+clock gates (3.76 ns), clusters of 24 sinks within 80 um (4.46 ns), a clkbuf_16 root with 300 um between buffers
+(5.7 ns), clusters of 40 within 120 um (3.37 ns) and a skew limit of 0.4 ns (3.42 ns), against 3.37 ns for the
+builder's own choice with a 0.25 ns limit. The flow keeps the latter.
+
+The search step's return has half a cycle, 5.0 ns at 100 MHz, from the falling edge that launches the SRAM's read data
+to the lane's data register. The macro takes about 0.58 ns (0.53 ns at the typical view plus the 10% typical-view
+derate, an estimate), the setup uncertainty 0.375 ns and the 5% derate about 0.2 ns, and setup and the skew between the
+SRAM clock pin and the lane registers take the rest of a nanosecond. About 3.25 ns remain for the six-way select
+(about 2 ns at the slow corner) and a buffered wire of up to 1 mm, against 4.5 ns at 80 MHz. An early SRAM clock moves
+time from the address cycle to the return, and a late one the opposite.
+
+The hit port keeps 1.9 ns of the period. Less the setup uncertainty (0.375 ns), the scan flop's setup (about 0.44 ns
+at the slow corner) and the derate between the port register's branch and the reference (about 0.3 ns), some 0.8 ns
+remain for the input buffer and the wire, so the port registers must stand beside their pins. ``hit_ready`` has
+the same 1.9 ns, of which the flop's clock to output takes about 0.8 ns. The track port keeps 4.4 ns, in which
+``trk_ready`` reaches the enables of the 65 output flops and the skid buffer's pointers. Global placement therefore
+locks every register that takes a west or east pin straight to its D input, or drives one from its Q output, in the
+nearest row beside that pin, 6 um inside the core edge so that the port buffers fit between (104 registers).
 
 The port budgets count from the mean clock arrival at the block's registers, so the constraints are read again after
 the tree is built and the ports are timed against the measured arrival.

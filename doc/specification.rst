@@ -5,7 +5,7 @@ Flint-HSE is one hybrid track-seeding engine of the scintillating-fiber tracker 
 sixteen of them. Each takes whole events of sorted hits on its west edge, stores them in nine SRAMs, forms three-hit
 seeds in the x layers, extends every seed through the other x layers, fits a y line from the stereo layers, and sends
 one 64-bit word per track out of its east edge. Configuration and counters are on an APB slave. The block is built in
-sky130hd with the kit's 1rw1r SRAM macros and runs at 80 MHz at the slow corner.
+sky130hd with the kit's 1rw1r SRAM macros and runs at 100 MHz at the slow corner, the block's second speed grade.
 
 This document fixes the function. The reference model (``model/flint_model.py``) implements exactly these rules, for
 each revision of the block, and is the judge of the testbench. Ports and registers are in the interface document, the
@@ -263,9 +263,10 @@ An APB read of a counter takes a snapshot of all counters in the core and return
 Clocks and resets
 -----------------
 
-``clk`` (80 MHz) runs everything but the register file, which runs on ``pclk`` (25 MHz). The clocks are asynchronous.
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously and released
-through a two-flop synchronizer in its own domain.
+``clk`` (100 MHz) runs everything but the register file, which runs on ``pclk`` (25 MHz). The clocks are
+asynchronous. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously
+and released through a two-flop synchronizer in its own domain. In the ``clk`` domain the release then passes one more
+flop on its way to each unit.
 
 While ``rst_n`` or its synchronized release is active, ``hit_ready`` and ``trk_valid`` are low, every half is empty,
 the event number returns to 0, the counters are cleared and the core's configuration returns to the defaults. The
@@ -287,6 +288,42 @@ Modes
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift mode both are 1, both clocks run at 25 MHz
 and the eight scan chains shift from ``scan_in`` to ``scan_out``. ``test_mode`` bypasses both reset synchronizers.
 ``scan_en`` opens every clock gate.
+
+Speed grades
+------------
+
+Release 1.1 is the 80 MHz grade. The 100 MHz grade has the same function, that of release 1.1 with both late
+changes, and carries a quarter more events per second at the same cycle counts. The chip's hit distributor and track
+receiver are those of the 80 MHz chip, so the delays outside the block stay as they were and the block keeps the rest
+of the shorter period. Its outline, SRAMs and pin order are those of release 1.1, so that the chip floorplan of sixteen
+engines stands.
+
+========================================  ===========================================  ========================
+target                                    100 MHz grade                                80 MHz grade (1.1)
+========================================  ===========================================  ========================
+``clk``                                   10.0 ns at ss, 1.60 V, 100 C with OCV        12.5 ns
+setup and hold uncertainty                375 ps and 50 ps, hold also at ff            the same
+``pclk``, scan shift on both clocks       25 MHz, ``pclk`` asynchronous                the same
+hit port, west edge                       8.1 ns outside, 1.9 ns inside                8.1 and 4.4 ns
+track port, east edge                     5.6 ns outside, 4.4 ns inside                5.6 and 6.9 ns
+APB, south edge                           20 ns outside                                the same
+outline                                   die area 5.85 to 5.86 mm2, the nine SRAMs,   fixed at RTL freeze
+                                          pins on the same edges in the same order
+signal layers                             met1 to met4, met5 power only                the same
+static IR drop                            1.5% per rail, 7.5 mW per SRAM               3% per rail, 6 mW
+cells                                     at most 74,000                               the same
+search lanes                              three                                        the same
+search step                               three cycles or fewer                        the same
+extension decision                        within 40 cycles without bank contention     the same
+event rate                                ``event_cycles * lanes`` at most 6,300       the same
+test                                      full scan, clock gating                      the same
+coverage, mutants                         90% of lines and branches, 85% and 70%       the same
+========================================  ===========================================  ========================
+
+The port delays count from the mean clock arrival at the block's registers, in the functional mode. The IR drop limit
+is the block's half of the chip's 3% per rail, since the chip grid's own drop adds to it, and the SRAM power is the
+6 mW estimate at 80 MHz scaled with the clock. A pin moves only where a timing report gives the reason, which the
+integration notes then record.
 
 Event rate
 ----------

@@ -37,7 +37,7 @@ module hit_in
   logic             skid_slot;
   logic [2:0]       held_after;
 
-  // The port flops take the pins with no gate in front, because only about 4 ns of the cycle is left inside.
+  // The port flops take the pins with no gate in front, because only 1.9 ns of the cycle is left inside.
   // A word is real when hit_valid was high in a cycle in which hit_ready was high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
