@@ -45,6 +45,7 @@ module search_lane
   localparam logic [1:0] START_PHASE = 2'((PHASE + 1) % 3);
 
   typedef logic signed [ACC_WIDTH-1:0] acc_t;
+  typedef logic signed [19:0] multiple_t;
 
   // x layer j of a searched layer i, its bank and its count
   function automatic logic [2:0] searched_layer(input logic seed_case, input logic [1:0] layer);
@@ -68,25 +69,32 @@ module search_lane
     return count;
   endfunction
 
-  // |x - y| <= limit in 18-bit signed arithmetic
-  function automatic logic in_reach(input coord_t x, input coord_t y, input logic [12:0] limit);
-    logic signed [17:0] diff;
-    diff = 18'(x) - 18'(y);
-    return (diff <= $signed({5'b0, limit})) && (diff >= -$signed({5'b0, limit}));
+  // |x - y| <= limit is tested as x in [y - limit, y + limit], with the bounds registered ahead of the compare
+  typedef logic signed [17:0] bound_t;
+
+  function automatic bound_t reach_low(input coord_t y, input logic [12:0] limit);
+    return bound_t'(y) - $signed({5'b0, limit});
   endfunction
 
-  // radix-4 Booth multiple of x, scaled by 8
-  function automatic acc_t booth_term(input logic [2:0] digit, input logic signed [18:0] x,
-                                      input logic signed [18:0] x_neg);
-    logic signed [19:0] multiple;
+  function automatic bound_t reach_high(input coord_t y, input logic [12:0] limit);
+    return bound_t'(y) + $signed({5'b0, limit});
+  endfunction
+
+  function automatic logic in_window(input coord_t x, input bound_t low, input bound_t high);
+    return (bound_t'(x) >= low) && (bound_t'(x) <= high);
+  endfunction
+
+  // radix-4 Booth multiple of x
+  function automatic multiple_t booth_multiple(input logic [2:0] digit, input logic signed [18:0] x);
+    multiple_t x_neg;
+    x_neg = -multiple_t'(x);
     case (digit)
-      3'b001, 3'b010: multiple = 20'(x);
-      3'b011: multiple = 20'(x) <<< 1;
-      3'b100: multiple = 20'(x_neg) <<< 1;
-      3'b101, 3'b110: multiple = 20'(x_neg);
-      default: multiple = '0;
+      3'b001, 3'b010: return multiple_t'(x);
+      3'b011: return multiple_t'(x) <<< 1;
+      3'b100: return x_neg <<< 1;
+      3'b101, 3'b110: return x_neg;
+      default: return '0;
     endcase
-    return ACC_WIDTH'(multiple) <<< 3;
   endfunction
 
   function automatic logic [2:0] booth_digit(input logic [11:0] constant, input logic [2:0] position);
@@ -127,10 +135,21 @@ module search_lane
   coord_t            pred_a;
   logic signed [16:0] pred_b;
   logic signed [17:0] pred_c;
-  logic signed [18:0] pred_b_neg;
-  logic signed [18:0] pred_c_neg;
   logic [12:0]       pred_tol;
+  coord_t            pred_cut;
+  coord_t            pred_below_x;
+  bound_t            pred_near_low;
+  bound_t            pred_near_high;
+  bound_t            pred_below_low;
+  bound_t            pred_below_high;
+  logic              pred_drop_armed;
   acc_t              pred_acc [3];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  event_info_t       pred_event;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign pred_event = event_info[pred_half];
 
   assign empty = !pred_valid;
 
@@ -168,14 +187,14 @@ module search_lane
     pred_c <= cand.c;
   end
 
-  // negated operands and tolerance, one cycle after the curvature register
+  // tolerance and event fields, one cycle after the candidate registers
   logic acc_enable;
   logic step_first;
   logic step_horner;
 
   assign step_first = pred_valid && !pred_done && pred_count == 3'd0;
   assign step_horner = pred_valid && !pred_done && pred_count != 3'd0;
-  assign acc_enable = take || step_first || step_horner;
+  assign acc_enable = step_first || step_horner;
 
   logic wide_curve;
 
@@ -183,33 +202,56 @@ module search_lane
 
   clk_gate u_acc_gate (.clk(clk), .enable(acc_enable), .scan_en(scan_en), .gclk(acc_gclk));
 
+  // The windows are written again at every Horner step, with the same value from the second step on, so that
+  // their adders start at registers. They are first read after the prediction is done.
   always_ff @(posedge acc_gclk) begin
     if (step_first) begin
-      pred_b_neg <= -19'(pred_b);
-      pred_c_neg <= -19'(pred_c);
       pred_tol <= wide_curve ? {cfg.tol_search, 1'b0} : {1'b0, cfg.tol_search};
+      pred_cut <= pred_event.cut;
+      pred_below_x <= pred_event.below_x;
+      pred_drop_armed <= pred_case && pred_event.below_valid;
+    end else begin
+      pred_near_low <= reach_low(pred_cut, {1'b0, cfg.margin});
+      pred_near_high <= reach_high(pred_cut, {1'b0, cfg.margin});
+      pred_below_low <= reach_low(pred_below_x, pred_tol);
+      pred_below_high <= reach_high(pred_below_x, pred_tol);
     end
   end
 
-  // Horner over the Booth digits of B and C, starting from a so that the sum carries a * 4096
+  // Horner over the Booth digits of B and C, starting from a so that the sum carries a * 4096. The multiples are
+  // registered a step ahead of the accumulate, the first of them in the cycle that loads a.
   logic [2:0] digit_position;
 
-  assign digit_position = 3'd6 - pred_count;
+  assign digit_position = 3'd5 - pred_count;
 
   for (genvar i = 0; i < 3; i++) begin : g_predict
     logic [11:0] const_b;
     logic [11:0] const_c;
+    multiple_t   term_b;
+    multiple_t   term_c;
+    acc_t        shifted;
+    acc_t        addend_b;
+    acc_t        addend_c;
+    acc_t        sum_bits;
+    acc_t        carry_bits;
 
     assign const_b = cfg.geom_b[pred_case][i];
     assign const_c = cfg.geom_c[pred_case][i];
 
+    // three operands reduced to two ahead of the carry chain
+    assign shifted = pred_acc[i] <<< 2;
+    assign addend_b = ACC_WIDTH'(term_b) <<< 3;
+    assign addend_c = ACC_WIDTH'(term_c) <<< 3;
+    assign sum_bits = shifted ^ addend_b ^ addend_c;
+    assign carry_bits = ((shifted & addend_b) | (shifted & addend_c) | (addend_b & addend_c)) <<< 1;
+
     always_ff @(posedge acc_gclk) begin
-      if (take) begin
-        pred_acc[i] <= ACC_WIDTH'(cand.a);
-      end else if (step_horner) begin
-        pred_acc[i] <= (pred_acc[i] <<< 2)
-                     + booth_term(booth_digit(const_b, digit_position), 19'(pred_b), pred_b_neg)
-                     + booth_term(booth_digit(const_c, digit_position), 19'(pred_c), pred_c_neg);
+      term_b <= booth_multiple(booth_digit(const_b, digit_position), 19'(pred_b));
+      term_c <= booth_multiple(booth_digit(const_c, digit_position), 19'(pred_c));
+      if (step_first) begin
+        pred_acc[i] <= ACC_WIDTH'(pred_a);
+      end else begin
+        pred_acc[i] <= sum_bits + carry_bits;
       end
     end
   end
@@ -269,6 +311,7 @@ module search_lane
   logic              issue_half;
   logic              issue_case;
   count_t            issue_count [3];
+  coord_t            issue_p0;
 
   clk_gate u_issue_gate (.clk(clk), .enable(start_q[0]), .scan_en(scan_en), .gclk(issue_gclk));
 
@@ -280,21 +323,34 @@ module search_lane
     end
   end
 
+  // Layer 0's prediction is loaded here rather than with the compare group, because the compare operands are
+  // registered along with the read and layer 0's first read is in the cycle that loads the compare group.
+  always_ff @(posedge issue_gclk) begin
+    issue_p0 <= saturate(pred_acc[0]);
+  end
+
   // compare group, from the first compare
   logic              check_gclk;
-  logic              check_half;
   logic [12:0]       check_tol;
+  bound_t            check_near_low;
+  bound_t            check_near_high;
+  coord_t            check_p1;
+  coord_t            check_p2;
   coord_t            check_p [3];
 
   clk_gate u_check_gate (.clk(clk), .enable(start_q[2]), .scan_en(scan_en), .gclk(check_gclk));
 
   always_ff @(posedge check_gclk) begin
-    check_half <= pred_half;
     check_tol <= pred_tol;
-    for (int i = 0; i < 3; i++) begin
-      check_p[i] <= saturate(pred_acc[i]);
-    end
+    check_near_low <= pred_near_low;
+    check_near_high <= pred_near_high;
+    check_p1 <= saturate(pred_acc[1]);
+    check_p2 <= saturate(pred_acc[2]);
   end
+
+  assign check_p[0] = issue_p0;
+  assign check_p[1] = check_p1;
+  assign check_p[2] = check_p2;
 
   // decision group, after the decision on the previous candidate
   logic              track_gclk;
@@ -309,12 +365,11 @@ module search_lane
   logic signed [17:0] track_c;
   logic              track_drop_below;
   logic              track_near_seed;
+  logic              near_first;
+  logic              near_predicted;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  event_info_t       pred_event;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign pred_event = event_info[pred_half];
+  assign near_first = in_window(pred_first_x, pred_near_low, pred_near_high);
+  assign near_predicted = in_window(check_p[0], pred_near_low, pred_near_high);
 
   clk_gate u_track_gate (.clk(clk), .enable(release_pred), .scan_en(scan_en), .gclk(track_gclk));
 
@@ -328,8 +383,8 @@ module search_lane
     track_a <= pred_a;
     track_b <= pred_b;
     track_c <= pred_c;
-    track_drop_below <= pred_case && pred_event.below_valid && in_reach(pred_event.below_x, check_p[0], check_tol);
-    track_near_seed <= in_reach(pred_case ? check_p[0] : pred_first_x, pred_event.cut, {1'b0, cfg.margin});
+    track_drop_below <= pred_drop_armed && in_window(check_p[0], pred_below_low, pred_below_high);
+    track_near_seed <= pred_case ? near_predicted : near_first;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -350,6 +405,9 @@ module search_lane
   index_t            cmp_index;
   logic              cmp_in_range;
   coord_t            cmp_x;
+  coord_t            cmp_p;
+  logic [16:0]       cmp_best_residual;
+  index_t            cmp_best_index;
   index_t            next_index;
   logic              below;
 
@@ -406,13 +464,40 @@ module search_lane
     end
   end
 
-  count_t addr_count;
+  count_t            addr_count;
+  coord_t            read_p;
+  logic [16:0]       read_best_residual;
+  index_t            read_best_index;
+  logic [16:0]       best_residual [3];
+  index_t            best_index [3];
 
   always_comb begin
     case (addr_layer)
       2'd0: addr_count = issue_count[0];
       2'd1: addr_count = issue_count[1];
       default: addr_count = issue_count[2];
+    endcase
+  end
+
+  // Compare operands of the layer in the read stage. A layer has one probe in flight, so its best entry was
+  // written at least a cycle before its next read.
+  always_comb begin
+    case (read_layer)
+      2'd0: begin
+        read_p = check_p[0];
+        read_best_residual = best_residual[0];
+        read_best_index = best_index[0];
+      end
+      2'd1: begin
+        read_p = check_p[1];
+        read_best_residual = best_residual[1];
+        read_best_index = best_index[1];
+      end
+      default: begin
+        read_p = check_p[2];
+        read_best_residual = best_residual[2];
+        read_best_index = best_index[2];
+      end
     endcase
   end
 
@@ -426,27 +511,23 @@ module search_lane
     cmp_index <= read_index;
     cmp_in_range <= read_in_range;
     cmp_x <= bank_data;
+    cmp_p <= read_p;
+    cmp_best_residual <= read_probe == 3'd0 ? '1 : read_best_residual;
+    cmp_best_index <= read_best_index;
   end
 
   // ---------------------------------------------------------------------------------------------------------------
   // Compare step
 
   coord_t            cmp_x_eff;
-  coord_t            cmp_p;
   logic signed [16:0] diff_up;
   logic signed [16:0] diff_down;
   logic [16:0]       residual;
   logic [6:0]        step;
-  logic [16:0]       best_residual_in;
-  logic [16:0]       cmp_best_residual;
-  index_t            cmp_best_index;
   logic              update;
   logic              hit_found;
   logic              hit_near;
   logic              first_probe;
-
-  logic [16:0]       best_residual [3];
-  index_t            best_index [3];
   logic              found [3];
   logic              near_tag0;
 
@@ -460,33 +541,11 @@ module search_lane
   assign step = 7'd64 >> cmp_probe;
   assign next_index = (cmp_index & ~(step - 7'd1)) | (below ? step : 7'd0) | ((step - 7'd1) >> 1);
 
-  // layer fields by layer number
-  always_comb begin
-    case (cmp_layer)
-      2'd0: begin
-        cmp_p = check_p[0];
-        cmp_best_residual = best_residual[0];
-        cmp_best_index = best_index[0];
-      end
-      2'd1: begin
-        cmp_p = check_p[1];
-        cmp_best_residual = best_residual[1];
-        cmp_best_index = best_index[1];
-      end
-      default: begin
-        cmp_p = check_p[2];
-        cmp_best_residual = best_residual[2];
-        cmp_best_index = best_index[2];
-      end
-    endcase
-  end
-
-  assign best_residual_in = first_probe ? '1 : cmp_best_residual;
   assign update = cmp_in_range &&
-                  (residual < best_residual_in ||
-                   (residual == best_residual_in && cmp_index < cmp_best_index));
+                  (residual < cmp_best_residual ||
+                   (residual == cmp_best_residual && cmp_index < cmp_best_index));
   assign hit_found = residual <= 17'(check_tol);
-  assign hit_near = in_reach(cmp_x, event_info[check_half].cut, {1'b0, cfg.margin});
+  assign hit_near = in_window(cmp_x, check_near_low, check_near_high);
 
   for (genvar i = 0; i < 3; i++) begin : g_layer
     logic        layer_gclk;
