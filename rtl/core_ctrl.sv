@@ -6,8 +6,7 @@
 module core_ctrl
   import flint_pkg::*;
 #(
-  parameter cfg_t DEFAULTS,
-  parameter int   CFG_COPIES = 1
+  parameter cfg_t DEFAULTS
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -27,7 +26,7 @@ module core_ctrl
   output logic                        core_live,
 
   // core side
-  output cfg_t                        cfg [CFG_COPIES],
+  output cfg_t                        cfg,
   output logic                        cfg_hold,
   output logic                        core_ready,
   input  logic                        former_idle,
@@ -53,6 +52,7 @@ module core_ctrl
   cfg_state_t cfg_state;
   logic       stages_idle;
   logic       apply;
+  logic       apply_clk;
   logic       snap_take;
   logic       snap_clk;
   logic       cmd_take;
@@ -161,25 +161,19 @@ module core_ctrl
   end
 
   // applied configuration
-  // Each unit gets a copy of its own, placed near it, since one set of registers would have to reach the whole
-  // die. The gate also opens during reset, so that the defaults load in a simulation whose reset is low from time
-  // zero.
-  for (genvar copy = 0; copy < CFG_COPIES; copy++) begin : g_cfg
-    logic apply_clk;
+  // The gate also opens during reset, so that the defaults load in a simulation whose reset is low from time zero.
+  clk_gate u_cfg_gate (
+    .clk     (clk),
+    .enable  (apply | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (apply_clk)
+  );
 
-    clk_gate u_cfg_gate (
-      .clk     (clk),
-      .enable  (apply | !rst_n),
-      .scan_en (scan_en),
-      .gclk    (apply_clk)
-    );
-
-    always_ff @(posedge apply_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cfg[copy] <= DEFAULTS;
-      end else begin
-        cfg[copy] <= xfer_cfg;
-      end
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= DEFAULTS;
+    end else begin
+      cfg <= xfer_cfg;
     end
   end
 

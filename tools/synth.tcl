@@ -22,6 +22,11 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 # Constraints
 foreach sdc $::env(SYNTH_SDC) { read_sdc -read_dir /opt/signoff $sdc }
 
+# Room for what layout loses: synthesis times cells and wires 10% slow, 5% over the constraints' late derate, since
+# at 100 MHz every path that synthesis left at zero slack failed after the tree and routing
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
 # The synchronized resets stay nets of their own. Logic merged across them let a raw reset pin reach a clock gate's
 # enable in functional mode, which the crossing check refuses.
 set_dont_touch [get_nets {u_core_reset_sync.rst_n_out* u_apb_reset_sync.rst_n_out*}]
