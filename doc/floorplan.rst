@@ -111,7 +111,7 @@ Clocking
 --------
 
 ``clk`` enters on the south edge and drives about 11,400 registers, the 18 SRAM clock pins and the clock gates of
-the lanes, the queues, the histogram and the configuration copies. ``pclk`` drives the 1,240 registers of the register
+the lanes, the queues, the histogram and the configuration. ``pclk`` drives the 1,240 registers of the register
 file. The tree is built after placement with the SRAM clock pins in the same tree as the registers, bounded in skew,
 and is then measured by ``flow/clock_report.tcl``, which gives the spread of all registers, of the gated and ungated
 ones apart, and of each SRAM clock pin against the lanes.

@@ -201,6 +201,24 @@ foreach group [lsort -dictionary [dict keys $clusters]] {
         set kind control
     }
 
+    # The register file's and core control's groups keep clear of the APB pins' wires along the south edge, and no
+    # group stands on another, since two groups on one centre crowded the router there
+    if {$kind eq "control"} {
+        set y [expr {max($y, [$core yMin] + [um $::env(SPARE_SOUTH_CLEARANCE)])}]
+    }
+    set apart [um $::env(SPARE_GROUP_SPACING)]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach other $groups {
+            lassign $other left bottom
+            if {abs($left - $x) < $apart && abs($bottom - $y) < $apart} {
+                set x [expr {$left + $apart}]
+                set moved 1
+            }
+        }
+    }
+
     set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_CELL)] spare_${group}_tie]
     set low [odb::dbNet_create $block spare_${group}_low]
     set high [odb::dbNet_create $block spare_${group}_high]

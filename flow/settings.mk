@@ -78,6 +78,9 @@ PORT_REGISTER_OFFSET := 6
 # register lies within that of a group when the groups stand on a grid of 240 um
 SPARE_PITCH := 240
 SPARE_REACH := 250
+# Control groups stand this far above the south core edge, and groups at least this far apart
+SPARE_SOUTH_CLEARANCE := 100
+SPARE_GROUP_SPACING := 40
 TIE_CELL := sky130_fd_sc_hd__conb_1
 
 # Scan chains

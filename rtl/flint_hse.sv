@@ -146,13 +146,7 @@ module flint_hse
   logic [2:0][8:0]             sbank_rd1_addr;
   logic [2:0][31:0]            sbank_rd1_data;
 
-  // configuration copy of each unit
-  localparam int CFG_FORMER = 0;
-  localparam int CFG_SEARCH = 1;
-  localparam int CFG_BACK = 2;
-  localparam int CFG_UNITS = 3;
-
-  cfg_t                        cfg [CFG_UNITS];
+  cfg_t                        cfg;
   logic                        cfg_hold;
   logic                        core_ready;
   logic                        former_idle;
@@ -275,7 +269,7 @@ module flint_hse
     .clk                    (clk),
     .rst_n                  (core_rst_n[RST_FORMER]),
     .scan_en                (scan_en),
-    .cfg                    (cfg[CFG_FORMER]),
+    .cfg                    (cfg),
     .cfg_hold               (cfg_hold),
     .former_idle            (former_idle),
     .x_loaded               (x_loaded),
@@ -297,7 +291,7 @@ module flint_hse
     .clk                 (clk),
     .rst_n               (core_rst_n[RST_SEARCH]),
     .scan_en             (scan_en),
-    .cfg                 (cfg[CFG_SEARCH]),
+    .cfg                 (cfg),
     .search_idle         (search_idle),
     .cand_valid          (cand_valid),
     .cand_data           (cand_data),
@@ -318,7 +312,7 @@ module flint_hse
     .clk                (clk),
     .rst_n              (core_rst_n[RST_TRACKS:RST_PROJECTOR]),
     .scan_en            (scan_en),
-    .cfg                (cfg[CFG_BACK]),
+    .cfg                (cfg),
     .proj_idle          (proj_idle),
     .xt_valid           (xt_valid),
     .xt_data            (xt_data),
@@ -492,8 +486,7 @@ module flint_hse
   );
 
   core_ctrl #(
-    .DEFAULTS   (DEFAULTS),
-    .CFG_COPIES (CFG_UNITS)
+    .DEFAULTS (DEFAULTS)
   ) u_core_ctrl (
     .clk         (clk),
     .rst_n       (core_rst_n[RST_CONTROL]),
