@@ -53,9 +53,24 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      spares, metal-only
 17   the same, eco, ECO 2 on 18    sign-off        +0.584    0         +0.087                   0
      spares, metal-only
+18   100 MHz grade: the eco RTL    global route    -0.54     -83.1     +0.04      17 / 17              2,747,052
+     with the 1.1 flow at 10 ns
+19   per-unit reset release,       clock tree      +0.01     0         +0.02                           2,752,060
+     configuration copies, port
+     registers beside their pins
+20   and the triplet former's and  global route    +0.04     0         -0.03      85 / 82
+     projector's RTL
+21   the same with one             global route    0.00      0         -0.01      40 / 39              2,763,533
+     configuration set
+22   one configuration set and     global route    -0.01     -0.01     +0.01      56 / 53              2,778,995
+     the lanes' RTL
+23   synthesis derate, control     final           +0.08     0         +0.03      10 / 10       0      2,757,614
+     spare groups off the south
+     edge
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
-The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's.
+The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
+on the rows are those of the 100 MHz grade, with ``clk`` at 10 ns.
 
 Records
 -------
@@ -110,6 +125,12 @@ Records
 ``reset_crossing.rst``
     Run 8 to 9: the raw reset at a clock gate's enable after synthesis of the changed RTL, and the whole sign-off
     of run 9, which passed.
+
+``grade_start.rst``
+    Run 18: the 100 MHz grade's starting point, failing endpoints by path class at placement, tree and global route.
+
+``grade_closure.rst``
+    Runs 18 to 23: each change of the grade against the path class it answers, and the runs that judged it.
 
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
