@@ -8,11 +8,11 @@ SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
 include flow/flow.mk
 include tools/tools.mk
 
-.PHONY: test model-test function bench-src signoff xprop scan-sim ci-scan cases readme-picture
+.PHONY: test model-test function bench-src signoff xprop mutant-tests scan-sim ci-scan cases readme-picture
 
-# The test command of CI: model, bench, coverage and mutants, the four-state start, the flow through placement with
-# its checks, a shift through every chain of the placed netlist, and early sign-off
-test: model-test function xprop ci-flow ci-scan early
+# The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutant survivors, the
+# flow through placement with its checks, a shift through every chain of the placed netlist, and early sign-off
+test: model-test function xprop mutant-tests ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
@@ -57,6 +57,21 @@ xprop: $(RTL_FILES)
 	mkdir -p $(VERIF_DIR)/xprop
 	$(call SIMULATE_BENCH,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xprop_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(VERIF_DIR)/xprop)
 	grep -q '^XPROP PASS' $(VERIF_DIR)/xprop/sim.log
+
+# Tests of survivors of the mutant check that the locked bench cannot reach. PATCH=tests/mutants/NN.patch runs them on
+# a copy of the RTL with that mutant in, where they must fail.
+MUTANT_TESTS_DIR := $(VERIF_DIR)/mutant_tests$(if $(PATCH),_$(basename $(notdir $(PATCH))))
+MUTANT_TESTS_RTL = $(if $(PATCH),$(RTL_FILES:%=$(MUTANT_TESTS_DIR)/%),$(RTL_FILES))
+
+mutant-tests: $(RTL_FILES)
+	rm -rf $(MUTANT_TESTS_DIR)
+	mkdir -p $(MUTANT_TESTS_DIR)/reset_release $(MUTANT_TESTS_DIR)/near_cut
+	$(if $(PATCH),cp -r rtl $(MUTANT_TESTS_DIR)/ && patch -s -d $(MUTANT_TESTS_DIR) -p1 < $(PATCH))
+	$(call SIMULATE_BENCH,reset_release_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/reset_release_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/reset_release)
+	grep -q '^RESET RELEASE PASS' $(MUTANT_TESTS_DIR)/reset_release/sim.log
+	$(call SIMULATE_BENCH,near_cut_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/near_cut_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/near_cut)
+	grep '^lane' $(MUTANT_TESTS_DIR)/near_cut/sim.log
+	grep -q '^NEAR CUT PASS' $(MUTANT_TESTS_DIR)/near_cut/sim.log
 
 # The shift runs on the final netlist unless SCAN_NETLIST and SCAN_CHAIN_LIST name others.
 SCAN_NETLIST ?= $(B)/6_final.v
