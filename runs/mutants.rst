@@ -97,3 +97,122 @@ sign-off command's own attempt at each, held to 20 s of processor time, did not 
 
 An undecided proof is not a pass, so both mutants stay survivors. They cost nothing at the bars: the check passes
 with 29 of 30 over all modules and 19 of 20 in control logic.
+
+The 100 MHz grade
+-----------------
+
+We ran the mutant check of ``make function`` on the grade's RTL at commit 1c0a84e, once on the default cores and once
+with ``-j 4``. Both runs drew the same mutants and gave the same result:
+
+=======  ========  =================  =========  =========  ==============
+draw     caught    proved equivalent  set aside  survivors  score (bar)
+=======  ========  =================  =========  =========  ==============
+all      26 of 30  1 (28)             1 (10)     4          86.7% (85%)
+control  19 of 20  0                  0          1          95% (70%)
+=======  ========  =================  =========  =========  ==============
+
+Mutants 28 and 10 were replaced by further draws, so the draw over all modules runs to number 31. Five mutants
+survive. Three change nothing at the ports in the functional mode, and two can be seen there:
+
+========  ========================  ===============================================  ====================================
+mutant    place                     change                                           outcome
+========  ========================  ===============================================  ====================================
+15        ``sync_2ff.sv:13``        second flop of the core's reset synchronizer     visible, ``make mutant-tests``
+                                    without its reset                                (reset release) fails on it
+17        ``rst_sync.sv:35``        APB synchronizer, test-mode input of the output  equivalent, proved
+                                    select held at 0
+18        ``search_core.sv:124``    lanes' term of ``search_idle`` held at idle      equivalent by argument, proof open
+                                    (1.1's 17)
+29        ``search_lane.sv:84``     lane 0, bit 14 of the lower near-cut bound held  visible, ``make mutant-tests``
+                                    at 0 in the test of the tag-0 prediction         (near cut) fails on it
+95        ``search_lane.sv:445``    lane 1's probe index loads without a valid       equivalent by argument, proof open
+                                    compare (1.1's 96)
+========  ========================  ===============================================  ====================================
+
+The patches of 1.1's 17 and 96 are now ``tests/mutants/18.patch`` and ``95.patch``, and every survivor has its
+patch there under its new number.
+
+Mutant 15
+~~~~~~~~~
+
+Without its reset the second flop samples the first one at every ``clk`` edge. If ``clk`` has an edge while ``rst_n``
+is low, that edge loads the first flop's 0 and the mutant behaves like the RTL from then on. Every core reset of the
+bench holds three or more edges, so the bench cannot see it. Since both resets may be asserted at any time, a reset may also hold
+no ``clk`` edge at all (a pulse shorter than a period, or ``rst_n`` pulsed while ``clk`` is stopped). The flop then
+keeps its 1, the units' reset flops take it at the first edge after the release, and the units leave reset at that
+edge instead of the third. One edge later the flop's own 0 arrives and resets them again.
+
+The specification releases the core through two synchronizer flops and one more flop for each unit.
+``tests/reset_release_tb.sv`` counts the ``clk`` edges since ``rst_n`` rose and compares all nine unit resets with
+that count every nanosecond, through the power-up reset, a reset between two edges, one over a single edge, one over
+four edges and one while ``clk`` is stopped. It checks the register file's reset against two ``pclk`` edges in the
+same way, and ``hit_ready``, ``trk_valid`` and ``apb_pready`` low in reset. With the mutant the units' resets rise
+one edge after the release in both resets without an edge::
+
+    ERROR: tests/reset_release_tb.sv:71: core unit resets are 111111111 at 542.5 ns, expected 000000000 (1 clk edges since rst_n rose)
+    RESET RELEASE FAIL, 20 errors
+
+We did not find out whether the one early cycle changes anything at the ports. The test checks the release where the
+specification states it, on the units' reset nets. The proof of the mutant against the RTL
+(``make mutant-proof PATCH=tests/mutants/15.patch``) gave no answer in 1,800 s.
+
+Mutant 17
+~~~~~~~~~
+
+The mutant sits in the test-mode branch of the APB synchronizer's output select. ``test_mode`` is 0 in the
+functional mode, so the select always passes the synchronized release and the mutant cannot act. The proof on the
+whole block with ``test_mode`` and ``scan_en`` held at 0 passes both steps, the second in 28 s, so the mutant is
+equivalent in the functional mode. The sign-off command's own attempt did not prove it, so the check still counts it
+as a survivor.
+
+Mutant 29
+~~~~~~~~~
+
+The lower bound ``cut - margin`` has bit 14 set when it lies between -16,384 and -1 or between 16,384 and 32,767. In
+those ranges the mutant's bound lies 16,384 lower, so lane 0 takes a case-1 track whose tag-0 prediction lies up to
+16,384 below the window as near the cut. The flag decides the clone filter, so such a track can be listed as a sent
+near-cut track or dropped as a clone, which changes the track words. No event of the bench shows this at the
+ports.
+
+``tests/near_cut_tb.sv`` runs four events on the default configuration with their cuts at -100, -8,100, 16,500 and
+29,900. Each has eight case-1 first hits from ``cut - margin`` upwards whose tag-0 predictions fall up to about 20
+below the window. At every search start of every lane the test compares both near flags (of the first hit and of the
+tag-0 prediction) with the plain ``|x - cut| <= margin``, and it fails when a lane never sees a prediction below the
+window. Each lane takes 48 starts, 20 of them below the window. With the mutant lane 0 flags all 20 as near::
+
+    ERROR: tests/near_cut_tb.sv:65: lane 0: prediction 29833 near cut 29900 (margin 64) is flagged 1 at 11255.0 ns
+    NEAR CUT FAIL, 20 errors
+
+The test reads the flags inside the lanes. A test at the ports would need a clone pair through lane 0 and its words
+from the reference model, which we have not written.
+
+Mutants 18 and 95
+~~~~~~~~~~~~~~~~~
+
+The arguments for 1.1's 17 and 96 above still hold. The core reset now reaches the units through nine copies, but
+all copies leave reset at the same edge, so the former, the dispatcher, the merge and the lanes start together as
+before. The lane's later changes (Booth multiples, registered windows, compare operands taken in the read stage)
+leave the address pipeline as it was, and the index copies of the pipeline are still read only under a valid
+compare.
+
+Proofs and tests
+~~~~~~~~~~~~~~~~
+
+======  ==============================================================  ===================  =====================
+mutant  command                                                         against the mutant   against the RTL
+======  ==============================================================  ===================  =====================
+15      ``make mutant-proof PATCH=tests/mutants/15.patch``              equivalent           no answer in 1,800 s
+17      ``make mutant-proof PATCH=tests/mutants/17.patch``              equivalent           equivalent, 28 s
+18      ``make mutant-proof PATCH=tests/mutants/18.patch``              equivalent           no answer in 1,380 s
+95      ``make mutant-proof PATCH=tests/mutants/95.patch``              equivalent           no answer in 1,680 s
+        ``MUTANT_TOP=search_core``
+======  ==============================================================  ===================  =====================
+
+As in 1.1, the proofs of 18 and 95 end with the checker's search for a relation between the registers used up, so
+both stay survivors. The verdict lines of the second proofs are kept with the tool notes, as those of 1.1 are.
+
+``make mutant-tests`` runs both tests on the RTL in about two seconds, and ``make test`` now includes it. With
+``PATCH=tests/mutants/NN.patch`` it runs them on a copy of the RTL with that mutant in. Each of 15 and 29 fails its
+own test, and both tests pass with 17, 18 and 95 in.
+
+The check passes with 26 of 30 over all modules and 19 of 20 in control logic.
