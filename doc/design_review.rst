@@ -354,30 +354,32 @@ sign-off is configuration ``flint_hse_100mhz``, and its release run is recorded 
      - The sweep's edges, offsets and phases are derived from both periods, and ``pclk`` moves between trials. No
        check was removed or widened. The interface document, section Load status, gives the table for both clocks.
      - The eco bench on the eco RTL of release 1.1 at 12.5 and 10 ns, both 16 of 16 items (commit 8d46d1d), and
-       the grade's bench at 10 ns in every sign-off run of the grade.
+       the grade's bench at 10 ns in every sign-off run of the grade (16 of 16 in run 24).
    * - G-2
      - Port budgets kept as a share of the period would leave the block 3.5 ns at the hit port and the chip's wires
        1.6 ns less than they take.
      - serious
      - The grade keeps the 80 MHz delays outside the block, 8.1 ns at the hit port and 5.6 ns at the track port, so
        the block has 1.9 and 4.4 ns. The registers at the west and east pins are placed beside them.
-     - Sign-off's port budgets of the grade (``slack``, ``clocks``), and the hand-off timing of the grade.
+     - Sign-off's port budgets of the grade (``slack``, ``clocks``): in run 24 the hit inputs close at +0.074 ns
+       of setup and +0.034 ns of hold, and the port registers lie within 0.105 ns of the mean arrival. The hand-off
+       timing of the grade (``runs/handoff_100mhz.rst``).
    * - G-3
      - The locked list of open items allows any row, so a failing bench, gate-level or mutant run could be listed.
      - serious
      - Only a timing target that three well-founded attempts missed may stay listed at a release. Bench,
        gate-level, coverage and mutant items must pass.
-     - The release run's report.
+     - The release run's report: run 24 gave ``SIGNOFF PASS`` with no row on the list of open items.
    * - G-4
      - The locked bench fixes the lane count at three. One more cycle per candidate gives about 6,450 lane cycles
        against 6,300, and a fourth lane would be reported as three.
      - serious
      - The grade keeps three lanes, the cycle counts of release 1.1 and the event rate goal in core cycles. The
        timing changes of the grade add no cycle per candidate.
-     - ``event_lane_cycles`` of the grade's sign-off (2,067 x 3 = 6,201).
+     - ``event_lane_cycles`` of the grade's sign-off (2,067 x 3 = 6,201 in run 24).
    * - G-5
      - An IR-drop limit of 3% for the block alone would let the chip reach about 4.4%, since the chip grid's drop
        adds to the block's.
      - serious
      - The grade's limit is 1.5% per rail at 7.5 mW per SRAM.
-     - Sign-off's ``ir`` check of the grade.
+     - Sign-off's ``ir`` check of the grade (0.55% on ``vssd1`` in run 24).

@@ -170,8 +170,8 @@ spare cell                                       wire within 0.75 ns    wire wit
 ``o21a_1``, ``sdfxtp_1``                                                150, ``or4_1`` none
 ``nand2_1``                                      200                    450
 ``nand4_1``, ``nand4b_1``, ``o21ai_1``           100                    175 to 225
-``nor2_1``, ``nor3_1``, ``nor4_1``, ``a21oi_1``,  25 to 100             50 to 225
-``xor2_1``, ``xnor2_1``
+``nor2_1``, ``nor3_1``, ``nor4_1``,              25 to 100              50 to 225
+``a21oi_1``, ``xor2_1``, ``xnor2_1``
 ``buf_2``, ``buf_4``                             475, 850               900, 1,575
 ===============================================  =====================  ========================
 

@@ -1,7 +1,8 @@
 Integration notes
 =================
 
-Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. The block is a
+Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. This is the
+100 MHz grade, which keeps the outline, pins and supply straps of the 80 MHz grade of release 1.1. The block is a
 rectangle of 2,958.26 by 1,980.16 um, routed on met1 to met4 with its supply straps on met5. Timing figures below
 name the run record they come from, which is written from the timing reports of ``make handoff``.
 
@@ -45,16 +46,16 @@ The SDC leaves out the port drivers, like the timing views.
 
 The timing reports read the final database with the parasitics of the final stage, one mode and corner in each
 session, and the constraints of sign-off with its ``sky130_fd_sc_hd__buf_4`` port drivers and 20 fF loads. Sign-off
-extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.443 ns
-of setup slack (hand-off of the base in run 17, ``runs/handoff_base.rst``), where sign-off gives 0.584 ns for the same
-layout (``runs/release.rst``).
+extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.072 ns
+of setup slack (hand-off of run 24, ``runs/handoff_100mhz.rst``), where sign-off gives 0.074 ns for the same layout
+(``runs/release.rst``).
 
 ``check_<mode>.log`` comes from a fresh session that reads the LEF beside the kit's cells and SRAMs, every Liberty
 view, the netlist with every corner's SPEF, and that mode's SDC. It fails if the LEF, the Liberty views and the
 netlist disagree on a pin, if the SDC reads another file, or if any object that the SDC names is missing. It also
-times the netlist with the hand-off SDC at the slow corner. In the functional mode that gives the report's 0.443 ns.
-In the shift mode it gives 1.305 ns against the report's 1.261 ns, because the worst path there starts at ``rst_n``
-and the hand-off SDC has no driver on that port (hand-off of the base in run 17, ``runs/handoff_base.rst``).
+times the netlist with the hand-off SDC at the slow corner. That gives 0.096 ns against the report's 0.072 ns in the
+functional mode and 0.393 ns against 0.331 ns in the shift mode, because the worst paths there start at ``hit_last``
+and ``rst_n`` and the hand-off SDC has no driver on those ports (hand-off of run 24, ``runs/handoff_100mhz.rst``).
 
 The SRAMs have typical views only, so every timing figure through them, in the block and in its Liberty views, is an
 estimate.
@@ -83,19 +84,22 @@ pinned on the north edge.
 Clocks and resets
 -----------------
 
-``clk`` (12.5 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
+``clk`` (10 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
 at its south-edge clock pins. The insertion delay from each clock pin to the block's registers, midway between the
-early and late arrival and with clock gates and SRAMs left out, is (hand-off of the base in run 17,
-``runs/handoff_base.rst``; the registers include the spare flops):
+early and late arrival and with clock gates and SRAMs left out, is (hand-off of run 24, ``runs/handoff_100mhz.rst``;
+the registers include the spare flops):
 
 =====  ============  =========  ==============  =========
 clock  corner        registers  range (ns)      mean (ns)
 =====  ============  =========  ==============  =========
-clk    ss_100C_1v60  11,348     3.868 to 4.127  3.950
-clk    ff_n40C_1v95  11,348     1.405 to 1.522  1.460
-pclk   ss_100C_1v60  1,244      1.943 to 2.007  1.972
-pclk   ff_n40C_1v95  1,244      0.709 to 0.757  0.733
+clk    ss_100C_1v60  12,162     2.885 to 3.056  2.954
+clk    ff_n40C_1v95  12,162     1.064 to 1.163  1.109
+pclk   ss_100C_1v60  1,229      1.696 to 1.751  1.717
+pclk   ff_n40C_1v95  1,229      0.602 to 0.644  0.628
 =====  ============  =========  ==============  =========
+
+In release 1.1 the ``clk`` tree was 3.950 ns deep at ss. The tree's depth depends on the placement, and the grade's
+target is 3.5 ns at most (floorplan and clocking document, section Clocking).
 
 The port budgets were closed against the mean arrival, so the top should treat each clock pin as a sink with that
 mean insertion and deliver the clock to it that much before its own registers see the clock. The Liberty views carry
@@ -108,41 +112,45 @@ core reloads the last committed configuration before it raises ``hit_ready``.
 Port budgets and margins
 ------------------------
 
-The budgets outside the block are those of the specification. The hit inputs go straight into flops at the west
-pins, and ``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops at their pins. ``trk_ready`` drives the load enable
-of the output flops directly.
+The budgets outside the block are those of the specification, the same as at 80 MHz, so the block keeps 1.9 ns at
+the hit port and 4.4 ns at the track port. The hit inputs go straight into flops that stand beside the west pins, and
+``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops beside their pins. ``trk_ready`` drives the load enable of
+the output flops directly.
 
 The table gives the worst slack of each interface in the functional mode, from its inputs to the registers (in) and
-from the registers to its outputs (out), with the budgets applied (hand-off of the base in run 17,
-``runs/handoff_base.rst``).
+from the registers to its outputs (out), with the budgets applied (hand-off of run 24, ``runs/handoff_100mhz.rst``).
 Scan ports are given in the shift mode.
 
 ============  ========================  =================  ================
 interface     budget outside the block  setup, ss, in/out  hold, ff, in/out
 ============  ========================  =================  ================
-hit input     8.1 ns in and out         1.433 / 1.483      0.127 / 0.547
-track output  5.6 ns in and out         1.610 / 3.792      0.224 / 0.228
-APB           20 ns in and out          7.477 / 16.521     0.082 / 0.265
-scan          5 ns in and out, shift    32.075 / 32.035    0.106 / 0.262
+hit input     8.1 ns in and out         0.072 / 0.144      0.045 / 0.258
+track output  5.6 ns in and out         0.532 / 2.060      0.149 / 0.202
+APB           20 ns in and out          6.935 / 16.873     0.079 / 0.232
+scan          5 ns in and out, shift    32.118 / 31.878    0.106 / 0.259
 ============  ========================  =================  ================
 
-The hold column is the margin left for the top. The minimum input and output delays are 0 at the block's mean clock
-arrival, so an input may change at most that much before the block's registers see the clock, and an output changes at
-least that much after it. For example, a ``hit_*`` input that changes 0.2 ns before the block's registers see the
-clock edge fails hold in the block. The APB inputs leave 0.082 ns, which is also the worst hold slack of the whole
-block in these reports. These figures include the ``buf_4`` drivers and 20 fF loads of the sign-off constraints.
+The hit inputs are the block's tightest paths in both directions. Hold repair puts a delay cell behind each hit pin,
+so an input must not change earlier than the budget says: the minimum input and output delays are 0 at the block's
+mean clock arrival, so an input may change at most the hold margin before the block's registers see the clock, and an
+output changes at least that much after it. For example, a ``hit_*`` input that changes 0.1 ns before the block's
+registers see the clock edge fails hold in the block. These figures include the ``buf_4`` drivers and 20 fF loads of
+the sign-off constraints.
 
 Power
 -----
 
 The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 um pitch over the whole block. They
 run from the west edge to the east edge. The abstract blocks met5 over the outline like every other layer, so the
-top's met5 grid joins the straps at those edges. The specification allows 3% static IR drop per rail. That figure is
-shared between the levels, because their drops add. Fed at every second met5 strap of each net at its west and east
-edges, as a chip grid at twice the block's strap pitch would feed it, the block drops 0.44% (8.0 mV, on ``vssd1``;
-0.43%, 7.8 mV, on ``vccd1``) on the sustained workload in the sign-off of the base in run 17, the release run of 1.1,
-and the same in the eco revision. We give the block 1.5% and the top's grid the other 1.5%, which leaves the block a
-margin of more than three times its measured drop.
+top's met5 grid joins the straps at those edges. The chip allows 3% static IR drop per rail, shared between the levels
+because their drops add, and the grade's limit gives the block 1.5% of it with 7.5 mW for each SRAM. Fed at every
+second met5 strap of each net at its west and east edges, as a chip grid at twice the block's strap pitch would feed
+it, the block drops 0.55% (9.9 mV, on ``vssd1``; 0.54%, 9.7 mV, on ``vccd1``) on the sustained workload in the
+sign-off of run 24, against 0.44% (8.0 mV) at 80 MHz in run 17.
+
+On the sustained workload of the testbench the block takes 161.8 mW at 100 MHz, 107.4 mW of it in the SRAMs (run 24,
+typical corner), against 128.5 mW and 86.0 mW at 80 MHz (run 17, eco revision). The SRAM figures rest on their typical
+views and are estimates.
 
 Test
 ----
@@ -153,28 +161,28 @@ Chains never mix the two clock domains.
 =====  =====  =====
 chain  clock  flops
 =====  =====  =====
-0      clk    1,590
-1      clk    1,591
-2      clk    1,590
-3      clk    1,591
-4      clk    1,590
-5      clk    1,591
-6      clk    1,591
-7      pclk   1,204
+0      clk    1,737
+1      clk    1,737
+2      clk    1,738
+3      clk    1,737
+4      clk    1,738
+5      clk    1,737
+6      clk    1,738
+7      pclk   1,229
 =====  =====  =====
 
-The lengths are those of the base revision's scan stitch (``build/flint_hse/3_2_scan_chains.txt``), which
-``make scan-sim`` shifted intact on the final netlist (``runs/signoff_base.rst``). In the shift mode ``test_mode`` and
+The lengths are those of run 24's scan stitch (``build/flint_hse/3_2_scan_chains.txt``), which
+``make scan-sim`` shifted intact on the final netlist (``runs/release.rst``). In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses both reset synchronizers, and ``scan_en``
 opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on the scan ports against the mean
 clock arrival.
 
-Revision eco
+Late changes
 ------------
 
-The revision handed over is ``eco``, which adds both late changes to the base. The first doubles the search
-tolerance for candidates whose curvature magnitude exceeds 32. It is internal and changes no register. The second
-adds a sticky status bit for dropped hits:
+The grade carries both late changes of release 1.1 in its netlist. The first doubles the search tolerance for
+candidates whose curvature magnitude exceeds 32. It is internal and changes no register. The second adds a sticky
+status bit for dropped hits:
 
 ==========  ===============  ====  =================================  =====
 address     name             type  fields                             reset
@@ -190,23 +198,6 @@ access phase's first cycle without ``apb_pslverr``, reads 0 while the core is in
 ``pclk`` cycles after the core has set the bit. Writing 1 to ``CLEAR_DROPPED`` clears
 the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
 counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
-
-The ports, pins and outline do not change. The views of the eco revision are built the same way, with
-``make handoff REV=eco``, into ``build/flint_hse_eco/handoff``. Their clock insertion and port margins differ a little
-from the base tables above (hand-off of the eco revision in run 17, ``runs/handoff_eco.rst``):
-
-=====  ============  =========
-clock  corner        mean (ns)
-=====  ============  =========
-clk    ss_100C_1v60  3.951
-clk    ff_n40C_1v95  1.460
-pclk   ss_100C_1v60  1.977
-pclk   ff_n40C_1v95  0.735
-=====  ============  =========
-
-The hold margins left for the top are 0.127 ns at the hit inputs, 0.224 and 0.228 ns at the track inputs and outputs,
-0.083 ns at the APB inputs and 0.106 ns at the scan inputs, so a top built against the eco views keeps the APB inputs
-as its tightest hold.
 
 Bring-up
 --------

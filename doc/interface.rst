@@ -11,7 +11,7 @@ Ports
 =================  =====  =====  =======  ====================================================
 port               dir    width  clock    use
 =================  =====  =====  =======  ====================================================
-``clk``            in     1               core clock, 80 MHz
+``clk``            in     1               core clock, 100 MHz
 ``rst_n``          in     1               core reset, active low, asynchronous assertion
 ``pclk``           in     1               APB clock, 25 MHz
 ``presetn``        in     1               APB reset, active low, asynchronous assertion

@@ -134,8 +134,9 @@ Only tracks that survive these rules go on to the projector. A track is near the
 Revisions
 ---------
 
-The block exists in three revisions. ``base`` is the design frozen at netlist freeze, ``eco1`` adds the wide-curvature
-rule below, and ``eco``, the revision handed over, adds to eco1 a sticky status bit, ``HITS_DROPPED``. The core sets
+The 80 MHz grade exists in three revisions. ``base`` is the design frozen at netlist freeze, ``eco1`` adds the
+wide-curvature rule below, and ``eco``, the revision handed over, adds to eco1 a sticky status bit, ``HITS_DROPPED``.
+The 100 MHz grade has the function of revision ``eco``, with both changes in its netlist. The core sets
 that bit whenever it drops a hit past the 128th of its layer (every hit that ``hits_overflow`` counts) and keeps it
 until a write of ``CLEAR_DROPPED`` or the core reset (``CLEAR`` alone leaves it). The bit reaches the register file
 through a two-flop synchronizer, so a read of it never needs the core or fails, and shows a drop or a clear a few

@@ -67,6 +67,10 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 23   synthesis derate, control     final           +0.08     0         +0.03      10 / 10       0      2,757,614
      spare groups off the south
      edge
+23   the same, whole sign-off      sign-off        +0.074    0         +0.034                   0
+     (all but record)
+24   release 2.0: clean rebuild    sign-off        +0.074    0         +0.034     10 / 10       0      2,757,614
+     of 3ebaa14, ``make signoff``
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -115,12 +119,15 @@ Records
     report lines and what moved against the base.
 
 ``release.rst``
-    Runs 16 and 17, the release runs of 1.0 and 1.1: ``make signoff`` of base, eco1 and eco from a clean checkout of
-    the release commit, its figures for each revision and the eco revision's report lines.
+    Runs 16, 17 and 24, the release runs of 1.0, 1.1 and 2.0: ``make signoff`` from a clean checkout of the release
+    commit, its figures and report lines.
+
+``handoff_100mhz.rst``
+    Run 24: timing of the hand-off views of the 100 MHz grade, worst slack by mode and corner, port paths and clock
+    insertion.
 
 ``handoff_base.rst``, ``handoff_eco.rst``
-    Timing of the hand-off views of the base and of the eco revision: worst slack by mode and corner, port paths
-    and clock insertion.
+    Run 17: the same for the base and the eco revision of release 1.1.
 
 ``reset_crossing.rst``
     Run 8 to 9: the raw reset at a clock gate's enable after synthesis of the changed RTL, and the whole sign-off
@@ -135,4 +142,4 @@ Records
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
-``layout.png``, the README's picture, is drawn from the final DEF of run 17's base by ``make readme-picture``.
+``layout.png``, the README's picture, is drawn from the final DEF of run 24 by ``make readme-picture``.

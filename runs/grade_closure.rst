@@ -76,6 +76,6 @@ ended with no violation.
 Clock tree
 ----------
 
-Five settings of the tree builder were tried on run 19's placement (``doc/floorplan.rst``, Clocking); none gave a
-shallower tree than its own choice, which the flow keeps. The tree's depth moved between 2.9 and 4.0 ns from one
-placement to the next with the same settings.
+Five settings of the tree builder were tried on run 19's placement (floorplan and clocking document, section
+Clocking), and none gave a shallower tree than its own choice, which the flow keeps. The tree's depth moved between
+2.9 and 4.0 ns from one placement to the next with the same settings.

@@ -1,6 +1,99 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Run 24 is the release run of 2.0, the 100 MHz grade: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a
+fresh clone of commit 3ebaa14, with an empty build folder and an empty ``HOME``. It synthesized the grade's RTL, ran
+the layout with its spare plan to GDS, built the hand-off views, ran ``make xprop``, ``make scan-sim`` with the
+grade's chain list and ``make equiv-final`` (the final netlist against the RTL, equivalent), and then the whole
+sign-off of configuration ``flint_hse_100mhz``. The run took 57 minutes and ended with exit code 0. Its layout,
+timing, power and IR figures equal those of run 23, made from commit daa6d12 in the working folder.
+
+==========  ========  ==================  ======================================================  ==========
+design      minutes   sign-off            project checks                                          goals
+==========  ========  ==================  ======================================================  ==========
+100 MHz     57        ``SIGNOFF PASS``,   xprop, scan-sim (8 chains), equiv-final (equivalent),   3 of 3
+grade                 29 passed           hand-off read-back
+==========  ========  ==================  ======================================================  ==========
+
+The last line of the report::
+
+    SIGNOFF PASS flint_hse_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` wrote the run's 16 figures into ``runs/signoff.csv``, which is committed with this record. The tests of
+the mutant survivors (``make mutant-tests``) landed after the release commit, at 6ab18e3, with no change to the RTL,
+the constraints or the flow, and pass there. CI passed on 6ab18e3 in 497 s.
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ===================  ===================
+figure                                    run 24 (2.0)         run 17 (1.1, eco)
+========================================  ===================  ===================
+clock period (ns)                         10                   12.5
+setup, ss, func / shift (ns)              +0.074 / +0.471      +0.584 / +1.254
+hold, ff (ns)                             +0.034               +0.087
+clock insertion, mean at ss (ns)          3.03                 3.951 (hand-off)
+clock skew (ns)                           0.205                0.337
+port registers against the mean (ns)      0.105                0.094
+IR drop, worst rail                       0.55% (9.9 mV)       0.44% (8.0 mV)
+power on the workload (mW)                161.77               128.50
+DRC markers, LVS                          0, clean             0, clean
+lines / branches covered                  98.9% / 97.8%        98.9% / 97.8%
+mutants, all / control                    26 of 30 /           29 of 30 /
+                                          19 of 20             19 of 20
+synthesized cells                         43,063               41,643
+registers                                 13,150
+cell area (um2)                           709,146              702,244
+wire length (m)                           4.692                4.913
+RTL check, registers on random cycles     55 of 13,150         110 of 37,603 points
+========================================  ===================  ===================
+
+The power rose by 26% with the clock's 25%: the SRAMs take 107.4 mW against 86.0 mW. Both worst paths of
+the grade run from a hit pin into its port register, the setup one at ss from ``hit_last`` and the hold one at ff from
+``hit_valid`` (``runs/grade_closure.rst``, Hit port). The hand-off timing of the grade is in
+``runs/handoff_100mhz.rst``. Of the mutants, 10 was set aside and 28 proved equivalent by the check itself, and the
+survivors are in ``runs/mutants.rst``.
+
+Lines of the report, in the order the checks ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 234 s
+    PASS  crossings    8 of 8 items passed, 236 s
+    PASS  coverage     3 of 3 items passed, 317 s
+    PASS  placement    4 of 4 items passed, 364 s
+    PASS  parasitics   3 of 3 items passed, 461 s
+    PASS  electrical   19 of 19 items passed, 474 s
+    PASS  antenna      1 of 1 items passed, 485 s
+    PASS  slack        45 of 45 items passed, 486 s
+    PASS  corners      12 of 12 items passed, 486 s
+    PASS  grid         7 of 7 items passed, 564 s
+    PASS  exceptions   3 of 3 items passed, 784 s
+    PASS  constrained  19 of 19 items passed, 801 s
+    PASS  macros       11 of 11 items passed, 801 s
+    PASS  clocks       16 of 16 items passed, 802 s
+    PASS  sdc          21 of 21 items passed, 805 s
+    PASS  power        4 of 4 items passed, 823 s
+    PASS  gatesim      24 of 24 items passed, 888 s
+    PASS  routing      6 of 6 items passed, 921 s
+    PASS  ir           2 of 2 items passed, 1019 s
+    PASS  rtl          7 of 7 items passed, 1170 s
+    PASS  mutants      2 of 2 items passed, 1223 s
+    PASS  lvs          11 of 11 items passed, 1849 s
+    PASS  drc          3 of 3 items passed, 3087 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
 Release 1.1
 -----------
 

@@ -47,3 +47,19 @@ flint_hse-eco1,setup_slack_ns,0.584457
 flint_hse-eco1,synth_cells,41873
 flint_hse-eco1,timed_endpoints,57152
 flint_hse-eco1,wire_length_um,4.90639e+06
+flint_hse_100mhz,bench_event_cycles,2067
+flint_hse_100mhz,bench_lanes,3
+flint_hse_100mhz,cell_area_um2,709146
+flint_hse_100mhz,core_area_um2,5.75382e+06
+flint_hse_100mhz,die_area_um2,5.85783e+06
+flint_hse_100mhz,event_lane_cycles,6201
+flint_hse_100mhz,excepted_endpoints,9414
+flint_hse_100mhz,exceptions,10
+flint_hse_100mhz,hold_slack_ns,0.034196
+flint_hse_100mhz,max_delays_ns,10
+flint_hse_100mhz,period_ns,10
+flint_hse_100mhz,power_mw,161.771
+flint_hse_100mhz,setup_slack_ns,0.073991
+flint_hse_100mhz,synth_cells,43063
+flint_hse_100mhz,timed_endpoints,60484
+flint_hse_100mhz,wire_length_um,4.69176e+06
