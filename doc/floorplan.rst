@@ -110,8 +110,8 @@ of each rail with 6 mW for each SRAM, an estimate since the SRAM views are typic
 Clocking
 --------
 
-``clk`` enters on the south edge and drives about 11,400 registers, the 18 SRAM clock pins and the clock gates of
-the lanes, the queues, the histogram and the configuration. ``pclk`` drives the 1,240 registers of the register
+``clk`` enters on the south edge and drives about 12,200 registers, the 18 SRAM clock pins and the clock gates of
+the lanes, the queues, the histogram and the configuration. ``pclk`` drives the 1,230 registers of the register
 file. The tree is built after placement with the SRAM clock pins in the same tree as the registers, bounded in skew,
 and is then measured by ``flow/clock_report.tcl``, which gives the spread of all registers, of the gated and ungated
 ones apart, and of each SRAM clock pin against the lanes.
@@ -121,15 +121,19 @@ registers at the pins are timed with the 5% derate on their own branch against t
 it on the part of its two branches that is not shared. We therefore hold the tree to these targets at the slow
 corner:
 
-========================================  ========================  =====================================
-figure                                    target                    why
-========================================  ========================  =====================================
-``clk`` insertion, mean over registers    3.5 ns at most            the derate on an unshared branch of
-                                                                    about 3 ns costs a path about 0.3 ns
-spread over all ``clk`` registers         0.25 ns at most           the skew limit of the tree builder
-gated against ungated registers           means within 0.05 ns      the clock gates sit a stage deeper
-SRAM clock pins against the lanes         within 0.15 ns            the half-cycle return, below
-========================================  ========================  =====================================
+==================================  ===================  ====================  ==================================
+figure                              target               run 24, final         why
+==================================  ===================  ====================  ==================================
+``clk`` insertion, mean             3.5 ns at most       2.954 ns              the derate on an unshared branch
+                                                                               of about 3 ns costs a path 0.3 ns
+spread over all ``clk`` registers   0.25 ns at most      0.171 ns              the skew limit of the tree builder
+gated against ungated registers     means within         +0.007 and -0.011 ns  the clock gates sit a stage deeper
+                                    0.05 ns              against the mean
+SRAM clock pins against the lanes   within 0.15 ns       -0.104 to +0.056 ns   the half-cycle return, below
+==================================  ===================  ====================  ==================================
+
+The run 24 column is the clock report of the final database on its extracted parasitics, at the slow corner
+(``make build/flint_hse/6_final_clock.rpt``).
 
 Five settings of the tree builder were tried on one placement (commit e81e353, tree stage, slow corner): copied
 clock gates (3.76 ns), clusters of 24 sinks within 80 um (4.46 ns), a clkbuf_16 root with 300 um between buffers
@@ -203,7 +207,8 @@ the specification needed, ECO 1 in the lanes and ECO 2 at the register file and 
 the base of run 17, the release run of 1.1, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2% of
 the standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share for a
 block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise the
-utilization of the core, counted as at the floorplan, from 44.0% to 44.5%.
+utilization of the core, counted as at the floorplan, from 44.0% to 44.5%. In the 100 MHz grade (run 24) the same
+plan gives 2,929 spares in 121 groups, 24,843 um2, with the farthest register 235 um from a group.
 
 The groups are placed after global placement, in columns of eight rows around their centre, and the detailed
 placement makes room for them. Gates have their inputs on the group's tie cell (``spare_<group>_low``, and
@@ -212,16 +217,21 @@ port, so the tree builder takes them as leaves, and the scan stitch chains them.
 ``spare_<tile>[_<owner>]_<cell>[_<clock>]_<n>``, for example ``spare_r03c04_lane1_or4_1_2`` (tile row 3, column
 4, lane 1's group) or ``spare_r00c11_regs_sdfxtp_1_pclk_1``.
 
-An ECO is a layout patch in ``eco/`` that names the spares it takes and the nets it joins
-(``flow/eco.tcl`` with ``flow/eco_patch.py``). Nets are named by the register or pin they leave from, so the patch
+The register file's and core control's groups stand at least 100 um above the south core edge, clear of the APB
+pins' wires, and no group stands within 40 um of another. Two control groups on one centre next to the APB pins had
+crowded the global route there (``runs/grade_closure.rst``).
+
+In release 1.1 an ECO was a layout patch in ``eco/`` that named the spares it took and the nets it joined
+(``flow/eco.tcl`` with ``flow/eco_patch.py``, at commit bd5e588). Nets are named by the register or pin they leave from, so the patch
 reads like the logic it adds. The stage checks that every spare named is still on its ties, connects it, moves the
 pins that the change takes over, and routes only the nets that changed. No cell is added, removed, resized or moved,
-and antenna violations of the new wires are cured with metal bridges alone.
+and antenna violations of the new wires are cured with metal bridges alone. A metal stepping of the grade would bring
+that stage back.
 
 Scan
 ----
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement: seven in the ``clk`` domain
-of about 1,600 flops each, and chain 7 for the 1,200 flops of the ``pclk`` domain, so no chain mixes clocks and no
+of about 1,740 flops each, and chain 7 for the 1,230 flops of the ``pclk`` domain, so no chain mixes clocks and no
 lockup latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` opens every clock gate through its
 test enable and has its own buffer tree. ``test_mode`` bypasses both reset synchronizers.
