@@ -383,3 +383,69 @@ sign-off is configuration ``flint_hse_100mhz``, and its release run is recorded 
      - serious
      - The grade's limit is 1.5% per rail at 7.5 mW per SRAM.
      - Sign-off's ``ir`` check of the grade (0.55% on ``vssd1`` in run 24).
+
+Review of late change 3
+-----------------------
+
+These are the findings of the review of the plan for late change 3, the dead x layers of revision eco3 (block
+specification, section Dead x layers), each checked against the grade's documents and RTL. The fixes are in the
+specification and in the interface document, both in their sections Dead x layers. The covering runs are those of the
+eco3 revision's bench and the ECO's own run record. None of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L3-1
+     - A lane takes its next candidate about 20 cycles before the current one's decision, and with three lanes every
+       lane takes both cases, so dead bits taken with a candidate belong to the next one at the decision. With
+       ``X_DEAD`` = 0x01 and both cases seeding, as the plan then had it, a case-1 candidate with a hit only in x
+       layer 4 is rejected when the lane has since taken a case-0 candidate, and in the reverse order a four-hit
+       fake is accepted. With the seeding of L3-2 both cases seed only with dead bits in both sets. At 0x09 a
+       case-1 candidate with a hit only in x layer 2 is then rejected, and a case-0 candidate with a hit only in x
+       layer 3 accepted.
+     - serious
+     - The dead bits used at a decision are those of the decided candidate's case, kept with it to the decision.
+     - ``test=dead_layers`` (eco3 revision's bench), case ``eco3_interleave``: dead layers in both sets, candidates
+       of both cases interleaved in each lane. Not yet run.
+   * - L3-2
+     - The cases split an event's tracks at the cut. With ``X_DEAD`` = 0x02 a track above the cut through the dead
+       tag-3 module gets no case-1 seed and is lost, so the bit helps only case 0's share.
+     - serious
+     - Dead bits among x layers 1, 3 and 5 only make case 0 seed every tag-0 entry and case 1 none. Dead bits among
+       0, 2 and 4 only make case 1 seed every tag-3 hit and case 0 none, as for an empty tag-0 layer. With bits in
+       both sets the split stays, and the interface document states that tracks without a hit in a dead triplet
+       layer of their case are lost and that the 128-candidate limit binds sooner when one case seeds the event.
+     - ``test=dead_layers``, cases ``eco3_cut_sides`` (one dead triplet layer in each case, tracks on both sides of
+       the cut) and ``eco3_full_event`` (a full event that reaches the 128-candidate limit). Not yet run.
+   * - L3-3
+     - With ``X_DEAD`` = 0x02, two near-cut case-0 tracks that both miss x layers 1 (dead) and 5 carry index 0 for
+       layer 1. The clone filter counts it as shared, so a fourth shared layer drops a track that shares only three
+       real hits.
+     - minor
+     - Bits 43:42 of the track word, 0 before, mark the case's other searched layer without a hit, and the clone
+       filter counts a layer as shared only where both tracks have a hit there.
+     - ``test=dead_layers``, case ``eco3_clone_mask`` (two near-cut case-0 tracks missing a dead and a live layer),
+       and ``test=cases`` on the eco3 revision at ``X_DEAD`` = 0, whose words must equal release 2.0's. Neither has
+       run yet.
+   * - L3-4
+     - With ``X_DEAD`` = 0x0A every case-0 candidate counts two of its three searched layers and is accepted on its
+       seed hits alone. A full event gives up to 128 three-hit tracks, about 5,800 projector cycles against 2,100.
+     - serious
+     - A candidate also needs a found hit in at least one searched layer, so every track has four x hits of its own.
+     - ``test=dead_layers``, case ``eco3_two_dead`` (two dead searched layers and candidates with no searched hit).
+       Not yet run.
+   * - L3-5
+     - The core control's spare groups stand near the south edge, 1 to 2 mm of wire from the lane channel and the
+       triplet former. A spare of size 1 drives 250 um and a ``buf_4`` 850 um, and each control or lane group holds
+       one ``buf_2`` and one ``buf_4``, so the groups that the plan named cannot carry the dead bits that far.
+     - serious
+     - About two ``buf_4`` relays per net and millimetre on spares of the general groups along each route, counted,
+       and the groups checked to hold them before the first metal attempt.
+     - The ECO's spare count by group and its relays, and its placed timing and slew on the relayed nets, in the run
+       record of ECO 3. Not yet run.

@@ -77,9 +77,11 @@ bits     field
 54       y line valid (peak at least ``y_min``)
 53:48    y bin (0 to 63)
 47:44    y peak count (0 to 15)
-43:42    0
-41:0     hit index in x layer ``j`` at bits ``7j+6:7j``, 0 for the missing layer
+43:42    0, in revision eco3 the case's other searched layer without a hit
+41:0     hit index in x layer ``j`` at bits ``7j+6:7j``, 0 for a layer without a hit
 =======  ===================================================================
+
+In revision eco3 bits 57:55 and 43:42 follow the rule of section Dead x layers.
 
 Trailer word:
 
@@ -121,10 +123,12 @@ address     name             type  fields                                       
                                    ``candidates_dropped``, ``tracks``, ``clones_dropped``,
                                    ``stereo_excess`` (0x080 to 0x0A0)
 0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED`` (eco)                                   0 (``rst_n``)
+0x0A8       ``X_DEAD``       RW    5:0 dead x layers, bit ``j`` for x layer ``j`` (eco3)      0
 ==========  ===============  ====  =========================================================  =================
 
 Fields marked (eco) exist from revision eco on. In the base and eco1 revisions 0x0A4 is an unlisted address and CTRL
-bit 2 is ignored.
+bit 2 is ignored. ``X_DEAD`` exists in revision eco3 only, the second stepping of the 100 MHz grade. In every other
+revision, release 2.0 included, 0x0A8 is an unlisted address.
 
 The counters and ``LOAD_STATUS`` are kept in the core, so only ``rst_n`` returns them to 0 and ``presetn`` leaves
 them. In ``STATUS``, ``COMMIT_BUSY`` returns to 0 with ``presetn`` and ``CORE_READY`` with ``rst_n``. The other
@@ -149,10 +153,10 @@ station.
 8      282, 310                                    243, 231
 =====  ==========================================  ==========================================
 
-Writes to ``SEED`` through ``SLOPE2`` go to staging registers and complete at once. Reads return the staged values.
-Writing 1 to ``COMMIT`` copies the staged set into the transfer register and sends it to the core, which applies it at
-the next event boundary at which it holds no work. ``COMMIT_BUSY`` is 1 from that write until the core has taken the set.
-``CORE_READY`` is 1 while the core is out of reset and configured.
+Writes to ``SEED`` through ``SLOPE2`` and to ``X_DEAD`` go to staging registers and complete at once. Reads return
+the staged values. Writing 1 to ``COMMIT`` copies the staged set into the transfer register and sends it to the core,
+which applies it at the next event boundary at which it holds no work. ``COMMIT_BUSY`` is 1 from that write until the
+core has taken the set. ``CORE_READY`` is 1 while the core is out of reset and configured.
 
 Load status
 -----------
@@ -246,6 +250,118 @@ word moved at ``clk`` edge  ``HITS_DROPPED``   ``LOAD_STATUS``  ``LOAD_STATUS`` 
 ==========================  =================  ===============  ===============  =================  =================
 
 A drop that a read does not see shows in the next read that the same rule allows.
+
+Dead x layers
+-------------
+
+In revision eco3 ``X_DEAD`` marks x layers whose fiber modules are dead. Bit ``j`` marks x layer ``j``, which holds
+tag 0, 3, 4, 7, 8 or 11 for ``j`` = 0 to 5. Bits 31:6 read 0 and ignore writes. The block specification, section Dead
+x layers, gives the seeding and the accept rule that the bits select. This section gives what they change in the track
+word and the clone filter, and the outcome of each case. While ``X_DEAD`` is 0, every word and register is that of
+release 2.0.
+
+A track has no hit in a searched layer of its case where no hit was found within the tolerance. An accepted track has
+at most two such layers, and two only when at least one of them is dead. The track word names them as follows:
+
+* Bits 57:55 name the lowest-numbered live searched layer without a hit. Where there is none, they name the
+  lowest-numbered dead searched layer without a hit, and where there is none either, they read 7.
+* Of the case's two other searched layers, bit 42 is set when the lower-numbered one has no hit, and bit 43 when the
+  higher-numbered one has none. At most one of the two bits is set, and both are 0 when bits 57:55 read 7.
+* The index field of every layer without a hit is 0.
+
+A layer of a track has a hit unless bits 57:55 name it or bits 43:42 mark it. The clone filter counts x layer ``j`` as
+shared when both tracks have a hit there and their indices in that layer are equal, and it drops a near-cut track
+that shares four or more layers, as before.
+
+For example, take ``X_DEAD`` = 0x02, which marks x layer 1 (tag 3) dead. Case 1 forms no candidate and case 0 seeds
+from every tag-0 entry. A case-0 candidate with its seed hits in x layers 0, 2 and 4, a found hit in x layer 3 and none
+in x layers 1 and 5 counts layers 1 and 3 and is accepted with four x hits (at ``X_DEAD`` = 0 it is rejected). Its
+word has 5 in bits 57:55, since layer 5 is live. Of layers 1 and 3, layer 1 has no hit, so bit 42 is 1 and bit 43 is
+0. The index fields of layers 1 (bits 13:7) and 5 (bits 41:35) are 0. If a second near-cut track of the event has the
+same hits in x layers 0, 2 and 3 and also misses layers 1 and 5, the two share three layers, not four, and both are
+sent.
+
+With ``X_DEAD`` = 0x0A (x layers 1 and 3), a case-0 candidate whose only searched hit is in x layer 5 is accepted. No
+live searched layer lacks a hit, so bits 57:55 read 1, and of layers 3 and 5 the lower one has no hit, so bit 42 is 1.
+A case-0 candidate without a found hit in any of x layers 1, 3 and 5 is rejected, although two of its layers count.
+
+With dead bits in one set only, one case seeds the event:
+
+==========  ==================  ================================================  ===================================
+``X_DEAD``  dead x layer (tag)  seeding                                           x layers a track may miss
+==========  ==================  ================================================  ===================================
+0x01        0 (tag 0)           case 1 from every tag-3 hit, case 0 none          one of 0, 2 and 4, or 0 with 2 or 4
+0x04        2 (tag 4)           case 1 from every tag-3 hit, case 0 none          one of 0, 2 and 4, or 2 with 0 or 4
+0x10        4 (tag 8)           case 1 from every tag-3 hit, case 0 none          one of 0, 2 and 4, or 4 with 0 or 2
+0x02        1 (tag 3)           case 0 from every tag-0 entry, case 1 none        one of 1, 3 and 5, or 1 with 3 or 5
+0x08        3 (tag 7)           case 0 from every tag-0 entry, case 1 none        one of 1, 3 and 5, or 3 with 1 or 5
+0x20        5 (tag 11)          case 0 from every tag-0 entry, case 1 none        one of 1, 3 and 5, or 5 with 1 or 3
+==========  ==================  ================================================  ===================================
+
+Every track of such an event carries the seeding case in bit 58 and has hits in that case's three triplet layers. A
+track that misses one of them is lost, also where release 2.0 would have found it in the other case. For 0x01, 0x04
+and 0x10 the cut is -32768, so neither case-1 drop rule applies and the clone filter sees near-cut tracks only within
+``margin`` of -32768. For 0x02, 0x08 and 0x20 the cut and the near-cut rule are as at 0.
+
+One case seeding the whole event makes its limit of 128 candidates bind sooner in a full event. For example, with 128
+tag-0 hits that give two candidates each, case 0 forms 128 candidates from entries 0 to 63 at ``X_DEAD`` = 0 and leaves
+the tracks above the cut to case 1. At 0x02 it forms the same 128 and counts the 128 candidates of entries 64 to 127 in
+``candidates_dropped``, and case 1 forms none, so the tracks above the cut are lost.
+
+==============================================  ====================================================================
+case                                            outcome
+==============================================  ====================================================================
+dead bits in both sets (for example 0x03)       The cases split the event at the cut as at 0, and each counts its
+                                                own dead searched layers. A track without a hit in a dead triplet
+                                                layer of its own case is not seeded by that case. It is lost, apart
+                                                from the case-0 tracks near the cut that case 1 still finds
+                                                (specification, section Miss patterns). At 0x03 a case-0 track
+                                                needs a hit in x layer 0 and may miss what the row of 0x02 gives,
+                                                and a case-1 track needs a hit in x layer 1 and may miss what the
+                                                row of 0x01 gives.
+two dead searched layers of one case            For example 0x0A, 0x22 or 0x28 for case 0, and 0x05, 0x11 or 0x14
+                                                for case 1. The bits lie in one set, so this case seeds the event
+                                                as in the table above and the other case forms no candidate. A
+                                                track needs a found hit in at least one of its searched layers and
+                                                may miss the other two. A candidate without a found hit in any
+                                                searched layer is rejected.
+three dead searched layers of one case          0x2A for case 0 and 0x15 for case 1. As for two, and every triplet
+                                                layer of the other case is dead.
+a dead layer that has hits                      The layer is searched as at 0. A hit found there is reported with
+                                                its index, counts as a found hit (also for the rule of one found
+                                                hit) and counts for the clone filter. In a triplet layer its hits
+                                                seed where their case still seeds (dead bits in both sets) and seed
+                                                nothing where the other case seeds the event.
+``X_DEAD`` written during an event              The write completes at once and changes the staged value, which a
+                                                read returns. The core keeps the value it applied until a
+                                                ``COMMIT`` carries the new one, which the core applies at the next
+                                                event boundary at which it holds no work, so every event runs with
+                                                one value.
+``X_DEAD`` written while ``COMMIT_BUSY`` is 1   The write completes at once and changes the staged value only. The
+                                                commit in flight carries the value staged at its ``COMMIT`` write,
+                                                and the new value needs a further ``COMMIT`` once ``COMMIT_BUSY``
+                                                is 0 (one before fails, see APB transfers). As for every staging
+                                                register, a ``COMMIT`` written while the core reloads after
+                                                ``rst_n`` copies the staged set only when that reload's transfer
+                                                ends, so a write before then goes with it.
+``presetn`` during an event                     The staged value returns to 0, so a read returns 0, and the transfer
+                                                register returns to the defaults with ``X_DEAD`` at 0. The core
+                                                keeps the value it applied, and the event and those after it run
+                                                with it until the next commit. A ``COMMIT`` held through the reset
+                                                commits 0, and after a later ``rst_n`` alone the core reloads the
+                                                defaults with ``X_DEAD`` at 0.
+``rst_n`` during an event                       The event's words that have not left are lost, as in any core
+                                                reset, and the core's value is 0 while the reset is active. The core
+                                                then reloads the last committed set, ``X_DEAD`` included, before
+                                                ``hit_ready`` rises, so every event taken after the reset runs with
+                                                the committed value. The staged value is unchanged.
+scan shift                                      Every flop that holds ``X_DEAD`` or a copy of it is in a scan chain.
+                                                In the metal stepping these are spare flops of release 2.0, so the
+                                                chains keep their lengths. Shift overwrites these flops like every
+                                                other. Function resumes after both resets, with ``presetn``
+                                                asserted before ``rst_n`` ends, and the core then runs on the
+                                                defaults with ``X_DEAD`` at 0.
+==============================================  ====================================================================
 
 APB transfers
 -------------

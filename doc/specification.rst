@@ -121,7 +121,7 @@ The nearest hit of the layer is the probed entry with index below the count that
 lower index winning a tie. It is found if ``|x - p| <= tol``, where ``tol`` is the candidate's search tolerance (the
 configured ``tol_search``, doubled for a strongly curved candidate from revision eco1 on, see Revisions). The
 candidate is accepted as a track when at least two of its three searched layers have a found hit, so every track has
-five or six x hits.
+five or six x hits. Revision eco3 counts a dead layer as found (section Dead x layers).
 
 A case-1 track is then dropped, as a duplicate of a case-0 track, when either holds:
 
@@ -144,7 +144,8 @@ through a two-flop synchronizer, so a read of it never needs the core or fails, 
 was changed so that ECO 2 can be made in metal on spare cells. The clear still travels in the command request and
 fails while the core is in reset. Its register, the edge rules of its read and the outcomes of its clear
 are in the interface document. Everything else in this specification holds for all three revisions, and the base
-revision is unchanged by the later two.
+revision is unchanged by the later two. The 100 MHz grade has a second stepping, revision ``eco3``, which adds the
+dead x layers of section Dead x layers. Its base revision is release 2.0.
 
 From revision eco1 on, a candidate whose curvature ``c = xf + xl - 2*xm`` (exact, as formed in Seeding) has a
 magnitude strictly greater than 32 is searched with twice the configured tolerance:
@@ -210,7 +211,7 @@ Miss patterns
 -------------
 
 Like any triplet seeding, this one misses tracks in known ways. The bench holds the block to the model, and the model
-to these rules:
+to these rules, which hold for every revision while no x layer is marked dead:
 
 * A case-0 track (tag-0 hit below the cut) with no hit in x layer 0, 2 or 4 is not seeded by case 0. It is found by
   case 1 only when its tag-3 hit lies at or above ``cut - margin`` and no case-1 drop rule applies.
@@ -339,3 +340,54 @@ the projector has about 2,048 cycles for the event's tracks. The limit is ``even
 
 The projector finishes a track in 50 cycles or fewer on average while its six windows hold about six entries each,
 so an event of up to about 40 accepted tracks never holds the search back.
+
+Dead x layers
+-------------
+
+Commissioning of the tracker has found x layers with dead fiber modules. A track through a dead module has no hit in
+that layer and has spent its one allowed miss before the search starts. Revision ``eco3``, the second stepping of the
+100 MHz grade, lets software mark such layers dead and then counts a dead layer as found. Release 2.0 stays the base
+revision of the grade and is not changed. While no layer is marked dead, every port and register of ``eco3`` behaves
+exactly as in release 2.0.
+
+The register ``X_DEAD`` holds one bit for each x layer, bit ``j`` for x layer ``j`` (section Geometry and data). It
+belongs to the configuration set like every other constant (section Configuration). It is staged at any time,
+committed with the rest of the set and applied at an event boundary at which the core holds no work, and ``presetn``
+resets it to 0. Its default is 0, so a core that has never seen a commit has no dead layer. Its address and the
+outcome of each write and reset are in the interface document.
+
+Each x layer is a triplet layer of one case and a searched layer of the other, so the seeding follows the dead layers:
+
+* With dead bits among x layers 1, 3 and 5 only (case 1's triplet layers), case 0 takes every tag-0 entry as a first
+  hit, not only those below ``m``, and case 1 forms no candidate. The cut and ``m`` are found as usual, so the near-cut
+  rule and the clone filter work as before.
+* With dead bits among x layers 0, 2 and 4 only, case 1 takes every tag-3 hit and case 0 forms no candidate, as for
+  an empty tag-0 layer. The cut is -32768 and ``m`` is 0, so neither case-1 drop rule applies. Case 1 still searches
+  x layer 0.
+* With dead bits in both sets, the cases split the event at the cut as they do with none.
+
+A searched layer of a candidate counts when it has a found hit or is dead. The candidate is accepted when at least two
+of its three searched layers count and at least one of them has a found hit, so every track keeps at least four x
+hits of its own. A dead layer is still searched, and a hit found there is reported and counts as found. The case-1
+drop rules and the near-cut rule read found hits only and do not change.
+
+An accepted track can therefore have two searched layers without a hit, at least one of them dead. The track word
+names both, and its index fields of both are 0. The clone filter counts an x layer as shared only where both tracks
+have a hit there with the same index.
+
+With dead bits in one set only, one case seeds every track of the event. A track then needs hits in all three of that
+case's triplet layers, since the other case no longer finds it, and in a full event that case's limit of 128
+candidates binds sooner. With dead bits in both sets, a track without a hit in a dead triplet layer of its own case
+is not seeded by that case. It is lost, apart from the case-0 tracks near the cut that case 1 still finds (section
+Miss patterns). The interface document gives the track word, the clone filter's rule and the outcome of each pattern
+of dead bits.
+
+The stepping is made in metal on release 2.0's routed database, on the spare cells that release 2.0 carries
+(implementation plan, section Spare cells). No cell is added, removed, resized or moved, and the placement, the clock
+tree and the base layers stay those of release 2.0. Every new flop is a spare flop of its own clock domain, which is
+already a leaf of that domain's clock tree and in a scan chain. The revision must meet the grade's targets (section
+Speed grades) and is signed off against the grade's limits as configuration ``flint_hse_100mhz-eco3``, beside
+``flint_hse_100mhz``. If three well-founded metal-only attempts miss timing at 10 ns, the change is made instead as an
+all-layer ECO within the rules for late changes. Under those rules at most 400 cells move, the clock tree and the
+placement of the other cells stay frozen, and new flops join existing clock leaves and scan chains. The run records
+then keep the metal-only attempts.
