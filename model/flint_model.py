@@ -18,8 +18,12 @@ COORD_MIN = -32768
 COUNTER_MASK = (1 << 24) - 1
 
 # revisions after netlist freeze, in build order
-REVISIONS = ("base", "eco1", "eco")
+REVISIONS = ("base", "eco1", "eco", "eco3")
 WIDE_CURVATURE = 32
+
+# revisions with the sticky hits-dropped bit, and with dead x layers
+DROPPED_REVISIONS = ("eco", "eco3")
+DEAD_REVISIONS = ("eco3",)
 
 COUNTER_NAMES = (
     "events",
@@ -53,6 +57,11 @@ ADDR_GEOM = 0x020
 ADDR_SLOPE = 0x070
 ADDR_COUNTERS = 0x080
 ADDR_LOAD_STATUS = 0x0A4
+ADDR_X_DEAD = 0x0A8
+
+# x layers 1, 3, 5 seed case 1, and 0, 2, 4 seed case 0
+DEAD_ODD_MASK = 0b101010
+DEAD_EVEN_MASK = 0b010101
 
 
 def signed(value, bits):
@@ -74,6 +83,7 @@ class Config:
     y_min: int = 3
     geometry: tuple = DEFAULT_GEOMETRY
     slopes: tuple = DEFAULT_SLOPES
+    x_dead: int = 0
 
     def registers(self):
         """Register address and value pairs that program this set."""
@@ -110,6 +120,8 @@ class Config:
             slopes[2 * r] = signed(value, 12)
             slopes[2 * r + 1] = signed(value >> 16, 12)
             return replace(self, slopes=tuple(slopes))
+        if address == ADDR_X_DEAD:
+            return replace(self, x_dead=value & 0x3F)
         return self
 
 
@@ -137,9 +149,18 @@ class Track:
     y_bin: int
     y_peak: int
     word: int = 0
+    other_missing: int = 0
+
+    def hitless_layers(self):
+        """The missing layer and the layers that bits 43:42 mark, lower of the other two searched layers first."""
+        if self.missing == 7:
+            return set()
+        others = [j for j in CASE_SEARCH_LAYERS[self.case] if j != self.missing]
+        return {self.missing} | {others[b] for b in range(2) if self.other_missing >> b & 1}
 
     def found_hits(self):
-        return {(j, self.indices[j]) for j in range(6) if j != self.missing}
+        hitless = self.hitless_layers()
+        return {(j, self.indices[j]) for j in range(6) if j not in hitless}
 
     def shares_with(self, other):
         return len(self.found_hits() & other.found_hits())
@@ -288,7 +309,7 @@ def y_line(candidate, case, event, config):
 
 def track_word(track, sequence):
     word = (sequence & 0xF) << 59 | track.case << 58 | track.missing << 55
-    word |= int(track.y_valid) << 54 | track.y_bin << 48 | track.y_peak << 44
+    word |= int(track.y_valid) << 54 | track.y_bin << 48 | track.y_peak << 44 | track.other_missing << 42
     for j in range(6):
         word |= (track.indices[j] & 0x7F) << (7 * j)
     return word
@@ -359,12 +380,22 @@ def process_event(event, config, revision="base"):
     if revision not in REVISIONS:
         raise ValueError(f"unknown revision {revision!r}")
     layers = [event.coords(tag) for tag in X_TAGS]
+    dead = config.x_dead if revision in DEAD_REVISIONS else 0
+    dead_odd = bool(dead & DEAD_ODD_MASK)
+    dead_even = bool(dead & DEAD_EVEN_MASK)
+
     n0 = len(layers[0])
     m = n0 >> 1
     cut = layers[0][m] if n0 > 0 else COORD_MIN
-    floor = max(COORD_MIN, cut - config.margin)
 
+    # A dead triplet layer of one case alone hands every seed to the other case. Case 1 then runs as for an empty
+    # tag-0 layer, while case 0 keeps the cut for its near-cut flags.
+    if dead_even and not dead_odd:
+        m, cut = 0, COORD_MIN
+    floor = max(COORD_MIN, cut - config.margin)
     firsts = (list(range(m)), [i for i, x in enumerate(layers[1]) if x >= floor])
+    if dead_odd and not dead_even:
+        firsts = (list(range(n0)), [])
     formed = []
     dropped = 0
     case_counts = []
@@ -395,9 +426,17 @@ def process_event(event, config, revision="base"):
             if hit is not None and hit[1] <= tol:
                 found[j] = hit[0]
                 indices[j] = hit[0]
-        if len(found) < 2:
+
+        # a dead searched layer counts as found, but one searched hit of its own is needed
+        searched = CASE_SEARCH_LAYERS[case]
+        counted = [j for j in searched if j in found or dead >> j & 1]
+        if len(counted) < 2 or not found:
             continue
-        missing = next((j for j in CASE_SEARCH_LAYERS[case] if j not in found), 7)
+        hitless = [j for j in searched if j not in found]
+        live_hitless = [j for j in hitless if j not in counted]
+        missing = (live_hitless + hitless + [7])[0]
+        others = [j for j in searched if j != missing]
+        other_missing = 0 if missing == 7 else sum(1 << b for b in range(2) if others[b] in hitless)
 
         if case == 1:
             p0 = predictions[0]
@@ -414,7 +453,8 @@ def process_event(event, config, revision="base"):
 
         y_bin, peak, track_excess = y_line(candidate, case, event, config)
         excess += track_excess
-        track = Track(case, candidate["number"], indices, missing, near_cut, peak >= config.y_min, y_bin, peak)
+        track = Track(case, candidate["number"], indices, missing, near_cut, peak >= config.y_min, y_bin, peak,
+                      other_missing=other_missing)
         track.word = track_word(track, event.number)
         tracks.append(track)
 
@@ -467,7 +507,7 @@ def run(words, writes=(), revision="base"):
     counters = {name: value & COUNTER_MASK for name, value in counters.items()}
 
     # The model never clears the sticky bit, so it is set by any overflow, also one that wrapped the counter.
-    if revision == "eco":
+    if revision in DROPPED_REVISIONS:
         counters["hits_dropped"] = int(overflowed)
     return results, counters
 
@@ -487,7 +527,7 @@ def core_read(address, counters, revision="base", core_in_reset=False):
 
     # LOAD_STATUS needs no core: rst_n clears the bit, and the read never fails
     if address == ADDR_LOAD_STATUS:
-        if revision != "eco" or core_in_reset:
+        if revision not in DROPPED_REVISIONS or core_in_reset:
             return 0, 0
         return 0, counters["hits_dropped"]
     raise ValueError(f"register {address:03x} is not kept in the core")

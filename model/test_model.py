@@ -233,8 +233,9 @@ def test_case1_duplicate_rule_takes_the_doubled_tolerance():
 def test_hits_dropped_in_eco_counters():
     overflow = [model.hit_word(0, 4, k, 0) for k in range(129)] + [model.hit_word(1, 15, 0)]
     invalid = [model.hit_word(0, 12, 0), model.hit_word(1, 15, 0)]
-    assert model.run(overflow, revision="eco")[1]["hits_dropped"] == 1
-    assert model.run(invalid, revision="eco")[1]["hits_dropped"] == 0
+    for revision in ("eco", "eco3"):
+        assert model.run(overflow, revision=revision)[1]["hits_dropped"] == 1
+        assert model.run(invalid, revision=revision)[1]["hits_dropped"] == 0
     assert "hits_dropped" not in model.run(overflow, revision="eco1")[1]
     assert "hits_dropped" not in model.run(overflow)[1]
     with pytest.raises(ValueError):
@@ -315,3 +316,119 @@ def test_committed_cases_pass_their_own_checks():
             assert model.check_sent(result.tracks, [t.word for t in result.sent]) == []
             if name != "near_cut_full":
                 assert sum(t.near_cut for t in result.tracks) <= 16
+
+
+# dead x layers
+
+def dead_run(hits, x_dead, revision="eco3"):
+    result = model.run(event_words(hits), [(0, model.ADDR_X_DEAD, x_dead)], revision)[0][0]
+    return result, [t.word for t in result.tracks]
+
+
+def test_x_dead_register():
+    config = model.Config().written(model.ADDR_X_DEAD, 0xFFFF_FFFF)
+    assert config.x_dead == 0x3F
+    assert config.written(model.ADDR_X_DEAD, 0xFFFF_FFC0).x_dead == 0
+    assert config.written(model.ADDR_X_DEAD, 0x29) == model.Config(x_dead=0x29)
+
+    # X_DEAD is staged with the rest of the set, and unlisted before eco3
+    schedule = model.config_schedule([(0, model.ADDR_SEARCH, 20), (0, model.ADDR_X_DEAD, 0x02),
+                                      (2, model.ADDR_X_DEAD, 0x41)])
+    assert schedule == [(0, model.Config(tol_search=20, margin=0, x_dead=0x02)),
+                        (2, model.Config(tol_search=20, margin=0, x_dead=0x01))]
+    hits = [h for h in STRAIGHT if h[0] != 3]
+    for revision in ("base", "eco1", "eco"):
+        assert dead_run(hits, 0x02, revision) == dead_run(hits, 0, revision)
+
+
+def test_dead_odd_layer_seeds_case0_everywhere():
+    # the track's tag-0 hit is the median entry, so case 0 seeds it only when every entry seeds
+    hits = [(0, -9000)] + [h for h in STRAIGHT if h[0] not in (0, 3)] + [(0, -100)]
+    result, words = dead_run(hits, 0)
+    assert result.cut == -100 and result.case_candidates == (0, 0) and words == []
+    result, words = dead_run(hits, 0x02)
+    assert result.cut == -100 and result.case_candidates == (1, 0)
+
+    # missing layer 1, index 1 for the tag-0 hit, near the cut that is its own hit
+    assert words == [1 << 55 | 1]
+    assert result.tracks[0].near_cut
+
+
+def test_dead_even_layer_seeds_case1_everywhere():
+    # STRAIGHT is a case-1 track too: X_DEAD 0x01 leaves case 0 without seeds and the cut at -32768
+    result, words = dead_run(STRAIGHT, 0x01)
+    assert result.cut == model.COORD_MIN and result.case_candidates == (0, 1)
+    assert words == [1 << 58 | 7 << 55]
+    assert not result.tracks[0].near_cut and result.case1_duplicates == 0
+    assert dead_run(STRAIGHT, 0)[1] == [0x0380000000000000]
+
+    # dead layers in both sets keep the split
+    result, words = dead_run(STRAIGHT, 0x03)
+    assert result.cut == 5000 and result.case_candidates == (1, 0) and words == [0x0380000000000000]
+
+
+@pytest.mark.parametrize("x_dead, word", [
+    (0x00, None),
+    (0x02, 5 << 55 | 1 << 42),
+    (0x08, None),
+    (0x0A, 5 << 55 | 1 << 42),
+    (0x20, 1 << 55 | 1 << 43),
+    (0x22, 1 << 55 | 1 << 43),
+    (0x2A, 1 << 55 | 1 << 43),
+])
+def test_accept_rule_with_one_searched_hit(x_dead, word):
+    # a case-0 seed with its tag-7 hit alone (x layer 3); a dead layer counts, the dead layer's own hit once
+    hits = [h for h in STRAIGHT if h[0] not in (3, 11)]
+    assert dead_run(hits, x_dead)[1] == ([] if word is None else [word])
+
+
+def test_no_searched_hit_is_never_accepted():
+    hits = [h for h in STRAIGHT if h[0] not in (3, 7, 11)]
+    for x_dead in (0x0A, 0x22, 0x2A, 0x3F):
+        assert dead_run(hits, x_dead)[1] == []
+
+
+def test_dead_layer_hit_reported():
+    # X_DEAD 0x08 with every hit present gives today's word, and without tag 3 layer 1 is named as today
+    assert dead_run(STRAIGHT, 0x08)[1] == [0x0380000000000000]
+    hits = [h for h in STRAIGHT if h[0] != 3]
+    assert dead_run(hits, 0x08)[1] == dead_run(hits, 0)[1] == [1 << 55]
+
+
+def test_hitless_layers_of_bits_43_42():
+    def track(case, missing, flags):
+        return model.Track(case, 0, [0] * 6, missing, False, False, 0, 0, other_missing=flags)
+
+    assert track(0, 5, 1).hitless_layers() == {1, 5}
+    assert track(0, 1, 2).hitless_layers() == {1, 5}
+    assert track(0, 3, 2).hitless_layers() == {3, 5}
+    assert track(1, 2, 2).hitless_layers() == {2, 4}
+    assert track(1, 4, 1).hitless_layers() == {0, 4}
+    assert track(1, 7, 0).hitless_layers() == set()
+    assert model.track_word(track(1, 4, 2), 0) == 1 << 58 | 4 << 55 | 1 << 43
+
+
+def test_clone_filter_skips_layers_without_a_hit():
+    # two near-cut tracks missing x layers 1 and 5 that share three real hits and index 0 at layer 1
+    common = dict(case=0, candidate=0, missing=5, near_cut=True, y_valid=False, y_bin=0, y_peak=0)
+    first = model.Track(indices=[1, 0, 2, 3, 4, 0], other_missing=1, **common)
+    second = model.Track(indices=[2, 0, 2, 3, 4, 0], other_missing=1, **common)
+    first.word, second.word = 1, 2
+    assert first.shares_with(second) == 3
+    assert model.clone_filter([first, second]) == ([first, second], 0)
+
+    # with the second track's layer-1 hit at index 0 the count stays at three
+    second.other_missing = 0
+    assert first.shares_with(second) == 3
+    first.other_missing = 0
+    assert first.shares_with(second) == 4
+    assert model.clone_filter([first, second]) == ([first], 1)
+
+
+def test_eco3_gives_the_eco_words_on_x_dead_zero():
+    for path, name, revision, suffix in committed_runs():
+        if revision != "eco1":
+            continue
+        words = model.read_hex(path)
+        writes = model.read_config(COMMITTED_CASES / f"{name}.config.hex")
+        assert model.run(words, writes, "eco3") == model.run(words, writes, "eco"), name
