@@ -92,8 +92,8 @@ def write_hex(path, words, digits):
 
 
 # Expected words and counters of each revision. The eco1 files hold ECO 1's tolerance rule and serve the eco
-# revision as well, because ECO 2 changes no output word and no counter.
-EXPECT_SUFFIX = {"base": "", "eco1": ".eco1"}
+# revision as well, because ECO 2 changes no output word and no counter. They serve eco3 for every case on X_DEAD 0.
+EXPECT_SUFFIX = {"base": "", "eco1": ".eco1", "eco3": ".eco3"}
 
 
 def case_writes(groups):
@@ -783,6 +783,373 @@ def case_eco2_drops(summary):
         raise SystemExit("eco2_drops: the last word of event 5 is not a tag-10 hit")
 
 
+# Late change 3: dead x layers
+
+def dead_write(x_dead, config=None):
+    """Register writes of a set with X_DEAD, after the SEARCH word of config where it is given."""
+    return (config.registers()[1:2] if config else []) + [(model.ADDR_X_DEAD, x_dead)]
+
+
+def seeding_case(x_dead):
+    """The case that seeds every entry under dead triplet layers of the other case alone, or None."""
+    odd = bool(x_dead & model.DEAD_ODD_MASK)
+    even = bool(x_dead & model.DEAD_EVEN_MASK)
+    return None if odd == even else int(even)
+
+
+def event_outcome(result):
+    return sorted(t.word for t in result.tracks), result.trailer
+
+
+def check_differs(name, results, other, what):
+    for result, old in zip(results, other):
+        if event_outcome(result) == event_outcome(old):
+            raise SystemExit(f"{name}: event {result.number} gives the same words {what}")
+
+
+def seed_x(events, result, track):
+    """x of a track's first seed hit, tag 0 for case 0 and tag 3 for case 1."""
+    layer = model.CASE_SEED_LAYERS[track.case][0]
+    return events[result.number].coords(model.X_TAGS[layer])[track.indices[layer]]
+
+
+def center_cut(builder, cut):
+    """Tag-0 hits far below or above every track, so that the tag-0 hit at cut is entry m."""
+    below = sum(1 for x in builder.hits[0] if x < cut)
+    excess = len(builder.hits[0]) - 2 * below
+    for k in range(-excess):
+        builder.add(0, 31000 + 40 * k)
+    for k in range(excess - 1):
+        builder.add(0, -32000 + 40 * k)
+
+
+def split_event(rng, dead_layer):
+    """Tracks without a hit in a dead x layer on both sides of the cut, some with a second searched layer or both
+    others missing too. The cut is the tag-0 hit of a track at x0 = 0, or near 0 where tag 0 is dead."""
+    builder = EventBuilder()
+    case = seeding_case(1 << dead_layer)
+    dead_tag = model.X_TAGS[dead_layer]
+    others = [model.X_TAGS[j] for j in model.CASE_SEARCH_LAYERS[case] if j != dead_layer]
+    patterns = ((), (others[0],), (), (others[1],), tuple(others))
+    positions = [-27000 + 4300 * k + rng.randint(-500, 500) for k in range(6)]
+    positions += [3500 + 4300 * k + rng.randint(-500, 500) for k in range(6)]
+    positions += [-40, 0, 35, -300, 250]
+    for k, x0 in enumerate(positions):
+        b = rng.randint(-150, 150)
+        c = rng.randint(-24, 24)
+        a = x0 + (b - c) / 2
+        builder.track(a, b, c, rng.randint(-12, 12), skip=(dead_tag,) + patterns[k % 5])
+    builder.noise(rng, model.STEREO_TAGS, 6, -30000, 30000)
+    if dead_tag == 0:
+        for k in range(7):
+            builder.add(0, -28500 + 9500 * k + rng.randint(-200, 200))
+    else:
+        center_cut(builder, 0)
+    return builder.words()
+
+
+def case_eco3_split(summary, name, layers, seed):
+    rng = random.Random(seed)
+    events = [split_event(rng, j) for j in layers]
+    groups = [(number, dead_write(1 << j)) for number, j in enumerate(layers)]
+    seeding = "case 0 seeds every tag-0 entry" if layers[0] % 2 else "case 1 seeds every tag-3 hit"
+    description = (f"one dead x layer ({', '.join(str(j) for j in layers)}) an event, {seeding}, tracks on both sides "
+                   "of the cut missing that layer and some a second searched layer")
+    results, _ = write_case(name, description, events, groups=groups, summary=summary, revisions=("eco3",))
+    grade, _ = run_case_words(events, groups, revision="eco")
+    parsed, _ = model.split_events([w for event in events for w in event])
+    for result, old, dead_layer in zip(results, grade, layers):
+        case = seeding_case(1 << dead_layer)
+        if result.case_candidates[1 - case] != 0:
+            raise SystemExit(f"{name}: event {result.number} seeds case {1 - case}")
+        sides = {seed_x(parsed, result, t) >= old.cut for t in result.tracks}
+        if sides != {False, True}:
+            raise SystemExit(f"{name}: event {result.number} finds tracks on one side of the cut only")
+        if not any(t.missing == dead_layer and t.other_missing == 0 for t in result.tracks):
+            raise SystemExit(f"{name}: event {result.number} has no track that misses the dead layer alone")
+        if not any(t.other_missing for t in result.tracks):
+            raise SystemExit(f"{name}: event {result.number} has no track with a second searched layer missing")
+    check_differs(name, results, grade, "as the grade")
+
+
+def case_eco3_split_odd(summary):
+    case_eco3_split(summary, "eco3_split_odd", (1, 3, 5), 1301)
+
+
+def case_eco3_split_even(summary):
+    case_eco3_split(summary, "eco3_split_even", (0, 2, 4), 1302)
+
+
+# searched hits of designed candidates at X_DEAD 0x09, in the order of the case's searched layers: x1, x3, x5 for
+# case 0 (x3 dead) and x0, x2, x4 for case 1 (x0 dead); None leaves the layer without a hit
+INTERLEAVE_PATTERNS = (
+    ((0, None, None), (None, 0, None), (None, None, 0), (0, None, 0), (None, None, None), (0, 0, 0), (None, 0, 0)),
+    ((None, 0, None), (0, None, None), (None, None, 0), (None, 0, 0), (None, None, None), (0, 0, 0), (0, 0, None)),
+)
+
+
+def designed_candidates(builder, rng, case, positions, patterns, config):
+    """Seeds of one case at each position with searched hits after a pattern each, and stereo hits on the track."""
+    for a, offsets in zip(positions, patterns):
+        c = rng.randint(-24, 24)
+        b = rng.randint(-70, 70) * 2 + c % 2
+        seeded_track(builder, case, a, b, c, offsets, config)
+        builder.track(a, b, c, rng.randint(-12, 12), skip=model.X_TAGS)
+
+
+def case_eco3_interleave(summary):
+    rng = random.Random(1303)
+    config = model.Config()
+    events = []
+    for number in range(2):
+        builder = EventBuilder()
+        for case in range(2):
+            kinds = INTERLEAVE_PATTERNS[case]
+            patterns = [kinds[k % len(kinds)] for k in range(42)]
+            rng.shuffle(patterns)
+            start = -31000 if case == 0 else 1500
+            positions = [start + 700 * k + rng.randint(-60, 60) for k in range(42)]
+            designed_candidates(builder, rng, case, positions, patterns, config)
+        builder.add(0, 0)
+        center_cut(builder, 0)
+        builder.noise(rng, model.STEREO_TAGS, 8, -30000, 30000)
+        events.append(builder.words())
+
+    description = ("X_DEAD 0x09: 42 designed candidates of each case an event, with a searched hit in a live or a dead "
+                   "layer, both or none, and four-hit fakes whose only searched hit lies in a dead layer")
+    groups = [(0, dead_write(0x09))]
+    results, _ = write_case("eco3_interleave", description, events, groups=groups, summary=summary,
+                            revisions=("eco3",))
+
+    # 0x06 gives each case the dead bits of the other case in the same positions, and the same split
+    swapped, _ = run_case_words(events, [(0, dead_write(0x06))], revision="eco3")
+    for result, other in zip(results, swapped):
+        if result.case_candidates != (42, 42) or other.case_candidates != (42, 42):
+            raise SystemExit(f"eco3_interleave: event {result.number} has candidates {result.case_candidates}")
+        for case in range(2):
+            accepted = [t.candidate for t in result.tracks if t.case == case]
+            if len(accepted) != 42 * 5 // 7:
+                raise SystemExit(f"eco3_interleave: event {result.number} accepts {len(accepted)} case-{case} "
+                                 "candidates, not the five patterns of seven")
+            wrong = {t.word for t in other.tracks if t.case == case}
+            if {t.word for t in result.tracks if t.case == case} == wrong:
+                raise SystemExit(f"eco3_interleave: event {result.number} decides case {case} alike on either "
+                                 "case's dead bits")
+
+
+def case_eco3_cut_sides(summary):
+    rng = random.Random(1304)
+    events = []
+
+    # Tracks without a tag-3 hit: tag-0 hits from 300 below the cut to 300 above it, at the margin and one past it,
+    # some without a tag-11 or tag-7 hit as well. The track at x0 = 0 gives the cut, and the others leave it away
+    # from the cut, so that few seeds pair hits of two tracks.
+    below = (-300, -65, -64, -20)
+    above = (18, 64, 65, 300)
+    for number in range(6):
+        builder = EventBuilder()
+        firsts = [below[number % 4], below[(number + 1) % 4], 0, above[number % 4], above[(number + 2) % 4]]
+        firsts += [rng.randint(-25000, -2000), rng.randint(2000, 25000), rng.randint(2000, 25000)]
+        for k, x0 in enumerate(firsts):
+            b = (1 if x0 > 0 or x0 == 0 and number % 2 else -1) * rng.randint(100, 220)
+            c = rng.randint(-20, 20)
+            skip = ((3,), (3, 11), (3,), (3, 7))[(k + number) % 4]
+            builder.track(x0 + (b - c) / 2, b, c, rng.randint(-12, 12), skip=skip)
+        builder.noise(rng, (0,), 6, -31000, -28000)
+        builder.noise(rng, model.STEREO_TAGS, 10, -30000, 30000)
+        center_cut(builder, 0)
+        events.append(builder.words())
+
+    description = ("X_DEAD 0x02: tracks without a tag-3 hit from 300 below the cut to 300 above it, at the margin and "
+                   "one past it, some also without a tag-11 or tag-7 hit")
+    results, _ = write_case("eco3_cut_sides", description, events, groups=[(0, dead_write(0x02))], summary=summary,
+                            revisions=("eco3",))
+    description = "eco3_cut_sides' hits on X_DEAD 0, where case 1 seeds no track above the cut"
+    live, _ = write_case("eco3_cut_sides_live", description, events, groups=[(0, dead_write(0))], summary=summary,
+                         revisions=("eco3",))
+    check_differs("eco3_cut_sides", results, live, "on X_DEAD 0x02 and 0")
+    parsed, _ = model.split_events([w for event in events for w in event])
+    for result in results:
+        above = [t for t in result.tracks if seed_x(parsed, result, t) > result.cut]
+        near = {seed_x(parsed, result, t) > result.cut for t in result.tracks if t.near_cut}
+        if result.cut != 0 or result.case_candidates[1] != 0 or len(above) < 4 or near != {False, True}:
+            raise SystemExit(f"eco3_cut_sides: event {result.number} has cut {result.cut}, {len(above)} tracks above "
+                             "it, or near-cut tracks on one side")
+
+
+def case_eco3_full_event(summary):
+    rng = random.Random(1305)
+    events = []
+
+    # Ghost triplets and tracks fill the seeding case's triplet layers with 128 entries. Single ghosts give one
+    # candidate each, and pairs of ghosts 20 apart in the upper half four, which pushes the candidates past 128
+    # before the highest tracks.
+    for dead_layer, tags in ((1, X1_TAGS), (4, X2_TAGS)):
+        builder = EventBuilder()
+        dead_tag = model.X_TAGS[dead_layer]
+        tracks = [-30000 + 5000 * k + rng.randint(-300, 300) for k in range(13)]
+        for a in tracks:
+            builder.track(a, rng.randint(-60, 60), rng.randint(-12, 12), rng.randint(-12, 12), skip=(dead_tag,))
+        slots = [x for x in range(-31500, 31500, 468) if all(abs(x - a) > 300 for a in tracks)]
+        entries = len(tracks)
+        for k, x in enumerate(slots):
+            size = 2 if k > len(slots) // 2 and k % 3 == 0 else 1
+            size = min(size, model.MAX_HITS - entries)
+            b = rng.randint(-40, 40) * 2
+            for offset in range(size):
+                builder.ghost(tags, x + 20 * offset, b, 0)
+            entries += size
+        builder.noise(rng, model.STEREO_TAGS, 16, -30000, 30000)
+        events.append(builder.words())
+
+    description = ("full events whose candidates pass 128 with one case seeding every entry: X_DEAD 0x02, then 0x10")
+    groups = [(0, dead_write(0x02)), (1, dead_write(0x10))]
+    results, _ = write_case("eco3_full_event", description, events, groups=groups, summary=summary,
+                            revisions=("eco3",))
+    grade, _ = run_case_words(events, groups, revision="eco")
+    for result, old, case in zip(results, grade, (0, 1)):
+        counts = [0, 0]
+        counts[case] = model.CAND_LIMIT
+        if list(result.case_candidates) != counts or result.candidates_dropped == 0:
+            raise SystemExit(f"eco3_full_event: event {result.number} forms {result.case_candidates}, drops "
+                             f"{result.candidates_dropped}")
+        if len(result.tracks) <= len(old.tracks) or len(result.tracks) >= 13:
+            raise SystemExit(f"eco3_full_event: event {result.number} finds {len(result.tracks)} of 13 tracks, the "
+                             f"grade {len(old.tracks)}")
+
+
+def clone_candidates(builder, firsts, middle, last, searched):
+    """Case-0 candidates that share their middle and last seed hits, one for each first seed hit, and hits in the
+    searched layers (tag, x)."""
+    for x in firsts:
+        builder.add(0, x)
+    builder.add(4, middle)
+    builder.add(8, last)
+    for tag, x in searched:
+        builder.add(tag, x)
+
+
+def case_eco3_clone_mask(summary):
+    config = model.Config(margin=200)
+    events = []
+
+    # Near-cut case-0 pairs below a cut at 0 on X_DEAD 0x02, both tracks of a pair on one middle and last seed hit.
+    # Both tracks of the first pair miss x layers 1 and 5 and share three real hits, which index 0 of layer 1 would
+    # make four. In the second, one track has the lowest tag-3 hit (index 0) and the other none. The third pair
+    # misses layer 1 alone and shares four real hits, so one of it is dropped.
+    plans = (((-150, -126), False, False), ((-150, -100), True, False), ((-150, -126), False, True))
+    for number, (firsts, with_tag3, with_tag11) in enumerate(plans):
+        builder = EventBuilder()
+        middle, last = -250, -350
+        candidates = [{"a": middle, "b": last - x, "c": x + last - 2 * middle} for x in firsts]
+        searched = [(7, model.predict(candidates[0], *config.geometry[0][1]))]
+        if with_tag3:
+            searched.append((3, model.predict(candidates[1], *config.geometry[0][0])))
+        if with_tag11:
+            searched.append((11, model.predict(candidates[0], *config.geometry[0][2])))
+        clone_candidates(builder, firsts, middle, last, searched)
+        quiet_tracks(builder, random.Random(1306 + number), (-20000, 20000), skip=(3,))
+        builder.add(0, 0)
+        center_cut(builder, 0)
+        events.append(builder.words())
+
+    description = ("X_DEAD 0x02, margin 200: near-cut case-0 pairs that share three real hits and miss x layers 1 and "
+                   "5, or one with a layer-1 hit at index 0, both sent, and a pair sharing four, one sent")
+    groups = [(0, dead_write(0x02, config))]
+    results, _ = write_case("eco3_clone_mask", description, events, groups=groups, summary=summary,
+                            revisions=("eco3",))
+    for result, (firsts, with_tag3, with_tag11) in zip(results, plans):
+        pair = [t for t in result.tracks if t.near_cut]
+        unmasked = [{(j, t.indices[j]) for j in range(6) if j != t.missing} for t in pair]
+        shared = pair[0].shares_with(pair[1])
+        if len(pair) != 2 or len(unmasked[0] & unmasked[1]) != 4 or shared != (4 if with_tag11 else 3):
+            raise SystemExit(f"eco3_clone_mask: event {result.number} has {len(pair)} near-cut tracks sharing "
+                             f"{shared} hits, {len(unmasked[0] & unmasked[1])} without the mask")
+        if result.clones_dropped != int(with_tag11):
+            raise SystemExit(f"eco3_clone_mask: event {result.number} drops {result.clones_dropped} clones")
+
+
+# searched hits of designed candidates with two or more dead searched layers, as INTERLEAVE_PATTERNS
+TWO_DEAD_PATTERNS = (
+    (None, None, None), (None, None, 0), (0, None, None), (None, 0, None), (0, 0, None), (0, None, 0),
+    (None, 0, 0), (0, 0, 0),
+)
+
+
+def case_eco3_two_dead(summary):
+    rng = random.Random(1307)
+    config = model.Config()
+    events = []
+
+    # X_DEAD 0x0A and 0x14: two dead searched layers of the seeding case, which seeds everything; half the
+    # candidates have no searched hit. 0x3F: every layer dead, the split as at 0, both cases' candidates.
+    for x_dead in (0x0A, 0x14, 0x3F):
+        builder = EventBuilder()
+        cases = (0, 1) if seeding_case(x_dead) is None else (seeding_case(x_dead),)
+        for case in cases:
+            count = 40 // len(cases)
+            patterns = [TWO_DEAD_PATTERNS[0]] * (count // 2) + [TWO_DEAD_PATTERNS[1 + k % 7] for k in range(count // 2)]
+            rng.shuffle(patterns)
+            start = 1500 if case == 1 and len(cases) == 2 else -31000
+            step = 1400 if len(cases) == 1 else 700
+            positions = [start + step * k + rng.randint(-60, 60) for k in range(len(patterns))]
+            designed_candidates(builder, rng, case, positions, patterns, config)
+        builder.add(0, 0)
+        center_cut(builder, 0)
+        events.append(builder.words())
+
+    description = ("X_DEAD 0x0A, 0x14 and 0x3F: candidates with no searched hit, which must be rejected, and with "
+                   "one, two or three")
+    groups = [(number, dead_write(x_dead)) for number, x_dead in enumerate((0x0A, 0x14, 0x3F))]
+    results, _ = write_case("eco3_two_dead", description, events, groups=groups, summary=summary,
+                            revisions=("eco3",))
+    for result in results:
+        searched_hits = [sum(j not in t.hitless_layers() for j in model.CASE_SEARCH_LAYERS[t.case])
+                         for t in result.tracks]
+        if min(searched_hits) < 1 or len(result.tracks) * 2 != result.candidates:
+            raise SystemExit(f"eco3_two_dead: event {result.number} accepts {len(result.tracks)} of "
+                             f"{result.candidates} candidates, with {min(searched_hits)} searched hits at least")
+        if {t.other_missing for t in result.tracks} != {0, 1, 2}:
+            raise SystemExit(f"eco3_two_dead: event {result.number} does not set each of bits 42 and 43")
+
+
+def case_eco3_dead_hits(summary):
+    rng = random.Random(1308)
+    events = []
+
+    # X_DEAD 0x08 and 0x04: tracks with hits in the dead layer, some missing other x layers, among noise in the dead
+    # layer. A track whose only searched hit lies in its dead layer is a four-hit fake.
+    for dead_layer, patterns in ((3, ((), (3,), (11,), (3, 11), (7,))), (2, ((), (0,), (8,), (0, 8), (4,)))):
+        builder = EventBuilder()
+        dead_tag = model.X_TAGS[dead_layer]
+        for k in range(15):
+            a = -28000 + 4000 * k + rng.randint(-500, 500)
+            builder.track(a, rng.randint(-150, 150), rng.randint(-24, 24), rng.randint(-12, 12),
+                          skip=patterns[k % 5])
+        builder.noise(rng, (dead_tag,), 20, -30000, 30000)
+        builder.noise(rng, model.STEREO_TAGS, 8, -30000, 30000)
+        events.append(builder.words())
+
+    # X_DEAD 0x09, the split as at 0: cut_edge's first events, where case 1 finds a tag-0 hit in the dead layer below
+    # the cut and drops the track, and finds one at the cut and keeps it
+    events.append(cut_event(rng, (6,), [(-5, 40, 6, 3, {})]))
+    events.append(cut_event(rng, (-5,), [(6, 40, 6, -4, {}), (-3000, 20, 0, 8, {})]))
+
+    description = ("hits in dead layers, found and reported: X_DEAD 0x08 and 0x04 with four-hit fakes, then 0x09 with "
+                   "case 1 dropping a track on its tag-0 hit below the cut and keeping one at the cut")
+    groups = [(0, dead_write(0x08)), (1, dead_write(0x04)), (2, dead_write(0x09))]
+    results, _ = write_case("eco3_dead_hits", description, events, groups=groups, summary=summary,
+                            revisions=("eco3",))
+    for result, dead_layer in zip(results, (3, 2, 0)):
+        reported = [t for t in result.tracks if dead_layer not in t.hitless_layers() and t.indices[dead_layer] > 0]
+        if dead_layer != 0 and (len(reported) < 4 or len(result.tracks) != 12):
+            raise SystemExit(f"eco3_dead_hits: event {result.number} reports {len(reported)} dead-layer hits in "
+                             f"{len(result.tracks)} tracks")
+    kept = [t for t in results[3].tracks if t.case == 1 and 0 not in t.hitless_layers()]
+    if results[2].case1_duplicates != 1 or len(kept) != 1:
+        raise SystemExit("eco3_dead_hits: case 1 does not drop the track below the cut and keep the one at it")
+
+
 def write_manifest(file_name, summary):
     manifest = [HEADER.replace("//", "#")]
     for name, description, results, counters, count in summary:
@@ -817,8 +1184,19 @@ def main():
     case_eco2_drops(eco2_summary)
     write_manifest("manifest_eco2.txt", eco2_summary)
 
+    eco3_summary = []
+    case_eco3_split_odd(eco3_summary)
+    case_eco3_split_even(eco3_summary)
+    case_eco3_interleave(eco3_summary)
+    case_eco3_cut_sides(eco3_summary)
+    case_eco3_full_event(eco3_summary)
+    case_eco3_clone_mask(eco3_summary)
+    case_eco3_two_dead(eco3_summary)
+    case_eco3_dead_hits(eco3_summary)
+    write_manifest("manifest_eco3.txt", eco3_summary)
+
     if "-v" in sys.argv:
-        for name, description, results, counters, count in summary + eco1_summary + eco2_summary:
+        for name, description, results, counters, count in summary + eco1_summary + eco2_summary + eco3_summary:
             print(f"{name}: {count} words, {len(results)} events")
             for r in results:
                 print(f"  event {r.number}: cut {r.cut} candidates {r.case_candidates} dropped "

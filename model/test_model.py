@@ -305,7 +305,7 @@ def test_cases_regenerate_byte_for_byte(tmp_path, monkeypatch):
 
 def test_committed_cases_pass_their_own_checks():
     runs = list(committed_runs())
-    assert {revision for _, _, revision, _ in runs} == {"base", "eco1"}
+    assert {revision for _, _, revision, _ in runs} == {"base", "eco1", "eco3"}
     for path, name, revision, suffix in runs:
         writes = model.read_config(COMMITTED_CASES / f"{name}.config.hex")
         results, counters = model.run(model.read_hex(path), writes, revision)
