@@ -3,16 +3,32 @@
 TOP := flint_hse
 GRADE := 100mhz
 GRADE_NAME := 100 MHz grade
+
+# Revision: base, the grade as released, or a metal stepping of it built from a patched copy of the sources
+# (flow/eco.mk), whose final stage starts from its ECO stage
+REVISIONS := eco3
+REV ?= base
+ifeq ($(REV),base)
 SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
+else
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE)-$(REV).toml
+GRADE_NAME := $(GRADE_NAME), revision $(REV)
+BUILD_DIR := build/$(TOP)_$(REV)
+RTL_FILES := $(addprefix $(BUILD_DIR)/src/,rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FINAL_FROM := 7_eco
+endif
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/tools.mk
 
-.PHONY: test model-test function bench-src signoff xprop mutant-tests scan-sim ci-scan cases readme-picture
+.PHONY: test model-test function function-revisions bench-src signoff signoff-revision xprop mutant-tests scan-sim \
+    ci-scan cases readme-picture
 
-# The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutant survivors, the
-# flow through placement with its checks, a shift through every chain of the placed netlist, and early sign-off
-test: model-test function xprop mutant-tests ci-flow ci-scan early
+# The test command of CI: model, bench, coverage and mutants, the bench of each stepping, the four-state start, the
+# tests of mutant survivors, the flow through placement with its checks, a shift through every chain of the placed
+# netlist, and early sign-off
+test: model-test function function-revisions xprop mutant-tests ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
@@ -35,13 +51,29 @@ bench-src: $(BENCH_DIR)/design.json
 function: $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# The bench of each stepping on its patched sources, once its RTL and bench patches are in eco/
+function-revisions:
+	for rev in $(REVISIONS); do \
+	    if [ ! -f eco/$${rev}_rtl.patch ] || [ ! -f eco/$${rev}_bench.patch ]; then \
+	        echo "$$rev: eco/$${rev}_rtl.patch or eco/$${rev}_bench.patch is missing, its bench is not run"; \
+	        continue; \
+	    fi; \
+	    $(MAKE) --no-print-directory REV=$$rev rev-src && \
+	    signoff run signoff/$(TOP)_$(GRADE)-$$rev.toml --only design,bench || exit 1; \
+	done
+
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks and the
-# sign-off command. SIGNOFF_ARGS passes more options to the command (--release, --record).
+# The whole sign-off from a clean checkout, the grade first, since each stepping starts from its routed database: each
+# revision's layout to GDS, its hand-off views, the project's own checks and the sign-off command. A revision that
+# fails does not stop the next one, and the run fails if any did. SIGNOFF_ARGS passes more options to the command
+# (--release, --record).
 SIGNOFF_ARGS ?=
-signoff: gds handoff xprop scan-sim equiv-final $(BENCH_DIR)/design.json
+signoff:
+	status=0; for rev in base $(REVISIONS); do $(MAKE) signoff-revision REV=$$rev || status=1; done; exit $$status
+
+signoff-revision: gds handoff xprop scan-sim equiv-final $(if $(filter base,$(REV)),$(BENCH_DIR)/design.json,rev-src)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist
