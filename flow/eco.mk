@@ -36,7 +36,7 @@ $(B)/7_eco.odb: $(B)/7_eco.inputs $(SRAM_LIBS) $(SRAM_LEFS)
 	ECO_START=$(REV_START) ECO_CELLS=$(B)/7_eco_cells.txt ECO_PATCH=$(ECO_PATCH) PYTHON=$(PYTHON) \
 	    $(LAYOUT) -log $(B)/7_eco.log flow/eco.tcl
 
-.PHONY: eco eco-spares
+.PHONY: eco eco-spares eco-spare-count
 eco: $(B)/7_eco.odb
 
 # Cells and nets of the start database
@@ -48,6 +48,12 @@ $(B)/eco_start_cells.txt: $(REV_START)/6_final.odb flow/eco.tcl $(SRAM_LIBS) $(S
 # flow/eco_spares.py, and the patch it writes is committed
 eco-spares: $(B)/eco_start_cells.txt
 	$(PYTHON) flow/eco_spares.py $(REV) --database $< --out $(ECO_PATCH)
+
+# Free spares of the start database by group and cell, and the relays that the change's long nets need, checked
+# against the groups along each route
+ECO_ROUTES := eco/$(REV).routes
+eco-spare-count: $(B)/eco_start_cells.txt flow/spare_count.py
+	$(PYTHON) flow/spare_count.py --database $< --routes $(ECO_ROUTES) --table $(B)/eco_spares.txt
 
 # The shift simulation follows the chains as the ECO left them
 SCAN_CHAIN_LIST := $(B)/7_eco_scan_chains.txt
