@@ -47,7 +47,7 @@ $(B)/eco_start_cells.txt: $(REV_START)/6_final.odb flow/eco.tcl $(SRAM_LIBS) $(S
 # The layout patch written anew, its spares chosen on the start database: the change's logic is in
 # flow/eco_spares.py, and the patch it writes is committed
 eco-spares: $(B)/eco_start_cells.txt
-	$(PYTHON) flow/eco_spares.py $(REV) --database $< --out $(ECO_PATCH)
+	$(PYTHON) flow/eco_spares.py $(REV) --database $< --liberty $(SLOW_LIB) --out $(ECO_PATCH)
 
 # Free spares of the start database by group and cell, and the relays that the change's long nets need, checked
 # against the groups along each route

@@ -137,6 +137,10 @@ class Patch:
             loads = self.db.loads.get(net, [])
             if len(loads) == 1 and BUFFER.search(self.db.master(loads[0][0])):
                 net = self.db.pins[loads[0][0]]['X']
+        elif text.startswith('net:'):
+            net = text[4:]
+            if net not in self.db.drivers and net not in self.db.loads:
+                raise ValueError(f'{text} is no net of the database')
         elif '/' in text:
             cell, pin = self.walk(text)
             net = self.db.pins[cell].get(pin)
