@@ -86,6 +86,8 @@ $(EQUIV_FINAL_DIR)/pass: $(B)/6_final_func.v $(B)/1_synth.v $(RTL_FILES) $(SRAM_
 # A module below the top is proved with all its inputs free, which covers every use of it.
 MUTANT_TOP ?= $(TOP)
 MUTANT_BUDGET ?= 1800
+MUTANT_RESET_CYCLES = 4
+MUTANT_SETTLE_ON =
 MUTANT_DIR = $(BUILD_DIR)/mutants/$(basename $(notdir $(PATCH)))
 MUTANT_SOURCES := rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MUTANT_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
@@ -111,39 +113,68 @@ define MUTANT_JOB
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0$(if $(MUTANT_AT_TOP),$(comma) test_mode: 0)}"; \
   echo "reset: {rst_n: 0$(if $(MUTANT_AT_TOP),$(comma) presetn: 0)}"; \
-  echo "reset_cycles: 4"; \
+  echo "reset_cycles: $(MUTANT_RESET_CYCLES)"; \
+  $(if $(MUTANT_SETTLE_ON),echo "settle_on: $(MUTANT_SETTLE_ON)";) \
   echo "hints: ['in/stages']"; \
   echo "budget_wall_s: $(MUTANT_BUDGET)"; \
   echo "threads: $(THREADS)"; \
   echo "report_json: '$(3).json'"; } > $(MUTANT_DIR)/$(3).yaml
 endef
 
+# $(PATCHED_PROOF) puts $(MUTANT_PATCHES) in order onto a copy of rtl/ in $(MUTANT_DIR) and runs both proofs
+MUTANT_PATCHES = $(PATCH)
+
+define PATCHED_PROOF
+rm -rf $(MUTANT_DIR)
+mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
+cp -r rtl $(MUTANT_DIR)/src/
+for patch in $(MUTANT_PATCHES); do patch -s -d $(MUTANT_DIR)/src -p1 < $$patch || exit 1; done
+$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/rtl.findings \
+    -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
+$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/mutant.findings \
+    -o $(MUTANT_DIR)/in/mutant.v $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%) > $(MUTANT_DIR)/mutant.log 2>&1
+{ echo "set_thread_count $(THREADS)"; \
+  for lib in $(MUTANT_LIBS); do echo "read_liberty $$lib"; done; \
+  echo "set_design_rules -same_polarity"; \
+  echo "set_register_policy keep"; \
+  echo "set_keep_registers"; \
+  echo "set_clock_gating -off"; \
+  echo "read_rtl -top $(MUTANT_TOP) $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%)"; \
+  echo "synthesize -provable -stages $(MUTANT_DIR)/in/stages"; \
+  echo "write_netlist $(MUTANT_DIR)/in/net.v"; } > $(MUTANT_DIR)/synth.tcl
+gatesyn $(MUTANT_DIR)/synth.tcl > $(MUTANT_DIR)/synth.log 2>&1
+cp $(MUTANT_LIBS) $(MUTANT_DIR)/in/
+$(call MUTANT_JOB,mutant,replace,against_mutant)
+$(call MUTANT_JOB,rtl,reset,against_rtl)
+cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_mutant.yaml > against_mutant.log 2>&1 || \
+    { grep -h 'Verdict' against_mutant.log; false; }
+cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_rtl.yaml > against_rtl.log 2>&1 || \
+    { grep -h 'Verdict' against_rtl.log; false; }
+grep -h 'Verdict' $(MUTANT_DIR)/against_mutant.log $(MUTANT_DIR)/against_rtl.log
+endef
+
 .PHONY: mutant-proof
 mutant-proof: $(SRAM_LIBS)
 	test -f "$(PATCH)"
-	rm -rf $(MUTANT_DIR)
-	mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
-	cp -r rtl $(MUTANT_DIR)/src/
-	patch -s -d $(MUTANT_DIR)/src -p1 < $(PATCH)
-	$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/rtl.findings \
-	    -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
-	$(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/mutant.findings \
-	    -o $(MUTANT_DIR)/in/mutant.v $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%) > $(MUTANT_DIR)/mutant.log 2>&1
-	{ echo "set_thread_count $(THREADS)"; \
-	  for lib in $(MUTANT_LIBS); do echo "read_liberty $$lib"; done; \
-	  echo "set_design_rules -same_polarity"; \
-	  echo "set_register_policy keep"; \
-	  echo "set_keep_registers"; \
-	  echo "set_clock_gating -off"; \
-	  echo "read_rtl -top $(MUTANT_TOP) $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%)"; \
-	  echo "synthesize -provable -stages $(MUTANT_DIR)/in/stages"; \
-	  echo "write_netlist $(MUTANT_DIR)/in/net.v"; } > $(MUTANT_DIR)/synth.tcl
-	gatesyn $(MUTANT_DIR)/synth.tcl > $(MUTANT_DIR)/synth.log 2>&1
-	cp $(MUTANT_LIBS) $(MUTANT_DIR)/in/
-	$(call MUTANT_JOB,mutant,replace,against_mutant)
-	$(call MUTANT_JOB,rtl,reset,against_rtl)
-	cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_mutant.yaml > against_mutant.log 2>&1 || \
-	    { grep -h 'Verdict' against_mutant.log; false; }
-	cd $$(realpath $(MUTANT_DIR)) && $(EQUIVALENCE) against_rtl.yaml > against_rtl.log 2>&1 || \
-	    { grep -h 'Verdict' against_rtl.log; false; }
-	grep -h 'Verdict' $(MUTANT_DIR)/against_mutant.log $(MUTANT_DIR)/against_rtl.log
+	$(PATCHED_PROOF)
+
+# Late change 3 with X_DEAD held at 0 against the grade:
+#   make equiv-x-dead-held [ECO3_PATCH=other.patch]
+# The copy takes the revision's RTL patch and then tests/eco3_x_dead_held.patch, which ties off the register's write
+# enable and changes nothing else, so X_DEAD keeps its reset value of 0. The copy is then proved as a mutant is, and
+# the second proof shows that the revision at X_DEAD = 0 equals the grade from reset. The reset here holds for one
+# tick of each clock: the lanes' dead bits have no reset and load at every clk edge, and without a tick the checker
+# starts them free. ECO3_PATCH names another revision patch, such as a broken one, which must then fail; each patch
+# has a folder of its own.
+ECO3_PATCH ?= eco/eco3_rtl.patch
+X_DEAD_HOLD := tests/eco3_x_dead_held.patch
+
+.PHONY: equiv-x-dead-held
+equiv-x-dead-held: MUTANT_DIR = $(BUILD_DIR)/x_dead_held/$(basename $(notdir $(ECO3_PATCH)))
+equiv-x-dead-held: MUTANT_PATCHES = $(ECO3_PATCH) $(X_DEAD_HOLD)
+equiv-x-dead-held: MUTANT_RESET_CYCLES = 1
+equiv-x-dead-held: MUTANT_SETTLE_ON = two_clocks
+equiv-x-dead-held: $(SRAM_LIBS)
+	test -f "$(ECO3_PATCH)"
+	test -f "$(X_DEAD_HOLD)"
+	$(PATCHED_PROOF)
