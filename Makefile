@@ -4,8 +4,8 @@ TOP := flint_hse
 GRADE := 100mhz
 GRADE_NAME := 100 MHz grade
 
-# Revision: base, the grade as released, or a metal stepping of it built from a patched copy of the sources
-# (flow/eco.mk), whose final stage starts from its ECO stage
+# Revision: base, the grade as released, or a stepping of it built from a patched copy of the sources (flow/eco.mk),
+# whose final stage starts from its ECO stage
 REVISIONS := eco3
 REV ?= base
 ifeq ($(REV),base)
@@ -51,13 +51,9 @@ bench-src: $(BENCH_DIR)/design.json
 function: $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The bench of each stepping on its patched sources, once its RTL and bench patches are in eco/
+# The bench of each stepping on its patched sources
 function-revisions:
 	for rev in $(REVISIONS); do \
-	    if [ ! -f eco/$${rev}_rtl.patch ] || [ ! -f eco/$${rev}_bench.patch ]; then \
-	        echo "$$rev: eco/$${rev}_rtl.patch or eco/$${rev}_bench.patch is missing, its bench is not run"; \
-	        continue; \
-	    fi; \
 	    $(MAKE) --no-print-directory REV=$$rev rev-src && \
 	    signoff run signoff/$(TOP)_$(GRADE)-$$rev.toml --only design,bench || exit 1; \
 	done

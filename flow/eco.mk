@@ -6,6 +6,11 @@
 
 REV_PATCHES_eco3 := eco/eco3_rtl.patch eco/eco1_bench.patch eco/eco2_bench.patch eco/eco3_bench.patch
 REV_START_eco3 := build/$(TOP)
+# Three metal-only attempts missed timing at 10 ns (runs/eco3.rst), so the revision is an all-layer change: its logic
+# is new cells, its flops spare flops
+ECO_MODE_eco3 := --all-layer
+# The repair of an all-layer change aims this far past zero, for the difference between its estimates and sign-off
+ECO_SETUP_MARGIN := 0.3
 
 ifneq ($(REV),base)
 SRC := $(B)/src
@@ -31,9 +36,9 @@ ECO_PATCH := eco/$(REV).layout
 
 $(eval $(call stage_inputs,7_eco,$(REV_START)/6_final.odb $(REV_START)/6_final_slow.spef $(REV_START)/6_final_fast.spef \
     $(ECO_PATCH) flow/eco.tcl flow/eco_patch.py $(FLOW_COMMON) $(FLOW_SDC),$(SPARE_REACH) $(GRT_ADJUSTMENTS) \
-    $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(SCAN_CHAINS) $(SCAN_PCLK_CHAINS)))
+    $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(SCAN_CHAINS) $(SCAN_PCLK_CHAINS) $(ECO_SETUP_MARGIN)))
 $(B)/7_eco.odb: $(B)/7_eco.inputs $(SRAM_LIBS) $(SRAM_LEFS)
-	ECO_START=$(REV_START) ECO_CELLS=$(B)/7_eco_cells.txt ECO_PATCH=$(ECO_PATCH) PYTHON=$(PYTHON) \
+	ECO_START=$(REV_START) ECO_CELLS=$(B)/7_eco_cells.txt ECO_PATCH=$(ECO_PATCH) PYTHON=$(PYTHON) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    $(LAYOUT) -log $(B)/7_eco.log flow/eco.tcl
 
 .PHONY: eco eco-spares eco-spare-count
@@ -47,7 +52,7 @@ $(B)/eco_start_cells.txt: $(REV_START)/6_final.odb flow/eco.tcl $(SRAM_LIBS) $(S
 # The layout patch written anew, its spares chosen on the start database: the change's logic is in
 # flow/eco_spares.py, and the patch it writes is committed
 eco-spares: $(B)/eco_start_cells.txt
-	$(PYTHON) flow/eco_spares.py $(REV) --database $< --liberty $(SLOW_LIB) --out $(ECO_PATCH)
+	$(PYTHON) flow/eco_spares.py $(REV) --database $< --liberty $(SLOW_LIB) --out $(ECO_PATCH) $(ECO_MODE_$(REV))
 
 # Free spares of the start database by group and cell, and the relays that the change's long nets need, checked
 # against the groups along each route

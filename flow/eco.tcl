@@ -1,5 +1,6 @@
-# Metal-only ECO on the routed database of the revision before: the layout patch takes spare cells into use and moves
-# pins onto their nets. No cell is added, removed, resized or moved, so only the touched nets are routed again.
+# ECO on the routed database of the revision before: the layout patch takes spare cells into use and moves pins onto
+# their nets. In a metal-only change no cell is added, removed, resized or moved, so only the touched nets are routed
+# again. An all-layer change also adds cells, which are legalized with every other cell held in place.
 
 source flow/common.tcl
 read_corner_views
@@ -52,6 +53,7 @@ puts [exec $::env(PYTHON) flow/eco_patch.py --patch $::env(ECO_PATCH) --database
 # Cells before the change, with their masters and places
 set before [dict create]
 foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
@@ -64,12 +66,20 @@ global_route -start_incremental
 set touched [dict create]
 set held_ties [dict create]
 set taken {}
+set added {}
 set file [open $resolved]
 set lines [split [string trim [read $file]] \n]
 close $file
 foreach line $lines {
     set fields [split $line \t]
     switch [lindex $fields 0] {
+        add {
+            lassign $fields - name master x y
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend added $inst
+        }
         use {
             set inst [$block findInst [lindex $fields 1]]
             $inst setDoNotTouch 0
@@ -105,6 +115,82 @@ foreach line $lines {
 }
 global_connect
 
+# New cells of an all-layer change are legalized alone: every other cell is locked meanwhile, and fill makes way
+if {[llength $added]} {
+    remove_fillers
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Repair of slew and setup on the change, on placement parasitics. What it adds or resizes is legalized with every
+    # other cell held again, and joins the new cells for the router.
+    # Only the new cells and their nets may change: everything of the start is held by dont_touch meanwhile
+    estimate_parasitics -placement
+    set masters [dict create]
+    set untouchable {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[lsearch -exact $added $inst] < 0 && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend untouchable $inst
+        }
+    }
+    set new_nets {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set new_nets [$net getName] 1
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend untouchable $net
+        }
+    }
+    set added_names [lmap inst $added { $inst getName }]
+    repair_design -slew_margin 30 -cap_margin 30
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,buffer"
+    foreach object $untouchable {
+        $object setDoNotTouch 0
+    }
+    set held {}
+    set added {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[is_filler $inst]} continue
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+                || $name in $added_names} {
+            lappend added $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+
 # Wires of every net whose pins changed are routed anew
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
@@ -119,11 +205,12 @@ report_timing_summary
 
 # Antenna violations of the new wires are cured by bridges alone, since a diode would be a new cell. Long new nets can
 # break the rule again after a round of bridges, so up to two more rounds follow while any is left.
-finish_routing 7_eco 1
+set metal_only [expr {[llength $added] == 0}]
+finish_routing 7_eco $metal_only
 for {set round 0} {$round < 2 && [check_antennas -report_file $::env(RESULTS)/7_eco_antenna.rpt]} {incr round} {
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) {*}[expr {$metal_only ? "-jumper_only" : ""}]
     detailed_route -output_drc $::env(RESULTS)/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
-        -bridge_antennas
+        {*}[expr {$metal_only ? "-bridge_antennas" : ""}]
 }
 foreach name [dict keys $held_ties] {
     [$block findNet $name] setDoNotTouch 1
@@ -193,7 +280,10 @@ close $chains
 set added 0
 set resized 0
 set moved 0
+set cells 0
 foreach inst [$block getInsts] {
+    if {[is_filler $inst]} continue
+    incr cells
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
@@ -210,7 +300,7 @@ foreach inst [$block getInsts] {
         puts "moved: $name from $location"
     }
 }
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set removed [expr {[dict size $before] + $added - $cells}]
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, spares taken [llength $taken],\
       nets rerouted [dict size $touched]"
 save_stage 7_eco

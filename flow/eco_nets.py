@@ -83,6 +83,14 @@ class Simulator:
             self.compiled[key] = (compile(text, master, 'eval'), names)
         return self.compiled[key]
 
+    def evaluate(self, cell, changed):
+        """The output of a cell with some of its inputs given other values."""
+        master = self.db.master(cell)
+        pin = [name for name in self.db.pins[cell] if name in OUTPUTS][0]
+        code, names = self.function(master, pin)
+        scope = {name: changed.get(name, self.value(self.db.pins[cell][name])) for name in names}
+        return eval(code, {}, scope) & ALL
+
     def register(self, name):
         """Output net of a register by its RTL name."""
         cell = self.db.find(name)

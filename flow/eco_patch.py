@@ -106,6 +106,7 @@ class Patch:
         self.new_nets = {}
         self.connects = []
         self.spares = {}
+        self.added = {}
 
     # CELL/PIN>/PIN...: each PIN> steps to the driver of the net on that pin
     def walk(self, text):
@@ -166,12 +167,21 @@ class Patch:
             return self.db.place(self.db.drivers[net][0])
         return (0, 0)
 
+    def add(self, name, master, x, y, assignments):
+        """A new cell of an all-layer change, placed at x, y and then wired like a spare."""
+        if name in self.db.cells:
+            raise ValueError(f'{name} is a cell of the database already')
+        self.db.cells[name] = (master, x, y)
+        self.db.pins[name] = {}
+        self.added[name] = (master, x, y)
+        self.take(name, assignments)
+
     def take(self, spare, assignments):
-        if not spare.startswith('spare_') or spare not in self.db.cells:
+        if spare not in self.added and (not spare.startswith('spare_') or spare not in self.db.cells):
             raise ValueError(f'{spare} is no spare cell of the database')
         if spare in self.spares:
             raise ValueError(f'{spare} is taken twice')
-        group = re.match(r'(spare_r\d+c\d+(?:_lane\d+|_regs|_core)?)_', spare).group(1)
+        group = None if spare in self.added else re.match(r'(spare_r\d+c\d+(?:_lane\d+|_regs|_core)?)_', spare).group(1)
         for pin, net in self.db.pins[spare].items():
             if pin in OUTPUTS or pin in ('CLK', 'SCD', 'SCE'):
                 continue
@@ -231,6 +241,9 @@ def main():
         try:
             if words[0] == 'cell':
                 patch.take(words[1], [tuple(word.split('=', 1)) for word in words[2:]])
+            elif words[0] == 'new':
+                x, y = (round(float(value) * arguments.dbu) for value in words[3:5])
+                patch.add(words[1], words[2], x, y, [tuple(word.split('=', 1)) for word in words[5:]])
             elif words[0] == 'pin':
                 moves.append((patch.move, words[1], words[2]))
             elif words[0] == 'pins':
@@ -272,8 +285,11 @@ def main():
           f' farthest pin {far:.0f} um from its spare (reach {arguments.reach:.0f} um)')
 
     with open(arguments.out, 'w') as out:
+        for name, (master, x, y) in patch.added.items():
+            out.write(f'add\t{name}\t{master}\t{x}\t{y}\n')
         for spare in patch.spares:
-            out.write(f'use\t{database.real[spare]}\n')
+            if spare not in patch.added:
+                out.write(f'use\t{database.real[spare]}\n')
         for entry in patch.connects:
             out.write('\t'.join(database.real.get(field, field) for field in entry) + '\n')
 

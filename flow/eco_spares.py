@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a metal-only ECO's layout patch: the change's logic, written here by hand, on spares chosen by reach."""
+"""Writes an ECO's layout patch: the change's logic, written here by hand, on spares chosen by reach, or with
+--all-layer on new cells placed among the pins they connect and on spare flops."""
 
 import argparse
 import re
@@ -12,7 +13,8 @@ from eco_patch import BUFFER, INVERTER, OUTPUTS, Database, Patch, distance, driv
 # for the inverting gates of several inputs in series
 REACH = {'sdfxtp_1': 200, 'sdfrtp_1': 250, 'or4_1': 200, 'or3_1': 200, 'or2_1': 200, 'and2_1': 200,
          'and3_1': 200, 'o21a_1': 200, 'a21o_1': 250, 'mux2_1': 250, 'nand4_1': 60, 'nand4b_1': 60, 'nor2_1': 80,
-         'nor3_1': 60, 'nor4_1': 60, 'inv_1': 150, 'buf_2': 450, 'buf_4': 850}
+         'nor3_1': 60, 'nor4_1': 60, 'nand2_1': 100, 'nand3_1': 80, 'nor3b_1': 100, 'and3b_1': 150, 'a22o_1': 250,
+         'mux4_1': 250, 'and2b_1': 200, 'or2b_1': 200, 'and4_1': 150, 'inv_1': 150, 'buf_2': 450, 'buf_4': 850}
 SPARE = re.compile(r'(spare_r\d+c\d+(?:_lane\d|_regs|_core)?)_(\w+?_\d)(?:_(p?clk))?_\d+$')
 
 HEADER = '''#
@@ -28,11 +30,49 @@ HEADER = '''#
 '''
 
 
+def reduced(cell, pins):
+    """The same function on a cell without tied inputs, for a new cell of an all-layer change."""
+    inputs = [(pin, net) for pin, net in pins if pin not in OUTPUTS]
+    outputs = [(pin, net) for pin, net in pins if pin in OUTPUTS]
+    kind = cell.rsplit('_', 1)[0]
+    letters = 'ABCD'
+    for family, tie in (('or', 'tie0'), ('nor', 'tie0'), ('and', 'tie1'), ('nand', 'tie1')):
+        if re.fullmatch(family + r'\d', kind):
+            kept = [net for pin, net in inputs if net != tie]
+            return f'{family}{len(kept)}_1', [(letters[index], net) for index, net in enumerate(kept)] + outputs
+    given = dict(inputs)
+    if kind == 'mux2' and 'tie0' in (given['A0'], given['A1']) or kind == 'mux2' and 'tie1' in (given['A0'], given['A1']):
+        output = outputs[0][1]
+        if given['A0'] == 'tie0':
+            return 'and2_1', [('A', given['A1']), ('B', given['S']), ('X', output)]
+        if given['A1'] == 'tie0':
+            return 'and2b_1', [('A_N', given['S']), ('B', given['A0']), ('X', output)]
+        if given['A1'] == 'tie1':
+            return 'or2_1', [('A', given['A0']), ('B', given['S']), ('X', output)]
+        return 'or2b_1', [('A', given['A1']), ('B_N', given['S']), ('X', output)]
+    if kind == 'a21o' and given['B1'] == 'tie0':
+        return 'and2_1', [('A', given['A1']), ('B', given['A2']), ('X', outputs[0][1])]
+    return cell, pins
+
+
+# New cells are taken a size up from the spares', which are of the smallest size
+NEW_SIZE = {'inv_1': 'inv_2', 'buf_2': 'buf_4', 'buf_4': 'buf_4'}
+
+
+def new_master(cell, size=2):
+    if size != 2:
+        return 'sky130_fd_sc_hd__' + re.sub(r'_\d$', f'_{size}', cell)
+    return 'sky130_fd_sc_hd__' + NEW_SIZE.get(cell, re.sub(r'_1$', '_2', cell))
+
+
 class Gate:
     """A gate of the change, with one way to build it (a cell and its pins) or a list of such pairs."""
 
-    def __init__(self, cell, pins, anchor, clock=None, radius=200):
+    def __init__(self, cell, pins, anchor, clock=None, radius=200, fixed=False, size=2, near=None):
         self.options = cell if isinstance(cell, list) else [(cell, pins)]
+        self.fixed = fixed
+        self.near = near
+        self.size = size
         self.cell, self.pins = self.options[0]
         self.anchor = anchor
         self.clock = clock
@@ -57,8 +97,9 @@ def free_spares(database):
 
 
 class Plan:
-    def __init__(self, database):
+    def __init__(self, database, new_cells=False):
         self.db = database
+        self.new_cells = new_cells
         self.patch = Patch(database, 1000)
         self.free = {name: spare[1:] for name, spare in free_spares(database).items()}
         self.gates = []
@@ -138,9 +179,50 @@ class Plan:
                 ends.append(self.db.place(self.patch.walk(target)[0]))
         return ends
 
-    def assign(self, rounds=3):
+    def place_new(self, rounds=6):
+        """New cells go to the median of the pins they connect, found in a few rounds."""
+        for gate in self.gates:
+            if not gate.clock:
+                gate.cell, gate.pins = reduced(*gate.options[0])
+                gate.place = gate.anchor
         for _ in range(rounds):
             for gate in self.gates:
+                # a gate next to a flop goes where the flop is
+                if gate.near and not gate.clock:
+                    gate.place = self.driver_of(gate.near).place
+                    continue
+                # relays stay where their chain put them, and a fixed gate where its anchor is
+                if gate.clock or gate.fixed or gate.cell.startswith('buf'):
+                    continue
+                points = list(self.sinks(gate))
+                for pin, reference in gate.pins:
+                    if pin in OUTPUTS or reference in ('tie0', 'tie1'):
+                        continue
+                    driver = self.driver_of(reference)
+                    if driver:
+                        points.append(driver.place)
+                    else:
+                        points.append(min((p for pins, left in self.sources(reference) for p in pins),
+                                          key=lambda p: distance(p, gate.place)))
+                if points:
+                    xs = sorted(x for x, y in points)
+                    ys = sorted(y for x, y in points)
+                    gate.place = (xs[len(xs) // 2], ys[len(ys) // 2])
+
+    def assign(self, rounds=3):
+        if self.new_cells:
+            for gate in self.gates:
+                if gate.clock:
+                    gate.place = gate.anchor
+            self.place_new()
+            self.assign_spares(rounds, [gate for gate in self.gates if gate.clock])
+            self.place_new()
+            return
+        self.assign_spares(rounds, self.gates)
+
+    def assign_spares(self, rounds, gates):
+        for _ in range(rounds):
+            for gate in gates:
                 if gate.spare:
                     self.free[gate.spare] = (gate.cell, gate.clock, gate.place)
                 near = gate.place or gate.anchor
@@ -167,6 +249,87 @@ class Plan:
                 gate.cell, gate.pins = option
                 del self.free[gate.spare]
 
+    def connection(self, gate, place):
+        """Wire of a gate at a place, over what the drivers reach: the spans of the nets it drives and reads."""
+        total = 0
+        outputs = {net for pin, net in gate.pins if pin in OUTPUTS}
+        for net in outputs:
+            points = [place] + [end for end in self.sinks(gate)]
+            total += self.span(points) / 1000 / REACH[gate.cell]
+        for pin, reference in gate.pins:
+            if pin in OUTPUTS or reference in ('tie0', 'tie1'):
+                continue
+            driver = self.driver_of(reference)
+            if driver and driver.place:
+                points = [driver.place] + [other.place if other is not gate else place for other in self.gates
+                                           if other.place and any(p not in OUTPUTS and n == reference
+                                                                  for p, n in other.pins)]
+                total += self.span(points) / 1000 / REACH[driver.cell]
+            elif not driver:
+                total += min(min(distance(place, p) for p in pins) / 1000 / left
+                             for pins, left in self.sources(reference))
+        return total
+
+    @staticmethod
+    def span(points):
+        xs = [x for x, y in points]
+        ys = [y for x, y in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def improve(self, rounds=4, radius=300):
+        """Moves and swaps of spares of one cell that shorten the wires of the gates involved."""
+        for _ in range(rounds):
+            changed = 0
+            for gate in self.gates:
+                if not gate.spare:
+                    continue
+                best = (self.connection(gate, gate.place), None)
+                for name, (cell, clock, place) in self.free.items():
+                    if cell == gate.cell and (not gate.clock or clock == gate.clock) \
+                            and distance(place, gate.place) <= radius * 1000:
+                        cost = self.connection(gate, place)
+                        if cost < best[0] - 1e-6:
+                            best = (cost, ('free', name, place))
+                for other in self.gates:
+                    if other is gate or not other.spare or other.cell != gate.cell or other.clock != gate.clock \
+                            or distance(other.place, gate.place) > radius * 1000:
+                        continue
+                    before = best[0] + self.connection(other, other.place)
+                    mine, theirs = gate.place, other.place
+                    gate.place, other.place = theirs, mine
+                    after = self.connection(gate, theirs) + self.connection(other, mine)
+                    gate.place, other.place = mine, theirs
+                    if after < before - 1e-6 and after - self.connection(other, other.place) < best[0]:
+                        best = (after - self.connection(other, other.place), ('swap', other))
+                if best[1] is None:
+                    continue
+                changed += 1
+                if best[1][0] == 'free':
+                    self.free[gate.spare] = (gate.cell, gate.clock, gate.place)
+                    gate.spare, gate.place = best[1][1], best[1][2]
+                    del self.free[gate.spare]
+                else:
+                    other = best[1][1]
+                    gate.spare, other.spare = other.spare, gate.spare
+                    gate.place, other.place = other.place, gate.place
+            print(f'placement round: {changed} gates moved')
+            if not changed:
+                return
+
+    def prune(self):
+        """Drops gates whose output no gate or pin move reads, as left by the options not taken."""
+        while True:
+            read = {net for gate in self.gates for pin, net in gate.pins if pin not in OUTPUTS}
+            read |= {net for target, net in self.moves}
+            unread = [gate for gate in self.gates if not any(net in read for pin, net in gate.pins if pin in OUTPUTS)]
+            if not unread:
+                return
+            for gate in unread:
+                if gate.spare:
+                    self.free[gate.spare] = (gate.cell, gate.clock, gate.place)
+                self.gates.remove(gate)
+                self.items.remove(('gate', gate))
+
     def write(self, path, title):
         lines = [title.rstrip('\n'), HEADER.rstrip('\n')]
         previous = None
@@ -177,7 +340,13 @@ class Plan:
                 lines.append('# ' + item[1])
             elif item[0] == 'gate':
                 gate = item[1]
-                lines.append(f'cell {gate.spare:34s} ' + ' '.join(f'{pin}={net}' for pin, net in gate.pins))
+                pins = ' '.join(f'{pin}={net}' for pin, net in gate.pins)
+                if gate.spare:
+                    lines.append(f'cell {gate.spare:34s} {pins}')
+                else:
+                    number = sum(1 for other in self.gates[:self.gates.index(gate)] if not other.spare)
+                    lines.append(f'new eco3_cell_{number} {new_master(gate.cell, gate.size)} {gate.place[0] / 1000:.3f}'
+                                 f' {gate.place[1] / 1000:.3f} {pins}')
             else:
                 lines.append(f'{item[0]} {item[1]} {item[2]}')
             previous = item[0]
@@ -186,9 +355,10 @@ class Plan:
         if not self.gates:
             print('no spares taken')
             return
-        worst = max(self.gates, key=lambda gate: self.cost(gate, gate.place))
-        print(f'{len(self.gates)} spares; the worst connection of {worst.spare} is'
-              f' {self.cost(worst, worst.place):.2f} of what its driver reaches')
+        spares = [gate for gate in self.gates if gate.spare]
+        worst = max(spares, key=lambda gate: self.cost(gate, gate.place))
+        print(f'{len(spares)} spares and {len(self.gates) - len(spares)} new cells; the worst connection of'
+              f' {worst.spare} is {self.cost(worst, worst.place):.2f} of what its driver reaches')
 
 
 def eco3(plan, liberty):
@@ -201,7 +371,12 @@ def eco3(plan, liberty):
     def net(name):
         return name if name.startswith('eco3_') else 'net:' + name
 
+    # A tap of a net of the start database takes the copy, behind buffers or pairs of inverters, that reaches best
+    def read(name):
+        return name if name.startswith('eco3_') else '~net:' + name
+
     inverters = set()
+    flops = set()
 
     def pin_net(cell, pin):
         return database.pins[database.find(cell)][pin]
@@ -239,7 +414,7 @@ def eco3(plan, liberty):
             point = (start[0] + (end[0] - start[0]) * share + offset, start[1] + (end[1] - start[1]) * share)
             output = f'{name}_relay_{stage}'
             plan.gate([('buf_4', [('A', current), ('X', output)]), ('buf_2', [('A', current), ('X', output)])], None,
-                      point, radius=260)
+                      point, radius=260, near=current if stage == 1 and current in flops else None)
             current = output
         return current
 
@@ -271,25 +446,33 @@ def eco3(plan, liberty):
     plan.gate('or3_1', [('A', 'eco3_word_other_a'), ('B', 'eco3_word_other_b'), ('C', 'eco3_word_42_n'),
                         ('X', 'eco3_word_miss')], address_area, radius=300)
     word_miss = relay('eco3_word_miss', address_area, decode, 'eco3_word_miss')
-    plan.gate('or2_1', [('A', word_miss), ('B', net(stage_write_n)), ('X', 'eco3_write_n')], decode, radius=300)
+    plan.gate('or2_1', [('A', word_miss), ('B', read(stage_write_n)), ('X', 'eco3_write_n')], decode, radius=300)
     plan.gate('or4_1', [('A', f'~{registers}state[0]/Q'), ('B', f'~{registers}state[1]/Q'),
                         ('C', f'~{registers}state[2]/Q'), ('D', '~port:apb_pwrite'), ('X', 'eco3_busy_or_write')],
               decode, radius=300)
     plan.gate('inv_1', [('A', '~port:apb_psel'), ('Y', 'eco3_select_n')], decode, radius=300)
     plan.gate('or3_1', [('A', word_miss), ('B', 'eco3_busy_or_write'), ('C', 'eco3_select_n'),
                         ('X', 'eco3_read_n')], decode, radius=300)
+    plan.gate([('buf_4', [('A', read(transfer_load)), ('X', 'eco3_transfer_load')]),
+               ('buf_2', [('A', read(transfer_load)), ('X', 'eco3_transfer_load')])], None, decode, radius=300)
     for bit in range(6):
+        flops.update({f'eco3_x_dead_{bit}', f'eco3_transfer_{bit}', f'eco3_applied_{bit}'})
         plan.gate('sdfrtp_1', [('D', f'eco3_x_dead_next_{bit}'), ('RESET_B', f'~{registers}state[0]/RESET_B'),
                                ('Q', f'eco3_x_dead_{bit}')], decode, clock='pclk', radius=500)
         plan.gate('mux2_1', [('A0', f'~port:apb_pwdata[{bit}]'), ('A1', f'eco3_x_dead_{bit}'),
-                             ('S', 'eco3_write_n'), ('X', f'eco3_x_dead_next_{bit}')], decode, radius=500)
+                             ('S', 'eco3_write_n'), ('X', f'eco3_x_dead_next_{bit}')], decode, radius=500,
+                  near=f'eco3_x_dead_{bit}')
         plan.gate('sdfxtp_1', [('D', f'eco3_transfer_next_{bit}'), ('Q', f'eco3_transfer_{bit}')], decode,
                   clock='pclk', radius=500)
-        plan.gate('mux2_1', [('A0', f'eco3_transfer_{bit}'), ('A1', f'eco3_x_dead_{bit}'),
-                             ('S', net(transfer_load)), ('X', f'eco3_transfer_next_{bit}')], decode, radius=500)
-        plan.gate('mux2_1', [('A0', f'eco3_x_dead_{bit}'), ('A1', f'{registers}apb_prdata[{bit}]/D'),
+        plan.gate([('buf_4', [('A', f'eco3_x_dead_{bit}'), ('X', f'eco3_x_dead_{bit}_copy')]),
+                   ('buf_2', [('A', f'eco3_x_dead_{bit}'), ('X', f'eco3_x_dead_{bit}_copy')])], None, decode, radius=500,
+                  near=f'eco3_x_dead_{bit}')
+        plan.gate('mux2_1', [('A0', f'eco3_transfer_{bit}'), ('A1', f'eco3_x_dead_{bit}_copy'),
+                             ('S', 'eco3_transfer_load'), ('X', f'eco3_transfer_next_{bit}')], decode, radius=500,
+                  near=f'eco3_transfer_{bit}')
+        plan.gate('mux2_1', [('A0', f'eco3_x_dead_{bit}_copy'), ('A1', f'{registers}apb_prdata[{bit}]/D'),
                              ('S', 'eco3_read_n'), ('X', f'eco3_read_data_{bit}')],
-                  plan.at(registers + f'apb_prdata[{bit}]'), radius=300)
+                  plan.at(registers + f'apb_prdata[{bit}]'), radius=300, fixed=True)
         plan.move(f'{registers}apb_prdata[{bit}]/D', f'eco3_read_data_{bit}')
 
     # ---------------------------------------------------------------------------------------------------------------
@@ -309,11 +492,16 @@ def eco3(plan, liberty):
     plan.comment('Core control: the applied X_DEAD, loaded with the configuration and reset with the core')
     transfer = [relay(f'eco3_transfer_{bit}', decode, applied, f'eco3_transfer_{bit}', offset=(bit - 2.5) * 80000)
                 for bit in range(6)]
+    plan.gate([('buf_4', [('A', f'~{core}cfg_ack/RESET_B'), ('X', 'eco3_core_reset')]),
+               ('buf_2', [('A', f'~{core}cfg_ack/RESET_B'), ('X', 'eco3_core_reset')])], None, applied, radius=150,
+              size=8)
+    plan.gate([('buf_4', [('A', read(apply_n[0])), ('X', 'eco3_apply_n')]),
+               ('buf_2', [('A', read(apply_n[0])), ('X', 'eco3_apply_n')])], None, applied, radius=150, size=8)
     for bit in range(6):
-        plan.gate('sdfrtp_1', [('D', f'eco3_applied_next_{bit}'), ('RESET_B', f'~{core}cfg_ack/RESET_B'),
+        plan.gate('sdfrtp_1', [('D', f'eco3_applied_next_{bit}'), ('RESET_B', 'eco3_core_reset'),
                                ('Q', f'eco3_applied_{bit}')], applied, clock='clk', radius=500)
-        plan.gate('mux2_1', [('A0', transfer[bit]), ('A1', f'eco3_applied_{bit}'), ('S', net(apply_n[0])),
-                             ('X', f'eco3_applied_next_{bit}')], applied, radius=300)
+        plan.gate('mux2_1', [('A0', transfer[bit]), ('A1', f'eco3_applied_{bit}'), ('S', 'eco3_apply_n'),
+                             ('X', f'eco3_applied_next_{bit}')], applied, radius=300, near=f'eco3_applied_{bit}')
 
     # ---------------------------------------------------------------------------------------------------------------
     # Dead bits north to the lanes and the former
@@ -322,6 +510,83 @@ def eco3(plan, liberty):
     plan.comment('Dead bits to the lanes and the triplet former, on relays')
     dead = [relay(f'eco3_applied_{bit}', applied, hub, f'eco3_dead_{bit}', offset=(bit - 2.5) * 120000)
             for bit in range(6)]
+
+    # ---------------------------------------------------------------------------------------------------------------
+    # Lanes
+    for lane, prefix in enumerate(lanes):
+        decision = [plan.at(prefix + name) for name in ['track_case', 'out_data[103]', 'out_data[104]', 'out_data[105]']
+                    + [f'g_layer[{k}].layer_found' for k in range(3)]]
+        area = (sum(x for x, y in decision) / len(decision), sum(y for x, y in decision) / len(decision))
+
+        def name(text):
+            return f'eco3_lane{lane}_{text}'
+
+        found = [f'~{prefix}g_layer[{k}].layer_found/Q' for k in range(3)]
+        found_values = [value(prefix + f'g_layer[{k}].layer_found') for k in range(3)]
+        case = value(prefix + 'track_case')
+        case_n = copy(~case & ALL, simulator.cone(pin_net(prefix + f'out_data[{60}]', 'D')), 'track_case inverted')
+        plan.comment(f'Lane {lane}: the dead bits of the decided case, registered beside the decision')
+        for k in range(3):
+            plan.gate('mux2_1', [('A0', dead[2 * k + 1]), ('A1', dead[2 * k]), ('S', f'~{prefix}track_case/Q'),
+                                 ('X', name(f'dead_next_{k}'))], area, radius=280, near=name(f'dead_{k}'))
+            plan.gate('sdfxtp_1', [('D', name(f'dead_next_{k}')), ('Q', name(f'dead_{k}'))], area, clock='clk',
+                      radius=280)
+        plan.comment(f'Lane {lane}: accept on two counted layers and one found hit')
+        for k in range(3):
+            plan.gate('or4_1', [('A', found[k]), ('B', name(f'dead_{k}')), ('C', 'tie0'), ('D', 'tie0'),
+                                ('X', name(f'counted_{k}'))], area, radius=280)
+        for first, second in ((0, 1), (0, 2), (1, 2)):
+            plan.gate('nand4_1', [('A', name(f'counted_{first}')), ('B', name(f'counted_{second}')), ('C', 'tie1'),
+                                  ('D', 'tie1'), ('Y', name(f'pair_{first}{second}_n'))], area, radius=280)
+        plan.gate('nand4_1', [('A', name('pair_01_n')), ('B', name('pair_02_n')), ('C', name('pair_12_n')),
+                              ('D', 'tie1'), ('Y', name('two_counted'))], area, radius=280)
+        plan.gate('or3_1', [('A', found[0]), ('B', found[1]), ('C', found[2]), ('X', name('any_found'))], area,
+                  radius=280)
+        plan.gate('and3_1', [('A', name('two_counted')), ('B', name('any_found')), ('C', 'tie1'),
+                             ('X', name('accept'))], area, radius=280)
+        accept = (found_values[0] & found_values[1]) | (found_values[0] & found_values[2]) | \
+                 (found_values[1] & found_values[2])
+        keep_gates = [cell for cell in {database.drivers[n][0] for n in
+                                        cone_of(prefix + 'u_out_gate.u_cell', 'GATE') if n in database.drivers}
+                      if {'A1', 'A2', 'B1'} <= set(database.pins[cell]) and
+                      simulator.value(database.pins[cell]['A1']) | simulator.value(database.pins[cell]['A2']) == accept]
+        if len(keep_gates) != 1 or not database.master(keep_gates[0]).split('__')[1].startswith('o21ai'):
+            raise ValueError(f'lane {lane}: the accept term of the output gate is not found')
+        plan.move(f'{keep_gates[0]}/A1', name('accept'))
+
+        plan.comment(f'Lane {lane}: a live layer without a hit is named first')
+        plan.gate('nand4_1', [('A', name('counted_0')), ('B', name('counted_1')), ('C', name('counted_2')),
+                              ('D', 'tie1'), ('Y', name('live_miss'))], area, radius=280)
+        plan.gate('mux2_1', [('A0', name('counted_0')), ('A1', 'tie0'), ('S', name('counted_1')),
+                             ('X', name('live_first_1'))], area, radius=280)
+        plan.gate('inv_1', [('A', name('pair_01_n')), ('Y', name('live_first_2'))], area, radius=280)
+        for bit, live in ((1, 'live_first_1'), (2, 'live_first_2')):
+            register = f'{prefix}out_data[{103 + bit}]'
+            plan.gate('mux2_1', [('A0', register + '/D'), ('A1', name(live)), ('S', name('live_miss')),
+                                 ('X', name(f'missing_{bit}'))], plan.at(register), radius=280, fixed=True)
+            plan.move(register + '/D', name(f'missing_{bit}'))
+        plan.gate('inv_1', [('A', name('missing_1')), ('Y', name('missing_1_n'))], area, radius=280)
+        plan.gate('inv_1', [('A', name('missing_2')), ('Y', name('missing_2_n'))], area, radius=280)
+
+        plan.comment(f'Lane {lane}: the named layer\'s index field flags the other searched layer without a hit')
+        for k in range(3):
+            plan.gate('mux2_1', [('A0', name(f'dead_{k}')), ('A1', 'tie0'), ('S', found[k]), ('X', name(f'flag_{k}'))],
+                      area, radius=280)
+        for layer in range(6):
+            k = layer // 2
+            high = name('missing_2_n') if k == 2 else name('missing_2')
+            low = name('missing_1_n') if k == 1 else name('missing_1')
+            parity = read(case_n) if layer % 2 == 0 else f'~{prefix}track_case/Q'
+            plan.gate('or4_1', [('A', high), ('B', low), ('C', parity), ('D', 'tie0'),
+                                ('X', name(f'named_{layer}_n'))], area, radius=280)
+            for position in range(3):
+                if position == k:
+                    continue
+                register = f'{prefix}out_data[{60 + 7 * layer + position}]'
+                plan.gate('mux2_1', [('A0', name(f'flag_{position}')), ('A1', register + '/D'),
+                                     ('S', name(f'named_{layer}_n')), ('X', name(f'index_{layer}_{position}'))],
+                          plan.at(register), radius=280, fixed=True)
+                plan.move(register + '/D', name(f'index_{layer}_{position}'))
 
     # ---------------------------------------------------------------------------------------------------------------
     # Triplet former
@@ -335,9 +600,9 @@ def eco3(plan, liberty):
     plan.gate('or3_1', [('A', dead[0]), ('B', dead[2]), ('C', dead[4]), ('X', 'eco3_dead_even')], start_point,
               radius=300)
     plan.gate('mux2_1', [('A0', 'eco3_dead_even'), ('A1', 'tie0'), ('S', 'eco3_dead_odd'), ('X', 'eco3_case0_off')],
-              start_point, radius=300)
+              start_point, radius=300, size=4)
     plan.gate('mux2_1', [('A0', 'eco3_dead_odd'), ('A1', 'tie0'), ('S', 'eco3_dead_even'), ('X', 'eco3_case1_off')],
-              launch_point, radius=300)
+              launch_point, radius=300, size=4)
 
     # median[0] loads tag0_count[1] through an and-or of the start and the hold
     half = value(former + 'event_half')
@@ -364,11 +629,11 @@ def eco3(plan, liberty):
             tag0_nets.append(f'eco3_tag0_count_{bit}')
     overrides = [(f'median[{bit}]', 'tie0', 'start') for bit in range(7)]
     overrides += [('below_valid', 'tie0', 'start'), ('state[0]', 'tie0', 'start'), ('state[1]', 'tie1', 'start')]
-    overrides += [(f'rd_limit[{bit}]', net(tag0_nets[bit]), 'launch') for bit in range(8)]
+    overrides += [(f'rd_limit[{bit}]', read(tag0_nets[bit]), 'launch') for bit in range(8)]
     overrides += [(f'rd_limit[{24 + bit}]', 'tie0', 'launch') for bit in range(8)]
 
     # each select is made twice, west and east of its registers' middle, to keep its wires short
-    selects = {'start': (net(start[0]), 'eco3_case0_off'), 'launch': (net(launch), 'eco3_case1_off')}
+    selects = {'start': (read(start[0]), 'eco3_case0_off'), 'launch': (read(launch), 'eco3_case1_off')}
     chosen = []
     for kind, (event, off) in selects.items():
         places = [(plan.at(former + register), register) for register, forced, when in overrides if when == kind]
@@ -379,88 +644,27 @@ def eco3(plan, liberty):
                 continue
             centre = (sum(x for (x, y), r in members) / len(members), sum(y for (x, y), r in members) / len(members))
             plan.gate('and2_1', [('A', event), ('B', off), ('X', f'eco3_{kind}_{side}')], centre, radius=300)
+            plan.gate([('nand2_1', [('A', event), ('B', off), ('Y', f'eco3_{kind}_{side}_n')]),
+                       ('nand3_1', [('A', event), ('B', off), ('C', 'tie1'), ('Y', f'eco3_{kind}_{side}_n')]),
+                       ('nand4_1', [('A', event), ('B', off), ('C', 'tie1'), ('D', 'tie1'),
+                                    ('Y', f'eco3_{kind}_{side}_n')])], None, centre, radius=300)
             chosen += [(register, f'eco3_{kind}_{side}') for place, register in members]
     chosen = dict(chosen)
+    # a forced 0 or 1 is an and or an or with the select, where the groups near run short of muxes
     for register, forced, when in overrides:
         when = chosen[register]
-        plan.gate('mux2_1', [('A0', former + register + '/D'), ('A1', forced), ('S', when),
-                             ('X', f'eco3_former_{register}')], plan.at(former + register), radius=300)
+        old = former + register + '/D'
+        result = f'eco3_former_{register}'
+        options = [('mux2_1', [('A0', old), ('A1', forced), ('S', when), ('X', result)])]
+        if forced == 'tie0':
+            options += [('and2_1', [('A', old), ('B', when + '_n'), ('X', result)]),
+                        ('and3_1', [('A', old), ('B', when + '_n'), ('C', 'tie1'), ('X', result)])]
+        elif forced == 'tie1':
+            options += [('or2_1', [('A', old), ('B', when), ('X', result)]),
+                        ('or3_1', [('A', old), ('B', when), ('C', 'tie0'), ('X', result)]),
+                        ('or4_1', [('A', old), ('B', when), ('C', 'tie0'), ('D', 'tie0'), ('X', result)])]
+        plan.gate(options, None, plan.at(former + register), radius=300, fixed=True)
         plan.move(former + register + '/D', f'eco3_former_{register}')
-
-    # ---------------------------------------------------------------------------------------------------------------
-    # Lanes
-    for lane, prefix in enumerate(lanes):
-        area = plan.at(prefix + 'track_case')
-
-        def name(text):
-            return f'eco3_lane{lane}_{text}'
-
-        found = [f'~{prefix}g_layer[{k}].layer_found/Q' for k in range(3)]
-        found_values = [value(prefix + f'g_layer[{k}].layer_found') for k in range(3)]
-        case = value(prefix + 'track_case')
-        case_n = copy(~case & ALL, simulator.cone(pin_net(prefix + f'out_data[{60}]', 'D')), 'track_case inverted')
-        plan.comment(f'Lane {lane}: the dead bits of the decided case, registered beside the decision')
-        for k in range(3):
-            plan.gate('mux2_1', [('A0', dead[2 * k + 1]), ('A1', dead[2 * k]), ('S', f'~{prefix}track_case/Q'),
-                                 ('X', name(f'dead_next_{k}'))], area, radius=300)
-            plan.gate('sdfxtp_1', [('D', name(f'dead_next_{k}')), ('Q', name(f'dead_{k}'))], area, clock='clk',
-                      radius=300)
-        plan.comment(f'Lane {lane}: accept on two counted layers and one found hit')
-        for k in range(3):
-            plan.gate('or4_1', [('A', found[k]), ('B', name(f'dead_{k}')), ('C', 'tie0'), ('D', 'tie0'),
-                                ('X', name(f'counted_{k}'))], area, radius=300)
-        for first, second in ((0, 1), (0, 2), (1, 2)):
-            plan.gate('nand4_1', [('A', name(f'counted_{first}')), ('B', name(f'counted_{second}')), ('C', 'tie1'),
-                                  ('D', 'tie1'), ('Y', name(f'pair_{first}{second}_n'))], area, radius=300)
-        plan.gate('nand4_1', [('A', name('pair_01_n')), ('B', name('pair_02_n')), ('C', name('pair_12_n')),
-                              ('D', 'tie1'), ('Y', name('two_counted'))], area, radius=300)
-        plan.gate('or3_1', [('A', found[0]), ('B', found[1]), ('C', found[2]), ('X', name('any_found'))], area,
-                  radius=300)
-        plan.gate('and3_1', [('A', name('two_counted')), ('B', name('any_found')), ('C', 'tie1'),
-                             ('X', name('accept'))], area, radius=300)
-        accept = (found_values[0] & found_values[1]) | (found_values[0] & found_values[2]) | \
-                 (found_values[1] & found_values[2])
-        keep_gates = [cell for cell in {database.drivers[n][0] for n in
-                                        cone_of(prefix + 'u_out_gate.u_cell', 'GATE') if n in database.drivers}
-                      if {'A1', 'A2', 'B1'} <= set(database.pins[cell]) and
-                      simulator.value(database.pins[cell]['A1']) | simulator.value(database.pins[cell]['A2']) == accept]
-        if len(keep_gates) != 1 or not database.master(keep_gates[0]).split('__')[1].startswith('o21ai'):
-            raise ValueError(f'lane {lane}: the accept term of the output gate is not found')
-        plan.move(f'{keep_gates[0]}/A1', name('accept'))
-
-        plan.comment(f'Lane {lane}: a live layer without a hit is named first')
-        plan.gate('nand4_1', [('A', name('counted_0')), ('B', name('counted_1')), ('C', name('counted_2')),
-                              ('D', 'tie1'), ('Y', name('live_miss'))], area, radius=300)
-        plan.gate('mux2_1', [('A0', name('counted_0')), ('A1', 'tie0'), ('S', name('counted_1')),
-                             ('X', name('live_first_1'))], area, radius=300)
-        plan.gate('inv_1', [('A', name('pair_01_n')), ('Y', name('live_first_2'))], area, radius=300)
-        for bit, live in ((1, 'live_first_1'), (2, 'live_first_2')):
-            register = f'{prefix}out_data[{103 + bit}]'
-            plan.gate('mux2_1', [('A0', register + '/D'), ('A1', name(live)), ('S', name('live_miss')),
-                                 ('X', name(f'missing_{bit}'))], plan.at(register), radius=300)
-            plan.move(register + '/D', name(f'missing_{bit}'))
-        plan.gate('inv_1', [('A', name('missing_1')), ('Y', name('missing_1_n'))], area, radius=300)
-        plan.gate('inv_1', [('A', name('missing_2')), ('Y', name('missing_2_n'))], area, radius=300)
-
-        plan.comment(f'Lane {lane}: the named layer\'s index field flags the other searched layer without a hit')
-        for k in range(3):
-            plan.gate('mux2_1', [('A0', name(f'dead_{k}')), ('A1', 'tie0'), ('S', found[k]), ('X', name(f'flag_{k}'))],
-                      area, radius=300)
-        for layer in range(6):
-            k = layer // 2
-            high = name('missing_2_n') if k == 2 else name('missing_2')
-            low = name('missing_1_n') if k == 1 else name('missing_1')
-            parity = net(case_n) if layer % 2 == 0 else f'~{prefix}track_case/Q'
-            plan.gate('or4_1', [('A', high), ('B', low), ('C', parity), ('D', 'tie0'),
-                                ('X', name(f'named_{layer}_n'))], area, radius=300)
-            for position in range(3):
-                if position == k:
-                    continue
-                register = f'{prefix}out_data[{60 + 7 * layer + position}]'
-                plan.gate('mux2_1', [('A0', name(f'flag_{position}')), ('A1', register + '/D'),
-                                     ('S', name(f'named_{layer}_n')), ('X', name(f'index_{layer}_{position}'))],
-                          plan.at(register), radius=300)
-                plan.move(register + '/D', name(f'index_{layer}_{position}'))
 
     # ---------------------------------------------------------------------------------------------------------------
     # Track output
@@ -494,7 +698,7 @@ def eco3(plan, liberty):
         for polarity in ('+', '-'):
             for name, sign in found:
                 if sign == polarity:
-                    return net(name), polarity == '-'
+                    return read(name), polarity == '-'
         raise ValueError(f'no net carries {what}')
 
     inverted_copies = {}
@@ -533,6 +737,20 @@ def eco3(plan, liberty):
                    ('nor4_1', [('A', first), ('B', second), ('C', 'tie0'), ('D', 'tie0'), ('Y', result)])],
                   None, anchor or track_area, radius=reach)
 
+    def named(missing_bits, layer):
+        return bits_equal(missing_bits, layer)
+
+    def marks(layer):
+        """Patterns on which the layer is marked without a hit in the new track or the listed one."""
+        result = 0
+        position = layer // 2
+        for other in range(layer % 2, 6, 2):
+            if other == layer:
+                continue
+            result |= named(a_missing, other) & value(f'{record}[{20 + 7 * other + position}]')
+            result |= named(b_missing, other) & listed('idx', 7 * other + position)
+        return result
+
     plan.comment('Track output: a layer counts as shared only where both tracks have a hit')
     a_missing = [value(f'{record}[{63 + bit}]') for bit in range(3)]
     b_missing = [listed('missing', bit) for bit in range(3)]
@@ -554,9 +772,42 @@ def eco3(plan, liberty):
             raise ValueError(f'the shared term of layer {layer} has {len(roots)} roots')
         root, sign = roots[0]
         point = database.place(database.drivers[root][0])
+        if plan.new_cells:
+            # The marks join the term's last gate at an input that no listed index reaches, where they cost the
+            # list's compare nothing: an and with both tracks' hit for an input that the term rises with, an or with
+            # either's mark for one that it falls with. The simulation checks that the gate then makes the new term.
+            gate = database.drivers[root][0]
+            marked = marks(layer)
+            late = {simulator.register(entry.format(index, 'idx', bit)) for index in range(16) for bit in range(42)}
+            late |= {simulator.register(output + f'scan_index[{bit}]') for bit in range(4)}
+            wanted = term & ~marked & ALL
+            wanted = wanted if sign == '+' else ~wanted & ALL
+            choices = []
+            for pin, pin_net in sorted(database.pins[gate].items()):
+                if pin in OUTPUTS:
+                    continue
+                for form, changed in (('and', simulator.value(pin_net) & ~marked & ALL),
+                                      ('or', simulator.value(pin_net) | marked)):
+                    if simulator.evaluate(gate, {pin: changed}) == wanted:
+                        choices.append((len(simulator.cone(pin_net) & late), pin, pin_net, form))
+            if not choices:
+                raise ValueError(f'the marks of layer {layer} fit no input of {gate}')
+            reached, pin, pin_net, form = min(choices)
+            plan.gate('inv_1', [('A', f'eco3_a_marked_{layer}'), ('Y', f'eco3_a_unmarked_{layer}')], point, fixed=True,
+                      size=4)
+            if form == 'and':
+                plan.gate('and3_1', [('A', net(pin_net)), ('B', f'eco3_a_unmarked_{layer}'),
+                                     ('C', f'eco3_b_unmarked_{layer}'), ('X', f'eco3_shared_{layer}')], point, fixed=True)
+            else:
+                plan.gate('inv_1', [('A', net(pin_net)), ('Y', f'eco3_shared_{layer}_input_n')], point, fixed=True)
+                plan.gate('nand3_1', [('A', f'eco3_shared_{layer}_input_n'), ('B', f'eco3_a_unmarked_{layer}'),
+                                      ('C', f'eco3_b_unmarked_{layer}'), ('Y', f'eco3_shared_{layer}')], point, fixed=True)
+            plan.move(f'{gate}/{pin}', f'eco3_shared_{layer}')
+            continue
         nor_gate(f'eco3_a_marked_{layer}', f'eco3_b_marked_{layer}', f'eco3_both_hit_{layer}')
         plan.gate('mux2_1', [('A0', 'tie0' if sign == '+' else 'tie1'), ('A1', net(root)),
-                             ('S', f'eco3_both_hit_{layer}'), ('X', f'eco3_shared_{layer}')], point, radius=250)
+                             ('S', f'eco3_both_hit_{layer}'), ('X', f'eco3_shared_{layer}')], point, radius=250,
+                  fixed=True, size=4)
         for cell, pin in list(database.loads[root]):
             plan.move(f'{cell}/{pin}', f'eco3_shared_{layer}')
 
@@ -567,6 +818,80 @@ def eco3(plan, liberty):
               lambda layer, bit: signal(listed('idx', 7 * layer + bit), f'listed idx[{layer}][{bit}]')),
     }
     record_area = tuple(sum(plan.at(f'{record}[{20 + bit}]')[axis] for bit in range(42)) / 42 for axis in (0, 1))
+    if plan.new_cells:
+        # An all-layer change marks every listed entry from its own flops and selects the marks beside the indices,
+        # so that they reach the shared terms no later than the indices do
+        del sides['b']
+        plan.comment('Track output: the marks of each listed entry, selected by scan_index')
+        for index in range(16):
+            registers = [plan.at(entry.format(index, 'idx', bit)) for bit in range(42)]
+            place = (sum(x for x, y in registers) / 42, sum(y for x, y in registers) / 42)
+            # the entry's missing bits also drive the list's own select, so the decode hangs on buffers of its own
+            bits = []
+            for bit in range(3):
+                register = entry.format(index, 'missing', bit)
+                plan.gate('buf_2', [('A', f'~{register}/Q'), ('X', f'eco3_entry_{index}_missing_{bit}')],
+                          plan.at(register), fixed=True)
+                bits.append(f'eco3_entry_{index}_missing_{bit}')
+            decode = {0: ('nor3_1', [('A', bits[0]), ('B', bits[1]), ('C', bits[2])]),
+                      1: ('nor3b_1', [('A', bits[1]), ('B', bits[2]), ('C_N', bits[0])]),
+                      2: ('nor3b_1', [('A', bits[0]), ('B', bits[2]), ('C_N', bits[1])]),
+                      3: ('and3b_1', [('A_N', bits[2]), ('B', bits[0]), ('C', bits[1])]),
+                      4: ('nor3b_1', [('A', bits[0]), ('B', bits[1]), ('C_N', bits[2])]),
+                      5: ('and3b_1', [('A_N', bits[1]), ('B', bits[0]), ('C', bits[2])])}
+            for layer, (cell, pins) in decode.items():
+                result = 'Y' if cell.startswith('nor') else 'X'
+                plan.gate(cell, pins + [(result, f'eco3_entry_{index}_named_{layer}')], place)
+            for layer in range(6):
+                position = layer // 2
+                first, second = [other for other in range(layer % 2, 6, 2) if other != layer]
+                # beside the two index flops, which drive the list's select too; a flop farther than a short hop gets a
+                # buffer of its own, so that the list's select keeps its slew
+                index_flops = [plan.at(entry.format(index, 'idx', 7 * other + position)) for other in (first, second)]
+                middle = ((index_flops[0][0] + index_flops[1][0]) / 2, (index_flops[0][1] + index_flops[1][1]) / 2)
+                taps = []
+                for other, flop in zip((first, second), index_flops):
+                    register = entry.format(index, 'idx', 7 * other + position)
+                    if distance(flop, middle) > 30000:
+                        plan.gate('buf_2', [('A', f'~{register}/Q'), ('X', f'eco3_entry_{index}_index_{other}_{position}')],
+                                  flop, fixed=True)
+                        taps.append(f'eco3_entry_{index}_index_{other}_{position}')
+                    else:
+                        taps.append(f'~{register}/Q')
+                plan.gate('a22o_1', [('A1', f'eco3_entry_{index}_named_{first}'),
+                                     ('A2', taps[0]),
+                                     ('B1', f'eco3_entry_{index}_named_{second}'),
+                                     ('B2', taps[1]),
+                                     ('X', f'eco3_entry_{index}_marked_{layer}')],
+                          ((index_flops[0][0] + index_flops[1][0]) / 2, (index_flops[0][1] + index_flops[1][1]) / 2),
+                          fixed=True)
+
+        # The entry that scan_index selects is decoded once, and each entry's marks are taken with its select and
+        # gathered by an or of sixteen, two gates deep
+        literals = {}
+        for bit in range(4):
+            plan.gate('buf_4', [('A', f'~{output}scan_index[{bit}]/Q'), ('X', f'eco3_scan_index_{bit}')],
+                      plan.at(output + f'scan_index[{bit}]'), fixed=True)
+            plan.gate('inv_1', [('A', f'eco3_scan_index_{bit}'), ('Y', f'eco3_scan_index_{bit}_n')],
+                      plan.at(output + f'scan_index[{bit}]'), fixed=True, size=4)
+            literals[bit] = (f'eco3_scan_index_{bit}_n', f'eco3_scan_index_{bit}')
+        for index in range(16):
+            registers = [plan.at(entry.format(index, 'idx', bit)) for bit in range(42)]
+            place = (sum(x for x, y in registers) / 42, sum(y for x, y in registers) / 42)
+            plan.gate('and4_1', [(pin, literals[bit][(index >> bit) & 1]) for bit, pin in enumerate('ABCD')]
+                      + [('X', f'eco3_entry_{index}_selected')], place)
+            for layer in range(6):
+                plan.gate('nand2_1', [('A', f'eco3_entry_{index}_marked_{layer}'), ('B', f'eco3_entry_{index}_selected'),
+                                      ('Y', f'eco3_entry_{index}_unselected_{layer}')], place)
+        # four-input ors are slow at the slow corner, so the or of sixteen is made of nands and ands
+        for layer in range(6):
+            for quarter in range(4):
+                plan.gate('and4_1', [(pin, f'eco3_entry_{4 * quarter + slot}_unselected_{layer}')
+                                     for slot, pin in enumerate('ABCD')]
+                          + [('X', f'eco3_b_clear_{layer}_{quarter}')], track_area)
+            plan.gate('and4_1', [(pin, f'eco3_b_clear_{layer}_{quarter}') for quarter, pin in enumerate('ABCD')]
+                      + [('X', f'eco3_b_unmarked_{layer}')], track_area)
+
     for side, (missing, index) in sides.items():
         area = record_area if side == 'a' else track_area
 
@@ -621,7 +946,7 @@ def eco3(plan, liberty):
         register = output + f'g_queue[0].word[{bit}]'
         plan.gate([('mux2_1', [('A0', mark), ('A1', register + '/D'), ('S', end), ('X', f'eco3_word_{bit}')]),
                    ('a21o_1', [('A1', 'eco3_record_end_n'), ('A2', mark), ('B1', register + '/D'),
-                               ('X', f'eco3_word_{bit}')])], None, plan.at(register), radius=400)
+                               ('X', f'eco3_word_{bit}')])], None, plan.at(register), radius=400, fixed=True)
         plan.move(register + '/D', f'eco3_word_{bit}')
         plan.move(output + f'g_queue[1].word[{bit}]/D', f'eco3_word_{bit}')
     return '''# Late change 3, metal-only on the 100 MHz grade: dead x layers. The register file gains X_DEAD at word 42 and
@@ -638,11 +963,15 @@ def main():
     parser.add_argument('--database', required=True, help='cells and nets of the start database, as the stage dumps them')
     parser.add_argument('--liberty', required=True, help='the slow corner, whose cell functions locate nets by logic')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--all-layer', action='store_true', help='new cells for the logic, spare flops for the flops')
     arguments = parser.parse_args()
 
-    plan = Plan(Database(arguments.database))
+    plan = Plan(Database(arguments.database), new_cells=arguments.all_layer)
     title = {'eco3': eco3}[arguments.change](plan, arguments.liberty)
     plan.assign()
+    plan.prune()
+    if not arguments.all_layer:
+        plan.improve()
     plan.write(arguments.out, title)
 
 
