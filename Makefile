@@ -69,7 +69,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; for rev in base $(REVISIONS); do $(MAKE) signoff-revision REV=$$rev || status=1; done; exit $$status
 
-signoff-revision: gds handoff xprop scan-sim equiv-final $(if $(filter base,$(REV)),$(BENCH_DIR)/design.json,rev-src)
+signoff-revision: gds handoff xprop scan-sim equiv-final $(if $(filter base,$(REV)),$(BENCH_DIR)/design.json,rev-src \
+    $(B)/1_synth_eco.v)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist

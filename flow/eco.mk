@@ -41,6 +41,19 @@ $(B)/7_eco.odb: $(B)/7_eco.inputs $(SRAM_LIBS) $(SRAM_LEFS)
 	ECO_START=$(REV_START) ECO_CELLS=$(B)/7_eco_cells.txt ECO_PATCH=$(ECO_PATCH) PYTHON=$(PYTHON) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    $(LAYOUT) -log $(B)/7_eco.log flow/eco.tcl
 
+# The revision's netlist before layout: the same change written onto the grade's synthesized netlist, which sign-off
+# compares with the final one. Synthesis of the revision's RTL resolves the RTL's open values its own way, so the
+# grade's netlist is the one whose choices the final netlist shares.
+$(B)/1_synth_eco.v: $(REV_START)/1_synth.v flow/eco.tcl flow/eco_patch.py flow/eco_spares.py flow/eco_nets.py \
+        $(SRAM_LIBS) $(SRAM_LEFS) | $(B)
+	ECO_NETLIST=$(REV_START)/1_synth.v ECO_CELLS=$(B)/eco_netlist_cells.txt $(LAYOUT) -log $(B)/eco_netlist_cells.log \
+	    flow/eco.tcl
+	$(PYTHON) flow/eco_spares.py $(REV) --database $(B)/eco_netlist_cells.txt --liberty $(SLOW_LIB) \
+	    --out $(B)/eco_netlist.layout --netlist > $(B)/eco_netlist_spares.log
+	ECO_NETLIST=$(REV_START)/1_synth.v ECO_CELLS=$(B)/eco_netlist_cells.txt ECO_PATCH=$(B)/eco_netlist.layout \
+	    ECO_NETLIST_OUT=$@.new PYTHON=$(PYTHON) $(LAYOUT) -log $(B)/eco_netlist.log flow/eco.tcl
+	mv $@.new $@
+
 .PHONY: eco eco-spares eco-spare-count
 eco: $(B)/7_eco.odb
 

@@ -4,7 +4,19 @@
 
 source flow/common.tcl
 read_corner_views
-read_db $::env(ECO_START)/6_final.odb
+
+# With ECO_NETLIST the same patch goes onto a netlist, without layout: the grade's synthesized netlist becomes the
+# revision's, so that the revision's final netlist is compared with one that shares its parent's choices
+set netlist_only [info exists ::env(ECO_NETLIST)]
+if {$netlist_only} {
+    foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $::env(ECO_NETLIST)
+    link_design $::env(TOP)
+} else {
+    read_db $::env(ECO_START)/6_final.odb
+}
 set block [ord::get_db_block]
 
 proc is_filler {inst} {
@@ -35,18 +47,20 @@ if {![info exists ::env(ECO_PATCH)]} {
     exit
 }
 
-set ::clock_tree_built 1
-read_constraints
-set_wire_values
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_START)/6_final_$corner.spef
+if {!$netlist_only} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_wire_values
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_START)/6_final_$corner.spef
+    }
+
+    # Timing of the start, on its extracted parasitics
+    report_worst_slack -max
+    report_worst_slack -min
 }
 
-# Timing of the start, on its extracted parasitics
-report_worst_slack -max
-report_worst_slack -min
-
-set resolved $::env(RESULTS)/7_eco_patch.txt
+set resolved $::env(RESULTS)/[expr {$netlist_only ? "eco_netlist_patch.txt" : "7_eco_patch.txt"}]
 puts [exec $::env(PYTHON) flow/eco_patch.py --patch $::env(ECO_PATCH) --database $dump \
           --dbu [$block getDbUnitsPerMicron] --reach $::env(SPARE_REACH) --out $resolved]
 
@@ -57,10 +71,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
+if {!$netlist_only} {
+    foreach layer {met1 met2 met3 met4} adjustment $::env(GRT_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
 }
-global_route -start_incremental
 
 # Spares leave their ties and pins move to their new nets. The tie nets keep their dont_touch afterwards.
 set touched [dict create]
@@ -112,6 +128,11 @@ foreach line $lines {
             dict set touched $net_name 1
         }
     }
+}
+if {$netlist_only} {
+    write_verilog $::env(ECO_NETLIST_OUT)
+    puts "eco netlist: [llength $added] cells added, [llength $taken] spares taken"
+    exit
 }
 global_connect
 

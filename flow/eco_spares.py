@@ -97,9 +97,10 @@ def free_spares(database):
 
 
 class Plan:
-    def __init__(self, database, new_cells=False):
+    def __init__(self, database, new_cells=False, netlist=False):
         self.db = database
-        self.new_cells = new_cells
+        self.new_cells = new_cells or netlist
+        self.netlist = netlist
         self.patch = Patch(database, 1000)
         self.free = {name: spare[1:] for name, spare in free_spares(database).items()}
         self.gates = []
@@ -210,6 +211,17 @@ class Plan:
                     gate.place = (xs[len(xs) // 2], ys[len(ys) // 2])
 
     def assign(self, rounds=3):
+        # On a netlist without layout every gate is a new cell, the flops too, clocked from their port
+        if self.netlist:
+            for gate in self.gates:
+                if gate.clock:
+                    cell, pins = gate.options[0]
+                    gate.options = [(cell[1:], pins + [('CLK', f'port:{gate.clock}')])]
+                    gate.clock = None
+            for gate in self.gates:
+                gate.cell, gate.pins = reduced(*gate.options[0])
+                gate.place = gate.anchor
+            return
         if self.new_cells:
             for gate in self.gates:
                 if gate.clock:
@@ -356,9 +368,11 @@ class Plan:
             print('no spares taken')
             return
         spares = [gate for gate in self.gates if gate.spare]
-        worst = max(spares, key=lambda gate: self.cost(gate, gate.place))
-        print(f'{len(spares)} spares and {len(self.gates) - len(spares)} new cells; the worst connection of'
-              f' {worst.spare} is {self.cost(worst, worst.place):.2f} of what its driver reaches')
+        print(f'{len(spares)} spares and {len(self.gates) - len(spares)} new cells')
+        if spares:
+            worst = max(spares, key=lambda gate: self.cost(gate, gate.place))
+            print(f'the worst connection of {worst.spare} is {self.cost(worst, worst.place):.2f} of what its driver'
+                  f' reaches')
 
 
 def eco3(plan, liberty):
@@ -428,8 +442,7 @@ def eco3(plan, liberty):
                          'the staging write', '-')
     transfer_load = pin_net(registers + 'u_xfer_gate.u_cell', 'GATE')
     decode = plan.at(registers + 'state[0]')
-    buffers = [database.place(database.drivers[plan.patch.net(f'port:apb_paddr[{bit}]', (0, 0), '')][0])
-               for bit in range(2, 12)]
+    buffers = [plan.patch.source(plan.patch.net(f'port:apb_paddr[{bit}]', (0, 0), '')) for bit in range(2, 12)]
     address_area = (sum(x for x, y in buffers) / len(buffers), sum(y for x, y in buffers) / len(buffers))
 
     def address(bit):
@@ -964,13 +977,14 @@ def main():
     parser.add_argument('--liberty', required=True, help='the slow corner, whose cell functions locate nets by logic')
     parser.add_argument('--out', required=True)
     parser.add_argument('--all-layer', action='store_true', help='new cells for the logic, spare flops for the flops')
+    parser.add_argument('--netlist', action='store_true', help='new cells for everything, on a netlist without layout')
     arguments = parser.parse_args()
 
-    plan = Plan(Database(arguments.database), new_cells=arguments.all_layer)
+    plan = Plan(Database(arguments.database), new_cells=arguments.all_layer, netlist=arguments.netlist)
     title = {'eco3': eco3}[arguments.change](plan, arguments.liberty)
     plan.assign()
     plan.prune()
-    if not arguments.all_layer:
+    if not (arguments.all_layer or arguments.netlist):
         plan.improve()
     plan.write(arguments.out, title)
 

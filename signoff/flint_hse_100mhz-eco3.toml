@@ -6,9 +6,10 @@ name = "flint_hse_100mhz-eco3"
 # The grade's RTL and bench with the patches of the revision, in the copy that make REV=eco3 rev-src writes
 design = "build/flint_hse_eco3/src/design.json"
 
-# The netlist that the final one is proved against is the revision's RTL, synthesized
+# The netlist that the final one is proved against is the grade's synthesized netlist with the same change written
+# onto it, since synthesis of the revision's RTL fills the RTL's open values its own way
 [files]
-synth = "build/flint_hse_eco3/1_synth.v"
+synth = "build/flint_hse_eco3/1_synth_eco.v"
 def = "build/flint_hse_eco3/6_final.def"
 gds = "build/flint_hse_eco3/6_final.gds"
 
