@@ -390,7 +390,9 @@ Review of late change 3
 These are the findings of the review of the plan for late change 3, the dead x layers of revision eco3 (block
 specification, section Dead x layers), each checked against the grade's documents and RTL. The fixes are in the
 specification and in the interface document, both in their sections Dead x layers. The covering runs are those of the
-eco3 revision's bench and the ECO's own run record. None of them has run yet.
+eco3 revision's bench and the ECO's own run record. The bench runs passed in sign-off's bench check of
+``flint_hse_100mhz-eco3`` on commit b9d2ecd. The cases of L3-1, L3-3 and L3-4 each failed on a copy of the RTL with
+its fault put back. No such copy was run for L3-2.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +414,8 @@ eco3 revision's bench and the ECO's own run record. None of them has run yet.
      - serious
      - The dead bits used at a decision are those of the decided candidate's case, kept with it to the decision.
      - ``test=dead_layers`` (eco3 revision's bench), case ``eco3_interleave``: dead layers in both sets, candidates
-       of both cases interleaved in each lane. Not yet run.
+       of both cases interleaved in each lane. Passed; with the dead bits taken from the lane's next candidate it
+       failed with three errors, all in ``eco3_interleave``.
    * - L3-2
      - The cases split an event's tracks at the cut. With ``X_DEAD`` = 0x02 a track above the cut through the dead
        tag-3 module gets no case-1 seed and is lost, so the bit helps only case 0's share.
@@ -422,7 +425,7 @@ eco3 revision's bench and the ECO's own run record. None of them has run yet.
        both sets the split stays, and the interface document states that tracks without a hit in a dead triplet
        layer of their case are lost and that the 128-candidate limit binds sooner when one case seeds the event.
      - ``test=dead_layers``, cases ``eco3_cut_sides`` (one dead triplet layer in each case, tracks on both sides of
-       the cut) and ``eco3_full_event`` (a full event that reaches the 128-candidate limit). Not yet run.
+       the cut) and ``eco3_full_event`` (a full event that reaches the 128-candidate limit). Passed.
    * - L3-3
      - With ``X_DEAD`` = 0x02, two near-cut case-0 tracks that both miss x layers 1 (dead) and 5 carry index 0 for
        layer 1. The clone filter counts it as shared, so a fourth shared layer drops a track that shares only three
@@ -431,15 +434,15 @@ eco3 revision's bench and the ECO's own run record. None of them has run yet.
      - Bits 43:42 of the track word, 0 before, mark the case's other searched layer without a hit, and the clone
        filter counts a layer as shared only where both tracks have a hit there.
      - ``test=dead_layers``, case ``eco3_clone_mask`` (two near-cut case-0 tracks missing a dead and a live layer),
-       and ``test=cases`` on the eco3 revision at ``X_DEAD`` = 0, whose words must equal release 2.0's. Neither has
-       run yet.
+       and ``test=cases`` on the eco3 revision at ``X_DEAD`` = 0, whose words must equal release 2.0's. Both passed;
+       with the clone filter blind to bits 43:42, tracks went missing in ``eco3_clone_mask``.
    * - L3-4
      - With ``X_DEAD`` = 0x0A every case-0 candidate counts two of its three searched layers and is accepted on its
        seed hits alone. A full event gives up to 128 three-hit tracks, about 5,800 projector cycles against 2,100.
      - serious
      - A candidate also needs a found hit in at least one searched layer, so every track has four x hits of its own.
      - ``test=dead_layers``, case ``eco3_two_dead`` (two dead searched layers and candidates with no searched hit).
-       Not yet run.
+       Passed; without the rule it failed with four errors there.
    * - L3-5
      - The core control's spare groups stand near the south edge, 1 to 2 mm of wire from the lane channel and the
        triplet former. A spare of size 1 drives 250 um and a ``buf_4`` 850 um, and each control or lane group holds
@@ -448,4 +451,5 @@ eco3 revision's bench and the ECO's own run record. None of them has run yet.
      - About two ``buf_4`` relays per net and millimetre on spares of the general groups along each route, counted,
        and the groups checked to hold them before the first metal attempt.
      - The ECO's spare count by group and its relays, and its placed timing and slew on the relayed nets, in the run
-       record of ECO 3. Not yet run.
+       record of ECO 3. The count failed for four separate routes (22, 13, 0 and 0 of 30 relays), so the bits run on
+       one trunk of 12 relays. Slew on the relayed nets is within the limit at sign-off.

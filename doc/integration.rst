@@ -199,6 +199,33 @@ access phase's first cycle without ``apb_pslverr``, reads 0 while the core is in
 the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
 counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
 
+Revision eco3, the grade's second stepping, adds late change 3, the dead x layers (specification, section Dead x
+layers). It has one new register. Release 2.0 reads 0 at this address and ignores writes, so software can tell the
+steppings apart by writing a nonzero value and reading it back.
+
+==========  ============  ====  =====================================================  =====
+address     name          type  fields                                                 reset
+==========  ============  ====  =====================================================  =====
+0x0A8       ``X_DEAD``    RW    5:0 one bit per x layer (bit j for x layer j), others  0
+                                read 0
+==========  ============  ====  =====================================================  =====
+
+The firmware rules for ``X_DEAD``:
+
+* Treat it as a staging register like ``SEED`` or ``GEOMETRY``. A write changes the staged value at once, and only
+  ``CTRL.COMMIT`` carries it to the core, with the rest of the set. The core applies it at an event boundary at which
+  it holds no work, so every event runs on one whole set.
+* After ``presetn`` the staged value is 0, but the core keeps what it applied until the next commit. After ``rst_n``
+  the core runs with 0 until it has reloaded the last committed set, as for every other field. Commit again after a
+  reset of either domain if the dead layers must hold.
+* Mark a layer dead only while its modules deliver no hits. A dead layer is still searched, and a hit found there is
+  reported, so a layer that recovers costs nothing but the search of its own hits.
+* Dead bits in one set only (x layers 1, 3, 5 or x layers 0, 2, 4) hand all seeding to the other case, whose
+  128-candidate limit then binds sooner in full events. Dead bits in both sets keep the split, and a track whose own
+  triplet layer is dead is lost. The interface document lists the outcome of each pattern.
+* Bits 43:42 of a track word are 0 on release 2.0 and with ``X_DEAD`` at 0. Software that reads them must take them as
+  the marks of the other searched layers without a hit, beside the missing-layer field.
+
 Bring-up
 --------
 

@@ -391,3 +391,7 @@ Speed grades) and is signed off against the grade's limits as configuration ``fl
 all-layer ECO within the rules for late changes. Under those rules at most 400 cells move, the clock tree and the
 placement of the other cells stay frozen, and new flops join existing clock leaves and scan chains. The run records
 then keep the metal-only attempts.
+
+Three metal-only attempts missed timing at 10 ns in the track output's clone filter, so revision eco3 is the
+all-layer ECO (run record of ECO 3). Its flops are spare flops, so the clock tree and the chains keep their leaves, its
+logic is new cells, and no cell of release 2.0 moves, goes or changes size.

@@ -71,6 +71,15 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      (all but record)
 24   release 2.0: clean rebuild    sign-off        +0.074    0         +0.034     10 / 10       0      2,757,614
      of 3ebaa14, ``make signoff``
+25   eco3 metal attempt 1: logic   ECO, final      -7.38     -471.6    +0.03                    0
+     on the nearest spares
+26   eco3 metal attempt 2: strong  ECO, final      -6.89     -361.5    +0.03                    0
+     taps, local buffers
+27   eco3 metal attempt 3: spares  ECO, final      -7.19     -302.6    +0.03                    0
+     swapped for short wires
+28   eco3 all-layer: new cells,    ECO, final      -0.01     -0.02     +0.03                    0
+     marks taken per entry
+28   the same, sign-off            sign-off        +0.065    0         +0.036
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -113,6 +122,10 @@ Records
 ``eco2.rst``
     Run 17: ECO 2 as a metal-only change on the spares of eco1, with its rewritten RTL patch, the same. Runs 13 and
     14 of release 1.0 are in the file's history.
+
+``eco3.rst``
+    Runs 25 to 28: late change 3 on the grade, the spare count, three metal-only attempts with their limiting path,
+    and the all-layer change that replaced them.
 
 ``signoff_eco.rst``
     Run 14: the whole sign-off of the eco revision before the clock leaf of its sticky flop was corrected, its

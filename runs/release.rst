@@ -35,7 +35,7 @@ figure                                    run 24 (2.0)         run 17 (1.1, eco)
 clock period (ns)                         10                   12.5
 setup, ss, func / shift (ns)              +0.074 / +0.471      +0.584 / +1.254
 hold, ff (ns)                             +0.034               +0.087
-clock insertion, mean at ss (ns)          3.03                 3.951 (hand-off)
+clock insertion, mean at ss (ns)          2.954                3.951 (hand-off)
 clock skew (ns)                           0.205                0.337
 port registers against the mean (ns)      0.105                0.094
 IR drop, worst rail                       0.55% (9.9 mV)       0.44% (8.0 mV)
@@ -51,7 +51,9 @@ wire length (m)                           4.692                4.913
 RTL check, registers on random cycles     55 of 13,150         110 of 37,603 points
 ========================================  ===================  ===================
 
-The power rose by 26% with the clock's 25%: the SRAMs take 107.4 mW against 86.0 mW. Both worst paths of
+The mean clock insertion of 2.0 is that of the project's clock report (``flow/clock_report.tcl``) on run 24's final
+database, whose sign-off gave none; an earlier version of this table gave 3.03 ns without a source. The power rose by
+26% with the clock's 25%: the SRAMs take 107.4 mW against 86.0 mW. Both worst paths of
 the grade run from a hit pin into its port register, the setup one at ss from ``hit_last`` and the hold one at ff from
 ``hit_valid`` (``runs/grade_closure.rst``, Hit port). The hand-off timing of the grade is in
 ``runs/handoff_100mhz.rst``. Of the mutants, 10 was set aside and 28 proved equivalent by the check itself, and the
