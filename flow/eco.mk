@@ -29,7 +29,7 @@ $(SRC)/design.json: $(REV_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/mo
 rev-src: $(SRC)/design.json
 $(RTL_FILES): $(SRC)/design.json ;
 
-HANDOFF_EXCERPT := runs/handoff_$(GRADE)-$(REV).rst
+HANDOFF_EXCERPT := runs/handoff_$(GRADE)_$(REV).rst
 
 # The ECO stage: a metal-only patch of the start database, which takes spare cells into use as eco/$(REV).layout says
 ECO_PATCH := eco/$(REV).layout

@@ -91,6 +91,8 @@ cells added (sign-off's count)              961 (the stage counts 964)
 cells removed, resized, moved               0, 0, 0
 spare flops taken                           27
 nets rerouted (sign-off's count)            1,699
+nets of the start joined, new nets          435, 863
+pins of the start moved onto new nets       87
 relays                                      12 on the dead bits, 30 on the transfer copy, 2 on the word decode
 setup, ss, func / hold, ff (sign-off)       +0.065 ns / +0.036 ns
 power on the sustained workload             161.82 mW, with ``X_DEAD`` at 0 (2.0: 161.77 mW, run 24)
@@ -108,7 +110,7 @@ block's mean clock arrival, which moved from ``u_triplet_former.win_x[225]`` (3.
 projector's queue (3.190 ns), as the rerouted nets changed the loads on the clock's first stages by a fraction of a
 femtofarad. Past the hit inputs the worst setup path is now the clone filter's, from ``scan_index`` to a list entry's
 clock gate, at +0.210 ns against +0.638 ns in run 24's sign-off. The hand-off timing report, on the final stage's own
-parasitics, gives this path -0.013 ns (``runs/handoff_100mhz-eco3.rst``), where for release 2.0 the report and
+parasitics, gives this path -0.013 ns (``runs/handoff_100mhz_eco3.rst``), where for release 2.0 the report and
 sign-off agreed within 2 ps. On the track output's new wires the stage's extraction is the more pessimistic of the
 two; sign-off's figure is the one the revision is signed off at. One more attempt joined the marks further back in
 the shared terms, at the missing-layer compares of the new track, and gave -0.25 ns in the stage's timing, since the
