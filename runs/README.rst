@@ -80,6 +80,9 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 28   eco3 all-layer: new cells,    ECO, final      -0.01     -0.02     +0.03                    0
      marks taken per entry
 28   the same, sign-off            sign-off        +0.065    0         +0.036
+29   release 2.1: clean rebuild    sign-off        +0.074    0         +0.034     10 / 10       0      2,757,614
+     of 3cf75d0, the grade
+29   the same, revision eco3       sign-off        +0.065    0         +0.036                   0
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18

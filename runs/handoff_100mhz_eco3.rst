@@ -2,7 +2,7 @@ Hand-off timing of the 100 MHz grade, revision eco3
 ===================================================
 
 This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time the final
-database of the 100 MHz grade, revision eco3 (``build/flint_hse_eco3/6_final.odb``, built from commit b9d2ecd) on the
+database of the 100 MHz grade, revision eco3 (``build/flint_hse_eco3/6_final.odb``, built from commit 3cf75d0) on the
 final stage's own parasitics, one mode and corner in each session: setup at ss_100C_1v60 with maximum RC
 (``build/flint_hse_eco3/6_final_slow.spef``) and hold at ff_n40C_1v95 with minimum RC
 (``build/flint_hse_eco3/6_final_fast.spef``). The constraints are those of sign-off, port drivers included. Sign-off

@@ -1,6 +1,36 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Run 29 is the release run of 2.1: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit
+3cf75d0, with an empty build folder and an empty ``HOME``. It built the grade to GDS with its hand-off views and its own
+checks and signed it off, and then built revision eco3 from the grade's routed database by the ECO stage, with its
+hand-off views, ``make xprop``, ``make scan-sim`` on the revision's chain list, ``make equiv-final`` against the
+revision's RTL (equivalent) and its netlist before layout, and signed it off. The run took 108 minutes and ended with
+exit code 0. The grade's figures equal those of run 24 to the last digit recorded.
+
+==============  ========  ==================  ======================================================  ==========
+design          minutes   sign-off            project checks                                          goals
+==============  ========  ==================  ======================================================  ==========
+100 MHz grade   108 for   ``SIGNOFF PASS``,   xprop, scan-sim (8 chains), equiv-final (equivalent),   3 of 3
+                both      29 passed           hand-off read-back
+revision eco3             ``SIGNOFF PASS``,   the same, on the revision's sources and chains          6 of 6
+                          30 passed
+==============  ========  ==================  ======================================================  ==========
+
+The last lines of the reports::
+
+    SIGNOFF PASS flint_hse_100mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS flint_hse_100mhz-eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``record`` wrote the revision's 16 figures into ``runs/signoff.csv``. Of eco3's figures: setup +0.065 ns (func, ss,
+``hit_last``), hold +0.036 ns (ff), 161.82 mW on the workload with ``X_DEAD`` at 0, IR drop 0.55% (9.9 mV), port
+registers within 0.128 ns of the mean, 43,728 cells in its netlist before layout, 961 cells added and none moved,
+removed or resized, coverage 99.0% of lines and 97.9% of branches, mutants 26 of 30 and 19 of 20. The change and its
+figures are in ``runs/eco3.rst``, its hand-off timing in ``runs/handoff_100mhz_eco3.rst``.
+
 Release 2.0
 -----------
 

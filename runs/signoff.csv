@@ -63,3 +63,19 @@ flint_hse_100mhz,setup_slack_ns,0.073991
 flint_hse_100mhz,synth_cells,43063
 flint_hse_100mhz,timed_endpoints,60484
 flint_hse_100mhz,wire_length_um,4.69176e+06
+flint_hse_100mhz-eco3,bench_event_cycles,2067
+flint_hse_100mhz-eco3,bench_lanes,3
+flint_hse_100mhz-eco3,cell_area_um2,716772
+flint_hse_100mhz-eco3,core_area_um2,5.75382e+06
+flint_hse_100mhz-eco3,die_area_um2,5.85783e+06
+flint_hse_100mhz-eco3,event_lane_cycles,6201
+flint_hse_100mhz-eco3,excepted_endpoints,9474
+flint_hse_100mhz-eco3,exceptions,10
+flint_hse_100mhz-eco3,hold_slack_ns,0.036341
+flint_hse_100mhz-eco3,max_delays_ns,10
+flint_hse_100mhz-eco3,period_ns,10
+flint_hse_100mhz-eco3,power_mw,161.819
+flint_hse_100mhz-eco3,setup_slack_ns,0.065304
+flint_hse_100mhz-eco3,synth_cells,43728
+flint_hse_100mhz-eco3,timed_endpoints,60562
+flint_hse_100mhz-eco3,wire_length_um,4.79965e+06
