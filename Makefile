@@ -1,34 +1,22 @@
 # Flint-HSE build
 
 TOP := flint_hse
-GRADE := 100mhz
-GRADE_NAME := 100 MHz grade
-
-# Revision: base, the grade as released, or a stepping of it built from a patched copy of the sources (flow/eco.mk),
-# whose final stage starts from its ECO stage
-REVISIONS := eco3
-REV ?= base
-ifeq ($(REV),base)
-SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
-else
-SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE)-$(REV).toml
-GRADE_NAME := $(GRADE_NAME), revision $(REV)
-BUILD_DIR := build/$(TOP)_$(REV)
-RTL_FILES := $(addprefix $(BUILD_DIR)/src/,rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-FINAL_FROM := 7_eco
-endif
+# The level that this tree builds: the compact outline of the 100 MHz grade. Earlier releases are rebuilt from their
+# release commits (README).
+LEVEL := compact
+LEVEL_NAME := compact outline of the 100 MHz grade
+SIGNOFF_CONFIG := signoff/$(TOP)_$(LEVEL).toml
+BUILD_DIR := build/$(TOP)_$(LEVEL)
 
 include flow/flow.mk
 include flow/eco.mk
 include tools/tools.mk
 
-.PHONY: test model-test function function-revisions bench-src signoff signoff-revision xprop mutant-tests scan-sim \
-    ci-scan cases readme-picture
+.PHONY: test model-test function bench-src signoff xprop mutant-tests scan-sim ci-scan cases readme-picture
 
-# The test command of CI: model, bench, coverage and mutants, the bench of each stepping, the four-state start, the
-# tests of mutant survivors, the flow through placement with its checks, a shift through every chain of the placed
-# netlist, and early sign-off
-test: model-test function function-revisions xprop mutant-tests ci-flow ci-scan early
+# The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutant survivors, the
+# flow through placement with its checks, a shift through every chain of the placed netlist, and early sign-off
+test: model-test function xprop mutant-tests ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
@@ -36,10 +24,10 @@ ci-scan: $(B)/3_3_place_func.v
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
-# The bench of the handed-over function: tb/ with the bench patches of both late changes, in a copy with a design
+# The bench of the handed-over function: tb/ with the bench patches of the three late changes, in a copy with a design
 # description that names it
 BENCH_DIR := $(B)/bench
-BENCH_PATCHES := eco/eco1_bench.patch eco/eco2_bench.patch
+BENCH_PATCHES := eco/eco1_bench.patch eco/eco2_bench.patch eco/eco3_bench.patch
 $(BENCH_DIR)/design.json: $(BENCH_PATCHES) design.json $(wildcard tb/*.sv tb/models/*.sv) | $(B)
 	rm -rf $(BENCH_DIR)
 	mkdir -p $(BENCH_DIR)
@@ -51,26 +39,13 @@ bench-src: $(BENCH_DIR)/design.json
 function: $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The bench of each stepping on its patched sources
-function-revisions:
-	for rev in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory REV=$$rev rev-src && \
-	    signoff run signoff/$(TOP)_$(GRADE)-$$rev.toml --only design,bench || exit 1; \
-	done
-
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole sign-off from a clean checkout, the grade first, since each stepping starts from its routed database: each
-# revision's layout to GDS, its hand-off views, the project's own checks and the sign-off command. A revision that
-# fails does not stop the next one, and the run fails if any did. SIGNOFF_ARGS passes more options to the command
-# (--release, --record).
+# The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks and the
+# sign-off command. SIGNOFF_ARGS passes more options to the command (--release, --record).
 SIGNOFF_ARGS ?=
-signoff:
-	status=0; for rev in base $(REVISIONS); do $(MAKE) signoff-revision REV=$$rev || status=1; done; exit $$status
-
-signoff-revision: gds handoff xprop scan-sim equiv-final $(if $(filter base,$(REV)),$(BENCH_DIR)/design.json,rev-src \
-    $(B)/1_synth_eco.v)
+signoff: gds handoff xprop scan-sim equiv-final $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist

@@ -4,6 +4,7 @@
 # routed database. make REV=eco3 builds in build/$(TOP)_eco3 and reads the grade's stages from build/$(TOP), which it
 # has no rule to remake.
 
+REV ?= base
 REV_PATCHES_eco3 := eco/eco3_rtl.patch eco/eco1_bench.patch eco/eco2_bench.patch eco/eco3_bench.patch
 REV_START_eco3 := build/$(TOP)
 # Three metal-only attempts missed timing at 10 ns (runs/eco3.rst), so the revision is an all-layer change: its logic

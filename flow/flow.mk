@@ -93,6 +93,8 @@ $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.inputs
 	    --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) $(if $(CORE_SIZE),--core-size $(CORE_SIZE)) --site $(SITE) --tcl $(B)/2_1_outline.tcl --json $(B)/2_1_outline.json
 	$(LAYOUT) -log $(B)/2_1_floorplan.log flow/floorplan.tcl
 
+$(B)/2_1_outline.json $(B)/2_1_outline.tcl: $(B)/2_1_floorplan.odb ;
+
 # Scan flop swap
 $(eval $(call stage_inputs,2_2_scan,$(B)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),))
 $(B)/2_2_scan.odb: $(B)/2_2_scan.inputs
@@ -184,7 +186,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v $(HANDOFF_MODES:
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_setup_$(HANDOFF_SLOW).rpt \
     $(HANDOFF_DIR)/$(mode)_hold_$(HANDOFF_FAST).rpt)
 HANDOFF_CHECKS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/check_%.log)
-HANDOFF_EXCERPT := runs/handoff_$(GRADE).rst
+HANDOFF_EXCERPT := runs/handoff_$(LEVEL).rst
 corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 
 .PHONY: handoff-excerpt
@@ -238,7 +240,7 @@ $(HANDOFF_DIR)/check_%.log: $(B)/handoff_check_%.inputs | $(HANDOFF_DIR)
 
 # Lines of the reports for the run record
 handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
-	$(PYTHON) flow/handoff_excerpt.py --design "$(GRADE_NAME)" --database $(B)/6_final.odb \
+	$(PYTHON) flow/handoff_excerpt.py --design "$(LEVEL_NAME)" --database $(B)/6_final.odb \
 	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
 
 # Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics

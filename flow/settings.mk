@@ -34,7 +34,7 @@ CORE_UTILIZATION := 44
 CORE_ASPECT := 1.5
 CORE_MARGIN := 10
 # Core fixed at RTL freeze: 44% of the frozen scan netlist's cells and macros at 1.5 to 1
-CORE_SIZE := 2938.02 1958.40
+CORE_SIZE := 2624.76 1740.80
 SITE := unithd
 SIGNAL_LAYERS := met1-met4
 CLOCK_LAYERS := met3-met4

@@ -29,40 +29,14 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Supply, fed where the chip's grid meets the block's met5 straps at its west and east edges. The chip's straps run at
-# twice the block's pitch, so every second strap of each net is fed, at both ends.
-[power]
-sources.vccd1 = [
-    ["met5", 12.0, 51.68], ["met5", 2946.0, 51.68], ["met5", 12.0, 160.48], ["met5", 2946.0, 160.48],
-    ["met5", 12.0, 269.28], ["met5", 2946.0, 269.28], ["met5", 12.0, 378.08], ["met5", 2946.0, 378.08],
-    ["met5", 12.0, 486.88], ["met5", 2946.0, 486.88], ["met5", 12.0, 595.68], ["met5", 2946.0, 595.68],
-    ["met5", 12.0, 704.48], ["met5", 2946.0, 704.48], ["met5", 12.0, 813.28], ["met5", 2946.0, 813.28],
-    ["met5", 12.0, 922.08], ["met5", 2946.0, 922.08], ["met5", 12.0, 1030.88], ["met5", 2946.0, 1030.88],
-    ["met5", 12.0, 1139.68], ["met5", 2946.0, 1139.68], ["met5", 12.0, 1248.48], ["met5", 2946.0, 1248.48],
-    ["met5", 12.0, 1357.28], ["met5", 2946.0, 1357.28], ["met5", 12.0, 1466.08], ["met5", 2946.0, 1466.08],
-    ["met5", 12.0, 1574.88], ["met5", 2946.0, 1574.88], ["met5", 12.0, 1683.68], ["met5", 2946.0, 1683.68],
-    ["met5", 12.0, 1792.48], ["met5", 2946.0, 1792.48], ["met5", 12.0, 1901.28], ["met5", 2946.0, 1901.28],
-]
-sources.vssd1 = [
-    ["met5", 12.0, 24.48], ["met5", 2946.0, 24.48], ["met5", 12.0, 133.28], ["met5", 2946.0, 133.28],
-    ["met5", 12.0, 242.08], ["met5", 2946.0, 242.08], ["met5", 12.0, 350.88], ["met5", 2946.0, 350.88],
-    ["met5", 12.0, 459.68], ["met5", 2946.0, 459.68], ["met5", 12.0, 568.48], ["met5", 2946.0, 568.48],
-    ["met5", 12.0, 677.28], ["met5", 2946.0, 677.28], ["met5", 12.0, 786.08], ["met5", 2946.0, 786.08],
-    ["met5", 12.0, 894.88], ["met5", 2946.0, 894.88], ["met5", 12.0, 1003.68], ["met5", 2946.0, 1003.68],
-    ["met5", 12.0, 1112.48], ["met5", 2946.0, 1112.48], ["met5", 12.0, 1221.28], ["met5", 2946.0, 1221.28],
-    ["met5", 12.0, 1330.08], ["met5", 2946.0, 1330.08], ["met5", 12.0, 1438.88], ["met5", 2946.0, 1438.88],
-    ["met5", 12.0, 1547.68], ["met5", 2946.0, 1547.68], ["met5", 12.0, 1656.48], ["met5", 2946.0, 1656.48],
-    ["met5", 12.0, 1765.28], ["met5", 2946.0, 1765.28], ["met5", 12.0, 1874.08], ["met5", 2946.0, 1874.08],
-]
-
 # SRAMs, with the run-time LEF that gives their inputs a gate area for antenna repair
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flint_hse/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/flint_hse_compact/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flint_hse/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/flint_hse_compact/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_xbank*.u_macro/addr0*", "u_xbank*.u_macro/addr1*", "u_xbank*.u_macro/wmask0*",
