@@ -120,12 +120,12 @@ def main():
     core_x0, core_y0, core_x1, core_y1 = outline["core"]
 
     # Columns from west to east: loader band, western x stack, lane channel, eastern x stack, middle band,
-    # stereo stack, projector band
-    free_x = (core_x1 - core_x0) - 2 * x_width - s_width
+    # stereo stack, projector band. The lane channel has its own width, and the other bands share what is left.
+    lane = setting("LANE_CHANNEL")
+    free_x = (core_x1 - core_x0) - 2 * x_width - s_width - lane
     west = free_x * setting("WEST_SHARE")
-    lane = free_x * setting("LANE_SHARE")
     middle = free_x * setting("MIDDLE_SHARE")
-    east = free_x - west - lane - middle
+    east = free_x - west - middle
     bands = {"west": west, "lane": lane, "middle": middle, "east": east}
     for name, width in bands.items():
         least = halo if name in ("west", "east") else 2 * halo
@@ -135,16 +135,18 @@ def main():
     east_x = snap_x(west_x + x_width + lane)
     stereo_x = snap_x(east_x + x_width + middle)
 
-    # Rows: the stacks sit over a south band that holds the register file
+    # Rows: the stacks stand under a strip at the north edge, over a south band that holds the register file
+    north = setting("NORTH_STRIP")
     slots = {}
     for master, macro, channel, columns in (
             (X_BANK, x_bank, x_channel, ((west_x, "R0"), (east_x, "MY"))),
             (STEREO_BANK, stereo_bank, s_channel, ((stereo_x, "R0"),))):
         height = 3 * macro["size"][1] + 2 * channel
-        free_y = (core_y1 - core_y0) - height
-        if free_y < 2 * halo:
-            sys.exit(f"macro plan: {master} stack of {height:.1f} um leaves {free_y:.1f} um of core height")
-        bottom = core_y0 + max(halo, free_y * setting("SOUTH_SHARE") - pitch)
+        bottom = core_y1 - north - height
+        while stack(0, bottom, macro, 3, channel, "R0", pitch, offset)[-1]["box"][3] > core_y1 - north + 1e-6:
+            bottom -= pitch / 4
+        if bottom - core_y0 < 2 * halo:
+            sys.exit(f"macro plan: {master} stack of {height:.1f} um leaves {bottom - core_y0:.1f} um of south band")
         slots[master] = []
         for x, orient in columns:
             slots[master] += stack(x, bottom, macro, 3, channel, orient, pitch, offset)
@@ -180,8 +182,21 @@ def main():
     blockages.append([round(west_x + x_width, 3), round(lowest - halo - mouth, 3), east_x, round(lowest + mouth, 3)])
 
     lane_region = [round(west_x + x_width, 3), core_y0, east_x, core_y1]
+
+    # Bands as boxes for the units placed in them, between the stacks' strips and south of them
+    x_top = max(entry["box"][3] for entry in slots[X_BANK])
+    x_bottom = min(entry["box"][1] for entry in slots[X_BANK])
+    band_boxes = {
+        "west": [core_x0, round(x_bottom - halo, 3), round(west_x - halo, 3), round(x_top + halo, 3)],
+        "lane": [round(west_x + x_width + halo, 3), round(x_bottom - halo, 3), round(east_x - halo, 3),
+                 round(x_top + halo, 3)],
+        "middle": [round(east_x + x_width + halo, 3), round(x_bottom - halo, 3), round(stereo_x - halo, 3),
+                   round(x_top + halo, 3)],
+        "east": [round(stereo_x + s_width + halo, 3), core_y0, core_x1, core_y1],
+        "south": [core_x0, core_y0, round(stereo_x + s_width + halo, 3), round(x_bottom - halo, 3)],
+    }
     plan = {"halo": halo, "x_channel": x_channel, "stereo_channel": s_channel, "lane_channel": lane_region,
-            "bands": bands, "slots": slots, "soft_blockages": blockages}
+            "bands": bands, "band_boxes": band_boxes, "slots": slots, "soft_blockages": blockages}
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
 
@@ -192,6 +207,9 @@ def main():
         for master, entries in slots.items():
             places = " ".join(f"{{{entry['x']} {entry['y']} {entry['orient']}}}" for entry in entries)
             tcl.write(f"dict set macro_slots {master} {{{places}}}\n")
+        tcl.write("set band_boxes [dict create]\n")
+        for name, box in band_boxes.items():
+            tcl.write(f"dict set band_boxes {name} {{{' '.join(map(str, box))}}}\n")
         tcl.write("set soft_blockages {\n")
         for box in blockages:
             tcl.write(f"    {{{' '.join(map(str, box))}}}\n")

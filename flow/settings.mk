@@ -34,7 +34,7 @@ CORE_UTILIZATION := 44
 CORE_ASPECT := 1.5
 CORE_MARGIN := 10
 # Core fixed at RTL freeze: 44% of the frozen scan netlist's cells and macros at 1.5 to 1
-CORE_SIZE := 2624.76 1740.80
+CORE_SIZE := 2672.60 1713.60
 SITE := unithd
 SIGNAL_LAYERS := met1-met4
 CLOCK_LAYERS := met3-met4
@@ -45,10 +45,11 @@ MACRO_TOP_PITCH := 6.9
 MACRO_TOP_OFFSET := 0.8
 CHANNEL_TRACK_SHARE := 0.5
 CHANNEL_MOUTH := 30
-WEST_SHARE := 0.22
-LANE_SHARE := 0.36
-MIDDLE_SHARE := 0.14
-SOUTH_SHARE := 0.6
+LANE_CHANNEL := 430
+WEST_SHARE := 0.272
+MIDDLE_SHARE := 0.312
+NORTH_STRIP := 40
+SOUTH_BAND_DENSITY := 0
 
 # Pins
 PIN_PITCH_SIDE := 10
@@ -69,7 +70,9 @@ TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE := 14
 
 # Placement
-PLACE_DENSITY := 0.45
+# Units whose registers are held to bands of the floorplan: pattern:band+band
+UNIT_BANDS := u_triplet_former.*:west+middle
+PLACE_DENSITY := 0.55
 GPL_PADDING := 2
 # Port registers stand this far inside the core edge, beyond the port buffers
 PORT_REGISTER_OFFSET := 6
