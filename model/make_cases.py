@@ -1150,6 +1150,111 @@ def case_eco3_dead_hits(summary):
         raise SystemExit("eco3_dead_hits: case 1 does not drop the track below the cut and keep the one at it")
 
 
+# Window edges of the found test, for the port-level test tests/window_edge_tb.sv, which no manifest lists
+
+WINDOW_EDGE_TOLERANCES = (16, 0, 1, 170, 1365, 2730, 4095)
+WINDOW_EDGE_CURVATURES = (0, 32, -32, 33, -33, 60)
+
+
+def window_edge_event(rng, config, edges, drop):
+    """One event of tracks spaced so that only their own hits lie within reach of their predictions: case-0 tracks
+    below the cut and case-1 tracks above it. edges holds one list of (c, layer, offset) per case, taken from the
+    end. drop is None or (c, distance): the first case-1 track then has its own tag-0 hit as the cut and tag-0 entry
+    m - 1 at that distance below its tag-0 prediction. Returns the hit words and the planned outcome of each track
+    of each case, in formation order."""
+    reach = 2 * config.tol_search + 1
+    spacing = 2 * reach + 800
+    low = -32500 + reach
+    count = (30700 - reach - low) // spacing + 1
+    case_slots = ((count + 1) // 2, count // 2)
+    builder = EventBuilder()
+    plans = ([], [])
+    slot = 0
+    for case in range(2):
+        for k in range(case_slots[case]):
+            a = low + spacing * slot
+            slot += 1
+            if case == 1 and k == 0 and drop is not None:
+                c, distance = drop
+                plan = ("drop", distance <= model.search_tolerance({"c": c}, config, "eco1"))
+                offsets = (0, 0, 0)
+            elif edges[case]:
+                c, layer, offset = edges[case].pop()
+                found = abs(offset) <= model.search_tolerance({"c": c}, config, "eco1")
+                plan = ("edge", 7 if found else model.CASE_SEARCH_LAYERS[case][layer])
+                offsets = tuple(offset if i == layer else 0 for i in range(3))
+            else:
+                c = rng.choice(WINDOW_EDGE_CURVATURES)
+                plan = ("edge", 7)
+                offsets = (0, 0, 0)
+            b = rng.randint(-100, 100) * 2 + c % 2
+            predictions = seeded_track(builder, case, a, b, c, offsets, config)
+            if plan[0] == "drop":
+                builder.add(0, predictions[0] - distance)
+                cut = predictions[0]
+            plans[case].append(plan)
+        if case == 0 and drop is None:
+            cut = a + spacing // 2
+            builder.add(0, cut)
+    center_cut(builder, cut)
+    return builder.words(), plans
+
+
+def case_window_edge(summary):
+    rng = random.Random(1401)
+    events = []
+    groups = []
+    plans = []
+    for tol_search in WINDOW_EDGE_TOLERANCES:
+        config = model.Config(tol_search=tol_search)
+        if events:
+            groups.append((len(events), config.registers()[1:2]))
+        edges = []
+        for case in range(2):
+            work = []
+            for c in WINDOW_EDGE_CURVATURES:
+                tol = model.search_tolerance({"c": c}, config, "eco1")
+                work += [(c, layer, offset) for layer in range(3) for offset in (-tol, tol, -tol - 1, tol + 1)]
+            rng.shuffle(work)
+            edges.append(work)
+
+        # The drop rule's entry m - 1 forms no case-0 seed only when it lies far beyond the partner window.
+        drops = []
+        if tol_search >= 1000:
+            for c in WINDOW_EDGE_CURVATURES:
+                tol = model.search_tolerance({"c": c}, config, "eco1")
+                drops += [(c, tol), (c, tol + 1)]
+            rng.shuffle(drops)
+        while edges[0] or edges[1] or drops:
+            words, plan = window_edge_event(rng, config, edges, drops.pop() if drops else None)
+            events.append(words)
+            plans.append(plan)
+
+    description = (f"searched hits at tol and tol + 1 on both sides of the prediction in every searched layer of "
+                   f"both cases, curvatures {', '.join(map(str, WINDOW_EDGE_CURVATURES))}, tol_search "
+                   f"{', '.join(map(str, WINDOW_EDGE_TOLERANCES))}, and tag-0 entry m - 1 at tol and tol + 1 below a "
+                   f"case-1 track's prediction from tol_search 1365 on")
+    results, _ = write_case("window_edge", description, events, groups=groups, summary=summary, revisions=("eco1",))
+
+    # every track of the plan gives one candidate, and the model's outcome is the plan's
+    for result, plan in zip(results, plans):
+        formed = len(plan[0]) + len(plan[1])
+        near = sum(t.near_cut for t in result.tracks)
+        if result.candidates != formed or result.candidates_dropped or near > 1 or result.clones_dropped:
+            raise SystemExit(f"window_edge: event {result.number} forms {result.candidates} candidates for "
+                             f"{formed} tracks, with {near} near the cut")
+        for case in range(2):
+            tracks = {t.candidate: t for t in result.tracks if t.case == case}
+            for number, (kind, outcome) in enumerate(plan[case]):
+                track = tracks.get(number)
+                if kind == "drop" and (track is None) != outcome:
+                    raise SystemExit(f"window_edge: event {result.number} {'keeps' if outcome else 'drops'} its "
+                                     f"case-1 track at the drop rule's edge")
+                if kind == "edge" and (track is None or track.missing != outcome):
+                    raise SystemExit(f"window_edge: event {result.number} case {case} track {number} is not the "
+                                     f"track with missing layer {outcome}")
+
+
 def write_manifest(file_name, summary):
     manifest = [HEADER.replace("//", "#")]
     for name, description, results, counters, count in summary:
@@ -1195,8 +1300,12 @@ def main():
     case_eco3_dead_hits(eco3_summary)
     write_manifest("manifest_eco3.txt", eco3_summary)
 
+    own_summary = []
+    case_window_edge(own_summary)
+
     if "-v" in sys.argv:
-        for name, description, results, counters, count in summary + eco1_summary + eco2_summary + eco3_summary:
+        for name, description, results, counters, count in (summary + eco1_summary + eco2_summary + eco3_summary +
+                                                            own_summary):
             print(f"{name}: {count} words, {len(results)} events")
             for r in results:
                 print(f"  event {r.number}: cut {r.cut} candidates {r.case_candidates} dropped "
