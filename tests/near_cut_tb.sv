@@ -7,63 +7,10 @@ module near_cut_tb;
   localparam int WAIT_LIMIT = 20000;
   localparam int LANES = 3;
 
-  logic        clk = 1'b0;
-  logic        pclk = 1'b0;
-  logic        rst_n;
-  logic        presetn;
-  logic        hit_valid;
-  logic        hit_ready;
-  logic [31:0] hit_data;
-  logic [3:0]  hit_layer;
-  logic        hit_last;
-  logic        trk_valid;
-  logic [63:0] trk_data;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  scan_out;
+  `include "flint_ports.svh"
 
-  flint_hse dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .hit_valid(hit_valid),
-    .hit_ready(hit_ready),
-    .hit_data(hit_data),
-    .hit_layer(hit_layer),
-    .hit_last(hit_last),
-    .trk_valid(trk_valid),
-    .trk_ready(1'b1),
-    .trk_data(trk_data),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_paddr(12'h0),
-    .apb_pwdata(32'h0),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out)
-  );
+  assign trk_ready = 1'b1;
 
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-
-  initial begin
-    #(PCLK_PERIOD / 4.0);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-  end
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20)
-      $error("%s", message);
-  endfunction
 
   function automatic bit near(int x, int cut, int margin);
     return x >= cut - margin && x <= cut + margin;
@@ -94,35 +41,10 @@ module near_cut_tb;
     end
   end
 
-  int trailers = 0;
-
-  always @(posedge clk)
-    if (rst_n === 1'b1 && trk_valid === 1'b1 && trk_data[63])
-      trailers++;
-
-  task automatic hit_idle();
-    hit_valid = 1'b0;
-    hit_data = '0;
-    hit_layer = '0;
-    hit_last = 1'b0;
-  endtask
-
   task automatic send_word(input int coordinate, input logic [3:0] tag, input bit last);
-    int waited;
     @(posedge clk);
     #(CLK_PERIOD / 10.0);
-    hit_valid = 1'b1;
-    hit_data = {16'(coordinate), 16'(coordinate)};
-    hit_layer = tag;
-    hit_last = last;
-    waited = 0;
-    do begin
-      @(posedge clk);
-      waited++;
-    end while (hit_ready !== 1'b1 && waited < WAIT_LIMIT);
-    if (hit_ready !== 1'b1)
-      fail($sformatf("a hit of tag %0d is never taken", tag));
-    #(CLK_PERIOD / 10.0);
+    offer_hit({last, tag, 16'(coordinate), 16'(coordinate)});
     hit_idle();
   endtask
 
@@ -141,35 +63,18 @@ module near_cut_tb;
     send_word(0, 4'd15, 1'b1);
   endtask
 
-  task automatic wait_trailers(input int count);
-    int waited;
-    waited = 0;
-    while (trailers < count && waited < WAIT_LIMIT) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (trailers < count)
-      fail($sformatf("%0d of %0d trailers received", trailers, count));
-  endtask
-
   initial begin
     $timeformat(-9, 1, " ns", 0);
     hit_idle();
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (4) @(posedge pclk);
-    #(PCLK_PERIOD * 0.3);
-    presetn = 1'b1;
-    repeat (3) @(posedge clk);
-    #(CLK_PERIOD * 0.4);
-    rst_n = 1'b1;
+    apb_quiet();
+    power_up();
 
     // cuts whose lower window edge is negative, and at or above 16384
     send_event(0);
     send_event(-8000);
     send_event(16600);
     send_event(30000);
-    wait_trailers(4);
+    wait_trailers(4, WAIT_LIMIT);
 
     for (int l = 0; l < LANES; l++) begin
       $display("lane %0d: %0d search starts, %0d with the prediction below the window", l, starts[l], below[l]);

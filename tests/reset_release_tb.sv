@@ -12,64 +12,14 @@ module reset_release_tb;
   localparam int APB_RELEASE_EDGES = 2;
   localparam int CORE_UNITS = 9;
 
-  logic        clk = 1'b0;
-  logic        pclk = 1'b0;
-  bit          clk_running = 1'b1;
-  logic        rst_n;
-  logic        presetn;
-  logic        hit_ready;
-  logic        trk_valid;
-  logic [63:0] trk_data;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  scan_out;
+  `include "flint_ports.svh"
 
-  flint_hse dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .hit_valid(1'b0),
-    .hit_ready(hit_ready),
-    .hit_data(32'h0),
-    .hit_layer(4'h0),
-    .hit_last(1'b0),
-    .trk_valid(trk_valid),
-    .trk_ready(1'b1),
-    .trk_data(trk_data),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_paddr(12'h0),
-    .apb_pwdata(32'h0),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out)
-  );
-
-  // clk can be held low, to reset the core without a clock edge
-  always begin
-    #(CLK_PERIOD / 2.0);
-    clk = clk_running ? ~clk : 1'b0;
-  end
+  assign trk_ready = 1'b1;
 
   initial begin
-    #(PCLK_PERIOD / 4.0);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    hit_idle();
+    apb_quiet();
   end
-
-  int errors = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20)
-      $error("%s", message);
-  endfunction
 
   // reference of the release: edges seen since the reset input rose
   int core_edges = 0;

@@ -15,71 +15,9 @@ module xprop_tb;
   localparam logic [11:0] ADDR_EVENTS = 12'h080;
   localparam logic [11:0] ADDR_TRACKS = 12'h098;
 
-  logic        clk = 1'b0;
-  logic        pclk = 1'b0;
-  logic        rst_n;
-  logic        presetn;
-  logic        hit_valid;
-  logic        hit_ready;
-  logic [31:0] hit_data;
-  logic [3:0]  hit_layer;
-  logic        hit_last;
-  logic        trk_valid;
-  logic        trk_ready;
-  logic [63:0] trk_data;
-  logic        apb_psel;
-  logic        apb_penable;
-  logic        apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-  logic [31:0] apb_prdata;
-  logic        apb_pready;
-  logic        apb_pslverr;
-  logic [7:0]  scan_out;
+  `include "flint_ports.svh"
 
-  flint_hse dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .hit_valid(hit_valid),
-    .hit_ready(hit_ready),
-    .hit_data(hit_data),
-    .hit_layer(hit_layer),
-    .hit_last(hit_last),
-    .trk_valid(trk_valid),
-    .trk_ready(trk_ready),
-    .trk_data(trk_data),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
-    .scan_in(8'h00),
-    .scan_out(scan_out)
-  );
-
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
-
-  initial begin
-    #(PCLK_PERIOD / 4.0);
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
-  end
-
-  int errors = 0;
-  int trailers = 0;
   int track_words = 0;
-
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= 20)
-      $error("%s", message);
-  endfunction
 
   // Checks start once both resets have been asserted. Outputs are sampled at the falling edges,
   // away from the rising edges that change them.
@@ -108,15 +46,9 @@ module xprop_tb;
     end
   end
 
-  // output words
-  always @(posedge clk) begin
-    if (rst_n === 1'b1 && trk_valid === 1'b1 && trk_ready === 1'b1) begin
-      if (trk_data[63])
-        trailers++;
-      else
-        track_words++;
-    end
-  end
+  always @(posedge clk)
+    if (rst_n === 1'b1 && trk_valid === 1'b1 && trk_ready === 1'b1 && !trk_data[63])
+      track_words++;
 
   // trk_ready stalls
   int ready_state = 1;
@@ -126,56 +58,12 @@ module xprop_tb;
     trk_ready <= #(CLK_PERIOD / 10.0) (ready_state[9:8] != 2'b00);
   end
 
-  // APB master, with unknown address and data between transfers
-  task automatic apb_idle();
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'bx;
-    apb_paddr = 'x;
-    apb_pwdata = 'x;
-  endtask
-
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output logic error);
-    int cycles;
-    @(posedge pclk);
-    #(PCLK_PERIOD / 10.0);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : 'x;
-    @(posedge pclk);
-    #(PCLK_PERIOD / 10.0);
-    apb_penable = 1'b1;
-    cycles = 0;
-    do begin
-      @(posedge pclk);
-      cycles++;
-    end while (apb_pready !== 1'b1 && cycles < 100);
-    if (apb_pready !== 1'b1)
-      fail($sformatf("APB transfer to %h does not complete", address));
-    read_data = apb_prdata;
-    error = apb_pslverr;
-    #(PCLK_PERIOD / 10.0);
-    apb_idle();
-  endtask
-
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
-    logic error;
-    apb_transfer(1'b0, address, '0, data, error);
-  endtask
-
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] ignored;
-    logic error;
-    apb_transfer(1'b1, address, data, ignored, error);
-  endtask
+  `include "flint_apb.svh"
 
   // hit port, with unknown data while no word is offered
   logic [36:0] hits [0:HITS_WORDS];
 
-  task automatic hit_idle();
+  task automatic hit_unknown();
     hit_valid = 1'b0;
     hit_data = 'x;
     hit_layer = 'x;
@@ -201,7 +89,7 @@ module xprop_tb;
         break;
       end
       #(CLK_PERIOD / 10.0);
-      hit_idle();
+      hit_unknown();
     end
   endtask
 
@@ -214,17 +102,6 @@ module xprop_tb;
     end
     if (hit_ready !== 1'b1)
       fail("hit_ready never rises after the core reset");
-  endtask
-
-  task automatic wait_trailers(input int count);
-    int waited;
-    waited = 0;
-    while (trailers < count && waited < 20 * WAIT_LIMIT) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (trailers < count)
-      fail($sformatf("%0d of %0d trailers received", trailers, count));
   endtask
 
   logic [31:0] data;
@@ -244,7 +121,7 @@ module xprop_tb;
     #1.0;
     rst_n = 1'b0;
     presetn = 1'b0;
-    hit_idle();
+    hit_unknown();
     apb_idle();
     #1.0;
     checking = 1'b1;
@@ -263,7 +140,7 @@ module xprop_tb;
     apb_write(ADDR_CTRL, 32'h1);
     apb_read(ADDR_SEARCH, data);
     send_hits();
-    wait_trailers(events);
+    wait_trailers(events, 20 * WAIT_LIMIT);
     apb_read(ADDR_EVENTS, data);
     if (data !== 32'(events))
       fail($sformatf("events counter reads %h after %0d events", data, events));
@@ -279,7 +156,7 @@ module xprop_tb;
     trailers = 0;
     wait_hit_ready();
     send_hits();
-    wait_trailers(events);
+    wait_trailers(events, 20 * WAIT_LIMIT);
 
     @(posedge pclk);
     #(PCLK_PERIOD * 0.3);
