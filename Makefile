@@ -14,8 +14,9 @@ include tools/tools.mk
 
 .PHONY: test model-test function bench-src signoff xprop mutant-tests scan-sim ci-scan cases readme-picture
 
-# The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutant survivors, the
-# flow through placement with its checks, a shift through every chain of the placed netlist, and early sign-off
+# The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
+# misses, the flow through placement with its checks, a shift through every chain of the placed netlist, and early
+# sign-off
 test: model-test function xprop mutant-tests ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
@@ -62,20 +63,24 @@ xprop: $(RTL_FILES)
 	$(call SIMULATE_BENCH,xprop_tb,$(RTL_FILES) $(SRAM_MODELS) tests/xprop_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(VERIF_DIR)/xprop)
 	grep -q '^XPROP PASS' $(VERIF_DIR)/xprop/sim.log
 
-# Tests of survivors of the mutant check that the locked bench cannot reach. PATCH=tests/mutants/NN.patch runs them on
-# a copy of the RTL with that mutant in, where they must fail.
+# Tests of mutants that the locked bench misses: survivors of the mutant check, and off-by-one errors at the lanes'
+# window edges. PATCH=tests/mutants/NAME.patch runs them on a copy of the RTL with that mutant in, where one of them
+# must fail.
 MUTANT_TESTS_DIR := $(VERIF_DIR)/mutant_tests$(if $(PATCH),_$(basename $(notdir $(PATCH))))
 MUTANT_TESTS_RTL = $(if $(PATCH),$(RTL_FILES:%=$(MUTANT_TESTS_DIR)/%),$(RTL_FILES))
 
 mutant-tests: $(RTL_FILES)
 	rm -rf $(MUTANT_TESTS_DIR)
-	mkdir -p $(MUTANT_TESTS_DIR)/reset_release $(MUTANT_TESTS_DIR)/near_cut
+	mkdir -p $(MUTANT_TESTS_DIR)/reset_release $(MUTANT_TESTS_DIR)/near_cut $(MUTANT_TESTS_DIR)/window_edge
 	$(if $(PATCH),cp -r rtl $(MUTANT_TESTS_DIR)/ && patch -s -d $(MUTANT_TESTS_DIR) -p1 < $(PATCH))
 	$(call SIMULATE_BENCH,reset_release_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/reset_release_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/reset_release)
 	grep -q '^RESET RELEASE PASS' $(MUTANT_TESTS_DIR)/reset_release/sim.log
 	$(call SIMULATE_BENCH,near_cut_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/near_cut_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/near_cut)
 	grep '^lane' $(MUTANT_TESTS_DIR)/near_cut/sim.log
 	grep -q '^NEAR CUT PASS' $(MUTANT_TESTS_DIR)/near_cut/sim.log
+	$(call SIMULATE_BENCH,window_edge_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/window_edge_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/window_edge)
+	grep '^window edge' $(MUTANT_TESTS_DIR)/window_edge/sim.log
+	grep -q '^WINDOW EDGE PASS' $(MUTANT_TESTS_DIR)/window_edge/sim.log
 
 # The shift runs on the final netlist unless SCAN_NETLIST and SCAN_CHAIN_LIST name others.
 SCAN_NETLIST ?= $(B)/6_final.v
