@@ -216,3 +216,49 @@ both stay survivors. The verdict lines of the second proofs are kept with the to
 own test, and both tests pass with 17, 18 and 95 in.
 
 The check passes with 26 of 30 over all modules and 19 of 20 in control logic.
+
+Window edges
+------------
+
+A lane finds a hit when ``|x - p| <= tol``, and the locked bench did not catch an off-by-one error in that compare.
+``tests/window_edge_tb.sv`` now checks the edges at the ports. It plays case ``window_edge`` (``make cases``), whose
+tracks each carry one searched hit exactly ``tol`` or ``tol + 1`` from the prediction, below or above it, in each
+searched layer of both seeding cases. The curvatures are 0, 32, -32, 33, -33 and 60, so the doubled tolerance of
+``|c| > 32`` is crossed from both sides, and ``tol_search`` runs through 16, 0, 1, 170, 1365, 2730 and 4095 (8,190
+when doubled), committed over APB between groups of events. Tracks lie far enough apart that only their own hits are
+within reach, and every track has exact hits in its other two searched layers. A hit at the edge therefore gives a
+six-hit track, and one past it a five-hit track that names the layer it missed. From 1365 on, some events also place
+tag-0 entry ``m - 1`` at ``tol`` or ``tol + 1`` below a case-1 track's tag-0 prediction, which drops the track or keeps
+it. The generator checks each track's outcome in the model against the rule, and the test compares every track word,
+trailer and counter with the model's.
+
+The ports do not show which lane searched a candidate, so single-lane copies show that every lane meets the edges.
+Each copy is one line in ``search_lane.sv``, run with ``make mutant-tests PATCH=tests/mutants/NAME.patch`` at commit
+a141e97:
+
+==============================  ====================================================  ==========================
+patch                           change                                                window edge test
+==============================  ====================================================  ==========================
+(none)                          the RTL                                               pass, 153 events, 1,248
+                                                                                      track words, 466 us
+``window_edge_closed``          found test ``<`` in every lane                        fail, 1,025 errors
+``window_edge_wide``            found test ``<= tol + 1`` in every lane               fail, 1,008 errors
+``window_edge_lane0_below``     lane 0, ``<`` for hits below the prediction           fail, 250 errors
+``window_edge_lane1_above``     lane 1, ``<= tol + 1`` for hits above it              fail, 90 errors
+``window_edge_lane2_double``    lane 2, doubled tolerance ``2 * tol_search + 1``      fail, 101 errors
+``window_edge_drop``            case-1 drop window one wider in every lane            fail, 37 errors
+==============================  ====================================================  ==========================
+
+For example, with the found test closed, a hit exactly at the edge is missed::
+
+    ERROR: tests/flint_ports.svh:48: event 0: track word 0280000000000000 (case 0, missing layer 5) is not expected at 6155.0 ns
+    WINDOW EDGE FAIL, 1025 errors
+
+The test takes under 3 s, and ``make mutant-tests`` about 5 s with all three tests. The reset release and near-cut
+tests pass with each of these copies, and the window edge test passes with 17, 18 and 95. On the same RTL the locked
+bench's ``test=cases``, run by the simulator directly, passed with ``window_edge_wide``, ``window_edge_lane2_double``
+and ``window_edge_drop`` in, and failed with the two closed copies.
+
+Two edges stay unchecked. Entry ``m - 1`` is never placed above a case-1 prediction: lying below the cut it would be
+the nearest tag-0 hit, so the first drop rule would drop the track whichever way the second decides. The drop edges
+are only placed from ``tol_search`` 1365 on, since a nearer entry ``m - 1`` seeds a case-0 twin of the track.
