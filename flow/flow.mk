@@ -19,7 +19,7 @@ SRAM_LEFS := $(SRAM_MACROS:%=$(VIEWS)/%.lef)
 export TOP THREADS RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM_LIBS SRAM_LEFS SRAM_MACROS
 export DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SIGNAL_LAYERS CLOCK_LAYERS
 export MACRO_HALO MACRO_TOP_PITCH MACRO_TOP_OFFSET CHANNEL_TRACK_SHARE CHANNEL_MOUTH LANE_CHANNEL WEST_SHARE
-export MIDDLE_SHARE NORTH_STRIP SOUTH_BAND_DENSITY UNIT_BANDS PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
+export MIDDLE_SHARE NORTH_STRIP GPL_OPTIONS PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
 export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY GPL_PADDING
 export PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH SPARE_SOUTH_CLEARANCE SPARE_GROUP_SPACING
@@ -102,7 +102,7 @@ $(B)/2_2_scan.odb: $(B)/2_2_scan.inputs
 	$(LAYOUT) -log $(B)/2_2_scan.log flow/scan_swap.tcl
 
 # Macro placement
-$(eval $(call stage_inputs,2_3_macros,$(B)/2_2_scan.odb $(B)/2_1_outline.json flow/macro_place.py flow/macros.tcl $(FLOW_COMMON),$(MACRO_HALO) $(MACRO_TOP_PITCH) $(MACRO_TOP_OFFSET) $(CHANNEL_TRACK_SHARE) $(CHANNEL_MOUTH) $(LANE_CHANNEL) $(WEST_SHARE) $(MIDDLE_SHARE) $(NORTH_STRIP) $(SOUTH_BAND_DENSITY)))
+$(eval $(call stage_inputs,2_3_macros,$(B)/2_2_scan.odb $(B)/2_1_outline.json flow/macro_place.py flow/macros.tcl $(FLOW_COMMON),$(MACRO_HALO) $(MACRO_TOP_PITCH) $(MACRO_TOP_OFFSET) $(CHANNEL_TRACK_SHARE) $(CHANNEL_MOUTH) $(LANE_CHANNEL) $(WEST_SHARE) $(MIDDLE_SHARE) $(NORTH_STRIP)))
 $(B)/2_3_macros.odb: $(B)/2_3_macros.inputs
 	$(PYTHON) flow/macro_place.py --outline $(B)/2_1_outline.json --lef $(TECH_LEF) $(SRAM_LEFS) \
 	    --tcl $(B)/2_3_macro_plan.tcl --json $(B)/2_3_macro_plan.json
@@ -125,7 +125,7 @@ $(B)/2_6_taps.odb: $(B)/2_6_taps.inputs
 	$(LAYOUT) -log $(B)/2_6_taps.log flow/taps.tcl
 
 # Global placement
-$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb $(B)/2_3_macro_plan.tcl flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(UNIT_BANDS) $(PLACE_DENSITY) $(GPL_PADDING) $(PORT_REGISTER_OFFSET) $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_SOUTH_CLEARANCE) $(SPARE_GROUP_SPACING) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,3_1_gpl,$(B)/2_6_taps.odb flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC),$(PLACE_DENSITY) $(GPL_OPTIONS) $(GPL_PADDING) $(PORT_REGISTER_OFFSET) $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_SOUTH_CLEARANCE) $(SPARE_GROUP_SPACING) $(DONT_USE_CELLS)))
 $(B)/3_1_gpl.odb: $(B)/3_1_gpl.inputs
 	$(LAYOUT) -log $(B)/3_1_gpl.log flow/global_place.tcl
 

@@ -80,36 +80,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers locked beside their pins: [llength $port_registers]"
 
-# Units held to their bands
-# The registers of a unit in UNIT_BANDS stay in the boxes of the bands named for it, and its logic follows them. The
-# former reads the x banks' port 0, which faces the west and middle bands, and the south band is too small for it.
-source $::env(RESULTS)/2_3_macro_plan.tcl
-set region_index 0
-foreach entry $::env(UNIT_BANDS) {
-    lassign [split $entry :] patterns names
-    set exclude [lassign [split $patterns !] pattern]
-    set region [odb::dbRegion_create $block band_region_$region_index]
-    $region setRegionType INCLUSIVE
-    foreach name [split $names +] {
-        odb::dbBox_create $region {*}[lmap value [dict get $band_boxes $name] { um $value }]
-    }
-    set group [odb::dbGroup_create $region band_group_$region_index]
-    set members 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match $pattern $name] && ![$inst isFixed]
-                && ![llength [lmap other $exclude { if {[string match $other $name]} { set other } else continue }]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    puts "unit $pattern held to the $names bands: $members registers"
-    incr region_index
-}
-
 # Sites kept free beside every cell while it is spread, which thins the pins of dense logic for the router
 set_placement_padding -global -left $::env(GPL_PADDING) -right $::env(GPL_PADDING)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven {*}$::env(GPL_OPTIONS) -density $::env(PLACE_DENSITY)
 set_placement_padding -global -left 0 -right 0
 
 # The port registers stay where they are, but detailed placement may now shift them within their rows

@@ -42,11 +42,6 @@ foreach box $soft_blockages {
     $blockage setSoft
 }
 
-# The south band holds the register file and core control, next to the APB pins, and nothing else of size
-if {$::env(SOUTH_BAND_DENSITY) > 0} {
-    create_blockage -region [dict get $band_boxes south] -max_density $::env(SOUTH_BAND_DENSITY)
-}
-
 check_macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -49,7 +49,6 @@ LANE_CHANNEL := 430
 WEST_SHARE := 0.272
 MIDDLE_SHARE := 0.312
 NORTH_STRIP := 40
-SOUTH_BAND_DENSITY := 0
 
 # Pins
 PIN_PITCH_SIDE := 10
@@ -70,9 +69,8 @@ TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE := 14
 
 # Placement
-# Units whose registers are held to bands of the floorplan: pattern:band+band
-UNIT_BANDS := u_triplet_former.*:west+middle
 PLACE_DENSITY := 0.55
+GPL_OPTIONS :=
 GPL_PADDING := 2
 # Port registers stand this far inside the core edge, beyond the port buffers
 PORT_REGISTER_OFFSET := 6
