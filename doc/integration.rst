@@ -20,7 +20,7 @@ file                                contents
 ``flint_hse_func.sdc``              constraints of the functional mode
 ``flint_hse_shift.sdc``             constraints of the scan shift mode
 ``flint_hse_<corner>.lib``          timing view of one corner
-``flint_hse_<corner>.spef``         parasitics of one corner, extracted with that corner's RC rules
+``flint_hse_<corner>.spef``         parasitics of one corner, extracted as sign-off extracts them, see below
 ``<mode>_setup_<corner>.rpt``       setup at the slow corner, with the worst paths and those of each interface
 ``<mode>_hold_<corner>.rpt``        hold at the fast corner, the same
 ``check_<mode>.log``                a fresh session that reads back every view, see below
@@ -34,7 +34,7 @@ corner              cells           RC rules     used for
 ``ff_n40C_1v95``    ff, 1.95 V      minimum      hold, Liberty and SPEF
 ==================  ==============  ===========  ============================
 
-Each Liberty view and its SPEF are written in a session that has only that corner's cells loaded. With several
+Each Liberty view is written in a session that has only that corner's cells loaded. With several
 corners in one session, the fast view would take the slow corner's clock arrivals and hide hold misses at the top.
 The views are written from the functional constraints without ``set_driving_cell``, so the top's own drivers set the
 port slews. Every arc of the views is a table over the input and clock slew.
@@ -44,18 +44,25 @@ the block was timed, and sources nothing. Port budgets count from the mean clock
 each input and output delay names a reference pin: the clock pin of the register nearest that mean at the slow corner.
 The SDC leaves out the port drivers, like the timing views.
 
-The timing reports read the final database with the parasitics of the final stage, one mode and corner in each
-session, and the constraints of sign-off with its ``sky130_fd_sc_hd__buf_4`` port drivers and 20 fF loads. Sign-off
-extracts its own parasitics, so its slack differs from the reports. In the functional mode the reports give 0.072 ns
-of setup slack (hand-off of run 24, ``runs/handoff_100mhz.rst``), where sign-off gives 0.074 ns for the same layout
-(``runs/release.rst``).
+The SPEF of each corner is written by OpenROAD's extractor from the final DEF, with that corner's RC rules and the
+kit's resistance for each cut, which is how sign-off extracts the layout. The timing views and the timing reports are
+made on these files, so the reports time the parasitics that are delivered. The final stage's own extraction also
+counts the pads of each via and the cells' own metal under the wires, which sign-off's extraction leaves out. On
+release 2.1's eco3 database its setup slack lies up to 0.33 ns below sign-off's on wire-heavy paths and up to 0.18 ns
+above it on a few SRAM reads, and the clone filter's path failed on it by 0.013 ns, where sign-off gives +0.224 ns
+(``runs/handoff_extraction.rst``).
+
+The timing reports read the final database with the hand-off parasitics, one mode and corner in each session, and the
+constraints of sign-off with its ``sky130_fd_sc_hd__buf_4`` port drivers and 20 fF loads. On release 2.1's eco3
+database they give sign-off's worst slack to 2 ps: 0.065 ns of setup and 0.036 ns of hold in the functional mode
+(``runs/handoff_extraction.rst``).
 
 ``check_<mode>.log`` comes from a fresh session that reads the LEF beside the kit's cells and SRAMs, every Liberty
 view, the netlist with every corner's SPEF, and that mode's SDC. It fails if the LEF, the Liberty views and the
 netlist disagree on a pin, if the SDC reads another file, or if any object that the SDC names is missing. It also
-times the netlist with the hand-off SDC at the slow corner. That gives 0.096 ns against the report's 0.072 ns in the
-functional mode and 0.393 ns against 0.331 ns in the shift mode, because the worst paths there start at ``hit_last``
-and ``rst_n`` and the hand-off SDC has no driver on those ports (hand-off of run 24, ``runs/handoff_100mhz.rst``).
+times the netlist with the hand-off SDC at the slow corner. That gives 0.116 ns against the report's 0.065 ns in the
+functional mode and 0.526 ns against 0.466 ns in the shift mode, because the worst paths there start at ``hit_last``
+and ``rst_n`` and the hand-off SDC has no driver on those ports (release 2.1's eco3, ``runs/handoff_extraction.rst``).
 
 The SRAMs have typical views only, so every timing figure through them, in the block and in its Liberty views, is an
 estimate.

@@ -24,7 +24,7 @@ export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_C
 export PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH SPARE_SOUTH_CLEARANCE SPARE_GROUP_SPACING
 export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
-export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS
+export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
 export RESULTS := $(B)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
@@ -172,15 +172,15 @@ $(B)/6_final.gds: $(B)/6_final.odb flow/gds.py
 	    > $(B)/6_final_gds.log 2>&1
 
 # Hand-off views: GDS, abstract and netlist, the constraints of each mode, and a timing view with its parasitics at
-# each corner. Timing reports of each mode come from the final database on the final stage's parasitics, setup at the
+# each corner. The parasitics come from OpenROAD's extractor with the kit's rules and cut resistances, as sign-off
+# extracts them, because the final stage's own extraction also counts via pads and the cells' metal
+# (runs/handoff_extraction.rst). Timing reports of each mode time the final database on these parasitics, setup at the
 # slow corner and hold at the fast one, and a fresh session of each mode loads every view.
 HANDOFF_MODES := func shift
 HANDOFF_SDC_func := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
 HANDOFF_SLOW := $(firstword $(HANDOFF_CORNERS))
 HANDOFF_FAST := $(lastword $(HANDOFF_CORNERS))
-HANDOFF_SPEF_$(HANDOFF_SLOW) := $(B)/6_final_slow.spef
-HANDOFF_SPEF_$(HANDOFF_FAST) := $(B)/6_final_fast.spef
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) \
     $(HANDOFF_CORNERS:%=_%.spef))
 HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_setup_$(HANDOFF_SLOW).rpt \
@@ -188,11 +188,22 @@ HANDOFF_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode)_setup_
 HANDOFF_CHECKS := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/check_%.log)
 HANDOFF_EXCERPT := runs/handoff_$(LEVEL).rst
 corner_lib = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+handoff_spef = $(HANDOFF_DIR)/$(TOP)_$(1).spef
+check_corner = $(if $(filter setup,$(1)),$(HANDOFF_SLOW),$(HANDOFF_FAST))
+
+# The same reports on the final stage's own parasitics, for the release record only
+FINAL_REPORT_DIR := $(B)/final_timing
+FINAL_SPEF_$(HANDOFF_SLOW) := $(B)/6_final_slow.spef
+FINAL_SPEF_$(HANDOFF_FAST) := $(B)/6_final_fast.spef
+FINAL_REPORTS := $(subst $(HANDOFF_DIR)/,$(FINAL_REPORT_DIR)/,$(HANDOFF_REPORTS))
 
 .PHONY: handoff-excerpt
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
 
-$(B)/6_final_slow.spef $(B)/6_final_fast.spef: $(B)/6_final.odb ;
+$(FINAL_REPORT_DIR):
+	mkdir -p $@
+
+$(B)/6_final.def $(B)/6_final_slow.spef $(B)/6_final_fast.spef: $(B)/6_final.odb ;
 
 $(HANDOFF_DIR)/$(TOP).gds: $(B)/6_final.gds | $(HANDOFF_DIR)
 	cp $< $@
@@ -202,34 +213,40 @@ $(eval $(call stage_inputs,handoff_block,$(B)/6_final.odb flow/handoff.tcl $(FLO
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(B)/handoff_block.inputs | $(HANDOFF_DIR)
 	VIEW=block VIEW_LIB=$(SLOW_LIB) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/block.log flow/handoff.tcl
 
+# Parasitics of each corner, from the final DEF
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage_inputs,handoff_$(corner)_spef,$(B)/6_final.def \
+    flow/handoff_parasitics.tcl $(RC_RULES_$(corner)) $(SRAM_LEFS),$(TECH_LEF) $(CELL_LEF) $(CUT_RESISTANCE))))
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(B)/handoff_%_spef.inputs | $(HANDOFF_DIR)
+	VIEW=$* VIEW_RULES=$(RC_RULES_$*) VIEW_SPEF=$@.new openroad -no_splash -threads $(THREADS) -exit \
+	    flow/handoff_parasitics.tcl > $(HANDOFF_DIR)/$*_spef.log 2>&1
+	mv $@.new $@
+
 # Constraints of each mode, with the reference registers of the slow corner
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call stage_inputs,handoff_$(mode)_sdc,$(B)/6_final.odb \
-    $(HANDOFF_SPEF_$(HANDOFF_SLOW)) flow/handoff.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(mode)) $(SRAM_LIBS),$(SLOW_LIB))))
+    $(call handoff_spef,$(HANDOFF_SLOW)) flow/handoff.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(mode)) $(SRAM_LIBS),$(SLOW_LIB))))
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(B)/handoff_%_sdc.inputs | $(HANDOFF_DIR)
-	VIEW=sdc MODE=$* VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(SLOW_LIB) VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_SLOW)) \
+	VIEW=sdc MODE=$* VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(SLOW_LIB) VIEW_SPEF=$(call handoff_spef,$(HANDOFF_SLOW)) \
 	    HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/$*_sdc.log flow/handoff.tcl
 
-# Timing view and parasitics of each corner
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage_inputs,handoff_$(corner),$(B)/6_final.odb flow/handoff.tcl \
-    $(FLOW_COMMON) $(FUNC_SDC) $(SRAM_LIBS),$(call corner_lib,$(corner)) $(RC_RULES_$(corner)))))
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(B)/handoff_%.inputs | $(HANDOFF_DIR)
-	VIEW=$* VIEW_LIB=$(call corner_lib,$*) VIEW_RULES=$(RC_RULES_$*) VIEW_SDC="$(FUNC_SDC)" \
+# Timing view of each corner
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call stage_inputs,handoff_$(corner),$(B)/6_final.odb \
+    $(call handoff_spef,$(corner)) flow/handoff.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SRAM_LIBS),$(call corner_lib,$(corner)))))
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(B)/handoff_%.inputs | $(HANDOFF_DIR)
+	VIEW=$* VIEW_LIB=$(call corner_lib,$*) VIEW_SPEF=$(call handoff_spef,$*) VIEW_SDC="$(FUNC_SDC)" \
 	    HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) -log $(HANDOFF_DIR)/$*.log flow/handoff.tcl
 
-# Timing reports of each mode
-$(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold,$(eval $(call stage_inputs,handoff_$(mode)_$(check), \
-    $(B)/6_final.odb $(HANDOFF_SPEF_$(if $(filter setup,$(check)),$(HANDOFF_SLOW),$(HANDOFF_FAST))) \
-    flow/handoff_timing.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(mode)) $(SRAM_LIBS), \
-    $(call corner_lib,$(if $(filter setup,$(check)),$(HANDOFF_SLOW),$(HANDOFF_FAST)))))))
-$(HANDOFF_DIR)/%_setup_$(HANDOFF_SLOW).rpt: $(B)/handoff_%_setup.inputs | $(HANDOFF_DIR)
-	MODE=$* CHECK=setup CORNER=$(HANDOFF_SLOW) VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(call corner_lib,$(HANDOFF_SLOW)) \
-	    VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_SLOW)) REPORT=$@ \
-	    $(LAYOUT) -log $(HANDOFF_DIR)/$*_setup.log flow/handoff_timing.tcl
-
-$(HANDOFF_DIR)/%_hold_$(HANDOFF_FAST).rpt: $(B)/handoff_%_hold.inputs | $(HANDOFF_DIR)
-	MODE=$* CHECK=hold CORNER=$(HANDOFF_FAST) VIEW_SDC="$(HANDOFF_SDC_$*)" VIEW_LIB=$(call corner_lib,$(HANDOFF_FAST)) \
-	    VIEW_SPEF=$(HANDOFF_SPEF_$(HANDOFF_FAST)) REPORT=$@ \
-	    $(LAYOUT) -log $(HANDOFF_DIR)/$*_hold.log flow/handoff_timing.tcl
+# Timing report of one mode: $(call timing_report,FOLDER,MODE,CHECK,PARASITICS)
+report_inputs = $(B)/6_final.odb $(2) flow/handoff_timing.tcl $(FLOW_COMMON) $(HANDOFF_SDC_$(1)) $(SRAM_LIBS)
+define timing_report
+$(call stage_inputs,$(notdir $(1))_$(2)_$(3),$(call report_inputs,$(2),$(4)),$(call corner_lib,$(call check_corner,$(3))))
+$(1)/$(2)_$(3)_$(call check_corner,$(3)).rpt: $(B)/$(notdir $(1))_$(2)_$(3).inputs | $(1)
+	MODE=$(2) CHECK=$(3) CORNER=$(call check_corner,$(3)) VIEW_SDC="$(HANDOFF_SDC_$(2))" \
+	    VIEW_LIB=$(call corner_lib,$(call check_corner,$(3))) VIEW_SPEF=$(4) REPORT=$$@ \
+	    $$(LAYOUT) -log $(1)/$(2)_$(3).log flow/handoff_timing.tcl
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach check,setup hold, \
+    $(eval $(call timing_report,$(HANDOFF_DIR),$(mode),$(check),$(call handoff_spef,$(call check_corner,$(check))))) \
+    $(eval $(call timing_report,$(FINAL_REPORT_DIR),$(mode),$(check),$(FINAL_SPEF_$(call check_corner,$(check)))))))
 
 # Every view loads into a fresh session, and each mode's constraints fit the netlist
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call stage_inputs,handoff_check_$(mode),$(filter-out %.gds,$(HANDOFF_VIEWS)) \
@@ -238,10 +255,13 @@ $(HANDOFF_DIR)/check_%.log: $(B)/handoff_check_%.inputs | $(HANDOFF_DIR)
 	VIEW=check MODE=$* VIEW_LIB=$(SLOW_LIB) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIR=$(HANDOFF_DIR) \
 	    $(LAYOUT) -log $@ flow/handoff.tcl
 
-# Lines of the reports for the run record
-handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
+# Lines of the reports for the release record, beside those on the final stage's own parasitics and sign-off's, which
+# must have run
+SIGNOFF_TIMING ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/timing
+handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS) $(FINAL_REPORTS)
 	$(PYTHON) flow/handoff_excerpt.py --design "$(LEVEL_NAME)" --database $(B)/6_final.odb \
-	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
+	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) --final-reports $(FINAL_REPORTS) \
+	    --signoff $(SIGNOFF_TIMING) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
 
 # Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics
 $(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl

@@ -87,12 +87,11 @@ if {$::env(VIEW) eq "sdc"} {
     exit
 }
 
-# Timing view and parasitics of one corner, on the functional constraints
+# Timing view of one corner, on the functional constraints and the hand-off parasitics of that corner, read before
+# the constraints and again after them as for the timing reports
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_without_drivers $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $views/${name}_$::env(VIEW).spef
-read_spef $views/${name}_$::env(VIEW).spef
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${name}_$::env(VIEW) -cell_name $name $views/${name}_$::env(VIEW).lib

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Run record of the hand-off timing: worst slack, port paths and clock insertion from the reports."""
+"""Run record of the hand-off timing: worst slack beside the final stage's and sign-off's, port paths and clock
+insertion from the reports."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -33,6 +35,47 @@ def read_report(path):
         if label not in report["slack"]:
             sys.exit(f"{path}: no slack line for {label}")
     return report
+
+
+def read_paths(path):
+    """Worst path of a report of report_checks: (slack, start, end). A report without paths or with a path whose slack
+    line is missing stops the record."""
+    try:
+        with open(path) as report_file:
+            lines = report_file.read().splitlines()
+    except OSError as error:
+        sys.exit(f"{path}: {error.strerror}")
+    paths = []
+    start = end = None
+    for line in lines:
+        point = re.match(r"(Startpoint|Endpoint): (\S+)", line)
+        if point:
+            if point.group(1) == "Startpoint":
+                if start is not None:
+                    sys.exit(f"{path}: a path from {start} has no slack line")
+                start = point.group(2)
+            else:
+                end = point.group(2)
+            continue
+        slack = re.match(r"\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", line)
+        if slack:
+            if start is None or end is None:
+                sys.exit(f"{path}: a slack line outside a path")
+            paths.append((float(slack.group(1)), start, end))
+            start = end = None
+    if start is not None:
+        sys.exit(f"{path}: a path from {start} has no slack line")
+    if not paths:
+        sys.exit(f"{path}: no path")
+    return min(paths)
+
+
+def worst_path(report, path):
+    """The worst path of a report of this flow, which must agree with its own summary line."""
+    worst = read_paths(path)
+    if report["slack"]["all"] is None or abs(worst[0] - report["slack"]["all"]) > 0.0015:
+        sys.exit(f"{path}: the worst path's slack differs from the summary line")
+    return worst
 
 
 def read_check(path):
@@ -70,12 +113,27 @@ def main():
     parser.add_argument("--commit", help="commit that the database was built from; default the checkout's HEAD")
     parser.add_argument("--reports", nargs="+", required=True)
     parser.add_argument("--checks", nargs="*", default=[])
+    parser.add_argument("--final-reports", nargs="+", required=True,
+                        help="the same reports on the final stage's own parasitics")
+    parser.add_argument("--signoff", required=True, help="sign-off's timing folder, MODE/CORNER/setup.rpt and hold.rpt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                                            check=True).stdout.strip()
     reports = [read_report(path) for path in args.reports]
+    for report, path in zip(reports, args.reports):
+        report["worst"] = worst_path(report, path)
+    final = {}
+    for path in args.final_reports:
+        report = read_report(path)
+        final[report["mode"], report["check"], report["corner"]] = worst_path(report, path)
+    signoff = {}
+    for report in reports:
+        key = report["mode"], report["check"], report["corner"]
+        if key not in final:
+            sys.exit(f"no report of {' '.join(key)} on the final stage's parasitics")
+        signoff[key] = read_paths(os.path.join(args.signoff, key[0], key[2], f"{key[1]}.rpt"))
     setup = [report for report in reports if report["check"] == "setup"]
     hold = [report for report in reports if report["check"] == "hold"]
     if not setup or not hold:
@@ -87,22 +145,31 @@ def main():
     out = [title, "=" * len(title), ""]
     out += paragraph(
         f"This file is written by ``flow/handoff_excerpt.py`` from the timing reports of ``make handoff``. They time "
-        f"the final database of the {args.design} (``{args.database}``, built from commit {commit}) on "
-        f"the final stage's own parasitics, one mode and corner in each session: setup at {slow} with maximum RC "
-        f"(``{setup[0]['spef']}``) and hold at {fast} with minimum RC (``{hold[0]['spef']}``). The constraints are "
-        f"those of sign-off, port drivers included. Sign-off extracts its own parasitics, so its slack differs "
-        f"somewhat from these figures. The SRAMs have typical views only, so every path through them is an estimate.")
+        f"the final database of the {args.design} (``{args.database}``, built from commit {commit}) on the hand-off "
+        f"parasitics, one mode and corner in each session: setup at {slow} with maximum RC (``{setup[0]['spef']}``) "
+        f"and hold at {fast} with minimum RC (``{hold[0]['spef']}``). OpenROAD's extractor writes them from the final "
+        f"DEF with the kit's rules and cut resistances, as sign-off extracts them. The constraints are those of "
+        f"sign-off, port drivers included. The SRAMs have typical views only, so every path through them is an "
+        f"estimate.")
 
     out += ["Worst slack", "-----------", ""]
-    rows = [[report["mode"], report["check"], report["corner"], slack_text(report["slack"]["all"])]
-            for report in reports]
-    out += table(["mode", "check", "corner", "slack (ns)"], rows)
-    out += ["", "The worst path of each report::", ""]
+    out += paragraph(
+        f"Worst slack in ns of the hand-off reports, beside the same reports on the final stage's own parasitics "
+        f"(``{args.final_reports[0]}`` and the like) and sign-off's reports (``{args.signoff}``), which extract "
+        f"afresh.")
+    rows = []
     for report in reports:
-        slack = slack_text(report["slack"]["all"])
-        out.append(f"    {report['mode']}, {report['check']} at {report['corner']}: {slack} ns")
-        out.append(f"        from {report['start']}")
-        out.append(f"        to   {report['end']}")
+        key = report["mode"], report["check"], report["corner"]
+        rows.append(list(key) + [f"{final[key][0]:.3f}", f"{report['worst'][0]:.3f}", f"{signoff[key][0]:.3f}"])
+    out += table(["mode", "check", "corner", "final stage", "hand-off", "sign-off"], rows)
+    out += ["", "The worst path of each::", ""]
+    for report in reports:
+        key = report["mode"], report["check"], report["corner"]
+        out.append(f"    {key[0]}, {key[1]} at {key[2]}")
+        for label, (slack, start, end) in [("final stage", final[key]), ("hand-off", report["worst"]),
+                                           ("sign-off", signoff[key])]:
+            out.append(f"        {label + ':':13}{slack:7.3f}  {start}")
+            out.append(f"        {'':13}{'':7}  -> {end}")
         out.append("")
 
     out += ["Port paths", "----------", ""]

@@ -109,3 +109,5 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_RULES_ss_100C_1v60 := $(RC_RULES_MAX)
 RC_RULES_tt_025C_1v80 := $(RC_RULES_NOM)
 RC_RULES_ff_n40C_1v95 := $(RC_RULES_MIN)
+# Ohms per cut, mcon to via4, from the kit's Magic technology file, since its technology LEF gives none
+CUT_RESISTANCE := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
