@@ -145,6 +145,11 @@ Records
 ``handoff_base.rst``, ``handoff_eco.rst``
     Run 17: the same for the base and the eco revision of release 1.1.
 
+``handoff_extraction.rst``
+    Run 29's eco3 database: why the final stage's extraction failed the clone filter's path where sign-off passed
+    it, the hand-off parasitics that replace it, the excerpt's three extractions side by side, and the margin for
+    closure.
+
 ``reset_crossing.rst``
     Run 8 to 9: the raw reset at a clock gate's enable after synthesis of the changed RTL, and the whole sign-off
     of run 9, which passed.
