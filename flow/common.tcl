@@ -84,11 +84,12 @@ proc check_macros {} {
     return [llength $macros]
 }
 
-# Both timing corners, with the SRAMs' typical views in each
-proc read_corner_views {} {
-    define_corners slow fast
-    foreach {corner lib} [list slow $::env(SLOW_LIB) fast $::env(FAST_LIB)] {
-        read_liberty -corner $corner $lib
+# Timing corners, both unless named, with the SRAMs' typical views in each
+proc read_corner_views {{corners {slow fast}}} {
+    define_corners {*}$corners
+    set libs [dict create slow $::env(SLOW_LIB) fast $::env(FAST_LIB)]
+    foreach corner $corners {
+        read_liberty -corner $corner [dict get $libs $corner]
         foreach view $::env(SRAM_LIBS) { read_liberty -corner $corner $view }
     }
     set_dont_use $::env(DONT_USE_CELLS)

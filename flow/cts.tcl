@@ -1,6 +1,7 @@
-# Clock tree, timing repair at both corners and detailed placement
+# Clock tree, timing repair at both corners, detailed placement and the tree targets
 
 source flow/common.tcl
+source flow/clock_tree.tcl
 load_corners 3_3_place
 read_constraints
 set_wire_values
@@ -30,5 +31,14 @@ check_supplies
 estimate_parasitics -placement
 report_design_area
 report_timing_summary
+
+# Tree targets, timed on a copy of the repaired tree. A miss stops the stage before its database is saved.
+set unchecked $::env(RESULTS)/4_1_cts_unchecked.odb
+write_db $unchecked
+set failed [catch {check_tree $unchecked $::env(RESULTS)/4_1_cts} message]
+file delete $unchecked
+if {$failed} {
+    error $message
+}
 
 save_stage 4_1_cts

@@ -25,10 +25,16 @@ export PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH SPARE_SOUTH_CLEARANCE SPARE_GROUP_SPACING
 export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS
+TREE_TARGETS := $(TREE_MAX_INSERTION) $(TREE_MAX_SPREAD) $(TREE_PORT_WINDOW) $(TREE_GATED_WINDOW) $(TREE_SRAM_WINDOW) \
+    $(TREE_MIN_HIT_SLACK)
+export TREE_MAX_INSERTION TREE_MAX_SPREAD TREE_PORT_WINDOW TREE_GATED_WINDOW TREE_SRAM_WINDOW TREE_MIN_HIT_SLACK
+# The tree check times each corner in a session of its own, started from the flow's scripts
+export LAYOUT_COMMAND = $(LAYOUT)
 export RESULTS := $(B)
 export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 FLOW_COMMON := flow/common.tcl
+TREE_SCRIPTS := flow/clock_tree.tcl flow/tree_corner.tcl
 
 .PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-floorplan early flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -139,7 +145,7 @@ $(B)/3_3_place.odb: $(B)/3_3_place.inputs
 	$(LAYOUT) -log $(B)/3_3_place.log flow/place.tcl
 
 # Clock tree and repair
-$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CTS_MAX_SKEW) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(TREE_SCRIPTS) $(FLOW_SDC),$(CTS_MAX_SKEW) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TREE_TARGETS) $(DONT_USE_CELLS)))
 $(B)/4_1_cts.odb: $(B)/4_1_cts.inputs
 	$(LAYOUT) -log $(B)/4_1_cts.log flow/cts.tcl
 
@@ -243,13 +249,25 @@ handoff-excerpt: $(HANDOFF_REPORTS) $(HANDOFF_CHECKS)
 	$(PYTHON) flow/handoff_excerpt.py --design "$(LEVEL_NAME)" --database $(B)/6_final.odb \
 	    --reports $(HANDOFF_REPORTS) --checks $(HANDOFF_CHECKS) $(if $(COMMIT),--commit $(COMMIT)) --out $(HANDOFF_EXCERPT)
 
-# Clock latency and skew, the SRAM clock pins against the lane registers; the final stage's on extracted parasitics
-$(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl
+# Clock latency and skew, the SRAM clock pins against the lane registers, and the tree targets; the final stage's on
+# extracted parasitics
+FINAL_SPEF := SPEF_SLOW=$(B)/6_final_slow.spef SPEF_FAST=$(B)/6_final_fast.spef
+$(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl $(TREE_SCRIPTS)
 	STAGE=$* REPORT=$@ $(LAYOUT) -log $(B)/$*_clock.log flow/clock_report.tcl
 
-$(B)/6_final_clock.rpt: $(B)/6_final.odb flow/clock_report.tcl
-	STAGE=6_final REPORT=$@ SPEF_SLOW=$(B)/6_final_slow.spef SPEF_FAST=$(B)/6_final_fast.spef \
-	    $(LAYOUT) -log $(B)/6_final_clock.log flow/clock_report.tcl
+$(B)/6_final_clock.rpt: $(B)/6_final.odb flow/clock_report.tcl $(TREE_SCRIPTS)
+	STAGE=6_final REPORT=$@ $(FINAL_SPEF) $(LAYOUT) -log $(B)/6_final_clock.log flow/clock_report.tcl
+
+# The tree targets alone on a saved stage, which fails on a miss: make tree-check STAGE=4_1_cts
+.PHONY: tree-check
+tree-check:
+	test -f $(B)/$(STAGE).odb
+	STAGE=$(STAGE) $(if $(filter 6_final,$(STAGE)),$(FINAL_SPEF)) $(LAYOUT) -log $(B)/$(STAGE)_tree_check.log \
+	    flow/tree_check.tcl
+
+# A bad input for the tree check: a copy of a stage with one hit port register clocked through a delay buffer
+$(B)/%_late_port.odb: $(B)/%.odb tests/cases/late_port_register.tcl
+	STAGE=$* $(LAYOUT) -log $(B)/$*_late_port.log tests/cases/late_port_register.tcl
 
 # Failing setup endpoints of a stage in functional mode, by unit and path class
 $(B)/%_paths.txt: $(B)/%.odb flow/path_classes.tcl

@@ -94,6 +94,21 @@ CTS_OPTIONS :=
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
 
+# Tree targets, checked at ss and ff once the tree is repaired, and measured again on the final database
+# The hit port loses about 0.3 ns of slack for each ns of insertion, through the derate on the unshared branches.
+TREE_MAX_INSERTION := 3.0
+# The tree builder's skew limit
+TREE_MAX_SPREAD := 0.25
+# Port registers from the input delay's reference, which the port budgets count from (sign-off read 0.105 to 0.128 ns
+# in release 2.1)
+TREE_PORT_WINDOW := 0.13
+# The clock gates add a stage in front of their registers
+TREE_GATED_WINDOW := 0.05
+# The search step's half-cycle return from the SRAMs to the lanes
+TREE_SRAM_WINDOW := 0.15
+# Worst hit port setup at ss and hold at ff, with the constraints read again at the measured mean arrival
+TREE_MIN_HIT_SLACK := 0.05
+
 # Global route
 # Shares of each layer's capacity, met1 to met4, kept back for the detailed router
 GRT_ADJUSTMENTS := 0.45 0.35 0.1 0.1
