@@ -155,6 +155,10 @@ Records
 ``grade_closure.rst``
     Runs 18 to 23: each change of the grade against the path class it answers, and the runs that judged it.
 
+``tree_check.rst``
+    The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a
+    session of its own, the runs that saw it fail and pass on release 2.0's databases, and their figures.
+
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
