@@ -1,4 +1,4 @@
-# Clock tree figures and targets, shared by the tree stage, the clock report and the tree check
+# Clock tree figures and targets, for the tree stage, the clock report and the tree check
 
 # Latency of a rising edge at a pin, midway between its early and late arrival
 proc latency {pin corner} {
