@@ -10,11 +10,14 @@ FLOP = re.compile(r'__s?df\w+_\d+$')
 BUFFER = re.compile(r'__(buf|clkbuf|bufbuf|dlygate\w+|dlymetal\w+)_\d+$')
 INVERTER = re.compile(r'__(clk)?inv_\d+$|__bufinv_\d+$')
 OUTPUTS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'HI', 'LO'}
+# spare_<tile>[_<owner>]_<cell>[_<clock>]_<n>, tied to <group>_low and <group>_high
+SPARE = re.compile(r'(spare_r\d+c\d+(?:_lane\d+|_regs|_core|_output)?)_(\w+?_\d)(?:_(p?clk))?_\d+$')
 
 
 class Database:
     def __init__(self, path):
         self.cells = {}
+        self.sizes = {}
         self.pins = defaultdict(dict)
         self.drivers = {}
         self.loads = defaultdict(list)
@@ -27,6 +30,7 @@ class Database:
                 name, master, status, x, y, width, height = fields[1:8]
                 cell = name
                 self.cells[name] = (master, int(x) + int(width) // 2, int(y) + int(height) // 2)
+                self.sizes[name] = (int(width), int(height))
             elif fields[0] == 'pin':
                 pin, net, direction = fields[1:4]
                 self.pins[cell][pin] = net
@@ -86,6 +90,26 @@ class Database:
         return found
 
 
+def spares(database):
+    """Every spare cell: name to group, cell, clock, place, and whether its inputs are all still on the group's ties."""
+    found = {}
+    for name, (master, x, y) in database.cells.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        group = match.group(1)
+        inputs = [net for pin, net in database.pins[name].items()
+                  if pin not in OUTPUTS and pin not in ('CLK', 'SCD', 'SCE')]
+        free = all(net in (group + '_low', group + '_high') for net in inputs)
+        found[name] = (group, match.group(2), match.group(3), (x, y), free)
+    return found
+
+
+def free_spares(database):
+    """Spares whose inputs are all still on their group's ties: name to group, cell, clock and place."""
+    return {name: spare[:4] for name, spare in spares(database).items() if spare[4]}
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -127,7 +151,7 @@ class Patch:
 
     def net(self, text, at, spare):
         if text in ('tie0', 'tie1'):
-            group = re.match(r'(spare_r\d+c\d+(?:_lane\d+|_regs|_core)?)_', spare).group(1)
+            group = SPARE.match(spare).group(1)
             return f'{group}_{"low" if text == "tie0" else "high"}'
         if text in self.new_nets:
             return self.new_nets[text]
@@ -177,11 +201,12 @@ class Patch:
         self.take(name, assignments)
 
     def take(self, spare, assignments):
-        if spare not in self.added and (not spare.startswith('spare_') or spare not in self.db.cells):
+        match = SPARE.match(spare)
+        if spare not in self.added and (not match or spare not in self.db.cells):
             raise ValueError(f'{spare} is no spare cell of the database')
         if spare in self.spares:
             raise ValueError(f'{spare} is taken twice')
-        group = None if spare in self.added else re.match(r'(spare_r\d+c\d+(?:_lane\d+|_regs|_core)?)_', spare).group(1)
+        group = None if spare in self.added else match.group(1)
         for pin, net in self.db.pins[spare].items():
             if pin in OUTPUTS or pin in ('CLK', 'SCD', 'SCE'):
                 continue

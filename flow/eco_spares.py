@@ -7,7 +7,7 @@ import re
 import sys
 
 from eco_nets import ALL, Simulator, bits_equal
-from eco_patch import BUFFER, INVERTER, OUTPUTS, Database, Patch, distance, drive
+from eco_patch import BUFFER, INVERTER, OUTPUTS, Database, Patch, distance, drive, free_spares
 
 # Wire in um that each spare drives within the slew limit at the slow corner (make spare-reach), with some margin
 # for the inverting gates of several inputs in series
@@ -15,7 +15,6 @@ REACH = {'sdfxtp_1': 200, 'sdfrtp_1': 250, 'or4_1': 200, 'or3_1': 200, 'or2_1': 
          'and3_1': 200, 'o21a_1': 200, 'a21o_1': 250, 'mux2_1': 250, 'nand4_1': 60, 'nand4b_1': 60, 'nor2_1': 80,
          'nor3_1': 60, 'nor4_1': 60, 'nand2_1': 100, 'nand3_1': 80, 'nor3b_1': 100, 'and3b_1': 150, 'a22o_1': 250,
          'mux4_1': 250, 'and2b_1': 200, 'or2b_1': 200, 'and4_1': 150, 'inv_1': 150, 'buf_2': 450, 'buf_4': 850}
-SPARE = re.compile(r'(spare_r\d+c\d+(?:_lane\d|_regs|_core)?)_(\w+?_\d)(?:_(p?clk))?_\d+$')
 
 HEADER = '''#
 # cell SPARE PIN=NET...   takes a spare into use; an output pin names the net it drives
@@ -79,21 +78,6 @@ class Gate:
         self.radius = radius
         self.spare = None
         self.place = None
-
-
-def free_spares(database):
-    """Spares whose inputs are all still on their group's ties: name to group, cell, clock and place."""
-    free = {}
-    for name, (master, x, y) in database.cells.items():
-        match = SPARE.match(name)
-        if not match:
-            continue
-        group = match.group(1)
-        inputs = [net for pin, net in database.pins[name].items()
-                  if pin not in OUTPUTS and pin not in ('CLK', 'SCD', 'SCE')]
-        if all(net in (group + '_low', group + '_high') for net in inputs):
-            free[name] = (group, match.group(2), match.group(3), (x, y))
-    return free
 
 
 class Plan:

@@ -93,27 +93,34 @@ foreach inst $port_registers {
 # Spare cells for the late changes
 # The core is cut into square tiles of SPARE_PITCH, and every tile that holds registers or clock gates gets a group at
 # their centre, so that each of them lies within SPARE_REACH of a group. A group holds the general mix, and more where
-# a quarter of the tile's registers belong to the loader. The registers of each lane, of the register file and of the
-# core control in a tile get a group of their own at their centre, with the mix of the search step's compare and
-# select logic or of status, command and read data, since a change there taps flops that drive little wire and the
-# tile's centre can lie 200 um from them. Gates have their inputs tied low and are
-# kept by dont_touch. Flops of each clock domain found with the registers are clocked from that domain's port and left
-# free, so that the tree builder takes them as leaves and the scan stitch chains them.
+# a quarter of the tile's registers belong to the loader. The registers of each lane, of the register file, of the
+# core control and of the track output in a tile get a group of their own at their centre, with the mix of the search
+# step's compare and select logic, of status, command and read data, or of the output list's select and clone filter,
+# since a change there taps flops that drive little wire and the tile's centre can lie 200 um from them. These groups
+# carry gates of size 2 and buf_4 relays, because in late change 3 the size-1 gates of the general groups around the
+# track output, 300 to 500 um away, could not carry a change at the list select. Gates have their inputs tied low and
+# are kept by dont_touch. Flops of each clock domain found with the registers are clocked from that domain's port and
+# left free, so that the tree builder takes them as leaves and the scan stitch chains them.
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set spare_mix {
     general {mux2_1 2 nand2_1 2 nor2_1 2 nand3_1 1 nor3_1 1 a21oi_1 1 o21ai_1 1 a21o_1 1 and2_1 1 or2_1 1 xor2_1 1
              xnor2_1 1 inv_1 2 buf_2 1 buf_4 1 dlygate4sd3_1 1}
-    control {mux2_1 2 or4_1 2 or3_1 1 nand4_1 1 nor4_1 1 nand4b_1 1 a21o_1 1 or2_1 2}
+    control {mux2_1 1 mux2_2 1 or4_1 1 or4_2 1 or3_2 1 nand4_1 1 nor4_1 1 nand4b_1 1 a21o_2 1 or2_1 1 or2_2 1
+             and2_2 1 buf_4 1}
     loader {mux2_1 2 xor2_1 1 xnor2_1 1 a21o_1 1 and2_1 1 or2_1 1}
-    lane {mux2_1 6 or4_1 4 nand4_1 3 or3_1 2 o21a_1 1 and3_1 1 or2_1 1 nand2_1 1 nor2_1 1 inv_1 1 buf_2 1 buf_4 1}
+    lane {mux2_1 4 mux2_2 2 or4_1 3 or4_2 1 nand4_1 3 or3_1 1 or3_2 1 o21a_1 1 and3_2 1 or2_2 1 nand2_2 1 nor2_1 1
+          inv_2 1 buf_2 1 buf_4 1}
+    output {mux2_2 4 a22o_2 2 a21o_2 2 and2_2 2 or2_2 2 and4_2 1 or4_2 2 nand2_2 2 nor2_2 1 xnor2_1 2 inv_2 2 buf_2 2
+            buf_4 2}
 }
 set spare_flops {
     general {sdfxtp_1 1 sdfrtp_1 1}
     control {sdfxtp_1 2 sdfrtp_1 2}
     loader {sdfxtp_1 1 sdfrtp_1 1}
     lane {sdfxtp_1 1}
+    output {sdfxtp_1 1 sdfrtp_1 1}
 }
 set kinds {
     control {u_apb_regs.* u_core_ctrl.*}
@@ -135,7 +142,7 @@ proc clock_port {inst} {
     error "no clock port behind [$inst getName]"
 }
 
-# Registers and clock gates by tile, and a lane's apart
+# Registers and clock gates by tile, and those of each owner apart
 set pitch [um $::env(SPARE_PITCH)]
 set clusters [dict create]
 foreach inst [$block getInsts] {
@@ -157,6 +164,8 @@ foreach inst [$block getInsts] {
         set key ${tile}_regs
     } elseif {[string match u_core_ctrl.* [$inst getName]]} {
         set key ${tile}_core
+    } elseif {[string match u_back_core.u_trk_out.* [$inst getName]]} {
+        set key ${tile}_output
     }
     dict lappend clusters $key [list $x $y $kind [clock_port $inst]]
 }
@@ -170,6 +179,7 @@ dict for {key members} $clusters {
 set groups {}
 set spare_count 0
 set spare_area 0
+set tie_area 0
 foreach group [lsort -dictionary [dict keys $clusters]] {
     set members [dict get $clusters $group]
     set x 0
@@ -199,6 +209,8 @@ foreach group [lsort -dictionary [dict keys $clusters]] {
         set kind lane
     } elseif {[regexp {_(regs|core)$} $group]} {
         set kind control
+    } elseif {[string match *_output $group]} {
+        set kind output
     }
 
     # The register file's and core control's groups keep clear of the APB pins' wires along the south edge, and no
@@ -218,6 +230,9 @@ foreach group [lsort -dictionary [dict keys $clusters]] {
             }
         }
     }
+
+    # Groups stand SPARE_GROUP_SPACING inside the west and east core edges, clear of the port registers beside the pins
+    set x [expr {min(max($x, [$core xMin] + $apart), [$core xMax] - $apart)}]
 
     set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_CELL)] spare_${group}_tie]
     set low [odb::dbNet_create $block spare_${group}_low]
@@ -273,6 +288,7 @@ foreach group [lsort -dictionary [dict keys $clusters]] {
         }
     }
     set_dont_touch [list [$tie getName] [$low getName] [$high getName]]
+    incr tie_area [expr {[[$tie getMaster] getWidth] * [[$tie getMaster] getHeight]}]
     lappend groups [list $x $y]
     incr spare_count $index
     puts "spare group $group ($kind, [join [dict keys $domains] /]): $index cells at\
@@ -299,8 +315,19 @@ dict for {group members} $clusters {
         }
     }
 }
-puts [format {spares: %d cells in %d groups, %.0f um2; farthest register %.0f um from a group, %d beyond %s um} \
-          $spare_count [llength $groups] [expr {$spare_area / double([um 1]) / [um 1]}] \
+
+# Share of the other standard cells' area, taps left out
+set logic_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match spare_* [$inst getName]]} continue
+    incr logic_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set square [expr {double([um 1]) * [um 1]}]
+puts [format {spares: %d cells in %d groups, %.0f um2 and %.0f um2 of ties, %.2f%% of the other cells' %.0f um2;\
+              farthest register %.0f um from a group, %d beyond %s um} \
+          $spare_count [llength $groups] [expr {$spare_area / $square}] [expr {$tie_area / $square}] \
+          [expr {100.0 * ($spare_area + $tie_area) / $logic_area}] [expr {$logic_area / $square}] \
           [ord::dbu_to_microns $farthest] $beyond $::env(SPARE_REACH)]
 global_connect
 

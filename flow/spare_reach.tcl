@@ -3,8 +3,9 @@
 # input pin, the upper end of the kit's layers in the extraction rules; its resistance adds under 10 ps at 800 um
 # and is left out.
 
-set cells {inv_1 inv_2 buf_2 buf_4 nand2_1 nor2_1 nand3_1 nor3_1 nand4_1 nor4_1 nand4b_1 and2_1 and3_1 or2_1 or3_1
-           or4_1 a21oi_1 o21ai_1 a21o_1 o21a_1 mux2_1 xor2_1 xnor2_1 dlygate4sd3_1 sdfxtp_1 sdfrtp_1}
+set cells {inv_1 inv_2 buf_2 buf_4 nand2_1 nand2_2 nor2_1 nor2_2 nand3_1 nor3_1 nand4_1 nor4_1 nand4b_1 and2_1 and2_2
+           and3_1 and3_2 and4_2 or2_1 or2_2 or3_1 or3_2 or4_1 or4_2 a21oi_1 o21ai_1 a21o_1 a21o_2 a22o_2 o21a_1 mux2_1
+           mux2_2 xor2_1 xnor2_1 dlygate4sd3_1 sdfxtp_1 sdfrtp_1}
 set slew_limit 0.75
 set delay_limit 1.25
 set wire_ff_per_um 0.2
