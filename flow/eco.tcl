@@ -1,12 +1,12 @@
-# ECO on the routed database of the revision before: the layout patch takes spare cells into use and moves pins onto
-# their nets. In a metal-only change no cell is added, removed, resized or moved, so only the touched nets are routed
-# again. An all-layer change also adds cells, which are legalized with every other cell held in place.
+# ECO on the level's routed database: the layout patch takes spare cells into use and moves pins onto their nets. In
+# a metal-only change no cell is added, removed, resized or moved, so only the touched nets are routed again. An
+# all-layer change also adds cells, which are legalized with every other cell held in place.
 
 source flow/common.tcl
 read_corner_views
 
-# With ECO_NETLIST the same patch goes onto a netlist, without layout: the grade's synthesized netlist becomes the
-# revision's, so that the revision's final netlist is compared with one that shares its parent's choices
+# With ECO_NETLIST the same patch goes onto a netlist, without layout: a synthesized netlist takes the change, so that
+# the changed final netlist is compared with one that shares its parent's choices
 set netlist_only [info exists ::env(ECO_NETLIST)]
 if {$netlist_only} {
     foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEFS)] {
@@ -324,4 +324,8 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - $cells}]
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved, spares taken [llength $taken],\
       nets rerouted [dict size $touched]"
+if {$removed || $resized || $moved || ($added && !$::env(ECO_ALL_LAYER))} {
+    error [expr {$::env(ECO_ALL_LAYER) ? "the change removed, resized or moved cells of the start"
+                                         : "a metal-only change adds, removes, resizes and moves no cell"}]
+}
 save_stage 7_eco

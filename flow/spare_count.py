@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Free spare cells of a routed database by group and cell, and the relays that a change's long nets need."""
+"""Spare cells of a routed database by group and cell, free and taken, and the relays that a change's long nets need."""
 
 import argparse
 import math
@@ -7,12 +7,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from eco_patch import FLOP, Database
-from eco_spares import free_spares
+from eco_patch import FLOP, Database, spares
 
 RELAY = 'buf_4'
-SUMMARY_CELLS = ['buf_4', 'buf_2', 'mux2_1', 'or4_1', 'or3_1', 'or2_1', 'nand4_1', 'and3_1', 'a21o_1', 'o21a_1',
-                 'nand2_1', 'nor2_1', 'inv_1', 'sdfxtp_1', 'sdfrtp_1']
+MIXES = ['general', 'loader', 'control', 'lane', 'output']
 
 
 def group_kind(group, cells):
@@ -21,6 +19,8 @@ def group_kind(group, cells):
         return 'lane'
     if re.search(r'_(regs|core)$', group) or cells['nand4b_1']:
         return 'control'
+    if group.endswith('_output'):
+        return 'output'
     if cells['xor2_1'] > 1:
         return 'loader'
     return 'general'
@@ -28,45 +28,68 @@ def group_kind(group, cells):
 
 class Groups:
     def __init__(self, database):
-        self.cells = defaultdict(Counter)
+        self.free = defaultdict(Counter)
+        self.used = defaultdict(Counter)
         self.places = defaultdict(list)
-        for name, (group, cell, clock, place) in free_spares(database).items():
-            cell = database.master(name).split('__')[-1]
-            self.cells[group][cell + (f'_{clock}' if clock else '')] += 1
+        self.area = Counter()
+        for name, (group, cell, clock, place, free) in spares(database).items():
+            cell = database.master(name).split('__')[-1] + (f'_{clock}' if clock else '')
+            (self.free if free else self.used)[group][cell] += 1
             self.places[group].append(place)
-        self.kind = {group: group_kind(group, cells) for group, cells in self.cells.items()}
+            self.area[group] += self.size(database, name)
+        ties = [name for name in database.cells if re.fullmatch(r'spare_\w+_tie', name)]
+        self.tie_area = sum(self.size(database, name) for name in ties)
+        self.kind = {group: group_kind(group, self.free[group] + self.used[group]) for group in self.places}
         self.centre = {group: (sum(x for x, y in places) / len(places) / 1000,
                                sum(y for x, y in places) / len(places) / 1000)
                        for group, places in self.places.items()}
 
-    def columns(self):
+    @staticmethod
+    def size(database, name):
+        width, height = database.sizes[name]
+        return width * height / 1e6
+
+    def cells(self):
         total = Counter()
-        for cells in self.cells.values():
-            total.update(cells)
-        return [cell for cell, count in total.most_common()]
+        for group in self.places:
+            total.update(self.free[group] + self.used[group])
+        return sorted(total, key=lambda cell: (cell.startswith('sdf'), cell))
 
     def write_table(self, path):
-        columns = self.columns()
         with open(path, 'w') as out:
-            out.write('\t'.join(['group', 'kind', 'x_um', 'y_um'] + columns) + '\n')
-            for group in sorted(self.cells):
+            out.write('group\tkind\tx_um\ty_um\tcell\tfree\ttaken\n')
+            for group in sorted(self.places):
                 x, y = self.centre[group]
-                out.write('\t'.join([group, self.kind[group], f'{x:.0f}', f'{y:.0f}']
-                                    + [str(self.cells[group][cell]) for cell in columns]) + '\n')
+                for cell in sorted(self.free[group] + self.used[group]):
+                    out.write(f'{group}\t{self.kind[group]}\t{x:.0f}\t{y:.0f}\t{cell}'
+                              f'\t{self.free[group][cell]}\t{self.used[group][cell]}\n')
 
-    def summary(self, groups=None):
-        """Free cells of the main kinds by mix, for all groups or those given."""
-        by_kind = defaultdict(Counter)
-        count = Counter()
-        for group in groups if groups is not None else self.cells:
-            kind = self.kind[group]
-            count[kind] += 1
-            for cell, number in self.cells[group].items():
-                by_kind[kind][cell.replace('_pclk', '').replace('_clk', '')] += number
-        lines = ['mix      groups  ' + ' '.join(f'{cell:>8s}' for cell in SUMMARY_CELLS)]
-        for kind in sorted(by_kind):
-            lines.append(f'{kind:8s} {count[kind]:6d}  '
-                         + ' '.join(f'{by_kind[kind][cell]:8d}' for cell in SUMMARY_CELLS))
+    def by_mix(self):
+        lines = [f'{"mix":8s} {"groups":>6s} {"spares":>6s} {"free":>6s} {"taken":>6s} {"um2":>8s}']
+        for kind in MIXES:
+            members = [group for group in self.places if self.kind[group] == kind]
+            free = sum(sum(self.free[group].values()) for group in members)
+            used = sum(sum(self.used[group].values()) for group in members)
+            area = sum(self.area[group] for group in members)
+            lines.append(f'{kind:8s} {len(members):6d} {free + used:6d} {free:6d} {used:6d} {area:8.0f}')
+        return '\n'.join(lines)
+
+    def by_cell(self, groups=None, free_only=False):
+        """Spares of each cell by mix, for all groups or those given, with the free and taken totals, or free ones
+        alone."""
+        groups = list(self.places) if groups is None else groups
+        lines = [f'{"cell":14s}' + ''.join(f' {kind:>7s}' for kind in MIXES)
+                 + ('' if free_only else f' {"free":>6s} {"taken":>6s}')]
+        for cell in self.cells():
+            counts = Counter()
+            free = used = 0
+            for group in groups:
+                free += self.free[group][cell]
+                used += self.used[group][cell]
+                counts[self.kind[group]] += self.free[group][cell] + (0 if free_only else self.used[group][cell])
+            if sum(counts.values()):
+                lines.append(f'{cell:14s}' + ''.join(f' {counts[kind]:7d}' for kind in MIXES)
+                             + ('' if free_only else f' {free:6d} {used:6d}'))
         return '\n'.join(lines)
 
 
@@ -128,29 +151,12 @@ def plan_route(groups, left, path, nets, relays, corridor):
     return length, taken, list(near)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('--database', required=True, help='cells and nets of the start database, as the ECO stage dumps them')
-    parser.add_argument('--routes', required=True)
-    parser.add_argument('--table', required=True, help='free spares by group and cell, written here')
-    parser.add_argument('--corridor', type=float, default=240, help='groups this far from a route serve it, in um')
-    parser.add_argument('--relay-mixes', default='general,loader',
-                        help='mixes whose buffers may serve as relays; the lane and control groups keep theirs')
-    arguments = parser.parse_args()
-
-    database = Database(arguments.database)
-    groups = Groups(database)
-    groups.write_table(arguments.table)
-    print(f'free spares: {sum(sum(cells.values()) for cells in groups.cells.values())} in {len(groups.cells)} groups'
-          f' ({arguments.table})')
-    print(groups.summary())
-
-    # Each route runs along the edges of the rectangle between its ends, along x first or y first, whichever holds
-    # more relays; the routes take relays in the order of the file, so none is counted twice.
-    mixes = arguments.relay_mixes.split(',')
-    left = {group: cells[RELAY] if groups.kind[group] in mixes else 0 for group, cells in groups.cells.items()}
+def check_routes(database, groups, path, corridor, mixes):
+    """Each route runs along the edges of the rectangle between its ends, along x first or y first, whichever holds
+    more relays; the routes take relays in the order of the file, so none is counted twice."""
+    left = {group: groups.free[group][RELAY] if groups.kind[group] in mixes else 0 for group in groups.places}
     failed = 0
-    for number, line in enumerate(open(arguments.routes), 1):
+    for number, line in enumerate(open(path), 1):
         line = line.split('#')[0].strip()
         if not line:
             continue
@@ -159,24 +165,53 @@ def main():
             start, end = point(database, source), point(database, target)
             nets, relays = int(nets), int(relays)
         except ValueError as error:
-            sys.exit(f'{arguments.routes}:{number}: {error}')
+            sys.exit(f'{path}:{number}: {error}')
         options = []
         for corner in ((end[0], start[1]), (start[0], end[1])):
             trial = dict(left)
-            length, taken, near = plan_route(groups, trial, [start, corner, end], nets, relays, arguments.corridor)
+            length, taken, near = plan_route(groups, trial, [start, corner, end], nets, relays, corridor)
             options.append((sum(needed - found for needed, found in taken), corner, trial, length, taken, near))
         missing, corner, left, length, taken, near = min(options, key=lambda option: option[0])
         first = 'x' if corner[1] == start[1] else 'y'
         print(f'\nroute {name}: ({start[0]:.0f}, {start[1]:.0f}) to ({end[0]:.0f}, {end[1]:.0f}) um, {length:.0f} um'
               f' along {first} first, {nets} nets, {relays} relays ({relays / nets / length * 1000:.1f} per net and mm)')
         print('  relays found/needed in each stretch: ' + ' '.join(f'{found}/{needed}' for needed, found in taken))
-        print(groups.summary(near))
+        print(groups.by_cell(near, free_only=True))
         if missing:
             failed += 1
             print(f'  FAIL: {missing} of {relays} relays missing')
     print(f'\n{RELAY} left after every route: {sum(left.values())}')
-    print('SPARE COUNT FAIL' if failed else 'SPARE COUNT PASS')
-    return 1 if failed else 0
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--database', required=True, help='cells and nets of the database, as the ECO stage dumps them')
+    parser.add_argument('--table', required=True, help='spares by group and cell, free and taken, written here')
+    parser.add_argument('--routes', help='long nets of a change, whose relays the groups along each route must hold')
+    parser.add_argument('--corridor', type=float, default=240, help='groups this far from a route serve it, in um')
+    parser.add_argument('--relay-mixes', default='general,loader',
+                        help='mixes whose buffers may serve as relays; the other groups keep theirs')
+    arguments = parser.parse_args()
+
+    database = Database(arguments.database)
+    groups = Groups(database)
+    if not groups.places:
+        sys.exit(f'{arguments.database} holds no spare cell')
+    groups.write_table(arguments.table)
+    free = sum(sum(cells.values()) for cells in groups.free.values())
+    used = sum(sum(cells.values()) for cells in groups.used.values())
+    print(f'spares: {free + used} in {len(groups.places)} groups, {free} free and {used} taken,'
+          f' {sum(groups.area.values()):.0f} um2 and {groups.tie_area:.0f} um2 of ties ({arguments.table})')
+    print(groups.by_mix())
+    print(groups.by_cell())
+
+    if arguments.routes:
+        failed = check_routes(database, groups, arguments.routes, arguments.corridor,
+                              arguments.relay_mixes.split(','))
+        print('SPARE COUNT FAIL' if failed else 'SPARE COUNT PASS')
+        return 1 if failed else 0
+    return 0
 
 
 if __name__ == '__main__':
