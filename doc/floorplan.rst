@@ -163,7 +163,8 @@ Spare cells
 
 A change in a later stepping is made in metal on the first stepping's cells, so the base carries spare cells where
 such changes land. How far a spare can be from the logic it serves was measured first (``make spare-reach``, which
-times each spare cell at ss, 1.60 V, 100 C on a wire of 0.2 fF/um with one input pin at its end):
+times each spare cell at ss, 1.60 V, 100 C on a wire of 0.2 fF/um with one input pin at its end). The cells of size 1
+were measured for release 1.1 and those of size 2 at commit 29dc11a:
 
 ===============================================  =====================  ========================
 spare cell                                       wire within 0.75 ns    wire within 1.25 ns
@@ -176,57 +177,109 @@ spare cell                                       wire within 0.75 ns    wire wit
 ``nand4_1``, ``nand4b_1``, ``o21ai_1``           100                    175 to 225
 ``nor2_1``, ``nor3_1``, ``nor4_1``,              25 to 100              50 to 225
 ``a21oi_1``, ``xor2_1``, ``xnor2_1``
+``mux2_2``, ``a21o_2``, ``a22o_2``, ``and2_2``   425 to 450             550 to 850, ``or3_2``
+to ``and4_2``, ``or2_2`` to ``or4_2``                                   25, ``or4_2`` none
+``nand2_2``, ``nor2_2``                          425, 175               900, 400
+``inv_1``, ``inv_2``                             275, 500               625, 1,075
 ``buf_2``, ``buf_4``                             475, 850               900, 1,575
 ===============================================  =====================  ========================
 
-A spare of size 1 with an output stage therefore serves logic within 250 um, and the stacked inverting gates serve
-only their own group. The groups stand on a grid of 240 um, so that a group at the centre of a tile's registers is
-within 240 um of each of them. Every tile of the core that holds registers or clock gates gets a group at their centre,
-with the general mix. Where a quarter of the tile's registers belong to the loader, it gets the loader's mix as well.
-The registers of each lane, of the register file and of the core control get a group of their own in every tile where
-they hold 16 registers or more, at their own centre. These are the places where the late changes of this block land
-(the search step's compare and select logic, status, command and read data), and their flops are mostly of size 1,
-which can carry only a short branch of new wire. A tile's centre can lie 200 um from them.
+A spare of size 1 with an output stage therefore serves logic within 250 um, one of size 2 within about 450 um, and
+the stacked inverting gates serve only their own group. The groups stand on a grid of 240 um, so that a group at the
+centre of a tile's registers is within 240 um of each of them. Every tile of the core that holds registers or clock
+gates gets a group at their centre, with the general mix. Where a quarter of the tile's registers belong to the loader,
+it gets the loader's mix as well. The registers of each lane, of the register file, of the core control and of the
+track output (``u_back_core.u_trk_out``) get a group of their own in every tile where they hold 16 registers or more,
+at their own centre. These are the places where the late changes of this block land (the search step's compare and
+select logic, status, command and read data, the output list's select and clone filter), and their flops are mostly
+of size 1, which can carry only a short branch of new wire. A tile's centre can lie 200 um from them.
 
-===========  ===============================================================================================
-group        cells
-===========  ===============================================================================================
-general      ``mux2_1`` 2, ``nand2_1`` 2, ``nor2_1`` 2, ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``,
-             ``a21o_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``inv_1`` 2, ``buf_2``, ``buf_4``,
-             ``dlygate4sd3_1`` for hold, and ``sdfxtp_1`` and ``sdfrtp_1`` for each clock of its registers
-lane         ``mux2_1`` 6, ``or4_1`` 4, ``nand4_1`` 3, ``or3_1`` 2, ``o21a_1``, ``and3_1``, ``or2_1``,
-             ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_2``, ``buf_4``, ``sdfxtp_1``
-register     the general mix and ``mux2_1`` 2, ``or4_1`` 2, ``or2_1`` 2, ``or3_1``, ``nand4_1``, ``nor4_1``,
-file, core   ``nand4b_1``, ``a21o_1``, with ``sdfxtp_1`` 2 and ``sdfrtp_1`` 2 for each clock
-loader       the general mix and ``mux2_1`` 2, ``xor2_1``, ``xnor2_1``, ``a21o_1``, ``and2_1``, ``or2_1``
-===========  ===============================================================================================
+The groups of the lanes, the register file and core control, and the track output hold gates of size 2 and ``buf_4``
+relays, because of what late change 3 met in release 2.1. Its metal-only attempts put the listed track's marks four
+gate levels after the track output's list select, on size-1 gates of the general groups around the track output, 300
+to 500 um away. The select's own small drivers lost their slew to the new branches (4.9 ns), all three attempts missed
+10 ns by more than 6.8 ns, and the change was made in all layers instead (run record "ECO 3: dead x layers on the
+routed 100 MHz grade", section "Metal-only attempts"). A gate of size 2 drives about twice the wire at nearly the
+area of size 1 (``mux2_2``, ``or2_2`` and ``inv_2`` take exactly the area of their size-1 variants), and a ``buf_4``
+takes a copy of a weak net while loading it with one input.
+
+===================  ===============================================================================================
+group                cells
+===================  ===============================================================================================
+general              ``mux2_1`` 2, ``nand2_1`` 2, ``nor2_1`` 2, ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``,
+                     ``a21o_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``inv_1`` 2, ``buf_2``, ``buf_4``,
+                     ``dlygate4sd3_1`` for hold, and ``sdfxtp_1`` and ``sdfrtp_1`` for each clock of its registers
+lane                 ``mux2_1`` 4, ``mux2_2`` 2, ``or4_1`` 3, ``or4_2``, ``nand4_1`` 3, ``or3_1``, ``or3_2``,
+                     ``o21a_1``, ``and3_2``, ``or2_2``, ``nand2_2``, ``nor2_1``, ``inv_2``, ``buf_2``, ``buf_4``,
+                     ``sdfxtp_1``
+register file, core  the general mix and ``mux2_1``, ``mux2_2``, ``or4_1``, ``or4_2``, ``or3_2``, ``nand4_1``,
+                     ``nor4_1``, ``nand4b_1``, ``a21o_2``, ``or2_1``, ``or2_2``, ``and2_2``, ``buf_4``, with
+                     ``sdfxtp_1`` 2 and ``sdfrtp_1`` 2 for each clock
+track output         ``mux2_2`` 4, ``a22o_2`` 2, ``a21o_2`` 2, ``and2_2`` 2, ``or2_2`` 2, ``or4_2`` 2, ``and4_2``,
+                     ``nand2_2`` 2, ``nor2_2``, ``xnor2_1`` 2, ``inv_2`` 2, ``buf_2`` 2, ``buf_4`` 2, ``sdfxtp_1``,
+                     ``sdfrtp_1``
+loader               the general mix and ``mux2_1`` 2, ``xor2_1``, ``xnor2_1``, ``a21o_1``, ``and2_1``, ``or2_1``
+===================  ===============================================================================================
 
 The lane mix holds a magnitude compare of a register and a mux for each bit of a small register, and the register
-file's mix an address decode, a synchronizer and a read data term. The mixes were chosen from what the two changes of
-the specification needed, ECO 1 in the lanes and ECO 2 at the register file and core control, plus a general one. In
-the base of run 17, the release run of 1.1, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2% of
-the standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share for a
-block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise the
-utilization of the core, counted as at the floorplan, from 44.0% to 44.5%. In the 100 MHz grade (run 24) the same
+file's mix an address decode, a synchronizer and a read data term. The track output's mix holds a select among a few
+listed entries, an equality compare and a term of the clone filter's count, with buffers to copy the list select's
+nets. The mixes were chosen from what the changes of the specification needed (ECO 1 in the lanes, ECO 2 at the
+register file and core control, late change 3 at the track output), plus a general one. The size-2 cells of the lane
+and register file mixes take the place of some of size 1, so a lane group keeps its 24 cells.
+
+In the base of run 17, the release run of 1.1, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2%
+of the standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share
+for a block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise
+the utilization of the core, counted as at the floorplan, from 44.0% to 44.5%. In the 100 MHz grade (run 24) the same
 plan gives 2,929 spares in 121 groups, 24,843 um2, with the farthest register 235 um from a group.
+
+On the compact outline the present plan was laid out at commit 29dc11a and the plan of 1.1 at commit 9df531b, both on
+the netlist of the grade's RTL before late change 3 is written into it (run record "Spare cells on the compact
+outline"):
+
+=================================================  ======================  ======================
+figure                                             plan of 1.1             present plan
+=================================================  ======================  ======================
+groups: general, loader, control, lane, output     50, 14, 19, 38, 0       50, 14, 19, 38, 5
+spare cells, at global placement                   3,089                   3,267
+spare area with the ties, at global placement      26,899 um2, 4.14%       28,833 um2, 4.44%
+spare area with the ties, final database           26,912 um2, 3.93%       28,839 um2, 4.19%
+farthest register from a group                     225 um                  225 um
+=================================================  ======================  ======================
+
+The shares are of the other standard cells without taps and fill, 650,098 um2 at global placement and 684,587 and
+687,531 um2 on the final databases, where repair and hold cells have joined them. Of the 1,089 registers and clock gates
+of the track output, 1,088 lie within 200 um of an output group, and the last (``clones_dropped_inc``) 311 um away,
+within the reach of a general group.
+
+``make spare-count`` lists the spares of the level's routed database by group and cell, free and taken, with totals
+by mix and cell, into ``spare_count.txt`` of the build folder. A spare is taken when one of its inputs has left the
+group's ties. With ``SPARE_ROUTES`` it also checks that the general groups along each long net of a change hold the
+``buf_4`` relays the net needs, as for late change 3.
 
 The groups are placed after global placement, in columns of eight rows around their centre, and the detailed
 placement makes room for them. Gates have their inputs on the group's tie cell (``spare_<group>_low``, and
 ``spare_<group>_high`` for set and reset pins) and are kept by ``dont_touch``. Flops are clocked from their domain's
 port, so the tree builder takes them as leaves, and the scan stitch chains them. A spare is named
 ``spare_<tile>[_<owner>]_<cell>[_<clock>]_<n>``, for example ``spare_r03c04_lane1_or4_1_2`` (tile row 3, column
-4, lane 1's group) or ``spare_r00c11_regs_sdfxtp_1_pclk_1``.
+4, lane 1's group), ``spare_r05c10_output_mux2_2_3`` or ``spare_r00c11_regs_sdfxtp_1_pclk_1``.
 
 The register file's and core control's groups stand at least 100 um above the south core edge, clear of the APB
-pins' wires, and no group stands within 40 um of another. Two control groups on one centre next to the APB pins had
-crowded the global route there (``runs/grade_closure.rst``).
+pins' wires, every group stands at least 40 um inside the west and east core edges, clear of the port registers
+beside the pins, and no group stands within 40 um of another. Two control groups on one centre next to the APB pins
+had crowded the global route there (run record "Closing the 100 MHz grade").
 
-In release 1.1 an ECO was a layout patch in ``eco/`` that named the spares it took and the nets it joined
-(``flow/eco.tcl`` with ``flow/eco_patch.py``, at commit bd5e588). Nets are named by the register or pin they leave from, so the patch
-reads like the logic it adds. The stage checks that every spare named is still on its ties, connects it, moves the
-pins that the change takes over, and routes only the nets that changed. No cell is added, removed, resized or moved,
-and antenna violations of the new wires are cured with metal bridges alone. A metal stepping of the grade would bring
-that stage back.
+A change after the freeze is a layout patch in ``eco/`` that names the spares it takes and the nets it joins, and
+``make eco`` applies it to the level's routed database with its parasitics (``flow/eco.tcl`` with
+``flow/eco_patch.py``). Nets are named by the register or pin they leave from, so the patch reads like the logic it
+adds. The stage checks that every spare named is still on its ties, connects it, moves the pins that the change takes
+over, and routes only the nets that changed. A metal-only change adds, removes, resizes and moves no cell, and cures
+antenna violations of the new wires with metal bridges alone. The stage prints these four counts and fails when one
+of them is not zero. The level carries no change yet, so ``make eco`` applies the empty one (``eco/empty.layout``),
+with which the stage must leave the database as it was. An all-layer change, as release 2.1 made late change 3, is run
+with ``ECO_ALL_LAYER=1``. It may add cells, which are legalized with every cell of the start held in place, and must
+still remove, resize and move none.
 
 Scan
 ----
