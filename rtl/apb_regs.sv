@@ -25,6 +25,7 @@ module apb_regs
   // core side, clk domain
   output logic                        cfg_req,
   output cfg_t                        xfer_cfg,
+  output logic [5:0]                  xfer_x_dead,
   input  logic                        cfg_ack,
   output logic                        snap_req,
   input  logic                        snap_ack,
@@ -48,6 +49,7 @@ module apb_regs
   localparam logic [9:0] WORD_SLOPE = 10'd28;
   localparam logic [9:0] WORD_COUNTER = 10'd32;
   localparam logic [9:0] WORD_LOAD_STATUS = 10'd41;
+  localparam logic [9:0] WORD_X_DEAD = 10'd42;
   localparam logic [31:0] ID_VALUE = 32'h4853_4531;
 
   typedef enum logic [2:0] {
@@ -292,6 +294,17 @@ module apb_regs
     assign slope_word[k] = {4'b0, odd_value, 4'b0, even_value};
   end
 
+  // dead x layers
+  logic [5:0] x_dead;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      x_dead <= '0;
+    end else if (stage_write && word == WORD_X_DEAD) begin
+      x_dead <= apb_pwdata[5:0];
+    end
+  end
+
   // read values of the registers that need no core
   always_comb begin
     register_value = '0;
@@ -307,6 +320,7 @@ module apb_regs
         WORD_SEARCH: register_value = {4'b0, margin, 4'b0, tol_search};
         WORD_STEREO: register_value = {12'b0, y_min, 4'b0, ywin};
         WORD_LOAD_STATUS: register_value = {31'b0, dropped_sync};
+        WORD_X_DEAD: register_value = {26'b0, x_dead};
         default:     register_value = '0;
       endcase
     end
@@ -515,6 +529,12 @@ module apb_regs
 
   always_ff @(posedge xfer_clk) begin
     xfer_cfg <= staged;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (xfer_load) begin
+      xfer_x_dead <= x_dead;
+    end
   end
 
 endmodule

@@ -15,6 +15,7 @@ module core_ctrl
   // register file side
   input  logic                        cfg_req,
   input  cfg_t                        xfer_cfg,
+  input  logic [5:0]                  xfer_x_dead,
   output logic                        cfg_ack,
   input  logic                        snap_req,
   output logic                        snap_ack,
@@ -27,6 +28,7 @@ module core_ctrl
 
   // core side
   output cfg_t                        cfg,
+  output logic [5:0]                  cfg_x_dead,
   output logic                        cfg_hold,
   output logic                        core_ready,
   input  logic                        former_idle,
@@ -174,6 +176,16 @@ module core_ctrl
       cfg <= DEFAULTS;
     end else begin
       cfg <= xfer_cfg;
+    end
+  end
+
+  // The dead layers cross as xfer_cfg does. The register file holds xfer_x_dead while cfg_req is up, and we load it
+  // only at an apply, after the synchronized request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_x_dead <= '0;
+    end else if (apply) begin
+      cfg_x_dead <= xfer_x_dead;
     end
   end
 

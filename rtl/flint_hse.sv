@@ -147,6 +147,7 @@ module flint_hse
   logic [2:0][31:0]            sbank_rd1_data;
 
   cfg_t                        cfg;
+  logic [5:0]                  cfg_x_dead;
   logic                        cfg_hold;
   logic                        core_ready;
   logic                        former_idle;
@@ -173,6 +174,7 @@ module flint_hse
 
   logic                        cfg_req;
   cfg_t                        xfer_cfg;
+  logic [5:0]                  xfer_x_dead;
   logic                        cfg_ack;
   logic                        snap_req;
   logic                        snap_ack;
@@ -270,6 +272,7 @@ module flint_hse
     .rst_n                  (core_rst_n[RST_FORMER]),
     .scan_en                (scan_en),
     .cfg                    (cfg),
+    .x_dead                 (cfg_x_dead),
     .cfg_hold               (cfg_hold),
     .former_idle            (former_idle),
     .x_loaded               (x_loaded),
@@ -292,6 +295,7 @@ module flint_hse
     .rst_n               (core_rst_n[RST_SEARCH]),
     .scan_en             (scan_en),
     .cfg                 (cfg),
+    .x_dead              (cfg_x_dead),
     .search_idle         (search_idle),
     .cand_valid          (cand_valid),
     .cand_data           (cand_data),
@@ -473,6 +477,7 @@ module flint_hse
     .apb_pslverr (apb_pslverr),
     .cfg_req     (cfg_req),
     .xfer_cfg    (xfer_cfg),
+    .xfer_x_dead (xfer_x_dead),
     .cfg_ack     (cfg_ack),
     .snap_req    (snap_req),
     .snap_ack    (snap_ack),
@@ -493,6 +498,7 @@ module flint_hse
     .scan_en     (scan_en),
     .cfg_req     (cfg_req),
     .xfer_cfg    (xfer_cfg),
+    .xfer_x_dead (xfer_x_dead),
     .cfg_ack     (cfg_ack),
     .snap_req    (snap_req),
     .snap_ack    (snap_ack),
@@ -503,6 +509,7 @@ module flint_hse
     .hits_dropped (hits_dropped),
     .core_live   (core_live),
     .cfg         (cfg),
+    .cfg_x_dead  (cfg_x_dead),
     .cfg_hold    (cfg_hold),
     .core_ready  (core_ready),
     .former_idle (former_idle),

@@ -7,6 +7,7 @@ module search_core
   input  logic              scan_en,
 
   input  cfg_t              cfg,
+  input  logic [5:0]        x_dead,
   output logic              search_idle,
 
   // case queues
@@ -75,6 +76,7 @@ module search_core
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .cfg         (cfg),
+      .x_dead      (x_dead),
       .event_info  (event_info),
       .counts      (counts),
       .frame_phase (frame_phase),

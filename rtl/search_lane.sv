@@ -18,6 +18,7 @@ module search_lane
   input  cfg_t              cfg,
   input  event_info_t       event_info [1:0],
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [5:0]        x_dead,
   input  count_t            counts [1:0][11:0],
   input  logic [1:0]        frame_phase,
 
@@ -593,6 +594,16 @@ module search_lane
   // ---------------------------------------------------------------------------------------------------------------
   // Decision
 
+  // Dead searched layers of the decided candidate, by position. The register loads every cycle. track_case holds from
+  // the decision group's load, more than 20 cycles before the decision, and the applied set never changes while the
+  // lane holds work, so the value has long settled when it is read. Registering keeps the long configuration wires
+  // off the decision path.
+  logic [2:0]        decision_dead;
+
+  always_ff @(posedge clk) begin
+    decision_dead <= track_case ? {x_dead[4], x_dead[2], x_dead[0]} : {x_dead[5], x_dead[3], x_dead[1]};
+  end
+
   logic              accept;
   logic              drop_duplicate;
   logic              keep;
@@ -600,23 +611,48 @@ module search_lane
   logic [2:0]        missing;
   logic [5:0][6:0]   hit_idx;
   logic [1:0]        missing_layer;
+  logic [2:0]        counted;
+  logic [2:0]        live_miss;
+  logic [2:0]        other_miss;
   logic              out_gclk;
   logic              out_write;
 
-  assign accept = (found[0] && found[1]) || (found[0] && found[2]) || (found[1] && found[2]);
+  // a dead layer counts as found, but a candidate needs one searched hit of its own
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      counted[k] = found[k] || decision_dead[k];
+      live_miss[k] = !found[k] && !decision_dead[k];
+    end
+  end
+
+  assign accept = ((counted[0] && counted[1]) || (counted[0] && counted[2]) || (counted[1] && counted[2])) &&
+                  (found[0] || found[1] || found[2]);
   assign drop_duplicate = track_case &&
                           ((found[0] && best_index[0] < event_info[track_half].median) || track_drop_below);
   assign keep = accept && !drop_duplicate;
   assign near_cut = (track_case && found[0]) ? near_tag0 : track_near_seed;
-  assign missing_layer = !found[0] ? 2'd0 : !found[1] ? 2'd1 : 2'd2;
+  assign missing_layer = live_miss[0] ? 2'd0 : live_miss[1] ? 2'd1 : live_miss[2] ? 2'd2 :
+                         !found[0] ? 2'd0 : !found[1] ? 2'd1 : 2'd2;
   assign missing = (found[0] && found[1] && found[2]) ? 3'd7 : searched_layer(track_case, missing_layer);
 
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      other_miss[k] = !found[k] && decision_dead[k] && missing_layer != 2'(k);
+    end
+  end
+
+  // The missing layer's index field carries a flag for each other searched position without a hit (at most one is
+  // set). The track output reads the flags for the clone filter and the word's mask bits, and clears the field.
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       if ((j % 2) == int'(track_case)) begin
         hit_idx[j] = (j / 2 == 0) ? track_idx_first : (j / 2 == 1) ? track_idx_mid : track_idx_last;
+      end else if (found[j / 2]) begin
+        hit_idx[j] = best_index[j / 2];
+      end else if (missing_layer == 2'(j / 2)) begin
+        hit_idx[j] = {4'b0, other_miss};
       end else begin
-        hit_idx[j] = found[j / 2] ? best_index[j / 2] : 7'd0;
+        hit_idx[j] = 7'd0;
       end
     end
   end

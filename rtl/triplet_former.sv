@@ -10,6 +10,7 @@ module triplet_former
   input  logic             rst_n,
   input  logic             scan_en,
   input  cfg_t             cfg,
+  input  logic [5:0]       x_dead,
   input  logic             cfg_hold,
   output logic             former_idle,
   input  logic [1:0]       x_loaded,
@@ -107,6 +108,10 @@ module triplet_former
   logic [1:0]       half_formed;
   logic             start;
   count_t           tag0_count;
+  logic             dead_even;
+  logic             dead_odd;
+  logic             case0_off;
+  logic             case1_off;
 
   // bank readers
   logic [1:0][2:0][7:0] rd_ptr;
@@ -236,6 +241,13 @@ module triplet_former
 
   assign tag0_count = counts[event_half][0];
 
+  // A dead triplet layer of one case hands all seeding to the other case. With dead layers in both sets the split
+  // stays as it is.
+  assign dead_even = x_dead[0] | x_dead[2] | x_dead[4];
+  assign dead_odd = x_dead[1] | x_dead[3] | x_dead[5];
+  assign case0_off = dead_even & !dead_odd;
+  assign case1_off = dead_odd & !dead_even;
+
   // A half stays loaded until the lanes finish it, so we mark the halves already formed.
   assign start = (state == START_IDLE) && x_loaded[event_half] && !half_formed[event_half] && !cfg_hold;
 
@@ -264,10 +276,10 @@ module triplet_former
       case (state)
         START_IDLE: begin
           if (start) begin
-            median <= tag0_count[7:1];
-            below_valid <= tag0_count[7:1] != 7'd0;
+            median <= case0_off ? '0 : tag0_count[7:1];
+            below_valid <= !case0_off && tag0_count[7:1] != 7'd0;
             median_second <= 1'b0;
-            state <= (tag0_count == 8'd0) ? START_LAUNCH : START_MEDIAN;
+            state <= (tag0_count == 8'd0 || case0_off) ? START_LAUNCH : START_MEDIAN;
           end
         end
         START_MEDIAN: begin
@@ -412,13 +424,15 @@ module triplet_former
         end
       end
 
-      // the median reads come first on bank 0, and case 0 takes only the entries below the median
+      // The median reads come first on bank 0, and case 0 takes only the entries below the median. With case 1 off,
+      // case 0 takes every tag-0 entry and case 1's first stream is empty.
       if (start) begin
         rd_ptr[0][FIRST] <= (tag0_count[7:1] == 7'd0) ? 8'd0 : 8'(tag0_count[7:1]) - 8'd1;
         rd_limit[0][FIRST] <= 8'(tag0_count[7:1]) + 8'd1;
       end
       if (launch) begin
-        rd_limit[0][FIRST] <= 8'(median);
+        rd_limit[0][FIRST] <= case1_off ? tag0_count : 8'(median);
+        rd_limit[1][FIRST] <= case1_off ? 8'd0 : counts[event_half][bank_tag(1)];
       end
     end
   end

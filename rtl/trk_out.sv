@@ -23,13 +23,40 @@ module trk_out
   localparam int LIST_DEPTH = 16;
   localparam int QUEUE_DEPTH = 2;
 
+  // flags of the other searched layers without a hit, which the lanes put into the missing layer's index field
+  function automatic logic [2:0] miss_flags(input logic [5:0][6:0] idx, input logic [2:0] missing);
+    logic [2:0] flags;
+    flags = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (missing == 3'(j)) begin
+        flags = idx[j][2:0];
+      end
+    end
+    return flags;
+  endfunction
+
+  // x layers without a hit: the missing layer, and the searched layers that its flags mark
+  function automatic logic [5:0] layers_without_hit(input logic [5:0][6:0] idx, input logic [2:0] missing);
+    logic [2:0] flags;
+    logic [5:0] layers;
+    flags = miss_flags(idx, missing);
+    for (int j = 0; j < 6; j++) begin
+      layers[j] = (missing == 3'(j)) || (missing[0] == 1'(j) && flags[j / 2]);
+    end
+    return layers;
+  endfunction
+
   // shared found hits of two tracks
   function automatic logic shares_four(input logic [5:0][6:0] idx_a, input logic [2:0] missing_a,
                                        input logic [5:0][6:0] idx_b, input logic [2:0] missing_b);
+    logic [5:0] no_hit_a;
+    logic [5:0] no_hit_b;
     logic [2:0] shared;
+    no_hit_a = layers_without_hit(idx_a, missing_a);
+    no_hit_b = layers_without_hit(idx_b, missing_b);
     shared = '0;
     for (int j = 0; j < 6; j++) begin
-      if (missing_a != 3'(j) && missing_b != 3'(j) && idx_a[j] == idx_b[j]) begin
+      if (!no_hit_a[j] && !no_hit_b[j] && idx_a[j] == idx_b[j]) begin
         shared = shared + 3'd1;
       end
     end
@@ -66,6 +93,8 @@ module trk_out
 
   // words
   logic [5:0][6:0] found_idx;
+  logic [2:0] missing_flags;
+  logic [1:0] other_missing;
   logic [63:0] track_word;
   logic [63:0] trailer_word;
   logic [8:0] sent_count;
@@ -79,8 +108,20 @@ module trk_out
     end
   end
 
+  // the other searched layers without a hit, the lower in bit 42
+  assign missing_flags = miss_flags(in_data.idx, in_data.missing);
+
+  always_comb begin
+    case (in_data.missing[2:1])
+      2'd0: other_missing = {missing_flags[2], missing_flags[1]};
+      2'd1: other_missing = {missing_flags[2], missing_flags[0]};
+      2'd2: other_missing = {missing_flags[1], missing_flags[0]};
+      default: other_missing = 2'b00;
+    endcase
+  end
+
   assign track_word = {1'b0, in_data.seq, in_data.seed_case, in_data.missing, in_data.y_valid, in_data.y_bin,
-                       in_data.y_peak, 2'b00, found_idx};
+                       in_data.y_peak, other_missing, found_idx};
   assign trailer_word = {1'b1, in_data.seq, sent_count, in_data.candidates, 41'd0};
 
   // clone filter decision
