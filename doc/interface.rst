@@ -371,6 +371,11 @@ the staging registers, and commits complete in the access phase's first cycle. A
 need the core and complete within 20 ``pclk`` cycles. From revision eco on, a write with ``CLEAR_DROPPED`` counts as a
 ``CLEAR`` write, in this rule and in the table below, while a read of ``LOAD_STATUS`` never needs the core.
 
+A counter read takes its counter from ``apb_paddr`` in the cycle in which the core's snapshot arrives. APB holds the
+address through the transfer, so that is the addressed counter. A master that changes the address during the wait
+reads the counter that bits 5:2 of the new address number (0 to 8, in the order of the register table), or 0 for a
+number from 9 to 15.
+
 The register file takes the core as in reset until its synchronized copy of the core's live flag is high. The core
 raises that flag 16 ``clk`` cycles after its synchronized reset release, which passes one more flop on its way to each
 unit, so about 19 ``clk`` cycles after ``rst_n`` ends, and the register file sees it two ``pclk`` cycles later (about

@@ -99,6 +99,7 @@ module apb_regs
   logic [4:0]    geom_index;
   logic [1:0]    slope_index;
   logic [3:0]    counter_index;
+  logic [23:0]   counter_value;
   logic          commit_bit;
   logic          clear_bit;
   logic          clear_dropped_bit;
@@ -326,6 +327,17 @@ module apb_regs
     end
   end
 
+  // The counter is selected again when the snapshot arrives. Should the address move during the wait, the read returns
+  // the counter that its bits 5:2 number, or 0 for a number past the last counter.
+  always_comb begin
+    counter_value = '0;
+    for (int n = 0; n < N_COUNTERS; n++) begin
+      if (counter_index == 4'(n)) begin
+        counter_value = snapshot[n];
+      end
+    end
+  end
+
   // transfer sequencing
   always_comb begin
     next_state = state;
@@ -386,7 +398,7 @@ module apb_regs
           fail = 1'b1;
         end else if (snap_ack_sync) begin
           respond = 1'b1;
-          response_data = {8'b0, snapshot[counter_index]};
+          response_data = {8'b0, counter_value};
         end
       end
 
