@@ -121,16 +121,21 @@ define MUTANT_JOB
   echo "report_json: '$(3).json'"; } > $(MUTANT_DIR)/$(3).yaml
 endef
 
-# $(PATCHED_PROOF) puts $(MUTANT_PATCHES) in order onto a copy of rtl/ in $(MUTANT_DIR) and runs both proofs
+# $(PATCHED_PROOF) puts $(MUTANT_PATCHES) in order onto a copy of rtl/ in $(MUTANT_DIR) and runs both proofs. The
+# second proof's reference is rtl/, unless MUTANT_GOLDEN_FILES writes other sources into $(MUTANT_DIR) and
+# MUTANT_GOLDEN_SOURCES names them.
 MUTANT_PATCHES = $(PATCH)
+MUTANT_GOLDEN_FILES =
+MUTANT_GOLDEN_SOURCES = $(MUTANT_SOURCES)
 
 define PATCHED_PROOF
 rm -rf $(MUTANT_DIR)
 mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
 cp -r rtl $(MUTANT_DIR)/src/
 for patch in $(MUTANT_PATCHES); do patch -s -d $(MUTANT_DIR)/src -p1 < $$patch || exit 1; done
+$(MUTANT_GOLDEN_FILES)
 $(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/rtl.findings \
-    -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
+    -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_GOLDEN_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
 $(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/mutant.findings \
     -o $(MUTANT_DIR)/in/mutant.v $(MUTANT_SOURCES:%=$(MUTANT_DIR)/src/%) > $(MUTANT_DIR)/mutant.log 2>&1
 { echo "set_thread_count $(THREADS)"; \
@@ -177,4 +182,31 @@ equiv-x-dead-held: MUTANT_SETTLE_ON = two_clocks
 equiv-x-dead-held: $(SRAM_LIBS)
 	test -f "$(ECO3_PATCH)"
 	test -f "$(X_DEAD_HOLD)"
+	$(PATCHED_PROOF)
+
+# rtl/ against revision eco3 of release 2.1, which is that release's rtl/ with its eco/eco3_rtl.patch:
+#   make equiv-eco3-rtl [ECO3_CANDIDATE_PATCH=change.patch]
+# Both come from the release commit. rtl/ is synthesized with every register kept and proved as a mutant is, against
+# its own reference and then against the revision's from reset. The revision leaves a counter read's data open where
+# the address names no counter when the snapshot arrives, and rtl/ may give any value there (it gives 0).
+# ECO3_CANDIDATE_PATCH goes onto the copy of rtl/ first, such as a broken one, which must then fail; each patch has a
+# folder of its own.
+ECO3_RELEASE := 3cf75d0
+ECO3_CANDIDATE_PATCH ?=
+ECO3_GOLDEN_DIR = $(MUTANT_DIR)/golden
+
+define ECO3_GOLDEN
+mkdir -p $(ECO3_GOLDEN_DIR)
+git archive $(ECO3_RELEASE) rtl | tar -x -C $(ECO3_GOLDEN_DIR)
+git show $(ECO3_RELEASE):eco/eco3_rtl.patch | patch -s -d $(ECO3_GOLDEN_DIR) -p1
+endef
+
+.PHONY: equiv-eco3-rtl
+equiv-eco3-rtl: MUTANT_DIR = $(BUILD_DIR)/eco3_rtl/$(or $(basename $(notdir $(ECO3_CANDIDATE_PATCH))),rtl)
+equiv-eco3-rtl: MUTANT_PATCHES = $(ECO3_CANDIDATE_PATCH)
+equiv-eco3-rtl: MUTANT_GOLDEN_FILES = $(ECO3_GOLDEN)
+equiv-eco3-rtl: MUTANT_GOLDEN_SOURCES = $(addprefix $(ECO3_GOLDEN_DIR)/,rtl/flint_pkg.sv \
+    $(filter-out rtl/flint_pkg.sv,$(filter %.sv,$(shell git ls-tree --name-only $(ECO3_RELEASE) rtl/))))
+equiv-eco3-rtl: $(SRAM_LIBS)
+	$(if $(ECO3_CANDIDATE_PATCH),test -f "$(ECO3_CANDIDATE_PATCH)")
 	$(PATCHED_PROOF)
