@@ -25,6 +25,7 @@ module apb_regs
   // core side, clk domain
   output logic                        cfg_req,
   output cfg_t                        xfer_cfg,
+  output logic [5:0]                  xfer_x_dead,
   input  logic                        cfg_ack,
   output logic                        snap_req,
   input  logic                        snap_ack,
@@ -48,6 +49,7 @@ module apb_regs
   localparam logic [9:0] WORD_SLOPE = 10'd28;
   localparam logic [9:0] WORD_COUNTER = 10'd32;
   localparam logic [9:0] WORD_LOAD_STATUS = 10'd41;
+  localparam logic [9:0] WORD_X_DEAD = 10'd42;
   localparam logic [31:0] ID_VALUE = 32'h4853_4531;
 
   typedef enum logic [2:0] {
@@ -97,6 +99,7 @@ module apb_regs
   logic [4:0]    geom_index;
   logic [1:0]    slope_index;
   logic [3:0]    counter_index;
+  logic [23:0]   counter_value;
   logic          commit_bit;
   logic          clear_bit;
   logic          clear_dropped_bit;
@@ -292,6 +295,17 @@ module apb_regs
     assign slope_word[k] = {4'b0, odd_value, 4'b0, even_value};
   end
 
+  // dead x layers
+  logic [5:0] x_dead;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      x_dead <= '0;
+    end else if (stage_write && word == WORD_X_DEAD) begin
+      x_dead <= apb_pwdata[5:0];
+    end
+  end
+
   // read values of the registers that need no core
   always_comb begin
     register_value = '0;
@@ -307,8 +321,20 @@ module apb_regs
         WORD_SEARCH: register_value = {4'b0, margin, 4'b0, tol_search};
         WORD_STEREO: register_value = {12'b0, y_min, 4'b0, ywin};
         WORD_LOAD_STATUS: register_value = {31'b0, dropped_sync};
+        WORD_X_DEAD: register_value = {26'b0, x_dead};
         default:     register_value = '0;
       endcase
+    end
+  end
+
+  // The counter is selected again when the snapshot arrives. Should the address move during the wait, the read returns
+  // the counter that its bits 5:2 number, or 0 for a number past the last counter.
+  always_comb begin
+    counter_value = '0;
+    for (int n = 0; n < N_COUNTERS; n++) begin
+      if (counter_index == 4'(n)) begin
+        counter_value = snapshot[n];
+      end
     end
   end
 
@@ -372,7 +398,7 @@ module apb_regs
           fail = 1'b1;
         end else if (snap_ack_sync) begin
           respond = 1'b1;
-          response_data = {8'b0, snapshot[counter_index]};
+          response_data = {8'b0, counter_value};
         end
       end
 
@@ -515,6 +541,12 @@ module apb_regs
 
   always_ff @(posedge xfer_clk) begin
     xfer_cfg <= staged;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (xfer_load) begin
+      xfer_x_dead <= x_dead;
+    end
   end
 
 endmodule
