@@ -6,12 +6,12 @@ import json
 import os
 import re
 import sys
+import tomllib
 
-# Targets of the specification
-UTILIZATION = 44.0
-UTILIZATION_TOLERANCE = 0.5
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.03
+from floorplan import ROW_HEIGHT, SITE_WIDTH, snap_up
+
+# Targets of the specification. The die area goal is read from the level's sign-off limits.
+DIE_ASPECT = (1.4, 1.6)
 LEAST_HALO = 40.0
 MACRO_TOP_PITCH = 6.9
 MACRO_TOP_OFFSET = 0.8
@@ -184,8 +184,6 @@ def gap(first, second):
 
 def check_settings(failures):
     settings = {
-        "CORE_UTILIZATION": lambda value: abs(float(value) - UTILIZATION) < 1e-6,
-        "CORE_ASPECT": lambda value: abs(float(value) - ASPECT) < 1e-6,
         "MACRO_HALO": lambda value: float(value) >= LEAST_HALO,
         "MACRO_TOP_PITCH": lambda value: abs(float(value) - MACRO_TOP_PITCH) < 1e-6,
         "MACRO_TOP_OFFSET": lambda value: abs(float(value) - MACRO_TOP_OFFSET) < 1e-6,
@@ -199,19 +197,57 @@ def check_settings(failures):
         failures.check(value is not None and rule(value), f"setting {name} = {value} misses its target")
 
 
-def check_outline(failures, outline, scan_design, masters):
-    core = outline["core"]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def die_area_goal(path):
+    with open(path, "rb") as limits_file:
+        limits = tomllib.load(limits_file)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return float(goal["min"]), float(goal["max"])
+    sys.exit(f"floorplan check: {path} holds no die_area_um2 goal")
+
+
+def settings_outline():
+    """Die and core that floorplan.py makes of CORE_SIZE and CORE_MARGIN."""
+    size = os.environ.get("CORE_SIZE", "").split()
+    if len(size) != 2:
+        return None
+    width, height = snap_up(float(size[0]), SITE_WIDTH), snap_up(float(size[1]), ROW_HEIGHT)
+    margin = os.environ.get("CORE_MARGIN")
+    if margin is None:
+        return None
+    margin_x, margin_y = snap_up(float(margin), SITE_WIDTH), snap_up(float(margin), ROW_HEIGHT)
+    die = [0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y]
+    core = [margin_x, margin_y, margin_x + width, margin_y + height]
+    return [round(value, 3) for value in die], [round(value, 3) for value in core]
+
+
+def same_box(first, second):
+    return len(first) == len(second) == 4 and all(abs(a - b) < 1e-3 for a, b in zip(first, second))
+
+
+def check_outline(failures, outline, scan_design, masters, area_goal):
+    die, core = outline["die"], outline["core"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    area = width * height
+    aspect = width / height
+    failures.check(area_goal[0] <= area <= area_goal[1],
+                   f"die area is {area:.0f} um2, goal {area_goal[0]:.0f} to {area_goal[1]:.0f} um2")
+    failures.check(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
+                   f"die aspect is {aspect:.3f}, goal {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+
+    # The outline is fixed: the flow's settings must give exactly this die and core
+    fixed = settings_outline()
+    if failures.check(fixed is not None, "settings CORE_SIZE and CORE_MARGIN do not fix the outline"):
+        failures.check(same_box(fixed[0], die) and same_box(fixed[1], core),
+                       f"settings give die {fixed[0]} and core {fixed[1]}, the outline has die {die} and core {core}")
+
+    # Utilization of the scan netlist is reported only
     used = 0.0
     for entry in scan_design["components"].values():
-        width, height = masters[entry["master"]]["size"]
-        used += width * height
-    utilization = 100.0 * used / core_area
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization of the scan netlist is {utilization:.2f}%, target {UTILIZATION}%")
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    failures.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"core aspect is {aspect:.3f}, target {ASPECT}")
-    return utilization, aspect
+        width_cell, height_cell = masters[entry["master"]]["size"]
+        used += width_cell * height_cell
+    utilization = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
+    return width, height, area, aspect, utilization
 
 
 def check_macros(failures, design, masters, core, halo):
@@ -461,10 +497,13 @@ def main():
     parser.add_argument("--results", required=True, help="the flow's folder of stage results")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", required=True, help="the level's sign-off limits, with the die area goal")
+    parser.add_argument("--outline", help="outline to check in place of the flow's 2_1_outline.json")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
-    with open(os.path.join(args.results, "2_1_outline.json")) as outline_file:
+    area_goal = die_area_goal(args.limits)
+    with open(args.outline or os.path.join(args.results, "2_1_outline.json")) as outline_file:
         outline = json.load(outline_file)
     scan_design = parse_def(os.path.join(args.results, "2_2_scan.def"))
     design = parse_def(args.placed)
@@ -472,13 +511,14 @@ def main():
 
     failures = Failures()
     check_settings(failures)
-    utilization, aspect = check_outline(failures, outline, scan_design, masters)
+    width, height, area, aspect, utilization = check_outline(failures, outline, scan_design, masters, area_goal)
     failures.check(design["die"] == outline["die"], "the placed die differs from the floorplan's")
     check_macros(failures, design, masters, outline["core"], halo)
     check_pins(failures, design)
     lengths, first_stages = check_chains(failures, design, masters)
 
-    print(f"floorplan check: utilization {utilization:.2f}%, aspect {aspect:.3f}, chains "
+    print(f"floorplan check: die {width:.2f} x {height:.2f} um, area {area:.0f} um2, aspect {aspect:.3f}, "
+          f"utilization {utilization:.2f}% (reported), chains "
           + ", ".join(f"{clock} {counts}" for clock, counts in lengths.items())
           + f", {first_stages} synchronizer first stages")
     for text in failures.items:

@@ -21,7 +21,7 @@ export DONT_USE_CELLS SYNTH_DONT_USE FLOW_SDC CORE_UTILIZATION CORE_ASPECT CORE_
 export MACRO_HALO MACRO_TOP_PITCH MACRO_TOP_OFFSET CHANNEL_TRACK_SHARE CHANNEL_MOUTH LANE_CHANNEL WEST_SHARE
 export MIDDLE_SHARE NORTH_STRIP GPL_OPTIONS PIN_PITCH_SIDE PIN_PITCH_SOUTH PIN_LAYER_SIDE PIN_LAYER_SOUTH POWER_NET GROUND_NET
 export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY GPL_PADDING
-export PORT_REGISTER_OFFSET
+export CORE_SIZE PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH SPARE_SOUTH_CLEARANCE SPARE_GROUP_SPACING
 export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
 export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
@@ -36,7 +36,8 @@ export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 FLOW_COMMON := flow/common.tcl
 TREE_SCRIPTS := flow/clock_tree.tcl flow/tree_corner.tcl
 
-.PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-floorplan early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-floorplan check-floorplan-cases early
+.PHONY: flow-clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -49,11 +50,26 @@ route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb $(B)/6_final_clock.rpt $(B)/6_final.png
 gds: $(B)/6_final.gds
 HANDOFF_DIR := $(B)/handoff
-ci-flow: check-floorplan $(B)/equiv/pass
+ci-flow: check-floorplan check-floorplan-cases $(B)/equiv/pass
 
+# Floorplan and scan targets of the placed design, with the die area goal of the sign-off limits
 PLACED_DEF ?= $(B)/3_3_place.def
+SIGNOFF_LIMITS ?= $(SIGNOFF_CONFIG:.toml=.limits.toml)
+FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --results $(B) --placed $(PLACED_DEF) --lef $(LEF_FILES) \
+    --limits $(SIGNOFF_LIMITS)
 check-floorplan: $(B)/3_3_place.odb
-	$(PYTHON) flow/check_floorplan.py --results $(B) --placed $(PLACED_DEF) --lef $(LEF_FILES)
+	$(FLOORPLAN_CHECK)
+
+# Bad outlines, each of which the check must fail with the given line: $(call floorplan_case,OUTLINE,LINE)
+define floorplan_case
+if $(FLOORPLAN_CHECK) --outline $(1) > $(B)/$(basename $(notdir $(1))).log 2>&1; then \
+    echo "floorplan check passed $(1)"; false; fi
+grep '^FAIL $(2)' $(B)/$(basename $(notdir $(1))).log
+endef
+
+check-floorplan-cases: $(B)/3_3_place.odb
+	$(call floorplan_case,tests/cases/outline_aspect.json,die aspect)
+	$(call floorplan_case,tests/cases/outline_area.json,die area)
 
 # Reach of the spare cells at the slow corner, which sets the pitch of the spare groups
 .PHONY: spare-reach
