@@ -141,6 +141,17 @@ $(eval $(call stage_inputs,2_5_pdn,$(B)/2_4_pins.odb flow/pdn.tcl $(FLOW_COMMON)
 $(B)/2_5_pdn.odb: $(B)/2_5_pdn.inputs
 	$(LAYOUT) -log $(B)/2_5_pdn.log flow/pdn.tcl
 
+# Supply sources of the sign-off configuration, at the ends of the grid's met5 straps: power-sources fails when the
+# configuration's generated block differs from the level's grid, and power-sources-write rewrites the block
+.PHONY: power-sources power-sources-write
+POWER_SOURCES = $(PYTHON) flow/power_sources.py --def $(B)/2_5_pdn.def --nets $(POWER_NET) $(GROUND_NET) \
+    --toml $(SIGNOFF_CONFIG)
+power-sources: $(B)/2_5_pdn.odb
+	$(POWER_SOURCES)
+
+power-sources-write: $(B)/2_5_pdn.odb
+	$(POWER_SOURCES) --write
+
 # Taps
 $(eval $(call stage_inputs,2_6_taps,$(B)/2_5_pdn.odb flow/taps.tcl $(FLOW_COMMON),$(TAP_CELL) $(TAP_DISTANCE)))
 $(B)/2_6_taps.odb: $(B)/2_6_taps.inputs
