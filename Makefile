@@ -12,7 +12,8 @@ include flow/flow.mk
 include flow/eco.mk
 include tools/tools.mk
 
-.PHONY: test model-test function bench-src signoff xprop mutant-tests scan-sim ci-scan cases readme-picture
+.PHONY: test model-test function bench-src signoff tree-check-final xprop mutant-tests scan-sim ci-scan cases
+.PHONY: readme-picture
 
 # The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
 # misses, the flow through placement with its checks, a shift through every chain of the placed netlist, and early
@@ -46,8 +47,12 @@ cases:
 # The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks and the
 # sign-off command. SIGNOFF_ARGS passes more options to the command (--release, --record).
 SIGNOFF_ARGS ?=
-signoff: gds handoff xprop scan-sim equiv-final $(BENCH_DIR)/design.json
+signoff: gds handoff xprop scan-sim equiv-final tree-check-final check-floorplan power-sources $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+
+# The tree targets on the final database and its extracted parasitics
+tree-check-final: $(B)/6_final.odb
+	$(MAKE) tree-check STAGE=6_final
 
 # Checks outside sign-off: a four-state start from reset, and a shift through every scan chain of the netlist
 VERIF_DIR := $(B)/verif
