@@ -22,8 +22,8 @@ def side_of(name):
 
 
 def south_rank(name):
-    """Scan inputs first, then test controls, the core clock and reset, APB, the APB clock and reset, scan outputs."""
-    order = ["scan_in", "test_mode", "scan_en", "rst_n", "clk", "apb_psel", "apb_penable", "apb_pwrite",
+    """Scan inputs first, then test controls and the core reset, APB, the APB clock and reset, scan outputs."""
+    order = ["scan_in", "test_mode", "scan_en", "rst_n", "apb_psel", "apb_penable", "apb_pwrite",
              "apb_paddr", "apb_pwdata", "apb_prdata", "apb_pready", "apb_pslverr", "presetn", "pclk", "scan_out"]
     return order.index(name)
 
@@ -79,7 +79,9 @@ def main():
             y = on_track(start + i * side_pitch, side_layer)
             lines.append(f"place_pin -pin_name {{{bit}}} -layer {side_layer} -location {{{x} {y}}} "
                          f"-force_to_die_boundary")
-    bits = sorted(sides["south"], key=lambda bit: rank(bit, south_rank))
+    # The core clock stands at the middle of the south edge, where the tree's root is nearest to the far corners
+    bits = sorted([bit for bit in sides["south"] if bit != "clk"], key=lambda bit: rank(bit, south_rank))
+    bits.insert(len(bits) // 2, "clk")
     start = middle_x - (len(bits) - 1) * south_pitch / 2
     if start < core_x0 or start + (len(bits) - 1) * south_pitch > core_x1:
         sys.exit(f"pin plan: {len(bits)} pins do not fit the south edge")

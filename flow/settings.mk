@@ -33,8 +33,9 @@ SHIFT_SDC := constraints/shift_clocks.sdc constraints/derates.sdc constraints/po
 CORE_UTILIZATION := 44
 CORE_ASPECT := 1.5
 CORE_MARGIN := 10
-# Core fixed at RTL freeze: 44% of the frozen scan netlist's cells and macros at 1.5 to 1
-CORE_SIZE := 2672.60 1713.60
+# Compact outline: die 2600.38 by 1795.20 um (4.668 mm2, 1.45 to 1). The south band takes the height, because its
+# horizontal wiring overflowed the global route on lower cores (run 30).
+CORE_SIZE := 2580.06 1773.44
 SITE := unithd
 SIGNAL_LAYERS := met1-met4
 CLOCK_LAYERS := met3-met4
@@ -45,14 +46,14 @@ MACRO_TOP_PITCH := 6.9
 MACRO_TOP_OFFSET := 0.8
 CHANNEL_TRACK_SHARE := 0.5
 CHANNEL_MOUTH := 30
-LANE_CHANNEL := 430
-WEST_SHARE := 0.272
-MIDDLE_SHARE := 0.312
+LANE_CHANNEL := 466
+WEST_SHARE := 0.3196
+MIDDLE_SHARE := 0.2796
 NORTH_STRIP := 40
 
 # Pins
 PIN_PITCH_SIDE := 10
-PIN_PITCH_SOUTH := 8
+PIN_PITCH_SOUTH := 12
 PIN_LAYER_SIDE := met3
 PIN_LAYER_SOUTH := met2
 
@@ -70,7 +71,8 @@ TAP_DISTANCE := 14
 
 # Placement
 PLACE_DENSITY := 0.55
-GPL_OPTIONS :=
+# Routability-driven spreading took the global route's overflow from 87 to 57 tracks on the compact outline (run 30)
+GPL_OPTIONS := -routability_driven
 GPL_PADDING := 2
 # Port registers stand this far inside the core edge, beyond the port buffers
 PORT_REGISTER_OFFSET := 6
