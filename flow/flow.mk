@@ -68,8 +68,8 @@ grep '^FAIL $(2)' $(B)/$(basename $(notdir $(1))).log
 endef
 
 check-floorplan-cases: $(B)/3_3_place.odb
-	$(call floorplan_case,tests/cases/outline_aspect.json,die aspect)
-	$(call floorplan_case,tests/cases/outline_area.json,die area)
+	$(call floorplan_case,tests/outline_aspect.json,die aspect)
+	$(call floorplan_case,tests/outline_area.json,die area)
 
 # Reach of the spare cells at the slow corner, which sets the pitch of the spare groups
 .PHONY: spare-reach
