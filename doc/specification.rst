@@ -6,6 +6,7 @@ sixteen of them. Each takes whole events of sorted hits on its west edge, stores
 seeds in the x layers, extends every seed through the other x layers, fits a y line from the stereo layers, and sends
 one 64-bit word per track out of its east edge. Configuration and counters are on an APB slave. The block is built in
 sky130hd with the kit's 1rw1r SRAM macros and runs at 100 MHz at the slow corner, the block's second speed grade.
+Release 3.0 is that grade's revision eco3 in a smaller die (section Compact outline).
 
 This document fixes the function. The reference model (``model/flint_model.py``) implements exactly these rules, for
 each revision of the block, and is the judge of the testbench. Ports and registers are in the interface document, the
@@ -395,3 +396,71 @@ then keep the metal-only attempts.
 Three metal-only attempts missed timing at 10 ns in the track output's clone filter, so revision eco3 is the
 all-layer ECO (run record of ECO 3). Its flops are spare flops, so the clock tree and the chains keep their leaves, its
 logic is new cells, and no cell of release 2.0 moves, goes or changes size.
+
+Compact outline
+---------------
+
+The chip carries sixteen engines, and its floorplan needs each of them in a smaller die than the 5.858 mm2 of
+releases 1.0 to 2.1. Release 3.0 is the 100 MHz grade in a die about a fifth smaller. It is built as the level
+``flint_hse_compact``, whose top module is ``flint_hse``, and is signed off as configuration ``flint_hse_compact``
+against its own locked limits.
+
+The function is that of revision eco3 of release 2.1. Late change 3 is written into the RTL and synthesized with the
+rest of the design, as release 2.0 did with the first two changes, so ``X_DEAD`` and the dead bits that the lanes
+carry are held in ordinary flops, not in spares. The ports, the edge of each interface, the port budgets, the clocks,
+resets and modes, the three search lanes and the testbench with its figures (``event_cycles`` and ``lanes``) are
+those of the grade. Every rule of this specification that holds for revision eco3 holds for release 3.0.
+
+The RTL differs from revision eco3 in one more place. A counter read whose address names no counter when the core's
+snapshot arrives now returns 0, where the register file read past the end of the snapshot and left the value open.
+This can only happen when the master changes the address during the wait (interface document, section APB
+transfers). The read of every counter that is addressed is unchanged.
+
+What changes is the outline. The nine SRAMs keep their size, their stacks and their orientation, so the smaller die
+comes out of the bands of standard cells, the strips around the macros and the south band. Utilization is reported
+and is no longer a target. The core clock pin moves to the middle of the south edge, which brings the farthest
+registers about 0.5 mm nearer to the tree's root, and every other pin keeps its edge and its order along it. The
+floorplan and clocking document derives the outline, and the integration notes give the pin positions.
+
+The clock tree is now held to targets of its own, because the hit port's margin depends on the tree's depth. The port
+registers' clock is taken late and the input delays' reference early, and the difference grows with the insertion
+delay, so the hit port loses about 0.3 ns of slack for each ns of insertion. In run 19 a tree of 3.37 ns left 38 hit
+port endpoints failing by up to 0.053 ns, and at 2.954 ns (run 24) the port kept +0.072 ns. The flow checks the tree
+after the tree stage's repair, at ss and ff, and fails the stage on a miss. The same figures are measured again on the
+final database with extracted parasitics.
+
+====================================  ======================================  ============================
+target                                release 3.0                             100 MHz grade (2.1)
+====================================  ======================================  ============================
+``clk``                               10.0 ns at ss, 1.60 V, 100 C with OCV   the same
+setup and hold uncertainty            375 ps and 50 ps, hold also at ff       the same
+``pclk``, scan shift on both clocks   25 MHz, ``pclk`` asynchronous           the same
+hit port, west edge                   8.1 ns outside, 1.9 ns inside           the same
+track port, east edge                 5.6 ns outside, 4.4 ns inside           the same
+APB, south edge                       20 ns outside                           the same
+die area                              4.60e6 to 4.686e6 um2                   5.85 to 5.86 mm2
+die aspect, width over height         1.4 to 1.6                              1.494
+utilization                           reported only                           44.0%, fixed in release 1.1
+signal layers                         met1 to met4, met5 power only           the same
+static IR drop                        1.5% per rail, 7.5 mW per SRAM          the same
+cells                                 at most 74,000                          the same
+search lanes                          three                                   the same
+event rate                            ``event_cycles * lanes`` at most 6,300  the same
+``clk`` insertion, mean               3.0 ns at most, at ss                   3.5 ns, not checked by the
+                                                                              flow
+spread over all ``clk`` registers     0.25 ns at most                         the same, as the tree
+                                                                              builder's skew limit
+west and east port registers          within 0.13 ns of the input delays'     none
+                                      reference
+gated against ungated registers       means within 0.05 ns                    the same, measured only
+SRAM clock pins against the lanes     within 0.15 ns                          the same, measured only
+hit port, worst slack                 setup at ss and hold at ff each         none
+                                      +0.05 ns or more, with the constraints
+                                      read again at the measured mean
+test                                  full scan, clock gating                 the same
+coverage, mutants                     90% of lines and branches, 85% and 70%  the same
+====================================  ======================================  ============================
+
+The port delays count from the mean clock arrival at the block's registers, as in the grade. The input delays'
+reference is the clock pin of the register nearest that mean. The tree's spread, port, gated and SRAM figures hold at
+both ss and ff. The die area goal stands in the locked limits, and the aspect is held by the project's floorplan check.
