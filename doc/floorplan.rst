@@ -1,151 +1,269 @@
 Floorplan and clocking
 ======================
 
-The block is one flat level, ``flint_hse``, with its nine SRAMs placed around the loop that sets the clock: a search
-lane's address register, the bank crossbar, the SRAM's half-cycle read and the return to the lane. Everything else is
-arranged along the data flow from the hit port on the west edge to the track port on the east edge. The floorplan is
-written as scripts (``flow/floorplan.py``, ``flow/macro_place.py``, ``flow/pins.py`` and ``flow/pdn.tcl``) that find
-the macros and ports by query and derive every position from the outline and the macros' LEF views.
+The block is hardened as one flat level, ``flint_hse_compact`` with the top module ``flint_hse``, in the compact
+outline of release 3.0. Its nine SRAMs are placed around the loop that sets the clock: a search lane's address
+register, the bank crossbar, the SRAM's half-cycle read and the return to the lane. Everything else is arranged along
+the data flow from the hit port on the west edge to the track port on the east edge. The floorplan is written as
+scripts (``flow/floorplan.py``, ``flow/macro_place.py``, ``flow/pins.py`` and ``flow/pdn.tcl``) that find the macros
+and ports by query and derive every position from the outline, the settings of ``flow/settings.mk`` and the macros'
+LEF views.
+
+Run 31 is the layout of the fixed outline at commit 00a2cd5, taken through placement, and the figures that name it
+come from that build's stage results. Run 30 is the set of floorplan trials that chose the outline (run record
+"Floorplan trials of the compact outline").
 
 Outline
 -------
 
-Utilization counts standard cells and macros over the core area, on the scan netlist as it enters floorplanning. The
-specification fixes it at 44% with an aspect of about 1.5 to 1. With the frozen three-lane RTL the cells take
-533,586 um2 and the nine macros 1,997,891 um2, so the core needs (533,586 + 1,997,891) / 0.44 = 5.75 mm2, that is
-2,938 by 1,958 um at 1.5 to 1. Rounded to the placement sites and rows this gives:
+The chip tiles sixteen engines, so the outline is set by the chip: a die of 4.60e6 to 4.686e6 um2, 20 to 21.5% under
+the 5.858 mm2 of releases 1.0 to 2.1, at a width of 1.4 to 1.6 times its height. The macros keep their size, so the
+whole shrink comes out of the rows for standard cells, the strips and the south band.
 
-==============  ============================  ==========
-item            size (um)                     area (mm2)
-==============  ============================  ==========
-die             2,958.26 x 1,980.16           5.86
-core            2,938.02 x 1,958.40           5.75
-utilization     44.00% of the core
-==============  ============================  ==========
+==============  ==========================  ====================================================
+item            size (um)                   area
+==============  ==========================  ====================================================
+die             2,600.38 x 1,795.20         4,668,202 um2, aspect 1.449
+core            2,580.14 x 1,773.44         4,575,723 um2
+core margin     10.12 west and east,        ``CORE_MARGIN`` 10 um, rounded up to sites and rows
+                10.88 south and north
+macros          nine                        1,997,891 um2
+cells           scan netlist                566,485 um2
+utilization                                 56.04% of the core, reported only
+==============  ==========================  ====================================================
 
-The core keeps about 10 um to the die edge for the pins. The outline was fixed at RTL freeze and is a setting of
-the flow since.
+The width is the sum of the macro columns (two x banks of 479.78 um and a stereo bank of 683.10 um, 1,642.66 um in all),
+the lane channel (466 um) and 471.48 um for the west, middle and east bands with the halos on their sides. The height is
+the stereo stack (1,548.14 um) with a halo above it and a halo and the south band below it. Run 30 showed that the south
+band needs height more than the bands need width (section South band), so the core was made taller and narrower until
+the south band's overflow fell to 65 tracks, and a core taller and narrower still routed worse. At a width of 2,600.38
+um the die could grow by only 6.8 um in height before it leaves the goal, and its aspect of 1.449 lies well inside 1.4
+to 1.6.
+
+``CORE_SIZE`` gives the core as 2,580.06 by 1,773.44 um, which the floorplan rounds up to whole sites (2,580.14 um)
+and rows. Utilization counts the cells of the scan netlist and the macros over the core, as the earlier grades were
+sized at 44%. It is now 56.04% and is only reported by the floorplan check (``flow/check_floorplan.py``), which holds
+the die to the area goal of the level's locked limits and to the aspect of 1.4 to 1.6.
 
 Macros
 ------
 
-=============  =========  ============  ===========================================================
-instance       tags       orientation   place
-=============  =========  ============  ===========================================================
-``u_xbank0``   0          N             western x stack, south
-``u_xbank2``   4          N             western x stack, middle
-``u_xbank4``   8          N             western x stack, north
-``u_xbank1``   3          FN            eastern x stack, south
-``u_xbank3``   7          FN            eastern x stack, middle
-``u_xbank5``   11         FN            eastern x stack, north
-``u_sbank0``   1, 2       N             stereo stack, south
-``u_sbank1``   5, 6       N             stereo stack, middle
-``u_sbank2``   9, 10      N             stereo stack, north
-=============  =========  ============  ===========================================================
+============  =======  ===========  ==================  ========================================
+instance      tags     orient.      lower left (um)     place
+============  =======  ===========  ==================  ========================================
+``u_xbank0``  0        N            161.00, 251.90      western x stack, south
+``u_xbank2``  4        N            161.00, 797.00      western x stack, middle
+``u_xbank4``  8        N            161.00, 1,342.10    western x stack, north
+``u_xbank1``  3        FN           1,106.76, 251.90    eastern x stack, south
+``u_xbank3``  7        FN           1,106.76, 797.00    eastern x stack, middle
+``u_xbank5``  11       FN           1,106.76, 1,342.10  eastern x stack, north
+``u_sbank0``  1, 2     N            1,718.56, 191.46    stereo stack, south
+``u_sbank1``  5, 6     N            1,718.56, 757.26    stereo stack, middle
+``u_sbank2``  9, 10    N            1,718.56, 1,323.06  stereo stack, north
+============  =======  ===========  ==================  ========================================
 
 Port 1 of both macros lies on their right side in ``N`` (the top right, the right edge and the right end of the bottom
 edge), and port 0 on the left side and the middle of the bottom edge. The western x stack in ``N`` and the eastern
-stack in ``FN`` therefore turn all six port-1 sides toward one vertical lane channel, 466 um wide, which holds the
-three lanes and the crossbar. A stack of three 256x32 banks with two channels of 147 um is 1,487 um tall, so a lane
-in the middle of the channel reaches the farthest port-1 pin over about 750 um vertically and 233 um across, under
-the 1 mm of wire that the search step's half-cycle return allows (see Clocking).
-
-The banks are stacked in tag order from south to north, so case 0 (banks 1, 3, 5) and case 1 (banks 0, 2, 4) each use
-one bank in every row of the stack, and the lanes' traffic spreads over the whole channel. Port 0 of every x bank
-faces outward, where the loader's write bus and the triplet former's streams arrive through pipeline registers, so
-their distance costs only latency.
+stack in ``FN`` therefore turn all six port-1 sides toward one vertical lane channel, which holds the three lanes and
+the crossbar. The banks are stacked in tag order from south to north, so case 0 (banks 1, 3, 5) and case 1 (banks 0,
+2, 4) each use one bank in every row of the stack, and the lanes' traffic spreads over the whole channel. Port 0 of
+every x bank faces outward, where the loader's write bus and the triplet former's streams arrive through pipeline
+registers, so their distance costs only latency.
 
 The stereo banks stand in one stack east of the x banks in ``N``, with their port-1 sides toward the projector in the
-east band, and port 0 toward the loader's write bus in the middle band. Their channels are 146 um.
+east band and port 0 toward the loader's write bus in the middle band.
 
 The channel between two stacked banks carries the lower bank's top edge (``dout1``, ``clk1``, ``addr1[0]``) and the
 upper bank's bottom edge (port 0 and ``addr1[7:4]``). Its height is the pin count of both edges times the met3 pitch,
-over the half of the tracks that those pins may take, and at least twice the halo. Every macro keeps a 40 um halo and
-no macro lies against the core edge, since every edge carries pins. Each macro's top edge lies 0.8 um above a multiple
-of 6.9 um, which routed cleanly on this kit where other offsets overflowed.
+over the half of the tracks that those pins may take (``CHANNEL_TRACK_SHARE``), and at least twice the halo. That
+gives 147 um between x banks and 146 um between stereo banks. Each macro's top edge lies 0.8 um above a multiple of
+6.9 um, which routed cleanly on this kit where other offsets overflowed, so the channels come out at 147.6 and
+149.26 um. A stack of three x banks is then 1,487.70 um tall and the stereo stack 1,548.14 um. The macros are the
+same as in the grade and the stacks keep their height, so the search step keeps its reach (section Lane channel).
 
-Soft blockages cover each channel between stacked banks out past its mouths, and the lane channel's south mouth, where
-every wire between the lanes and the south band meets the lowest banks' bottom-edge pins. The first global route
-overflowed there before the blockage was added (see the run record on the lane channel's south mouth).
+Strips
+------
+
+Every macro keeps a halo of 40 um (``MACRO_HALO``), and no macro lies against the core edge, since every edge carries
+pins. The stacks are aligned at the top, one halo under the core's north edge (``NORTH_STRIP``), so all the height
+that the stacks leave goes to the south band. Soft blockages cover each channel between stacked banks and reach 30 um
+(``CHANNEL_MOUTH``) past the halos at both mouths, so the placer leaves the channels to the wiring. Around and between
+the macros this leaves:
+
+==============================  ======================  ================================================
+strip                           width (um)              holds
+==============================  ======================  ================================================
+north of the stacks             44.72                   the halo and 4.72 um of rows (north strip)
+west of the western x stack     150.88                  the halo and the west band
+between the x stacks            465.98                  two halos and 386 um of rows (lane channel)
+between x and stereo stacks     132.02                  two halos and the middle band
+east of the stereo stack        188.60                  the halo and the east band
+south of the x stacks           241.02                  the halo and the south band
+south of the stereo stack       180.58                  the halo and the south band
+between stacked banks           147.60, stereo 149.26   a channel under a soft blockage
+==============================  ======================  ================================================
+
+Lane channel
+------------
+
+The lane channel is 466 um wide between the two x stacks (x = 640.78 to 1,106.76 um), which leaves 386 um of rows
+between the halos. It is wire-bound, so it is sized from the crossbar's wiring and not from its cells. In release
+2.0's global route the vertical demand of the crossbar and the lanes peaks at 614 tracks across the channel, 9.1 in
+each gcell column of 6.9 um. A column holds 15 met2 and 7.5 met4 tracks, of which the global route leaves about 16.5
+after the share kept back for the detailed router. At 60% of that capacity the channel needs about 430 um. Trial E of
+run 30 took it to 430 um and overflowed by 1,480 tracks in the south band and the channel, so it keeps its 466 um.
+
+A lane in the middle of the channel reaches the farthest port-1 pin over about 750 um vertically and 233 um across,
+within the 1 mm of wire that the search step's half-cycle return allows (section Search step and port registers).
+
+The channel's south mouth, where it meets the south band at the level of the lowest x banks, carries every wire between
+the lanes and the south band and the lowest banks' bottom-edge pins. A soft blockage keeps it clear of cells from 70 um
+below the lowest banks' bottom edge to 30 um above it (y = 181.90 to 281.90 um), across the channel. Without it the
+global route overflowed there in the block's first runs (run record on the lane channel's south mouth), and again in
+trial F of run 30, by 1,600 tracks. A mouth of 60 um (trial 9) overflowed more than one of 30 um. One of 45 um (trial
+M) took the overflow from 65 to 56 tracks but the placement's worst slack from +0.18 to -0.04 ns, so the mouth stays
+at 30 um.
 
 Bands
 -----
 
-The width left over by the macros is shared out between four vertical bands, sized for the logic they are meant
-to hold. The placer is not fenced into them, and in the first runs it put the loader near the hit pins and most of
-the back end in the south band.
+The width that the macros and the lane channel leave, 471.48 um, is shared between three vertical bands, each with
+the halos on its sides. The west band gets 0.3196 of it (``WEST_SHARE``), the middle band 0.2796 (``MIDDLE_SHARE``)
+and the east band the rest, close to the 0.32 and 0.28 that run 30 used from trial 5 on. The bands stand
+between the south band and the north strip. The east band, beside the stereo stack, runs the full height of the core.
+The south band is 201.02 um high under the x stacks and 140.58 um under the stereo stack.
 
-======================  =====  =========================================================
-band                    share  meant for
-======================  =====  =========================================================
-west                    22%    hit input and loader, next to the hit pins
-lane channel            36%    search lanes, crossbar, dispatcher
-middle                  14%    x-track merge, loader write bus to the stereo banks
-east                    28%    projector, histogram, track output, next to the track pins
-======================  =====  =========================================================
+========================  ==========================================================================================
+band                      meant for
+========================  ==========================================================================================
+west, 110.88 um of rows   hit input and loader next to the hit pins, the triplet former's streams to the western
+                          stack's port 0
+lane channel, 386 um      search lanes, crossbar, dispatcher
+middle, 52.02 um          x-track merge, the loader's write bus to the stereo banks, the former's streams to the
+                          eastern stack's port 0
+east, 148.60 um           projector, histogram, track output next to the track pins
+south                     register file and core control next to the APB pins
+========================  ==========================================================================================
 
-The stacks sit over a south band that holds the register file and the triplet former, next to the APB pins.
-Placement runs at a target density of 0.45.
+Each band is budgeted on the area of the cells that stand in it after placement, spares included, against the area
+that its rows leave after the halos, the channels' soft blockages and the lane channel's mouth.
+``flow/band_density.py`` counts both on run 31's placement, and gives each cell to a unit by its own name or else by
+its nearest named neighbour over the netlist:
+
+==================  ==============  =========  =========  =======  ==================================================
+band                rows (um)       free       cells      density  largest units (um2)
+                                    (um2)      (um2)
+==================  ==============  =========  =========  =======  ==================================================
+west band           110.88 wide     171,888    75,357     0.438    former 65,535, core control 3,899, hit input 2,375
+lane channel        386.00 wide     572,168    257,348    0.450    former 97,403, lane 0 50,164, lane 1 46,734,
+                                                                   lane 2 28,531, spares 9,958
+middle band         52.02 wide      68,776     30,718     0.447    core control 6,823, projector 6,406, former 5,497,
+                                                                   loader 4,368
+east band           148.60 wide     232,004    107,030    0.461    projector 40,655, track output 39,206, histogram
+                                                                   21,926
+south band          140.58 high     363,780    170,293    0.468    projector 66,411, register file 39,354, core
+                                                                   control 36,948, lane 2 14,735
+western x stack     60.44 high      32,400     16,905     0.522    core control 7,088, register file 7,051
+eastern x stack     60.44 high      32,340     16,332     0.505    lane 2 5,042, loader 3,627, projector 3,453
+stereo stack        none            0          2,366               loader 997, spares 739
+north strip         4.72 high       10,320     1,624      0.157    former 1,119
+whole core                          1,483,676  677,973    0.457
+==================  ==============  =========  =========  =======  ==================================================
+
+The south band of the table runs under the whole core up to the lowest stereo bank's halo (y = 151.46 um). The rows
+of the x stacks' columns are the rest of the south band under those stacks, up to y = 211.90 um. Their cells and
+those of the stereo stack's column include 6,484 um2 that stand in the channels between stacked banks, which the soft
+blockages leave to buffers and repair. Without these, the rows under the x stacks hold 29,119 um2, a density of 0.45.
+
+The histogram and its max tree, the second dense cluster, stand in the east band. The middle 90% of its cells on each
+axis lie in a box of 111 by 460 um (x = 2,462 to 2,573 um, y = 477 to 937 um), which holds 20,974 um2 of cells over
+50,918 um2, a density of 0.41.
+
+The placement is not fenced. Run 30 held the triplet former's registers in the west and middle bands, which its
+streams face, but its logic followed them out of the bands and the paths between them went long (trials 1, 2 and 4,
+-3.0 to -6.8 ns at placement). Density caps on single bands made the placer raise its target density for the rest,
+and the global route then overflowed by about 4,000 tracks (trials 6 and 7). Free placement with routability-driven
+spreading (``GPL_OPTIONS``) at a target density of 0.55 keeps every band at 0.44 to 0.47. It puts 57% of the former in
+the lane channel and 38% in the west band, 57% of the projector in the south band and 35% in the east band, and 29% of
+lane 2 in the south band below the lane channel's mouth.
+
+These are the cells of placement, without the clock tree and the timing and hold repair of the later stages. Release
+2.0's final database held about 0.72 mm2 of cells, against the 0.68 mm2 here, so we expect the whole core near a
+density of 0.49 at the end, an estimate.
+
+South band
+----------
+
+The south band holds the register file, core control and the APB side, and in run 31 more than half of the projector.
+Its horizontal wiring (register file to core control, the configuration bus, the APB read path) passes the corners of
+the blockage at the lane channel's south mouth. Every overflow left in the trials of run 30 with a lane channel of 466
+um lay there, on met1 and met3. The blockage cannot go (section Lane channel), so the band was given height, and the
+core narrowed to keep the die within the goal:
+
+=======  ======================  ===================  ==============================
+trial    core (um)               overflow (tracks)    where
+=======  ======================  ===================  ==============================
+B        2,698.82 x 1,697.28     1,267                south band at the lane mouth
+D        2,624.76 x 1,743.52     141                  corners of the lane mouth
+H        2,580.06 x 1,773.44     65                   columns below the corners
+K        2,560.28 x 1,784.32     81                   the same
+=======  ======================  ===================  ==============================
+
+Trial H is the fixed outline, and its global route left 65 tracks of overflow for the detailed router. Trial K, 11 um
+taller and 20 um narrower, overflowed more. No global route of run 31 has been made.
+
+The stereo stack stands 60.44 um lower than the x stacks because it is taller, and takes that much from the south
+band under it. The register file's and core control's spare groups stand at least 100 um above the south
+core edge (section Spare cells).
 
 Pins
 ----
 
-=============================================  ======  ======
-ports                                          edge    layer
-=============================================  ======  ======
-``hit_*``                                      west    met3
-``trk_*``                                      east    met3
-``apb_*``, clocks, resets, ``test_mode``,      south   met2
-``scan_en``, ``scan_in``, ``scan_out``
-=============================================  ======  ======
+======================  ======  ======  ======  ======================
+ports                   edge    layer   pitch   span (um)
+======================  ======  ======  ======  ======================
+``hit_*``, 39 pins      west    met3    10 um   y = 707.54 to 1,087.66
+``trk_*``, 66 pins      east    met3    10 um   y = 572.90 to 1,222.30
+the rest, 103 pins      south   met2    12 um   x = 688.39 to 1,911.99
+======================  ======  ======  ======  ======================
+
+Each edge's pins are centred on the middle of the core (y = 897.60 um) or of the die (x = 1,300.19 um) and snapped to
+their layer's tracks. The hit and track ports keep the grade's order, and the south edge keeps it too but for the
+core clock, which stands at the middle of the edge (x = 1,300.19 um). Nothing is pinned on the north edge.
+
+The core clock moved to the middle in trial F of run 30. The farthest register then lies about 0.5 mm nearer to the
+tree's root, and on the same outline the tree builder's own tree fell from a mean insertion of 3.68 to 3.39 ns (trials
+D and G). The south pins were spread from 8 to 12 um in trial B, after trial 5 had overflowed at the APB pins. A pitch
+of 16 um (trial J) routed no better, with 76 tracks of overflow against 65.
 
 Power grid
 ----------
 
-Cells take their supply from met1 rails. Straps of 1.6 um on met4 at a 54.28 um pitch and 3.2 um on met5 at 54.4 um
-form the grid, and the met5 straps, which are the block's supply pins, cross the macros and drop onto their met4
-supply pins (``vccd1`` and ``vssd1``). Signals use met1 to met4, and met5 carries only power. The IR drop limit is 3%
-of each rail with 6 mW for each SRAM, an estimate since the SRAM views are typical only.
+Cells take their supply from met1 rails. Straps of 1.6 um on met4 at a 54.28 um pitch and of 3.2 um on met5 at
+54.4 um form the grid. The met5 straps run from the west to the east edge of the core (x = 10.12 to 2,590.26 um), 32
+of ``vccd1`` and 33 of ``vssd1`` in run 31, and are the block's supply pins. They cross the macros and drop onto the
+macros' met4 supply pins (``vccd1`` and ``vssd1``). Signals use met1 to met4, and met5 carries only power.
 
-Clocking
---------
+The static IR drop limit is 1.5% of each rail with 7.5 mW for each SRAM, the block's half of the chip's 3%. The SRAM
+power is an estimate, since the SRAM views are typical only. Sign-off feeds the grid at every second met5 strap of
+each net, at both ends, as the chip's grid at twice the block's pitch will. ``flow/power_sources.py`` writes those
+points from the level's power grid into the sign-off configuration, and ``make power-sources`` fails when they differ
+from the build's grid. They match run 31's grid: 16 straps of ``vccd1`` and 17 of ``vssd1``, fed at x = 11.72 and
+2,588.66 um.
 
-``clk`` enters on the south edge and drives about 12,200 registers, the 18 SRAM clock pins and the clock gates of
-the lanes, the queues, the histogram and the configuration. ``pclk`` drives the 1,230 registers of the register
-file. The tree is built after placement with the SRAM clock pins in the same tree as the registers, bounded in skew,
-and is then measured by ``flow/clock_report.tcl``, which gives the spread of all registers, of the gated and ungated
-ones apart, and of each SRAM clock pin against the lanes.
+In run 31 the grid generator found no room for a met4 to met5 via at 12 places on ``vccd1``, along the strap at
+y = 650.08 um that crosses the top edge of the lowest x banks (``PDN-0110``). It reports every shape of both nets
+connected.
 
-At 100 MHz the period leaves little for the tree to spend. The port budgets count from the mean arrival, but the
-registers at the pins are timed with the 5% derate on their own branch against the reference's, and every path pays
-it on the part of its two branches that is not shared. We therefore hold the tree to these targets at the slow
-corner:
-
-==================================  ===================  ====================  ==================================
-figure                              target               run 24, final         why
-==================================  ===================  ====================  ==================================
-``clk`` insertion, mean             3.5 ns at most       2.954 ns              the derate on an unshared branch
-                                                                               of about 3 ns costs a path 0.3 ns
-spread over all ``clk`` registers   0.25 ns at most      0.171 ns              the skew limit of the tree builder
-gated against ungated registers     means within         +0.007 and -0.011 ns  the clock gates sit a stage deeper
-                                    0.05 ns              against the mean
-SRAM clock pins against the lanes   within 0.15 ns       -0.104 to +0.056 ns   the half-cycle return, below
-==================================  ===================  ====================  ==================================
-
-The run 24 column is the clock report of the final database on its extracted parasitics, at the slow corner
-(``make build/flint_hse/6_final_clock.rpt``).
-
-Five settings of the tree builder were tried on one placement (commit e81e353, tree stage, slow corner): copied
-clock gates (3.76 ns), clusters of 24 sinks within 80 um (4.46 ns), a clkbuf_16 root with 300 um between buffers
-(5.7 ns), clusters of 40 within 120 um (3.37 ns) and a skew limit of 0.4 ns (3.42 ns), against 3.37 ns for the
-builder's own choice with a 0.25 ns limit. The flow keeps the latter.
+Search step and port registers
+------------------------------
 
 The search step's return has half a cycle, 5.0 ns at 100 MHz, from the falling edge that launches the SRAM's read data
 to the lane's data register. The macro takes about 0.58 ns (0.53 ns at the typical view plus the 10% typical-view
 derate, an estimate), the setup uncertainty 0.375 ns and the 5% derate about 0.2 ns, and setup and the skew between the
 SRAM clock pin and the lane registers take the rest of a nanosecond. About 3.25 ns remain for the six-way select
-(about 2 ns at the slow corner) and a buffered wire of up to 1 mm, against 4.5 ns at 80 MHz. An early SRAM clock moves
-time from the address cycle to the return, and a late one the opposite.
+(about 2 ns at the slow corner) and a buffered wire of up to 1 mm. An early SRAM clock moves time from the address
+cycle to the return, and a late one the opposite.
 
 The hit port keeps 1.9 ns of the period. Less the setup uncertainty (0.375 ns), the scan flop's setup (about 0.44 ns
 at the slow corner) and the derate between the port register's branch and the reference (about 0.3 ns), some 0.8 ns
@@ -153,10 +271,37 @@ remain for the input buffer and the wire, so the port registers must stand besid
 the same 1.9 ns, of which the flop's clock to output takes about 0.8 ns. The track port keeps 4.4 ns, in which
 ``trk_ready`` reaches the enables of the 65 output flops and the skid buffer's pointers. Global placement therefore
 locks every register that takes a west or east pin straight to its D input, or drives one from its Q output, in the
-nearest row beside that pin, 6 um inside the core edge so that the port buffers fit between (104 registers).
+nearest row beside that pin, 6 um inside the core edge so that the port buffers fit between (104 registers in run 31).
 
 The port budgets count from the mean clock arrival at the block's registers, so the constraints are read again after
 the tree is built and the ports are timed against the measured arrival.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge and ``pclk`` at x = 1,816.31 um on the same edge. The flow checks the
+tree after the tree stage's repair, at ss and ff, and stops the stage on a miss (``flow/tree_check.tcl``, with the
+targets among the tree stage's settings). The clock report of the final database measures the same figures on extracted
+parasitics (run record "Tree check").
+
+==================================  ============================  ====================================================
+figure                              target                        why
+==================================  ============================  ====================================================
+``clk`` insertion, mean             3.0 ns at most, at ss         the hit port loses about 0.3 ns of slack for each
+                                                                  ns, through the derate on the branches that a port
+                                                                  register and the reference do not share
+spread over all ``clk`` registers   0.25 ns at most               the tree builder's skew limit
+west and east port registers        within 0.13 ns of the input   the port budgets count from the mean arrival
+                                    delays' reference             (0.105 to 0.128 ns at sign-off of release 2.1)
+gated against ungated registers     means within 0.05 ns          the clock gates sit a stage deeper
+SRAM clock pins against the lanes   within 0.15 ns                the search step's half-cycle return
+hit port, worst slack               setup at ss and hold at ff    release 2.0's tree of 2.94 ns left the hit port
+                                    each +0.05 ns or more, at     +0.007 ns of setup at the tree stage
+                                    the measured mean arrival
+==================================  ============================  ====================================================
+
+The tree's structure, and the figures that it reaches on the compact outline, are described with the run that
+measures them.
 
 Spare cells
 -----------
@@ -228,30 +373,30 @@ nets. The mixes were chosen from what the changes of the specification needed (E
 register file and core control, late change 3 at the track output), plus a general one. The size-2 cells of the lane
 and register file mixes take the place of some of size 1, so a lane group keeps its 24 cells.
 
-In the base of run 17, the release run of 1.1, 3,205 spare cells and 127 tie cells in 127 groups take 28,038 um2, 4.2%
-of the standard-cell area of the base (674,205 um2 without spares, taps and fill). A few percent is the usual share
-for a block that expects metal changes, and a stepping's metal costs far less than its full mask set. The spares raise
-the utilization of the core, counted as at the floorplan, from 44.0% to 44.5%. In the 100 MHz grade (run 24) the same
-plan gives 2,929 spares in 121 groups, 24,843 um2, with the farthest register 235 um from a group.
+A few percent of the cell area is the usual share for a block that expects metal changes, and a stepping's metal
+costs far less than its full mask set. On the fixed outline, global placement of run 31 puts 2,708 spare cells in 106
+groups, 23,481 um2 and 398 um2 of ties, 3.69% of the other cells' 646,260 um2 (without taps and fill). The farthest
+register lies 217 um from a group.
 
-On the compact outline the present plan was laid out at commit 29dc11a and the plan of 1.1 at commit 9df531b, both on
-the netlist of the grade's RTL before late change 3 is written into it (run record "Spare cells on the compact
-outline"):
+==============================  ========  ========
+groups                          run 31    29dc11a
+==============================  ========  ========
+general                         45        50
+loader                          11        14
+register file, core control     13        19
+lane                            31        38
+track output                    6         5
+spare cells                     2,708     3,267
+share of the other cells        3.69%     4.44%
+==============================  ========  ========
 
-=================================================  ======================  ======================
-figure                                             plan of 1.1             present plan
-=================================================  ======================  ======================
-groups: general, loader, control, lane, output     50, 14, 19, 38, 0       50, 14, 19, 38, 5
-spare cells, at global placement                   3,089                   3,267
-spare area with the ties, at global placement      26,899 um2, 4.14%       28,833 um2, 4.44%
-spare area with the ties, final database           26,912 um2, 3.93%       28,839 um2, 4.19%
-farthest register from a group                     225 um                  225 um
-=================================================  ======================  ======================
-
-The shares are of the other standard cells without taps and fill, 650,098 um2 at global placement and 684,587 and
-687,531 um2 on the final databases, where repair and hold cells have joined them. Of the 1,089 registers and clock gates
-of the track output, 1,088 lie within 200 um of an output group, and the last (``clones_dropped_inc``) 311 um away,
-within the reach of a general group.
+The second column is the present plan on an earlier trial outline (core 2,624.76 by 1,740.80 um, commit 29dc11a),
+with the grade's netlist before late change 3 was written into the RTL (run record "Spare cells on the compact
+outline"). There the plan of 1.1 (commit 9df531b) took 26,899 um2 of spares and ties at global placement, 4.14%,
+against the present plan's 28,833 um2, and 3.93% against 4.19% on the final database, where repair and hold cells
+have joined the other cells. Of the 1,089 registers and clock gates of the track output, 1,088 lay within 200 um of an
+output group, and the last (``clones_dropped_inc``) 311 um away, within the reach of a general group. The spares of
+the release database are still to be counted, with ``make spare-count`` and the empty change.
 
 ``make spare-count`` lists the spares of the level's routed database by group and cell, free and taken, with totals
 by mix and cell, into ``spare_count.txt`` of the build folder. A spare is taken when one of its inputs has left the
@@ -285,6 +430,6 @@ Scan
 ----
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement: seven in the ``clk`` domain
-of about 1,740 flops each, and chain 7 for the 1,230 flops of the ``pclk`` domain, so no chain mixes clocks and no
+of 1,735 flops each, and chain 7 for the 1,245 flops of the ``pclk`` domain (run 31), so no chain mixes clocks and no
 lockup latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` opens every clock gate through its
 test enable and has its own buffer tree. ``test_mode`` bypasses both reset synchronizers.
