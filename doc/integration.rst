@@ -1,15 +1,17 @@
 Integration notes
 =================
 
-Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. This is the
-100 MHz grade, which keeps the outline, pins and supply straps of the 80 MHz grade of release 1.1. The block is a
-rectangle of 2,958.26 by 1,980.16 um, routed on met1 to met4 with its supply straps on met5. Timing figures below
-name the run record they come from, which is written from the timing reports of ``make handoff``.
+Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. This is release
+3.0, the compact outline of the 100 MHz grade. It has the function, ports, clocks and port budgets of the grade's
+revision eco3, in a die about a fifth smaller, so that sixteen engines take less of the chip. The block is a rectangle
+of 2,600.38 by 1,795.20 um (4,668,202 um2), routed on met1 to met4 with its supply straps on met5. The timing figures
+below are those of release 2.1's eco3 database and show how the views are made. This release's own come from the
+timing reports of ``make handoff`` on its final database.
 
 Views
 -----
 
-``make handoff`` builds the views of the final block under ``build/flint_hse/handoff``:
+``make handoff`` builds the views of the final block under ``build/flint_hse_compact/handoff``:
 
 ==================================  ==========================================================================
 file                                contents
@@ -67,134 +69,127 @@ and ``rst_n`` and the hand-off SDC has no driver on those ports (release 2.1's e
 The SRAMs have typical views only, so every timing figure through them, in the block and in its Liberty views, is an
 estimate.
 
-Pins
-----
+Outline and pins
+----------------
+
+The die is 2,600.38 by 1,795.20 um and the core inside it 2,580.14 by 1,773.44 um, 10.12 um in from the west and east
+edges and 10.88 um from the south and north edges. The block is 358 um narrower and 185 um lower than the grade's
+die of releases 1.0 to 2.1 (2,958.26 by 1,980.16 um), and its aspect is 1.449.
 
 Signal pins are placed by ``flow/pins.py`` on the routing tracks and stand at the die edge. Positions are measured
-along the edge from the die's lower left corner.
+along the edge from the die's lower left corner. Each edge's pins are centred on its middle (y = 897.60 um on the
+west and east edges, x = 1,300.19 um on the south edge).
 
-==========  =====  =====  =====  ==============
-pins        edge   layer  pitch  span (um)
-==========  =====  =====  =====  ==============
-``hit_*``   west   met3   10 um  800 to 1,180
-``trk_*``   east   met3   10 um  665 to 1,315
-the rest    south  met2   8 um   1,071 to 1,887
-==========  =====  =====  =====  ==============
+==========  ======  ======  ======  =======  ======================
+pins        edge    layer   pitch   count    span (um)
+==========  ======  ======  ======  =======  ======================
+``hit_*``   west    met3    10 um   39       y = 707.54 to 1,087.66
+``trk_*``   east    met3    10 um   66       y = 572.90 to 1,222.30
+the rest    south   met2    12 um   103      x = 688.39 to 1,911.99
+==========  ======  ======  ======  =======  ======================
 
 On the west edge the order from the bottom is ``hit_valid``, ``hit_last``, ``hit_layer``, ``hit_data`` and
 ``hit_ready``. On the east edge it is ``trk_ready``, ``trk_valid`` and ``trk_data``. On the south edge it runs from
-west to east: ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, ``clk``, the APB inputs, ``apb_prdata``,
-``apb_pready``, ``apb_pslverr``, ``presetn``, ``pclk`` and ``scan_out``. ``clk`` is at x = 1,158.97 um and ``pclk`` at
-x = 1,823.21 um. The side pins are 0.80 by 0.30 um on met3 and the south pins 0.14 by 0.49 um on met2. Nothing is
-pinned on the north edge.
+west to east: ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, the APB inputs, ``apb_prdata``, ``apb_pready``,
+``apb_pslverr``, ``presetn``, ``pclk`` and ``scan_out``. ``clk`` stands at the middle of the south edge, between
+``apb_pwdata[24]`` and ``apb_pwdata[25]``. The side pins are 0.80 by 0.30 um on met3 and the south pins 0.14 by
+0.49 um on met2. Nothing is pinned on the north edge.
+
+==============  ==========  ==============
+pin             edge        position (um)
+==============  ==========  ==============
+``rst_n``       south       x = 807.99
+``clk``         south       x = 1,300.19
+``presetn``     south       x = 1,804.35
+``pclk``        south       x = 1,816.31
+``hit_valid``   west        y = 707.54
+``hit_ready``   west        y = 1,087.66
+``trk_ready``   east        y = 572.90
+``trk_valid``   east        y = 582.42
+==============  ==========  ==============
+
+Every pin keeps the edge and the order of the grade, except ``clk``, which stood between ``rst_n`` and the APB inputs
+and now stands at the middle of the south edge. There its tree's root is about 0.5 mm nearer to the farthest
+registers, and on the compact outline the tree builder's own tree fell from a mean insertion of 3.68 to 3.39 ns
+(``runs/compact_floorplan.rst``, trials D and G). The south pins stand at 12 um instead of 8 um, since the global
+route had overflowed at the APB pins with 8 um (trial 5). All positions are those of
+``build/flint_hse_compact/2_4_pin_plan.tcl`` at commit 00a2cd5.
 
 Clocks and resets
 -----------------
 
 ``clk`` (10 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
-at its south-edge clock pins. The insertion delay from each clock pin to the block's registers, midway between the
-early and late arrival and with clock gates and SRAMs left out, is (hand-off of run 24, ``runs/handoff_100mhz.rst``;
-the registers include the spare flops):
+at its south-edge clock pins. The flow holds the ``clk`` tree to a mean insertion of 3.0 ns at most at the slow corner
+(specification, section Compact outline).
 
-=====  ============  =========  ==============  =========
-clock  corner        registers  range (ns)      mean (ns)
-=====  ============  =========  ==============  =========
-clk    ss_100C_1v60  12,162     2.885 to 3.056  2.954
-clk    ff_n40C_1v95  12,162     1.064 to 1.163  1.109
-pclk   ss_100C_1v60  1,229      1.696 to 1.751  1.717
-pclk   ff_n40C_1v95  1,229      0.602 to 0.644  0.628
-=====  ============  =========  ==============  =========
-
-In release 1.1 the ``clk`` tree was 3.950 ns deep at ss. The tree's depth depends on the placement, and the grade's
-target is 3.5 ns at most (floorplan and clocking document, section Clocking).
-
-The port budgets were closed against the mean arrival, so the top should treat each clock pin as a sink with that
-mean insertion and deliver the clock to it that much before its own registers see the clock. The Liberty views carry
-the same insertion in their clock-to-output and check arcs.
+The port budgets are closed against the mean arrival at the block's registers, so the top should treat each clock
+pin as a sink with that mean insertion and deliver the clock to it that much before its own registers see the clock.
+The Liberty views carry the same insertion in their clock-to-output and check arcs.
 
 Both resets may be asserted at any time, independently. A reset of one domain alone is safe: the other domain keeps
 working, and APB accesses that need the core end with ``apb_pslverr`` while the core is in reset. After ``rst_n`` the
 core reloads the last committed configuration before it raises ``hit_ready``.
 
-Port budgets and margins
-------------------------
+Port budgets
+------------
 
-The budgets outside the block are those of the specification, the same as at 80 MHz, so the block keeps 1.9 ns at
-the hit port and 4.4 ns at the track port. The hit inputs go straight into flops that stand beside the west pins, and
-``hit_ready``, ``trk_valid`` and ``trk_data`` leave flops beside their pins. ``trk_ready`` drives the load enable of
-the output flops directly.
+The budgets outside the block are those of the grade, the same as at 80 MHz, since the chip's distributor and track
+receiver are unchanged. The block keeps 1.9 ns of the period at the hit port and 4.4 ns at the track port.
 
-The table gives the worst slack of each interface in the functional mode, from its inputs to the registers (in) and
-from the registers to its outputs (out), with the budgets applied (hand-off of run 24, ``runs/handoff_100mhz.rst``).
-Scan ports are given in the shift mode.
+==============  ============================  ============================
+interface       budget outside the block      inside the block
+==============  ============================  ============================
+hit input       8.1 ns in and out             1.9 ns
+track output    5.6 ns in and out             4.4 ns
+APB             20 ns in and out, ``pclk``    20 ns
+scan            5 ns in and out, shift mode   35 ns
+==============  ============================  ============================
 
-============  ========================  =================  ================
-interface     budget outside the block  setup, ss, in/out  hold, ff, in/out
-============  ========================  =================  ================
-hit input     8.1 ns in and out         0.072 / 0.144      0.045 / 0.258
-track output  5.6 ns in and out         0.532 / 2.060      0.149 / 0.202
-APB           20 ns in and out          6.935 / 16.873     0.079 / 0.232
-scan          5 ns in and out, shift    32.118 / 31.878    0.106 / 0.259
-============  ========================  =================  ================
-
-The hit inputs are the block's tightest paths in both directions. Hold repair puts a delay cell behind each hit pin,
-so an input must not change earlier than the budget says: the minimum input and output delays are 0 at the block's
-mean clock arrival, so an input may change at most the hold margin before the block's registers see the clock, and an
-output changes at least that much after it. For example, a ``hit_*`` input that changes 0.1 ns before the block's
-registers see the clock edge fails hold in the block. These figures include the ``buf_4`` drivers and 20 fF loads of
-the sign-off constraints.
+The hit inputs go straight into flops that stand beside the west pins, and ``hit_ready``, ``trk_valid`` and
+``trk_data`` leave flops beside their pins. ``trk_ready`` drives the load enable of the output flops directly. The
+minimum input and output delays are 0 at the block's mean clock arrival, so an input may change at most the block's
+hold margin before the block's registers see the clock, and an output changes at least that much after it. The
+sign-off constraints drive every input from a ``sky130_fd_sc_hd__buf_4`` and load every output with 20 fF.
 
 Power
 -----
 
-The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, at a 54.4 um pitch over the whole block. They
-run from the west edge to the east edge. The abstract blocks met5 over the outline like every other layer, so the
-top's met5 grid joins the straps at those edges. The chip allows 3% static IR drop per rail, shared between the levels
-because their drops add, and the grade's limit gives the block 1.5% of it with 7.5 mW for each SRAM. Fed at every
-second met5 strap of each net at its west and east edges, as a chip grid at twice the block's strap pitch would feed
-it, the block drops 0.55% (9.9 mV, on ``vssd1``; 0.54%, 9.7 mV, on ``vccd1``) on the sustained workload in the
-sign-off of run 24, against 0.44% (8.0 mV) at 80 MHz in run 17.
+The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wide at a 54.4 um pitch, 32 of
+``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,590.26 um).
+The abstract blocks met5 over the outline like every other layer, so the top's met5 grid joins the straps at those
+edges. The chip allows 3% static IR drop per rail, shared between the levels because their drops add, and the grade's
+limit gives the block 1.5% of it with 7.5 mW for each SRAM.
 
-On the sustained workload of the testbench the block takes 161.8 mW at 100 MHz, 107.4 mW of it in the SRAMs (run 24,
-typical corner), against 128.5 mW and 86.0 mW at 80 MHz (run 17, eco revision). The SRAM figures rest on their typical
-views and are estimates.
+Sign-off feeds every second met5 strap of each net at both ends, as a chip grid at twice the block's strap pitch would
+feed it: 16 straps of ``vccd1`` from y = 51.68 um and 17 of ``vssd1`` from y = 24.48 um, each 108.8 um apart, at
+x = 11.72 and 2,588.66 um. ``flow/power_sources.py`` writes these points from the level's power grid into the sign-off
+configuration (``make power-sources-write``), and ``make power-sources`` fails when the configuration differs from the
+build's grid. The points of ``signoff/flint_hse_compact.toml`` match the grid of run 31 at commit 00a2cd5. A top whose
+grid meets the block elsewhere should check the block's drop with its own points.
 
 Test
 ----
 
 Every flop is a scan flop on one of eight chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
-Chains never mix the two clock domains.
+Chains never mix the two clock domains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk`` domain. In
+run 31's scan stitch at commit 00a2cd5 (``build/flint_hse_compact/3_2_scan_chains.txt``) chains 0 to 6 hold 1,735
+flops each and chain 7 holds 1,245.
 
-=====  =====  =====
-chain  clock  flops
-=====  =====  =====
-0      clk    1,737
-1      clk    1,737
-2      clk    1,738
-3      clk    1,737
-4      clk    1,738
-5      clk    1,737
-6      clk    1,738
-7      pclk   1,229
-=====  =====  =====
-
-The lengths are those of run 24's scan stitch (``build/flint_hse/3_2_scan_chains.txt``), which
-``make scan-sim`` shifted intact on the final netlist (``runs/release.rst``). In the shift mode ``test_mode`` and
-``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses both reset synchronizers, and ``scan_en``
-opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on the scan ports against the mean
-clock arrival.
+In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses both reset
+synchronizers, and ``scan_en`` opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on
+the scan ports against the mean clock arrival.
 
 Late changes
 ------------
 
-The grade carries both late changes of release 1.1 in its netlist. The first doubles the search tolerance for
+The block carries all three late changes of the grade in its RTL. The first doubles the search tolerance for
 candidates whose curvature magnitude exceeds 32. It is internal and changes no register. The second adds a sticky
 status bit for dropped hits:
 
 ==========  ===============  ====  =================================  =====
 address     name             type  fields                             reset
 ==========  ===============  ====  =================================  =====
-0x004       ``CTRL``         WO    2 ``CLEAR_DROPPED`` (new)          reads 0
+0x004       ``CTRL``         WO    2 ``CLEAR_DROPPED``                reads 0
 0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED``, others read 0  0
 ==========  ===============  ====  =================================  =====
 
@@ -206,9 +201,9 @@ access phase's first cycle without ``apb_pslverr``, reads 0 while the core is in
 the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
 counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
 
-Revision eco3, the grade's second stepping, adds late change 3, the dead x layers (specification, section Dead x
-layers). It has one new register. Release 2.0 reads 0 at this address and ignores writes, so software can tell the
-steppings apart by writing a nonzero value and reading it back.
+The third, late change 3 of the grade's revision eco3, lets software mark x layers dead (specification, section Dead
+x layers). It has one register. Release 2.0 reads 0 at this address and ignores writes, so software can tell it from
+revision eco3 and from this release by writing a nonzero value and reading it back.
 
 ==========  ============  ====  =====================================================  =====
 address     name          type  fields                                                 reset
@@ -219,7 +214,7 @@ address     name          type  fields                                          
 
 The firmware rules for ``X_DEAD``:
 
-* Treat it as a staging register like ``SEED`` or ``GEOMETRY``. A write changes the staged value at once, and only
+* Treat it as a staging register like ``SEED`` or ``GEOM0_0``. A write changes the staged value at once, and only
   ``CTRL.COMMIT`` carries it to the core, with the rest of the set. The core applies it at an event boundary at which
   it holds no work, so every event runs on one whole set.
 * After ``presetn`` the staged value is 0, but the core keeps what it applied until the next commit. After ``rst_n``
