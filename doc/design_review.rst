@@ -453,3 +453,62 @@ its fault put back. No such copy was run for L3-2.
      - The ECO's spare count by group and its relays, and its placed timing and slew on the relayed nets, in the run
        record of ECO 3. The count failed for four separate routes (22, 13, 0 and 0 of 30 relays), so the bits run on
        one trunk of 12 relays. Slew on the relayed nets is within the limit at sign-off.
+
+Review of the compact outline
+-----------------------------
+
+These are the findings of the review of the plan for release 3.0, the 100 MHz grade's revision eco3 in a die a fifth
+smaller (specification, section Compact outline), and of its locked limits, each checked against the floorplan
+document, the run records and the limits. The release database has not been built yet, so no row gives its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The bands were budgeted on the cells before placement, 0.56 mm2, while the grade places about 0.72 mm2 with
+       spares, tree, hold and repair cells. About 1.5 mm2 of the compact core can hold cells, so they fill about 47%
+       of it, against 27% in release 2.0. The lane channel is wire-bound, so the cut falls on the bands, and the south
+       band, about 200 um high with its strips, would hold the triplet former (about 0.18 mm2 placed) at a density
+       of 0.6 or more.
+     - serious
+     - Each band is budgeted on its placed cells against its own free area, and the floorplan document states its
+       density. The lane channel keeps 466 um and the core was made taller for the south band. The outline was fixed
+       only after placement and global route of the compact netlist. The former is not held to the bands that the
+       x banks' port 0 sides face: fences and density caps placed worse than free placement in run 30.
+     - Run 30 (``runs/compact_floorplan.rst``), trials A to M on the compact netlist. Trial H, the fixed outline,
+       left 65 tracks of global route overflow, below the corners of the lane channel's mouth. The floorplan
+       document's band table, from ``flow/band_density.py`` on run 31's placement (commit 00a2cd5): every band 0.44
+       to 0.47, the whole core 0.457, the histogram's cluster 0.41. The former stands 57% in the lane channel and 38%
+       in the west band. Not run: a global route of run 31, and the densities after the tree and repair stages.
+   * - C-2
+     - A tree depth cap of 3.5 ns does not protect the hit port, whose slack falls about 0.3 ns for each ns of
+       insertion. In run 19 a tree of 3.37 ns left 38 hit port endpoints failing by up to 0.053 ns. A spread of
+       0.25 ns also lets a port register stand 0.25 ns from the input delays' reference, against 0.105 to 0.128 ns
+       in release 2.1.
+     - serious
+     - The tree stage fails when the mean ``clk`` insertion at ss exceeds 3.0 ns, when a west or east port register
+       lies more than 0.13 ns from the reference, or when the hit port's setup at ss or hold at ff, with the
+       constraints read again at the measured mean, is under +0.05 ns. It also holds the spread, the gated registers
+       and the SRAM clock pins to their targets. The same figures are measured on the final database, and
+       ``make signoff`` fails on a miss there.
+     - The tree check in the tree stage (``runs/tree_check.rst``, commit 29ad31d). On release 2.0's databases it
+       failed the tree stage on the hit port's setup (+0.007 ns at ss) and left no database, failed the final
+       database on the hit port's hold (+0.045 ns at ff), and failed a copy with one port register behind a delay
+       buffer. The release run's figures are still to come, and no database of the compact outline has passed the
+       check. The stock trees of run 30 on the compact netlist had means of 3.32 to 3.98 ns, all above the target.
+   * - C-3
+     - A goal of at most 4.69e6 um2 passes a die of 2,800 by 1,600 um (1.75 to 1), which the chip cannot tile with
+       the other engines, and 4.69 mm2 is 19.9% under 5.858 mm2, not 20%.
+     - serious
+     - The locked goal is 4.60e6 to 4.686e6 um2, and the project's floorplan check fails a die aspect outside 1.4
+       to 1.6 and settings that do not give exactly the outline's die and core.
+     - The floorplan check (``runs/floorplan_check.rst``) failed an outline at an aspect of 1.650 and one of
+       4,746,870 um2 on their die lines, and ``make check-floorplan-cases`` in CI passes only when both fail. On run
+       31's placement it passes with a die of 2,600.38 by 1,795.20 um, 4,668,202 um2 at 1.449 to 1. Sign-off's goal
+       on the release database has not run yet.
