@@ -185,7 +185,7 @@ streams face, but its logic followed them out of the bands and the paths between
 and the global route then overflowed by about 4,000 tracks (trials 6 and 7). Free placement with routability-driven
 spreading (``GPL_OPTIONS``) at a target density of 0.55 keeps every band at 0.44 to 0.47. It puts 57% of the former in
 the lane channel and 38% in the west band, 57% of the projector in the south band and 35% in the east band, and 29% of
-lane 2 in the south band below the lane channel's mouth.
+lane 2 in the south band.
 
 These are the cells of placement, without the clock tree and the timing and hold repair of the later stages. Release
 2.0's final database held about 0.72 mm2 of cells, against the 0.68 mm2 here, so we expect the whole core near a
@@ -376,7 +376,8 @@ and register file mixes take the place of some of size 1, so a lane group keeps 
 A few percent of the cell area is the usual share for a block that expects metal changes, and a stepping's metal
 costs far less than its full mask set. On the fixed outline, global placement of run 31 puts 2,708 spare cells in 106
 groups, 23,481 um2 and 398 um2 of ties, 3.69% of the other cells' 646,260 um2 (without taps and fill). The farthest
-register lies 217 um from a group.
+register lies 217 um from a group. The share lies below the 4.44% of an earlier trial, with fewer groups of every owner
+but the track output:
 
 ==============================  ========  ========
 groups                          run 31    29dc11a
