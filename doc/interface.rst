@@ -77,11 +77,11 @@ bits     field
 54       y line valid (peak at least ``y_min``)
 53:48    y bin (0 to 63)
 47:44    y peak count (0 to 15)
-43:42    0, in revision eco3 the case's other searched layer without a hit
+43:42    0; in eco3 and release 3.0 the case's other searched layer without a hit
 41:0     hit index in x layer ``j`` at bits ``7j+6:7j``, 0 for a layer without a hit
 =======  ===================================================================
 
-In revision eco3 bits 57:55 and 43:42 follow the rule of section Dead x layers.
+In revision eco3 and in release 3.0 bits 57:55 and 43:42 follow the rule of section Dead x layers.
 
 Trailer word:
 
@@ -127,8 +127,9 @@ address     name             type  fields                                       
 ==========  ===============  ====  =========================================================  =================
 
 Fields marked (eco) exist from revision eco on. In the base and eco1 revisions 0x0A4 is an unlisted address and CTRL
-bit 2 is ignored. ``X_DEAD`` exists in revision eco3 only, the second stepping of the 100 MHz grade. In every other
-revision, release 2.0 included, 0x0A8 is an unlisted address.
+bit 2 is ignored. ``X_DEAD`` exists in revision eco3, the second stepping of the 100 MHz grade, and in the compact outline of
+release 3.0, which carries late change 3 in its RTL. In every other revision, release 2.0 included, 0x0A8 is an
+unlisted address.
 
 The counters and ``LOAD_STATUS`` are kept in the core, so only ``rst_n`` returns them to 0 and ``presetn`` leaves
 them. In ``STATUS``, ``COMMIT_BUSY`` returns to 0 with ``presetn`` and ``CORE_READY`` with ``rst_n``. The other
@@ -254,7 +255,7 @@ A drop that a read does not see shows in the next read that the same rule allows
 Dead x layers
 -------------
 
-In revision eco3 ``X_DEAD`` marks x layers whose fiber modules are dead. Bit ``j`` marks x layer ``j``, which holds
+In revision eco3 and release 3.0 ``X_DEAD`` marks x layers whose fiber modules are dead. Bit ``j`` marks x layer ``j``, which holds
 tag 0, 3, 4, 7, 8 or 11 for ``j`` = 0 to 5. Bits 31:6 read 0 and ignore writes. The block specification, section Dead
 x layers, gives the seeding and the accept rule that the bits select. This section gives what they change in the track
 word and the clone filter, and the outcome of each case. While ``X_DEAD`` is 0, every word and register is that of

@@ -160,6 +160,17 @@ Records
 ``grade_closure.rst``
     Runs 18 to 23: each change of the grade against the path class it answers, and the runs that judged it.
 
+``compact_floorplan.rst``
+    Run 30: the floorplan trials of the compact outline, each with its band densities, placed slack, stock tree and
+    global route overflow, why the outline was fixed where it is, and the overflow that stays.
+
+``floorplan_check.rst``
+    The floorplan check of the compact level (die area and aspect), its two bad outlines and the supply sources.
+
+``spares_compact.rst``
+    The spare plan with size-2 groups at the track output, lanes and register file, its count on the compact, 2.0
+    and 2.1 eco3 databases, and the empty change.
+
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a
     session of its own, the runs that saw it fail and pass on release 2.0's databases, and their figures.

@@ -69,6 +69,13 @@ K      J on a taller core              2560.28 x  +0.14       3.785       81    
 L      H, placement padding of 3       2580.06 x  +0.25       3.455       63         the same
        sites                           1773.44
 M      H, a 45 um channel mouth        same       -0.04       3.319       56         the same
+N      H, flops padded by 4 sites      same       -0.02       3.430       62         lane channel, south band
+O      H, flops padded by 6 sites      same       +0.34       3.966       72         the same
+Q      H, the router's rounds run to   same       +0.18       3.690       65         as H
+       their limit
+P      H, router's share of met1 0.40  same       +0.18       3.690       34         as H
+R      H, shares 0.40 and 0.30 on      same       +0.18       3.690       26         as H
+       met1 and met2
 =====  ==============================  =========  ==========  ==========  =========  ==========================
 
 What we learned
@@ -77,15 +84,32 @@ What we learned
 Fences and density caps made things worse. A fence holds the former's registers, but its logic follows them out of
 the band and the paths between them go long (trials 1, 2, 4), and a density cap makes the placer raise its target
 density for the rest, which overflowed by thousands of tracks (6, 7). Free placement with routability-driven spreading
-keeps every band near a density of 0.45 to 0.47, which is what the budget gives.
+keeps every band near a density of 0.44 to 0.47. It leaves the former mostly in the lane channel and the west band,
+against the x banks' port 1 and port 0 sides of the western stack, rather than in the bands alone.
 
-The lane channel is not the limit at 466 um. Every overflow left in trials B to K lies in the south band, in met1 and
-met3, where the band's horizontal wiring (register file to core control, the configuration bus, the APB read path)
-squeezes past the corners of the soft blockage at the lane channel's south mouth. Taking that blockage away (F)
-overflowed by 1,658 tracks, as it did in release 2.0, so the mouth stays blocked and the band gets height instead: from
-a core of 1,697 um (B) to 1,744 um (D) the overflow fell from 1,447 to 142 tracks, and to 75 at 1,773 um (H). The core
-narrows to keep the die within 4.686 mm2, and the bands then take the cells at the same density.
+A 430 um lane channel overflowed (A, E) and 466 um did not, so the channel keeps release 2.0's width. From trial B on,
+the overflow lies in the south band, in met1 and met3, where the band's horizontal wiring (register file to core
+control, the configuration bus, the APB read path) passes below the lowest x banks beside the soft blockage at the
+lane channel's south mouth. Taking that blockage away (F) overflowed by 1,600 tracks, as it did in release 2.0, so the
+mouth stays blocked and the band gets height instead: from a core of 1,697 um (B) to 1,744 um (D) the overflow fell
+from 1,267 to 141 tracks, and to 65 at 1,773 um (H). The core narrows to keep the die within 4.686 mm2, and the bands
+take the cells at the same density.
 
 The clock pin moved to the middle of the south edge in trial F. The farthest register then lies about 0.5 mm nearer to
 the root, and the stock tree's mean fell from 3.68 to 3.39 ns on the same outline (D against G). The stock tree's mean
-still moves by 0.3 ns from one placement to the next, so it cannot meet the 3.0 ns target reliably.
+still moves by 0.3 to 0.5 ns from one placement to the next, so it cannot meet the 3.0 ns target (``tree_compact.rst``
+has the designed tree).
+
+Outline
+-------
+
+We fixed the outline at trial H: a core of 2,580.06 by 1,773.44 um, die 2,600.38 by 1,795.20 um (4.668 mm2, 1.45 to
+1). Its global route does not reach zero. Between 49 and 81 tracks stay over the capacity that the router leaves to the
+detailed router on every outline from H to M, one track on each edge, and all of them within the layer's full
+capacity. They move from place to place between runs, and none of the changes tried next removed them: a taller core
+(K), wider pin spacing (J), padding (L, N, O), a wider channel mouth (M) or letting the router run its rounds to the
+limit (Q, which stopped at the same 65 tracks after seven rounds). Lowering the router's share took them to 34 and 26
+tracks (P, R), which shows they sit where the layers are nearly full rather than in a kept-back share, so we kept the
+shares of release 2.0. Trial H's layout was routed in detail with the stock tree: the router ended with no violations
+after six rounds, at a worst setup slack of +0.02 ns and hold of -0.03 ns (the hit port, before the designed tree).
+The residual overflow stays an open item of the release. It is the same kind as release 2.0's ten tracks.
