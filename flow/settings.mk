@@ -33,9 +33,9 @@ SHIFT_SDC := constraints/shift_clocks.sdc constraints/derates.sdc constraints/po
 CORE_UTILIZATION := 44
 CORE_ASPECT := 1.5
 CORE_MARGIN := 10
-# Compact outline: die 2600.38 by 1795.20 um (4.668 mm2, 1.45 to 1). The south band takes the height, because its
+# Compact outline: die 2580.60 by 1811.52 um (4.675 mm2, 1.42 to 1). The south band takes the height, because its
 # horizontal wiring overflowed the global route on lower cores (run 30).
-CORE_SIZE := 2580.06 1773.44
+CORE_SIZE := 2560.28 1789.76
 SITE := unithd
 SIGNAL_LAYERS := met1-met4
 CLOCK_LAYERS := met3-met4
@@ -49,7 +49,10 @@ CHANNEL_MOUTH := 30
 LANE_CHANNEL := 466
 WEST_SHARE := 0.3196
 MIDDLE_SHARE := 0.2796
-NORTH_STRIP := 40
+# The top banks' read data leaves at their north edge, so the strip keeps 15 um of rows above their halo for the
+# output buffers. With a halo alone the buffers stood 300 um away and the SRAM outputs drove up to 62 fF against
+# 27.6 (run 31).
+NORTH_STRIP := 55
 
 # Pins
 PIN_PITCH_SIDE := 10
@@ -78,8 +81,9 @@ GPL_PADDING := 2
 PORT_REGISTER_OFFSET := 6
 
 # Spare cells: a spare gate of size 1 drives 250 um of wire within the slew limit at the slow corner, so every
-# register lies within that of a group when the groups stand on a grid of 240 um
-SPARE_PITCH := 240
+# register lies within that of a group when the groups stand on a grid of 240 um or finer. The compact outline has
+# fewer tiles, and a grid of 220 um keeps the spares near 4% of the other cells (3.69% at 240 um in run 31).
+SPARE_PITCH := 220
 SPARE_REACH := 250
 # Control groups stand this far above the south core edge, and groups at least this far apart
 SPARE_SOUTH_CLEARANCE := 100
@@ -121,6 +125,11 @@ ANTENNA_MARGIN := 30
 # Detailed route and fill
 DROUTE_END_ITER := 64
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# Closure round on the routed database. The final stage's extraction reads hold up to 0.06 ns worse than sign-off's
+# (runs/handoff_extraction.rst), and the tree check wants +0.05 ns at the hit port on it.
+CLOSURE_SETUP_MARGIN := 0.05
+CLOSURE_HOLD_MARGIN := 0.08
 
 # Hand-off views: each corner's cells with its RC rules
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
