@@ -24,7 +24,7 @@ export STRAP_MET4_WIDTH STRAP_MET4_PITCH STRAP_MET5_WIDTH STRAP_MET5_PITCH TAP_C
 export CORE_SIZE PORT_REGISTER_OFFSET
 export SPARE_PITCH SPARE_REACH SPARE_SOUTH_CLEARANCE SPARE_GROUP_SPACING
 export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_SKEW CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
-export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
+export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
 TREE_TARGETS := $(TREE_MAX_INSERTION) $(TREE_MAX_SPREAD) $(TREE_PORT_WINDOW) $(TREE_GATED_WINDOW) $(TREE_SRAM_WINDOW) \
     $(TREE_MIN_HIT_SLACK)
 export TREE_MAX_INSERTION TREE_MAX_SPREAD TREE_PORT_WINDOW TREE_GATED_WINDOW TREE_SRAM_WINDOW TREE_MIN_HIT_SLACK
@@ -192,8 +192,13 @@ $(eval $(call stage_inputs,5_2_route,$(B)/5_1_grt.odb flow/detail_route.tcl $(FL
 $(B)/5_2_route.odb: $(B)/5_2_route.inputs
 	$(LAYOUT) -log $(B)/5_2_route.log flow/detail_route.tcl
 
+# Closure round on the routed database for the last setup and hold misses
+$(eval $(call stage_inputs,5_3_closure,$(B)/5_2_route.odb flow/closure.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN) $(RC_RULES_MAX) $(RC_RULES_MIN) $(GRT_ADJUSTMENTS) $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DONT_USE_CELLS)))
+$(B)/5_3_closure.odb: $(B)/5_3_closure.inputs
+	$(LAYOUT) -log $(B)/5_3_closure.log flow/closure.tcl
+
 # Final database, netlist, SDC, parasitics and timing reports, from the routed database
-FINAL_FROM ?= 5_2_route
+FINAL_FROM ?= 5_3_closure
 $(eval $(call stage_inputs,6_final,$(B)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(RC_RULES_MAX) $(RC_RULES_MIN)))
 $(B)/6_final.odb: $(B)/6_final.inputs
 	FINAL_FROM=$(FINAL_FROM) $(LAYOUT) -log $(B)/6_final.log flow/final.tcl
