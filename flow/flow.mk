@@ -287,8 +287,8 @@ tree-check:
 	    flow/tree_check.tcl
 
 # A bad input for the tree check: a copy of a stage with one hit port register clocked through a delay buffer
-$(B)/%_late_port.odb: $(B)/%.odb tests/cases/late_port_register.tcl
-	STAGE=$* $(LAYOUT) -log $(B)/$*_late_port.log tests/cases/late_port_register.tcl
+$(B)/%_late_port.odb: $(B)/%.odb tests/late_port_register.tcl
+	STAGE=$* $(LAYOUT) -log $(B)/$*_late_port.log tests/late_port_register.tcl
 
 # Failing setup endpoints of a stage in functional mode, by unit and path class
 $(B)/%_paths.txt: $(B)/%.odb flow/path_classes.tcl

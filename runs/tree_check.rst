@@ -86,7 +86,7 @@ check fails it on the hit port's setup::
 The stage then left no ``4_1_cts.odb``, ``4_1_cts.def`` or copy behind. With the hit port's target set to 0.0 ns for
 that run alone, the same stage saved its database. The check took about 11 s of each stage run, and a stage run
 peaked at 1.19 GB. ``4_1_cts_late_port.odb`` is the tree stage database with ``u_hit_in.port_data[0]`` clocked
-through a ``clkdlybuf4s25_1`` (``tests/cases/late_port_register.tcl``, made by ``make
+through a ``clkdlybuf4s25_1`` (``tests/late_port_register.tcl``, made by ``make
 build/.../4_1_cts_late_port.odb``).
 
 Figures of release 2.0
