@@ -163,50 +163,55 @@ mutant-proof: $(SRAM_LIBS)
 	test -f "$(PATCH)"
 	$(PATCHED_PROOF)
 
-# Late change 3 with X_DEAD held at 0 against the grade:
-#   make equiv-x-dead-held [ECO3_PATCH=other.patch]
-# The copy takes the revision's RTL patch and then tests/eco3_x_dead_held.patch, which ties off the register's write
-# enable and changes nothing else, so X_DEAD keeps its reset value of 0. The copy is then proved as a mutant is, and
-# the second proof shows that the revision at X_DEAD = 0 equals the grade from reset. The reset here holds for one
-# tick of each clock: the lanes' dead bits have no reset and load at every clk edge, and without a tick the checker
-# starts them free. ECO3_PATCH names another revision patch, such as a broken one, which must then fail; each patch
-# has a folder of its own.
-ECO3_PATCH ?= eco/eco3_rtl.patch
-X_DEAD_HOLD := tests/eco3_x_dead_held.patch
+# Release 2.1's RTL from its release commit, as the second reference of a proof: $(call RELEASE_RTL,PATCH) writes
+# that rtl/ into $(RELEASE_DIR), with eco/PATCH of the same commit on it where PATCH is given
+RELEASE_COMMIT := 3cf75d0
+RELEASE_DIR = $(MUTANT_DIR)/golden
+RELEASE_SOURCES = $(addprefix $(RELEASE_DIR)/,rtl/flint_pkg.sv \
+    $(filter-out rtl/flint_pkg.sv,$(filter %.sv,$(shell git ls-tree --name-only $(RELEASE_COMMIT) rtl/))))
 
-.PHONY: equiv-x-dead-held
-equiv-x-dead-held: MUTANT_DIR = $(BUILD_DIR)/x_dead_held/$(basename $(notdir $(ECO3_PATCH)))
-equiv-x-dead-held: MUTANT_PATCHES = $(ECO3_PATCH) $(X_DEAD_HOLD)
-equiv-x-dead-held: MUTANT_RESET_CYCLES = 1
-equiv-x-dead-held: MUTANT_SETTLE_ON = two_clocks
-equiv-x-dead-held: $(SRAM_LIBS)
-	test -f "$(ECO3_PATCH)"
-	test -f "$(X_DEAD_HOLD)"
-	$(PATCHED_PROOF)
+define RELEASE_RTL
+mkdir -p $(RELEASE_DIR)
+git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
+$(if $(1),git show $(RELEASE_COMMIT):eco/$(1) | patch -s -d $(RELEASE_DIR) -p1)
+endef
+
+# ECO3_CANDIDATE_PATCH goes onto the copy of rtl/ first in both proofs below, such as a broken change, which must then
+# fail. Each patch has a folder of its own.
+ECO3_CANDIDATE_PATCH ?=
+ECO3_CANDIDATE = $(or $(basename $(notdir $(ECO3_CANDIDATE_PATCH))),rtl)
 
 # rtl/ against revision eco3 of release 2.1, which is that release's rtl/ with its eco/eco3_rtl.patch:
 #   make equiv-eco3-rtl [ECO3_CANDIDATE_PATCH=change.patch]
-# Both come from the release commit. rtl/ is synthesized with every register kept and proved as a mutant is, against
-# its own reference and then against the revision's from reset. The revision leaves a counter read's data open where
-# the address names no counter when the snapshot arrives, and rtl/ may give any value there (it gives 0).
-# ECO3_CANDIDATE_PATCH goes onto the copy of rtl/ first, such as a broken one, which must then fail; each patch has a
-# folder of its own.
-ECO3_RELEASE := 3cf75d0
-ECO3_CANDIDATE_PATCH ?=
-ECO3_GOLDEN_DIR = $(MUTANT_DIR)/golden
-
-define ECO3_GOLDEN
-mkdir -p $(ECO3_GOLDEN_DIR)
-git archive $(ECO3_RELEASE) rtl | tar -x -C $(ECO3_GOLDEN_DIR)
-git show $(ECO3_RELEASE):eco/eco3_rtl.patch | patch -s -d $(ECO3_GOLDEN_DIR) -p1
-endef
-
+# rtl/ is synthesized with every register kept and proved as a mutant is, against its own reference and then against
+# the revision's from reset. The revision leaves a counter read's data open where the address names no counter when
+# the snapshot arrives, and rtl/ may give any value there (it gives 0).
 .PHONY: equiv-eco3-rtl
-equiv-eco3-rtl: MUTANT_DIR = $(BUILD_DIR)/eco3_rtl/$(or $(basename $(notdir $(ECO3_CANDIDATE_PATCH))),rtl)
+equiv-eco3-rtl: MUTANT_DIR = $(BUILD_DIR)/eco3_rtl/$(ECO3_CANDIDATE)
 equiv-eco3-rtl: MUTANT_PATCHES = $(ECO3_CANDIDATE_PATCH)
-equiv-eco3-rtl: MUTANT_GOLDEN_FILES = $(ECO3_GOLDEN)
-equiv-eco3-rtl: MUTANT_GOLDEN_SOURCES = $(addprefix $(ECO3_GOLDEN_DIR)/,rtl/flint_pkg.sv \
-    $(filter-out rtl/flint_pkg.sv,$(filter %.sv,$(shell git ls-tree --name-only $(ECO3_RELEASE) rtl/))))
+equiv-eco3-rtl: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,eco3_rtl.patch)
+equiv-eco3-rtl: MUTANT_GOLDEN_SOURCES = $(RELEASE_SOURCES)
 equiv-eco3-rtl: $(SRAM_LIBS)
 	$(if $(ECO3_CANDIDATE_PATCH),test -f "$(ECO3_CANDIDATE_PATCH)")
+	$(PATCHED_PROOF)
+
+# Late change 3 with X_DEAD held at 0 against the grade without it, which is release 2.1's rtl/:
+#   make equiv-x-dead-held [ECO3_CANDIDATE_PATCH=change.patch]
+# The copy of rtl/ takes tests/eco3_x_dead_held.patch, which ties off the register's write enable and changes nothing
+# else, so X_DEAD keeps its reset value of 0. The copy is then proved as a mutant is, and the second proof shows that
+# rtl/ at X_DEAD = 0 equals the grade from reset. The reset here holds for one tick of each clock: the lanes' dead bits
+# have no reset and load at every clk edge, and without a tick the checker starts them free. The grade leaves the same
+# counter read open as the revision does.
+X_DEAD_HOLD := tests/eco3_x_dead_held.patch
+
+.PHONY: equiv-x-dead-held
+equiv-x-dead-held: MUTANT_DIR = $(BUILD_DIR)/x_dead_held/$(ECO3_CANDIDATE)
+equiv-x-dead-held: MUTANT_PATCHES = $(ECO3_CANDIDATE_PATCH) $(X_DEAD_HOLD)
+equiv-x-dead-held: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,)
+equiv-x-dead-held: MUTANT_GOLDEN_SOURCES = $(RELEASE_SOURCES)
+equiv-x-dead-held: MUTANT_RESET_CYCLES = 1
+equiv-x-dead-held: MUTANT_SETTLE_ON = two_clocks
+equiv-x-dead-held: $(SRAM_LIBS)
+	$(if $(ECO3_CANDIDATE_PATCH),test -f "$(ECO3_CANDIDATE_PATCH)")
+	test -f "$(X_DEAD_HOLD)"
 	$(PATCHED_PROOF)
