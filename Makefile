@@ -37,8 +37,9 @@ $(BENCH_DIR)/design.json: $(BENCH_PATCHES) design.json $(wildcard tb/*.sv tb/mod
 	sed -i 's|"tb/|"$(BENCH_DIR)/tb/|' $(BENCH_DIR)/design.json
 bench-src: $(BENCH_DIR)/design.json
 
+# The function checks write to a folder of their own, since the early sign-off of make test empties the default one
 function: $(BENCH_DIR)/design.json
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(B)/signoff_function -j $(THREADS)
 
 cases:
 	$(PYTHON) model/make_cases.py
