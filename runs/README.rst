@@ -160,6 +160,10 @@ Records
 ``grade_closure.rst``
     Runs 18 to 23: each change of the grade against the path class it answers, and the runs that judged it.
 
+``compact_rtl.rst``
+    The compact outline's RTL at 09df734: its proof against revision eco3 of release 2.1 and on three broken copies,
+    the sign-off command's function checks, the project's own checks, and the proof at ``X_DEAD`` = 0.
+
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a
     session of its own, the runs that saw it fail and pass on release 2.0's databases, and their figures.
