@@ -130,6 +130,10 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 # (runs/handoff_extraction.rst), and the tree check wants +0.05 ns at the hit port on it.
 CLOSURE_SETUP_MARGIN := 0.05
 CLOSURE_HOLD_MARGIN := 0.08
+# Cells that the hit port's balance chooses from, shortest first
+HIT_DELAY_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+    sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
 
 # Hand-off views: each corner's cells with its RC rules
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
