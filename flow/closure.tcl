@@ -3,6 +3,7 @@
 
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/hit_port.tcl
 load_corners 5_2_route
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -43,47 +44,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN)
 
-# Hit port: the delay cell in front of each port register is chosen for the best of setup at ss and hold at ff. The
-# port keeps only about 0.1 ns between the two, and a hold margin met at ff costs over twice as much at ss, so repair
-# alone leaves some inputs short on one side and long on the other. Each corner is timed in a session of its own.
-set delay_cells {}
-foreach port [get_ports -filter "direction == input" hit_*] {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -from $port] 0]
-    set stages [lmap point [get_property $path points] { get_property $point pin }]
-    set last [get_full_name [[lindex $stages end-1] instance]]
-    set first [get_full_name [[lindex $stages 2] instance]]
-    if {$last ne $first && [get_property [get_lib_cells -of_objects [get_cells $last]] is_buffer]} {
-        lappend delay_cells [list [get_full_name $port] $last]
-    }
-}
-set balance_database $::env(RESULTS)/5_3_closure_balance.odb
-write_db $balance_database
-set tables [dict create]
-foreach corner {slow fast} {
-    set table $::env(RESULTS)/5_3_closure_balance_$corner.txt
-    exec env CORNER=$corner BALANCE_DATABASE=$balance_database BALANCE_TABLE=$table \
-        BALANCE_CELLS=[join $delay_cells \n] BALANCE_SPEF_SLOW=$::env(RESULTS)/5_3_closure_start_slow.spef \
-        BALANCE_SPEF_FAST=$::env(RESULTS)/5_3_closure_start_fast.spef \
-        {*}$::env(LAYOUT_COMMAND) -log $::env(RESULTS)/5_3_closure_balance_$corner.log flow/hit_balance.tcl >& /dev/null
-    foreach line [split [string trim [read_file $table]] \n] {
-        lassign [split $line \t] port master slack
-        dict set tables $port $master $corner $slack
-    }
-}
-file delete $balance_database
-foreach entry $delay_cells {
-    lassign $entry port inst
-    set best ""
-    dict for {master slacks} [dict get $tables $port] {
-        set worse [expr {min([dict get $slacks slow], [dict get $slacks fast])}]
-        if {$best eq "" || $worse > $best_slack} {
-            set best $master
-            set best_slack $worse
-        }
-    }
-    replace_cell [get_cells $inst] [get_lib_cells */$best]
-    puts [format "hit port %-14s %s, worse corner %+.3f ns" $port $best $best_slack]
-}
+balance_hit_port 5_3_closure [list $::env(RESULTS)/5_3_closure_start_slow.spef $::env(RESULTS)/5_3_closure_start_fast.spef]
 
 # New and resized cells are legalized alone
 set changed {}

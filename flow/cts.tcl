@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/hit_port.tcl
 load_corners 3_3_place
 read_constraints
 set_wire_values
@@ -22,6 +23,7 @@ report_timing_summary
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+balance_hit_port 4_1_cts
 detailed_placement
 global_connect
 

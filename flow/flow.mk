@@ -35,6 +35,7 @@ export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 FLOW_COMMON := flow/common.tcl
 TREE_SCRIPTS := flow/clock_tree.tcl flow/tree_corner.tcl
+HIT_PORT_SCRIPTS := flow/hit_port.tcl flow/hit_balance.tcl flow/clock_tree.tcl
 
 .PHONY: synth floorplan place cts grt route final gds handoff ci-flow check-floorplan check-floorplan-cases early
 .PHONY: flow-clean FORCE
@@ -173,7 +174,7 @@ $(B)/3_3_place.odb: $(B)/3_3_place.inputs
 	$(LAYOUT) -log $(B)/3_3_place.log flow/place.tcl
 
 # Clock tree and repair
-$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(TREE_SCRIPTS) $(FLOW_SDC),$(CTS_MAX_SKEW) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TREE_TARGETS) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,4_1_cts,$(B)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) $(TREE_SCRIPTS) $(HIT_PORT_SCRIPTS) $(FLOW_SDC),$(CTS_MAX_SKEW) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TREE_TARGETS) $(HIT_DELAY_CELLS) $(DONT_USE_CELLS)))
 $(B)/4_1_cts.odb: $(B)/4_1_cts.inputs
 	$(LAYOUT) -log $(B)/4_1_cts.log flow/cts.tcl
 
@@ -193,7 +194,7 @@ $(B)/5_2_route.odb: $(B)/5_2_route.inputs
 	$(LAYOUT) -log $(B)/5_2_route.log flow/detail_route.tcl
 
 # Closure round on the routed database for the last setup and hold misses
-$(eval $(call stage_inputs,5_3_closure,$(B)/5_2_route.odb flow/closure.tcl flow/hit_balance.tcl flow/clock_tree.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN) $(HIT_DELAY_CELLS) $(RC_RULES_MAX) $(RC_RULES_MIN) $(GRT_ADJUSTMENTS) $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DONT_USE_CELLS)))
+$(eval $(call stage_inputs,5_3_closure,$(B)/5_2_route.odb flow/closure.tcl $(HIT_PORT_SCRIPTS) $(FLOW_COMMON) $(FLOW_SDC),$(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN) $(HIT_DELAY_CELLS) $(RC_RULES_MAX) $(RC_RULES_MIN) $(GRT_ADJUSTMENTS) $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DONT_USE_CELLS)))
 $(B)/5_3_closure.odb: $(B)/5_3_closure.inputs
 	$(LAYOUT) -log $(B)/5_3_closure.log flow/closure.tcl
 

@@ -5,7 +5,11 @@ set corner $::env(CORNER)
 read_corner_views $corner
 read_db $::env(BALANCE_DATABASE)
 set_wire_values
-set parasitics [list read_spef -corner $corner $::env(BALANCE_SPEF_[string toupper $corner])]
+if {$::env(BALANCE_SPEF) ne ""} {
+    set parasitics [list read_spef -corner $corner $::env(BALANCE_SPEF)]
+} else {
+    set parasitics {estimate_parasitics -placement}
+}
 {*}$parasitics
 set ::clock_tree_built 1
 read_constraints

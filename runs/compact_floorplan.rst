@@ -76,6 +76,8 @@ Q      H, the router's rounds run to   same       +0.18       3.690       65    
 P      H, router's share of met1 0.40  same       +0.18       3.690       34         as H
 R      H, shares 0.40 and 0.30 on      same       +0.18       3.690       26         as H
        met1 and met2
+U      H with a 55 um north strip on   2560.28 x  +0.13       3.636       83         as H
+       a taller core                   1789.76
 =====  ==============================  =========  ==========  ==========  =========  ==========================
 
 What we learned
@@ -103,8 +105,8 @@ has the designed tree).
 Outline
 -------
 
-We fixed the outline at trial H: a core of 2,580.06 by 1,773.44 um, die 2,600.38 by 1,795.20 um (4.668 mm2, 1.45 to
-1). Its global route does not reach zero. Between 49 and 81 tracks stay over the capacity that the router leaves to the
+We first fixed the outline at trial H: a core of 2,580.06 by 1,773.44 um, die 2,600.38 by 1,795.20 um (4.668 mm2,
+1.45 to 1), and moved to trial U below. The global route does not reach zero on either. Between 49 and 81 tracks stay over the capacity that the router leaves to the
 detailed router on every outline from H to M, one track on each edge, and all of them within the layer's full
 capacity. They move from place to place between runs, and none of the changes tried next removed them: a taller core
 (K), wider pin spacing (J), padding (L, N, O), a wider channel mouth (M) or letting the router run its rounds to the
@@ -113,3 +115,12 @@ tracks (P, R), which shows they sit where the layers are nearly full rather than
 shares of release 2.0. Trial H's layout was routed in detail with the stock tree: the router ended with no violations
 after six rounds, at a worst setup slack of +0.02 ns and hold of -0.03 ns (the hit port, before the designed tree).
 The residual overflow stays an open item of the release. It is the same kind as release 2.0's ten tracks.
+
+Trial H's layout went on through a first sign-off of its layout checks. Routing, antennas, DRC, LVS, the grid, IR drop
+(0.56%) and the timing of every path but the hit port passed, but 46 SRAM read data pins drove up to 62.2 fF against
+their limit of 27.56 fF (``u_sbank2.u_macro/dout1[21]``). The top banks' read data leaves at their north edge, and with
+the stacks 40 um under the north edge only the halo lay above them, so the nearest rows for the output buffers stood
+about 300 um away. Trial U keeps the stacks 55 um under the north edge, which gives 15 um of rows above the top banks,
+and grows the core by 16 um to give the south band back its height: die 2,580.60 by 1,811.52 um (4.675 mm2, 1.42 to
+1). Sign-off then passed the capacitance of every pin at all three corners, and the global route left 83 tracks over,
+as H did. This is the outline we fixed.

@@ -1,0 +1,50 @@
+# Hit port: the delay cell in front of each hit port register is chosen for the best of setup at ss and hold at ff.
+# The port keeps only about 0.1 ns between the two, and a hold margin met at ff costs over twice as much at ss, so
+# repair alone leaves some inputs short on one side and long on the other. Each corner is timed in a session of its
+# own, on the parasitics given or else on estimated wires.
+proc balance_hit_port {stage {spefs {}}} {
+    set delay_cells {}
+    foreach port [get_ports -filter "direction == input" hit_*] {
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -from $port] 0]
+        set stages [lmap point [get_property $path points] { get_property $point pin }]
+        set last [get_full_name [[lindex $stages end-1] instance]]
+        set first [get_full_name [[lindex $stages 2] instance]]
+        if {$last ne $first && [get_property [get_lib_cells -of_objects [get_cells $last]] is_buffer]} {
+            lappend delay_cells [list [get_full_name $port] $last]
+        }
+    }
+    set database $::env(RESULTS)/${stage}_balance.odb
+    write_db $database
+    set tables [dict create]
+    foreach corner {slow fast} spef [lrange [concat $spefs {"" ""}] 0 1] {
+        set table $::env(RESULTS)/${stage}_balance_$corner.txt
+        file delete $table
+        catch {
+            exec env CORNER=$corner BALANCE_DATABASE=$database BALANCE_TABLE=$table BALANCE_SPEF=$spef \
+                BALANCE_CELLS=[join $delay_cells \n] \
+                {*}$::env(LAYOUT_COMMAND) -log $::env(RESULTS)/${stage}_balance_$corner.log flow/hit_balance.tcl \
+                >& /dev/null
+        }
+        if {![file exists $table]} {
+            error "hit port balance at $corner gave no table, see ${stage}_balance_$corner.log"
+        }
+        foreach line [split [string trim [read_file $table]] \n] {
+            lassign [split $line \t] port master slack
+            dict set tables $port $master $corner $slack
+        }
+    }
+    file delete $database
+    foreach entry $delay_cells {
+        lassign $entry port inst
+        set best ""
+        dict for {master slacks} [dict get $tables $port] {
+            set worse [expr {min([dict get $slacks slow], [dict get $slacks fast])}]
+            if {$best eq "" || $worse > $best_slack} {
+                set best $master
+                set best_slack $worse
+            }
+        }
+        replace_cell [get_cells $inst] [get_lib_cells */$best]
+        puts [format "hit port %-14s %s, worse corner %+.3f ns" $port $best $best_slack]
+    }
+}
