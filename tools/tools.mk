@@ -92,6 +92,8 @@ MUTANT_DIR = $(BUILD_DIR)/mutants/$(basename $(notdir $(PATCH)))
 MUTANT_SOURCES := rtl/flint_pkg.sv $(filter-out rtl/flint_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MUTANT_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
 MUTANT_AT_TOP = $(filter $(TOP),$(MUTANT_TOP))
+# Held inputs of the proof; a module without a scan enable takes MUTANT_CONSTANTS= on the command line
+MUTANT_CONSTANTS = scan_en: 0$(if $(MUTANT_AT_TOP),$(comma) test_mode: 0)
 
 # $(call MUTANT_JOB,REFERENCE,MODE,JOB) proves in/net.v against in/REFERENCE.v
 define MUTANT_JOB
@@ -111,7 +113,7 @@ define MUTANT_JOB
   echo "coarse_cells: true"; \
   echo "clock: [$(if $(MUTANT_AT_TOP),'clk'$(comma) 'pclk','clk')]"; \
   echo "control_rule: off"; \
-  echo "constants: {scan_en: 0$(if $(MUTANT_AT_TOP),$(comma) test_mode: 0)}"; \
+  echo "constants: {$(MUTANT_CONSTANTS)}"; \
   echo "reset: {rst_n: 0$(if $(MUTANT_AT_TOP),$(comma) presetn: 0)}"; \
   echo "reset_cycles: $(MUTANT_RESET_CYCLES)"; \
   $(if $(MUTANT_SETTLE_ON),echo "settle_on: $(MUTANT_SETTLE_ON)";) \
