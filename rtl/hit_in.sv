@@ -41,15 +41,16 @@ module hit_in
   // A word is real when hit_valid was high in a cycle in which hit_ready was high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       ready_before <= 1'b0;
     end else begin
-      port_valid <= hit_valid;
       ready_before <= hit_ready;
     end
   end
 
+  // port_valid has no reset, since a reset flop needs 0.2 ns more setup at the slow corner than one without. Its
+  // value before the first edge is never used, because ready_before is reset and only follows hit_ready from then on.
   always_ff @(posedge clk) begin
+    port_valid <= hit_valid;
     port_data <= hit_data;
     port_layer <= hit_layer;
     port_last <= hit_last;

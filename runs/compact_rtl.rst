@@ -129,3 +129,33 @@ Not run
 layout was built here, so the placed and final netlists' equivalence, the scan shift, gate-level simulation and the
 rest of sign-off were not run on this RTL. The seeding and address errors were not shown different by a proof, and
 ``make equiv-x-dead-held`` was not run with a broken copy.
+
+Hit port register without reset (run 32)
+----------------------------------------
+
+Trial U's sign-off left one endpoint failing in every mode, the hold of ``hit_valid`` into its port register at ff
+(-0.031 ns), with setup at ss at +0.001 ns on the hit inputs. The hit port keeps only about 0.1 ns between setup and
+hold, and ``port_valid`` was the one port register with a reset: the scan flop with a reset (``sdfrtp_1``) needs 0.633
+ns of setup at ss where the data port registers (``sdfxtp_1``) need 0.432 ns. Sizes 2 and 4 and ``sdfrbp`` moved the
+slack by less than 5 ps. So ``port_valid`` lost its reset (``rtl/hit_in.sv``). Its value before the first edge is never
+used, because ``port_word`` is ``port_valid & ready_before`` and ``ready_before`` is reset and only follows
+``hit_ready`` from then on.
+
+The whole-design proof against revision eco3 no longer decides: ``make equiv-eco3-rtl`` ended INCONCLUSIVE after its
+1,800 s budget (no relation between the registers found). We proved the change in two parts instead, both on 4
+threads:
+
+======================================================  =========================================  ==========
+proof                                                   command                                    verdict
+======================================================  =========================================  ==========
+``rtl/`` with ``port_valid``'s reset put back, against  ``make equiv-eco3-rtl                      equivalent
+eco3, from reset (both proofs of the target)            ECO3_CANDIDATE_PATCH=tests/                in 12 s
+                                                        hit_valid_reset.patch``
+``hit_in`` of ``rtl/`` against ``hit_in`` of eco3,      ``make equiv-eco3-rtl MUTANT_TOP=hit_in    equivalent
+from a reset held for 4 ticks of ``clk``                MUTANT_CONSTANTS=``                        in 1 s
+======================================================  =========================================  ==========
+
+The first shows that nothing else in ``rtl/`` differs from eco3, the second that the changed module gives eco3's
+outputs from reset, so ``rtl/`` gives eco3's outputs from reset. The second part starts from a reset held for 4 ticks
+of ``clk``, where the whole-design proof starts from a reset with no tick. The sign-off command's function checks
+passed on the changed RTL (lock, design, bench 16 of 16 with 2,067 event cycles, coverage and mutants as before).
