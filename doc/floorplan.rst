@@ -9,9 +9,9 @@ scripts (``flow/floorplan.py``, ``flow/macro_place.py``, ``flow/pins.py`` and ``
 and ports by query and derive every position from the outline, the settings of ``flow/settings.mk`` and the macros'
 LEF views.
 
-Run 31 is the layout of the fixed outline at commit 00a2cd5, taken through placement, and the figures that name it
+Run 31 is the flow of the fixed outline at commit fbc65c6, taken through placement, and the figures that name it
 come from that build's stage results. Run 30 is the set of floorplan trials that chose the outline (run record
-"Floorplan trials of the compact outline").
+"Floorplan trials of the compact outline"), which was first fixed at trial H and then moved to trial U.
 
 Outline
 -------
@@ -23,27 +23,31 @@ whole shrink comes out of the rows for standard cells, the strips and the south 
 ==============  ==========================  ====================================================
 item            size (um)                   area
 ==============  ==========================  ====================================================
-die             2,600.38 x 1,795.20         4,668,202 um2, aspect 1.449
-core            2,580.14 x 1,773.44         4,575,723 um2
+die             2,580.60 x 1,811.52         4,674,809 um2, aspect 1.425
+core            2,560.36 x 1,789.76         4,582,430 um2
 core margin     10.12 west and east,        ``CORE_MARGIN`` 10 um, rounded up to sites and rows
                 10.88 south and north
 macros          nine                        1,997,891 um2
 cells           scan netlist                566,485 um2
-utilization                                 56.04% of the core, reported only
+utilization                                 55.96% of the core, reported only
 ==============  ==========================  ====================================================
 
 The width is the sum of the macro columns (two x banks of 479.78 um and a stereo bank of 683.10 um, 1,642.66 um in all),
-the lane channel (466 um) and 471.48 um for the west, middle and east bands with the halos on their sides. The height is
-the stereo stack (1,548.14 um) with a halo above it and a halo and the south band below it. Run 30 showed that the south
-band needs height more than the bands need width (section South band), so the core was made taller and narrower until
-the south band's overflow fell to 65 tracks, and a core taller and narrower still routed worse. At a width of 2,600.38
-um the die could grow by only 6.8 um in height before it leaves the goal, and its aspect of 1.449 lies well inside 1.4
-to 1.6.
+the lane channel (466 um) and 451.70 um for the west, middle and east bands with the halos on their sides. The height is
+the stereo stack (1,548.14 um) with the north strip above it and a halo and the south band below it. Run 30 showed that
+the south band needs height more than the bands need width (section South band), so the core was made taller and
+narrower until the south band's overflow fell to 65 tracks (trial H), and a core taller and narrower still routed
+worse. Trial H's first sign-off then found the SRAM read data of the top banks overloaded, because no rows stood above
+them for its buffers (section Strips). Trial U raised the north strip from 40 to 55 um and made the core 16 um taller,
+so that the stacks and the south band kept trial H's heights, and 20 um narrower to stay within the goal. The bands
+gave up that width. At a width of 2,580.60 um the die can grow by only 4.3 um in height before it leaves the goal, and
+its aspect of 1.425 lies inside 1.4 to 1.6.
 
-``CORE_SIZE`` gives the core as 2,580.06 by 1,773.44 um, which the floorplan rounds up to whole sites (2,580.14 um)
-and rows. Utilization counts the cells of the scan netlist and the macros over the core, as the earlier grades were
-sized at 44%. It is now 56.04% and is only reported by the floorplan check (``flow/check_floorplan.py``), which holds
-the die to the area goal of the level's locked limits and to the aspect of 1.4 to 1.6.
+``CORE_SIZE`` gives the core as 2,560.28 by 1,789.76 um, which the floorplan rounds up to whole sites (5,566 sites,
+2,560.36 um) and rows (658). Utilization counts the cells of the scan netlist and the macros over the core, as the
+earlier grades were sized at 44%. It is now 55.96% and is only reported by the floorplan check
+(``flow/check_floorplan.py``), which holds the die to the area goal of the level's locked limits and to the aspect of
+1.4 to 1.6.
 
 Macros
 ------
@@ -51,15 +55,15 @@ Macros
 ============  =======  ===========  ==================  ========================================
 instance      tags     orient.      lower left (um)     place
 ============  =======  ===========  ==================  ========================================
-``u_xbank0``  0        N            161.00, 251.90      western x stack, south
-``u_xbank2``  4        N            161.00, 797.00      western x stack, middle
-``u_xbank4``  8        N            161.00, 1,342.10    western x stack, north
-``u_xbank1``  3        FN           1,106.76, 251.90    eastern x stack, south
-``u_xbank3``  7        FN           1,106.76, 797.00    eastern x stack, middle
-``u_xbank5``  11       FN           1,106.76, 1,342.10  eastern x stack, north
-``u_sbank0``  1, 2     N            1,718.56, 191.46    stereo stack, south
-``u_sbank1``  5, 6     N            1,718.56, 757.26    stereo stack, middle
-``u_sbank2``  9, 10    N            1,718.56, 1,323.06  stereo stack, north
+``u_xbank0``  0        N            154.56, 251.90      western x stack, south
+``u_xbank2``  4        N            154.56, 797.00      western x stack, middle
+``u_xbank4``  8        N            154.56, 1,342.10    western x stack, north
+``u_xbank1``  3        FN           1,100.32, 251.90    eastern x stack, south
+``u_xbank3``  7        FN           1,100.32, 797.00    eastern x stack, middle
+``u_xbank5``  11       FN           1,100.32, 1,342.10  eastern x stack, north
+``u_sbank0``  1, 2     N            1,706.60, 191.46    stereo stack, south
+``u_sbank1``  5, 6     N            1,706.60, 757.26    stereo stack, middle
+``u_sbank2``  9, 10    N            1,706.60, 1,323.06  stereo stack, north
 ============  =======  ===========  ==================  ========================================
 
 Port 1 of both macros lies on their right side in ``N`` (the top right, the right edge and the right end of the bottom
@@ -85,19 +89,28 @@ Strips
 ------
 
 Every macro keeps a halo of 40 um (``MACRO_HALO``), and no macro lies against the core edge, since every edge carries
-pins. The stacks are aligned at the top, one halo under the core's north edge (``NORTH_STRIP``), so all the height
-that the stacks leave goes to the south band. Soft blockages cover each channel between stacked banks and reach 30 um
+pins. The stacks are aligned at the top, at least 55 um under the core's north edge (``NORTH_STRIP``), and all the
+height that they leave goes to the south band. The top edges fall on the 6.9 um grid of section Macros, so the north
+strip holds the halo and 21.04 um of rows in run 31.
+
+The north strip has rows because the top banks' read data (``dout1``) leaves at their north edge. Trial H kept the
+stacks one halo under the edge, with 4.72 um of rows above the halo, and the nearest rows that could take the read
+data's buffers stood about 300 um away. Its first sign-off found 46 SRAM read data pins driving up to 62.2 fF against
+their limit of 27.56 fF (``u_sbank2.u_macro/dout1[21]``), while every other check of the layout passed. With the
+strip of trial U, sign-off passed the capacitance of every pin at all three corners.
+
+Soft blockages cover each channel between stacked banks and reach 30 um
 (``CHANNEL_MOUTH``) past the halos at both mouths, so the placer leaves the channels to the wiring. Around and between
 the macros this leaves:
 
 ==============================  ======================  ================================================
 strip                           width (um)              holds
 ==============================  ======================  ================================================
-north of the stacks             44.72                   the halo and 4.72 um of rows (north strip)
-west of the western x stack     150.88                  the halo and the west band
+north of the stacks             61.04                   the halo and 21.04 um of rows (north strip)
+west of the western x stack     144.44                  the halo and the west band
 between the x stacks            465.98                  two halos and 386 um of rows (lane channel)
-between x and stereo stacks     132.02                  two halos and the middle band
-east of the stereo stack        188.60                  the halo and the east band
+between x and stereo stacks     126.50                  two halos and the middle band
+east of the stereo stack        180.78                  the halo and the east band
 south of the x stacks           241.02                  the halo and the south band
 south of the stereo stack       180.58                  the halo and the south band
 between stacked banks           147.60, stereo 149.26   a channel under a soft blockage
@@ -106,7 +119,7 @@ between stacked banks           147.60, stereo 149.26   a channel under a soft b
 Lane channel
 ------------
 
-The lane channel is 466 um wide between the two x stacks (x = 640.78 to 1,106.76 um), which leaves 386 um of rows
+The lane channel is 466 um wide between the two x stacks (x = 634.34 to 1,100.32 um), which leaves 386 um of rows
 between the halos. It is wire-bound, so it is sized from the crossbar's wiring and not from its cells. In release
 2.0's global route the vertical demand of the crossbar and the lanes peaks at 614 tracks across the channel, 9.1 in
 each gcell column of 6.9 um. A column holds 15 met2 and 7.5 met4 tracks, of which the global route leaves about 16.5
@@ -127,7 +140,7 @@ at 30 um.
 Bands
 -----
 
-The width that the macros and the lane channel leave, 471.48 um, is shared between three vertical bands, each with
+The width that the macros and the lane channel leave, 451.70 um, is shared between three vertical bands, each with
 the halos on its sides. The west band gets 0.3196 of it (``WEST_SHARE``), the middle band 0.2796 (``MIDDLE_SHARE``)
 and the east band the rest, close to the 0.32 and 0.28 that run 30 used from trial 5 on. The bands stand
 between the south band and the north strip. The east band, beside the stereo stack, runs the full height of the core.
@@ -136,12 +149,12 @@ The south band is 201.02 um high under the x stacks and 140.58 um under the ster
 ========================  ==========================================================================================
 band                      meant for
 ========================  ==========================================================================================
-west, 110.88 um of rows   hit input and loader next to the hit pins, the triplet former's streams to the western
+west, 104.44 um of rows   hit input and loader next to the hit pins, the triplet former's streams to the western
                           stack's port 0
 lane channel, 386 um      search lanes, crossbar, dispatcher
-middle, 52.02 um          x-track merge, the loader's write bus to the stereo banks, the former's streams to the
+middle, 46.50 um          x-track merge, the loader's write bus to the stereo banks, the former's streams to the
                           eastern stack's port 0
-east, 148.60 um           projector, histogram, track output next to the track pins
+east, 140.78 um           projector, histogram, track output next to the track pins
 south                     register file and core control next to the APB pins
 ========================  ==========================================================================================
 
@@ -154,42 +167,42 @@ its nearest named neighbour over the netlist:
 band                rows (um)       free       cells      density  largest units (um2)
                                     (um2)      (um2)
 ==================  ==============  =========  =========  =======  ==================================================
-west band           110.88 wide     171,888    75,357     0.438    former 65,535, core control 3,899, hit input 2,375
-lane channel        386.00 wide     572,168    257,348    0.450    former 97,403, lane 0 50,164, lane 1 46,734,
-                                                                   lane 2 28,531, spares 9,958
-middle band         52.02 wide      68,776     30,718     0.447    core control 6,823, projector 6,406, former 5,497,
-                                                                   loader 4,368
-east band           148.60 wide     232,004    107,030    0.461    projector 40,655, track output 39,206, histogram
-                                                                   21,926
-south band          140.58 high     363,780    170,293    0.468    projector 66,411, register file 39,354, core
-                                                                   control 36,948, lane 2 14,735
-western x stack     60.44 high      32,400     16,905     0.522    core control 7,088, register file 7,051
-eastern x stack     60.44 high      32,340     16,332     0.505    lane 2 5,042, loader 3,627, projector 3,453
-stereo stack        none            0          2,366               loader 997, spares 739
-north strip         4.72 high       10,320     1,624      0.157    former 1,119
-whole core                          1,483,676  677,973    0.457
+west band           104.44 wide     160,492    71,327     0.444    former 43,086, core control 19,193, hit input 3,216
+lane channel        386.00 wide     572,168    256,923    0.449    former 109,880, lane 1 45,546, lane 0 35,877,
+                                                                   lane 2 31,326, spares 9,228
+middle band         46.50 wide      60,418     27,664     0.458    core control 7,336, loader 5,477, former 4,377,
+                                                                   projector 3,797
+east band           140.78 wide     218,980    101,650    0.464    track output 37,412, projector 34,269, histogram
+                                                                   16,208
+south band          140.58 high     360,960    165,595    0.459    projector 68,192, register file 34,927, core
+                                                                   control 19,899, lane 2 15,296
+western x stack     60.44 high      32,400     17,250     0.532    register file 9,260, core control 5,318
+eastern x stack     60.44 high      32,400     16,759     0.517    projector 5,363, lane 0 4,146, lane 1 1,551
+stereo stack        none            0          2,241               projector 973, loader 420
+north strip         21.04 high      53,760     24,815     0.462    former 12,298, projector 7,028, spares 2,351
+whole core                          1,491,578  684,224    0.459
 ==================  ==============  =========  =========  =======  ==================================================
 
 The south band of the table runs under the whole core up to the lowest stereo bank's halo (y = 151.46 um). The rows
 of the x stacks' columns are the rest of the south band under those stacks, up to y = 211.90 um. Their cells and
-those of the stereo stack's column include 6,484 um2 that stand in the channels between stacked banks, which the soft
-blockages leave to buffers and repair. Without these, the rows under the x stacks hold 29,119 um2, a density of 0.45.
+those of the stereo stack's column include 6,620 um2 that stand in the channels between stacked banks, which the soft
+blockages leave to buffers and repair. Without these, the rows under the x stacks hold 29,630 um2, a density of 0.46.
 
-The histogram and its max tree, the second dense cluster, stand in the east band. The middle 90% of its cells on each
-axis lie in a box of 111 by 460 um (x = 2,462 to 2,573 um, y = 477 to 937 um), which holds 20,974 um2 of cells over
-50,918 um2, a density of 0.41.
+The histogram and its max tree, the second dense cluster, stand in the east band (73%) and the corner of the south
+band below it (27%). The middle 90% of its cells on each axis lie in a box of 113 by 449 um (x = 2,449 to 2,562 um,
+y = 29 to 477 um), which holds 20,483 um2 of cells over 50,624 um2, a density of 0.40.
 
 The placement is not fenced. Run 30 held the triplet former's registers in the west and middle bands, which its
 streams face, but its logic followed them out of the bands and the paths between them went long (trials 1, 2 and 4,
 -3.0 to -6.8 ns at placement). Density caps on single bands made the placer raise its target density for the rest,
 and the global route then overflowed by about 4,000 tracks (trials 6 and 7). Free placement with routability-driven
-spreading (``GPL_OPTIONS``) at a target density of 0.55 keeps every band at 0.44 to 0.47. It puts 57% of the former in
-the lane channel and 38% in the west band, 57% of the projector in the south band and 35% in the east band, and 29% of
-lane 2 in the south band.
+spreading (``GPL_OPTIONS``) at a target density of 0.55 keeps every band at 0.44 to 0.46. It puts 64% of the former in
+the lane channel, 25% in the west band and 7% in the north strip, 57% of the projector in the south band and 29% in
+the east band, and 32% of lane 2 in the south band.
 
 These are the cells of placement, without the clock tree and the timing and hold repair of the later stages. Release
 2.0's final database held about 0.72 mm2 of cells, against the 0.68 mm2 here, so we expect the whole core near a
-density of 0.49 at the end, an estimate.
+density of 0.48 at the end, an estimate.
 
 South band
 ----------
@@ -207,10 +220,15 @@ B        2,698.82 x 1,697.28     1,267                south band at the lane mou
 D        2,624.76 x 1,743.52     141                  corners of the lane mouth
 H        2,580.06 x 1,773.44     65                   columns below the corners
 K        2,560.28 x 1,784.32     81                   the same
+U        2,560.28 x 1,789.76     83                   the same
 =======  ======================  ===================  ==============================
 
-Trial H is the fixed outline, and its global route left 65 tracks of overflow for the detailed router. Trial K, 11 um
-taller and 20 um narrower, overflowed more. No global route of run 31 has been made.
+Trial H's global route left 65 tracks of overflow for the detailed router, and trial K, 11 um taller and 20 um
+narrower, overflowed more. Trial U is the fixed outline. It is trial K's width with the north strip of section Strips,
+and its global route left 83 tracks over. From H to U every outline left between 49 and 83 tracks over the capacity
+that the global route keeps back for the detailed router, one track on each edge and all within the layers' full
+capacity, and none of the changes tried in run 30 removed them. Trial H's layout, routed in detail, ended with no
+violations. The overflow stays an open item of the release. No global route of run 31 has been made.
 
 The stereo stack stands 60.44 um lower than the x stacks because it is taller, and takes that much from the south
 band under it. The register file's and core control's spare groups stand at least 100 um above the south
@@ -222,14 +240,15 @@ Pins
 ======================  ======  ======  ======  ======================
 ports                   edge    layer   pitch   span (um)
 ======================  ======  ======  ======  ======================
-``hit_*``, 39 pins      west    met3    10 um   y = 707.54 to 1,087.66
-``trk_*``, 66 pins      east    met3    10 um   y = 572.90 to 1,222.30
-the rest, 103 pins      south   met2    12 um   x = 688.39 to 1,911.99
+``hit_*``, 39 pins      west    met3    10 um   y = 715.70 to 1,095.82
+``trk_*``, 66 pins      east    met3    10 um   y = 581.06 to 1,230.46
+the rest, 103 pins      south   met2    12 um   x = 678.27 to 1,902.33
 ======================  ======  ======  ======  ======================
 
-Each edge's pins are centred on the middle of the core (y = 897.60 um) or of the die (x = 1,300.19 um) and snapped to
+Each edge's pins are centred on the middle of the core (y = 905.76 um) or of the die (x = 1,290.30 um) and snapped to
 their layer's tracks. The hit and track ports keep the grade's order, and the south edge keeps it too but for the
-core clock, which stands at the middle of the edge (x = 1,300.19 um). Nothing is pinned on the north edge.
+core clock, which stands at the middle of the edge (x = 1,290.07 um). Nothing is pinned on the north edge. The
+positions are those of run 31's pin plan.
 
 The core clock moved to the middle in trial F of run 30. The farthest register then lies about 0.5 mm nearer to the
 tree's root, and on the same outline the tree builder's own tree fell from a mean insertion of 3.68 to 3.39 ns (trials
@@ -240,7 +259,7 @@ Power grid
 ----------
 
 Cells take their supply from met1 rails. Straps of 1.6 um on met4 at a 54.28 um pitch and of 3.2 um on met5 at
-54.4 um form the grid. The met5 straps run from the west to the east edge of the core (x = 10.12 to 2,590.26 um), 32
+54.4 um form the grid. The met5 straps run from the west to the east edge of the core (x = 10.12 to 2,570.48 um), 33
 of ``vccd1`` and 33 of ``vssd1`` in run 31, and are the block's supply pins. They cross the macros and drop onto the
 macros' met4 supply pins (``vccd1`` and ``vssd1``). Signals use met1 to met4, and met5 carries only power.
 
@@ -248,10 +267,10 @@ The static IR drop limit is 1.5% of each rail with 7.5 mW for each SRAM, the blo
 power is an estimate, since the SRAM views are typical only. Sign-off feeds the grid at every second met5 strap of
 each net, at both ends, as the chip's grid at twice the block's pitch will. ``flow/power_sources.py`` writes those
 points from the level's power grid into the sign-off configuration, and ``make power-sources`` fails when they differ
-from the build's grid. They match run 31's grid: 16 straps of ``vccd1`` and 17 of ``vssd1``, fed at x = 11.72 and
-2,588.66 um.
+from the build's grid. They match run 31's grid: 17 straps of ``vccd1`` and 17 of ``vssd1``, fed at x = 11.72 and
+2,568.88 um.
 
-In run 31 the grid generator found no room for a met4 to met5 via at 12 places on ``vccd1``, along the strap at
+In run 31 the grid generator found no room for a met4 to met5 via at 13 places on ``vccd1``, along the strap at
 y = 650.08 um that crosses the top edge of the lowest x banks (``PDN-0110``). It reports every shape of both nets
 connected.
 
@@ -279,7 +298,7 @@ the tree is built and the ports are timed against the measured arrival.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge and ``pclk`` at x = 1,816.31 um on the same edge. The flow checks the
+``clk`` enters at the middle of the south edge and ``pclk`` at x = 1,806.19 um on the same edge. The flow checks the
 tree after the tree stage's repair, at ss and ff, and stops the stage on a miss (``flow/tree_check.tcl``, with the
 targets among the tree stage's settings). The clock report of the final database measures the same figures on extracted
 parasitics (run record "Tree check").
@@ -330,8 +349,9 @@ to ``and4_2``, ``or2_2`` to ``or4_2``                                   25, ``or
 ===============================================  =====================  ========================
 
 A spare of size 1 with an output stage therefore serves logic within 250 um, one of size 2 within about 450 um, and
-the stacked inverting gates serve only their own group. The groups stand on a grid of 240 um, so that a group at the
-centre of a tile's registers is within 240 um of each of them. Every tile of the core that holds registers or clock
+the stacked inverting gates serve only their own group. On a grid of 240 um or finer a group at the centre of a tile's
+registers lies within 250 um of each of them. The compact core has fewer tiles than the grade's, so its groups stand
+on a grid of 220 um (``SPARE_PITCH``), which keeps the spares near 4% of the other cells. Every tile of the core that holds registers or clock
 gates gets a group at their centre, with the general mix. Where a quarter of the tile's registers belong to the loader,
 it gets the loader's mix as well. The registers of each lane, of the register file, of the core control and of the
 track output (``u_back_core.u_trk_out``) get a group of their own in every tile where they hold 16 registers or more,
@@ -374,24 +394,25 @@ register file and core control, late change 3 at the track output), plus a gener
 and register file mixes take the place of some of size 1, so a lane group keeps its 24 cells.
 
 A few percent of the cell area is the usual share for a block that expects metal changes, and a stepping's metal
-costs far less than its full mask set. On the fixed outline, global placement of run 31 puts 2,708 spare cells in 106
-groups, 23,481 um2 and 398 um2 of ties, 3.69% of the other cells' 646,260 um2 (without taps and fill). The farthest
-register lies 217 um from a group. The share lies below the 4.44% of an earlier trial, with fewer groups of every owner
-but the track output:
+costs far less than its full mask set. On the fixed outline, global placement of run 31 puts 2,843 spare cells in 112
+groups, 24,889 um2 and 420 um2 of ties, 3.89% of the other cells' 650,222 um2 (without taps and fill). The farthest
+register lies 211 um from a group, and none lies beyond 250 um. On trial H's outline, at commit 00a2cd5 with a grid
+of 240 um, the same plan gave 3.69%:
 
-==============================  ========  ========
-groups                          run 31    29dc11a
-==============================  ========  ========
-general                         45        50
-loader                          11        14
-register file, core control     13        19
-lane                            31        38
-track output                    6         5
-spare cells                     2,708     3,267
-share of the other cells        3.69%     4.44%
-==============================  ========  ========
+==============================  ========  =========  ========
+groups                          run 31    trial H    29dc11a
+==============================  ========  =========  ========
+grid (um)                       220       240        240
+general                         52        45         50
+loader                          7         11         14
+register file, core control     14        13         19
+lane                            33        31         38
+track output                    6         6          5
+spare cells                     2,843     2,708      3,267
+share of the other cells        3.89%     3.69%      4.44%
+==============================  ========  =========  ========
 
-The second column is the present plan on an earlier trial outline (core 2,624.76 by 1,740.80 um, commit 29dc11a),
+The third column is the present plan on an earlier trial outline (core 2,624.76 by 1,740.80 um, commit 29dc11a),
 with the grade's netlist before late change 3 was written into the RTL (run record "Spare cells on the compact
 outline"). There the plan of 1.1 (commit 9df531b) took 26,899 um2 of spares and ties at global placement, 4.14%,
 against the present plan's 28,833 um2, and 3.93% against 4.19% on the final database, where repair and hold cells
@@ -431,6 +452,6 @@ Scan
 ----
 
 Every flop is a scan flop. Eight chains are stitched by location after global placement: seven in the ``clk`` domain
-of 1,735 flops each, and chain 7 for the 1,245 flops of the ``pclk`` domain (run 31), so no chain mixes clocks and no
-lockup latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` opens every clock gate through its
-test enable and has its own buffer tree. ``test_mode`` bypasses both reset synchronizers.
+of 1,737 or 1,738 flops each, and chain 7 for the 1,253 flops of the ``pclk`` domain (run 31), so no chain mixes
+clocks and no lockup latch is needed. No chain ends on a synchronizer's first stage. ``scan_en`` opens every clock
+gate through its test enable and has its own buffer tree. ``test_mode`` bypasses both reset synchronizers.
