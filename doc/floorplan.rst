@@ -295,6 +295,15 @@ nearest row beside that pin, 6 um inside the core edge so that the port buffers 
 The port budgets count from the mean clock arrival at the block's registers, so the constraints are read again after
 the tree is built and the ports are timed against the measured arrival.
 
+The hit port keeps only about 0.1 ns between its setup at ss and its hold at ff. The port register's clock is taken
+late against the early reference of the input delay, and the 5% OCV applies to the whole insertion of both. A delay
+cell that buys hold at ff costs over twice as much setup at ss, so hold repair alone leaves some inputs short of setup
+and others with hold to spare. ``flow/hit_port.tcl`` therefore takes the buffer in front of each hit port register
+and tries every cell of ``HIT_DELAY_CELLS`` in its place. Setup at ss and hold at ff are each timed in a session of
+their own (``flow/hit_balance.tcl``), as the tree check times them, and each input keeps the cell whose worse slack
+of the two is the largest. The balance runs in the tree stage after repair and before the tree check, on estimated
+wires, and again in the closure stage on that stage's extracted parasitics.
+
 Clock tree
 ----------
 
@@ -321,6 +330,20 @@ hit port, worst slack               setup at ss and hold at ff    release 2.0's 
 
 The tree's structure, and the figures that it reaches on the compact outline, are described with the run that
 measures them.
+
+Closure stage
+-------------
+
+The estimates of the tree stage and the global route do not load every long wire as extraction does, and the final
+stage's extraction reads hold at ff up to 0.057 ns better than sign-off's (run record "Hand-off parasitics", section
+Margin for closure). A closure stage
+(``5_3_closure``, ``flow/closure.tcl``) therefore runs on the routed database between the detailed route and the
+final stage. It extracts the routed wires at ss and ff and, on those parasitics, repairs slew and capacitance, then
+setup with a margin of 0.05 ns and hold with 0.08 ns (``CLOSURE_SETUP_MARGIN``, ``CLOSURE_HOLD_MARGIN``). The hold
+margin covers the final extraction's difference and the tree check's +0.05 ns at the hit port. The hit port's balance
+follows. Only the new and resized cells are then legalized, with every other cell held in place, and only the nets on
+them are routed again, so the rest of the routed layout stays as it was. The final stage starts from this database.
+Run 31 stops at placement, and the level's closure stage has not run yet.
 
 Spare cells
 -----------
