@@ -4,7 +4,7 @@ Integration notes
 Flint-HSE is delivered as a hard block for the trigger ASIC's top level, which places sixteen copies. This is release
 3.0, the compact outline of the 100 MHz grade. It has the function, ports, clocks and port budgets of the grade's
 revision eco3, in a die about a fifth smaller, so that sixteen engines take less of the chip. The block is a rectangle
-of 2,600.38 by 1,795.20 um (4,668,202 um2), routed on met1 to met4 with its supply straps on met5. The timing figures
+of 2,580.60 by 1,811.52 um (4,674,809 um2), routed on met1 to met4 with its supply straps on met5. The timing figures
 below are those of release 2.1's eco3 database and show how the views are made. This release's own come from the
 timing reports of ``make handoff`` on its final database.
 
@@ -72,20 +72,22 @@ estimate.
 Outline and pins
 ----------------
 
-The die is 2,600.38 by 1,795.20 um and the core inside it 2,580.14 by 1,773.44 um, 10.12 um in from the west and east
-edges and 10.88 um from the south and north edges. The block is 358 um narrower and 185 um lower than the grade's
-die of releases 1.0 to 2.1 (2,958.26 by 1,980.16 um), and its aspect is 1.449.
+The die is 2,580.60 by 1,811.52 um and the core inside it 2,560.36 by 1,789.76 um, 10.12 um in from the west and east
+edges and 10.88 um from the south and north edges. The block is 378 um narrower and 169 um lower than the grade's
+die of releases 1.0 to 2.1 (2,958.26 by 1,980.16 um), and its aspect is 1.425. The outline was first fixed 20 um wider
+and 16 um lower. It grew in height to give the top SRAMs' read data rows for its buffers, which it lacked at the first
+sign-off of the layout checks (floorplan document, section Strips).
 
 Signal pins are placed by ``flow/pins.py`` on the routing tracks and stand at the die edge. Positions are measured
-along the edge from the die's lower left corner. Each edge's pins are centred on its middle (y = 897.60 um on the
-west and east edges, x = 1,300.19 um on the south edge).
+along the edge from the die's lower left corner. Each edge's pins are centred on its middle (y = 905.76 um on the
+west and east edges, x = 1,290.30 um on the south edge).
 
 ==========  ======  ======  ======  =======  ======================
 pins        edge    layer   pitch   count    span (um)
 ==========  ======  ======  ======  =======  ======================
-``hit_*``   west    met3    10 um   39       y = 707.54 to 1,087.66
-``trk_*``   east    met3    10 um   66       y = 572.90 to 1,222.30
-the rest    south   met2    12 um   103      x = 688.39 to 1,911.99
+``hit_*``   west    met3    10 um   39       y = 715.70 to 1,095.82
+``trk_*``   east    met3    10 um   66       y = 581.06 to 1,230.46
+the rest    south   met2    12 um   103      x = 678.27 to 1,902.33
 ==========  ======  ======  ======  =======  ======================
 
 On the west edge the order from the bottom is ``hit_valid``, ``hit_last``, ``hit_layer``, ``hit_data`` and
@@ -98,14 +100,14 @@ west to east: ``scan_in``, ``test_mode``, ``scan_en``, ``rst_n``, the APB inputs
 ==============  ==========  ==============
 pin             edge        position (um)
 ==============  ==========  ==============
-``rst_n``       south       x = 807.99
-``clk``         south       x = 1,300.19
-``presetn``     south       x = 1,804.35
-``pclk``        south       x = 1,816.31
-``hit_valid``   west        y = 707.54
-``hit_ready``   west        y = 1,087.66
-``trk_ready``   east        y = 572.90
-``trk_valid``   east        y = 582.42
+``rst_n``       south       x = 798.33
+``clk``         south       x = 1,290.07
+``presetn``     south       x = 1,794.23
+``pclk``        south       x = 1,806.19
+``hit_valid``   west        y = 715.70
+``hit_ready``   west        y = 1,095.82
+``trk_ready``   east        y = 581.06
+``trk_valid``   east        y = 590.58
 ==============  ==========  ==============
 
 Every pin keeps the edge and the order of the grade, except ``clk``, which stood between ``rst_n`` and the APB inputs
@@ -113,7 +115,7 @@ and now stands at the middle of the south edge. There its tree's root is about 0
 registers, and on the compact outline the tree builder's own tree fell from a mean insertion of 3.68 to 3.39 ns
 (``runs/compact_floorplan.rst``, trials D and G). The south pins stand at 12 um instead of 8 um, since the global
 route had overflowed at the APB pins with 8 um (trial 5). All positions are those of
-``build/flint_hse_compact/2_4_pin_plan.tcl`` at commit 00a2cd5.
+``build/flint_hse_compact/2_4_pin_plan.tcl`` in run 31 at commit fbc65c6.
 
 Clocks and resets
 -----------------
@@ -151,20 +153,24 @@ minimum input and output delays are 0 at the block's mean clock arrival, so an i
 hold margin before the block's registers see the clock, and an output changes at least that much after it. The
 sign-off constraints drive every input from a ``sky130_fd_sc_hd__buf_4`` and load every output with 20 fF.
 
+Inside the block the hit port keeps only about 0.1 ns between setup at ss and hold at ff. The flow therefore chooses
+the delay cell in front of each hit port register so that the worse of its two slacks is as large as it can be, in
+the tree stage and again on the routed layout (floorplan document, section Search step and port registers).
+
 Power
 -----
 
-The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wide at a 54.4 um pitch, 32 of
-``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,590.26 um).
+The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wide at a 54.4 um pitch, 33 of
+``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,570.48 um).
 The abstract blocks met5 over the outline like every other layer, so the top's met5 grid joins the straps at those
 edges. The chip allows 3% static IR drop per rail, shared between the levels because their drops add, and the grade's
 limit gives the block 1.5% of it with 7.5 mW for each SRAM.
 
 Sign-off feeds every second met5 strap of each net at both ends, as a chip grid at twice the block's strap pitch would
-feed it: 16 straps of ``vccd1`` from y = 51.68 um and 17 of ``vssd1`` from y = 24.48 um, each 108.8 um apart, at
-x = 11.72 and 2,588.66 um. ``flow/power_sources.py`` writes these points from the level's power grid into the sign-off
+feed it: 17 straps of ``vccd1`` from y = 51.68 um and 17 of ``vssd1`` from y = 24.48 um, each 108.8 um apart, at
+x = 11.72 and 2,568.88 um. ``flow/power_sources.py`` writes these points from the level's power grid into the sign-off
 configuration (``make power-sources-write``), and ``make power-sources`` fails when the configuration differs from the
-build's grid. The points of ``signoff/flint_hse_compact.toml`` match the grid of run 31 at commit 00a2cd5. A top whose
+build's grid. The points of ``signoff/flint_hse_compact.toml`` match the grid of run 31 at commit fbc65c6. A top whose
 grid meets the block elsewhere should check the block's drop with its own points.
 
 Test
@@ -172,8 +178,8 @@ Test
 
 Every flop is a scan flop on one of eight chains, which run from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
 Chains never mix the two clock domains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk`` domain. In
-run 31's scan stitch at commit 00a2cd5 (``build/flint_hse_compact/3_2_scan_chains.txt``) chains 0 to 6 hold 1,735
-flops each and chain 7 holds 1,245.
+run 31's scan stitch at commit fbc65c6 (``build/flint_hse_compact/3_2_scan_chains.txt``) chains 0 to 6 hold 1,737
+or 1,738 flops each and chain 7 holds 1,253.
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses both reset
 synchronizers, and ``scan_en`` opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on
