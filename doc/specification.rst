@@ -420,7 +420,9 @@ What changes is the outline. The nine SRAMs keep their size, their stacks and th
 comes out of the bands of standard cells, the strips around the macros and the south band. Utilization is reported
 and is no longer a target. The core clock pin moves to the middle of the south edge, which brings the farthest
 registers about 0.5 mm nearer to the tree's root, and every other pin keeps its edge and its order along it. The
-floorplan and clocking document derives the outline, and the integration notes give the pin positions.
+outline is fixed at a die of 2,580.60 by 1,811.52 um (4,674,809 um2, 1.425 to 1). The macro stacks stand at least
+55 um under its north edge, because the top banks' read data leaves at their north edge and needs rows there for its
+buffers. The floorplan and clocking document derives the outline, and the integration notes give the pin positions.
 
 The clock tree is now held to targets of its own, because the hit port's margin depends on the tree's depth. The port
 registers' clock is taken late and the input delays' reference early, and the difference grows with the insertion
