@@ -481,11 +481,13 @@ document, the run records and the limits. The release database has not been buil
        density. The lane channel keeps 466 um and the core was made taller for the south band. The outline was fixed
        only after placement and global route of the compact netlist. The former is not held to the bands that the
        x banks' port 0 sides face: fences and density caps placed worse than free placement in run 30.
-     - Run 30 (``runs/compact_floorplan.rst``), trials A to M on the compact netlist. Trial H, the fixed outline,
-       left 65 tracks of global route overflow, below the corners of the lane channel's mouth. The floorplan
-       document's band table, from ``flow/band_density.py`` on run 31's placement (commit 00a2cd5): every band 0.44
-       to 0.47, the whole core 0.457, the histogram's cluster 0.41. The former stands 57% in the lane channel and 38%
-       in the west band. Not run: a global route of run 31, and the densities after the tree and repair stages.
+     - Run 30 (``runs/compact_floorplan.rst``), trials A to U on the compact netlist. Trial H left 65 tracks of
+       global route overflow, below the corners of the lane channel's mouth, and trial U, the fixed outline, 83.
+       From H to U 49 to 83 tracks stay over the capacity left to the detailed router, all within the layers' full
+       capacity, and stay open. The floorplan document's band table, from ``flow/band_density.py`` on run 31's
+       placement (commit fbc65c6): every band 0.44 to 0.46, the whole core 0.459, the histogram's cluster 0.40. The
+       former stands 64% in the lane channel and 25% in the west band. Not run: a global route of run 31, and the
+       densities after the tree and repair stages.
    * - C-2
      - A tree depth cap of 3.5 ns does not protect the hit port, whose slack falls about 0.3 ns for each ns of
        insertion. In run 19 a tree of 3.37 ns left 38 hit port endpoints failing by up to 0.053 ns. A spread of
@@ -496,7 +498,9 @@ document, the run records and the limits. The release database has not been buil
        lies more than 0.13 ns from the reference, or when the hit port's setup at ss or hold at ff, with the
        constraints read again at the measured mean, is under +0.05 ns. It also holds the spread, the gated registers
        and the SRAM clock pins to their targets. The same figures are measured on the final database, and
-       ``make signoff`` fails on a miss there.
+       ``make signoff`` fails on a miss there. Since the hit port keeps only about 0.1 ns between setup at ss and
+       hold at ff, the tree stage and the closure stage on the routed database choose the delay cell in front of
+       each hit port register for the better of the two.
      - The tree check in the tree stage (``runs/tree_check.rst``, commit 29ad31d). On release 2.0's databases it
        failed the tree stage on the hit port's setup (+0.007 ns at ss) and left no database, failed the final
        database on the hit port's hold (+0.045 ns at ff), and failed a copy with one port register behind a delay
@@ -510,5 +514,5 @@ document, the run records and the limits. The release database has not been buil
        to 1.6 and settings that do not give exactly the outline's die and core.
      - The floorplan check (``runs/floorplan_check.rst``) failed an outline at an aspect of 1.650 and one of
        4,746,870 um2 on their die lines, and ``make check-floorplan-cases`` in CI passes only when both fail. On run
-       31's placement it passes with a die of 2,600.38 by 1,795.20 um, 4,668,202 um2 at 1.449 to 1. Sign-off's goal
-       on the release database has not run yet.
+       31's placement (commit fbc65c6) it passes with a die of 2,580.60 by 1,811.52 um, 4,674,809 um2 at 1.425 to 1.
+       Sign-off's goal on the release database has not run yet.
