@@ -39,7 +39,7 @@ the south band needs height more than the bands need width (section South band),
 narrower until the south band's overflow fell to 65 tracks (trial H), and a core taller and narrower still routed
 worse. Trial H's first sign-off then found the SRAM read data of the top banks overloaded, because no rows stood above
 them for its buffers (section Strips). Trial U raised the north strip from 40 to 55 um and made the core 16 um taller,
-so that the stacks and the south band kept trial H's heights, and 20 um narrower to stay within the goal. The bands
+so that the stacks kept their rows and the south band its height, and 20 um narrower to stay within the goal. The bands
 gave up that width. At a width of 2,580.60 um the die can grow by only 4.3 um in height before it leaves the goal, and
 its aspect of 1.425 lies inside 1.4 to 1.6.
 
@@ -96,12 +96,11 @@ strip holds the halo and 21.04 um of rows in run 31.
 The north strip has rows because the top banks' read data (``dout1``) leaves at their north edge. Trial H kept the
 stacks one halo under the edge, with 4.72 um of rows above the halo, and the nearest rows that could take the read
 data's buffers stood about 300 um away. Its first sign-off found 46 SRAM read data pins driving up to 62.2 fF against
-their limit of 27.56 fF (``u_sbank2.u_macro/dout1[21]``), while every other check of the layout passed. With the
-strip of trial U, sign-off passed the capacitance of every pin at all three corners.
+their limit of 27.56 fF (``u_sbank2.u_macro/dout1[21]``), while routing, DRC, LVS, the grid and IR drop passed. With
+the strip of trial U, sign-off passed the capacitance of every pin at all three corners.
 
-Soft blockages cover each channel between stacked banks and reach 30 um
-(``CHANNEL_MOUTH``) past the halos at both mouths, so the placer leaves the channels to the wiring. Around and between
-the macros this leaves:
+Soft blockages cover each channel between stacked banks and reach 30 um (``CHANNEL_MOUTH``) past the halos at both
+mouths, so the placer leaves the channels to the wiring. Around and between the macros this leaves:
 
 ==============================  ======================  ================================================
 strip                           width (um)              holds
@@ -225,9 +224,9 @@ U        2,560.28 x 1,789.76     83                   the same
 
 Trial H's global route left 65 tracks of overflow for the detailed router, and trial K, 11 um taller and 20 um
 narrower, overflowed more. Trial U is the fixed outline. It is trial K's width with the north strip of section Strips,
-and its global route left 83 tracks over. From H to U every outline left between 49 and 83 tracks over the capacity
-that the global route keeps back for the detailed router, one track on each edge and all within the layers' full
-capacity, and none of the changes tried in run 30 removed them. Trial H's layout, routed in detail, ended with no
+and its global route left 83 tracks over. From H to U every outline left between 49 and 83 tracks over the global
+route's adjusted capacity (each layer's tracks less the share kept back for the detailed router), one track on each
+edge and all within the layers' full capacity, and none of the changes tried in run 30 removed them. Trial H's layout, routed in detail, ended with no
 violations. The overflow stays an open item of the release. No global route of run 31 has been made.
 
 The stereo stack stands 60.44 um lower than the x stacks because it is taller, and takes that much from the south
@@ -334,16 +333,15 @@ measures them.
 Closure stage
 -------------
 
-The estimates of the tree stage and the global route do not load every long wire as extraction does, and the final
-stage's extraction reads hold at ff up to 0.057 ns better than sign-off's (run record "Hand-off parasitics", section
-Margin for closure). A closure stage
-(``5_3_closure``, ``flow/closure.tcl``) therefore runs on the routed database between the detailed route and the
-final stage. It extracts the routed wires at ss and ff and, on those parasitics, repairs slew and capacitance, then
-setup with a margin of 0.05 ns and hold with 0.08 ns (``CLOSURE_SETUP_MARGIN``, ``CLOSURE_HOLD_MARGIN``). The hold
-margin covers the final extraction's difference and the tree check's +0.05 ns at the hit port. The hit port's balance
-follows. Only the new and resized cells are then legalized, with every other cell held in place, and only the nets on
-them are routed again, so the rest of the routed layout stays as it was. The final stage starts from this database.
-Run 31 stops at placement, and the level's closure stage has not run yet.
+Extracted wires load some long nets past the limits that the estimates of the earlier stages met, the SRAMs' outputs
+among them, and the final stage's extraction reads hold at ff up to 0.057 ns better than sign-off's (run record
+"Hand-off parasitics", section Margin for closure). A closure stage (``5_3_closure``, ``flow/closure.tcl``) therefore
+runs on the routed database between the detailed route and the final stage. It extracts the routed wires at ss and
+ff and, on those parasitics, repairs slew and capacitance, then setup with a margin of 0.05 ns and hold with 0.08 ns
+(``CLOSURE_SETUP_MARGIN``, ``CLOSURE_HOLD_MARGIN``), margins that allow for the final stage's extraction against
+sign-off's. The hit port's balance follows. Only the new and resized cells are then legalized, with every other cell
+held in place, and only the nets on them are routed again, so the rest of the routed layout stays as it was. The final
+stage starts from this database. Run 31 stops at placement, and the level's closure stage has not run yet.
 
 Spare cells
 -----------
