@@ -372,9 +372,9 @@ to ``and4_2``, ``or2_2`` to ``or4_2``                                   25, ``or
 A spare of size 1 with an output stage therefore serves logic within 250 um, one of size 2 within about 450 um, and
 the stacked inverting gates serve only their own group. On a grid of 240 um or finer a group at the centre of a tile's
 registers lies within 250 um of each of them. The compact core has fewer tiles than the grade's, so its groups stand
-on a grid of 220 um (``SPARE_PITCH``), which keeps the spares near 4% of the other cells. Every tile of the core that holds registers or clock
-gates gets a group at their centre, with the general mix. Where a quarter of the tile's registers belong to the loader,
-it gets the loader's mix as well. The registers of each lane, of the register file, of the core control and of the
+on a grid of 220 um (``SPARE_PITCH``), which keeps the spares near 4% of the other cells. Every tile of the core that
+holds registers or clock gates gets a group at their centre, with the general mix. Where a quarter of the tile's
+registers belong to the loader, it gets the loader's mix as well. The registers of each lane, of the register file, of the core control and of the
 track output (``u_back_core.u_trk_out``) get a group of their own in every tile where they hold 16 registers or more,
 at their own centre. These are the places where the late changes of this block land (the search step's compare and
 select logic, status, command and read data, the output list's select and clone filter), and their flops are mostly
