@@ -226,8 +226,9 @@ Trial H's global route left 65 tracks of overflow for the detailed router, and t
 narrower, overflowed more. Trial U is the fixed outline. It is trial K's width with the north strip of section Strips,
 and its global route left 83 tracks over. From H to U every outline left between 49 and 83 tracks over the global
 route's adjusted capacity (each layer's tracks less the share kept back for the detailed router), one track on each
-edge and all within the layers' full capacity, and none of the changes tried in run 30 removed them. Trial H's layout, routed in detail, ended with no
-violations. The overflow stays an open item of the release. No global route of run 31 has been made.
+edge and all within the layers' full capacity, and none of the changes tried in run 30 removed them. Trial H's layout,
+routed in detail, ended with no violations. The overflow stays an open item of the release. No global route of run 31
+has been made.
 
 The stereo stack stands 60.44 um lower than the x stacks because it is taller, and takes that much from the south
 band under it. The register file's and core control's spare groups stand at least 100 um above the south
@@ -374,11 +375,12 @@ the stacked inverting gates serve only their own group. On a grid of 240 um or f
 registers lies within 250 um of each of them. The compact core has fewer tiles than the grade's, so its groups stand
 on a grid of 220 um (``SPARE_PITCH``), which keeps the spares near 4% of the other cells. Every tile of the core that
 holds registers or clock gates gets a group at their centre, with the general mix. Where a quarter of the tile's
-registers belong to the loader, it gets the loader's mix as well. The registers of each lane, of the register file, of the core control and of the
-track output (``u_back_core.u_trk_out``) get a group of their own in every tile where they hold 16 registers or more,
-at their own centre. These are the places where the late changes of this block land (the search step's compare and
-select logic, status, command and read data, the output list's select and clone filter), and their flops are mostly
-of size 1, which can carry only a short branch of new wire. A tile's centre can lie 200 um from them.
+registers belong to the loader, it gets the loader's mix as well. The registers of each lane, of the register file, of
+the core control and of the track output (``u_back_core.u_trk_out``) get a group of their own in every tile where they
+hold 16 registers or more, at their own centre. These are the places where the late changes of this block land (the
+search step's compare and select logic, status, command and read data, the output list's select and clone filter), and
+their flops are mostly of size 1, which can carry only a short branch of new wire. A tile's centre can lie 200 um from
+them.
 
 The groups of the lanes, the register file and core control, and the track output hold gates of size 2 and ``buf_4``
 relays, because of what late change 3 met in release 2.1. Its metal-only attempts put the listed track's marks four
