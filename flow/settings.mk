@@ -49,9 +49,9 @@ CHANNEL_MOUTH := 30
 LANE_CHANNEL := 466
 WEST_SHARE := 0.3196
 MIDDLE_SHARE := 0.2796
-# The top banks' read data leaves at their north edge, so the strip keeps 15 um of rows above their halo for the
-# output buffers. With a halo alone the buffers stood 300 um away and the SRAM outputs drove up to 62 fF against
-# 27.6 (run 31).
+# The top banks' read data leaves at their north edge, so the strip keeps rows above their halo for the output
+# buffers (21 um once the bank tops snap to their grid). With a halo alone the buffers stood 300 um away and the SRAM
+# outputs drove up to 62 fF against 27.6 at sign-off (trial H, run 30).
 NORTH_STRIP := 55
 
 # Pins
@@ -82,7 +82,7 @@ PORT_REGISTER_OFFSET := 6
 
 # Spare cells: a spare gate of size 1 drives 250 um of wire within the slew limit at the slow corner, so every
 # register lies within that of a group when the groups stand on a grid of 240 um or finer. The compact outline has
-# fewer tiles, and a grid of 220 um keeps the spares near 4% of the other cells (3.69% at 240 um in run 31).
+# fewer tiles, and a grid of 220 um keeps the spares near 4% of the other cells (3.69% at 240 um in trial H).
 SPARE_PITCH := 220
 SPARE_REACH := 250
 # Control groups stand this far above the south core edge, and groups at least this far apart
@@ -126,8 +126,8 @@ ANTENNA_MARGIN := 30
 DROUTE_END_ITER := 64
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
-# Closure round on the routed database. The final stage's extraction reads hold up to 0.06 ns worse than sign-off's
-# (runs/handoff_extraction.rst), and the tree check wants +0.05 ns at the hit port on it.
+# Closure round on the routed database. The final stage's extraction reads hold up to 0.057 ns better than sign-off's
+# (runs/handoff_extraction.rst), so hold keeps a margin over that.
 CLOSURE_SETUP_MARGIN := 0.05
 CLOSURE_HOLD_MARGIN := 0.08
 # Cells that the hit port's balance chooses from, shortest first

@@ -105,16 +105,17 @@ has the designed tree).
 Outline
 -------
 
-We first fixed the outline at trial H: a core of 2,580.06 by 1,773.44 um, die 2,600.38 by 1,795.20 um (4.668 mm2,
-1.45 to 1), and moved to trial U below. The global route does not reach zero on either. Between 49 and 81 tracks stay over the capacity that the router leaves to the
-detailed router on every outline from H to M, one track on each edge, and all of them within the layer's full
-capacity. They move from place to place between runs, and none of the changes tried next removed them: a taller core
-(K), wider pin spacing (J), padding (L, N, O), a wider channel mouth (M) or letting the router run its rounds to the
-limit (Q, which stopped at the same 65 tracks after seven rounds). Lowering the router's share took them to 34 and 26
-tracks (P, R), which shows they sit where the layers are nearly full rather than in a kept-back share, so we kept the
-shares of release 2.0. Trial H's layout was routed in detail with the stock tree: the router ended with no violations
-after six rounds, at a worst setup slack of +0.02 ns and hold of -0.03 ns (the hit port, before the designed tree).
-The residual overflow stays an open item of the release. It is the same kind as release 2.0's ten tracks.
+We first fixed the outline at trial H: a core of 2,580.06 by 1,773.44 um, die 2,600.38 by 1,795.20 um (4.668 mm2, 1.45
+to 1), and moved to trial U below. The global route does not reach zero on either. Between 49 and 83 tracks stay over
+the capacity that the router leaves to the detailed router on every outline from H to U, one track on each edge, and
+all of them within the layer's full capacity. They move from place to place between runs, and none of the changes
+tried next removed them: a taller core (K), wider pin spacing (J), padding (L, N, O), a wider channel mouth (M) or
+letting the router run its rounds to the limit (Q, which stopped at the same 65 tracks after seven rounds). Lowering
+the router's share took them to 34 and 26 tracks (P, R), which shows they sit where the layers are nearly full rather
+than in a kept-back share, so we kept the shares of release 2.0. Trial H's layout was routed in detail with the stock
+tree: the router ended with no violations after six rounds, at a worst setup slack of +0.02 ns and hold of -0.03 ns
+(the hit port, before the designed tree). The residual overflow stays an open item of the release. It is the same kind
+as release 2.0's ten tracks.
 
 Trial H's layout went on through a first sign-off of its layout checks. Routing, antennas, DRC, LVS, the grid, IR drop
 (0.56%) and the timing of every path but the hit port passed, but 46 SRAM read data pins drove up to 62.2 fF against
