@@ -83,6 +83,12 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 29   release 2.1: clean rebuild    sign-off        +0.074    0         +0.034     10 / 10       0      2,757,614
      of 3cf75d0, the grade
 29   the same, revision eco3       sign-off        +0.065    0         +0.036                   0
+30   compact outline trials A to   global route    +0.02     0         -0.05      65 / 65              2,747,617
+     U, best overflow (trial H)
+30   trial H routed, stock tree    final           +0.04     0         -0.03                    0
+32   whole ``make signoff`` of     sign-off        +0.019    0         -0.033     73 / 70       0      2,726,387
+     ec51edd, stock tree (tree
+     targets widened)
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -174,6 +180,9 @@ Records
 ``compact_rtl.rst``
     The compact outline's RTL at 09df734: its proof against revision eco3 of release 2.1 and on three broken copies,
     the sign-off command's function checks, the project's own checks, and the proof at ``X_DEAD`` = 0.
+
+``compact_closure.rst``
+    Run 32: the whole flow and sign-off of the compact level with the stock tree, and what failed.
 
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a
