@@ -45,10 +45,12 @@ function: $(BENCH_DIR)/design.json
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks and the
-# sign-off command. SIGNOFF_ARGS passes more options to the command (--release, --record).
+# The whole sign-off from a clean checkout: the layout to GDS, its hand-off views, the project's own checks, the spare
+# count and an empty change through the ECO stage on the routed database, and the sign-off command. SIGNOFF_ARGS
+# passes more options to the command (--release, --record).
 SIGNOFF_ARGS ?=
-signoff: gds handoff xprop scan-sim equiv-final tree-check-final check-floorplan power-sources $(BENCH_DIR)/design.json
+signoff: gds handoff xprop scan-sim equiv-final tree-check-final check-floorplan power-sources spare-count eco \
+    $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The tree targets on the final database and its extracted parasitics
