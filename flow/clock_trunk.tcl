@@ -1,11 +1,9 @@
 # Trunk of the clk tree, drawn from the macro plan and the placed registers
 #
-# The root stands at the clk pin and drives a spine of hubs across the die at the height of the registers, one hub in
-# each band that holds registers (west, lane, middle, east). A hub drives its band's branches, one for the northern
-# and one for the southern half, and each branch drives the taps of its regions. The south band's regions hang on the
-# nearest branch. A region's registers are split by clock gate: the ungated ones and the SRAM clock pins hang on a free
-# tap, and each clock gate is copied once for every region that holds its registers, so that its copies hang on a
-# gated tap and drive only registers nearby. The tree builder then builds the trees below the taps.
+# Every clock gate is first copied beside each small cluster of its registers. The root stands at the clk pin and
+# drives a bus of inverters along the south band, and a column of inverters climbs each band that holds registers. The
+# sinks of each band are cut into regions, each behind a tap at its median, and the SRAM clock pins get taps of their
+# own. The tree builder builds the trees below the taps, and delay cells in front of the early taps even them out.
 
 source $::env(RESULTS)/2_3_macro_plan.tcl
 
@@ -30,15 +28,23 @@ proc trunk_distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Splits items of {point ...} into count slices of equal size along one axis (0 for x, 1 for y)
+# Splits items of {point weight ...} into count slices of about equal weight along one axis (0 for x, 1 for y)
 proc trunk_slices {items count axis} {
     set sorted [lsort -integer -index [list 0 $axis] $items]
+    set total [tcl::mathop::+ 0 {*}[lmap item $sorted { lindex $item 1 }]]
     set slices {}
-    set total [llength $sorted]
-    for {set index 0} {$index < $count} {incr index} {
-        set first [expr {$index * $total / $count}]
-        set last [expr {($index + 1) * $total / $count - 1}]
-        lappend slices [lrange $sorted $first $last]
+    set slice {}
+    set sum 0
+    foreach item $sorted {
+        lappend slice $item
+        incr sum [lindex $item 1]
+        if {$sum >= $total * ([llength $slices] + 1) / double($count) && [llength $slices] < $count - 1} {
+            lappend slices $slice
+            set slice {}
+        }
+    }
+    if {[llength $slice]} {
+        lappend slices $slice
     }
     return $slices
 }
@@ -58,16 +64,21 @@ proc trunk_net {name} {
     return $net
 }
 
-# Trunk cells are inverters, which at the slow corner take about half the time of a two-stage buffer for the same
-# wire. A node is one inverter at a point, driven over an edge from a net; the edge gets repeaters so that no wire
-# runs longer than TRUNK_SEGMENT, and one more where the parity of the node asks for it. Repeaters follow the edge
-# in y first, then in x, so that they stand in the band of the upper node and in the channel between the macros.
-# A parity of 0 or 1 asks for an even or odd count of inverters on the edge, the node's own included.
-proc trunk_node {name point input from {parity ""}} {
+# Trunk cells are inverters: at ss a clkinv_16 carries the clock about 0.33 ns/mm over 600 to 800 um steps, a
+# clkbuf_16 about 0.6 ns/mm. A node is one cell at a point, driven over an edge from a net; the edge gets repeaters so
+# that no wire runs longer than TRUNK_SEGMENT. Repeaters follow the edge in y first, then in x. A parity of 0 or 1
+# asks for an even or odd count of inverters on the edge; where the repeaters leave it wrong, the node is the given
+# buffer, or else one more repeater is added.
+proc trunk_node {name point input from {parity ""} {buffer ""}} {
     set length [trunk_distance $from $point]
     set repeaters [expr {max(0, int(ceil($length / double([um $::env(TRUNK_SEGMENT)]))) - 1)}]
+    set master $::env(TRUNK_INVERTER)
     if {$parity ne "" && ($repeaters + 1) % 2 != $parity} {
-        incr repeaters
+        if {$buffer ne ""} {
+            set master $buffer
+        } else {
+            incr repeaters
+        }
     }
     lassign $from x0 y0
     lassign $point x1 y1
@@ -82,15 +93,19 @@ proc trunk_node {name point input from {parity ""}} {
         }
         set net [trunk_inverter ${name}_r$step $at $net]
     }
-    return [trunk_inverter $name $point $net]
+    return [trunk_inverter $name $point $net $master]
 }
 
-proc trunk_inverter {name point input} {
-    set inst [trunk_cell $name $::env(TRUNK_INVERTER) $point]
+proc trunk_inverter {name point input {master ""}} {
+    if {$master eq ""} {
+        set master $::env(TRUNK_INVERTER)
+    }
+    set inst [trunk_cell $name $master $point]
     [$inst findITerm A] connect $input
     set output [trunk_net $name]
-    [$inst findITerm Y] connect $output
+    [$inst findITerm [expr {[buffer_sense $master] < 0 ? "Y" : "X"}]] connect $output
     lappend ::trunk_cells $inst
+    dict set ::trunk_inversions $output [expr {[dict get $::trunk_inversions $input] + ([buffer_sense $master] < 0)}]
     return $output
 }
 
@@ -113,266 +128,247 @@ proc trunk_band {point} {
     return $best
 }
 
+# Halves a list of {x y ...} items along its longer side until each part holds at most count items within span
+proc trunk_clusters {items count span} {
+    set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
+    set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $items] <= $count && $width + $height <= $span} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [trunk_clusters [lrange $sorted 0 $half-1] $count $span] \
+        [trunk_clusters [lrange $sorted $half end] $count $span]]
+}
+
+# Each clock gate of the clock is copied once for every cluster of its registers and stands at the cluster's median,
+# so that it drives them directly. Behind a single gate the registers span up to 1.7 mm, and the gate's own tree then
+# takes 1.4 to 1.7 ns at ss, more than the trunk saves.
+proc split_clock_gates {clock_net} {
+    set block [ord::get_db_block]
+    set count $::env(TRUNK_GATE_SINKS)
+    set span [um $::env(TRUNK_GATE_SPAN)]
+    set gates {}
+    foreach iterm [[$block findNet $clock_net] getITerms] {
+        if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    set copies 0
+    foreach gate $gates {
+        set master [$gate getMaster]
+        set output [[$gate findITerm GCLK] getNet]
+        set items {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend items [list {*}[trunk_center [$iterm getInst]] $iterm]
+            }
+        }
+        set index 0
+        foreach cluster [trunk_clusters $items $count $span] {
+            set inst $gate
+            if {$index} {
+                set inst [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+                foreach pin {CLK GATE SCE} {
+                    if {[$gate findITerm $pin] ne "NULL"} {
+                        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                    }
+                }
+                set net [trunk_net "[$output getName]_copy$index"]
+                [$inst findITerm GCLK] connect $net
+                foreach item $cluster {
+                    [lindex $item 2] disconnect
+                    [lindex $item 2] connect $net
+                }
+                incr copies
+            }
+            lassign [trunk_median [lmap item $cluster { lrange $item 0 1 }]] x y
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            incr index
+        }
+    }
+    puts "clock gates: [llength $gates], $copies copies added"
+}
+
+# Points from a to b, a included, b not, no farther apart than step along one axis (0 for x, 1 for y)
+proc trunk_steps {a b step axis} {
+    set count [expr {max(1, int(ceil(abs($b - $a) / double($step))))}]
+    set points {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend points [expr {$a + ($b - $a) * $index / $count}]
+    }
+    return $points
+}
+
+# The root at the pin drives a bus of inverters along the south band, westward and eastward. Where the bus meets a
+# band with registers (west, lane, middle, east), a column of inverters climbs the band. The sinks of each band are cut
+# into regions of about TRUNK_TAP_SINKS, and each region gets a tap inverter at its median, fed from the nearest node
+# of its column (or of the bus, in the south band) that leaves the tap's output in the clock's own sense.
 proc build_clock_trunk {clock_net} {
     set block [ord::get_db_block]
     set net [$block findNet $clock_net]
+    set core [$block getCoreArea]
+    set step [um $::env(TRUNK_SEGMENT)]
     set ::trunk_cells {}
-    set ::trunk_gates {}
-    set per_tap $::env(TRUNK_TAP_SINKS)
+    set ::trunk_pads {}
+    set ::trunk_pad_count 0
+    set ::trunk_ends {}
+    set ::trunk_inversions [dict create $net 0]
 
-    # Sinks of the clock: registers and SRAM pins on the net, and the registers behind each clock gate
-    set free {}
-    set gates {}
+    # Sinks by band
+    set points [dict create]
+    set weights [dict create]
+    set macros [dict create]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
-            set gated {}
-            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[$load isOutputSignal]} continue
-                lappend gated [list [trunk_center [$load getInst]] $load]
-            }
-            lappend gates [list $inst $gated]
+        set point [trunk_center $inst]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+            dict lappend macros [$inst getName] [list [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}]] 1 $iterm]
             continue
         }
-        lappend free [list [trunk_center $inst] $iterm]
+        set weight 1
+        if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+            set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        }
+        set band [trunk_band $point]
+        dict lappend points $band [list $point $weight $iterm]
+        dict incr weights $band $weight
     }
 
-    # Regions: equal shares of each band's sinks, in rows (and two columns in a wide band), along x in the south band
-    set points [dict create]
-    foreach item $free {
-        dict lappend points [trunk_band [lindex $item 0]] [list [lindex $item 0] [lindex $item 1]]
-    }
-    foreach gate $gates {
-        foreach item [lindex $gate 1] {
-            dict lappend points [trunk_band [lindex $item 0]] $item
-        }
-    }
+    # Regions: rows of each band (two columns in a wide band), slices along x in the south band
     set regions {}
+    set columns [dict create]
     dict for {band items} $points {
-        set count [expr {max(1, round([llength $items] / double($per_tap)))}]
+        set count [expr {max(1, round([dict get $weights $band] / double($::env(TRUNK_TAP_SINKS))))}]
         if {$band eq "south"} {
             foreach slice [trunk_slices $items $count 0] {
-                lappend regions [list $band $slice]
+                lappend regions [list south $slice]
             }
             continue
         }
         lassign [dict get $::band_boxes $band] west_edge -> east_edge
-        set columns [expr {($east_edge - $west_edge > $::env(TRUNK_COLUMN_WIDTH) && $count > 2) ? 2 : 1}]
-        set rows [expr {int(ceil($count / double($columns)))}]
+        set width [expr {$east_edge - $west_edge}]
+        set parts [expr {($width > $::env(TRUNK_COLUMN_WIDTH) && $count > 2) ? 2 : 1}]
+        dict set columns $band [um [expr {$west_edge + $width / 2}]]
+        set rows [expr {int(ceil($count / double($parts)))}]
         foreach row [trunk_slices $items $rows 1] {
-            foreach slice [trunk_slices $row $columns 0] {
+            foreach slice [trunk_slices $row $parts 0] {
                 lappend regions [list $band $slice]
             }
         }
     }
 
-    # Region of every sink
-    set region_of [dict create]
-    set index 0
-    foreach region $regions {
-        foreach item [lindex $region 1] {
-            dict set region_of [lindex $item 1] $index
-        }
-        incr index
-    }
-
-    # Gate copies: one for each region that holds a gate's registers, with small groups joined to the nearest
-    set gated_taps [dict create]
-    foreach gate $gates {
-        lassign $gate original items
-        set groups [dict create]
-        foreach item $items {
-            dict lappend groups [dict get $region_of [lindex $item 1]] $item
-        }
-        # A small group joins the nearest large one in its band, and stands alone where its band has none
-        set band_of [dict map {region members} $groups { lindex $regions $region 0 }]
-        set large [dict filter $groups script {region members} { expr {[llength $members] >= $::env(TRUNK_GATE_SINKS)} }]
-        dict for {region members} $groups {
-            if {[dict exists $large $region]} continue
-            set center [trunk_median [lmap item $members { lindex $item 0 }]]
-            set nearest ""
-            dict for {other group} $large {
-                if {[dict get $band_of $other] ne [dict get $band_of $region]} continue
-                set distance [trunk_distance $center [trunk_median [lmap item $group { lindex $item 0 }]]]
-                if {$nearest eq "" || $distance < $best} {
-                    set nearest $other
-                    set best $distance
-                }
-            }
-            if {$nearest eq ""} {
-                dict set large $region $members
-            } else {
-                dict set large $nearest [concat [dict get $large $nearest] $members]
-            }
-        }
-        set copy 0
-        foreach region [lsort -integer [dict keys $large]] {
-            set members [dict get $large $region]
-            set center [trunk_median [lmap item $members { lindex $item 0 }]]
-            if {!$copy} {
-                set inst $original
-                $inst swapMaster [trunk_master $::env(TRUNK_GATE)]
-                set cell [$inst getMaster]
-                $inst setLocation [expr {[lindex $center 0] - [$cell getWidth] / 2}] \
-                    [expr {[lindex $center 1] - [$cell getHeight] / 2}]
-            } else {
-                set inst [trunk_cell "[$original getName]_copy$copy" $::env(TRUNK_GATE) $center]
-                foreach pin {GATE SCE} {
-                    [$inst findITerm $pin] connect [[$original findITerm $pin] getNet]
-                }
-                set output [trunk_net "[[[$original findITerm GCLK] getNet] getName]_copy$copy"]
-                [$inst findITerm GCLK] connect $output
-                foreach item $members {
-                    set iterm [lindex $item 1]
-                    $iterm disconnect
-                    $iterm connect $output
-                }
-            }
-            [$inst findITerm CLK] disconnect
-            dict lappend gated_taps $region $inst
-            lappend ::trunk_gates $inst
-            incr copy
-        }
-    }
-
-    # Taps: the free and the gated sinks of each region, each behind a buffer at their median
-    set taps {}
-    set index 0
-    foreach region $regions {
-        lassign $region band items
-        set free_pins {}
-        foreach item $items {
-            set iterm [lindex $item 1]
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $clock_net} {
-                lappend free_pins $item
-            }
-        }
-        if {[llength $free_pins]} {
-            lappend taps [list $band free_$index [trunk_median [lmap item $free_pins { lindex $item 0 }]] \
-                [lmap item $free_pins { lindex $item 1 }]]
-        }
-        if {[dict exists $gated_taps $index]} {
-            set copies [dict get $gated_taps $index]
-            set pins [lmap inst $copies { $inst findITerm CLK }]
-            lappend taps [list $band gated_$index [trunk_median [lmap inst $copies { trunk_center $inst }]] $pins]
-        }
-        incr index
-    }
-
-    # Corridors across the macro columns: heights that no macro spans, between the core's edges
-    set core [$block getCoreArea]
-    set spans {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
-        }
-    }
-    set corridors {}
-    set free_from [$core yMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span low high
-        if {$low > $free_from} {
-            lappend corridors [expr {($free_from + $low) / 2}]
-        }
-        set free_from [expr {max($free_from, $high)}]
-    }
-
-    # Spine in the corridor nearest the middle of the taps, with a hub where it crosses each band with registers
-    set middle [lindex [trunk_median [lmap tap $taps { lindex $tap 2 }]] 1]
-    set spine [lindex [lsort -integer -command [list apply {{middle a b} {
-        expr {abs($a - $middle) - abs($b - $middle)}
-    }} $middle] $corridors] 0]
-    set bands {}
-    foreach tap $taps {
-        if {[lindex $tap 0] ne "south"} {
-            dict lappend bands [lindex $tap 0] $tap
-        }
-    }
-    set hubs {}
-    set branches {}
-    foreach band [dict keys $bands] {
-        lassign [dict get $::band_boxes $band] west_edge -> east_edge
-        set x [um [expr {($west_edge + $east_edge) / 2}]]
-        dict set hubs $band [list $x $spine]
-        set band_taps [dict get $bands $band]
-        set halves [trunk_slices [lmap tap $band_taps { list [lindex $tap 2] $tap }] \
-            [expr {int(ceil([llength $band_taps] / double($::env(TRUNK_BRANCH_TAPS))))}] 1]
-        set half 0
-        foreach slice $halves {
-            set point [trunk_median [lmap item $slice { lindex $item 0 }]]
-            dict set branches ${band}_$half [list $band [list $x [lindex $point 1]] [lmap item $slice { lindex $item 1 }]]
-            incr half
-        }
-    }
-
-    # The south band's taps hang on the southern branch nearest to them
-    foreach tap $taps {
-        if {[lindex $tap 0] ne "south"} continue
-        set nearest ""
-        dict for {name branch} $branches {
-            if {![string match *_0 $name]} continue
-            set distance [trunk_distance [lindex $tap 2] [lindex $branch 1]]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $name
-                set best $distance
-            }
-        }
-        set branch [dict get $branches $nearest]
-        dict set branches $nearest [lreplace $branch 2 2 [concat [lindex $branch 2] [list $tap]]]
+    # The SRAM clock pins get taps of their own, since the tree builder sets them apart from the registers by the
+    # macro's own clock delay, and the lanes capture the macros' half-cycle return
+    dict for {macro items} $macros {
+        set point [lindex $items 0 0]
+        lappend regions [list [trunk_band $point] $items]
     }
 
     # Root at the pin, inside the core
-    set port [$block findBTerm $clock_net]
-    set pin_box [$port getBBox]
-    set root_point [list [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}] \
-        [expr {max([$core yMin] + [um 5], min([$core yMax] - [um 5], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]]
+    set pin_box [[$block findBTerm $clock_net] getBBox]
+    set root_x [expr {max([$core xMin], min([$core xMax], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+    set root_point [list $root_x [expr {[$core yMin] + [um 5]}]]
     set root_net [trunk_inverter clk_trunk_root $root_point $net]
 
-    # Spine: the hub nearest the root first, then outward in both directions
-    set order [lsort -integer -index 1 [lmap band [dict keys $hubs] { list $band [lindex [dict get $hubs $band] 0] }]]
-    set first ""
-    set index 0
-    foreach entry $order {
-        set distance [expr {abs([lindex $root_point 0] - [lindex [dict get $hubs [lindex $entry 0]] 0])}]
-        if {$first eq "" || $distance < $best} {
-            set first $index
-            set best $distance
-        }
-        incr index
-    }
-    set hub_nets [dict create]
-    set band [lindex $order $first 0]
-    dict set hub_nets $band [trunk_node clk_trunk_hub_$band [dict get $hubs $band] $root_net $root_point]
-    foreach step {-1 1} {
-        set previous $band
-        for {set index [expr {$first + $step}]} {$index >= 0 && $index < [llength $order]} {incr index $step} {
-            set next [lindex $order $index 0]
-            dict set hub_nets $next [trunk_node clk_trunk_hub_$next [dict get $hubs $next] [dict get $hub_nets $previous] \
-                [dict get $hubs $previous]]
-            set previous $next
+    # Bus in the south band, with a node below each column
+    set bus_y [expr {([$core yMin] + [um [lindex [dict get $::band_boxes south] 3]]) / 2}]
+    set nodes {}
+    foreach side {west east} {
+        set stops [lsort -integer -unique [dict values $columns]]
+        set stops [expr {$side eq "west" ? [lreverse [lmap x $stops { if {$x >= $root_x} continue; set x }]] \
+            : [lmap x $stops { if {$x < $root_x} continue; set x }]}]
+        set from $root_x
+        set input $root_net
+        set index 0
+        foreach stop $stops {
+            foreach x [concat [lrange [trunk_steps $from $stop $step 0] 1 end] $stop] {
+                set input [trunk_inverter clk_trunk_bus_${side}_[incr index] [list $x $bus_y] $input]
+                lappend nodes [list south [list $x $bus_y] $input]
+            }
+            set from $stop
         }
     }
 
-    # Branches and taps; a tap's edge takes the repeater that brings its output to the clock's own sense
-    set ::trunk_taps {}
-    dict for {name branch} $branches {
-        lassign $branch band point branch_taps
-        set branch_net [trunk_node clk_trunk_branch_$name $point [dict get $hub_nets $band] [dict get $hubs $band]]
-        foreach tap $branch_taps {
-            lassign $tap -> label tap_point pins
-            set tap_net [trunk_node clk_tap_$label $tap_point $branch_net $point [trunk_sense $branch_net]]
-            foreach iterm $pins {
-                if {[$iterm getNet] ne "NULL"} {
-                    $iterm disconnect
-                }
-                $iterm connect $tap_net
+    # Columns up each band, to the highest of its regions, with a count of inverters that leaves the top one inverting
+    dict for {column x} $columns {
+        set top 0
+        foreach region $regions {
+            if {[lindex $region 0] eq $column} {
+                set top [expr {max($top, [lindex [trunk_median [lmap item [lindex $region 1] { lindex $item 0 }]] 1])}]
             }
-            lappend ::trunk_taps [list $label [lindex $::trunk_cells end] $tap_net]
+        }
+        set input [lindex [lsearch -inline -index 1 $nodes [list $x $bus_y]] 2]
+        set count [expr {max(1, int(ceil(($top - $bus_y) / double($step))))}]
+        if {([dict get $::trunk_inversions $input] + $count) % 2 == 0} {
+            incr count
+        }
+        for {set index 1} {$index <= $count} {incr index} {
+            set y [expr {$bus_y + ($top - $bus_y) * $index / $count}]
+            set input [trunk_inverter clk_trunk_column_${column}_$index [list $x $y] $input]
+            lappend nodes [list $column [list $x $y] $input]
+        }
+        lappend ::trunk_ends $input
+    }
+
+    # Each tap hangs on the nearest node of its column, or of the bus in the south band
+    set fed [dict create]
+    foreach region $regions {
+        lassign $region band items
+        set point [trunk_median [lmap item $items { lindex $item 0 }]]
+        set feed ""
+        foreach node $nodes {
+            lassign $node node_band node_point node_net
+            if {$node_band ne $band && !($band ne "south" && $node_point eq [list [dict get $columns $band] $bus_y])} continue
+            set distance [trunk_distance $point $node_point]
+            if {$feed eq "" || $distance < $best} {
+                set feed $node
+                set best $distance
+            }
+        }
+        dict lappend fed [lindex $feed 2] [list $point $items [lindex $feed 1]]
+    }
+
+    # The top of a column drives its taps itself. Elsewhere a node drives branches of up to TRUNK_BRANCH_TAPS taps, so
+    # that the taps do not load the trunk; a branch is a buffer where the node does not invert.
+    set ::trunk_taps {}
+    set index 0
+    dict for {input taps} $fed {
+        set from [lindex $taps 0 2]
+        set groups [list $taps]
+        if {$input ni $::trunk_ends} {
+            set groups [trunk_slices [lmap tap $taps { list [lindex $tap 0] 1 $tap }] \
+                [expr {int(ceil([llength $taps] / double($::env(TRUNK_BRANCH_TAPS))))}] [expr {[lindex $from 1] == $bus_y ? 0 : 1}]]
+            set groups [lmap group $groups { lmap item $group { lindex $item 2 } }]
+        }
+        foreach group $groups {
+            set group_input $input
+            set group_from $from
+            if {$input ni $::trunk_ends} {
+                set group_from [trunk_median [lmap tap $group { lindex $tap 0 }]]
+                set master [expr {[dict get $::trunk_inversions $input] % 2 ? $::env(TRUNK_TAP_BUFFER) : ""}]
+                set group_input [trunk_inverter clk_trunk_branch_[incr index] $group_from $input $master]
+            }
+            foreach tap $group {
+                lassign $tap point items
+                set tap_net [trunk_node clk_tap_[incr index] $point $group_input $group_from \
+                    [expr {[dict get $::trunk_inversions $group_input] % 2}] $::env(TRUNK_TAP_BUFFER)]
+                foreach item $items {
+                    set iterm [lindex $item 2]
+                    $iterm disconnect
+                    $iterm connect $tap_net
+                }
+                lappend ::trunk_taps [list tap_$index [lindex $::trunk_cells end] $tap_net]
+            }
         }
     }
-    puts "clock trunk: [llength $::trunk_cells] inverters, [llength $::trunk_taps] taps, [llength $regions] regions,\
-        [llength $::trunk_gates] gates and copies"
+    puts "clock trunk: [llength $::trunk_cells] inverters, [llength $::trunk_taps] taps"
 }
 
 # 1 where a trunk net carries the clock inverted: inverters counted back to the clock port
@@ -387,14 +383,14 @@ proc trunk_sense {net} {
     return [expr {$count % 2}]
 }
 
-# Clock pins that a net reaches through the tree's buffers and inverters, to registers, gates and macros
+# Clock pins that a net reaches through the tree's buffers, inverters and clock gates, to registers and macros
 proc trunk_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[buffer_sense $master] != 0} {
+        if {[buffer_sense $master] != 0 || [regexp {dlclkp} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[trunk_loads [$output getNet]]
@@ -417,29 +413,24 @@ proc trunk_units {} {
     set units {}
     foreach tap $::trunk_taps {
         lassign $tap label inst net
-        if {![string match free_* $label]} continue
         lappend units [list [$inst findITerm A] [lmap iterm [trunk_loads $net] { trunk_pin $iterm }]]
-    }
-    foreach inst $::trunk_gates {
-        set loads [trunk_loads [[$inst findITerm GCLK] getNet]]
-        lappend units [list [$inst findITerm CLK] [lmap iterm $loads { trunk_pin $iterm }]]
     }
     return $units
 }
 
-# The tree builder balances each tap's tree on its own, so the taps' trees end at different times, and the gated ones
-# later by the gate. Every unit that ends early gets buffers in front of it until it ends within TRUNK_TOLERANCE of the
-# latest one at the slow corner. The delay that each buffer adds is learnt from the previous round.
+# The tree builder balances each tap's tree on its own, so the taps' trees end at different times. Every tap that ends
+# early gets delay cells in front of it until it ends within TRUNK_TOLERANCE of a target TRUNK_LEAD under the latest
+# one at the slow corner, and a smaller size of its own cell for the last step. A cell's delay depends on its input
+# edge, so each round measures again: a tap that ends too late has its last cell swapped for the next smaller one, or
+# taken out.
 proc balance_clock_units {corner} {
     set units [trunk_units]
-    set cells [dict keys $::env(TRUNK_PAD_CELLS)]
-    set added [dict create]
-    foreach cell $cells {
-        dict set added $cell {}
-    }
-    set guess [dict create]
+    set sizes [lsort -real -stride 2 -index 1 $::env(TRUNK_PAD_CELLS)]
+    set cells [dict keys $sizes]
+    set delays [dict create {*}$sizes]
+    set pads [dict create]
     set previous [dict create]
-    set padded 0
+    set tolerance $::env(TRUNK_TOLERANCE)
     for {set round 1} {$round <= $::env(TRUNK_PAD_ROUNDS)} {incr round} {
         estimate_parasitics -placement
         set means [lmap unit $units {
@@ -447,42 +438,88 @@ proc balance_clock_units {corner} {
         }]
         dict for {index entry} $previous {
             lassign $entry cell before
-            dict lappend added $cell [expr {[lindex $means $index] - $before}]
+            set added [expr {[lindex $means $index] - $before}]
+            dict set delays $cell [expr {([dict get $delays $cell] + $added) / 2}]
         }
-        foreach cell $cells {
-            set values [dict get $added $cell]
-            dict set guess $cell [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] \
-                : [dict get $::env(TRUNK_PAD_CELLS) $cell]}]
-        }
-        set latest [tcl::mathfunc::max {*}$means]
-        set least [tcl::mathfunc::min {*}$means]
         if {$round == 1} {
-            set target [expr {$latest - $::env(TRUNK_LEAD)}]
+            set target [expr {[tcl::mathfunc::max {*}$means] - $::env(TRUNK_LEAD)}]
         }
-        puts [format "balance round %d: units %d, mean ends %.3f to %.3f ns" $round [llength $units] $least $latest]
+        puts [format "balance round %d: units %d, ends %.3f to %.3f ns, target %.3f" $round [llength $units] \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
         set previous [dict create]
+        set changes 0
         set index 0
         foreach unit $units mean $means {
             set deficit [expr {$target - $mean}]
-            set choice ""
-            foreach cell $cells {
-                set delay [dict get $guess $cell]
-                if {$delay <= $deficit + $::env(TRUNK_TOLERANCE) / 2 && ($choice eq "" || $delay > $best)} {
-                    set choice $cell
-                    set best $delay
+            set iterm [lindex $unit 0]
+            set stack [expr {[dict exists $pads $index] ? [dict get $pads $index] : {}}]
+            if {$deficit > $tolerance} {
+                set choice ""
+                foreach cell $cells {
+                    if {[dict get $delays $cell] <= $deficit} {
+                        set choice $cell
+                    }
                 }
-            }
-            if {$deficit > $::env(TRUNK_TOLERANCE) && $choice ne ""} {
-                set iterm [lindex $unit 0]
-                lassign [trunk_center [$iterm getInst]] x y
-                set name clk_pad_[incr padded]
-                set pad [insert_buffer -buffer_cell $choice -load_pins [list [trunk_pin $iterm]] -buffer_name $name \
-                    -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-                dict set previous $index [list $choice $mean]
+                if {$choice eq "" && [trunk_resize [$iterm getInst] 1]} {
+                    incr changes
+                } elseif {$choice ne ""} {
+                    lassign [trunk_center [$iterm getInst]] x y
+                    set name clk_pad_[incr ::trunk_pad_count]
+                    insert_buffer -buffer_cell $choice -load_pins [list [trunk_pin $iterm]] -buffer_name $name \
+                        -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                    set pad [[[$iterm getNet] getFirstOutput] getInst]
+                    lappend ::trunk_pads $pad
+                    dict lappend pads $index $pad
+                    dict set previous $index [list $choice $mean]
+                    incr changes
+                }
+            } elseif {$deficit < -$tolerance && ![llength $stack] && [trunk_resize [$iterm getInst] -1]} {
+                incr changes
+            } elseif {$deficit < -$tolerance && [llength $stack]} {
+                set pad [lindex $stack end]
+                set position [lsearch $cells [[$pad getMaster] getName]]
+                if {$position > 0} {
+                    $pad swapMaster [trunk_master [lindex $cells $position-1]]
+                } else {
+                    trunk_remove $pad
+                    dict set pads $index [lrange $stack 0 end-1]
+                }
+                incr changes
             }
             incr index
         }
-        if {![dict size $previous]} break
+        if {!$changes} break
     }
-    puts "balance: $padded buffers added"
+    puts "balance: [llength $::trunk_pads] delay cells"
+}
+
+# A tap that ends a little early is made slower by a smaller size of its cell (step 1), and back (step -1), down to
+# size 8 and up to its size in the trunk
+proc trunk_resize {inst step} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        return 0
+    }
+    set sizes {16 8}
+    set position [expr {[lsearch $sizes $size] + $step}]
+    set top [lsearch $sizes [regsub {^.*_} $::env(TRUNK_INVERTER) {}]]
+    if {$position < $top || $position >= [llength $sizes]} {
+        return 0
+    }
+    $inst swapMaster [trunk_master $stem[lindex $sizes $position]]
+    return 1
+}
+
+# Takes a delay cell out of the tree, joining its input net to its loads
+proc trunk_remove {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    set ::trunk_pads [lsearch -all -inline -not -exact $::trunk_pads $pad]
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
 }

@@ -2,18 +2,42 @@
 
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/clock_trunk.tcl
 load_corners 3_3_place
 read_constraints
 set_wire_values
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
-# The SRAMs' clock pins are leaves of the clk tree beside the registers. The lanes capture the half-cycle return
-# from their banks, so the tree is bounded in skew rather than allowed to spend it on data paths.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$::env(CTS_OPTIONS)
+# Gate copies and the trunk
+split_clock_gates clk
+build_clock_trunk clk
+detailed_placement
 
-# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands
+# The SRAMs' clock pins are leaves of the clk tree beside the registers. The lanes capture the half-cycle return
+# from their banks, so the tree is bounded in skew rather than allowed to spend it on data paths. The tree builder
+# builds the trees below the trunk's taps, and the whole pclk tree with the nets behind its gates.
+set tree_nets [lmap tap $::trunk_taps { [lindex $tap 2] getName }]
+foreach iterm [[[ord::get_db_block] findNet pclk] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none -clk_nets [concat $tree_nets pclk] \
+    {*}$::env(CTS_OPTIONS)
+
+# Taps evened out at ss
 set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+balance_clock_units slow
+detailed_placement
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands. The
+# parasitics go in first, so that the input delays take their reference on these wires as the tree check does, and
+# again after, since the loads that the constraints set do not reach nets already reduced.
+estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_timing_summary

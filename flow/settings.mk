@@ -92,6 +92,28 @@ SCAN_PCLK_CHAINS := 7
 # Clock tree and timing repair
 CTS_MAX_SKEW := 0.25
 CTS_OPTIONS :=
+# Gate copies: registers behind one copy, and their span (width plus height, um)
+TRUNK_GATE_SINKS := 24
+TRUNK_GATE_SPAN := 150
+# Trunk cells, and the tap cell where an inverter would leave the clock inverted
+TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
+TRUNK_TAP_BUFFER := sky130_fd_sc_hd__clkbuf_16
+# Longest step between trunk cells (um)
+TRUNK_SEGMENT := 800
+# Regions: registers behind a tap, and the band width that takes two columns of regions (um)
+TRUNK_TAP_SINKS := 400
+TRUNK_COLUMN_WIDTH := 300
+# Taps on one branch, which keeps them off the trunk's own cells
+TRUNK_BRANCH_TAPS := 3
+# Delay cells in front of early taps, each with its delay (ns) at ss in front of a tap before one is measured. Taps end
+# within the tolerance of a target the lead under the latest one.
+TRUNK_PAD_CELLS := sky130_fd_sc_hd__clkbuf_16 0.22 sky130_fd_sc_hd__clkbuf_4 0.28 sky130_fd_sc_hd__clkbuf_2 0.35 \
+    sky130_fd_sc_hd__clkbuf_1 0.42 sky130_fd_sc_hd__clkdlybuf4s15_1 0.65 sky130_fd_sc_hd__clkdlybuf4s25_1 0.8 \
+    sky130_fd_sc_hd__clkdlybuf4s50_1 1.1
+TRUNK_LEAD := 0.15
+TRUNK_TOLERANCE := 0.03
+TRUNK_PAD_ROUNDS := 20
+# Repair margins
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
 
