@@ -109,7 +109,8 @@ proc trunk_inverter {name point input {master ""}} {
     return $output
 }
 
-# Band of a point: the south band below its top edge, else the band nearest in x
+# Band of a point: the south band below its top edge, else the band nearest in x, or the channels between the macros
+# where that band lies farther than TRUNK_CHANNEL_GAP
 proc trunk_band {point} {
     lassign $point x y
     lassign [dict get $::band_boxes south] -> -> south_east south_top
@@ -124,6 +125,9 @@ proc trunk_band {point} {
             set best $band
             set nearest $gap
         }
+    }
+    if {$nearest > [um $::env(TRUNK_CHANNEL_GAP)]} {
+        return channel
     }
     return $best
 }
@@ -241,7 +245,8 @@ proc build_clock_trunk {clock_net} {
         dict incr weights $band $weight
     }
 
-    # Regions: rows of each band (two columns in a wide band), slices along x in the south band
+    # Regions: rows of each band (two columns in a wide band), slices along x in the south band, and rows of two in the
+    # channels. A channel's taps hang on the nearest node of any column.
     set regions {}
     set columns [dict create]
     dict for {band items} $points {
@@ -249,6 +254,14 @@ proc build_clock_trunk {clock_net} {
         if {$band eq "south"} {
             foreach slice [trunk_slices $items $count 0] {
                 lappend regions [list south $slice]
+            }
+            continue
+        }
+        if {$band eq "channel"} {
+            foreach row [trunk_slices $items [expr {int(ceil($count / 2.0))}] 1] {
+                foreach slice [trunk_slices $row 2 0] {
+                    lappend regions [list channel $slice]
+                }
             }
             continue
         }
@@ -325,7 +338,8 @@ proc build_clock_trunk {clock_net} {
         set feed ""
         foreach node $nodes {
             lassign $node node_band node_point node_net
-            if {$node_band ne $band && !($band ne "south" && $node_point eq [list [dict get $columns $band] $bus_y])} continue
+            if {$band ne "channel" && $node_band ne $band
+                    && !($band ne "south" && $node_point eq [list [dict get $columns $band] $bus_y])} continue
             set distance [trunk_distance $point $node_point]
             if {$feed eq "" || $distance < $best} {
                 set feed $node
@@ -419,10 +433,10 @@ proc trunk_units {} {
 }
 
 # The tree builder balances each tap's tree on its own, so the taps' trees end at different times. Every tap that ends
-# early gets delay cells in front of it until it ends within TRUNK_TOLERANCE of a target TRUNK_LEAD under the latest
-# one at the slow corner, and a smaller size of its own cell for the last step. A cell's delay depends on its input
-# edge, so each round measures again: a tap that ends too late has its last cell swapped for the next smaller one, or
-# taken out.
+# early gets delay cells in front of it, each no longer than what it lacks, until it ends within TRUNK_TOLERANCE of a
+# target TRUNK_LEAD under the latest one at the slow corner, and where no cell is short enough, a smaller size of its
+# own cell. A cell's delay depends on its input edge, so each round measures again: a tap that ends too late has its
+# last cell swapped for the next smaller one, or taken out.
 proc balance_clock_units {corner} {
     set units [trunk_units]
     set sizes [lsort -real -stride 2 -index 1 $::env(TRUNK_PAD_CELLS)]

@@ -100,9 +100,11 @@ TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
 TRUNK_TAP_BUFFER := sky130_fd_sc_hd__clkbuf_16
 # Longest step between trunk cells (um)
 TRUNK_SEGMENT := 800
-# Regions: registers behind a tap, and the band width that takes two columns of regions (um)
+# Regions: registers behind a tap, the band width that takes two columns of regions (um), and the distance from the
+# nearest band beyond which registers count to the channels between the macros (um)
 TRUNK_TAP_SINKS := 400
 TRUNK_COLUMN_WIDTH := 300
+TRUNK_CHANNEL_GAP := 60
 # Taps on one branch, which keeps them off the trunk's own cells
 TRUNK_BRANCH_TAPS := 3
 # Delay cells in front of early taps, each with its delay (ns) at ss in front of a tap before one is measured. Taps end
