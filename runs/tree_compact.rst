@@ -3,13 +3,18 @@ Clock tree on the compact outline
 
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
-every trial placement, and no designed tree has passed yet. This record gives what was measured and where the designed
-trunk stands. The stage (``flow/cts.tcl``) still builds the stock tree.
+every trial placement. The stage (``flow/cts.tcl``) now builds a designed tree (``flow/clock_trunk.tcl``), which meets
+the insertion on trialG at 2.936 ns but still misses the spread, the gated gap and the hit port's setup, so the stage
+fails there as it did with the stock tree. This record gives what was measured on each placement and what is open.
+
+All figures are in ns at ss (hold at ff), from the tree check's reports on estimated wires. "Tree alone" means the
+check ran on the tree before repair, "repaired" on the stage's database after repair, as the stage runs it.
 
 Stock tree
 ----------
 
-The trial placements were run through the whole tree stage, repair included, with the flow's settings:
+On the earlier placements (clk pin at x = 842 um) the whole stage ran with the flow's settings of that time. trialD
+has the compact outline of trialG below, with the pin still at x = 842 um.
 
 =====================  ==========  ========  ===========  =========  ===========  =============  ============
 placement              mean (ss)   spread    port offset  gated gap  SRAM offset  hit setup ss   hit hold ff
@@ -17,84 +22,110 @@ placement              mean (ss)   spread    port offset  gated gap  SRAM offset
 trialB (lane 466)      3.407       0.125     +0.039       +0.011     -0.103       -0.023         -0.006
 trialA (lane 430)      3.689       0.194     -0.038       -0.005     +0.115       +0.044         -0.037
 trialC (density 0.5)   3.975       0.145     -0.048       +0.022     -0.338       +0.001         +0.014
+trialD (compact)       3.682       0.135     -0.056       +0.018     -0.091       -0.017         -0.037
 =====================  ==========  ========  ===========  =========  ===========  =============  ============
 
-All figures are in ns, from the tree check's reports of the placements under ``/var/cache/flint_hse/build``. Besides
-the insertion, the hit port's hold at ff misses on all three, although the stage's own repair ends with a worst hold
-slack of -0.00 ns on trialB. The repair reads the constraints before the parasitics and the check reads them after, so
-the input delays take a different reference register. Reading the constraints between two estimates in
-``flow/cts.tcl``, as the check does, is the likely cure, but it has not been run.
+trialG has the compact outline (core 2,624.76 by 1,743.52 um) with the clk pin in the middle of the south edge
+(x = 1,322 um). We copied its placed database into our own build folder (``g1``) and ran the tree stage on it alone.
+The simple changes first:
 
-With ``-clone_clock_gates`` the tree builder made 88 copies of gates on trialB, and the tree alone (no repair) came out
-at a mean of 3.536 ns, spread 0.252 ns, so cloning by the builder alone does not help on this placement.
+===================================  =========  =====  ======  ======  =====  ======  ========  =======
+tree on trialG                       check on   mean   spread  port    gated  SRAM    hit ss    hit ff
+===================================  =========  =====  ======  ======  =====  ======  ========  =======
+stock                                alone      3.383  0.202   -0.071  +0.032 +0.122  +0.055    -0.091
+stock                                repaired   3.393  0.259   -0.075  +0.039 +0.201  -0.012    +0.015
+gates moved to their registers'      alone      3.668  0.088   -0.026  +0.018 -0.100  -0.007    -0.120
+median, then detailed placement      repaired   3.676  0.136   -0.030  +0.019 +0.106  -0.013    -0.016
+``-clone_clock_gates``               alone      3.659  0.150   -0.060  +0.006 -0.094  -0.050    -0.140
+                                     repaired   3.653  0.217   -0.062  +0.006 +0.087  +0.011    -0.008
+gates copied per 24 registers        alone      3.876  0.254   -0.074  +0.014 -0.170  -0.069
+``-distance_between_buffers 600``    alone      3.735  0.155   -0.052  +0.024 -0.106  -0.005
+clock cells alone in ``-buf_list``   alone      3.873  0.120   -0.037  +0.002 -0.063  -0.055
+===================================  =========  =====  ======  ======  =====  ======  ========  =======
+
+The stock rows read the constraints between two parasitic estimates before repair, as the check does (below). The
+earlier order, constraints first, had left the hit hold at ff at -0.006 to -0.037 ns on every placement.
 
 Where the time goes
 -------------------
 
-In the stock tree a west port register sees 15 cells from the pin, and reaches 2.3 ns at the region level. The
-root's first cells wander (841,14 to 1051,362 to 1226,677 to 889,860 um) before they turn west. Behind a clock gate the
-gate's loads span half the die: each of the twelve queue gates of the stereo projector drives 104 registers from
-x 1,558 to 2,638 um and from the south edge to the north, and the configuration gate drives 572 registers along the
-whole south band. The gates stand near their enable logic at the south edge, so their trees run 1,500 um after the
-gate.
+In the stock tree on trialG the latest register (a stereo projector register in the east band) sees the root
+``buf_16`` at the pin at 0.39 ns, a first branch that goes west to x = 1,046 um before it turns east, the east band at
+1.60 ns, its leaf buffer at 2.57 ns and its clock gate at 2.90 ns. The gate's own tree ends at 3.50 ns. The tree
+builder reports that clk reaches a clock gate 1.47 ns before its last register: the gates stand at their enable logic,
+and their registers do not. Each of the twelve queue gates of the stereo projector drives 104 registers over 1.1 by
+1.7 mm, the configuration gate 572 registers over 1,286 um of the south band, and a lane's accumulator gate 340
+registers over 0.9 mm. Moving a gate to the median of its registers leaves that span behind it, so it did not help.
 
-At ss a ``clkbuf_16`` is slow even lightly loaded: 0.34 ns into 0.05 pF, 0.39 ns into 0.19 pF and 0.71 to 0.78 ns
-into 0.43 pF (1,060 um of clock wire estimate at about 0.18 fF/um). A ``clkinv_16`` takes 0.15 to 0.20 ns into 0.06 to
-0.13 pF. A trunk of inverters with a repeater every 300 to 450 um runs at about 0.6 ns/mm, and the farthest registers
-(north of the east band) lie 3.1 mm from the pin, so the trunk alone takes about 1.8 ns there before a gate (0.35 to
-0.45 ns) and a local tree (0.3 to 0.5 ns).
+A chain of ``clkinv_16`` on estimated met3 wires at ss takes, per step, 0.12 ns over 200 um, 0.16 ns over 400 um, 0.19
+to 0.21 ns over 600 um, 0.23 to 0.27 ns over 800 um and 0.28 ns over 1,000 um. A ``clkbuf_16`` takes 0.37 ns over
+600 um. Long steps of inverters thus carry the clock at about 0.33 ns/mm, if nothing else hangs on them. The farthest
+registers lie 2.9 mm from the pin. A clock gate at ss takes 0.38 to 0.46 ns into 5 to 12 registers.
 
-Designed trunk
---------------
+Designed tree
+-------------
 
-``flow/clock_trunk.tcl`` builds the trunk from the macro plan (``2_3_macro_plan.tcl``), the macros' heights and the
-placed registers:
+``flow/clock_trunk.tcl`` builds the tree in four steps.
 
-- Registers go to their band (west, lane, middle, east by x, the south band below its top edge) and each band is cut
-  into regions of about ``TRUNK_TAP_SINKS`` registers, in rows, with two columns in the lane band. On trialB that gives
-  25 regions.
-- Each clock gate gets one copy for each region that holds at least ``TRUNK_GATE_SINKS`` of its registers, at their
-  median. Smaller groups join the nearest copy in their band.
-- A region's ungated registers and SRAM clock pins hang on a free tap, its gate copies on a gated tap.
-- The root stands at the pin. A spine runs in the corridor between the macro rows nearest the middle of the taps (y
-  627 or 1,183 um on trialB), with a hub where it crosses each band. Hubs drive the band's branches, branches the taps.
-  Long edges get repeaters, and each tap's edge takes one more where the count of inverters would be odd.
-- The tree builder then builds the trees below the taps and the gate copies, with ``-clk_nets``.
-- Since each listed net is balanced on its own, a last step adds buffers in front of the early taps and gate copies
-  until they end near the latest one.
+1. Every clock gate of clk is copied once for each cluster of its registers of at most ``TRUNK_GATE_SINKS`` (24)
+   within a span of ``TRUNK_GATE_SPAN`` (150 um), and each copy stands at its cluster's median. On trialG the 90
+   gates get 871 copies, so that no gate drives more than 24 registers nearby.
+2. Registers and gate copies are put into the west, lane, middle, east and south bands by the macro plan, or into the
+   channels between the macros where every band lies farther than 60 um. Each band is cut into regions of about
+   ``TRUNK_TAP_SINKS`` (400) registers, a gate copy counting with its registers. Every SRAM's clock pins get a tap of
+   their own, since the tree builder sets them apart from the registers by the macro's clock delay.
+3. The root inverter stands at the pin and drives a bus of ``clkinv_16`` along the south band, west and east, with
+   steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. The top of a column
+   drives its taps, and every other node drives branches of up to three taps, so that the taps do not load the
+   trunk. A tap is an inverter at its region's median, or a ``clkbuf_16`` where an inverter would leave the clock
+   inverted.
+4. The tree builder builds the trees below the 42 taps (``-clk_nets``), and the pclk tree. Delay cells in front of
+   the early taps then even them out at ss, to ``TRUNK_LEAD`` (0.15 ns) under the latest one, measured again in each
+   of up to 20 rounds.
 
-Attempts on trialB, tree only (no repair), estimated wires at ss. t4 and t5 used ``TRUNK_TAP_SINKS`` 500,
-``TRUNK_GATE_SINKS`` 8, ``TRUNK_SEGMENT`` 450, ``TRUNK_BRANCH_TAPS`` 4, ``TRUNK_LEAD`` 0.1 and ``TRUNK_TOLERANCE``
-0.03, with ``clkbuf_1``, ``clkbuf_2`` and ``clkdlybuf4s15_1``, ``s25_1``, ``s50_1`` as padding. The script that
-made t5 is the committed ``flow/clock_trunk.tcl``, run in a session of its own between the stage's reading of the
-placed database and its tree.
+The tree builder's trees below the taps take 0.8 to 1.0 ns, three or four levels for 400 registers. The latest taps
+(the stereo projector's queues east of the middle band) end at about 3.1 ns before the delay cells.
 
-===  =====================================  =====  ======  =========  =========  ===========  ================
-run  trunk                                  mean   spread  gated gap  SRAM       port range   units before pad
-===  =====================================  =====  ======  =========  =========  ===========  ================
-t1   ``clkbuf_16`` nodes, 49 taps, 282      3.799  2.363   +0.373     3.10-3.96  -0.55/+0.42
-     gates and copies, no padding
-t3   ``clkinv_16`` nodes, repeaters every   2.968  2.154   +0.317     2.23-2.92  -0.33/+0.13  2.02 to 4.16
-     450 um, no padding
-t4   as t3, copies kept within their band,  5.067  0.418   +0.021     4.87-5.14  -0.06/+0.06  1.83 to 4.18
-     ``sdlclkp_4``, padding (target moved)
-t5   as t4, padding to a fixed target       4.139  0.581   -0.166     3.88-4.46  -0.13/+0.39  1.83 to 4.18
-===  =====================================  =====  ======  =========  =========  ===========  ================
+Attempts on trialG, tree alone. The first rows have no delay cells, so their spread is that of the unbalanced taps:
 
-The trunk of inverters brings most registers to about 2.0 to 2.8 ns, well under the stock tree, but the latest units
-end at 3.8 to 4.2 ns: the y histogram's gates, the track output's list gates and a copy of the configuration gate that
-drives 384 registers in one region of the south band, all far east or behind a heavy gate. Padding every other unit to
-them puts the mean above the stock tree's. The padding also overshoots where it stands in front of gate copies that
-share a tap net, so that the latest unit moved from 4.18 to 4.51 ns in t5.
+===========================================================  =====  ======  ======  ======  ======  ======
+designed tree on trialG                                      mean   spread  port    gated   SRAM    hit ss
+===========================================================  =====  ======  ======  ======  ======  ======
+bus and columns, 450 um steps, taps on the trunk nodes,       2.707  1.096   +0.385  +0.073  +0.519  +0.134
+300 sinks a tap (a gate copy counted once), no delay cells
+800 um steps, branches of two taps, no delay cells            2.681  1.188   +0.320  -0.041  +0.333  -0.074
+SRAM taps, delay cells to 0.1 ns under the latest tap         3.245  0.412   -0.174  -0.004  -0.118  +0.049
+400 registers a tap, branches of three                        2.968  0.375   -0.157  +0.029  -0.134  -0.011
+delay cells to 0.15 ns under the latest, 20 rounds            2.948  0.400   +0.184  +0.027  -0.136  +0.070
+channel regions (committed settings)                          2.937  0.362   +0.126  +0.054  -0.131  +0.091
+===========================================================  =====  ======  ======  ======  ======  ======
+
+The stage itself, repaired, run by ``make cts`` on the copy of trialG (``make -o`` kept the copied placement):
+
+==================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+commit, placement   mean   spread  port    gated   SRAM    hit ss    hit ff    stage WNS   stage hold
+==================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+e61dbcf, trialG     2.937  0.404   +0.191  +0.028  -0.133  +0.016    +0.031    0.00        +0.04
+420c66e, trialG     2.936  0.363   +0.125  +0.053  -0.129  -0.001    +0.053    0.00        +0.05
+420c66e, trialD     3.523  0.223   +0.069  -0.011  -0.091  +0.008    +0.020    +0.01       +0.02
+==================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+
+On trialD, with the pin at x = 842 um, the same tree comes out at 3.523 ns (3.682 with the stock tree), with a spread
+of 0.223 ns. Its farthest registers, in the north of the east band, stand about 3.4 mm from the pin. On trialG with 420c66e every target at ff is met. At ss the spread (0.363 against 0.25), the gated gap (+0.053 against 0.05) and
+the hit port's setup (-0.001 against +0.05, ``hit_data[0]`` into its port register) miss. Setup after repair has no
+failing endpoint, hold a worst slack of +0.05 ns. The repaired design is 2,757,541 um2 against 2,736,540 um2 with
+the stock tree. Before repair the stage reports a worst setup slack of -32 ns, on the enable nets that now reach up to
+24 gate copies each across the die. Repair buffers them.
 
 Open
 ----
 
-- No tree passes the check; the stage keeps the stock tree, and ``flow/clock_trunk.tcl`` is not called by it.
-- The trunk's far branches need fewer and lighter stages: hubs now drive up to seven loads (0.47 ns), and the parity
-  repeater at a tap costs another 0.18 ns. Feeding gate copies one level above the free taps would let the gate's
-  delay replace padding on the ungated side.
-- Gate copies need an upper size as well, so that no copy drives hundreds of registers.
-- The padding should act on taps alone, with the gate copies of a region balanced by the tree builder or by sizing.
-- The repair and the check should read the constraints in the same order (hit hold at ff above), not yet run.
-- Nothing here was timed at ff, repaired, or run on trialA.
+- The spread. The delay cells come in steps of 0.2 ns and more, and a cell in front of one tap moves its neighbours
+  on the same trunk node, so the taps end between about 2.77 and 3.06 ns after 20 rounds instead of converging. The
+  latest taps, behind the branches of the east column, stand 0.1 to 0.15 ns above the rest. Finer steps (a smaller
+  tap cell, a cell nearest to the lack rather than under it) made it worse in the trials we ran.
+- The gated gap and the hit port's setup at ss follow from the same balance. The west port registers end early
+  against the mean arrival.
+- The gate copies (871 on trialG) share the enable and scan enable nets of their original. Equivalence of the copied
+  netlist with the RTL has not been run.
+- Only trialG and trialD ran the designed tree. trialF, extracted parasitics and the final database were not checked.
