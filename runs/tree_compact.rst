@@ -121,9 +121,12 @@ Open
 ----
 
 - The spread. The delay cells come in steps of 0.2 ns and more, and a cell in front of one tap moves its neighbours
-  on the same trunk node, so the taps end between about 2.77 and 3.06 ns after 20 rounds instead of converging. The
-  latest taps, behind the branches of the east column, stand 0.1 to 0.15 ns above the rest. Finer steps (a smaller
-  tap cell, a cell nearest to the lack rather than under it) made it worse in the trials we ran.
+  on the same trunk node by up to 0.05 ns, so the taps end between about 2.77 and 3.06 ns after 20 rounds instead of
+  converging. Finer steps (a ``clkinv_4`` tap, the cell nearest to the lack rather than under it, ``buf_16`` and
+  ``buf_8`` as delay cells, a wider band before a cell is taken out) left the spread at 0.33 to 0.51 ns in the trials
+  we ran. Even with every tap at its target, the latest taps (the stereo projector's queues, east column) end at
+  3.06 to 3.11 ns and the registers inside one tap spread 0.05 to 0.15 ns, so a spread of 0.25 ns holds a mean under
+  3.0 ns only once those taps end about 0.1 ns earlier.
 - The gated gap and the hit port's setup at ss follow from the same balance. The west port registers end early
   against the mean arrival.
 - The gate copies (871 on trialG) share the enable and scan enable nets of their original. Equivalence of the copied
