@@ -349,14 +349,16 @@ proc build_clock_trunk {clock_net} {
         dict lappend fed [lindex $feed 2] [list $point $items [lindex $feed 1]]
     }
 
-    # The top of a column drives its taps itself. Elsewhere a node drives branches of up to TRUNK_BRANCH_TAPS taps, so
-    # that the taps do not load the trunk; a branch is a buffer where the node does not invert.
+    # The top of a column drives its taps itself, and so does a node with at most TRUNK_NODE_TAPS of them. Elsewhere a
+    # node drives branches of up to TRUNK_BRANCH_TAPS taps, so that the taps do not load the trunk; a branch is a
+    # buffer where the node does not invert.
     set ::trunk_taps {}
     set index 0
     dict for {input taps} $fed {
         set from [lindex $taps 0 2]
         set groups [list $taps]
-        if {$input ni $::trunk_ends} {
+        set branched [expr {$input ni $::trunk_ends && [llength $taps] > $::env(TRUNK_NODE_TAPS)}]
+        if {$branched} {
             set groups [trunk_slices [lmap tap $taps { list [lindex $tap 0] 1 $tap }] \
                 [expr {int(ceil([llength $taps] / double($::env(TRUNK_BRANCH_TAPS))))}] [expr {[lindex $from 1] == $bus_y ? 0 : 1}]]
             set groups [lmap group $groups { lmap item $group { lindex $item 2 } }]
@@ -364,7 +366,7 @@ proc build_clock_trunk {clock_net} {
         foreach group $groups {
             set group_input $input
             set group_from $from
-            if {$input ni $::trunk_ends} {
+            if {$branched} {
                 set group_from [trunk_median [lmap tap $group { lindex $tap 0 }]]
                 set master [expr {[dict get $::trunk_inversions $input] % 2 ? $::env(TRUNK_TAP_BUFFER) : ""}]
                 set group_input [trunk_inverter clk_trunk_branch_[incr index] $group_from $input $master]

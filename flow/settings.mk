@@ -105,7 +105,8 @@ TRUNK_SEGMENT := 800
 TRUNK_TAP_SINKS := 400
 TRUNK_COLUMN_WIDTH := 300
 TRUNK_CHANNEL_GAP := 60
-# Taps on one branch, which keeps them off the trunk's own cells
+# Taps that a trunk node drives itself, and taps on one branch where it has more, which keeps them off the trunk
+TRUNK_NODE_TAPS := 1
 TRUNK_BRANCH_TAPS := 3
 # Delay cells in front of early taps, each with its delay (ns) at ss in front of a tap before one is measured. Taps end
 # within the tolerance of a target the lead under the latest one.
