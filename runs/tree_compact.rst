@@ -4,8 +4,8 @@ Clock tree on the compact outline
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
 every trial placement. The stage (``flow/cts.tcl``) now builds a designed tree (``flow/clock_trunk.tcl``), which meets
-the insertion on trialG at 2.936 ns but still misses the spread, the gated gap and the hit port's setup, so the stage
-fails there as it did with the stock tree. This record gives what was measured on each placement and what is open.
+the insertion on trialG at 2.912 ns but still misses the spread and the hit port's slack, so the stage fails there as
+it did with the stock tree. This record gives what was measured on each placement and what is open.
 
 All figures are in ns at ss (hold at ff), from the tree check's reports on estimated wires. "Tree alone" means the
 check ran on the tree before repair, "repaired" on the stage's database after repair, as the stage runs it.
@@ -76,8 +76,8 @@ Designed tree
    their own, since the tree builder sets them apart from the registers by the macro's clock delay.
 3. The root inverter stands at the pin and drives a bus of ``clkinv_16`` along the south band, west and east, with
    steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. The top of a column
-   drives its taps, and every other node drives branches of up to three taps, so that the taps do not load the
-   trunk. A tap is an inverter at its region's median, or a ``clkbuf_16`` where an inverter would leave the clock
+   and every node with a single tap drive their taps themselves, and every other node drives branches of up to three
+   taps, so that the taps do not load the trunk. A tap is an inverter at its region's median, or a ``clkbuf_16`` where an inverter would leave the clock
    inverted.
 4. The tree builder builds the trees below the 42 taps (``-clk_nets``), and the pclk tree. Delay cells in front of
    the early taps then even them out at ss, to ``TRUNK_LEAD`` (0.15 ns) under the latest one, measured again in each
@@ -97,7 +97,8 @@ bus and columns, 450 um steps, taps on the trunk nodes,       2.707  1.096   +0.
 SRAM taps, delay cells to 0.1 ns under the latest tap         3.245  0.412   -0.174  -0.004  -0.118  +0.049
 400 registers a tap, branches of three                        2.968  0.375   -0.157  +0.029  -0.134  -0.011
 delay cells to 0.15 ns under the latest, 20 rounds            2.948  0.400   +0.184  +0.027  -0.136  +0.070
-channel regions (committed settings)                          2.937  0.362   +0.126  +0.054  -0.131  +0.091
+channel regions                                               2.937  0.362   +0.126  +0.054  -0.131  +0.091
+a single tap on a node without branch (committed settings)    2.919  0.322   +0.106  +0.047  +0.119  +0.136
 ===========================================================  =====  ======  ======  ======  ======  ======
 
 The stage itself, repaired, run by ``make cts`` on the copy of trialG (``make -o`` kept the copied placement):
@@ -108,14 +109,20 @@ commit, placement   mean   spread  port    gated   SRAM    hit ss    hit ff    s
 e61dbcf, trialG     2.937  0.404   +0.191  +0.028  -0.133  +0.016    +0.031    0.00        +0.04
 420c66e, trialG     2.936  0.363   +0.125  +0.053  -0.129  -0.001    +0.053    0.00        +0.05
 420c66e, trialD     3.523  0.223   +0.069  -0.011  -0.091  +0.008    +0.020    +0.01       +0.02
+7a71ff8, trialG     2.912  0.322   +0.100  +0.046  +0.122  +0.020    +0.039    +0.02       +0.04
+7a71ff8, trialD     3.485  0.332   -0.133  +0.009  -0.118  -0.018    +0.025    0.00        +0.02
 ==================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
 
-On trialD, with the pin at x = 842 um, the same tree comes out at 3.523 ns (3.682 with the stock tree), with a spread
-of 0.223 ns. Its farthest registers, in the north of the east band, stand about 3.4 mm from the pin. On trialG with 420c66e every target at ff is met. At ss the spread (0.363 against 0.25), the gated gap (+0.053 against 0.05) and
-the hit port's setup (-0.001 against +0.05, ``hit_data[0]`` into its port register) miss. Setup after repair has no
-failing endpoint, hold a worst slack of +0.05 ns. The repaired design is 2,757,541 um2 against 2,736,540 um2 with
-the stock tree. Before repair the stage reports a worst setup slack of -32 ns, on the enable nets that now reach up to
-24 gate copies each across the die. Repair buffers them.
+On trialG with 7a71ff8 the insertion, the port, gated and SRAM windows and the spread at ff are met. The spread at ss
+(0.322 against 0.25) and the hit port's slack (setup +0.020 at ss into ``u_hit_in.port_layer[3]``, hold +0.039 at ff
+into ``u_hit_in.port_valid``, against +0.05) miss. With 420c66e every target at ff was met, while the gated gap and
+the hit setup at ss missed, so the hit port's slack moves by a few tens of ps from one tree to the next. Setup after
+repair has no failing endpoint, and hold has a worst slack of +0.04 ns. The repaired design is 2,756,391 um2 against
+2,736,540 um2 with the stock tree. Before repair the stage reports a worst setup slack of -32 ns, on the enable nets
+that now reach up to 24 gate copies each across the die. Repair buffers them.
+
+On trialD, with the pin at x = 842 um, the designed tree comes out at 3.485 to 3.523 ns (3.682 with the stock tree).
+Its farthest registers, in the north of the east band, stand about 3.4 mm from the pin.
 
 Open
 ----
@@ -127,8 +134,10 @@ Open
   we ran. Even with every tap at its target, the latest taps (the stereo projector's queues, east column) end at
   3.06 to 3.11 ns and the registers inside one tap spread 0.05 to 0.15 ns, so a spread of 0.25 ns holds a mean under
   3.0 ns only once those taps end about 0.1 ns earlier.
-- The gated gap and the hit port's setup at ss follow from the same balance. The west port registers end early
+- The hit port's slack at ss and ff follows from the same balance, through the place of the west port registers
   against the mean arrival.
+- On trialD the port registers (-0.133) miss as well, and the mean (3.485 ns) is far from the target, since the pin
+  stands 480 um farther from the east band there.
 - The gate copies (871 on trialG) share the enable and scan enable nets of their original. Equivalence of the copied
   netlist with the RTL has not been run.
 - Only trialG and trialD ran the designed tree. trialF, extracted parasitics and the final database were not checked.
