@@ -27,7 +27,7 @@ export TIE_CELL SCAN_CHAINS SCAN_PCLK_CHAINS RC_RULES_MAX RC_RULES_MIN CTS_MAX_S
 TRUNK_SETTINGS := TRUNK_GATE_SINKS TRUNK_GATE_SPAN TRUNK_INVERTER TRUNK_TAP_BUFFER TRUNK_SEGMENT TRUNK_TAP_SINKS \
     TRUNK_COLUMN_WIDTH TRUNK_CHANNEL_GAP TRUNK_NODE_TAPS TRUNK_BRANCH_TAPS TRUNK_PAD_CELLS TRUNK_LEAD TRUNK_TOLERANCE TRUNK_PAD_ROUNDS
 export $(TRUNK_SETTINGS)
-export GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
+export CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN GRT_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN DROUTE_END_ITER FILL_CELLS CUT_RESISTANCE
 TREE_TARGETS := $(TREE_MAX_INSERTION) $(TREE_MAX_SPREAD) $(TREE_PORT_WINDOW) $(TREE_GATED_WINDOW) $(TREE_SRAM_WINDOW) \
     $(TREE_MIN_HIT_SLACK)
 export TREE_MAX_INSERTION TREE_MAX_SPREAD TREE_PORT_WINDOW TREE_GATED_WINDOW TREE_SRAM_WINDOW TREE_MIN_HIT_SLACK
@@ -71,8 +71,8 @@ grep '^FAIL $(2)' $(B)/$(basename $(notdir $(1))).log
 endef
 
 check-floorplan-cases: $(B)/3_3_place.odb
-	$(call floorplan_case,tests/cases/outline_aspect.json,die aspect)
-	$(call floorplan_case,tests/cases/outline_area.json,die area)
+	$(call floorplan_case,tests/outline_aspect.json,die aspect)
+	$(call floorplan_case,tests/outline_area.json,die area)
 
 # Reach of the spare cells at the slow corner, which sets the pitch of the spare groups
 .PHONY: spare-reach
@@ -195,8 +195,13 @@ $(eval $(call stage_inputs,5_2_route,$(B)/5_1_grt.odb flow/detail_route.tcl $(FL
 $(B)/5_2_route.odb: $(B)/5_2_route.inputs
 	$(LAYOUT) -log $(B)/5_2_route.log flow/detail_route.tcl
 
+# Closure round on the routed database for the last setup and hold misses
+$(eval $(call stage_inputs,5_3_closure,$(B)/5_2_route.odb flow/closure.tcl $(FLOW_COMMON) $(FLOW_SDC),$(CLOSURE_SETUP_MARGIN) $(CLOSURE_HOLD_MARGIN) $(RC_RULES_MAX) $(RC_RULES_MIN) $(GRT_ADJUSTMENTS) $(DROUTE_END_ITER) $(FILL_CELLS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(DONT_USE_CELLS)))
+$(B)/5_3_closure.odb: $(B)/5_3_closure.inputs
+	$(LAYOUT) -log $(B)/5_3_closure.log flow/closure.tcl
+
 # Final database, netlist, SDC, parasitics and timing reports, from the routed database
-FINAL_FROM ?= 5_2_route
+FINAL_FROM ?= 5_3_closure
 $(eval $(call stage_inputs,6_final,$(B)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC),$(RC_RULES_MAX) $(RC_RULES_MIN)))
 $(B)/6_final.odb: $(B)/6_final.inputs
 	FINAL_FROM=$(FINAL_FROM) $(LAYOUT) -log $(B)/6_final.log flow/final.tcl
@@ -317,8 +322,8 @@ tree-check:
 	    flow/tree_check.tcl
 
 # A bad input for the tree check: a copy of a stage with one hit port register clocked through a delay buffer
-$(B)/%_late_port.odb: $(B)/%.odb tests/cases/late_port_register.tcl
-	STAGE=$* $(LAYOUT) -log $(B)/$*_late_port.log tests/cases/late_port_register.tcl
+$(B)/%_late_port.odb: $(B)/%.odb tests/late_port_register.tcl
+	STAGE=$* $(LAYOUT) -log $(B)/$*_late_port.log tests/late_port_register.tcl
 
 # Failing setup endpoints of a stage in functional mode, by unit and path class
 $(B)/%_paths.txt: $(B)/%.odb flow/path_classes.tcl
