@@ -197,6 +197,28 @@ proc split_clock_gates {clock_net} {
     puts "clock gates: [llength $gates], $copies copies added"
 }
 
+proc trunk_path_length {path} {
+    set length 0
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        incr length [trunk_distance $a $b]
+    }
+    return $length
+}
+
+# Point at a distance along a path of straight legs
+proc trunk_along {path distance} {
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        set leg [trunk_distance $a $b]
+        if {$distance <= $leg && $leg > 0} {
+            lassign $a x0 y0
+            lassign $b x1 y1
+            return [list [expr {$x0 + ($x1 - $x0) * $distance / $leg}] [expr {$y0 + ($y1 - $y0) * $distance / $leg}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    return [lindex $path end]
+}
+
 # Points from a to b, a included, b not, no farther apart than step along one axis (0 for x, 1 for y)
 proc trunk_steps {a b step axis} {
     set count [expr {max(1, int(ceil(abs($b - $a) / double($step))))}]
@@ -259,7 +281,10 @@ proc build_clock_trunk {clock_net} {
         }
         if {$band eq "channel"} {
             foreach row [trunk_slices $items [expr {int(ceil($count / 2.0))}] 1] {
-                foreach slice [trunk_slices $row 2 0] {
+                set xs [lsort -integer [lmap item $row { lindex $item 0 0 }]]
+                set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+                set parts [expr {max(2, int(ceil($width / double([um $::env(TRUNK_SEGMENT)] / 2))))}]
+                foreach slice [trunk_slices $row $parts 0] {
                     lappend regions [list channel $slice]
                 }
             }
@@ -269,10 +294,17 @@ proc build_clock_trunk {clock_net} {
         set width [expr {$east_edge - $west_edge}]
         set parts [expr {($width > $::env(TRUNK_COLUMN_WIDTH) && $count > 2) ? 2 : 1}]
         dict set columns $band [um [expr {$west_edge + $width / 2}]]
-        set rows [expr {int(ceil($count / double($parts)))}]
-        foreach row [trunk_slices $items $rows 1] {
+        set rows [trunk_slices $items [expr {int(ceil($count / double($parts)))}] 1]
+        set row_index 0
+        set first [expr {max(1, [llength $rows] - $::env(TRUNK_EXPRESS_ROWS))}]
+        foreach row $rows {
+            set line $band
+            if {[incr row_index] > $first} {
+                set line ${band}_$row_index
+                dict set columns $line [dict get $columns $band]
+            }
             foreach slice [trunk_slices $row $parts 0] {
-                lappend regions [list $band $slice]
+                lappend regions [list $line $slice]
             }
         }
     }
@@ -309,7 +341,23 @@ proc build_clock_trunk {clock_net} {
         }
     }
 
-    # Columns up each band, to the highest of its regions, with a count of inverters that leaves the top one inverting
+    # Each column starts at the bus node nearest to it
+    set feet [dict create]
+    dict for {column x} $columns {
+        set foot ""
+        foreach node $nodes {
+            set distance [expr {abs([lindex $node 1 0] - $x)}]
+            if {$foot eq "" || $distance < $nearest} {
+                set foot $node
+                set nearest $distance
+            }
+        }
+        dict set feet $column $foot
+    }
+
+    # Columns up each band, to the highest of its regions, with a count of inverters that leaves the top one inverting.
+    # The top rows (TRUNK_EXPRESS_ROWS) get lines of their own from the column's foot that carry no other taps, so
+    # that they are not the latest. Their top stage is doubled, with one copy for the channel taps nearby.
     dict for {column x} $columns {
         set top 0
         foreach region $regions {
@@ -317,15 +365,24 @@ proc build_clock_trunk {clock_net} {
                 set top [expr {max($top, [lindex [trunk_median [lmap item [lindex $region 1] { lindex $item 0 }]] 1])}]
             }
         }
-        set input [lindex [lsearch -inline -index 1 $nodes [list $x $bus_y]] 2]
-        set count [expr {max(1, int(ceil(($top - $bus_y) / double($step))))}]
+        lassign [dict get $feet $column] -> foot input
+        set path [list $foot [list $x $bus_y] [list $x $top]]
+        set express [string match *_* $column]
+        set length [trunk_path_length $path]
+        set count [expr {max(1, int(ceil($length / double($step))))}]
         if {([dict get $::trunk_inversions $input] + $count) % 2 == 0} {
             incr count
         }
         for {set index 1} {$index <= $count} {incr index} {
-            set y [expr {$bus_y + ($top - $bus_y) * $index / $count}]
-            set input [trunk_inverter clk_trunk_column_${column}_$index [list $x $y] $input]
-            lappend nodes [list $column [list $x $y] $input]
+            set point [trunk_along $path [expr {$length * $index / $count}]]
+            set feed $input
+            set input [trunk_inverter clk_trunk_column_${column}_$index $point $input]
+            lappend nodes [list $column $point $input [expr {$express ? ($index < $count ? "passing" : "row") : ""}]]
+        }
+        if {$express} {
+            set side [trunk_inverter clk_trunk_column_${column}_side $point $feed]
+            lappend nodes [list $column $point $side side]
+            lappend ::trunk_ends $side
         }
         lappend ::trunk_ends $input
     }
@@ -337,33 +394,56 @@ proc build_clock_trunk {clock_net} {
         set point [trunk_median [lmap item $items { lindex $item 0 }]]
         set feed ""
         foreach node $nodes {
-            lassign $node node_band node_point node_net
+            lassign $node node_band node_point node_net express
+            if {$express eq "passing" || ($express eq "row" && $node_band ne $band)
+                    || ($express eq "side" && $band ne "channel")} continue
             if {$band ne "channel" && $node_band ne $band
-                    && !($band ne "south" && $node_point eq [list [dict get $columns $band] $bus_y])} continue
+                    && !($band ne "south" && $node_point eq [lindex [dict get $feet $band] 1])} continue
             set distance [trunk_distance $point $node_point]
             if {$feed eq "" || $distance < $best} {
                 set feed $node
                 set best $distance
             }
         }
-        dict lappend fed [lindex $feed 2] [list $point $items [lindex $feed 1]]
+        dict lappend fed [lindex $feed 2] [list $point $items [lindex $feed 1] $band]
+    }
+    foreach node $nodes {
+        lassign $node -> -> node_net express
+        if {$express eq "side" && ![dict exists $fed $node_net]} {
+            set inst [[$node_net getFirstOutput] getInst]
+            set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $inst]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $node_net
+        }
     }
 
     # The top of a column drives its taps itself, and so does a node with at most TRUNK_NODE_TAPS of them. Elsewhere a
     # node drives branches of up to TRUNK_BRANCH_TAPS taps, so that the taps do not load the trunk; a branch is a
-    # buffer where the node does not invert.
+    # buffer where the node does not invert. Channel taps on a node of a column go on branches of their own.
     set ::trunk_taps {}
     set index 0
     dict for {input taps} $fed {
         set from [lindex $taps 0 2]
-        set groups [list $taps]
-        set branched [expr {$input ni $::trunk_ends && [llength $taps] > $::env(TRUNK_NODE_TAPS)}]
-        if {$branched} {
-            set groups [trunk_slices [lmap tap $taps { list [lindex $tap 0] 1 $tap }] \
-                [expr {int(ceil([llength $taps] / double($::env(TRUNK_BRANCH_TAPS))))}] [expr {[lindex $from 1] == $bus_y ? 0 : 1}]]
-            set groups [lmap group $groups { lmap item $group { lindex $item 2 } }]
+        set direct $taps
+        set others {}
+        if {$input ni $::trunk_ends && [llength $taps] > $::env(TRUNK_NODE_TAPS)} {
+            set direct {}
+            set others $taps
         }
-        foreach group $groups {
+        set groups {}
+        if {[llength $direct]} {
+            lappend groups 0 $direct
+        }
+        foreach kind {band channel} {
+            set part [lmap tap $others { if {($kind eq "channel") != ([lindex $tap 3] eq "channel")} continue; set tap }]
+            if {![llength $part]} continue
+            foreach group [trunk_slices [lmap tap $part { list [lindex $tap 0] 1 $tap }] \
+                    [expr {int(ceil([llength $part] / double($::env(TRUNK_BRANCH_TAPS))))}] \
+                    [expr {[lindex $from 1] == $bus_y ? 0 : 1}]] {
+                lappend groups 1 [lmap item $group { lindex $item 2 }]
+            }
+        }
+        foreach {branched group} $groups {
             set group_input $input
             set group_from $from
             if {$branched} {
@@ -435,16 +515,21 @@ proc trunk_units {} {
 }
 
 # The tree builder balances each tap's tree on its own, so the taps' trees end at different times. Every tap that ends
-# early gets delay cells in front of it, each no longer than what it lacks, until it ends within TRUNK_TOLERANCE of a
-# target TRUNK_LEAD under the latest one at the slow corner, and where no cell is short enough, a smaller size of its
-# own cell. A cell's delay depends on its input edge, so each round measures again: a tap that ends too late has its
-# last cell swapped for the next smaller one, or taken out.
+# early gets a pair of inverters in front of it, then delay cells between the two, each no longer than what it lacks,
+# and smaller sizes of the second inverter for the last steps (0.02 to 0.1 ns each), until it ends within
+# TRUNK_TOLERANCE of a target TRUNK_LEAD under the latest one at the slow corner. The first inverter of a pair has
+# about the tap's own input capacitance, so the trunk keeps its loads and the other taps do not move. A cell's delay
+# depends on its input edge, so each round measures again and a tap that ends too late is sped up by a step. A tap
+# that overshoots on a fine step keeps the better of its last two states and is left alone from then on.
 proc balance_clock_units {corner} {
     set units [trunk_units]
     set sizes [lsort -real -stride 2 -index 1 $::env(TRUNK_PAD_CELLS)]
     set cells [dict keys $sizes]
     set delays [dict create {*}$sizes]
+    set pairs [dict create]
     set pads [dict create]
+    set moves [dict create]
+    set frozen [dict create]
     set previous [dict create]
     set tolerance $::env(TRUNK_TOLERANCE)
     for {set round 1} {$round <= $::env(TRUNK_PAD_ROUNDS)} {incr round} {
@@ -464,59 +549,171 @@ proc balance_clock_units {corner} {
             [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
         set previous [dict create]
         set changes 0
-        set index 0
+        set index -1
+        set last_round [expr {$round == $::env(TRUNK_PAD_ROUNDS)}]
         foreach unit $units mean $means {
-            set deficit [expr {$target - $mean}]
+            incr index
+            set error [expr {$mean - $target}]
+
+            # The last round only takes back the steps of the one before that made things worse
+            if {$last_round} {
+                if {![dict exists $frozen $index] && [dict exists $moves $index]
+                        && abs($error) > abs([lindex [dict get $moves $index] 2])} {
+                    trunk_undo [lindex [dict get $moves $index] 1] [lindex $unit 0] pairs pads $index
+                }
+                continue
+            }
+            if {[dict exists $frozen $index] || abs($error) <= $tolerance} {
+                dict unset moves $index
+                continue
+            }
             set iterm [lindex $unit 0]
+            set pair [expr {[dict exists $pairs $index] ? [dict get $pairs $index] : {}}]
             set stack [expr {[dict exists $pads $index] ? [dict get $pads $index] : {}}]
-            if {$deficit > $tolerance} {
+            set direction [expr {$error < 0 ? 1 : -1}]
+
+            # Overshoot on a fine step: undo it where it made things worse, and stop
+            if {[dict exists $moves $index]} {
+                lassign [dict get $moves $index] last undo before
+                if {$last != $direction && [lindex $undo 0] in {unpair resize}} {
+                    if {abs($error) > abs($before)} {
+                        trunk_undo $undo $iterm pairs pads $index
+                        incr changes
+                    }
+                    dict set frozen $index 1
+                    continue
+                }
+            }
+
+            set undo ""
+            set second [lindex $pair 1]
+            if {$direction > 0} {
                 set choice ""
                 foreach cell $cells {
-                    if {[dict get $delays $cell] <= $deficit} {
+                    if {[dict get $delays $cell] <= -$error} {
                         set choice $cell
                     }
                 }
-                if {$choice eq "" && [trunk_resize [$iterm getInst] 1]} {
-                    incr changes
+                if {![llength $pair]} {
+                    dict set pairs $index [trunk_pair $iterm]
+                    set undo [list unpair]
                 } elseif {$choice ne ""} {
-                    lassign [trunk_center [$iterm getInst]] x y
-                    set name clk_pad_[incr ::trunk_pad_count]
-                    insert_buffer -buffer_cell $choice -load_pins [list [trunk_pin $iterm]] -buffer_name $name \
-                        -net_name $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-                    set pad [[[$iterm getNet] getFirstOutput] getInst]
-                    lappend ::trunk_pads $pad
-                    dict lappend pads $index $pad
+                    dict lappend pads $index [trunk_insert [$second findITerm A] $choice]
                     dict set previous $index [list $choice $mean]
-                    incr changes
+                    set undo [list remove]
+                } elseif {[trunk_resize $second 1]} {
+                    set undo [list resize -1]
+                } elseif {[llength $stack]} {
+                    set pad [lindex $stack end]
+                    set old [[$pad getMaster] getName]
+                    set position [lsearch $cells $old]
+                    if {$position < [llength $cells] - 1} {
+                        $pad swapMaster [trunk_master [lindex $cells $position+1]]
+                        set undo [list swap $old]
+                    }
                 }
-            } elseif {$deficit < -$tolerance && ![llength $stack] && [trunk_resize [$iterm getInst] -1]} {
-                incr changes
-            } elseif {$deficit < -$tolerance && [llength $stack]} {
+            } elseif {[llength $pair] && [trunk_resize $second -1]} {
+                set undo [list resize 1]
+            } elseif {[llength $stack]} {
                 set pad [lindex $stack end]
-                set position [lsearch $cells [[$pad getMaster] getName]]
+                set old [[$pad getMaster] getName]
+                set position [lsearch $cells $old]
                 if {$position > 0} {
                     $pad swapMaster [trunk_master [lindex $cells $position-1]]
+                    set undo [list swap $old]
                 } else {
                     trunk_remove $pad
                     dict set pads $index [lrange $stack 0 end-1]
+                    set undo [list insert $old]
                 }
-                incr changes
+            } elseif {[llength $pair] && ![llength $stack]} {
+                foreach cell $pair {
+                    trunk_remove $cell
+                }
+                dict unset pairs $index
+                set undo [list pair]
             }
-            incr index
+            if {$undo eq ""} {
+                dict set frozen $index 1
+                continue
+            }
+            dict set moves $index [list $direction $undo $error]
+            incr changes
         }
         if {!$changes} break
     }
-    puts "balance: [llength $::trunk_pads] delay cells"
+    puts "balance: [dict size $pairs] pairs, [llength $::trunk_pads] cells, [dict size $frozen] taps settled on a step"
 }
 
-# A tap that ends a little early is made slower by a smaller size of its cell (step 1), and back (step -1), down to
-# size 8 and up to its size in the trunk
+# Two inverters in front of a tap, the first with about the tap's input capacitance
+proc trunk_pair {iterm} {
+    set load [get_property [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/A] 0] capacitance]
+    set first ""
+    foreach size {16 8 4 2 1} {
+        set master [regsub {_\d+$} $::env(TRUNK_INVERTER) _$size]
+        set difference [expr {abs([get_property [lindex [get_lib_pins */$master/A] 0] capacitance] - $load)}]
+        if {$first eq "" || $difference < $closest} {
+            set first $master
+            set closest $difference
+        }
+    }
+    set second [trunk_insert $iterm $::env(TRUNK_INVERTER)]
+    return [list [trunk_insert [$second findITerm A] $first] $second]
+}
+
+# Cell in front of an input, at its place
+proc trunk_insert {iterm master} {
+    set point [trunk_center [$iterm getInst]]
+    set name clk_pad_[incr ::trunk_pad_count]
+    set inst [trunk_cell $name $master $point]
+    set net [trunk_net $name]
+    [$inst findITerm A] connect [$iterm getNet]
+    [$inst findITerm [expr {[buffer_sense $master] < 0 ? "Y" : "X"}]] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend ::trunk_pads $inst
+    return $inst
+}
+
+proc trunk_undo {undo iterm pairs_name pads_name index} {
+    upvar $pairs_name pairs $pads_name pads
+    set pair [expr {[dict exists $pairs $index] ? [dict get $pairs $index] : {}}]
+    set stack [expr {[dict exists $pads $index] ? [dict get $pads $index] : {}}]
+    lassign $undo kind value
+    switch $kind {
+        unpair {
+            foreach cell $pair {
+                trunk_remove $cell
+            }
+            dict unset pairs $index
+        }
+        pair {
+            dict set pairs $index [trunk_pair $iterm]
+        }
+        remove {
+            trunk_remove [lindex $stack end]
+            dict set pads $index [lrange $stack 0 end-1]
+        }
+        insert {
+            dict lappend pads $index [trunk_insert [[lindex $pair 1] findITerm A] $value]
+        }
+        swap {
+            [lindex $stack end] swapMaster [trunk_master $value]
+        }
+        resize {
+            trunk_resize [lindex $pair 1] $value
+        }
+    }
+}
+
+# The second inverter of a pair is made slower by a smaller size (step 1), and back (step -1), down to size 1 and up
+# to the trunk's size
 proc trunk_resize {inst step} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
         return 0
     }
-    set sizes {16 8}
+    set sizes {16 8 4 2 1}
     set position [expr {[lsearch $sizes $size] + $step}]
     set top [lsearch $sizes [regsub {^.*_} $::env(TRUNK_INVERTER) {}]]
     if {$position < $top || $position >= [llength $sizes]} {
@@ -529,7 +726,7 @@ proc trunk_resize {inst step} {
 # Takes a delay cell out of the tree, joining its input net to its loads
 proc trunk_remove {pad} {
     set input [[$pad findITerm A] getNet]
-    set output [[$pad findITerm X] getNet]
+    set output [[$pad findITerm [expr {[$pad findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]
     foreach iterm [$output getITerms] {
         if {[$iterm getInst] eq $pad} continue
         $iterm disconnect

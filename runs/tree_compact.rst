@@ -3,9 +3,10 @@ Clock tree on the compact outline
 
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
-every trial placement. The stage (``flow/cts.tcl``) now builds a designed tree (``flow/clock_trunk.tcl``), which meets
-the insertion on trialG at 2.912 ns but still misses the spread and the hit port's slack, so the stage fails there as
-it did with the stock tree. This record gives what was measured on each placement and what is open.
+every trial placement. The stage (``flow/cts.tcl``) builds a designed tree (``flow/clock_trunk.tcl``). On trialU, the
+placement of the level's own outline, it comes to 3.196 ns with a spread of 0.282 ns (3.338 and 0.396 with the
+previous version of the tree), so the stage still fails there, on the insertion, the spread and the hit port's setup.
+This record gives what was measured on each placement and what is open.
 
 All figures are in ns at ss (hold at ff), from the tree check's reports on estimated wires. "Tree alone" means the
 check ran on the tree before repair, "repaired" on the stage's database after repair, as the stage runs it.
@@ -72,16 +73,22 @@ Designed tree
    gates get 871 copies, so that no gate drives more than 24 registers nearby.
 2. Registers and gate copies are put into the west, lane, middle, east and south bands by the macro plan, or into the
    channels between the macros where every band lies farther than 60 um. Each band is cut into regions of about
-   ``TRUNK_TAP_SINKS`` (400) registers, a gate copy counting with its registers. Every SRAM's clock pins get a tap of
-   their own, since the tree builder sets them apart from the registers by the macro's clock delay.
+   ``TRUNK_TAP_SINKS`` (400) registers, a gate copy counting with its registers. A row of channel registers is cut
+   into slices no wider than half a trunk step (400 um), which matters for the rows north of the top banks. Every
+   SRAM's clock pins get a tap of their own, since the tree builder sets them apart from the registers by the macro's
+   clock delay.
 3. The root inverter stands at the pin and drives a bus of ``clkinv_16`` along the south band, west and east, with
-   steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. The top of a column
-   and every node with a single tap drive their taps themselves, and every other node drives branches of up to three
-   taps, so that the taps do not load the trunk. A tap is an inverter at its region's median, or a ``clkbuf_16`` where an inverter would leave the clock
-   inverted.
-4. The tree builder builds the trees below the 42 taps (``-clk_nets``), and the pclk tree. Delay cells in front of
-   the early taps then even them out at ss, to ``TRUNK_LEAD`` (0.15 ns) under the latest one, measured again in each
-   of up to 20 rounds.
+   steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. The top row of each
+   band (``TRUNK_EXPRESS_ROWS``) gets a line of its own from the column's foot, which carries no other tap. Its last
+   stage is doubled, and the copy drives the channel taps near the top, so that they do not load the row's taps. The
+   top of a column and every node with a single tap drive their taps themselves, and every other node drives branches
+   of up to three taps, channel taps apart from the band's own. A tap is an inverter at its region's median, or a
+   ``clkbuf_16`` where an inverter would leave the clock inverted.
+4. The tree builder builds the trees below the taps (``-clk_nets``), and the pclk tree. The taps are then evened out
+   at ss to ``TRUNK_LEAD`` (0.05 ns) under the latest one, within ``TRUNK_TOLERANCE`` (0.02 ns), measured again in
+   each of up to 20 rounds. An early tap first gets a pair of inverters in front of it, the first of about the tap's
+   own input capacitance, then delay cells between the two, and smaller sizes of the second inverter for the last
+   steps. The last round only takes back steps that made a tap worse.
 
 The tree builder's trees below the taps take 0.8 to 1.0 ns, three or four levels for 400 registers. The latest taps
 (the stereo projector's queues east of the middle band) end at about 3.1 ns before the delay cells.
@@ -124,20 +131,81 @@ that now reach up to 24 gate copies each across the die. Repair buffers them.
 On trialD, with the pin at x = 842 um, the designed tree comes out at 3.485 to 3.523 ns (3.682 with the stock tree).
 Its farthest registers, in the north of the east band, stand about 3.4 mm from the pin.
 
+Express lines and paired delay cells
+------------------------------------
+
+With 7a71ff8 the taps were evened out by delay cells straight in front of them. A ``clkbuf_16`` has a fifth of the
+input capacitance of the ``clkinv_16`` tap it feeds, so every cell sped up the other taps on the same node, and a
+smaller tap did the same. The taps never settled (ends 2.78 to 3.08 ns on trialG after 20 rounds). The pair of
+inverters keeps the trunk's load as it was, so each tap moves alone, and the second inverter's sizes give steps of
+0.02 to 0.1 ns. With this balance the taps end within a few tens of ps of the target, and the spread is set by the
+registers inside the latest taps (0.05 to 0.1 ns) and by the lead.
+
+On trialU (core 2,560.28 by 1,789.76 um, pin in the middle of the south edge) the previous tree's latest taps were
+the rows north of the top banks (3.51 ns, two slices of 1,280 um each) and the top rows of the lane and east bands
+(3.2 to 3.3 ns). A tap's time splits into the trunk up to the tap (2.0 to 2.15 ns for the top rows, where a column
+node that feeds branches takes 0.37 to 0.51 ns against 0.2 to 0.23 ns for a node with one load), the tap itself
+(0.3 to 0.45 ns into 40 to 46 leaf buffers), the tree builder's leaf buffer in front of every gate copy (about
+0.3 ns) and the copy (0.45 ns into 6 to 11 registers):
+
+.. code-block:: text
+
+  clk_trunk_column_east_6_3   clkinv_16   at 2495 1744  fan  5  arr 2.037
+  clk_tap_48                  clkinv_16   at 2484 1746  fan 46  arr 2.439
+  clkbuf_leaf_3_clk_tap_48    clkbuf_2    at 2438 1686  fan  1  arr 2.753
+  u_back_core.u_trk_out...    sdlclkp_4   at 2440 1695  fan 11  arr 3.228
+
+Trials on the copy of trialU (``u1``) and on trialG (``g1``), tree alone. "Latest tap" is the mean of the latest tap
+before any delay cell, which bounds the mean after balance from below by about the lead:
+
+=====================================================================  =======  ===========  =====  ======
+tree                                                                   copy     latest tap   mean   spread
+=====================================================================  =======  ===========  =====  ======
+7a71ff8 (balance to 0.15 ns under the latest)                          u1       3.512        3.338  0.396
+7a71ff8                                                                g1       3.108        2.920  0.320
+tree builder with ``-max_skew 0.06`` below the taps                    g1       3.289        3.122  0.394
+regions of 250 registers, or gate copies of 12 registers               u1       3.8 to 4.0
+channel slices of 400 um and a line of its own for each top row        u1       3.189
+lines from the pin rather than the column's foot (root loaded 10-fold) u1       3.406
+gate copies on taps of their own without the tree builder              u1       3.509
+clock cells alone in the tree builder's ``-buf_list``                  u1       3.308
+bus nodes evenly spaced rather than under each column                  u1       3.408
+lines for the two top rows, or every row from the pin                  u1, g1   3.29 to 3.36
+paired delay cells, lead 0.05, channel taps on the lines' tops         u1       3.189        3.156  0.302
+same                                                                   g1       3.107        3.089  0.258
+doubled top stage, lead 0.08                                           u1       3.231        3.159  0.363
+same, no lines of their own                                            u1       3.493        3.455  0.244
+=====================================================================  =======  ===========  =====  ======
+
+The tree builder's ``-max_skew`` below the taps left the registers inside one tap 0.05 to 0.15 ns apart and added
+levels. Trees of the structure with a different row, node or branch rule moved the latest tap between 3.0 and 3.4 ns
+on one copy or the other, without a rule that lowers it on both.
+
+The stage, repaired, run by ``make cts`` on the copies (``make -o`` kept the copied placements, trialU with
+``CORE_SIZE='2560.28 1789.76' NORTH_STRIP=55 SPARE_PITCH=240``):
+
+===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+commit, placement    mean   spread  port    gated   SRAM    hit ss    hit ff    stage WNS   stage hold
+===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+this, trialU         3.196  0.282   +0.085  -0.017  +0.135  +0.007    +0.032    0.00        +0.03
+this, trialG         3.136  0.293   -0.094  +0.023  +0.087  +0.032    -0.004    +0.03       -0.01
+===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
+
+At ff both meet the spread (0.197 and 0.183 ns) and the windows. On trialU the tree adds 43 pairs and 108 delay
+cells in front of 46 taps, and the repaired design is 2,768,056 um2. On trialG the mean is 0.22 ns later than with
+7a71ff8, whose lead of 0.15 ns left most taps short of the target and so the mean lower, at a spread of 0.322 ns.
+
 Open
 ----
 
-- The spread. The delay cells come in steps of 0.2 ns and more, and a cell in front of one tap moves its neighbours
-  on the same trunk node by up to 0.05 ns, so the taps end between about 2.77 and 3.06 ns after 20 rounds instead of
-  converging. Finer steps (a ``clkinv_4`` tap, the cell nearest to the lack rather than under it, ``buf_16`` and
-  ``buf_8`` as delay cells, a wider band before a cell is taken out) left the spread at 0.33 to 0.51 ns in the trials
-  we ran. Even with every tap at its target, the latest taps (the stereo projector's queues, east column) end at
-  3.06 to 3.11 ns and the registers inside one tap spread 0.05 to 0.15 ns, so a spread of 0.25 ns holds a mean under
-  3.0 ns only once those taps end about 0.1 ns earlier.
+- The insertion and the spread on trialU. With the taps evened out, the mean comes to about the latest tap less the
+  lead, so a mean under 3.0 ns with a spread under 0.25 ns needs the latest taps to end by about 3.05 ns. They end at
+  3.19 to 3.23 ns on trialU and 3.11 to 3.18 ns on trialG: the lane band's middle rows behind branches and the east
+  band's rows. Each of them passes four to six trunk stages of 0.2 to 0.5 ns and the 1.1 ns of its own tap.
 - The hit port's slack at ss and ff follows from the same balance, through the place of the west port registers
   against the mean arrival.
-- On trialD the port registers (-0.133) miss as well, and the mean (3.485 ns) is far from the target, since the pin
-  stands 480 um farther from the east band there.
-- The gate copies (871 on trialG) share the enable and scan enable nets of their original. Equivalence of the copied
-  netlist with the RTL has not been run.
-- Only trialG and trialD ran the designed tree. trialF, extracted parasitics and the final database were not checked.
+- On trialD the port registers (-0.133) miss as well, and the mean (3.485 ns with 7a71ff8) is far from the target,
+  since the pin stands 480 um farther from the east band there. trialD was not run again.
+- The gate copies (871 on trialG, 961 on trialU) share the enable and scan enable nets of their original. Equivalence
+  of the copied netlist with the RTL has not been run.
+- trialF, extracted parasitics and the final database were not checked.
