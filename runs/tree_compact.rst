@@ -4,8 +4,8 @@ Clock tree on the compact outline
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
 every trial placement. The stage (``flow/cts.tcl``) builds a designed tree (``flow/clock_trunk.tcl``). On trialU, the
-placement of the level's own outline, it comes to 3.196 ns with a spread of 0.282 ns (3.338 and 0.396 with the
-previous version of the tree), so the stage still fails there, on the insertion, the spread and the hit port's setup.
+placement of the level's own outline, it comes to 3.100 ns with a spread of 0.282 ns (3.338 and 0.396 with the
+previous version of the tree), so the stage still fails there, on the insertion, the spread and the hit port's slack.
 This record gives what was measured on each placement and what is open.
 
 All figures are in ns at ss (hold at ff), from the tree check's reports on estimated wires. "Tree alone" means the
@@ -78,7 +78,9 @@ Designed tree
    SRAM's clock pins get a tap of their own, since the tree builder sets them apart from the registers by the macro's
    clock delay.
 3. The root inverter stands at the pin and drives a bus of ``clkinv_16`` along the south band, west and east, with
-   steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. The top row of each
+   steps up to ``TRUNK_SEGMENT`` (800 um). A column of inverters climbs the middle of each band. A node that drives
+   both the next node and taps or branches gets a copy beside it on the same input, which takes the taps, so that
+   the trunk's stages stay light. The top row of each
    band (``TRUNK_EXPRESS_ROWS``) gets a line of its own from the column's foot, which carries no other tap. Its last
    stage is doubled, and the copy drives the channel taps near the top, so that they do not load the row's taps. The
    top of a column and every node with a single tap drive their taps themselves, and every other node drives branches
@@ -164,7 +166,7 @@ tree                                                                   copy     
 7a71ff8 (balance to 0.15 ns under the latest)                          u1       3.512        3.338  0.396
 7a71ff8                                                                g1       3.108        2.920  0.320
 tree builder with ``-max_skew 0.06`` below the taps                    g1       3.289        3.122  0.394
-regions of 250 registers, or gate copies of 12 registers               u1       3.8 to 4.0
+regions of 250 registers, or gate copies of 12 (two channel slices)    u1       3.8 to 4.0
 channel slices of 400 um and a line of its own for each top row        u1       3.189
 lines from the pin rather than the column's foot (root loaded 10-fold) u1       3.406
 gate copies on taps of their own without the tree builder              u1       3.509
@@ -175,11 +177,18 @@ paired delay cells, lead 0.05, channel taps on the lines' tops         u1       
 same                                                                   g1       3.107        3.089  0.258
 doubled top stage, lead 0.08                                           u1       3.231        3.159  0.363
 same, no lines of their own                                            u1       3.493        3.455  0.244
+trunk steps of 600 um (500, 700 and 1,000 um were later still)         u1       3.147
+same                                                                   g1       3.281
+a copy of each trunk node for its taps                                 u1       3.141
+same                                                                   g1       3.333
 =====================================================================  =======  ===========  =====  ======
 
 The tree builder's ``-max_skew`` below the taps left the registers inside one tap 0.05 to 0.15 ns apart and added
 levels. Trees of the structure with a different row, node or branch rule moved the latest tap between 3.0 and 3.4 ns
-on one copy or the other, without a rule that lowers it on both.
+on one copy or the other, without a rule that lowers it on both. Part of that is the tree builder's own choice of
+levels below a tap: the same region of the east band took 0.75 ns behind a tap that drove 39 leaf buffers, and
+1.02 ns where the builder put two levels of ``buf_12`` in front of them (trialG, tap at y = 1,092 um, with the node
+copies).
 
 The stage, repaired, run by ``make cts`` on the copies (``make -o`` kept the copied placements, trialU with
 ``CORE_SIZE='2560.28 1789.76' NORTH_STRIP=55 SPARE_PITCH=240``):
@@ -187,21 +196,26 @@ The stage, repaired, run by ``make cts`` on the copies (``make -o`` kept the cop
 ===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
 commit, placement    mean   spread  port    gated   SRAM    hit ss    hit ff    stage WNS   stage hold
 ===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
-this, trialU         3.196  0.282   +0.085  -0.017  +0.135  +0.007    +0.032    0.00        +0.03
-this, trialG         3.136  0.293   -0.094  +0.023  +0.087  +0.032    -0.004    +0.03       -0.01
+44d0050, trialU      3.196  0.282   +0.085  -0.017  +0.135  +0.007    +0.032    0.00        +0.03
+44d0050, trialG      3.136  0.293   -0.094  +0.023  +0.087  +0.032    -0.004    +0.03       -0.01
+node copies, trialU  3.100  0.282   -0.059  +0.010  -0.079  +0.020    +0.045    0.00        +0.05
+node copies, trialG  3.306  0.432   -0.094  +0.008  +0.039  +0.012    -0.020    +0.01       -0.02
 ===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
 
-At ff both meet the spread (0.197 and 0.183 ns) and the windows. On trialU the tree adds 43 pairs and 108 delay
-cells in front of 46 taps, and the repaired design is 2,768,056 um2. On trialG the mean is 0.22 ns later than with
-7a71ff8, whose lead of 0.15 ns left most taps short of the target and so the mean lower, at a spread of 0.322 ns.
+"Node copies" is the commit that adds the copies of the trunk nodes. At ff every row meets the spread (0.183 to
+0.231 ns) and the windows. On trialU the tree with node copies has 99 trunk inverters and adds 40 pairs and 99 delay
+cells in front of 46 taps, and the repaired design is 2,763,073 um2. On trialG the mean is 0.2 to 0.4 ns later than
+with 7a71ff8, whose lead of 0.15 ns left most taps short of the target and so the mean lower, at a spread of 0.322 ns,
+and with node copies the deeper tree under one east tap sets the target.
 
 Open
 ----
 
 - The insertion and the spread on trialU. With the taps evened out, the mean comes to about the latest tap less the
-  lead, so a mean under 3.0 ns with a spread under 0.25 ns needs the latest taps to end by about 3.05 ns. They end at
-  3.19 to 3.23 ns on trialU and 3.11 to 3.18 ns on trialG: the lane band's middle rows behind branches and the east
-  band's rows. Each of them passes four to six trunk stages of 0.2 to 0.5 ns and the 1.1 ns of its own tap.
+  lead, so a mean under 3.0 ns with a spread under 0.25 ns needs the latest taps to end by about 3.05 ns. With node
+  copies they end at 3.08 to 3.14 ns on trialU (the channel rows north of the top banks and the east band) and at
+  3.33 ns on trialG (an east tap with a deeper tree). Each of them passes four to six trunk stages of 0.2 to 0.3 ns
+  and the 1.1 ns of its own tap, whose depth the tree builder chooses.
 - The hit port's slack at ss and ff follows from the same balance, through the place of the west port registers
   against the mean arrival.
 - On trialD the port registers (-0.133) miss as well, and the mean (3.485 ns with 7a71ff8) is far from the target,
