@@ -4,7 +4,7 @@ Clock tree on the compact outline
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
 every trial placement. The stage (``flow/cts.tcl``) builds a designed tree (``flow/clock_trunk.tcl``). On trialU, the
-placement of the level's own outline, it comes to 3.100 ns with a spread of 0.282 ns (3.338 and 0.396 with the
+placement of the level's own outline, it comes to 3.105 ns with a spread of 0.260 ns (3.338 and 0.396 with the
 previous version of the tree), so the stage still fails there, on the insertion, the spread and the hit port's slack.
 This record gives what was measured on each placement and what is open.
 
@@ -87,7 +87,7 @@ Designed tree
    of up to three taps, channel taps apart from the band's own. A tap is an inverter at its region's median, or a
    ``clkbuf_16`` where an inverter would leave the clock inverted.
 4. The tree builder builds the trees below the taps (``-clk_nets``), and the pclk tree. The taps are then evened out
-   at ss to ``TRUNK_LEAD`` (0.05 ns) under the latest one, within ``TRUNK_TOLERANCE`` (0.02 ns), measured again in
+   at ss to ``TRUNK_LEAD`` (0.03 ns) under the latest one, within ``TRUNK_TOLERANCE`` (0.02 ns), measured again in
    each of up to 20 rounds. An early tap first gets a pair of inverters in front of it, the first of about the tap's
    own input capacitance, then delay cells between the two, and smaller sizes of the second inverter for the last
    steps. The last round only takes back steps that made a tap worse.
@@ -181,6 +181,10 @@ trunk steps of 600 um (500, 700 and 1,000 um were later still)         u1       
 same                                                                   g1       3.281
 a copy of each trunk node for its taps                                 u1       3.141
 same                                                                   g1       3.333
+same, lead 0.05                                                        u1       3.141        3.108  0.290
+same, lead 0.04                                                        u1       3.141        3.119  0.240
+same, lead 0.03                                                        u1       3.141        3.121  0.240
+same, lead 0, tolerance 0.015                                          u1       3.141        3.170  0.415
 =====================================================================  =======  ===========  =====  ======
 
 The tree builder's ``-max_skew`` below the taps left the registers inside one tap 0.05 to 0.15 ns apart and added
@@ -200,10 +204,13 @@ commit, placement    mean   spread  port    gated   SRAM    hit ss    hit ff    
 44d0050, trialG      3.136  0.293   -0.094  +0.023  +0.087  +0.032    -0.004    +0.03       -0.01
 node copies, trialU  3.100  0.282   -0.059  +0.010  -0.079  +0.020    +0.045    0.00        +0.05
 node copies, trialG  3.306  0.432   -0.094  +0.008  +0.039  +0.012    -0.020    +0.01       -0.02
+lead 0.03, trialU    3.105  0.260   -0.073  +0.006  +0.074  +0.028    +0.034    +0.02       +0.03
+lead 0.03, trialG    3.332  0.254   +0.053  -0.002  +0.102  +0.006    -0.011    0.00        -0.01
 ===================  =====  ======  ======  ======  ======  ========  ========  ==========  ============
 
-"Node copies" is the commit that adds the copies of the trunk nodes. At ff every row meets the spread (0.183 to
-0.231 ns) and the windows. On trialU the tree with node copies has 99 trunk inverters and adds 40 pairs and 99 delay
+"Node copies" is a63fbe0, which adds the copies of the trunk nodes (lead 0.05 ns), and "lead 0.03" the commit that
+sets the lead to 0.03 ns. At ff every row meets the spread (0.183 to 0.232 ns) and the windows. Repair widens the
+spread at ss by about 0.02 ns (0.240 for the tree alone on trialU, 0.260 repaired). On trialU the tree with node copies has 99 trunk inverters and adds 40 pairs and 99 delay
 cells in front of 46 taps, and the repaired design is 2,763,073 um2. On trialG the mean is 0.2 to 0.4 ns later than
 with 7a71ff8, whose lead of 0.15 ns left most taps short of the target and so the mean lower, at a spread of 0.322 ns,
 and with node copies the deeper tree under one east tap sets the target.
