@@ -185,6 +185,8 @@ same, lead 0.05                                                        u1       
 same, lead 0.04                                                        u1       3.141        3.119  0.240
 same, lead 0.03                                                        u1       3.141        3.121  0.240
 same, lead 0, tolerance 0.015                                          u1       3.141        3.170  0.415
+lead 0.03, regions of 350 registers                                    u1       3.220        3.221  0.405
+lead 0.03, gate copies of 16 registers                                 u1       3.165        3.152  0.298
 =====================================================================  =======  ===========  =====  ======
 
 The tree builder's ``-max_skew`` below the taps left the registers inside one tap 0.05 to 0.15 ns apart and added
