@@ -190,7 +190,8 @@ lead 0.03, gate copies of 16 registers                                 u1       
 =====================================================================  =======  ===========  =====  ======
 
 The tree builder's ``-max_skew`` below the taps left the registers inside one tap 0.05 to 0.15 ns apart and added
-levels. Trees of the structure with a different row, node or branch rule moved the latest tap between 3.0 and 3.4 ns
+levels. The tool's own ``repair_clock_tree`` (``-max_skew`` 0.15 or 0.2, after the balance on trialU) changed no
+cell, reporting a skew of 326 ps for clk. Trees of the structure with a different row, node or branch rule moved the latest tap between 3.0 and 3.4 ns
 on one copy or the other, without a rule that lowers it on both. Part of that is the tree builder's own choice of
 levels below a tap: the same region of the east band took 0.75 ns behind a tap that drove 39 leaf buffers, and
 1.02 ns where the builder put two levels of ``buf_12`` in front of them (trialG, tap at y = 1,092 um, with the node
