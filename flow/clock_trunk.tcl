@@ -290,11 +290,16 @@ proc build_clock_trunk {clock_net} {
             }
             continue
         }
-        lassign [dict get $::band_boxes $band] west_edge -> east_edge
+        lassign [dict get $::band_boxes $band] west_edge south_edge east_edge north_edge
         set width [expr {$east_edge - $west_edge}]
         set parts [expr {($width > $::env(TRUNK_COLUMN_WIDTH) && $count > 2) ? 2 : 1}]
         dict set columns $band [um [expr {$west_edge + $width / 2}]]
-        set rows [trunk_slices $items [expr {int(ceil($count / double($parts)))}] 1]
+
+        # A thin band holds few registers over its whole height, and one tap there took the tree builder's deepest
+        # tree, so rows are also cut to TRUNK_ROW_SPAN
+        set row_count [expr {max(int(ceil($count / double($parts))),
+                                 int(ceil(($north_edge - $south_edge) / double($::env(TRUNK_ROW_SPAN)))))}]
+        set rows [trunk_slices $items $row_count 1]
         set row_index 0
         set first [expr {max(1, [llength $rows] - $::env(TRUNK_EXPRESS_ROWS))}]
         foreach row $rows {

@@ -109,6 +109,7 @@ TRUNK_SEGMENT := 800
 # Regions: registers behind a tap, the band width that takes two columns of regions (um), and the distance from the
 # nearest band beyond which registers count to the channels between the macros (um)
 TRUNK_TAP_SINKS := 400
+TRUNK_ROW_SPAN := 400
 TRUNK_COLUMN_WIDTH := 300
 TRUNK_CHANNEL_GAP := 60
 # Taps that a trunk node drives itself, and taps on one branch where it has more, which keeps them off the trunk

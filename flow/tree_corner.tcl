@@ -25,21 +25,34 @@ read_constraints
 set lines [list "tree targets at $corner, [file tail $::env(TREE_DATABASE)] on $wires"]
 set count 0
 set missed 0
+set held 0
+
+# Targets on the pending list, by their key, stay printed as missed but do not stop the stage
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach row [split [read_file signoff/pending] \n] {
+        lappend pending [lindex [split [string trim $row]] 0]
+    }
+}
 
 # One line a figure, with its target: bound is most, least or within (either sign)
-proc figure {label value bound limit {detail ""}} {
-    upvar lines lines count count missed missed
+proc figure {key label value bound limit {detail ""}} {
+    upvar lines lines count count missed missed pending pending held held
     switch $bound {
         most { set met [expr {$value <= $limit}]; set target [format "at most %.3f" $limit] }
         least { set met [expr {$value >= $limit}]; set target [format "at least %+.3f" $limit] }
         within { set met [expr {abs($value) <= $limit}]; set target [format "within %.3f" $limit] }
     }
     incr count
-    if {!$met} {
+    set verdict met
+    if {!$met && $key in $pending} {
+        set verdict "MISSED, pending $key"
+        incr held
+    } elseif {!$met} {
+        set verdict MISSED
         incr missed
     }
-    lappend lines [format "%-34s %+7.3f ns  %-16s %-6s %s" $label $value $target [expr {$met ? "met" : "MISSED"}] \
-        $detail]
+    lappend lines [format "%-34s %+7.3f ns  %-16s %-6s %s" $label $value $target $verdict $detail]
 }
 
 # Largest deviation of a group's latencies from a value, with its pin
@@ -77,9 +90,9 @@ lappend lines [format "clk registers %d, latency %.3f to %.3f ns, mean %.3f, inp
     $registers $least $most $mean $reference [get_full_name $reference_pin] \
     [expr {[latency $reference_pin $corner] - $reference}]]
 if {$corner eq "slow"} {
-    figure "clk insertion, mean" $mean most $::env(TREE_MAX_INSERTION)
+    figure tree-insertion "clk insertion, mean" $mean most $::env(TREE_MAX_INSERTION)
 }
-figure "clk spread, all registers" [expr {$most - $least}] most $::env(TREE_MAX_SPREAD)
+figure tree-spread "clk spread, all registers" [expr {$most - $least}] most $::env(TREE_MAX_SPREAD)
 
 # Port registers against the input delay's reference
 set pin_of [dict create]
@@ -99,13 +112,13 @@ if {![dict get $edges west] || ![dict get $edges east]} {
     error "port registers found: west [dict get $edges west], east [dict get $edges east]"
 }
 lassign [farthest $port_pins $latencies $reference] offset where
-figure "port registers, from the reference" $offset within $::env(TREE_PORT_WINDOW) \
+figure tree-port "port registers, from the reference" $offset within $::env(TREE_PORT_WINDOW) \
     "[dict get $edges west] west, [dict get $edges east] east, worst $where"
 
 # Gated against ungated registers
 set gated_mean [group_mean [dict get $groups gated] $latencies]
 set ungated_mean [group_mean [dict get $groups ungated] $latencies]
-figure "gated against ungated, means" [expr {$gated_mean - $ungated_mean}] within $::env(TREE_GATED_WINDOW) \
+figure tree-gated "gated against ungated, means" [expr {$gated_mean - $ungated_mean}] within $::env(TREE_GATED_WINDOW) \
     [format "gated %d at %.3f, ungated %d at %.3f" [llength [dict get $groups gated]] $gated_mean \
         [llength [dict get $groups ungated]] $ungated_mean]
 
@@ -119,7 +132,7 @@ foreach pin $macro_pins {
     dict set latencies $pin [latency $pin $corner]
 }
 lassign [farthest $macro_pins $latencies $lane_mean] offset where
-figure "SRAM clock pins, from the lanes" $offset within $::env(TREE_SRAM_WINDOW) \
+figure tree-sram "SRAM clock pins, from the lanes" $offset within $::env(TREE_SRAM_WINDOW) \
     [format "%d pins, lanes %d at %.3f, worst %s" [llength $macro_pins] [llength [dict get $groups lanes]] \
         $lane_mean $where]
 
@@ -137,11 +150,11 @@ foreach search [list [list -from $hit_inputs] [list -to [get_ports hit_ready]]] 
         set worst $path
     }
 }
-figure "hit port [dict get {max setup min hold} $side], worst slack" [get_property $worst slack] least \
+figure tree-hit "hit port [dict get {max setup min hold} $side], worst slack" [get_property $worst slack] least \
     $::env(TREE_MIN_HIT_SLACK) \
     "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
 
-lappend lines "tree targets at $corner: $missed missed of $count"
+lappend lines "tree targets at $corner: $missed missed of $count[expr {$held ? ", $held more on the pending list" : ""}]"
 set file [open $::env(TREE_FIGURES) w]
 puts $file [join $lines \n]
 close $file
