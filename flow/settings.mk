@@ -120,8 +120,7 @@ TRUNK_EXPRESS_ROWS := 1
 # Delay cells in front of early taps, each with its delay (ns) at ss before one is measured. Taps end within the
 # tolerance of a target the lead under the latest one.
 TRUNK_PAD_CELLS := sky130_fd_sc_hd__clkbuf_16 0.22 sky130_fd_sc_hd__clkbuf_4 0.28 sky130_fd_sc_hd__clkbuf_2 0.35 \
-    sky130_fd_sc_hd__clkbuf_1 0.42 sky130_fd_sc_hd__clkdlybuf4s15_1 0.65 sky130_fd_sc_hd__clkdlybuf4s25_1 0.8 \
-    sky130_fd_sc_hd__clkdlybuf4s50_1 1.1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.65 sky130_fd_sc_hd__clkdlybuf4s25_1 0.8 sky130_fd_sc_hd__clkdlybuf4s50_1 1.1
 TRUNK_LEAD := 0.03
 TRUNK_TOLERANCE := 0.02
 TRUNK_PAD_ROUNDS := 20

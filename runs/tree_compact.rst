@@ -233,3 +233,28 @@ Open
 - The gate copies (871 on trialG, 961 on trialU) share the enable and scan enable nets of their original. Equivalence
   of the copied netlist with the RTL has not been run.
 - trialF, extracted parasitics and the final database were not checked.
+
+On the level's own placement (run 33)
+-------------------------------------
+
+The designed tree then ran on the level's placement of commit ec51edd's RTL (run 32's placement, the hit port's
+valid register without reset), with the hit port's balance after the repair:
+
+==========================================  =====  ======  ======  ======  ======  ========  ========
+tree stage, level placement                 mean   spread  port    gated   SRAM    hit ss    hit ff
+==========================================  =====  ======  ======  ======  ======  ========  ========
+designed tree as merged (0825a16)           3.316  0.329   -0.072  +0.014  +0.062  +0.006    +0.005
+rows of at most 400 um in every band        3.125  0.345   -0.102  -0.004  +0.155  +0.014    +0.037
+(4fdb2bc)
+==========================================  =====  ======  ======  ======  ======  ========  ========
+
+On the merged tree the latest unit was the thin middle band, one region of registers 60 um wide from y = 212 to
+1,795 um under a single tap, which ended at 3.32 ns before the balance. Cutting every band into rows of at most
+400 um (``TRUNK_ROW_SPAN``) took the latest unit to 3.16 ns and the mean to 3.125 ns. The latest units are then the
+south band's slice beside the root (x 1,126 to 1,600 um, up to 107 registers on one leaf) and the foot of the middle
+band, and the balance ends its taps between 3.02 and 3.20 ns, so the spread stays at 0.345 ns.
+
+This is the third attempt at the tree, after the tree builder's own tree and its variants (3.14 to 4.31 ns over runs
+30 and 32) and the first designed tree (2.91 ns at a spread of 0.32 on trialG, 3.33 ns on the level's placement). The
+insertion, the spread, the SRAM window (by 5 ps) and the hit port's margin stay missed, and stand in the pending list
+with these figures. The port and gated windows are met. The release goes on from this tree.
