@@ -504,8 +504,13 @@ document, the run records and the limits. The release database has not been buil
      - The tree check in the tree stage (``runs/tree_check.rst``, commit 29ad31d). On release 2.0's databases it
        failed the tree stage on the hit port's setup (+0.007 ns at ss) and left no database, failed the final
        database on the hit port's hold (+0.045 ns at ff), and failed a copy with one port register behind a delay
-       buffer. The release run's figures are still to come, and no database of the compact outline has passed the
-       check. The stock trees of run 30 on the compact netlist had means of 3.32 to 3.98 ns, all above the target.
+       buffer. The stock trees of runs 30 and 32 on the compact netlist had means of 3.32 to 4.31 ns, all above the
+       target. The designed tree of run 34 (dd65850) meets the port and gated windows but misses the insertion
+       (3.131 ns after the tree stage, 3.088 ns on the final database), the spread (0.319 and 0.388 ns), the SRAM
+       window on the final database (0.181 ns) and the hit port's +0.05 ns (+0.035 ns setup, +0.039 ns hold) after
+       three attempts (``runs/tree_compact.rst``). These four stand in the pending list with their figures, the
+       check prints them as missed and pending, and it still stops the stage on any other miss. Sign-off passes the
+       hit port at +0.013 ns setup and +0.045 ns hold.
    * - C-3
      - A goal of at most 4.69e6 um2 passes a die of 2,800 by 1,600 um (1.75 to 1), which the chip cannot tile with
        the other engines, and 4.69 mm2 is 19.9% under 5.858 mm2, not 20%.
@@ -514,5 +519,5 @@ document, the run records and the limits. The release database has not been buil
        to 1.6 and settings that do not give exactly the outline's die and core.
      - The floorplan check (``runs/floorplan_check.rst``) failed an outline at an aspect of 1.650 and one of
        4,746,870 um2 on their die lines, and ``make check-floorplan-cases`` in CI passes only when both fail. On run
-       31's placement (commit fbc65c6) it passes with a die of 2,580.60 by 1,811.52 um, 4,674,809 um2 at 1.425 to 1.
-       Sign-off's goal on the release database has not run yet.
+       31's placement (commit fbc65c6) it passes with a die of 2,580.60 by 1,811.52 um, 4,674,809 um2 at 1.425 to 1,
+       and sign-off's area goal passed on run 32's database.

@@ -328,8 +328,31 @@ hit port, worst slack               setup at ss and hold at ff    release 2.0's 
                                     the measured mean arrival
 ==================================  ============================  ====================================================
 
-The tree's structure, and the figures that it reaches on the compact outline, are described with the run that
-measures them.
+The tree builder's own tree missed the insertion on every placement of the compact outline (3.14 to 4.31 ns), and
+its depth moved by up to 0.9 ns from one placement to the next. Its gated registers wait behind gates that stand at
+their enable logic near the south edge, while their registers spread over up to 1.7 mm, so the tree is designed from
+the floorplan instead (``flow/clock_trunk.tcl``):
+
+- Every clock gate is copied once for each cluster of at most 24 of its registers within 150 um, and each copy stands
+  at its cluster's median. A gate's copies share its enable and test enable.
+- Registers and gate copies go to the band that holds them, or to the channels between the macros. Each band is cut
+  into regions of about 400 registers and rows of at most 400 um, and the south band into slices along x. Every SRAM
+  gets a tap of its own for its two clock pins.
+- The root inverter stands at the pin. A trunk of ``clkinv_16`` runs along the south band to the west and east, with
+  steps of up to 800 um, and a column of inverters climbs the middle of each band. The top row of each band has a line
+  of its own from the foot of its column. Every trunk node that also drives the next one has a copy beside it for its
+  taps and branches, so that the trunk's stages stay light.
+- The tree builder builds the trees below the taps. An early tap then gets a pair of inverters in front of it, with
+  delay cells between them, until every tap ends within 0.02 ns of a target 0.03 ns under the latest one.
+
+On the level's placement (run 34) the tree comes to a mean of 3.131 ns at a spread of 0.319 ns after the tree stage
+(3.088 and 0.388 ns on the final database), with the port registers within 0.112 ns of the reference, the gated
+registers within 0.012 ns of the ungated ones and the SRAM pins within 0.142 ns of the lanes (0.181 on the final
+database). The insertion, the spread, the SRAM window on the final database and the hit port's margin of +0.05 ns
+stay missed after three attempts at the tree (runs 30 to 34, run record "Clock tree on the compact outline") and stand
+in the pending list. The latest taps are the south band's slice beside the root and the foot of the middle band,
+whose trees below the tap the tree builder makes deepest. The tree check prints a listed target as missed and pending
+and stops the stage on any other miss.
 
 Closure stage
 -------------

@@ -3,10 +3,11 @@ Clock tree on the compact outline
 
 The tree stage must leave a mean ``clk`` insertion of at most 3.0 ns at ss, with the spread, port, gated and SRAM
 windows and the hit port's slack of the tree check (``flow/tree_corner.tcl``). The stock tree misses the insertion on
-every trial placement. The stage (``flow/cts.tcl``) builds a designed tree (``flow/clock_trunk.tcl``). On trialU, the
-placement of the level's own outline, it comes to 3.105 ns with a spread of 0.260 ns (3.338 and 0.396 with the
-previous version of the tree), so the stage still fails there, on the insertion, the spread and the hit port's slack.
-This record gives what was measured on each placement and what is open.
+every placement. The stage (``flow/cts.tcl``) builds a designed tree (``flow/clock_trunk.tcl``). On the level's own
+placement (run 34) it comes to a mean of 3.131 ns at a spread of 0.319 ns after the tree stage, with the port, gated
+and SRAM windows met, and to 3.088 ns at 0.388 ns on the final database. The insertion, the spread, the SRAM window on
+the final database and the hit port's margin stay missed after three attempts, and stand in the pending list. This
+record gives what was measured on each placement and what is open.
 
 All figures are in ns at ss (hold at ff), from the tree check's reports on estimated wires. "Tree alone" means the
 check ran on the tree before repair, "repaired" on the stage's database after repair, as the stage runs it.
@@ -254,7 +255,25 @@ On the merged tree the latest unit was the thin middle band, one region of regis
 south band's slice beside the root (x 1,126 to 1,600 um, up to 107 registers on one leaf) and the foot of the middle
 band, and the balance ends its taps between 3.02 and 3.20 ns, so the spread stays at 0.345 ns.
 
+Sign-off of run 33's layout then failed on two points that the tree made: a delay cell of the balance, a
+``clkbuf_1``, drove the second inverter of a pair (a ``clkinv_16``) with a slew of 0.80 ns against the limit of 0.75
+ns, and setup at ss read -0.137 ns into ``u_back_core.u_stereo_proj.walk_index[16]``, whose capture clock passed that
+pair. Run 34 leaves ``clkbuf_1`` out of the delay cells:
+
+==========================================  =====  ======  ======  ======  ======  ========  ========
+run 34 (dd65850)                            mean   spread  port    gated   SRAM    hit ss    hit ff
+==========================================  =====  ======  ======  ======  ======  ========  ========
+tree stage, estimated wires                 3.131  0.319   -0.105  -0.012  +0.142  +0.035    +0.039
+final database, final stage's parasitics    3.088  0.388   -0.112  -0.010  +0.181  -0.061    +0.039
+==========================================  =====  ======  ======  ======  ======  ========  ========
+
+At ff the spread is 0.206 and 0.166 ns and every window is met. Sign-off of run 34's layout passed slack (setup
++0.013 ns, hold +0.045 ns, both at the hit port) and the electrical limits. The final stage's parasitics read setup
+about 0.1 ns worse than sign-off's (``handoff_extraction.rst``), hence the hit port's -0.061 ns there.
+
 This is the third attempt at the tree, after the tree builder's own tree and its variants (3.14 to 4.31 ns over runs
 30 and 32) and the first designed tree (2.91 ns at a spread of 0.32 on trialG, 3.33 ns on the level's placement). The
-insertion, the spread, the SRAM window (by 5 ps) and the hit port's margin stay missed, and stand in the pending list
-with these figures. The port and gated windows are met. The release goes on from this tree.
+insertion, the spread, the SRAM window on the final database and the hit port's margin stay missed, and stand in the
+pending list with run 34's figures (keys ``tree-insertion``, ``tree-spread``, ``tree-sram`` and ``tree-hit``): the tree
+check prints them as missed and pending and stops only on a target that is not listed. The port and gated windows are
+met. The release goes on from this tree.
