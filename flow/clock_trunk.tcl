@@ -58,8 +58,9 @@ proc trunk_cell {name master point} {
     return $inst
 }
 
+# A net must not take its driver's name, since a netlist cannot hold a cell and a net of one name
 proc trunk_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }

@@ -66,8 +66,14 @@ foreach inst $held {
 }
 global_connect
 
-# Every net on a changed cell is routed anew
+# Every net on a changed cell is routed anew, and every net on the hit port's paths, whose delay cells may have gone
 set touched [dict create]
+foreach name $::hit_port_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend changed $inst
+    }
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -3,6 +3,28 @@
 # repair alone leaves some inputs short on one side and long on the other. Each corner is timed in a session of its
 # own, on the parasitics given or else on estimated wires.
 proc balance_hit_port {stage {spefs {}}} {
+    set ::hit_port_cells {}
+    # A later repair can put a second delay cell on a path. Every buffer between the port's own buffer and the one in
+    # front of the register goes, so that the choice below covers the whole delay.
+    set extra {}
+    foreach port [get_ports -filter "direction == input" hit_*] {
+        set path [lindex [find_timing_paths -path_delay max -scenes slow -from $port] 0]
+        set stages [lmap point [get_property $path points] { get_property $point pin }]
+        set first [get_full_name [[lindex $stages 2] instance]]
+        set last [get_full_name [[lindex $stages end-1] instance]]
+        foreach point [lrange $stages 3 end-2] {
+            set name [get_full_name [$point instance]]
+            if {$name ne $first && $name ne $last && $name ni $extra
+                    && [get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
+                lappend extra $name
+            }
+        }
+    }
+    if {[llength $extra]} {
+        remove_buffers {*}$extra
+        puts "hit port: [llength $extra] more delay cells taken out"
+    }
+
     set delay_cells {}
     foreach port [get_ports -filter "direction == input" hit_*] {
         set path [lindex [find_timing_paths -path_delay max -scenes slow -from $port] 0]
@@ -12,6 +34,7 @@ proc balance_hit_port {stage {spefs {}}} {
         if {$last ne $first && [get_property [get_lib_cells -of_objects [get_cells $last]] is_buffer]} {
             lappend delay_cells [list [get_full_name $port] $last]
         }
+        lappend ::hit_port_cells $first $last
     }
     set database $::env(RESULTS)/${stage}_balance.odb
     write_db $database
