@@ -89,6 +89,15 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 32   whole ``make signoff`` of     sign-off        +0.019    0         -0.033     73 / 70       0      2,726,387
      ec51edd, stock tree (tree
      targets widened)
+33   designed tree on the level,   final           -0.03     -0.07     +0.02      24 / 23
+     rows of 400 um (4fdb2bc)
+33   the same, sign-off slack      sign-off        -0.137    -0.300
+34   no clkbuf_1 among the tree's  sign-off        +0.013    0         +0.045
+     delay cells (dd65850)
+35   tree nets renamed (cells and  sign-off        -0.033    -0.092
+     nets of one name)
+36   hit port's extra delay cells  sign-off        +0.014    0         +0.029
+     taken out (479ceb9)
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18

@@ -36,3 +36,50 @@ global route overflow               73 tracks        70 edges, all with free tra
 cell area                           728,496 um2
 DRC                                 0
 ==================================  ===============  ==============================
+
+Runs 33 to 36: the designed tree on the level
+---------------------------------------------
+
+With the designed tree (``runs/tree_compact.rst``) the level's layout was signed off in parts, ``slack``,
+``electrical``, ``equiv``, ``rtl`` and ``gatesim``, after each change:
+
+===  ========  =========================================================  ========  ========  ==========================
+run  commit    change                                                     setup     hold      other failures
+===  ========  =========================================================  ========  ========  ==========================
+33   4fdb2bc   designed tree, bands cut into rows of 400 um               -0.137    +0.046    slew 0.80 ns at 4 pins
+34   dd65850   no ``clkbuf_1`` among the taps' delay cells                +0.013    +0.045
+35   (none)    tree nets named apart from their drivers                   -0.033
+36   479ceb9   extra delay cells on the hit port's paths taken out        +0.014    +0.029
+===  ========  =========================================================  ========  ========  ==========================
+
+Run 33's slew came from a ``clkbuf_1`` of the balance driving a ``clkinv_16``, and the setup miss into
+``u_back_core.u_stereo_proj.walk_index[16]`` from the slow clock edge behind it. In run 34 the tree's cells and nets
+still shared names (``clk_pad_1`` was both), and the sign-off command's netlist reader stopped on them in ``equiv``,
+``rtl`` and ``gatesim``. Naming the nets apart moved the routing enough that one hit input, ``hit_layer[0]``, lost its
+setup (run 35): the global route's hold repair had put a second delay cell on its path, and the balance only chose the
+size of the last one. From run 36 the balance first takes out every delay cell on a hit port path but the one in
+front of the register, and every check of the five passed.
+
+The project's own proof of the final netlist against the RTL (``make equiv-final``) did not decide on run 36's
+netlist: INCONCLUSIVE after its 1,800 s budget ("no relation between the registers was found"). Run 32's netlist,
+with the stock tree, proved equal in under a minute. The difference is the designed tree's 961 copies of the clock
+gates, each with the latch of its original. The sign-off command's ``equiv`` (the final netlist against the
+synthesized one, with each register's clock, edge, reset and set) and ``rtl`` (against the RTL) passed on the same
+netlist. The proof stays open and is listed in the pending list.
+
+Run 37: the release run
+-----------------------
+
+The release run of commit 479ceb9 (``runs/release.rst``) built the same layout as run 36 and stopped at ``make
+equiv-final``, which again ended INCONCLUSIVE at 1,800 s. The sign-off command, run by hand on its build, then failed
+``clocks`` besides, a check that runs 33 to 36 had not run:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 520 s
+            fail slew/func/tt_025C_1v80: 240.07 ps (at most 150), u_core_ctrl.cfg[458]$_DFF_PN1_/CLK; 2031 of 13423
+                 pins over
+
+The slow edges are behind the designed tree's gate copies, each of which drives up to 24 registers within 150 um
+without a tree of its own. A cure is a tree below each copy or copies of fewer registers, both of which lengthen the
+tree again. The row stands in the pending list.

@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 3.0
+-----------
+
+Run 37 is the release run of 3.0, the compact outline: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a
+fresh clone of commit 479ceb9, with an empty build folder and an empty ``HOME``. It synthesized the RTL, ran the
+layout with the designed tree and the closure stage to GDS, built the hand-off views, and passed ``make xprop`` and
+``make scan-sim`` (8 chains). It stopped after 26 minutes at ``make equiv-final``: the project's proof of the final
+netlist against the RTL ended INCONCLUSIVE at its 1,800 s budget, on a netlist that carries the designed tree's 961
+copies of the clock gates (run 32's netlist without them proved equal in under a minute). So ``make signoff`` did not
+finish, and release 3.0 is not signed off by one clean run.
+
+We then ran the rest on the same build folder, by hand: the remaining prerequisites of ``make signoff`` (``make -k
+tree-check-final check-floorplan power-sources spare-count eco``) and the sign-off command (``signoff run
+signoff/flint_hse_compact.toml --record -j 8``), after ``make bench-src``, which make had not reached.
+
+The prerequisites passed but one: the tree check on the final database and its extracted parasitics (mean insertion
+3.084 ns, spread 0.372 ns, an SRAM pin 0.179 ns from the lanes, hit port setup -0.013 ns at ss on the final stage's
+parasitics and hold +0.049 ns at ff, all four listed as pending; the port and gated targets met), the floorplan check
+(2,580.60 by 1,811.52 um, 4,674,809 um2, aspect 1.425), the power sources, the spare count (2,935 cells in 115 groups,
+all free) and the empty change through the ECO stage (0 cells added, removed, resized or moved, 0 nets).
+
+The sign-off command gave SIGNOFF FAIL with 27 checks passed. ``clocks`` failed: the clock slew at 2,031 of 13,423
+register clock pins reached 240.07 ps at tt against 150 ps, behind the designed tree's clock gate copies. Lock, frozen,
+rebuilt, levels, faults and record gave no verdict in the clone. Its figures: setup +0.014 ns and hold +0.029 ns, power
+178.8 mW, IR drop 0.54% (9.74 mV), 43,414 cells synthesized, cell area 745,743 um2, die 4.675 mm2, wire 4.198 m, DRC 0
+markers (1,308 s), LVS clean, coverage 98.95% lines and 97.87% branches, mutants 86.7% and 95%, bench 16 of 16 with
+2,067 event cycles on 3 lanes (6,201), both goals met. The command took about 25 minutes; ``--record`` wrote its 16
+figures into ``runs/signoff.csv``.
+
 Release 2.1
 -----------
 
