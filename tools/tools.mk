@@ -70,12 +70,35 @@ endef
 $(EQUIV_DIR)/pass: $(B)/3_3_place_func.v $(B)/1_synth.v $(RTL_FILES) $(SRAM_LIBS)
 	$(call EQUIV_PROOF,$(EQUIV_DIR),$(B)/3_3_place_func.v)
 
-# The same proof for the final netlist
-EQUIV_FINAL_DIR = $(B)/equiv_final
+# The final netlist is proved equal to the placed one, register by register from the first clock, and through it to
+# the RTL, since the placed netlist is proved against the RTL above. The layout renames no register, and the copies
+# that the clock tree makes of each clock gate share the gate's inputs, so the checker pairs them with their gate
+# (cloned_gates). Proved against the RTL directly, the final netlist with those copies ran out of its 1,800 s budget
+# with no answer. BAD_NETLIST=FILE proves a changed copy of the final netlist instead, which must fail.
+EQUIV_FINAL_DIR = $(B)/equiv_final$(if $(BAD_NETLIST),_bad)
 .PHONY: equiv-final
-equiv-final: $(EQUIV_FINAL_DIR)/pass
-$(EQUIV_FINAL_DIR)/pass: $(B)/6_final_func.v $(B)/1_synth.v $(RTL_FILES) $(SRAM_LIBS)
-	$(call EQUIV_PROOF,$(EQUIV_FINAL_DIR),$(B)/6_final_func.v)
+equiv-final: $(EQUIV_DIR)/pass $(EQUIV_FINAL_DIR)/pass
+$(EQUIV_FINAL_DIR)/pass: $(if $(BAD_NETLIST),$(BAD_NETLIST),$(B)/6_final_func.v) $(B)/3_3_place_func.v $(SRAM_LIBS)
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	cp $(B)/3_3_place_func.v $(EQUIV_FINAL_DIR)/in/placed.v
+	cp $< $(EQUIV_FINAL_DIR)/in/final.v
+	cp $(SLOW_LIB) $(SRAM_LIBS) $(EQUIV_FINAL_DIR)/in/
+	{ echo "input_paths: ['in/placed.v', 'in/final.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(addprefix 'in/,$(addsuffix ',$(notdir $(SLOW_LIB) $(SRAM_LIBS)))))]"; \
+	  echo "registers: paired"; \
+	  echo "cloned_gates: allow"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; } > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1
+	grep 'Verdict' $(EQUIV_FINAL_DIR)/eqcheck.log
+	touch $@
 
 # Equivalence of a mutant with the RTL, for a survivor of the mutant check that no stimulus can show:
 #   make mutant-proof PATCH=tests/mutants/NN.patch [MUTANT_TOP=module]
