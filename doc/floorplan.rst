@@ -333,8 +333,11 @@ its depth moved by up to 0.9 ns from one placement to the next. Its gated regist
 their enable logic near the south edge, while their registers spread over up to 1.7 mm, so the tree is designed from
 the floorplan instead (``flow/clock_trunk.tcl``):
 
-- Every clock gate is copied once for each cluster of at most 24 of its registers within 150 um, and each copy stands
-  at its cluster's median. A gate's copies share its enable and test enable.
+- Every clock gate is copied once for each cluster of at most 10 of its registers within 100 um, and each copy stands
+  at its cluster's median. A gate's copies share its enable and test enable. A copy drives its registers with no tree
+  below it, and a ``sdlclkp_4`` behind 18 to 24 registers (the first setting, 24 within 150 um) gave an edge of 240 ps
+  at tt against sign-off's 150 ps (run 37); behind 10 within 100 um none is over (run 38,
+  ``runs/compact_closure.rst``).
 - Registers and gate copies go to the band that holds them, or to the channels between the macros. Each band is cut
   into regions of about 400 registers and rows of at most 400 um, and the south band into slices along x. Every SRAM
   gets a tap of its own for its two clock pins.

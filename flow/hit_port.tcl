@@ -1,8 +1,17 @@
-# Hit port: the delay cell in front of each hit port register is chosen for the best of setup at ss and hold at ff.
+# Hit port: the delay cell in front of each hit port register, and the buffer nearest the pin where the path has one,
+# are chosen together for the best of setup at ss and hold at ff; one delay cell alone moves setup in steps of up to
+# 0.1 ns at ss.
 # The port keeps only about 0.1 ns between the two, and a hold margin met at ff costs over twice as much at ss, so
 # repair alone leaves some inputs short on one side and long on the other. Each corner is timed in a session of its
-# own, on the parasitics given or else on estimated wires.
+# own, on the parasitics given or else on estimated wires. On extracted parasitics each slack is first moved by the
+# difference that sign-off's extraction gives on the same layout (HIT_SETUP_OFFSET is added to setup at ss,
+# HIT_HOLD_OFFSET taken from hold at ff), so that the choice evens out the slacks that sign-off reads.
 proc balance_hit_port {stage {spefs {}}} {
+    lassign {0 0} setup_offset hold_offset
+    if {[llength $spefs]} {
+        set setup_offset $::env(HIT_SETUP_OFFSET)
+        set hold_offset $::env(HIT_HOLD_OFFSET)
+    }
     set ::hit_port_cells {}
     # A later repair can put a second delay cell on a path. Every buffer between the port's own buffer and the one in
     # front of the register goes, so that the choice below covers the whole delay.
@@ -32,7 +41,8 @@ proc balance_hit_port {stage {spefs {}}} {
         set last [get_full_name [[lindex $stages end-1] instance]]
         set first [get_full_name [[lindex $stages 2] instance]]
         if {$last ne $first && [get_property [get_lib_cells -of_objects [get_cells $last]] is_buffer]} {
-            lappend delay_cells [list [get_full_name $port] $last]
+            set lead [expr {[get_property [get_lib_cells -of_objects [get_cells $first]] is_buffer] ? $first : ""}]
+            lappend delay_cells [list [get_full_name $port] $last $lead]
         }
         lappend ::hit_port_cells $first $last
     }
@@ -58,16 +68,21 @@ proc balance_hit_port {stage {spefs {}}} {
     }
     file delete $database
     foreach entry $delay_cells {
-        lassign $entry port inst
+        lassign $entry port inst lead
         set best ""
-        dict for {master slacks} [dict get $tables $port] {
-            set worse [expr {min([dict get $slacks slow], [dict get $slacks fast])}]
+        dict for {pair slacks} [dict get $tables $port] {
+            set worse [expr {min([dict get $slacks slow] + $setup_offset, [dict get $slacks fast] - $hold_offset)}]
             if {$best eq "" || $worse > $best_slack} {
-                set best $master
+                set best $pair
                 set best_slack $worse
             }
         }
-        replace_cell [get_cells $inst] [get_lib_cells */$best]
-        puts [format "hit port %-14s %s, worse corner %+.3f ns" $port $best $best_slack]
+        lassign $best master lead_master
+        replace_cell [get_cells $inst] [get_lib_cells */$master]
+        if {$lead ne ""} {
+            replace_cell [get_cells $lead] [get_lib_cells */$lead_master]
+        }
+        puts [format "hit port %-14s %s after %s, worse corner %+.3f ns (setup %+.3f ns, hold %+.3f ns, as sign-off reads them)" \
+            $port $master $lead_master $best_slack $setup_offset $hold_offset]
     }
 }

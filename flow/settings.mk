@@ -98,9 +98,11 @@ SCAN_PCLK_CHAINS := 7
 # Clock tree and timing repair
 CTS_MAX_SKEW := 0.25
 CTS_OPTIONS :=
-# Gate copies: registers behind one copy, and their span (width plus height, um)
-TRUNK_GATE_SINKS := 24
-TRUNK_GATE_SPAN := 150
+# Gate copies: registers behind one copy, and their span (width plus height, um). A copy (sdlclkp_4) drives its
+# registers with no tree below it: behind 18 to 24 registers its edge took 240 ps at tt against sign-off's 150 (run
+# 37), behind at most 10 within 100 um none is over (run 38, runs/compact_closure.rst)
+TRUNK_GATE_SINKS := 10
+TRUNK_GATE_SPAN := 100
 # Trunk cells, and the tap cell where an inverter would leave the clock inverted
 TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
 TRUNK_TAP_BUFFER := sky130_fd_sc_hd__clkbuf_16
@@ -157,10 +159,18 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 # (runs/handoff_extraction.rst), so hold keeps a margin over that.
 CLOSURE_SETUP_MARGIN := 0.05
 CLOSURE_HOLD_MARGIN := 0.08
+# On the closure stage's extracted parasitics, timed one corner to a session, the hit port reads setup 0.022 to 0.027
+# ns worse and hold 0.011 to 0.020 ns better than sign-off does on the same layout (runs 37 to 39 of
+# runs/compact_closure.rst); its balance moves each slack by these before it evens them out
+HIT_SETUP_OFFSET := 0.025
+HIT_HOLD_OFFSET := 0.02
 # Cells that the hit port's balance chooses from, shortest first
 HIT_DELAY_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
     sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+
+# Cells that the balance chooses from for the buffer nearest a hit pin, the first of them where the path has none
+HIT_LEAD_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__dlygate4sd1_1
 
 # Hand-off views: each corner's cells with its RC rules
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
