@@ -98,6 +98,13 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      nets of one name)
 36   hit port's extra delay cells  sign-off        +0.014    0         +0.029
      taken out (479ceb9)
+37   release run of 479ceb9        sign-off        +0.014    0         +0.029                   0
+38   gate copies of 10, tree       sign-off        +0.072    0         -0.011
+     builder's sink slew bound
+39   gate copies of 10, hit        sign-off        +0.011    0         -0.009
+     balance offsets
+40   hit balance sizes the pin's   sign-off        +0.001    0         -0.004
+     buffer too
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18

@@ -83,3 +83,42 @@ equiv-final``, which again ended INCONCLUSIVE at 1,800 s. The sign-off command, 
 The slow edges are behind the designed tree's gate copies, each of which drives up to 24 registers within 150 um
 without a tree of its own. A cure is a tree below each copy or copies of fewer registers, both of which lengthen the
 tree again. The row stands in the pending list.
+
+Runs 38 to 40: gate copies of 10 registers
+------------------------------------------
+
+Every register pin over the slew limit in run 37 sat behind a gate copy, a ``sdlclkp_4`` that drives its cluster with
+no tree below it: 18 to 24 registers gave 240 ps at tt (274 ps on the maximum RC corner's extraction of the flow), and
+the kit's table puts that cell at 164 ps into 52 fF. Clusters of at most 10 registers within 100 um
+(``TRUNK_GATE_SINKS``, ``TRUNK_GATE_SPAN``) make 1,724 copies in place of 961. The sign-off command's ``slack``,
+``electrical`` and ``clocks`` checks were then run on each layout (``--only``):
+
+===  ================================================================  ========  =========  ======================
+run  change                                                            setup     hold       clocks
+===  ================================================================  ========  =========  ======================
+38   copies of 10 within 100 um, tree builder given -max_sink_slew     +0.072    -0.011     slew met
+39   copies of 10 within 100 um (committed settings), hit balance      +0.011    -0.009     slew met
+     with sign-off's offsets
+40   the same, the balance also sizes the buffer nearest each hit pin  +0.001    -0.004     slew met
+===  ================================================================  ========  =========  ======================
+
+Each miss is a hit input into its port register at ff. With the copies the tree stage's mean insertion rose from
+3.132 to 3.230 ns (spread 0.336 ns), since the taps now drive 1,724 gate inputs. Every 0.1 ns of the tree costs the
+hit port about 0.014 ns of its window, because the 5% derates fall on the whole of both clock paths, the input
+delay's reference and the port register's, which part at the trunk's second inverter. The port registers already
+stand up to 0.092 ns after the reference at ss (target 0.13), so they cannot be set later to widen the window.
+
+On the final database timed one corner to a session, as the balance times it, the hit port read setup 0.027 ns
+worse and hold 0.011 to 0.012 ns better than sign-off in run 39 (hit_data[16] -0.016 against +0.011 ns, hit_data[0]
++0.002 against -0.009 ns); run 37 gave 0.027 and 0.020. The balance now moves each slack by 0.025 and 0.02 ns before
+it evens them out (``HIT_SETUP_OFFSET``, ``HIT_HOLD_OFFSET``). A single delay cell moves setup in steps of up to 0.1
+ns at ss, so from run 40 the balance chooses the delay cell and the buffer nearest the pin together. Its best choice
+still leaves hit_data[6] at -0.008 ns on the worse side, as sign-off would read it: the window itself is too narrow.
+
+The final netlist's proof now goes through the placed netlist (``make equiv-final``): the final netlist against the
+placed one register by register, each gate copy paired with its gate, and the placed one against the RTL. On run
+37's layout (the build of 479ceb9) it passed in about a minute; the checker's log ends "EQUIVALENT (exit 0): the
+Lean checker accepted the certificate of mode strict, register by register". A copy of the final netlist with one
+``nand2_1`` made a ``nor2_1`` fails it: the checker ends with no answer (exit 2, "a port or a register's pin rests on
+a register that has no partner"), twice, with the change at the first and at the 500th ``nand2_1``, so only exit 0
+passes and the make target stops.
