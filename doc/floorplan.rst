@@ -296,13 +296,28 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 the tree is built and the ports are timed against the measured arrival.
 
 The hit port keeps only about 0.1 ns between its setup at ss and its hold at ff. The port register's clock is taken
-late against the early reference of the input delay, and the 5% OCV applies to the whole insertion of both. A delay
-cell that buys hold at ff costs over twice as much setup at ss, so hold repair alone leaves some inputs short of setup
-and others with hold to spare. ``flow/hit_port.tcl`` therefore takes the buffer in front of each hit port register
-and tries every cell of ``HIT_DELAY_CELLS`` in its place. Setup at ss and hold at ff are each timed in a session of
-their own (``flow/hit_balance.tcl``), as the tree check times them, and each input keeps the cell whose worse slack
-of the two is the largest. The balance runs in the tree stage after repair and before the tree check, on estimated
-wires, and again in the closure stage on that stage's extracted parasitics.
+late against the early reference of the input delay, and the 5% OCV applies to the whole insertion of both. A cell
+that buys hold at ff costs setup at ss, at a rate that depends on the cell: at ``hit_data[1]`` on the closure stage's
+parasitics of run 42, a ``clkdlybuf4s50_1`` in place of a ``buf_1`` cost 0.59 ns of setup for 0.25 ns of hold (2.4
+to 1), a ``clkdlybuf4s25_1`` 0.32 for 0.10 (3.2 to 1) and a ``dlymetal6s6s_1`` 0.63 for 0.10, and two cells in series cost
+more than one (``runs/compact_closure.rst``, runs 41 to 45). ``flow/hit_port.tcl`` therefore leaves a single cell
+between each hit pin and its register: it takes out every other buffer on the path, repair's hold buffers among them,
+and tries every cell of ``HIT_DELAY_CELLS`` in the place of the port's own buffer. Setup at ss and hold at ff are each
+timed in a session of its own (``flow/hit_balance.tcl``), as the tree check times them, and each input keeps the cell
+whose worse slack of the two is the largest. The balance runs in the tree stage after repair and before the tree
+check, on estimated wires, and again in the closure stage on that stage's extracted parasitics, where each slack is
+first moved by what sign-off's extraction reads otherwise on the same layout (``HIT_SETUP_OFFSET``,
+``HIT_HOLD_OFFSET``).
+
+The ``clkdlybuf4s50_1`` suits a register clocked as late as the port allows, and the tree clocked 32 of the 38 hit
+port registers, behind seven leaves of one tap, about 0.1 ns at ss before the other six; those then took cells with
+worse rates and missed sign-off's hold by up to 0.004 ns (run 41). After the taps are evened out, each leaf whose hit
+port registers come more than 0.03 ns before the latest hit port leaf gets a second driver beside its own, of the same
+kind and on the same input, that drives those registers alone (``align_hit_port_clocks``). An added stage would move
+them by 0.2 ns at ss or more, past the port window. Of the sizes 1 to 8 of the kind, in its standard and low-power
+forms, the one that brings their mean nearest the latest leaf's stays, as long as the edge at the registers stays
+within 0.24 ns at ss (``HIT_CLOCK_MAX_SLEW``): a ``clkinv_1`` behind six registers gave sign-off 152 ps at tt against
+its 150 ps (run 43).
 
 Clock tree
 ----------

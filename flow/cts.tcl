@@ -33,6 +33,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 balance_clock_units slow
+align_hit_port_clocks slow
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands. The

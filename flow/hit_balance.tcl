@@ -1,5 +1,4 @@
-# Hit port slack at one corner for each pair of cells on the port paths (the delay cell in front of the register and,
-# where the path has one, the buffer nearest the pin), on a saved database
+# Hit port slack at one corner for each cell that the single cell on each hit port path may take, on a saved database
 
 source flow/common.tcl
 set corner $::env(CORNER)
@@ -20,21 +19,14 @@ set side [dict get {slow max fast min} $corner]
 set cells [split $::env(BALANCE_CELLS) \n]
 set out [open $::env(BALANCE_TABLE) w]
 foreach master $::env(HIT_DELAY_CELLS) {
-    foreach lead $::env(HIT_LEAD_CELLS) {
-        foreach line $cells {
-            lassign $line port inst first
-            replace_cell [get_cells $inst] [get_lib_cells */$master]
-            if {$first ne ""} {
-                replace_cell [get_cells $first] [get_lib_cells */$lead]
-            }
-        }
-        foreach line $cells {
-            lassign $line port inst first
-            if {$first eq "" && $lead ne [lindex $::env(HIT_LEAD_CELLS) 0]} continue
-            set path [lindex [find_timing_paths -path_delay $side -scenes $corner -from [get_ports $port]] 0]
-            puts $out [join [list $port "$master [expr {$first eq "" ? "-" : $lead}]" \
-                [format %.4f [get_property $path slack]]] \t]
-        }
+    foreach line $cells {
+        lassign $line port inst
+        replace_cell [get_cells $inst] [get_lib_cells */$master]
+    }
+    foreach line $cells {
+        lassign $line port inst
+        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -from [get_ports $port]] 0]
+        puts $out [join [list $port $master [format %.4f [get_property $path slack]]] \t]
     }
 }
 close $out

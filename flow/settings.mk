@@ -164,13 +164,19 @@ CLOSURE_HOLD_MARGIN := 0.08
 # runs/compact_closure.rst); its balance moves each slack by these before it evens them out
 HIT_SETUP_OFFSET := 0.025
 HIT_HOLD_OFFSET := 0.02
-# Cells that the hit port's balance chooses from, shortest first
-HIT_DELAY_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+# Hit port registers whose leaf clocks them more than HIT_CLOCK_GAP (ns, ss) before the latest hit port leaf get a
+# driver of their own beside the leaf's, of its kind in one of HIT_CLOCK_SIZES, whose edge at the registers stays
+# within HIT_CLOCK_MAX_SLEW at ss on estimated wires. A clkinv_1 behind 6 registers gave 0.19 ns rising and 0.31 ns
+# falling at ss on the final extraction, and sign-off read 152 ps at tt against its 150 (run 43).
+HIT_CLOCK_GAP := 0.03
+HIT_CLOCK_SIZES := 1 2 4 8
+HIT_CLOCK_MAX_SLEW := 0.24
+# Cells that the hit port's balance chooses from for the single cell on each hit input's path, shortest first
+HIT_DELAY_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkdlybuf4s15_1 \
     sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
-    sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
-
-# Cells that the balance chooses from for the buffer nearest a hit pin, the first of them where the path has none
-HIT_LEAD_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__dlygate4sd1_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1 \
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 \
+    sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s6s_1
 
 # Hand-off views: each corner's cells with its RC rules
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
