@@ -499,8 +499,8 @@ document, the run records and the limits. The release database has not been buil
        constraints read again at the measured mean, is under +0.05 ns. It also holds the spread, the gated registers
        and the SRAM clock pins to their targets. The same figures are measured on the final database, and
        ``make signoff`` fails on a miss there. Since the hit port keeps only about 0.1 ns between setup at ss and
-       hold at ff, the tree stage and the closure stage on the routed database choose the delay cell in front of
-       each hit port register for the better of the two.
+       hold at ff, the tree stage and the closure stage on the routed database choose the cell on each hit input
+       for the better of the two.
      - The tree check in the tree stage (``runs/tree_check.rst``, commit 29ad31d). On release 2.0's databases it
        failed the tree stage on the hit port's setup (+0.007 ns at ss) and left no database, failed the final
        database on the hit port's hold (+0.045 ns at ff), and failed a copy with one port register behind a delay
@@ -510,7 +510,11 @@ document, the run records and the limits. The release database has not been buil
        window on the final database (0.181 ns) and the hit port's +0.05 ns (+0.035 ns setup, +0.039 ns hold) after
        three attempts (``runs/tree_compact.rst``). These four stand in the pending list with their figures, the
        check prints them as missed and pending, and it still stops the stage on any other miss. Sign-off passes the
-       hit port at +0.013 ns setup and +0.045 ns hold.
+       hit port at +0.013 ns setup and +0.045 ns hold. From 44a78a9 each hit input keeps a single cell and the
+       early hit port registers get leaf drivers of their own (run 45, ``runs/compact_closure.rst``): the SRAM
+       window is met on the final database (0.092 ns) and leaves the pending list, the hit port reads -0.006 ns
+       setup and +0.085 ns hold there and +0.029 / +0.069 ns at sign-off, and the insertion (3.198 ns) and spread
+       (0.358 ns) stay pending.
    * - C-3
      - A goal of at most 4.69e6 um2 passes a die of 2,800 by 1,600 um (1.75 to 1), which the chip cannot tile with
        the other engines, and 4.69 mm2 is 19.9% under 5.858 mm2, not 20%.

@@ -367,8 +367,12 @@ On the level's placement (run 34) the tree comes to a mean of 3.131 ns at a spre
 (3.088 and 0.388 ns on the final database), with the port registers within 0.112 ns of the reference, the gated
 registers within 0.012 ns of the ungated ones and the SRAM pins within 0.142 ns of the lanes (0.181 on the final
 database). The insertion, the spread, the SRAM window on the final database and the hit port's margin of +0.05 ns
-stay missed after three attempts at the tree (runs 30 to 34, run record "Clock tree on the compact outline") and stand
-in the pending list. The latest taps are the south band's slice beside the root and the foot of the middle band,
+stayed missed after three attempts at the tree (runs 30 to 34, run record "Clock tree on the compact outline") and
+stood in the pending list. With gate copies of 10 registers and the hit port registers' own leaf drivers (run 45, the
+flow of 44a78a9) the tree comes to 3.225 ns at a spread of 0.334 ns after the tree stage and 3.198 and 0.358 ns on
+the final database; the SRAM pins stand within 0.082 and 0.092 ns of the lanes, so that target is met and its row is
+gone, and the hit port reads setup -0.006 ns at ss on the final stage's parasitics and hold +0.085 ns at ff (sign-off:
++0.029 and +0.069 ns). The insertion, the spread and the hit port's setup margin stay in the pending list. The latest taps are the south band's slice beside the root and the foot of the middle band,
 whose trees below the tap the tree builder makes deepest. The tree check prints a listed target as missed and pending
 and stops the stage on any other miss.
 

@@ -105,6 +105,14 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      balance offsets
 40   hit balance sizes the pin's   sign-off        +0.001    0         -0.004
      buffer too
+41   1bd01e4 rebuilt on a new      sign-off        +0.001    0         -0.004
+     machine
+42   one cell on each hit input    sign-off        -0.024              -0.041
+43   early hit port registers on   sign-off        +0.006    0         +0.060
+     drivers of their own
+44   low-power forms among those   sign-off        +0.043    0         +0.063
+     drivers
+45   their edge bounded (44a78a9)  sign-off        +0.029    0         +0.069
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -198,7 +206,8 @@ Records
     the sign-off command's function checks, the project's own checks, and the proof at ``X_DEAD`` = 0.
 
 ``compact_closure.rst``
-    Run 32: the whole flow and sign-off of the compact level with the stock tree, and what failed.
+    Run 32: the whole flow and sign-off of the compact level with the stock tree, and what failed; runs 37 to 45: the
+    release run of 479ceb9, the gate copies of 10 registers, and the hit port's single cells and leaf drivers.
 
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a

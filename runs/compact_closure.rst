@@ -122,3 +122,47 @@ Lean checker accepted the certificate of mode strict, register by register". A c
 ``nand2_1`` made a ``nor2_1`` fails it: the checker ends with no answer (exit 2, "a port or a register's pin rests on
 a register that has no partner"), twice, with the change at the first and at the 500th ``nand2_1``, so only exit 0
 passes and the make target stops.
+
+Runs 41 to 45: one cell at each hit input, and the early hit port registers' clock
+------------------------------------------------------------------------------------
+
+Run 41 is the flow of 1bd01e4 rebuilt from scratch on a new machine at 8 threads. The sign-off command's ``slack``,
+``electrical`` and ``clocks`` checks (``--only``) gave exactly run 40's figures, setup +0.000744 ns and hold -0.00438 ns,
+so the flow repeats. Timed on its final stage's parasitics, the hit inputs' windows (setup at ss plus hold at ff)
+differed by a factor of six between inputs clocked alike: ``hit_data[1]``, through one ``clkdlybuf4s50_1``, read setup
++0.098 and hold +0.101 ns, and ``hit_data[0]``, on the same leaf through a ``dlygate4sd1_1`` and a
+``clkdlybuf4s18_1``, -0.002 and +0.035 ns. A delay cell buys hold at ff for setup at ss at a rate of its own, and two
+cells in series pay twice. The tree also clocked 32 of the 38 hit port registers, behind seven leaves of ``clk_tap_31``,
+0.10 ns at ss before the other six, behind ``clk_tap_30`` (3.22 against 3.32 ns after the tree stage).
+
+Each run below changes the hit port alone and was judged by the same three checks of the sign-off command:
+
+===  ================================================================  ========  ========  =========================
+run  change                                                            setup     hold      clocks
+===  ================================================================  ========  ========  =========================
+41   the flow of 1bd01e4, rebuilt                                      +0.001    -0.004    pass
+42   one cell on each hit input, sized by the balance                  -0.024    -0.041    pass
+43   and a second leaf driver for the early hit port registers,        +0.006    +0.060    slew 152.25 ps on 6 pins
+     ``clkinv`` sizes 1 to 8
+44   and the low-power forms (``clkinvlp``) among them                 +0.043    +0.063    pass
+45   and the edge at the registers bounded to 0.24 ns at ss            +0.029    +0.069    pass
+     (committed, 44a78a9)
+===  ================================================================  ========  ========  =========================
+
+Run 42 showed the rates on ``hit_data[1]`` at the closure stage: against a ``buf_1``, a ``clkdlybuf4s50_1`` costs
+0.59 ns of setup for 0.25 ns of hold, a ``clkdlybuf4s25_1`` 0.32 for 0.10 and a ``dlymetal6s6s_1`` 0.63 for 0.10.
+Only the ``clkdlybuf4s50_1`` leaves a wide window, and it suits the late registers alone: on the early ones it gave
+setup -0.081 ns and hold +0.125 ns (``hit_data[16]``), and the next shorter cell -0.022 ns of hold. A clock buffer
+added in front of the early registers moved them by 0.22 ns at ss, past the latest leaf (a trial that the tree check
+stopped). A second driver beside the leaf's own moves them by 0.04 to 0.09 ns as a ``clkinv_1`` (run 43), and its
+``clkinv_1`` behind six registers gave sign-off an edge of 152.25 ps at tt (0.19 ns rising and 0.31 ns falling at ss
+on the final stage's parasitics). The low-power forms move them further (run 44), and with the edge bounded, the six
+registers of ``hit_data[7]`` to ``[12]`` keep a ``clkinv_2`` and come 0.07 ns short of the latest leaf at ss, so
+``hit_data[11]`` has the worst setup (run 45).
+
+Run 45, the committed flow, on its final database and extracted parasitics (``make tree-check-final``): mean
+insertion 3.198 ns, spread 0.358 ns, port registers within 0.101 ns of the reference, gated against ungated -0.002 ns,
+SRAM pins within 0.092 ns of the lanes, hit port setup -0.006 ns at ss on the final stage's parasitics and hold
++0.085 ns at ff. After the tree stage: 3.225 ns, 0.334 ns, SRAM pins within 0.082 ns and hit port -0.006 / +0.072 ns.
+The SRAM window is met at both places, so its pending row is removed; the insertion, the spread and the hit port's
++0.05 ns setup margin stay pending. ``make equiv-final`` passed on run 45's layout ("EQUIVALENT (exit 0)").
