@@ -121,8 +121,11 @@ Clocks and resets
 -----------------
 
 ``clk`` (10 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
-at its south-edge clock pins. The flow holds the ``clk`` tree to a mean insertion of 3.0 ns at most at the slow corner
-(specification, section Compact outline).
+at its south-edge clock pins. The flow checks the ``clk`` tree against a mean insertion of 3.0 ns at most at the slow
+corner (specification, section Compact outline). The release database misses it: 3.198 ns at ss on the final stage's
+parasitics (run 46, commit 4f1e9f2), and that miss stands in the pending list. On the same layout sign-off measures
+the mean ``clk`` arrival at 3.242 ns at ss, 1.844 ns at tt and 1.253 ns at ff, and the ``pclk`` arrival at 1.936,
+1.093 and 0.737 ns.
 
 The port budgets are closed against the mean arrival at the block's registers, so the top should treat each clock
 pin as a sink with that mean insertion and deliver the clock to it that much before its own registers see the clock.
@@ -153,9 +156,11 @@ minimum input and output delays are 0 at the block's mean clock arrival, so an i
 hold margin before the block's registers see the clock, and an output changes at least that much after it. The
 sign-off constraints drive every input from a ``sky130_fd_sc_hd__buf_4`` and load every output with 20 fF.
 
-Inside the block the hit port keeps only about 0.1 ns between setup at ss and hold at ff. The flow therefore chooses
-the delay cell in front of each hit port register so that the worse of its two slacks is as large as it can be, in
-the tree stage and again on the routed layout (floorplan document, section Search step and port registers).
+Inside the block the hit port keeps only about 0.1 ns between setup at ss and hold at ff. The flow therefore leaves
+one cell on each hit input and chooses it so that the worse of its two slacks is as large as it can be, in the tree
+stage and again on the routed layout, and it clocks the hit port registers that the tree leaves early through leaf
+drivers of their own (floorplan document, section Search step and port registers). On the release database (run 46)
+sign-off gives the hit port setup +0.029 ns at ss and hold +0.069 ns at ff, the block's worst slacks of either kind.
 
 Power
 -----
@@ -164,7 +169,8 @@ The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wid
 ``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,570.48 um).
 The abstract blocks met5 over the outline like every other layer, so the top's met5 grid joins the straps at those
 edges. The chip allows 3% static IR drop per rail, shared between the levels because their drops add, and the grade's
-limit gives the block 1.5% of it with 7.5 mW for each SRAM.
+limit gives the block 1.5% of it with 7.5 mW for each SRAM. Sign-off of the release database read 0.55% (9.97 mV)
+on the worst rail (run 46).
 
 Sign-off feeds every second met5 strap of each net at both ends, as a chip grid at twice the block's strap pitch would
 feed it: 17 straps of ``vccd1`` from y = 51.68 um and 17 of ``vssd1`` from y = 24.48 um, each 108.8 um apart, at

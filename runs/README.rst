@@ -113,6 +113,7 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 44   low-power forms among those   sign-off        +0.043    0         +0.063
      drivers
 45   their edge bounded (44a78a9)  sign-off        +0.029    0         +0.069
+46   release run of 4f1e9f2        sign-off        +0.029    0         +0.069                   0
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -165,8 +166,8 @@ Records
     report lines and what moved against the base.
 
 ``release.rst``
-    Runs 16, 17 and 24, the release runs of 1.0, 1.1 and 2.0: ``make signoff`` from a clean checkout of the release
-    commit, its figures and report lines.
+    Runs 16, 17, 24, 29, 37 and 46, the release runs of 1.0, 1.1, 2.0, 2.1 and 3.0 (run 37 failed, run 46 signed 3.0
+    off): ``make signoff`` from a clean checkout of the release commit, its figures and report lines.
 
 ``handoff_100mhz.rst``
     Run 24: timing of the hand-off views of the 100 MHz grade, worst slack by mode and corner, port paths and clock
@@ -216,4 +217,4 @@ Records
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
-``layout.png``, the README's picture, is drawn from the final DEF of run 24 by ``make readme-picture``.
+``layout.png``, the README's picture, is drawn from the final DEF of run 46 by ``make readme-picture``.

@@ -4,6 +4,73 @@ Release runs
 Release 3.0
 -----------
 
+Run 46 is the release run of 3.0, the compact outline: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a
+fresh clone of commit 4f1e9f2, with an empty build folder and an empty ``HOME``. It took 23 minutes (16:38:49 to
+17:01:52 UTC) and ended with SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing
+to judge (the configuration freezes nothing and lists no rebuilt view, hardened block or fault; ``--record`` wrote the
+16 figures into ``runs/signoff.csv`` in place of comparing them).
+
+Before the sign-off command, make built the layout to GDS with the hand-off views and passed every project check:
+``make xprop``; ``make scan-sim`` (8 chains shift intact); ``make equiv-final`` ("EQUIVALENT (exit 0)", the final
+netlist against the placed one register by register and the placed one against the RTL); the tree check on the final
+database and its extracted parasitics, which prints three pending misses and no other (mean insertion 3.198 ns at ss,
+spread 0.358 ns, hit port setup -0.006 ns at ss on the final stage's parasitics; the port registers within 0.101 ns of
+the reference, gated against ungated -0.002 ns, the SRAM pins within 0.092 ns of the lanes and hit port hold +0.085 ns
+at ff are met); the floorplan check (2,580.60 by 1,811.52 um, 4,674,809 um2, aspect 1.425); the power sources; the
+spare count (2,935 cells in 115 groups, all free, 25,601 um2 and 432 um2 of ties); and the empty change through the
+ECO stage (0 cells added, removed, resized or moved, 0 nets rerouted).
+
+Its figures: setup +0.029 ns and hold +0.069 ns (both at the hit port, ``hit_data[11]`` and ``hit_data[17]``), shift
+setup +1.328 ns, worst clock slew 141.4 ps at tt, power 184.7 mW, IR drop 0.55% (9.97 mV), 43,414 cells synthesized,
+cell area 762,840 um2, die 4.675 mm2, wire 4.223 m, DRC 0 markers, LVS clean, coverage 98.95% lines and 97.87%
+branches, mutants 86.7% and 95%, bench 16 of 16 with 2,067 event cycles on 3 lanes (6,201), all three goals met.
+``runs/handoff_compact.rst`` was then written from this build with ``make handoff-excerpt COMMIT=4f1e9f2``, and the
+README's picture with ``make readme-picture``.
+
+Lines of the sign-off report, in the order the checks ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  placement    4 of 4 items passed, 101 s
+    PASS  antenna      1 of 1 items passed, 106 s
+    PASS  grid         7 of 7 items passed, 106 s
+    PASS  crossings    9 of 9 items passed, 113 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  parasitics   3 of 3 items passed, 138 s
+    PASS  electrical   19 of 19 items passed, 139 s
+    PASS  corners      12 of 12 items passed, 142 s
+    PASS  slack        45 of 45 items passed, 143 s
+    PASS  macros       11 of 11 items passed, 179 s
+    PASS  coverage     3 of 3 items passed, 185 s
+    PASS  exceptions   3 of 3 items passed, 245 s
+    PASS  clocks       16 of 16 items passed, 246 s
+    PASS  constrained  19 of 19 items passed, 246 s
+    PASS  sdc          21 of 21 items passed, 246 s
+    PASS  routing      6 of 6 items passed, 478 s
+    PASS  power        4 of 4 items passed, 514 s
+    PASS  gatesim      24 of 24 items passed, 603 s
+    PASS  ir           2 of 2 items passed, 613 s
+    PASS  rtl          7 of 7 items passed, 673 s
+    PASS  mutants      2 of 2 items passed, 779 s
+    PASS  lvs          11 of 11 items passed, 836 s
+    PASS  drc          3 of 3 items passed, 1124 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_event_cycles=2067 bench_lanes=3 synth_cells=43414 die_area_um2=4.6748e+06
+    core_area_um2=4.5824e+06 cell_area_um2=7.6284e+05 wire_length_um=4.2229e+06 power_mw=184.67 period_ns=10
+    setup_slack_ns=0.029089 hold_slack_ns=0.069429 timed_endpoints=64072 exceptions=10 excepted_endpoints=9652
+    max_delays_ns=10 event_lane_cycles=6201
+    SIGNOFF PASS flint_hse_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The earlier release run of 3.0 follows.
+
 Run 37 is the release run of 3.0, the compact outline: ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a
 fresh clone of commit 479ceb9, with an empty build folder and an empty ``HOME``. It synthesized the RTL, ran the
 layout with the designed tree and the closure stage to GDS, built the hand-off views, and passed ``make xprop`` and

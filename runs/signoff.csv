@@ -81,17 +81,17 @@ flint_hse_100mhz-eco3,timed_endpoints,60562
 flint_hse_100mhz-eco3,wire_length_um,4.79965e+06
 flint_hse_compact,bench_event_cycles,2067
 flint_hse_compact,bench_lanes,3
-flint_hse_compact,cell_area_um2,745743
+flint_hse_compact,cell_area_um2,762840
 flint_hse_compact,core_area_um2,4.58243e+06
 flint_hse_compact,die_area_um2,4.67481e+06
 flint_hse_compact,event_lane_cycles,6201
-flint_hse_compact,excepted_endpoints,9578
+flint_hse_compact,excepted_endpoints,9652
 flint_hse_compact,exceptions,10
-flint_hse_compact,hold_slack_ns,0.028797
+flint_hse_compact,hold_slack_ns,0.069429
 flint_hse_compact,max_delays_ns,10
 flint_hse_compact,period_ns,10
-flint_hse_compact,power_mw,178.801
-flint_hse_compact,setup_slack_ns,0.013874
+flint_hse_compact,power_mw,184.674
+flint_hse_compact,setup_slack_ns,0.029089
 flint_hse_compact,synth_cells,43414
-flint_hse_compact,timed_endpoints,62894
-flint_hse_compact,wire_length_um,4.19831e+06
+flint_hse_compact,timed_endpoints,64072
+flint_hse_compact,wire_length_um,4.22287e+06

@@ -54,12 +54,13 @@ similar amount, and the router ends without a violation.
 Spare count
 -----------
 
-``make spare-count`` on the three databases gives these totals:
+``make spare-count`` on the four databases gives these totals (the release database of 3.0 from its release run):
 
 ==============================  ======  ======  =====  =====  ==========
 database                        groups  spares  free   taken  area (um2)
 ==============================  ======  ======  =====  =====  ==========
 compact level, final (29dc11a)  126     3,267   3,267  0      28,366
+release 3.0, run 46 (4f1e9f2)   115     2,935   2,935  0      25,601
 release 2.0                     121     2,929   2,929  0      24,846
 release 2.1, revision eco3      121     2,929   2,902  27     24,846
 ==============================  ======  ======  =====  =====  ==========
