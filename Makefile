@@ -1,10 +1,10 @@
 # Flint-HSE build
 
 TOP := flint_hse
-# The level that this tree builds: the compact outline of the 100 MHz grade. Earlier releases are rebuilt from their
+# The level that this tree builds: the compact outline of the 100 MHz grade with its power recovered. Earlier releases are rebuilt from their
 # release commits (README).
-LEVEL := compact
-LEVEL_NAME := compact outline of the 100 MHz grade
+LEVEL := compact_lp
+LEVEL_NAME := compact outline of the 100 MHz grade, low-power revision
 SIGNOFF_CONFIG := signoff/$(TOP)_$(LEVEL).toml
 BUILD_DIR := build/$(TOP)_$(LEVEL)
 

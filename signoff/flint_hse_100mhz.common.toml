@@ -32,11 +32,11 @@ load_ff = 20
 # SRAMs, with the run-time LEF that gives their inputs a gate area for antenna repair
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flint_hse_compact/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "build/flint_hse_compact_lp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flint_hse_compact/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "build/flint_hse_compact_lp/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_xbank*.u_macro/addr0*", "u_xbank*.u_macro/addr1*", "u_xbank*.u_macro/wmask0*",
