@@ -14,6 +14,7 @@
     "rtl/lane_dispatch.sv",
     "rtl/rst_sync.sv",
     "rtl/sbank_ram.sv",
+    "rtl/sram_port_gate.sv",
     "rtl/search_core.sv",
     "rtl/search_lane.sv",
     "rtl/stereo_proj.sv",

@@ -337,6 +337,8 @@ module flint_hse
 
   xbank_ram u_xbank0 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[0]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -351,6 +353,8 @@ module flint_hse
 
   xbank_ram u_xbank1 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[1]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -365,6 +369,8 @@ module flint_hse
 
   xbank_ram u_xbank2 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[2]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -379,6 +385,8 @@ module flint_hse
 
   xbank_ram u_xbank3 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[3]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -393,6 +401,8 @@ module flint_hse
 
   xbank_ram u_xbank4 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[4]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -407,6 +417,8 @@ module flint_hse
 
   xbank_ram u_xbank5 (
     .clk       (clk),
+    .rst_n     (core_rst_n[RST_LOADER]),
+    .scan_en   (scan_en),
     .wr_en     (xbank_wr_en[5]),
     .wr_addr   (xbank_wr_addr),
     .wr_data   (xbank_wr_data),
@@ -421,6 +433,8 @@ module flint_hse
 
   sbank_ram u_sbank0 (
     .clk      (clk),
+    .rst_n    (core_rst_n[RST_LOADER]),
+    .scan_en  (scan_en),
     .wr_en    (sbank_wr_en[0]),
     .wr_addr  (sbank_wr_addr),
     .wr_data  (sbank_wr_data),
@@ -431,6 +445,8 @@ module flint_hse
 
   sbank_ram u_sbank1 (
     .clk      (clk),
+    .rst_n    (core_rst_n[RST_LOADER]),
+    .scan_en  (scan_en),
     .wr_en    (sbank_wr_en[1]),
     .wr_addr  (sbank_wr_addr),
     .wr_data  (sbank_wr_data),
@@ -441,6 +457,8 @@ module flint_hse
 
   sbank_ram u_sbank2 (
     .clk      (clk),
+    .rst_n    (core_rst_n[RST_LOADER]),
+    .scan_en  (scan_en),
     .wr_en    (sbank_wr_en[2]),
     .wr_addr  (sbank_wr_addr),
     .wr_data  (sbank_wr_data),

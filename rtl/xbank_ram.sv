@@ -1,6 +1,8 @@
 // x-layer bank: one 256x32 macro, port 0 shared by loader writes and former reads
 module xbank_ram (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -17,16 +19,41 @@ module xbank_ram (
   // to just after the next rising edge, which must capture it.
   assign rd0_grant = rd0_en & ~wr_en;
 
+  // port clock gates
+  logic select0;
+  logic select1;
+  logic clk0;
+  logic clk1;
+
+  assign select0 = wr_en | rd0_en;
+  assign select1 = rd1_en;
+
+  sram_port_gate u_port0_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .select  (select0),
+    .scan_en (scan_en),
+    .gclk    (clk0)
+  );
+
+  sram_port_gate u_port1_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .select  (select1),
+    .scan_en (scan_en),
+    .gclk    (clk1)
+  );
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
-    .csb0   (~(wr_en | rd0_en)),
+    .clk0   (clk0),
+    .csb0   (~select0),
     .web0   (~wr_en),
     .wmask0 (4'hf),
     .addr0  (wr_en ? wr_addr : rd0_addr),
     .din0   (wr_data),
     .dout0  (rd0_data),
-    .clk1   (clk),
-    .csb1   (~rd1_en),
+    .clk1   (clk1),
+    .csb1   (~select1),
     .addr1  (rd1_addr),
     .dout1  (rd1_data)
   );
