@@ -71,8 +71,8 @@ Run 37: the release run
 -----------------------
 
 The release run of commit 479ceb9 (``runs/release.rst``) built the same layout as run 36 and stopped at ``make
-equiv-final``, which again ended INCONCLUSIVE at 1,800 s. The sign-off command, run by hand on its build, then failed
-``clocks`` besides, a check that runs 33 to 36 had not run:
+equiv-final``, which again ended INCONCLUSIVE at 1,800 s. The sign-off command, run on its build as a separate command,
+then failed ``clocks`` besides, a check that runs 33 to 36 had not run:
 
 ::
 

@@ -2,8 +2,8 @@ Floorplan trials of the compact outline (run 30)
 ================================================
 
 The compact outline keeps the three macro columns of the grade and takes the shrink out of the bands, the strips and
-the south band. We tried each floorplan below by placing the netlist, building the stock tree and routing it globally,
-and judged it on the placed density of each band, the global route's overflow with its map, the worst paths at ss and
+the south band. Each floorplan below was tried by placing the netlist, building the stock tree and routing it globally,
+and judged on the placed density of each band, the global route's overflow with its map, the worst paths at ss and
 the layout picture. Trials 1 to 11 ran on the grade's netlist (release 2.1 without late change 3), trials A to K on
 the netlist of the compact RTL, which carries late change 3 as ordinary logic. All trials build the stock tree, so
 their tree stage ran with the tree targets widened to let the global route run (the tree itself is recorded in
@@ -124,4 +124,4 @@ the stacks 40 um under the north edge only the halo lay above them, so the neare
 about 300 um away. Trial U keeps the stacks 55 um under the north edge, which gives 15 um of rows above the top banks,
 and grows the core by 16 um to give the south band back its height: die 2,580.60 by 1,811.52 um (4.675 mm2, 1.42 to
 1). Sign-off then passed the capacitance of every pin at all three corners, and the global route left 83 tracks over,
-as H did. This is the outline we fixed.
+as H did. This is the outline that was kept.

@@ -3,7 +3,7 @@ RTL of the compact outline
 
 ``rtl/`` of the compact outline is the 100 MHz grade's RTL with late change 3 written in as ordinary RTL (4316008)
 and a defined counter read (7b86d27): a counter read whose address names no counter when the snapshot arrives returns
-0, where release 2.1 read past the end of the snapshot. We checked that RTL against revision eco3 of release 2.1,
+0, where release 2.1 read past the end of the snapshot. That RTL was checked against revision eco3 of release 2.1,
 with the sign-off command's function checks, and with the project's own checks. Every run below was made on the RTL
 and bench of commit 09df734, on four threads. The proofs' make rules were those of 8e06a32 and, from the second
 passing proof on, ba51628, which gave the same verdicts.

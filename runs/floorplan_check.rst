@@ -29,9 +29,9 @@ after the check itself.
 Runs
 ----
 
-We ran the check at commit 5132e2c on the trial placement of the likely outline (core 2698.82 by 1697.28 um,
+The check ran at commit 5132e2c on the trial placement of the likely outline (core 2698.82 by 1697.28 um,
 ``CORE_MARGIN`` 10), with its ``2_1_outline.json``, ``2_2_scan.def`` and ``3_3_place.def`` copied into the build
-folder. That trial was built with ``CORE_SIZE`` set to that core, which we gave on the command line, because the
+folder. That trial was built with ``CORE_SIZE`` set to that core, given on the command line, because the
 committed settings still hold 2672.60 by 1713.60 um.
 
 =========================================  ================================================  ====  =====
@@ -64,7 +64,7 @@ met5 strap of each net from the lowest, fed at both ends at the centre of the st
 power-sources`` fails when the block between the markers differs from the build's grid, and ``make
 power-sources-write`` rewrites it.
 
-We ran it at commit 9f8c31e on the trial's ``2_5_pdn.def``. Each net has 31 straps there at a pitch of 54.4 um from
+It ran at commit 9f8c31e on the trial's ``2_5_pdn.def``. Each net has 31 straps there at a pitch of 54.4 um from
 x = 10.12 to 2708.94 um, which gives 16 fed straps and 32 points per net at x = 11.72 and 2707.34 um. A separate
 reading of the DEF's ``SPECIALNETS`` (the met5 wires as rectangles, by net) put each of the 64 points on exactly one
 met5 strap, of its own net. A copy of the configuration with one point moved to x = 12.0 um failed ``make

@@ -54,7 +54,7 @@ more) and the clock nets 3.9% more, with their trunks 7 to 13% less.
 We then extracted parts of the layout alone with both extractors. Straight lines on met1 to met4, alone and in pairs
 at minimum pitch, agree within 2.3%. Vias do not: the final stage's extractor adds 0.044 fF for each ``L1M1_PR``,
 0.072 fF for each ``M1M2_PR``, 0.083 fF for each ``M2M3_PR`` and 0.064 fF for each ``M3M4_PR``, where OpenROAD adds
-nothing. Then we took 24 of the path's nets with their routing out of the DEF:
+nothing. Then 24 of the path's nets were taken with their routing out of the DEF:
 
 ===================================================  ===========  ========
 capacitance of the 24 nets (fF)                      final stage  OpenROAD
@@ -106,7 +106,7 @@ mode and 0.526 ns in the shift mode.
 Margin for closure
 ------------------
 
-We timed every endpoint with less than 3 ns of slack on both extractions with the flow's timer. For setup at ss the
+The flow's timer timed every endpoint with less than 3 ns of slack on both extractions. For setup at ss the
 final stage's parasitics give a median endpoint 0.122 ns less slack than sign-off's, and up to 0.328 ns less on
 wire-heavy paths. They give more slack at 339 of 4,721 endpoints, by up to 0.183 ns on the SRAM reads into the triplet
 former, which have 1.5 ns. Among the 494 endpoints within 1 ns of failing in sign-off, none reads more than 0.035 ns

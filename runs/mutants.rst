@@ -48,8 +48,8 @@ Survivors 17 and 96
 -------------------
 
 Two mutants survive, 17 in ``search_core.sv`` and 96 in ``search_lane.sv``. Neither changes anything at the ports in
-the functional mode, so no test can catch them, and the bench is left as it is. We tried to prove both equal to the
-RTL instead, and neither proof came to an answer.
+the functional mode, so no test can catch them, and the bench is left as it is. Proofs that both equal the RTL
+were tried instead, and neither came to an answer.
 
 Mutant 17 holds the lanes' term of ``search_idle`` at idle. The flag only decides when a committed set is applied,
 which the specification allows at an event boundary at which no stage holds work. A lane holds work only of an event
@@ -101,7 +101,7 @@ with 29 of 30 over all modules and 19 of 20 in control logic.
 The 100 MHz grade
 -----------------
 
-We ran the mutant check of ``make function`` on the grade's RTL at commit 1c0a84e, once on the default cores and once
+The mutant check of ``make function`` ran on the grade's RTL at commit 1c0a84e, once on the default cores and once
 with ``-j 4``. Both runs drew the same mutants and gave the same result:
 
 =======  ========  =================  =========  =========  ==============

@@ -79,8 +79,8 @@ netlist against the RTL ended INCONCLUSIVE at its 1,800 s budget, on a netlist t
 copies of the clock gates (run 32's netlist without them proved equal in under a minute). So ``make signoff`` did not
 finish, and release 3.0 is not signed off by one clean run.
 
-We then ran the rest on the same build folder, by hand: the remaining prerequisites of ``make signoff`` (``make -k
-tree-check-final check-floorplan power-sources spare-count eco``) and the sign-off command (``signoff run
+The rest then ran on the same build folder as separate commands: the remaining prerequisites of ``make signoff``
+(``make -k tree-check-final check-floorplan power-sources spare-count eco``) and the sign-off command (``signoff run
 signoff/flint_hse_compact.toml --record -j 8``), after ``make bench-src``, which make had not reached.
 
 The prerequisites passed but one: the tree check on the final database and its extracted parasitics (mean insertion

@@ -28,7 +28,8 @@ trialD (compact)       3.682       0.135     -0.056       +0.018     -0.091     
 =====================  ==========  ========  ===========  =========  ===========  =============  ============
 
 trialG has the compact outline (core 2,624.76 by 1,743.52 um) with the clk pin in the middle of the south edge
-(x = 1,322 um). We copied its placed database into our own build folder (``g1``) and ran the tree stage on it alone.
+(x = 1,322 um). Its placed database was copied into a build folder of its own (``g1``), and the tree stage ran on it
+alone.
 The simple changes first:
 
 ===================================  =========  =====  ======  ======  =====  ======  ========  =======
