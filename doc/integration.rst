@@ -191,6 +191,32 @@ In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 
 synchronizers, and ``scan_en`` opens every clock gate. ``flint_hse_shift.sdc`` holds this mode, with 5 ns budgets on
 the scan ports against the mean clock arrival.
 
+The tester holds both resets steady while the chains shift. The shift mode therefore times the resets like the
+functional mode, against the crossing bound of ``constraints/crossings.sdc`` alone: at most 10 ns from the pin to every
+register it resets, with clock latency ignored and removal cut. Their input delay is 0 on their own clock without a
+reference pin, and sign-off leaves them out of the shift mode's 5 ns port budget because the bound times them. The
+mode's worst late check in sign-off of release 3.0 (run 46, commit 4f1e9f2) is such a bound, and it is a recovery
+check, not a setup check:
+
+==============  ===================================================================================================
+item            path from ``rst_n`` to ``u_back_core.u_stereo_proj.g_bank[0].read_b``, ss_100C_1v60
+==============  ===================================================================================================
+check           recovery at ``RESET_B`` of a ``sky130_fd_sc_hd__sdfrtp_1``, in the path delay group
+launch          rising edge of ``rst_n`` (the release), input delay 0 ns on the rising edge of ``clk`` at 0 ns
+capture         no clock edge, the 10 ns bound takes the place of the rising edge of ``clk`` at 40 ns
+arrival         9.070 ns, through the test bypass mux of the core's reset synchronizer and 28 buffers
+required        10.398 ns, the bound plus 0.398 ns, since the flop's recovery time is negative at ss
+slack           +1.328 ns, the same at ``u_back_core.u_stereo_proj.predict_done`` beside it
+==============  ===================================================================================================
+
+The figure is sound, and conservative for the shift mode. No shift edge samples a reset release, and a check against
+the next rising edge of the 40 ns shift clock would have 30 ns more room, before the clock latency of about 3 ns that
+the bound does not credit. The bound measures the reset net's own spread from the pin, so the tester's delay stays
+outside it. The mode's worst setup check is +3.757 ns in the same run, from ``rst_n`` to the enable of a copy of the
+configuration clock gate, under the same bound. Release 2.1 gave +0.468 ns on the same kind of check (run 29, commit
+3cf75d0), at the first flop of the core's ``cfg_req`` synchronizer. The constraints have not changed since, so the
+0.86 ns between the two come from the layout, whose smaller die gives the reset net a shorter run.
+
 Late changes
 ------------
 

@@ -21,7 +21,7 @@ spare count (2,935 cells in 115 groups, all free, 25,601 um2 and 432 um2 of ties
 ECO stage (0 cells added, removed, resized or moved, 0 nets rerouted).
 
 Its figures: setup +0.029 ns and hold +0.069 ns (both at the hit port, ``hit_data[11]`` and ``hit_data[17]``), shift
-setup +1.328 ns, worst clock slew 141.4 ps at tt, power 184.7 mW, IR drop 0.55% (9.97 mV), 43,414 cells synthesized,
+recovery +1.328 ns, worst clock slew 141.4 ps at tt, power 184.7 mW, IR drop 0.55% (9.97 mV), 43,414 cells synthesized,
 cell area 762,840 um2, die 4.675 mm2, wire 4.223 m, DRC 0 markers, LVS clean, coverage 98.95% lines and 97.87%
 branches, mutants 86.7% and 95%, bench 16 of 16 with 2,067 event cycles on 3 lanes (6,201), all three goals met.
 ``runs/handoff_compact.rst`` was then written from this build with ``make handoff-excerpt COMMIT=4f1e9f2``, and the
