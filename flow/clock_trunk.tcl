@@ -2,8 +2,9 @@
 #
 # Every clock gate is first copied beside each small cluster of its registers. The root stands at the clk pin and
 # drives a bus of inverters along the south band, and a column of inverters climbs each band that holds registers. The
-# sinks of each band are cut into regions, each behind a tap at its median, and the SRAM clock pins get taps of their
-# own. The tree builder builds the trees below the taps, and delay cells in front of the early taps even them out.
+# sinks of each band are cut into regions, each behind a tap at its median, and the SRAM ports' clock gates get taps
+# of their own, one a macro. The tree builder builds the trees below the taps, and delay cells in front of the early
+# taps even them out.
 
 source $::env(RESULTS)/2_3_macro_plan.tcl
 
@@ -14,6 +15,29 @@ proc trunk_master {name} {
 proc trunk_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A macro's clock pin counts at the pin, any other sink at its cell's center
+proc trunk_sink_point {iterm} {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        return [trunk_center $inst]
+    }
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The macro behind a port's clock gate, or an empty string for a gate of registers
+proc trunk_gated_macro {inst} {
+    if {![regexp {dlclkp} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
 }
 
 # Median point of a list of {x y} points, in database units
@@ -148,13 +172,12 @@ proc trunk_clusters {items count span} {
         [trunk_clusters [lrange $sorted $half end] $count $span]]
 }
 
-# Each clock gate of the clock is copied once for every cluster of its registers and stands at the cluster's median,
-# so that it drives them directly. Behind a single gate the registers span up to 1.7 mm, and the gate's own tree then
-# takes 1.4 to 1.7 ns at ss, more than the trunk saves.
+# Each clock gate of the clock is copied once for every subtree of its registers and stands at the subtree's median,
+# so that a closed gate stops the wires and buffers below it. Within a subtree the gate drives a leaf buffer beside
+# each small cluster of registers, or the registers themselves where they make one cluster. Behind a single gate the
+# registers span up to 1.7 mm, and the gate's own tree then takes 1.4 to 1.7 ns at ss, more than the trunk saves.
 proc split_clock_gates {clock_net} {
     set block [ord::get_db_block]
-    set count $::env(TRUNK_GATE_SINKS)
-    set span [um $::env(TRUNK_GATE_SPAN)]
     set gates {}
     foreach iterm [[$block findNet $clock_net] getITerms] {
         if {[regexp {dlclkp} [[[$iterm getInst] getMaster] getName]]} {
@@ -162,18 +185,21 @@ proc split_clock_gates {clock_net} {
         }
     }
     set copies 0
+    set buffers 0
+    set buffer_master [trunk_master $::env(TRUNK_LEAF_BUFFER)]
     foreach gate $gates {
         set master [$gate getMaster]
         set output [[$gate findITerm GCLK] getNet]
         set items {}
         foreach iterm [$output getITerms] {
             if {![$iterm isOutputSignal]} {
-                lappend items [list {*}[trunk_center [$iterm getInst]] $iterm]
+                lappend items [list {*}[trunk_sink_point $iterm] $iterm]
             }
         }
         set index 0
-        foreach cluster [trunk_clusters $items $count $span] {
+        foreach subtree [trunk_clusters $items $::env(TRUNK_SUBTREE_SINKS) [um $::env(TRUNK_SUBTREE_SPAN)]] {
             set inst $gate
+            set net $output
             if {$index} {
                 set inst [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
                 foreach pin {CLK GATE SCE} {
@@ -183,19 +209,44 @@ proc split_clock_gates {clock_net} {
                 }
                 set net [trunk_net "[$output getName]_copy$index"]
                 [$inst findITerm GCLK] connect $net
-                foreach item $cluster {
+                foreach item $subtree {
                     [lindex $item 2] disconnect
                     [lindex $item 2] connect $net
                 }
                 incr copies
             }
-            lassign [trunk_median [lmap item $cluster { lrange $item 0 1 }]] x y
-            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $inst setPlacementStatus PLACED
+            trunk_place $inst [trunk_median [lmap item $subtree { lrange $item 0 1 }]]
+
+            # Leaf buffers
+            set leaves [trunk_clusters $subtree $::env(TRUNK_GATE_SINKS) [um $::env(TRUNK_GATE_SPAN)]]
+            if {[llength $leaves] > 1} {
+                set leaf 0
+                foreach cluster $leaves {
+                    incr leaf
+                    set name "[$inst getName]_leaf$leaf"
+                    set buffer [odb::dbInst_create $block $buffer_master $name]
+                    [$buffer findITerm A] connect $net
+                    set leaf_net [trunk_net "[$net getName]_leaf$leaf"]
+                    [$buffer findITerm X] connect $leaf_net
+                    foreach item $cluster {
+                        [lindex $item 2] disconnect
+                        [lindex $item 2] connect $leaf_net
+                    }
+                    trunk_place $buffer [trunk_median [lmap item $cluster { lrange $item 0 1 }]]
+                    incr buffers
+                }
+            }
             incr index
         }
     }
-    puts "clock gates: [llength $gates], $copies copies added"
+    puts "clock gates: [llength $gates], $copies copies and $buffers leaf buffers added"
+}
+
+proc trunk_place {inst point} {
+    set master [$inst getMaster]
+    lassign $point x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
 }
 
 proc trunk_path_length {path} {
@@ -253,15 +304,18 @@ proc build_clock_trunk {clock_net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set point [trunk_center $inst]
-        if {[[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-            dict lappend macros [$inst getName] [list [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}]] 1 $iterm]
+        set macro [trunk_gated_macro $inst]
+        if {[[$inst getMaster] isBlock] || $macro ne ""} {
+            if {$macro eq ""} {
+                set macro [$inst getName]
+                set point [trunk_sink_point $iterm]
+            }
+            dict lappend macros $macro [list $point 1 $iterm]
             continue
         }
         set weight 1
         if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
-            set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+            set weight [llength [trunk_loads [[$inst findITerm GCLK] getNet]]]
         }
         set band [trunk_band $point]
         dict lappend points $band [list $point $weight $iterm]
@@ -315,8 +369,8 @@ proc build_clock_trunk {clock_net} {
         }
     }
 
-    # The SRAM clock pins get taps of their own, since the tree builder sets them apart from the registers by the
-    # macro's own clock delay, and the lanes capture the macros' half-cycle return
+    # The SRAM ports' clock gates get taps of their own, since the tree builder sets a macro apart from the registers by
+    # its own clock delay, and the lanes capture the macros' half-cycle return
     dict for {macro items} $macros {
         set point [lindex $items 0 0]
         lappend regions [list [trunk_band $point] $items]

@@ -98,11 +98,18 @@ SCAN_PCLK_CHAINS := 7
 # Clock tree and timing repair
 CTS_MAX_SKEW := 0.25
 CTS_OPTIONS :=
-# Gate copies: registers behind one copy, and their span (width plus height, um). A copy (sdlclkp_4) drives its
-# registers with no tree below it: behind 18 to 24 registers its edge took 240 ps at tt against sign-off's 150 (run
-# 37), behind at most 10 within 100 um none is over (run 38, runs/compact_closure.rst)
+# Leaf clusters behind a gate: registers behind one leaf driver, and their span (width plus height, um). A gate copy
+# (sdlclkp_4) that drove 18 to 24 registers gave a 240 ps edge at tt against sign-off's 150 (run 37), and behind at
+# most 10 within 100 um none was over (run 38, runs/compact_closure.rst)
 TRUNK_GATE_SINKS := 10
 TRUNK_GATE_SPAN := 100
+# Gated subtrees: registers behind one gate copy, and their span (um). The copy drives a leaf buffer beside each
+# cluster, so that a closed gate also stops the buffers and wires below it. Subtrees of 60 within 300 um put the
+# mean insertion at 3.483 ns and the port registers outside their window after the tree stage, 30 within 200 um at
+# 3.378 ns, with the window met.
+TRUNK_SUBTREE_SINKS := 30
+TRUNK_SUBTREE_SPAN := 200
+TRUNK_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_4
 # Trunk cells, and the tap cell where an inverter would leave the clock inverted
 TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
 TRUNK_TAP_BUFFER := sky130_fd_sc_hd__clkbuf_16
