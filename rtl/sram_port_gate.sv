@@ -30,4 +30,14 @@ module sram_port_gate (
     .gclk    (gclk)
   );
 
+  // gate rule
+  // A port selected under reset would lose its cycle after the select, since reset clears select_last. The units that
+  // select the ports share the block's reset, so we check that instead.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) enable || !(select || $past(select) || !rst_n))
+    else $error("sram_port_gate: clock stopped in a cycle that selects the port, after one, or under reset");
+  assert property (@(posedge clk) rst_n || !select)
+    else $error("sram_port_gate: port selected under reset");
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule
