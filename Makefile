@@ -13,6 +13,7 @@ include flow/eco.mk
 include tools/tools.mk
 
 .PHONY: test model-test function bench-src signoff tree-check-final xprop mutant-tests scan-sim ci-scan cases
+.PHONY: gate-proof
 .PHONY: readme-picture
 
 # The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
@@ -89,6 +90,23 @@ mutant-tests: $(RTL_FILES)
 	$(call SIMULATE_BENCH,window_edge_tb,$(MUTANT_TESTS_RTL) $(SRAM_MODELS) tests/window_edge_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(MUTANT_TESTS_DIR)/window_edge)
 	grep '^window edge' $(MUTANT_TESTS_DIR)/window_edge/sim.log
 	grep -q '^WINDOW EDGE PASS' $(MUTANT_TESTS_DIR)/window_edge/sim.log
+
+# Proof of the SRAM port gates' rule on both wrapper kinds, with the clock gate cell and the macro pins modelled in
+# tests/sram_gate_models.sv. Only a proof of every property passes. PATCH=tests/sram_gate_select_only.patch proves
+# a copy of the RTL whose gates take the select alone, which must fail.
+GATE_PROOF_DIR := $(VERIF_DIR)/gate_proof$(if $(PATCH),_$(basename $(notdir $(PATCH))))
+GATE_PROOF_ROOT = $(if $(PATCH),$(abspath $(GATE_PROOF_DIR)),$(CURDIR))
+
+gate-proof: $(RTL_FILES) tests/sram_gate_proof.sby tests/sram_gate_proof.sv tests/sram_gate_models.sv
+	rm -rf $(GATE_PROOF_DIR)
+	mkdir -p $(GATE_PROOF_DIR)
+	$(if $(PATCH),cp -r rtl $(GATE_PROOF_DIR)/ && patch -s -d $(GATE_PROOF_DIR) -p1 < $(PATCH))
+	sed -e 's|^rtl/|$(GATE_PROOF_ROOT)/rtl/|' -e 's|^tests/|$(CURDIR)/tests/|' tests/sram_gate_proof.sby \
+	    > $(GATE_PROOF_DIR)/gate.sby
+	cd $(GATE_PROOF_DIR) && sby -f gate.sby > sby.log 2>&1 || \
+	    { grep -E 'failed assertion|DONE' sby.log; false; }
+	grep -E 'DONE' $(GATE_PROOF_DIR)/sby.log
+	test $$(grep -c 'DONE (PASS, rc=0)' $(GATE_PROOF_DIR)/sby.log) -eq 2
 
 # The shift runs on the final netlist unless SCAN_NETLIST and SCAN_CHAIN_LIST name others.
 SCAN_NETLIST ?= $(B)/6_final.v
