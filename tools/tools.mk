@@ -21,6 +21,14 @@ $(SIMULATE) -f $(6)/files.f --top $(1) --timescale 1ns/1ps --seed 1 $(5) > $(6)/
     { tail -n 30 $(6)/sim.log; false; }
 endef
 
+# One module apart from the block, as a flat netlist for a gate-level bench: $(call SYNTHESIZE_MODULE,TOP,SOURCES,NETLIST).
+# Registers stay as written, and a period of 10 ns stands in for the block's constraints.
+define SYNTHESIZE_MODULE
+gatesyn --top $(1) --lib $(SLOW_LIB) $(SRAM_LIBS:%=--lib %) $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') \
+    --same-polarity --registers keep --period 10000 --threads $(THREADS) -o $(3) $(2) > $(basename $(3)).log 2>&1 || \
+    { tail -n 20 $(basename $(3)).log; false; }
+endef
+
 # Equivalence: $(REFERENCE) writes the RTL as a reference, $(EQUIVALENCE) JOB proves a netlist against it
 REFERENCE = gatesyn ref
 EQUIVALENCE = eqcheck --config
