@@ -13,7 +13,7 @@ include flow/eco.mk
 include tools/tools.mk
 
 .PHONY: test model-test function bench-src signoff tree-check-final xprop mutant-tests scan-sim ci-scan cases
-.PHONY: gate-proof
+.PHONY: gate-proof wrapper-bench wrapper-bench-netlist
 .PHONY: readme-picture
 
 # The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
@@ -91,6 +91,9 @@ mutant-tests: $(RTL_FILES)
 	grep '^window edge' $(MUTANT_TESTS_DIR)/window_edge/sim.log
 	grep -q '^WINDOW EDGE PASS' $(MUTANT_TESTS_DIR)/window_edge/sim.log
 
+# $(call PATCHED_RTL,DIR) copies rtl/ into DIR with $(PATCH) on it, where PATCH is given
+PATCHED_RTL = $(if $(PATCH),cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(PATCH))
+
 # Proof of the SRAM port gates' rule on both wrapper kinds, with the clock gate cell and the macro pins modelled in
 # tests/sram_gate_models.sv. Only a proof of every property passes. PATCH=tests/sram_gate_select_only.patch proves
 # a copy of the RTL whose gates take the select alone, which must fail.
@@ -100,13 +103,38 @@ GATE_PROOF_ROOT = $(if $(PATCH),$(abspath $(GATE_PROOF_DIR)),$(CURDIR))
 gate-proof: $(RTL_FILES) tests/sram_gate_proof.sby tests/sram_gate_proof.sv tests/sram_gate_models.sv
 	rm -rf $(GATE_PROOF_DIR)
 	mkdir -p $(GATE_PROOF_DIR)
-	$(if $(PATCH),cp -r rtl $(GATE_PROOF_DIR)/ && patch -s -d $(GATE_PROOF_DIR) -p1 < $(PATCH))
+	$(call PATCHED_RTL,$(GATE_PROOF_DIR))
 	sed -e 's|^rtl/|$(GATE_PROOF_ROOT)/rtl/|' -e 's|^tests/|$(CURDIR)/tests/|' tests/sram_gate_proof.sby \
 	    > $(GATE_PROOF_DIR)/gate.sby
 	cd $(GATE_PROOF_DIR) && sby -f gate.sby > sby.log 2>&1 || \
 	    { grep -E 'failed assertion|DONE' sby.log; false; }
 	grep -E 'DONE' $(GATE_PROOF_DIR)/sby.log
 	test $$(grep -c 'DONE (PASS, rc=0)' $(GATE_PROOF_DIR)/sby.log) -eq 2
+
+# Stops of the SRAM wrappers' port clocks after a write, a read and reset, each followed by an access, on the RTL and
+# on netlists of the wrappers from synthesis. PATCH=tests/sram_gate_select_only.patch runs them on a copy whose gates
+# take the select alone, where both must fail.
+WRAPPER_RTL := rtl/clk_gate.sv rtl/sram_port_gate.sv rtl/xbank_ram.sv rtl/sbank_ram.sv
+WRAPPER_BENCH_DIR := $(VERIF_DIR)/wrapper_bench$(if $(PATCH),_$(basename $(notdir $(PATCH))))
+WRAPPER_NETLIST_DIR := $(VERIF_DIR)/wrapper_netlist$(if $(PATCH),_$(basename $(notdir $(PATCH))))
+
+wrapper-bench: $(WRAPPER_RTL) $(SRAM_MODELS) tests/sram_wrapper_tb.sv
+	rm -rf $(WRAPPER_BENCH_DIR)
+	mkdir -p $(WRAPPER_BENCH_DIR)
+	$(call PATCHED_RTL,$(WRAPPER_BENCH_DIR))
+	$(call SIMULATE_BENCH,sram_wrapper_tb,$(if $(PATCH),$(WRAPPER_RTL:%=$(WRAPPER_BENCH_DIR)/%),$(WRAPPER_RTL)) $(SRAM_MODELS) tests/sram_wrapper_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(WRAPPER_BENCH_DIR))
+	grep '^stop' $(WRAPPER_BENCH_DIR)/sim.log
+	grep -q '^SRAM WRAPPER PASS' $(WRAPPER_BENCH_DIR)/sim.log
+
+wrapper-bench-netlist: $(WRAPPER_RTL) $(SRAM_MODELS) $(SRAM_LIBS) tests/sram_wrapper_tb.sv
+	rm -rf $(WRAPPER_NETLIST_DIR)
+	mkdir -p $(WRAPPER_NETLIST_DIR)
+	$(call PATCHED_RTL,$(WRAPPER_NETLIST_DIR))
+	$(call SYNTHESIZE_MODULE,xbank_ram,$(addprefix $(if $(PATCH),$(WRAPPER_NETLIST_DIR)/),$(filter-out %/sbank_ram.sv,$(WRAPPER_RTL))),$(WRAPPER_NETLIST_DIR)/xbank_ram.v)
+	$(call SYNTHESIZE_MODULE,sbank_ram,$(addprefix $(if $(PATCH),$(WRAPPER_NETLIST_DIR)/),$(filter-out %/xbank_ram.sv,$(WRAPPER_RTL))),$(WRAPPER_NETLIST_DIR)/sbank_ram.v)
+	$(call SIMULATE_BENCH,sram_wrapper_tb,$(WRAPPER_NETLIST_DIR)/xbank_ram.v $(WRAPPER_NETLIST_DIR)/sbank_ram.v $(SRAM_MODELS) tests/sram_wrapper_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),,$(WRAPPER_NETLIST_DIR))
+	grep '^stop' $(WRAPPER_NETLIST_DIR)/sim.log
+	grep -q '^SRAM WRAPPER PASS' $(WRAPPER_NETLIST_DIR)/sim.log
 
 # The shift runs on the final netlist unless SCAN_NETLIST and SCAN_CHAIN_LIST name others.
 SCAN_NETLIST ?= $(B)/6_final.v
