@@ -154,10 +154,11 @@ define MUTANT_JOB
   echo "report_json: '$(3).json'"; } > $(MUTANT_DIR)/$(3).yaml
 endef
 
-# $(PATCHED_PROOF) puts $(MUTANT_PATCHES) in order onto a copy of rtl/ in $(MUTANT_DIR) and runs both proofs. The
-# second proof's reference is rtl/, unless MUTANT_GOLDEN_FILES writes other sources into $(MUTANT_DIR) and
-# MUTANT_GOLDEN_SOURCES names them.
+# $(PATCHED_PROOF) puts $(MUTANT_PATCHES) in order onto a copy of rtl/ in $(MUTANT_DIR), runs MUTANT_EDITS on it, and
+# runs both proofs. The second proof's reference is rtl/, unless MUTANT_GOLDEN_FILES writes other sources into
+# $(MUTANT_DIR) and MUTANT_GOLDEN_SOURCES names them.
 MUTANT_PATCHES = $(PATCH)
+MUTANT_EDITS =
 MUTANT_GOLDEN_FILES =
 MUTANT_GOLDEN_SOURCES = $(MUTANT_SOURCES)
 
@@ -166,6 +167,7 @@ rm -rf $(MUTANT_DIR)
 mkdir -p $(MUTANT_DIR)/src $(MUTANT_DIR)/in
 cp -r rtl $(MUTANT_DIR)/src/
 for patch in $(MUTANT_PATCHES); do patch -s -d $(MUTANT_DIR)/src -p1 < $$patch || exit 1; done
+$(MUTANT_EDITS)
 $(MUTANT_GOLDEN_FILES)
 $(REFERENCE) --top $(MUTANT_TOP) $(MUTANT_LIBS:%=--lib %) --findings $(MUTANT_DIR)/rtl.findings \
     -o $(MUTANT_DIR)/in/rtl.v $(MUTANT_GOLDEN_SOURCES) > $(MUTANT_DIR)/rtl.log 2>&1
@@ -247,4 +249,26 @@ equiv-x-dead-held: MUTANT_SETTLE_ON = two_clocks
 equiv-x-dead-held: $(SRAM_LIBS)
 	$(if $(ECO3_CANDIDATE_PATCH),test -f "$(ECO3_CANDIDATE_PATCH)")
 	test -f "$(X_DEAD_HOLD)"
+	$(PATCHED_PROOF)
+
+# rtl/ against release 3.0's RTL from reset: make equiv-release-rtl [RELEASE_CANDIDATE_PATCH=change.patch]
+# The macro clock pins are left out of the comparison: a sed on the copy of rtl/ drives every macro clock pin from clk,
+# as release 3.0 does, and changes nothing else, so the port gates and their select_last registers stay in the copy
+# with nothing reading them. The gates' own rule is the separate proof of make gate-proof. The copy is then proved as
+# a mutant is, its netlist against its own RTL and against release 3.0's RTL from reset, at every output and every
+# macro pin. RELEASE_CANDIDATE_PATCH goes onto the copy first, such as a broken change, which must then fail.
+RELEASE_CANDIDATE_PATCH ?=
+RELEASE_CANDIDATE = $(or $(basename $(notdir $(RELEASE_CANDIDATE_PATCH))),rtl)
+SRAM_CLOCKS_UNGATED = sed -i -E 's/\.(clk[01]) +\(clk[01]\)/.\1 (clk)/' $(MUTANT_DIR)/src/rtl/xbank_ram.sv \
+    $(MUTANT_DIR)/src/rtl/sbank_ram.sv
+
+.PHONY: equiv-release-rtl
+equiv-release-rtl: MUTANT_DIR = $(BUILD_DIR)/release_rtl/$(RELEASE_CANDIDATE)
+equiv-release-rtl: MUTANT_PATCHES = $(RELEASE_CANDIDATE_PATCH)
+equiv-release-rtl: MUTANT_EDITS = $(SRAM_CLOCKS_UNGATED)
+equiv-release-rtl: RELEASE_COMMIT = 4f1e9f2
+equiv-release-rtl: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,)
+equiv-release-rtl: MUTANT_GOLDEN_SOURCES = $(RELEASE_SOURCES)
+equiv-release-rtl: $(SRAM_LIBS)
+	$(if $(RELEASE_CANDIDATE_PATCH),test -f "$(RELEASE_CANDIDATE_PATCH)")
 	$(PATCHED_PROOF)
