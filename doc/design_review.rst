@@ -525,3 +525,36 @@ document, the run records and the limits. The release database has not been buil
        4,746,870 um2 on their die lines, and ``make check-floorplan-cases`` in CI passes only when both fail. On run
        31's placement (commit fbc65c6) it passes with a die of 2,580.60 by 1,811.52 um, 4,674,809 um2 at 1.425 to 1,
        and sign-off's area goal passed on run 32's database.
+
+Review of the power recovery plan
+---------------------------------
+
+These are findings of the review of the plan for release 3.1 (architecture, section Release 3.1), checked against the
+kit's SRAM netlist, the SRAM wrappers and the records of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - The kit's SRAM control logic registers the chip select on the rising edge and drives the word line from it
+       and the low phase of the clock. With each port's clock gate enabled by the select alone, a lane read of x
+       bank 2 followed by idle cycles leaves that row's word line on, and with ``X_DEAD`` bit 1 set port 1 of x banks
+       0, 2 and 4 is never selected again while the loader writes the row through port 0. A stereo bank's last loader
+       write stays driven the same way. The bench's SRAM models and the black-box proof show none of it.
+     - serious
+     - The gate of each port is open in every cycle that selects the port, in the cycle after it, and while the
+       block's reset is asserted (``sram_port_gate``), so the macro registers a deselect before its clock stops.
+     - The gate's assertions in every simulation: open when the rule asks, and no port selected under reset, which
+       the rule relies on since reset clears the gate's record of the last select. ``make gate-proof`` proves the
+       rule on both wrapper kinds with the clock as an input, and fails on a copy whose gates take the select alone
+       (``tests/sram_gate_select_only.patch``). ``make wrapper-bench`` and ``make wrapper-bench-netlist`` stop each
+       port after a write, a read and reset and check the next access, on the RTL and on the wrappers' netlists
+       from synthesis. On the same copy both fail with 12 errors, among them port 1 reading the word that port 0
+       wrote last. ``make equiv-release-rtl`` proves ``rtl/`` equal to release 3.0's RTL from reset at every output
+       and macro pin, the macro clock pins left out (commit a46b51d).
