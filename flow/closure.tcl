@@ -44,6 +44,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -sequence "sizeup,buffer"
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN)
 
+# Hold repair can leave a delay cell driving a long wire: a dlygate4sd1_1 gave 0.805 ns at ss over 300 um (run 49)
+repair_design -slew_margin 10 -cap_margin 10
+
 balance_hit_port 5_3_closure [list $::env(RESULTS)/5_3_closure_start_slow.spef $::env(RESULTS)/5_3_closure_start_fast.spef]
 
 # New and resized cells are legalized alone

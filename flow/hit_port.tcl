@@ -1,12 +1,27 @@
-# Hit port: each hit input reaches its port register through a single cell, chosen for the best of setup at ss and
-# hold at ff. The port keeps only about 0.1 ns between the two, and a hold margin met at ff costs over twice as much
-# at ss. Two cells in series cost more of it than one: on the layout of 41a6833 (run 41), hit_data[0] through a
-# dlygate4sd1_1 and a clkdlybuf4s18_1 read setup -0.002 ns and hold +0.035 ns, where hit_data[1], clocked at the same
-# time through one clkdlybuf4s50_1, read +0.098 and +0.101 ns (runs/compact_closure.rst). Every other buffer on the
-# path goes, repair's hold buffers among them, and the port's own buffer takes the chosen cell. Each corner is timed
-# in a session of its own, on the parasitics given or else on estimated wires. On extracted parasitics each slack is
-# first moved by the difference that sign-off's extraction gives on the same layout (HIT_SETUP_OFFSET is added to
-# setup at ss, HIT_HOLD_OFFSET taken from hold at ff), so that the choice evens out the slacks that sign-off reads.
+# Hit port: each hit input reaches its port register through one cell, or a pair where no single cell fits, chosen for
+# the best of setup at ss and hold at ff. The port keeps only about 0.1 ns between the two, and a hold margin met at ff
+# costs over twice as much at ss. Two cells in series cost more of it than one: on the layout of 41a6833 (run 41),
+# hit_data[0] through a dlygate4sd1_1 and a clkdlybuf4s18_1 read setup -0.002 ns and hold +0.035 ns, where hit_data[1],
+# clocked at the same time through one clkdlybuf4s50_1, read +0.098 and +0.101 ns (runs/compact_closure.rst). Every
+# other buffer on the path goes, repair's hold buffers among them, and the port's own buffer takes the chosen cell. Each
+# corner is timed in a session of its own, on the parasitics given or else on estimated wires. On extracted parasitics
+# each slack is first moved by the difference that sign-off's extraction gives on the same layout (HIT_SETUP_OFFSET is
+# added to setup at ss, HIT_HOLD_OFFSET taken from hold at ff), so that the choice evens out the slacks that sign-off
+# reads.
+
+# The balance tries single cells and pairs of a cell and a second one behind it, since between clkdlybuf4s25_1 and
+# clkdlybuf4s50_1 no single cell lies, and on one layout the first read hold at ff near 0 ns and the second setup at ss
+# near 0 ns on most bits (run 49)
+proc hit_delay_choices {} {
+    set choices $::env(HIT_DELAY_CELLS)
+    foreach first $::env(HIT_PAIR_FIRST) {
+        foreach second $::env(HIT_PAIR_SECOND) {
+            lappend choices $first+$second
+        }
+    }
+    return $choices
+}
+
 proc balance_hit_port {stage {spefs {}}} {
     lassign {0 0} setup_offset hold_offset
     if {[llength $spefs]} {
@@ -73,7 +88,13 @@ proc balance_hit_port {stage {spefs {}}} {
                 set best_slack $worse
             }
         }
-        replace_cell [get_cells $inst] [get_lib_cells */$best]
+        lassign [split $best +] master second
+        replace_cell [get_cells $inst] [get_lib_cells */$master]
+        if {$second ne ""} {
+            set output [get_nets -of_objects [get_pins -of_objects [get_cells $inst] -filter "direction == output"]]
+            set added [insert_buffer -buffer_cell [get_lib_cells */$second] -net $output -buffer_name hit_second]
+            lappend ::hit_port_cells [get_full_name $added]
+        }
         puts [format "hit port %-14s %s, worse corner %+.3f ns (setup %+.3f ns, hold %+.3f ns, as sign-off reads them)" \
             $port $best $best_slack $setup_offset $hold_offset]
     }

@@ -105,8 +105,8 @@ TRUNK_GATE_SINKS := 10
 TRUNK_GATE_SPAN := 100
 # Gated subtrees: registers behind one gate copy, and their span (um). The copy drives a leaf buffer beside each
 # cluster, so that a closed gate also stops the buffers and wires below it. Subtrees of 60 within 300 um put the
-# mean insertion at 3.483 ns and the port registers outside their window after the tree stage, 30 within 200 um at
-# 3.378 ns, with the window met.
+# mean insertion at 3.483 ns and the port registers outside their window after the tree stage (run 48), 30 within
+# 200 um at 3.378 ns, with the window met (run 49).
 TRUNK_SUBTREE_SINKS := 30
 TRUNK_SUBTREE_SPAN := 200
 TRUNK_LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_4
@@ -184,6 +184,10 @@ HIT_DELAY_CELLS := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s50_1 \
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 \
     sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlymetal6s6s_1
+# Pairs that the balance also tries: each first cell followed by each second one
+HIT_PAIR_FIRST := sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+HIT_PAIR_SECOND := sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2
 
 # Hand-off views: each corner's cells with its RC rules
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
