@@ -154,3 +154,37 @@ proc read_file {path} {
     close $file
     return $text
 }
+
+# Port registers of a clock that the tree clocks more than PORT_CLOCK_LEAD before the clock's mean at the corner
+# given get a delay cell in front of their clock pins, one for each clock net. The pclk tree clocks the register
+# file's gated registers through their gates' own trees, and its ungated port registers about 1.2 ns earlier, at
+# sign-off's limit for port registers (1.2003 ns in run 54).
+proc delay_early_port_registers {clock corner} {
+    estimate_parasitics -placement
+    set pins [dict get [clock_registers $clock] all]
+    set mean [lindex [statistics [lmap pin $pins { latency $pin $corner }]] 2]
+    set names [dict create]
+    foreach pin $pins {
+        dict set names [get_full_name $pin] 1
+    }
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        foreach inst [port_flops $net [$bterm getIoType]] {
+            set name "[$inst getName]/CLK"
+            if {![dict exists $names $name]} continue
+            if {$mean - [latency [get_pins $name] $corner] <= $::env(PORT_CLOCK_LEAD)} continue
+            dict set groups [[[$inst findITerm CLK] getNet] getName] $name 1
+        }
+    }
+    set count 0
+    dict for {net members} $groups {
+        insert_buffer -buffer_cell [get_lib_cells */$::env(PORT_CLOCK_DELAY_CELL)] \
+            -load_pins [get_pins [dict keys $members]] -buffer_name clk_port_delay
+        incr count [dict size $members]
+    }
+    puts [format "%s port registers: %d more than %.2f ns before the mean of %.3f ns get a delay cell, %d cells" \
+        $clock $count $::env(PORT_CLOCK_LEAD) $mean [dict size $groups]]
+}

@@ -570,13 +570,20 @@ proc trunk_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Balancing units: each free tap and each gate copy, as the pin in front of which delay is added and the clock pins
-# of its registers and macros
+# Balancing units: each tap, as the pin in front of which delay is added, the clock pins of its registers or macros,
+# and how far under the target it aims. An SRAM's unit aims TRUNK_SRAM_LEAD under the others, since its port gates
+# (0.37 to 0.38 ns at ss) read later on the final extraction than on estimated wires: 0.104 ns after the lanes
+# after the tree stage and 0.158 ns on the final database, against a window of 0.15 (run 51).
 proc trunk_units {} {
     set units {}
     foreach tap $::trunk_taps {
         lassign $tap label inst net
-        lappend units [list [$inst findITerm A] [lmap iterm [trunk_loads $net] { trunk_pin $iterm }]]
+        set loads [trunk_loads $net]
+        set lead 0
+        if {[llength $loads] && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            set lead $::env(TRUNK_SRAM_LEAD)
+        }
+        lappend units [list [$inst findITerm A] [lmap iterm $loads { trunk_pin $iterm }] $lead]
     }
     return $units
 }
@@ -620,7 +627,7 @@ proc balance_clock_units {corner} {
         set last_round [expr {$round == $::env(TRUNK_PAD_ROUNDS)}]
         foreach unit $units mean $means {
             incr index
-            set error [expr {$mean - $target}]
+            set error [expr {$mean - $target + [lindex $unit 2]}]
 
             # The last round only takes back the steps of the one before that made things worse
             if {$last_round} {

@@ -34,6 +34,7 @@ estimate_parasitics -placement
 read_constraints
 balance_clock_units slow
 align_hit_port_clocks slow
+delay_early_port_registers pclk slow
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again now that it stands. The

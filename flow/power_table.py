@@ -33,6 +33,7 @@ KINDS = [
     ('tree_leaf', 'tree builder\'s leaf buffers (``clkbuf_leaf_*``)'),
     ('gate', 'clock gates (``*dlclkp*``)'),
     ('gate_copy', 'clock gate copies (``*_copyN``)'),
+    ('gate_leaf', 'leaf buffers behind gates (``*_leafN``)'),
     ('hit', 'hit port\'s leaf drivers (``clk_hit_*``)'),
     ('register', 'registers'),
     ('sram_pin', 'SRAM clock pins (macro rows)'),
@@ -42,7 +43,7 @@ KINDS = [
     ('physical', 'fill, tap and antenna diode cells'),
     ('logic', 'rest of the logic'),
 ]
-TREE = ['trunk', 'tap', 'pad_inverter', 'pad_buffer', 'pad_delay', 'tree_upper', 'tree_leaf', 'gate', 'gate_copy', 'hit']
+TREE = ['trunk', 'tap', 'pad_inverter', 'pad_buffer', 'pad_delay', 'tree_upper', 'tree_leaf', 'gate', 'gate_copy', 'gate_leaf', 'hit']
 
 # Layout names, checked in this order on names outside the design's hierarchy
 LAYOUT_PREFIXES = [
@@ -50,6 +51,7 @@ LAYOUT_PREFIXES = [
     ('clk_tap_', 'tap'),
     ('clk_pad_', 'pad'),
     ('clk_hit_', 'hit'),
+    ('clk_port_', 'pad'),
     ('clkbuf_leaf_', 'tree_leaf'),
     ('clkbuf_', 'tree_upper'),
 ]
@@ -330,6 +332,8 @@ def classify(name, cell):
         return ('spare_register' if SEQUENTIAL.match(kind_cell) else 'spare'), 'spare_'
     if 'dlclkp' in kind_cell:
         return ('gate_copy' if re.search(r'_copy\d+$', name) else 'gate'), 'dlclkp'
+    if re.search(r'_leaf\d+$', name) and kind_cell.startswith('clkbuf'):
+        return 'gate_leaf', '_leafN'
     if top:
         for prefix, kind in LAYOUT_PREFIXES:
             if name.startswith(prefix):

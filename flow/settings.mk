@@ -131,6 +131,7 @@ TRUNK_EXPRESS_ROWS := 1
 TRUNK_PAD_CELLS := sky130_fd_sc_hd__clkbuf_16 0.22 sky130_fd_sc_hd__clkbuf_4 0.28 sky130_fd_sc_hd__clkbuf_2 0.35 \
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.65 sky130_fd_sc_hd__clkdlybuf4s25_1 0.8 sky130_fd_sc_hd__clkdlybuf4s50_1 1.1
 TRUNK_LEAD := 0.03
+TRUNK_SRAM_LEAD := 0.06
 TRUNK_TOLERANCE := 0.02
 TRUNK_PAD_ROUNDS := 20
 # Repair margins
@@ -166,11 +167,16 @@ FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__f
 # (runs/handoff_extraction.rst), so hold keeps a margin over that.
 CLOSURE_SETUP_MARGIN := 0.05
 CLOSURE_HOLD_MARGIN := 0.08
-# On the closure stage's extracted parasitics, timed one corner to a session, the hit port reads setup 0.022 to 0.027
-# ns worse and hold 0.011 to 0.020 ns better than sign-off does on the same layout (runs 37 to 39 of
-# runs/compact_closure.rst); its balance moves each slack by these before it evens them out
-HIT_SETUP_OFFSET := 0.025
-HIT_HOLD_OFFSET := 0.02
+# The closure stage's balance times the hit port on the parasitics from before its own changes. Sign-off then read
+# setup from 0.012 ns worse to 0.043 ns better and hold 0.011 to 0.025 ns worse on the 38 hit inputs of run 55, the
+# cells that the balance had changed and routed again among them (runs 37 to 39: setup 0.022 to 0.027 better, hold
+# 0.011 to 0.020 worse, with the cells unchanged). The balance moves each slack by the worse end of that range, so that
+# it picks the cell whose worse corner stays positive at sign-off.
+HIT_SETUP_OFFSET := -0.012
+HIT_HOLD_OFFSET := 0.025
+# Port registers of pclk clocked more than PORT_CLOCK_LEAD (ns, ss) before its mean get this delay cell on their clock
+PORT_CLOCK_LEAD := 0.9
+PORT_CLOCK_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s50_2
 # Hit port registers whose leaf clocks them more than HIT_CLOCK_GAP (ns, ss) before the latest hit port leaf get a
 # driver of their own beside the leaf's, of its kind in one of HIT_CLOCK_SIZES, whose edge at the registers stays
 # within HIT_CLOCK_MAX_SLEW at ss on estimated wires. A clkinv_1 behind 6 registers gave 0.19 ns rising and 0.31 ns
