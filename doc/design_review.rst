@@ -558,3 +558,24 @@ kit's SRAM netlist, the SRAM wrappers and the records of release 3.0.
        from synthesis. On the same copy both fail with 12 errors, among them port 1 reading the word that port 0
        wrote last. ``make equiv-release-rtl`` proves ``rtl/`` equal to release 3.0's RTL from reset at every output
        and macro pin, the macro clock pins left out (commit a46b51d).
+   * - P-2
+     - The gate copies were already the kit's largest clock gate. Copies of 18 to 24 registers gave an edge of 240 ps
+       at tt against 150 ps (run 37), and copies of 10 give 141.4 ps (run 46). A hit port leaf driver of size 1
+       behind six registers gave 152 ps (run 43). Fewer and larger copies have no room under the slew limit.
+     - serious
+     - Each gate copy stands at the root of a subtree of up to 30 registers and drives a ``clkbuf_4`` beside each
+       cluster of 10, instead of a larger copy. The hit port's leaf drivers and the SRAM taps keep their form.
+       Every balance pad that the balance does not take out stays.
+     - Sign-off's clock slew on run 56: clocks pass. The tree check on run 56's final database: the gated registers
+       within 0.018 ns of the ungated ones, the SRAM pins within 0.074 ns of the lanes. The per-instance power table
+       (``runs/power_compact.rst``): clock group 41.5 mW with the copies at the registers (run 47), 32.0 mW with the
+       subtrees (run 49). The release run's figures are in ``runs/release.rst``.
+   * - P-3
+     - The plan did not show that 150 mW can be reached. 34.7 mW must go, and the SRAM gating gives about 24 mW
+       with the extra cycle after each burst.
+     - serious
+     - The specification's power budget prices each measure from release 3.0's table before it is built and gives
+       its result on a trial's sign-off power beside it. The SRAM saving is the views' figure, and the
+       specification says that on silicon it is smaller.
+     - Sign-off's power of release 3.0 (run 46, 184.7 mW), of each trial (runs 47, 49 and 53) and of the release,
+       in ``runs/power_compact.rst`` and the specification's section Power.

@@ -348,20 +348,25 @@ its depth moved by up to 0.9 ns from one placement to the next. Its gated regist
 their enable logic near the south edge, while their registers spread over up to 1.7 mm, so the tree is designed from
 the floorplan instead (``flow/clock_trunk.tcl``):
 
-- Every clock gate is copied once for each cluster of at most 10 of its registers within 100 um, and each copy stands
-  at its cluster's median. A gate's copies share its enable and test enable. A copy drives its registers with no tree
-  below it, and a ``sdlclkp_4`` behind 18 to 24 registers (the first setting, 24 within 150 um) gave an edge of 240 ps
-  at tt against sign-off's 150 ps (run 37); behind 10 within 100 um none is over (run 38,
-  ``runs/compact_closure.rst``).
+- Every clock gate is copied once for each subtree of at most 30 of its registers within 200 um, and each copy stands
+  at its subtree's median. A gate's copies share its enable and test enable. Within a subtree the copy drives a
+  ``clkbuf_4`` beside each cluster of at most 10 registers within 100 um, or the registers themselves where they form
+  one cluster, so a closed gate stops the buffers and wires below it as well. A clock driver behind 18 to 24 registers
+  (a ``sdlclkp_4``, in the first setting of 24 within 150 um) gave an edge of 240 ps at tt against sign-off's 150 ps
+  (run 37), and behind 10 within 100 um none is over (run 38, ``runs/compact_closure.rst``).
+- Each SRAM port's clock gate stands at its macro's clock pin, and the two gates of a macro share a tap.
 - Registers and gate copies go to the band that holds them, or to the channels between the macros. Each band is cut
-  into regions of about 400 registers and rows of at most 400 um, and the south band into slices along x. Every SRAM
-  gets a tap of its own for its two clock pins.
+  into regions of about 400 registers and rows of at most 400 um, and the south band into slices along x.
 - The root inverter stands at the pin. A trunk of ``clkinv_16`` runs along the south band to the west and east, with
   steps of up to 800 um, and a column of inverters climbs the middle of each band. The top row of each band has a line
   of its own from the foot of its column. Every trunk node that also drives the next one has a copy beside it for its
   taps and branches, so that the trunk's stages stay light.
 - The tree builder builds the trees below the taps. An early tap then gets a pair of inverters in front of it, with
-  delay cells between them, until every tap ends within 0.02 ns of a target 0.03 ns under the latest one.
+  delay cells between them, until every tap ends within 0.02 ns of a target 0.03 ns under the latest one. An SRAM's
+  tap aims 0.06 ns lower, since the port gates read later on the final extraction than on estimated wires.
+- The ``pclk`` tree clocks the register file's gated registers through their gates' own trees, and its ungated port
+  registers (``apb_prdata``) about 1.2 ns earlier, at sign-off's limit for port registers. Those more than 0.9 ns
+  before ``pclk``'s mean get a ``clkdlybuf4s50_2`` in front of their clock pins.
 
 On the level's placement (run 34) the tree comes to a mean of 3.131 ns at a spread of 0.319 ns after the tree stage
 (3.088 and 0.388 ns on the final database), with the port registers within 0.112 ns of the reference, the gated
@@ -375,6 +380,14 @@ gone, and the hit port reads setup -0.006 ns at ss on the final stage's parasiti
 +0.029 and +0.069 ns). The insertion, the spread and the hit port's setup margin stay in the pending list. The latest taps are the south band's slice beside the root and the foot of the middle band,
 whose trees below the tap the tree builder makes deepest. The tree check prints a listed target as missed and pending
 and stops the stage on any other miss.
+
+The low-power revision (release 3.1) moved the gates from the registers to their subtrees. With the copies at the
+registers and the SRAM port gates added, the clock group drew 41.5 mW (run 47); with the subtrees it draws 32.0 mW
+(run 49). There are 741 copies and 1,332 leaf buffers in place of 1,561 copies. The extra stage raises the tree: in
+run 56 the mean insertion is 3.369 ns at a spread of 0.380 ns after the tree stage and 3.331 and 0.401 ns on the
+final database, against 3.218 ns with the copies at the registers (run 47). The gated registers stay within 0.018 ns
+of the ungated ones and the SRAM pins within 0.074 ns of the lanes at ss, and the hit port reads setup +0.036 ns and
+hold +0.026 ns on the final database. The insertion, spread and hit port rows of the pending list carry these figures.
 
 Closure stage
 -------------

@@ -466,3 +466,53 @@ coverage, mutants                     90% of lines and branches, 85% and 70%  th
 The port delays count from the mean clock arrival at the block's registers, as in the grade. The input delays'
 reference is the clock pin of the register nearest that mean. The tree's spread, port, gated and SRAM figures hold at
 both ss and ff. The die area goal stands in the locked limits, and the aspect is held by the project's floorplan check.
+
+Power
+-----
+
+Release 3.1 is the compact outline with its power recovered. It is built as the level ``flint_hse_compact_lp`` and
+signed off as configuration ``flint_hse_compact_lp``, with the function, ports, clocks, modes, port budgets and
+outline of release 3.0. Its power on the bench's sustained workload must be 150 mW or less, against 184.7 mW for
+release 3.0 (run 46). Power is sign-off's figure: the final netlist with its extracted parasitics, at tt, on the
+activity of the workload run at the 10 ns period.
+
+Each of the nine SRAMs is charged a fixed 7.5 mW (the 6 mW estimate at 80 MHz, scaled with the clock), 67.5 mW in all,
+and no measure changes that part. The kit's SRAM views charge each port's clock pin on every clock edge, whether the
+port is selected or not. On silicon the macro gates its word line, sense amplifiers and write drivers with the
+select, so stopping a port's clock saves only what its clock buffers and input registers draw. The SRAM saving in
+this section is therefore the views' figure, and the saving on silicon is smaller.
+
+Release 3.0 spends its power as follows (``runs/power_compact.rst``, run 46): 67.5 mW of SRAM estimate, 39.9 mW at
+the SRAM clock pins, 42.9 mW in the clock tree and 34.3 mW in registers, repair cells and logic. Against release 2.1
+(161.8 mW, rebuilt as run 50) the whole rise of 22.9 mW is in the clock tree, which grew from 19.8 to 42.9 mW. The
+tree builder's leaf buffers went from 12.8 to 21.1 mW, and the trunk, taps, balance pads and 1,724 clock gate copies
+(5.3 mW) are new. A closed gate copy stops only the net to its own ten registers, so the buffers that clock the copies
+run in every cycle, although the gates are open for 3.1% of the cycles on average.
+
+Each measure is priced from that table before it is built, and judged on sign-off's power figure of a trial.
+
+===================================  =====================================  =========================================
+measure                              budget                                 result
+===================================  =====================================  =========================================
+SRAM port clock gating               27.2 mW, from each port's duty on      -31.0 mW, 184.7 to 153.7 mW (run 47); the
+                                     the workload                           SRAM clock pins draw 12.6 mW, not 39.9
+gates at the root of their subtree   about 12 mW: the copies' 5.3 mW and    -9.5 mW, 153.7 to 144.2 mW (run 49); the
+                                     the share of the tree builder's        clock group goes from 41.5 to 32.0 mW
+                                     buffers that clocks them
+register clock gating                about 6.3 mW: 1,597 registers of 11    not taken: the proof of the changed RTL
+                                     groups with enables open 0.04% to      against release 3.0 gave no answer
+                                     38% of the cycles                      within its budget
+power recovery sizing                1 to 2 mW of the 7.9 mW of repair      -0.34 mW (run 53), not taken: it resized
+                                     cells and 3.2 mW of logic              7,052 cells and routed 14,459 nets again
+===================================  =====================================  =========================================
+
+An SRAM port's clock passes a clock gate in its wrapper. The macro registers its chip select on the rising edge and
+drives the word line, and on port 0 the write driver, from that registered select in the low phase of its clock, so a
+clock that stopped right after a selected cycle would leave the last row's word line on until the next edge. The gate
+is therefore open in every cycle that selects the port, in the cycle after it, and while the block's reset is
+asserted. The first cycle after reset then finds every port deselected in the macro. ``scan_en`` opens the gate for
+shift. The selects are register outputs, so the gate's enable has the whole cycle less the gate's setup.
+
+The register groups of measure 3 are listed in the run record "Power recovery on the compact outline", which gives
+their enables and duties. Release 3.1 gates 61.2% of the ``clk`` registers (7,332 of 11,980), as release 3.0 did
+(61.3% of 11,962). The 18 new registers hold the SRAM ports' selects of the previous cycle.
