@@ -17,9 +17,10 @@ include tools/tools.mk
 .PHONY: readme-picture
 
 # The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
-# misses, the SRAM port gates' proof and benches, the proof against release 3.0's RTL, the flow through placement with
-# its checks, a shift through every chain of the placed netlist, and early sign-off
-SRAM_GATE_CHECKS := gate-proof wrapper-bench wrapper-bench-netlist equiv-release-rtl
+# misses, the SRAM port gates' proof and benches, the flow through placement with its checks, a shift through every
+# chain of the placed netlist, and early sign-off. The proof against release 3.0's RTL reads that commit from the
+# repository's history, so it runs in make signoff, from a full clone.
+SRAM_GATE_CHECKS := gate-proof wrapper-bench wrapper-bench-netlist
 test: model-test function xprop mutant-tests $(SRAM_GATE_CHECKS) ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
@@ -52,7 +53,7 @@ cases:
 # passes more options to the command (--release, --record).
 SIGNOFF_ARGS ?=
 signoff: gds handoff xprop scan-sim equiv-final tree-check-final check-floorplan power-sources spare-count eco \
-    $(SRAM_GATE_CHECKS) $(BENCH_DIR)/design.json
+    $(SRAM_GATE_CHECKS) equiv-release-rtl $(BENCH_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # The tree targets on the final database and its extracted parasitics

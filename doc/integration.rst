@@ -122,10 +122,11 @@ Clocks and resets
 
 ``clk`` (10 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
 at its south-edge clock pins. The flow checks the ``clk`` tree against a mean insertion of 3.0 ns at most at the slow
-corner (specification, section Compact outline). The release database misses it: 3.198 ns at ss on the final stage's
-parasitics (run 46, commit 4f1e9f2), and that miss stands in the pending list. On the same layout sign-off measures
-the mean ``clk`` arrival at 3.242 ns at ss, 1.844 ns at tt and 1.253 ns at ff, and the ``pclk`` arrival at 1.936,
-1.093 and 0.737 ns.
+corner (specification, section Compact outline). The release database of release 3.1 misses it: 3.331 ns at ss on the
+final stage's parasitics (run 58, commit 2f964d3), and that miss stands in the pending list. On the same layout
+sign-off measures the mean ``clk`` arrival at 3.370 ns at ss, 1.907 ns at tt and 1.292 ns at ff, and the ``pclk``
+arrival at 2.583, 1.470 and 0.995 ns. Release 3.0's tree was 0.13 ns shallower at ss (3.242 ns, run 46), since its
+clock gates stood beside their registers instead of at the root of their subtrees.
 
 The port budgets are closed against the mean arrival at the block's registers, so the top should treat each clock
 pin as a sink with that mean insertion and deliver the clock to it that much before its own registers see the clock.
@@ -157,10 +158,12 @@ hold margin before the block's registers see the clock, and an output changes at
 sign-off constraints drive every input from a ``sky130_fd_sc_hd__buf_4`` and load every output with 20 fF.
 
 Inside the block the hit port keeps only about 0.1 ns between setup at ss and hold at ff. The flow therefore leaves
-one cell on each hit input and chooses it so that the worse of its two slacks is as large as it can be, in the tree
-stage and again on the routed layout, and it clocks the hit port registers that the tree leaves early through leaf
-drivers of their own (floorplan document, section Search step and port registers). On the release database (run 46)
-sign-off gives the hit port setup +0.029 ns at ss and hold +0.069 ns at ff, the block's worst slacks of either kind.
+one cell, or a delay cell and a buffer, on each hit input and chooses them so that the worse of the two slacks is as
+large as it can be, in the tree stage and again on the routed layout, and it clocks the hit port registers that the
+tree leaves early through leaf drivers of their own (floorplan document, section Search step and port registers). On
+the release database (run 58) sign-off gives the hit port setup +0.064 ns at ss and hold +0.002 ns at ff, the
+block's worst slacks of either kind. The narrowest inputs are ``hit_data[24]`` to ``hit_data[31]``, whose registers
+the tree clocks earliest.
 
 Power
 -----
@@ -169,14 +172,31 @@ The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wid
 ``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,570.48 um).
 The abstract blocks met5 over the outline like every other layer, so the top's met5 grid joins the straps at those
 edges. The chip allows 3% static IR drop per rail, shared between the levels because their drops add, and the grade's
-limit gives the block 1.5% of it with 7.5 mW for each SRAM. Sign-off of the release database read 0.55% (9.97 mV)
-on the worst rail (run 46).
+limit gives the block 1.5% of it with 7.5 mW for each SRAM. Sign-off of the release database read 0.43% (7.73 mV)
+on the worst rail (run 58), against 0.55% (9.97 mV) for release 3.0 (run 46).
+
+The block draws 144.2 mW on the bench's sustained workload (run 58), of which 67.5 mW is the fixed SRAM estimate. The
+SRAM figures rest on the kit's typical views, and the saving at the SRAM clock pins is the views' figure (specification,
+section Power). Sign-off's groups, in mW:
+
+=============  =====================  =====================
+group          release 3.1, run 58    release 3.0, run 46
+=============  =====================  =====================
+total          144.2                  184.7
+internal       52.3                   86.7
+switching      24.3                   30.4
+leakage        0.1                    0.1
+clock          32.0                   42.9
+sequential     23.2                   23.2
+combinational  8.9                    11.1
+macro          80.1                   107.4
+=============  =====================  =====================
 
 Sign-off feeds every second met5 strap of each net at both ends, as a chip grid at twice the block's strap pitch would
 feed it: 17 straps of ``vccd1`` from y = 51.68 um and 17 of ``vssd1`` from y = 24.48 um, each 108.8 um apart, at
 x = 11.72 and 2,568.88 um. ``flow/power_sources.py`` writes these points from the level's power grid into the sign-off
 configuration (``make power-sources-write``), and ``make power-sources`` fails when the configuration differs from the
-build's grid. The points of ``signoff/flint_hse_compact.toml`` match the grid of run 31 at commit fbc65c6. A top whose
+build's grid. The points of ``signoff/flint_hse_compact_lp.toml`` match the grid of run 31 at commit fbc65c6. A top whose
 grid meets the block elsewhere should check the block's drop with its own points.
 
 Test

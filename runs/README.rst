@@ -131,6 +131,10 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
 55   pclk port register delays     sign-off        -0.015              +0.048
 56   hit balance offsets,          sign-off        +0.064    0         +0.002
      144.2 mW
+57   make signoff of 00b602b on    sign-off        +0.064    0         +0.002                   0
+     the working build
+58   release run of 2f964d3,       sign-off        +0.064    0         +0.002                   0
+     144.2 mW
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -183,12 +187,16 @@ Records
     report lines and what moved against the base.
 
 ``release.rst``
-    Runs 16, 17, 24, 29, 37 and 46, the release runs of 1.0, 1.1, 2.0, 2.1 and 3.0 (run 37 failed, run 46 signed 3.0
-    off): ``make signoff`` from a clean checkout of the release commit, its figures and report lines.
+    Runs 16, 17, 24, 29, 37, 46 and 58, the release runs of 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 (run 37 failed, run 46
+    signed 3.0 off and run 58 signed 3.1 off): ``make signoff`` from a clean checkout of the release commit, its
+    figures and report lines.
 
 ``handoff_100mhz.rst``
     Run 24: timing of the hand-off views of the 100 MHz grade, worst slack by mode and corner, port paths and clock
     insertion.
+
+``handoff_compact.rst``, ``handoff_compact_lp.rst``
+    Runs 46 and 58: the same for releases 3.0 and 3.1.
 
 ``handoff_base.rst``, ``handoff_eco.rst``
     Run 17: the same for the base and the eco revision of release 1.1.
@@ -240,4 +248,4 @@ Records
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
-``layout.png``, the README's picture, is drawn from the final DEF of run 46 by ``make readme-picture``.
+``layout.png``, the README's picture, is drawn from the final DEF of run 58 by ``make readme-picture``.

@@ -4,7 +4,7 @@ Power recovery on the compact outline
 Release 3.0 signs off at 184.7 mW on the bench's workload (run 46). The power table of that run
 (``runs/power_compact.rst``) puts the rise over release 2.1 (161.8 mW, rebuilt from 3cf75d0 as run 50, power check
 only) entirely in the clock tree, and 39.9 mW at the SRAM clock pins, which the views charge on every edge. Runs 47 to
-57 are the trials of the four measures of the specification's power budget and the closure that they needed. Power is
+56 are the trials of the four measures of the specification's power budget and the closure that they needed. Power is
 sign-off's (``signoff run ... --only power,slack,electrical,clocks`` with an ``--out`` of its own) on the trial's
 final database.
 
@@ -56,6 +56,7 @@ run  change                              power mW  setup (ns)    hold (ns)    ot
 54   SRAM taps aim 0.06 ns lower         144.10    +0.000        +0.046       ``pclk`` port skew 1.2003
 55   ``pclk`` port register delays       144.19    -0.015        +0.048
 56   balance offsets from run 55         144.19    +0.064        +0.002
+58   release run of 2f964d3              144.19    +0.064        +0.002       SIGNOFF PASS
 ===  ==================================  ========  ============  ===========  =============================
 
 Measures not taken

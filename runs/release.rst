@@ -1,6 +1,75 @@
 Release runs
 ============
 
+Release 3.1
+-----------
+
+Run 58 is the release run of 3.1, the low-power revision of the compact outline: ``make signoff THREADS=8
+SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit 2f964d3, with an empty build folder and an empty ``HOME``. It
+took 24 minutes (21:29:05 to 21:54:00 UTC) and ended with SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels,
+faults and record had nothing to judge (``--record`` wrote the 16 figures into ``runs/signoff.csv`` in place of
+comparing them). A whole sign-off of commit 00b602b, whose design and flow files are those of 2f964d3, on the working build
+(run 57) had given the same figures and failed only the record check, for lack of the level's rows in ``runs/signoff.csv``.
+
+Before the sign-off command, make built the layout to GDS with the hand-off views and passed every project check:
+``make xprop``; ``make scan-sim`` (8 chains shift intact); ``make equiv-final`` ("EQUIVALENT (exit 0)", the final
+netlist against the placed one register by register and the placed one against the RTL); ``make gate-proof`` (both
+wrapper kinds proved); ``make wrapper-bench`` and ``make wrapper-bench-netlist`` ("SRAM WRAPPER PASS"); ``make
+equiv-release-rtl`` ("EQUIVALENT (exit 0)" on both proofs, registers free); the tree check on the final database and
+its extracted parasitics, which prints three pending misses and no other (mean insertion 3.331 ns at ss, spread
+0.401 ns, hit port setup +0.036 ns at ss and hold +0.026 ns at ff against +0.05; the port registers within 0.054 ns of
+the reference, gated against ungated +0.018 ns, the SRAM pins within 0.060 ns of the lanes are met); the floorplan
+check (2,580.60 by 1,811.52 um, 4,674,809 um2, aspect 1.425); the power sources; the spare count (3,183 cells in 123
+groups, all free, 27,873 um2 and 462 um2 of ties); and the empty change through the ECO stage (0 cells added,
+removed, resized or moved, 0 nets rerouted).
+
+Its figures: power 144.2 mW on the workload (goal 150 mW at most; internal 52.3, switching 24.3, clock 32.0,
+sequential 23.2, combinational 8.9 and macro 80.1 mW), setup +0.064 ns (``hit_valid``) and hold +0.002 ns
+(``hit_data[30]``), shift recovery +0.615 ns (``rst_n`` to an SRAM port gate's ``select_last``), worst clock slew
+141.3 ps at tt, ``pclk`` port skew 1.176 ns against 1.2, IR drop 0.43% (7.73 mV), 43,660 cells synthesized, cell area
+753,336 um2, die 4.675 mm2, wire 4.414 m, DRC 0 markers, LVS clean, coverage 98.96% lines and 97.87% branches,
+mutants 86.7% and 95%, bench 16 of 16 with 2,067 event cycles on 3 lanes (6,201), all four goals met.
+``runs/handoff_compact_lp.rst`` was then written from this build with ``make handoff-excerpt COMMIT=2f964d3``, the
+README's picture with ``make readme-picture``, and the power table's last column with ``make power-table``.
+
+Lines of the sign-off report, in the order the checks ended::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  bench        16 of 16 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  antenna      1 of 1 items passed, 124 s
+    PASS  crossings    9 of 9 items passed, 124 s
+    PASS  placement    4 of 4 items passed, 132 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  macros       11 of 11 items passed, 249 s
+    PASS  parasitics   3 of 3 items passed, 250 s
+    PASS  electrical   19 of 19 items passed, 250 s
+    PASS  corners      12 of 12 items passed, 251 s
+    PASS  slack        45 of 45 items passed, 252 s
+    PASS  coverage     3 of 3 items passed, 252 s
+    PASS  routing      6 of 6 items passed, 407 s
+    PASS  exceptions   3 of 3 items passed, 413 s
+    PASS  constrained  19 of 19 items passed, 414 s
+    PASS  clocks       16 of 16 items passed, 414 s
+    PASS  sdc          21 of 21 items passed, 414 s
+    PASS  power        4 of 4 items passed, 475 s
+    PASS  gatesim      24 of 24 items passed, 557 s
+    PASS  ir           2 of 2 items passed, 562 s
+    PASS  rtl          7 of 7 items passed, 610 s
+    PASS  mutants      2 of 2 items passed, 711 s
+    PASS  lvs          11 of 11 items passed, 738 s
+    PASS  drc          3 of 3 items passed, 1167 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS flint_hse_compact_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Release 3.0
 -----------
 
