@@ -18,6 +18,14 @@ SRAM models put new read data out on every clock edge, selected or not, and with
 hold (``u_xbank0.u_macro.dout0[3]`` switches 6.6 million times a second instead of 50.8). That part of the saving is
 the models' figure. Sign-off's hit port missed by 0.008 ns at setup and 0.006 ns at hold.
 
+On the layout of runs 56 to 58 the gates' timing reads as follows. At placement, on estimated wires and ideal clocks
+at ss, the chip-select paths into the gates keep +3.195 ns (``u_hit_loader.xbank_wr_en[0]`` to port 0 of x bank 0),
+while the reset term of the enable misses by 1.354 ns under the reset's 10 ns bound, since ``rst_n`` reaches x bank
+4 through about 30 buffers before repair. After the tree stage the select paths keep +3.704 ns and the reset paths +0.599 ns
+at ss, the gates' enables hold +0.301 ns and the SRAMs' data and address pins +0.169 ns at ff. The tree check puts
+the SRAM clock pins, gates included, 0.116 ns before the lanes at ss and 0.059 ns after them at ff after the tree
+stage, and 0.060 ns before and 0.030 ns after them on the final database.
+
 Gates at the root of their subtree (runs 48 and 49)
 ---------------------------------------------------
 
