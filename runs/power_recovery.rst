@@ -76,11 +76,11 @@ its hit port missed by 0.002 ns at setup. It is not in the flow.
 
 Register clock gating was priced from run 46's table at about 6.3 mW: 1,597 registers of 11 groups (``win_x``,
 ``counts``, ``first_x``, ``pointer``, ``xt_data``, ``event_info``, the bounds, ``rd_limit``, ``rd_ptr`` and
-``rd_index``, the ``p0`` stage and ``a_data``) behind 65 new gates, whose enables are open 0.04% to 38% of the cycles
-(commit b0dbac0, kept apart from the release). It would have gated 74.5% of the ``clk`` registers instead of 61.2%.
-The RTL passed the bench (16 of 16), coverage, the four-state start, the mutant tests and the SRAM gate checks, but
-the proof against release 3.0's RTL ran out of its 1,800 s budget without an answer, where it takes 28 s without the
-change. A proof that does not decide is a failure, so the change was not taken. The power goal is met without it.
+``rd_index``, the ``p0`` stage and ``a_data``) behind 65 new gates, whose enables are open 0.04% to 38% of the cycles.
+It would have gated 74.5% of the ``clk`` registers instead of 61.2%. The RTL passed the bench (16 of 16), coverage,
+the four-state start, the mutant tests and the SRAM gate checks, but the proof against release 3.0's RTL ran out of
+its 1,800 s budget without an answer, where it takes 28 s without the change. A proof that does not decide is a
+failure, so the change was not taken. The power goal is met without it.
 
 Not checked
 -----------
