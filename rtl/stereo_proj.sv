@@ -32,6 +32,9 @@ module stereo_proj
 );
 
   localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_SLOTS = 2 ** $clog2(QUEUE_DEPTH);
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int LAYER_COUNT = 6;
   localparam int SLOT_COUNT = 32;
 
@@ -49,15 +52,15 @@ module stereo_proj
     logic signed [17:0] c;
   } queue_entry_t;
 
-  queue_entry_t queue_data [16];
-  logic [3:0] queue_wr;
-  logic [3:0] queue_rd;
-  logic [3:0] queue_count;
+  queue_entry_t queue_data [QUEUE_SLOTS];
+  logic [POINTER_BITS-1:0] queue_wr;
+  logic [POINTER_BITS-1:0] queue_rd;
+  logic [COUNT_BITS-1:0] queue_count;
   logic queue_push;
   logic queue_pop;
   queue_entry_t head;
 
-  assign xt_ready = queue_count != 4'(QUEUE_DEPTH);
+  assign xt_ready = queue_count != COUNT_BITS'(QUEUE_DEPTH);
   assign queue_push = xt_valid && xt_ready;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
@@ -66,7 +69,7 @@ module stereo_proj
 
     clk_gate u_entry_gate (
       .clk(clk),
-      .enable(queue_push && queue_wr == 4'(i)),
+      .enable(queue_push && queue_wr == POINTER_BITS'(i)),
       .scan_en(scan_en),
       .gclk(entry_gclk)
     );
@@ -89,10 +92,10 @@ module stereo_proj
     assign queue_data[i] = entry;
   end
 
-  // The read mux has sixteen inputs, the last four repeating entries 8 to 11, so a pointer past the queue reads
-  // defined data and synthesis may ignore bit 2 when bit 3 is set.
-  for (genvar i = QUEUE_DEPTH; i < 16; i++) begin : g_queue_alias
-    assign queue_data[i] = queue_data[i - 4];
+  // Slots past the queue repeat the entries below them, so a pointer past the queue reads defined data and
+  // synthesis may ignore the bits that only such a pointer sets.
+  for (genvar i = QUEUE_DEPTH; i < QUEUE_SLOTS; i++) begin : g_queue_alias
+    assign queue_data[i] = queue_data[i - (QUEUE_SLOTS - QUEUE_DEPTH)];
   end
 
   assign head = queue_data[queue_rd];
@@ -104,12 +107,12 @@ module stereo_proj
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_wr <= queue_wr == 4'(QUEUE_DEPTH - 1) ? '0 : queue_wr + 4'd1;
+        queue_wr <= queue_wr == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_wr + 1'b1;
       end
       if (queue_pop) begin
-        queue_rd <= queue_rd == 4'(QUEUE_DEPTH - 1) ? '0 : queue_rd + 4'd1;
+        queue_rd <= queue_rd == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_rd + 1'b1;
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      queue_count <= queue_count + COUNT_BITS'(queue_push) - COUNT_BITS'(queue_pop);
     end
   end
 
@@ -121,15 +124,15 @@ module stereo_proj
   logic convert_busy;
 
   // the prediction runs one entry ahead of the search, on the entry that the search takes next
-  logic [3:0] predict_rd;
+  logic [POINTER_BITS-1:0] predict_rd;
   queue_entry_t predict_entry;
   logic predict_exists;
   logic predict_done;
   logic predict_ready;
 
-  assign predict_rd = !search_busy ? queue_rd : queue_rd == 4'(QUEUE_DEPTH - 1) ? 4'd0 : queue_rd + 4'd1;
+  assign predict_rd = !search_busy ? queue_rd : queue_rd == POINTER_BITS'(QUEUE_DEPTH - 1) ? '0 : queue_rd + 1'b1;
   assign predict_entry = queue_data[predict_rd];
-  assign predict_exists = search_busy ? queue_count > 4'd1 : queue_count != 4'd0;
+  assign predict_exists = search_busy ? queue_count > COUNT_BITS'(1) : queue_count != '0;
   assign predict_ready = predict_done || (predict_exists && predict_entry.is_end);
 
   // the next entry starts in the cycle of the transfer, when it is predicted
