@@ -120,8 +120,9 @@ route had overflowed at the APB pins with 8 um (trial 5). All positions are thos
 Clocks and resets
 -----------------
 
-``clk`` (10 ns) and ``pclk`` (40 ns) are asynchronous and need no relation at the top. The block's own trees start
-at its south-edge clock pins. The flow checks the ``clk`` tree against a mean insertion of 3.0 ns at most at the slow
+``clk`` and ``pclk`` are asynchronous and need no relation at the top. The block is timed at their fastest, 10 ns and
+40 ns, and the specification gives their ranges (section Clocks and resets). The block's own trees start at its
+south-edge clock pins. The flow checks the ``clk`` tree against a mean insertion of 3.0 ns at most at the slow
 corner (specification, section Compact outline). The release database of release 3.1 misses it: 3.331 ns at ss on the
 final stage's parasitics (run 58, commit 2f964d3), and that miss stands in the pending list. On the same layout
 sign-off measures the mean ``clk`` arrival at 3.370 ns at ss, 1.907 ns at tt and 1.292 ns at ff, and the ``pclk``
@@ -251,13 +252,13 @@ address     name             type  fields                             reset
 0x0A4       ``LOAD_STATUS``  RO    0 ``HITS_DROPPED``, others read 0  0
 ==========  ===============  ====  =================================  =====
 
-``HITS_DROPPED`` is set in every ``clk`` cycle in which the loader drops a hit word because its layer already holds
-128 hits, which is the same event that counts ``hits_overflow``. A hit dropped for an invalid tag does not set it. A
-read of ``LOAD_STATUS`` is a plain register read of the bit through a two-flop synchronizer. It completes in the
-access phase's first cycle without ``apb_pslverr``, reads 0 while the core is in reset, and shows a drop about three
-``pclk`` cycles after the core has set the bit. Writing 1 to ``CLEAR_DROPPED`` clears
-the bit through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the
-counters. When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
+``HITS_DROPPED`` is set in every ``clk`` cycle in which the loader drops a hit word because its layer already holds 128
+hits, which is the same event that counts ``hits_overflow``. A hit dropped for an invalid tag does not set it. A read of
+``LOAD_STATUS`` is a plain register read of the bit through a two-flop synchronizer. It completes in the access phase's
+first cycle without ``apb_pslverr``, reads 0 while the core is in reset, once the reset is three ``pclk`` edges old, and
+shows a drop about three ``pclk`` cycles after the core has set the bit. Writing 1 to ``CLEAR_DROPPED`` clears the bit
+through the command request, like ``CLEAR``. ``CLEAR`` alone leaves the bit, and ``CLEAR_DROPPED`` leaves the counters.
+When a drop and the clear meet in one cycle, the set wins. ``rst_n`` clears the bit and ``presetn`` does not.
 
 The third, late change 3 of the grade's revision eco3, lets software mark x layers dead (specification, section Dead
 x layers). It has one register. Release 2.0 reads 0 at this address and ignores writes, so software can tell it from

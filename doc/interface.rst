@@ -11,9 +11,9 @@ Ports
 =================  =====  =====  =======  ====================================================
 port               dir    width  clock    use
 =================  =====  =====  =======  ====================================================
-``clk``            in     1               core clock, 100 MHz
+``clk``            in     1               core clock
 ``rst_n``          in     1               core reset, active low, asynchronous assertion
-``pclk``           in     1               APB clock, 25 MHz
+``pclk``           in     1               APB clock
 ``presetn``        in     1               APB reset, active low, asynchronous assertion
 ``hit_valid``      in     1      clk      a hit word is offered
 ``hit_ready``      out    1      clk      the block takes the offered word
@@ -100,7 +100,8 @@ Registers
 
 Every register is 32 bits wide at a word address. Unused bits read as 0. An address that is not listed reads as 0
 and ignores writes, without an error. A write to a read-only register (``ID``, ``STATUS``, the counters and
-``LOAD_STATUS``) is ignored in the same way and completes in the access phase's first cycle. Constants are signed two's
+``LOAD_STATUS``) is ignored in the same way and completes in the access phase's first cycle. A ``CTRL`` write with
+bits 0 to 2 at 0 changes nothing and completes in the access phase's first cycle. Constants are signed two's
 complement where marked.
 
 ==========  ===============  ====  =========================================================  =================
@@ -157,7 +158,10 @@ station.
 Writes to ``SEED`` through ``SLOPE2`` and to ``X_DEAD`` go to staging registers and complete at once. Reads return
 the staged values. Writing 1 to ``COMMIT`` copies the staged set into the transfer register and sends it to the core,
 which applies it at the next event boundary at which it holds no work. ``COMMIT_BUSY`` is 1 from that write until the
-core has taken the set. ``CORE_READY`` is 1 while the core is out of reset and configured.
+core has taken the set. With the core configured and holding no work, it reads 0 again within ten ``pclk`` cycles of
+the write. ``CORE_READY`` is 1 while the core is out of reset and configured. It passes a two-flop synchronizer. A
+read returns 0 when ``rst_n`` fell four or more ``pclk`` cycles before its first access edge and ``hit_ready`` has not
+risen since, and 1 when ``hit_ready`` rose four or more ``pclk`` cycles before it and ``rst_n`` has not fallen since.
 
 Load status
 -----------
@@ -226,14 +230,14 @@ that used the same handshake completed at least three ``pclk`` cycles before thi
 the request waits for that handshake to end.
 
 A ``LOAD_STATUS`` read sees a dropped word when the bit, set at the third ``clk`` edge after the word moved, is set
-before the ``pclk`` edge three before the read's first access edge. Three ``pclk`` cycles are 9.6 ``clk`` cycles at
-12.5 ns and 12 at 10 ns, so a ``LOAD_STATUS`` read sees a drop some ten or twelve ``clk`` cycles later than a counter
-read does. Numbering the ``clk`` edges so that edge 0 is the last one at or before the first access edge of the transfer
-in the column's heading, every ``LOAD_STATUS`` read sees a word moved at edge -4 - N or earlier, where N is the number
-of whole ``clk`` cycles in three ``pclk`` cycles. That is edge -13 at 12.5 ns (N = 9) and edge -16 at 10 ns (N = 12). No
-read sees a word moved two edges later or after, and a word at the edge between shows or not, depending on where the
-first access edge falls in its ``clk`` cycle. The counter read and the clears do not depend on the ratio of the clocks.
-A single dropped word gives:
+before the ``pclk`` edge three before the read's first access edge. With ``pclk`` at 25 MHz, three ``pclk`` cycles are
+9.6 ``clk`` cycles at 12.5 ns and 12 at 10 ns, so a ``LOAD_STATUS`` read sees a drop some ten or twelve ``clk`` cycles
+later than a counter read does. Numbering the ``clk`` edges so that edge 0 is the last one at or before the first access
+edge of the transfer in the column's heading, every ``LOAD_STATUS`` read sees a word moved at edge -4 - N or earlier,
+where N is the number of whole ``clk`` cycles in three ``pclk`` cycles. That is edge -13 at 12.5 ns (N = 9) and edge -16
+at 10 ns (N = 12). No read sees a word moved two edges later or after, and a word at the edge between shows or not,
+depending on where the first access edge falls in its ``clk`` cycle. The counter read and the clears do not depend on
+the ratio of the clocks. A single dropped word gives:
 
 ==========================  =================  ===============  ===============  =================  =================
 word moved at ``clk`` edge  ``HITS_DROPPED``   ``LOAD_STATUS``  ``LOAD_STATUS``  ``hits_overflow``  ``hits_overflow``
@@ -341,10 +345,9 @@ a dead layer that has hits                      The layer is searched as at 0. A
 ``X_DEAD`` written while ``COMMIT_BUSY`` is 1   The write completes at once and changes the staged value only. The
                                                 commit in flight carries the value staged at its ``COMMIT`` write,
                                                 and the new value needs a further ``COMMIT`` once ``COMMIT_BUSY``
-                                                is 0 (one before fails, see APB transfers). As for every staging
-                                                register, a ``COMMIT`` written while the core reloads after
-                                                ``rst_n`` copies the staged set only when that reload's transfer
-                                                ends, so a write before then goes with it.
+                                                is 0 (one before fails, see APB transfers). A ``COMMIT`` written
+                                                while the core reloads after ``rst_n`` carries the set staged at
+                                                its write, as every ``COMMIT`` does.
 ``presetn`` during an event                     The staged value returns to 0, so a read returns 0, and the transfer
                                                 register returns to the defaults with ``X_DEAD`` at 0. The core
                                                 keeps the value it applied, and the event and those after it run
@@ -367,10 +370,11 @@ scan shift                                      Every flop that holds ``X_DEAD``
 APB transfers
 -------------
 
-Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS``, ``LOAD_STATUS`` and
-the staging registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write
-need the core and complete within 20 ``pclk`` cycles. From revision eco on, a write with ``CLEAR_DROPPED`` counts as a
-``CLEAR`` write, in this rule and in the table below, while a read of ``LOAD_STATUS`` never needs the core.
+Every transfer completes with ``apb_pready`` high. Staging writes, reads of ``ID``, ``STATUS``, ``LOAD_STATUS`` and the
+staging registers, and commits complete in the access phase's first cycle. A counter read and a ``CLEAR`` write need the
+core and complete within 20 ``pclk`` cycles, counted from the first access edge to the completing edge. From revision
+eco on, a write with ``CLEAR_DROPPED`` counts as a ``CLEAR`` write, in this rule and in the table below, while a read of
+``LOAD_STATUS`` never needs the core.
 
 A counter read takes its counter from ``apb_paddr`` in the cycle in which the core's snapshot arrives. APB holds the
 address through the transfer, so that is the addressed counter. A master that changes the address during the wait
@@ -404,6 +408,13 @@ takes it, in the rows of Load status, means the last take. A drop between the tw
 ``COMMIT`` held through the APB reset commits the staging registers as the reset left them, so the core receives the
 defaults. Before them it may apply the set of the first run, if that run's request reached the core before the reset.
 
+A transfer that its master abandons in the APB reset ends there. A ``CLEAR`` or ``COMMIT`` in it may have acted, and
+nothing else changes.
+
+In the table, the first cycle after ``presetn`` is the one after its synchronized release, two ``pclk`` edges after
+``presetn`` rises. A transfer begun before then waits for the release and then completes as in the row for that
+cycle.
+
 ==========================================================  ===================================================
 case                                                        outcome
 ==========================================================  ===================================================
@@ -427,6 +438,8 @@ core access in the first ``pclk`` cycle after ``presetn``   goes ahead, a read r
 core reset during a ``LOAD_STATUS`` read                    completes at once without ``apb_pslverr``, with the
                                                             bit from before the reset or 0 (see Load status)
 ``LOAD_STATUS`` read in the first cycle after ``rst_n``     completes at once without ``apb_pslverr``, reads 0
+                                                            when the core reset started three or more ``pclk``
+                                                            edges before its first access edge (see Load status)
 ``LOAD_STATUS`` read in the first cycle after ``presetn``   completes at once, returns the bit as it was before the
                                                             reset
 ==========================================================  ===================================================
@@ -439,7 +452,10 @@ requests                                                          outcome
 ================================================================  =============================================
 a counter event in the same cycle as the clear                    the event is not counted
 a counter event in the same cycle as a snapshot                   it shows in the next snapshot
-a commit that arrives while the core reloads after its reset      one transfer serves both
+a ``COMMIT`` while the core reloads after its reset               it carries the set staged at its write.
+                                                                  Before the register file has seen the core's
+                                                                  live flag its transfer is the reload, later
+                                                                  it follows the reload as a second transfer.
 two clones of one track in one event                              the one whose search ends first is sent
 ================================================================  =============================================
 

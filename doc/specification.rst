@@ -236,7 +236,8 @@ The register file holds every constant in staging registers that APB writes at a
 copies the whole staged set into a transfer register and starts one request to the core. The core applies a
 committed set at the first event boundary at which the seeding, search and projection stages hold no work. While a
 commit waits, the triplet former does not start the next event, so every event is processed from start to end with
-one complete set. When nothing is in flight the set is applied within a few cycles.
+one complete set. With the core configured at the ``COMMIT`` write (``CORE_READY`` at 1), an event whose last word
+moves more than three ``pclk`` and four ``clk`` cycles after the write completes runs with that set or a later one.
 
 After the core reset ends, the core asks the register file for the last committed set and keeps ``hit_ready`` low
 until it has loaded it. After the register file's reset ends, the transfer register is loaded with the default values
@@ -266,10 +267,10 @@ An APB read of a counter takes a snapshot of all counters in the core and return
 Clocks and resets
 -----------------
 
-``clk`` (100 MHz) runs everything but the register file, which runs on ``pclk`` (25 MHz). The clocks are
-asynchronous. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each is asserted asynchronously
-and released through a two-flop synchronizer in its own domain. In the ``clk`` domain the release then passes one more
-flop on its way to each unit.
+``clk`` clocks everything but the register file, which runs on ``pclk``. ``clk`` runs at 80 to 100 MHz and ``pclk``
+at 15 to 25 MHz, asynchronous at any phase. ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. In the ``clk`` domain
+the release then passes one more flop on its way to each unit.
 
 While ``rst_n`` or its synchronized release is active, ``hit_ready`` and ``trk_valid`` are low, every half is empty,
 the event number returns to 0, the counters are cleared and the core's configuration returns to the defaults. The
@@ -278,6 +279,9 @@ core then reloads the last committed set as described above.
 While ``presetn`` or its synchronized release is active, ``apb_pready`` is low and the staging registers return to the
 defaults. An APB transfer held through that time completes once the register file is out of reset. The core keeps the
 set it last loaded.
+
+``pclk`` may stop between APB transfers while ``rst_n`` is high. From the release of ``rst_n`` until ``hit_ready``
+rises it must run, because the core's reload after its reset comes from the register file.
 
 An APB access that needs the core (a counter read or a command, but not a read of ``LOAD_STATUS``) while the core is
 in reset, or whose handshake a core reset cuts, completes with ``apb_pslverr`` set and read data zero, and changes
