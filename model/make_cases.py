@@ -1,5 +1,6 @@
 """Writes the test vectors of tests/cases/ from the reference model."""
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -107,20 +108,21 @@ def case_writes(groups):
     return config_words, writes
 
 
-def write_case(name, description, events, groups=(), summary=None, revisions=("base", "eco1")):
+def write_case(name, description, events, groups=(), summary=None, revisions=("base", "eco1"), folder=None):
     """events: lists of hit words; groups: (first event, [(address, value)]) applied before that event.
 
     Returns the results and counters of the first revision listed."""
+    folder = folder or CASES_DIR
     words = [w for event in events for w in event]
     config_words, writes = case_writes(groups)
-    write_hex(CASES_DIR / f"{name}.hits.hex", words, 10)
-    write_hex(CASES_DIR / f"{name}.config.hex", config_words, 16)
+    write_hex(folder / f"{name}.hits.hex", words, 10)
+    write_hex(folder / f"{name}.config.hex", config_words, 16)
     outcome = {}
     for revision in revisions:
         results, counters = model.run(words, writes, revision=revision)
         suffix = EXPECT_SUFFIX[revision]
-        write_hex(CASES_DIR / f"{name}{suffix}.expect.hex", model.expect_words(results), 18)
-        write_hex(CASES_DIR / f"{name}{suffix}.counters.hex", [counters[n] for n in model.COUNTER_NAMES], 6)
+        write_hex(folder / f"{name}{suffix}.expect.hex", model.expect_words(results), 18)
+        write_hex(folder / f"{name}{suffix}.counters.hex", [counters[n] for n in model.COUNTER_NAMES], 6)
         outcome[revision] = (results, counters)
     results, counters = outcome[revisions[0]]
     if summary is not None:
@@ -132,6 +134,101 @@ def run_case_words(events, groups=(), revision="base"):
     """The model's results for a case without writing it."""
     _, writes = case_writes(groups)
     return model.run([w for event in events for w in event], writes, revision=revision)
+
+
+# Full events at the load of the specification's event rate. Each x layer holds two hits 10 apart at each of 64
+# positions 600 apart. Case 0 seeds the positions below 32 and case 1 the others, four candidates each, and the
+# layers that a case searches are moved off its seeds at every position but the ten aligned ones, which give four
+# tracks each. Case 0's position k and case 1's position k + 32 are searched at about the same time.
+
+FULL_POSITIONS = 64
+FULL_SPACING = 600
+FULL_BASE = -19200
+CASE_POSITIONS = FULL_POSITIONS // 2
+POSITION_CANDIDATES = 4
+CLUSTER = 5
+PLACEMENTS = ("random", "adjacent", "aligned", "aligned_end")
+
+
+def aligned_positions(rng, placement):
+    """Five aligned positions in 1 to 30 and five in 33 to 62: drawn, five in a row on each side, the two rows
+    searched together, or those rows at the end of the search."""
+    low = range(1, CASE_POSITIONS - 1)
+    high = range(CASE_POSITIONS + 1, FULL_POSITIONS - 1)
+    if placement == "random":
+        return rng.sample(low, CLUSTER) + rng.sample(high, CLUSTER)
+    if placement == "adjacent":
+        starts = (rng.choice(low[:-CLUSTER + 1]), rng.choice(high[:-CLUSTER + 1]))
+    elif placement == "aligned":
+        start = rng.choice(low[:-CLUSTER + 1])
+        starts = (start, start + CASE_POSITIONS)
+    elif placement == "aligned_end":
+        starts = (low[-CLUSTER], high[-CLUSTER])
+    else:
+        raise ValueError(f"unknown placement {placement!r}")
+    return [start + k for start in starts for k in range(CLUSTER)]
+
+
+def full_event(rng, aligned):
+    """Hit words of a full event: 128 hits in every layer, x words first, index by index in tag order, the hit
+    identifier being the index. The stereo layers hold about six hits in each window of the default ywin and 64
+    hits above every window."""
+    base = FULL_BASE + rng.randint(-100, 100)
+    hits = {}
+    for tag in model.X_TAGS:
+        hits[tag] = []
+        for k in range(FULL_POSITIONS):
+            x = base + FULL_SPACING * k
+            if k not in aligned and k < CASE_POSITIONS and tag in X2_TAGS:
+                x += 200
+            if k not in aligned and k >= CASE_POSITIONS and tag in X1_TAGS:
+                x -= 300
+            hits[tag] += [x, x + 10]
+
+    # Evenly spaced from a drawn start, so that every window holds six or seven entries and none passes 16
+    reach = model.Config().ywin
+    low = base - reach
+    spacing = (FULL_SPACING * (FULL_POSITIONS - 1) + 2 * reach) / FULL_POSITIONS
+    for tag in model.STEREO_TAGS:
+        start = rng.random() * spacing
+        inside = [round(low + start + spacing * n) for n in range(FULL_POSITIONS)]
+        above = sorted(rng.randint(25000, model.COORD_MAX) for _ in range(FULL_POSITIONS))
+        hits[tag] = inside + above
+
+    words = []
+    for tags in (model.X_TAGS, model.STEREO_TAGS):
+        for index in range(model.MAX_HITS):
+            for tag in tags:
+                words.append(model.hit_word(0, tag, hits[tag][index], index))
+    words[-1] |= 1 << 36
+    return words
+
+
+def window_entries(event, track, config):
+    """Entries in each stereo window of a track, from its seed hits."""
+    layers = [event.coords(tag) for tag in model.X_TAGS]
+    first, middle, last = (layers[j][track.indices[j]] for j in model.CASE_SEED_LAYERS[track.case])
+    candidate = {"a": middle, "b": last - first, "c": first + last - 2 * middle}
+    entries = []
+    for l, tag in enumerate(model.STEREO_TAGS):
+        p = model.predict(candidate, *config.geometry[track.case][3 + l])
+        entries.append(sum(abs(u - p) <= config.ywin for u in event.coords(tag)))
+    return entries
+
+
+def check_full_events(name, events, results):
+    """Every event forms 128 candidates in each case and sends 40 tracks, whose stereo windows hold five to eight
+    entries each."""
+    parsed, _ = model.split_events([w for event in events for w in event])
+    config = model.Config()
+    for result in results:
+        entries = [n for t in result.tracks for n in window_entries(parsed[result.number], t, config)]
+        candidates = CASE_POSITIONS * POSITION_CANDIDATES
+        if (result.case_candidates != (candidates, candidates) or len(result.sent) != 2 * CLUSTER * POSITION_CANDIDATES
+                or result.stereo_excess or min(entries, default=0) < 5 or max(entries, default=0) > 8):
+            raise SystemExit(f"{name}: event {result.number} forms {result.case_candidates} candidates and sends "
+                             f"{len(result.sent)} tracks, with {min(entries, default=0)} to "
+                             f"{max(entries, default=0)} entries a window")
 
 
 # workload
@@ -1255,6 +1352,23 @@ def case_window_edge(summary):
                                      f"track with missing layer {outcome}")
 
 
+# Events of the project's event-rate test, tests/event_rate_tb.sv, which make writes into its build folder. A block of
+# drawn events is sent four times, and the test measures from the end of the second block to the end of the last.
+
+RATE_BLOCK = 16
+RATE_REPEATS = 4
+
+
+def write_event_rate(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    for number, placement in enumerate(PLACEMENTS):
+        rng = random.Random(1501 + number)
+        events = [full_event(rng, aligned_positions(rng, placement)) for _ in range(RATE_BLOCK)] * RATE_REPEATS
+        results, _ = write_case(placement, f"full events, aligned positions {placement}", events,
+                                revisions=("eco3",), folder=folder)
+        check_full_events(placement, events, results)
+
+
 def write_manifest(file_name, summary):
     manifest = [HEADER.replace("//", "#")]
     for name, description, results, counters, count in summary:
@@ -1263,6 +1377,15 @@ def write_manifest(file_name, summary):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the case files of tests/cases from the reference model.")
+    parser.add_argument("-v", "--verbose", action="store_true", help="print each event's outcome")
+    parser.add_argument("--event-rate", type=Path, metavar="FOLDER",
+                        help="write only the event-rate test's events, into FOLDER")
+    args = parser.parse_args()
+    if args.event_rate:
+        write_event_rate(args.event_rate)
+        return
+
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     summary = []
     case_workload(summary)
@@ -1303,7 +1426,7 @@ def main():
     own_summary = []
     case_window_edge(own_summary)
 
-    if "-v" in sys.argv:
+    if args.verbose:
         for name, description, results, counters, count in (summary + eco1_summary + eco2_summary + eco3_summary +
                                                             own_summary):
             print(f"{name}: {count} words, {len(results)} events")
