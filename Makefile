@@ -12,16 +12,16 @@ include flow/flow.mk
 include flow/eco.mk
 include tools/tools.mk
 
-.PHONY: test model-test function bench-src signoff tree-check-final xprop mutant-tests scan-sim ci-scan cases
+.PHONY: test model-test function bench-src signoff tree-check-final xprop mutant-tests event-rate scan-sim ci-scan cases
 .PHONY: gate-proof wrapper-bench wrapper-bench-netlist
 .PHONY: readme-picture
 
 # The test command of CI: model, bench, coverage and mutants, the four-state start, the tests of mutants that the bench
-# misses, the SRAM port gates' proof and benches, the flow through placement with its checks, a shift through every
-# chain of the placed netlist, and early sign-off. The proof against release 3.0's RTL reads that commit from the
-# repository's history, so it runs in make signoff, from a full clone.
+# misses, the event rate at 40 tracks an event, the SRAM port gates' proof and benches, the flow through placement with
+# its checks, a shift through every chain of the placed netlist, and early sign-off. The proof against release 3.0's
+# RTL reads that commit from the repository's history, so it runs in make signoff, from a full clone.
 SRAM_GATE_CHECKS := gate-proof wrapper-bench wrapper-bench-netlist
-test: model-test function xprop mutant-tests $(SRAM_GATE_CHECKS) ci-flow ci-scan early
+test: model-test function xprop mutant-tests event-rate $(SRAM_GATE_CHECKS) ci-flow ci-scan early
 
 ci-scan: $(B)/3_3_place_func.v
 	$(MAKE) scan-sim SCAN_NETLIST=$(B)/3_3_place.v
@@ -95,6 +95,26 @@ mutant-tests: $(RTL_FILES)
 
 # $(call PATCHED_RTL,DIR) copies rtl/ into DIR with $(PATCH) on it, where PATCH is given
 PATCHED_RTL = $(if $(PATCH),cp -r rtl $(1)/ && patch -s -d $(1) -p1 < $(PATCH))
+
+# Event rate of full events with 40 accepted tracks, sent back to back with the tracks drawn, in rows, in rows
+# searched together and in those rows at the end of the search. The case generator writes the events and the model's
+# words into the build folder. PATCH=FILE runs the test on a copy of rtl/ with that patch in.
+EVENT_RATE_EVENTS := $(VERIF_DIR)/event_rate_events
+EVENT_RATE_FILES := $(foreach placement,random adjacent aligned aligned_end,\
+    $(EVENT_RATE_EVENTS)/$(placement).hits.hex $(EVENT_RATE_EVENTS)/$(placement).eco3.expect.hex)
+EVENT_RATE_DIR := $(VERIF_DIR)/event_rate$(if $(PATCH),_$(basename $(notdir $(PATCH))))
+
+$(EVENT_RATE_FILES) &: model/make_cases.py model/flint_model.py
+	rm -rf $(EVENT_RATE_EVENTS)
+	$(PYTHON) model/make_cases.py --event-rate $(EVENT_RATE_EVENTS)
+
+event-rate: $(RTL_FILES) $(EVENT_RATE_FILES) tests/event_rate_tb.sv
+	rm -rf $(EVENT_RATE_DIR)
+	mkdir -p $(EVENT_RATE_DIR)
+	$(call PATCHED_RTL,$(EVENT_RATE_DIR))
+	$(call SIMULATE_BENCH,event_rate_tb,$(if $(PATCH),$(RTL_FILES:%=$(EVENT_RATE_DIR)/%),$(RTL_FILES)) $(SRAM_MODELS) tests/event_rate_tb.sv,$(CELL_MODELS),$(CELL_DEFINES),+events=$(EVENT_RATE_EVENTS),$(EVENT_RATE_DIR))
+	grep -E '^(random|adjacent|aligned|aligned_end):' $(EVENT_RATE_DIR)/sim.log
+	grep -q '^EVENT RATE PASS' $(EVENT_RATE_DIR)/sim.log
 
 # Proof of the SRAM port gates' rule on both wrapper kinds, with the clock gate cell and the macro pins modelled in
 # tests/sram_gate_models.sv. Only a proof of every property passes. PATCH=tests/sram_gate_select_only.patch proves

@@ -12,49 +12,19 @@ module window_edge_tb;
 
   `include "flint_ports.svh"
   `include "flint_apb.svh"
+  `include "flint_expect.svh"
 
   assign trk_ready = 1'b1;
 
-  // generated files: a word count, then the words, after comment lines
-  function automatic void read_words(input string name, ref logic [71:0] words [$]);
-    int fd;
-    int count;
-    string line;
-    logic [71:0] value;
-    fd = $fopen(name, "r");
-    if (fd == 0) begin
-      fail({"cannot read ", name});
-      return;
-    end
-    count = -1;
-    while ($fgets(line, fd) > 0) begin
-      if (line.len() < 2 || line.substr(0, 1) == "//" || $sscanf(line, "%h", value) != 1)
-        continue;
-      if (count < 0)
-        count = int'(value);
-      else
-        words.push_back(value);
-    end
-    $fclose(fd);
-    if (count != words.size())
-      fail($sformatf("%s holds %0d words after a count of %0d", name, words.size(), count));
-  endfunction
-
   logic [71:0] hit_words [$];
   logic [71:0] config_words [$];
-  logic [71:0] expect_words [$];
   logic [71:0] counter_words [$];
-
-  // expected words of each event, from the model's records
-  logic [63:0] expected_tracks [$][$];
-  logic [63:0] expected_trailer [$];
   int          event_first_word [$];
 
   task automatic load_case();
-    logic [63:0] tracks [$];
     read_words({CASE_FILES, ".hits.hex"}, hit_words);
     read_words({CASE_FILES, ".config.hex"}, config_words);
-    read_words({CASE_FILES, ".eco1.expect.hex"}, expect_words);
+    read_expected({CASE_FILES, ".eco1.expect.hex"});
     read_words({CASE_FILES, ".eco1.counters.hex"}, counter_words);
 
     event_first_word.push_back(0);
@@ -62,58 +32,10 @@ module window_edge_tb;
       if (hit_words[i][36])
         event_first_word.push_back(i + 1);
 
-    foreach (expect_words[i]) begin
-      case (expect_words[i][71:64])
-        8'h01: tracks.delete();
-        8'h02, 8'h03: tracks.push_back(expect_words[i][63:0]);
-        8'h04: begin
-          expected_tracks.push_back(tracks);
-          expected_trailer.push_back(expect_words[i][63:0]);
-        end
-        default: fail($sformatf("expect record %0d has kind %h", i, expect_words[i][71:64]));
-      endcase
-    end
     if (expected_trailer.size() != event_first_word.size() - 1 || counter_words.size() != COUNTERS)
       fail($sformatf("%0d expected events for %0d events of hits, %0d counters", expected_trailer.size(),
                      event_first_word.size() - 1, counter_words.size()));
   endtask
-
-  // output check: the track words of each event in any order, then its trailer
-  int          received_event = 0;
-  int          pending_event = -1;
-  int          track_words = 0;
-  logic [63:0] pending [$];
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b1 && trk_valid === 1'b1 && trk_ready === 1'b1) begin
-      if (received_event >= expected_trailer.size()) begin
-        fail($sformatf("word %h after the last event at %t", trk_data, $realtime));
-      end else begin
-        if (pending_event != received_event) begin
-          pending = expected_tracks[received_event];
-          pending_event = received_event;
-        end
-        if (trk_data[63]) begin
-          if (trk_data !== expected_trailer[received_event])
-            fail($sformatf("event %0d: trailer %h, expected %h", received_event, trk_data,
-                           expected_trailer[received_event]));
-          foreach (pending[i])
-            fail($sformatf("event %0d: track word %h (case %0d, missing layer %0d) never arrives", received_event,
-                           pending[i], pending[i][58], pending[i][57:55]));
-          pending.delete();
-          received_event++;
-        end else begin
-          automatic int match[$] = pending.find_first_index(word) with (word === trk_data);
-          track_words++;
-          if (match.size() == 0)
-            fail($sformatf("event %0d: track word %h (case %0d, missing layer %0d) is not expected at %t",
-                           received_event, trk_data, trk_data[58], trk_data[57:55], $realtime));
-          else
-            pending.delete(match[0]);
-        end
-      end
-    end
-  end
 
   task automatic wait_commit_taken();
     logic [31:0] status;
