@@ -233,49 +233,25 @@ def check_full_events(name, events, results):
 
 # workload
 
-def workload_event(rng, center):
-    """Full x layers of ghost clusters that seed many candidates but find no x hits in the other triplet's layers."""
-    builder = EventBuilder()
-    cluster_sizes = {}
-    for kind in (0, 1):
-        sizes = []
-        while sum(sizes) < 108:
-            sizes.append(min(rng.choice((2, 2, 3)), 108 - sum(sizes)))
-        cluster_sizes[kind] = sizes
-
-    # ghost slots alternate between the two triplets, with a wide gap for each true track
-    slots = []
-    for k in range(max(len(cluster_sizes[0]), len(cluster_sizes[1]))):
-        for kind in (0, 1):
-            if k < len(cluster_sizes[kind]):
-                slots.append((kind, cluster_sizes[kind][k]))
-    for position in sorted(rng.sample(range(len(slots) + 1), 20), reverse=True):
-        slots.insert(position, (2, 0))
-    widths = {0: 190, 1: 190, 2: 560}
-    start = center - sum(widths[kind] for kind, _ in slots) // 2
-    base = start
-    for kind, size in slots:
-        if kind == 2:
-            builder.track(base + widths[2] // 2, rng.randint(-120, 120), rng.randint(-24, 24), rng.randint(-12, 12))
-        else:
-            b = rng.randint(-40, 40)
-            c = rng.randint(-12, 12)
-            for offset in sorted(rng.sample(range(0, 41), size)):
-                builder.ghost(X1_TAGS if kind == 0 else X2_TAGS, base + offset, b, c)
-        base += widths[kind]
-    builder.noise(rng, model.STEREO_TAGS, 28, start - 2500, base + 2500)
-    return builder
+# The locked bench measures the rate from the second trailer to the last. The case is a block of 19 full events and
+# then the block's first two again, so that the span covers each event of the block once and both its ends close the
+# same event after the same events. The block begins with two events whose tracks lie at the end of the search, where
+# the projector's lag is set by the event alone, and ends with three whose tracks are drawn, which leave the projector
+# little behind when the block's first events are loaded again. The lag at the last trailer is then that at the
+# second, as from reset.
+WORKLOAD_BLOCK = ("aligned_end", "aligned_end", "random", "adjacent", "aligned", "aligned_end", "random", "adjacent",
+                  "aligned", "aligned_end", "random", "adjacent", "aligned", "aligned_end", "adjacent", "aligned",
+                  "random", "random", "random")
 
 
 def case_workload(summary):
     rng = random.Random(1001)
-    centers = [0, 2500, -16000, -1500, 16000, 900, -15500, 3000, 0]
-    events = []
-    for number, center in enumerate(centers):
-        builder = workload_event(rng, center)
-        events.append(builder.words(end_marker=number % 3 == 2))
-    write_case("workload", "sustained workload: full events, 20 true tracks each, one-sided events 2, 4 and 6",
-               events, summary=summary)
+    block = [full_event(rng, aligned_positions(rng, placement)) for placement in WORKLOAD_BLOCK]
+    events = block + block[:2]
+    description = (f"sustained workload: {len(events)} full events of 40 accepted tracks, spread or in rows, a block "
+                   f"of {len(block)} and its first two again")
+    results, _ = write_case("workload", description, events, summary=summary)
+    check_full_events("workload", events, results)
 
 
 # directed events
