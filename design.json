@@ -23,6 +23,7 @@
     "rtl/trk_out.sv",
     "rtl/xbank_ram.sv",
     "rtl/xtrack_merge.sv",
+    "rtl/xtrack_store.sv",
     "rtl/y_hist.sv"
   ],
   "inc": [],

@@ -1,11 +1,11 @@
 // Stereo projector of the track-seeding engine
 //
-// Accepted x tracks wait in a twelve-entry queue. The entry behind the searched one gets its six stereo predictions
-// early, so the search of a track starts as soon as the previous one moves on. Each stereo bank runs four eight-probe
-// bisections (start and end of its u and v windows) in a fixed four-slot rotation, which brings a probe's data back
-// and compared before its chain's next slot. Meanwhile the previous track reads its windows one entry a cycle, the
-// banks taking turns, and a conversion read takes the bank before the rotation does; after its last read a done
-// marker follows the bins to the histogram.
+// Accepted x tracks pass a 32-entry store and wait in a twelve-entry queue. The entry behind the searched one gets its
+// six stereo predictions early, so the search of a track starts as soon as the previous one moves on. Each stereo
+// bank runs four eight-probe bisections (start and end of its u and v windows) in a fixed four-slot rotation, which
+// brings a probe's data back and compared before its chain's next slot. Meanwhile the previous track reads its
+// windows one entry a cycle, the banks taking turns, and a conversion read takes the bank before the rotation does;
+// after its last read a done marker follows the bins to the histogram.
 module stereo_proj
   import flint_pkg::*;
 (
@@ -32,6 +32,7 @@ module stereo_proj
 );
 
   localparam int QUEUE_DEPTH = 12;
+  localparam int STORE_DEPTH = 32;
   localparam int QUEUE_SLOTS = 2 ** $clog2(QUEUE_DEPTH);
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
@@ -52,6 +53,11 @@ module stereo_proj
     logic signed [17:0] c;
   } queue_entry_t;
 
+  queue_entry_t xt_entry;
+  logic store_valid;
+  queue_entry_t store_data;
+  logic store_empty;
+  logic queue_room;
   queue_entry_t queue_data [QUEUE_SLOTS];
   logic [POINTER_BITS-1:0] queue_wr;
   logic [POINTER_BITS-1:0] queue_rd;
@@ -60,33 +66,56 @@ module stereo_proj
   logic queue_pop;
   queue_entry_t head;
 
-  assign xt_ready = queue_count != COUNT_BITS'(QUEUE_DEPTH);
-  assign queue_push = xt_valid && xt_ready;
+  // burst store in front of the queue
+  assign xt_entry = '{
+    is_end: xt_data.is_end,
+    half: xt_data.half,
+    seq: xt_data.seq,
+    seed_case: xt_data.seed_case,
+    missing: xt_data.missing,
+    near_cut: xt_data.near_cut,
+    idx: xt_data.idx,
+    a: xt_data.is_end ? coord_t'(xt_data.candidates) : xt_data.a,
+    b: xt_data.b,
+    c: xt_data.c
+  };
+
+  xtrack_store #(
+    .WIDTH($bits(queue_entry_t)),
+    .DEPTH(STORE_DEPTH)
+  ) u_store (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(xt_valid),
+    .in_data(xt_entry),
+    .in_ready(xt_ready),
+    .out_valid(store_valid),
+    .out_data(store_data),
+    .out_ready(queue_room),
+    .empty(store_empty)
+  );
+
+  assign queue_room = queue_count != COUNT_BITS'(QUEUE_DEPTH);
+  assign queue_push = store_valid && queue_room;
+
+  // one gate for the whole queue, as in the store
+  logic queue_gclk;
+
+  clk_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_push),
+    .scan_en(scan_en),
+    .gclk(queue_gclk)
+  );
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    logic entry_gclk;
     queue_entry_t entry;
 
-    clk_gate u_entry_gate (
-      .clk(clk),
-      .enable(queue_push && queue_wr == POINTER_BITS'(i)),
-      .scan_en(scan_en),
-      .gclk(entry_gclk)
-    );
-
-    always_ff @(posedge entry_gclk) begin
-      entry <= '{
-        is_end: xt_data.is_end,
-        half: xt_data.half,
-        seq: xt_data.seq,
-        seed_case: xt_data.seed_case,
-        missing: xt_data.missing,
-        near_cut: xt_data.near_cut,
-        idx: xt_data.idx,
-        a: xt_data.is_end ? coord_t'(xt_data.candidates) : xt_data.a,
-        b: xt_data.b,
-        c: xt_data.c
-      };
+    always_ff @(posedge queue_gclk) begin
+      if (queue_wr == POINTER_BITS'(i)) begin
+        entry <= store_data;
+      end
     end
 
     assign queue_data[i] = entry;
@@ -766,6 +795,6 @@ module stereo_proj
   end
 
   assign done_in_pipe = done_a || done_b || done_c || x1_done || x2_done || track_done;
-  assign idle = queue_count == 0 && !convert_busy && !done_in_pipe && hist_free && !excess_busy;
+  assign idle = store_empty && queue_count == 0 && !convert_busy && !done_in_pipe && hist_free && !excess_busy;
 
 endmodule
