@@ -211,8 +211,10 @@ git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)
 $(if $(1),git show $(RELEASE_COMMIT):eco/$(1) | patch -s -d $(RELEASE_DIR) -p1)
 endef
 
-# ECO3_CANDIDATE_PATCH goes onto the copy of rtl/ first in both proofs below, such as a broken change, which must then
-# fail. Each patch has a folder of its own.
+# ECO3_CANDIDATE_PATCH goes onto the copy of rtl/ in both proofs below, such as a broken change, which must then fail.
+# Each patch has a folder of its own. Both copies drive the macro clock pins from clk and take out the projector's
+# x-track store, as the proof against release 3.0 below does, since release 2.1 has neither the SRAM port gates nor
+# the store.
 ECO3_CANDIDATE_PATCH ?=
 ECO3_CANDIDATE = $(or $(basename $(notdir $(ECO3_CANDIDATE_PATCH))),rtl)
 
@@ -223,7 +225,8 @@ ECO3_CANDIDATE = $(or $(basename $(notdir $(ECO3_CANDIDATE_PATCH))),rtl)
 # the snapshot arrives, and rtl/ may give any value there (it gives 0).
 .PHONY: equiv-eco3-rtl
 equiv-eco3-rtl: MUTANT_DIR = $(BUILD_DIR)/eco3_rtl/$(ECO3_CANDIDATE)
-equiv-eco3-rtl: MUTANT_PATCHES = $(ECO3_CANDIDATE_PATCH)
+equiv-eco3-rtl: MUTANT_PATCHES = tests/store_bypass.patch $(ECO3_CANDIDATE_PATCH)
+equiv-eco3-rtl: MUTANT_EDITS = $(SRAM_CLOCKS_UNGATED)
 equiv-eco3-rtl: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,eco3_rtl.patch)
 equiv-eco3-rtl: MUTANT_GOLDEN_SOURCES = $(RELEASE_SOURCES)
 equiv-eco3-rtl: $(SRAM_LIBS)
@@ -241,7 +244,8 @@ X_DEAD_HOLD := tests/eco3_x_dead_held.patch
 
 .PHONY: equiv-x-dead-held
 equiv-x-dead-held: MUTANT_DIR = $(BUILD_DIR)/x_dead_held/$(ECO3_CANDIDATE)
-equiv-x-dead-held: MUTANT_PATCHES = $(ECO3_CANDIDATE_PATCH) $(X_DEAD_HOLD)
+equiv-x-dead-held: MUTANT_PATCHES = tests/store_bypass.patch $(ECO3_CANDIDATE_PATCH) $(X_DEAD_HOLD)
+equiv-x-dead-held: MUTANT_EDITS = $(SRAM_CLOCKS_UNGATED)
 equiv-x-dead-held: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,)
 equiv-x-dead-held: MUTANT_GOLDEN_SOURCES = $(RELEASE_SOURCES)
 equiv-x-dead-held: MUTANT_RESET_CYCLES = 1
@@ -254,9 +258,12 @@ equiv-x-dead-held: $(SRAM_LIBS)
 # rtl/ against release 3.0's RTL from reset: make equiv-release-rtl [RELEASE_CANDIDATE_PATCH=change.patch]
 # The macro clock pins are left out of the comparison: a sed on the copy of rtl/ drives every macro clock pin from clk,
 # as release 3.0 does, and changes nothing else, so the port gates and their select_last registers stay in the copy
-# with nothing reading them. The gates' own rule is the separate proof of make gate-proof. The copy is then proved as
-# a mutant is, its netlist against its own RTL and against release 3.0's RTL from reset, at every output and every
-# macro pin. RELEASE_CANDIDATE_PATCH goes onto the copy first, such as a broken change, which must then fail.
+# with nothing reading them. The gates' own rule is the separate proof of make gate-proof. tests/store_bypass.patch
+# takes the projector's x-track store out of the copy and joins its input to the queue, as in release 3.0, because
+# the store moves the track port's words by a cycle or more; the store's own rules are its assertions, the bench and
+# make event-rate. The copy is then proved as a mutant is, its netlist against its own RTL and against release 3.0's
+# RTL from reset, at every output and every macro pin. RELEASE_CANDIDATE_PATCH goes onto the copy after the store's
+# patch, such as a broken change, which must then fail.
 RELEASE_CANDIDATE_PATCH ?=
 RELEASE_CANDIDATE = $(or $(basename $(notdir $(RELEASE_CANDIDATE_PATCH))),rtl)
 SRAM_CLOCKS_UNGATED = sed -i -E 's/\.(clk[01]) +\(clk[01]\)/.\1 (clk)/' $(MUTANT_DIR)/src/rtl/xbank_ram.sv \
@@ -264,7 +271,7 @@ SRAM_CLOCKS_UNGATED = sed -i -E 's/\.(clk[01]) +\(clk[01]\)/.\1 (clk)/' $(MUTANT
 
 .PHONY: equiv-release-rtl
 equiv-release-rtl: MUTANT_DIR = $(BUILD_DIR)/release_rtl/$(RELEASE_CANDIDATE)
-equiv-release-rtl: MUTANT_PATCHES = $(RELEASE_CANDIDATE_PATCH)
+equiv-release-rtl: MUTANT_PATCHES = tests/store_bypass.patch $(RELEASE_CANDIDATE_PATCH)
 equiv-release-rtl: MUTANT_EDITS = $(SRAM_CLOCKS_UNGATED)
 equiv-release-rtl: RELEASE_COMMIT = 4f1e9f2
 equiv-release-rtl: MUTANT_GOLDEN_FILES = $(call RELEASE_RTL,)
