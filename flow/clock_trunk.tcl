@@ -594,7 +594,9 @@ proc trunk_units {} {
 # TRUNK_TOLERANCE of a target TRUNK_LEAD under the latest one at the slow corner. The first inverter of a pair has
 # about the tap's own input capacitance, so the trunk keeps its loads and the other taps do not move. A cell's delay
 # depends on its input edge, so each round measures again and a tap that ends too late is sped up by a step. A tap
-# that overshoots on a fine step keeps the better of its last two states and is left alone from then on.
+# that overshoots on a fine step keeps the better of its last two states and is left alone from then on. A tap that
+# lacks less than a pair's own delay ends later with the pair than without it; it loses the pair and its own inverter
+# is made smaller instead, a step at a time.
 proc balance_clock_units {corner} {
     set units [trunk_units]
     set sizes [lsort -real -stride 2 -index 1 $::env(TRUNK_PAD_CELLS)]
@@ -604,6 +606,7 @@ proc balance_clock_units {corner} {
     set pads [dict create]
     set moves [dict create]
     set frozen [dict create]
+    set tapped [dict create]
     set previous [dict create]
     set tolerance $::env(TRUNK_TOLERANCE)
     for {set round 1} {$round <= $::env(TRUNK_PAD_ROUNDS)} {incr round} {
@@ -649,10 +652,16 @@ proc balance_clock_units {corner} {
             # Overshoot on a fine step: undo it where it made things worse, and stop
             if {[dict exists $moves $index]} {
                 lassign [dict get $moves $index] last undo before
-                if {$last != $direction && [lindex $undo 0] in {unpair resize}} {
-                    if {abs($error) > abs($before)} {
+                if {$last != $direction && [lindex $undo 0] in {unpair resize tap}} {
+                    set worse [expr {abs($error) > abs($before)}]
+                    if {$worse} {
                         trunk_undo $undo $iterm pairs pads $index
                         incr changes
+                    }
+                    if {$worse && [lindex $undo 0] eq "unpair" && [trunk_resize [$iterm getInst] 1]} {
+                        dict set tapped $index 1
+                        dict set moves $index [list 1 [list tap -1] $before]
+                        continue
                     }
                     dict set frozen $index 1
                     continue
@@ -661,7 +670,11 @@ proc balance_clock_units {corner} {
 
             set undo ""
             set second [lindex $pair 1]
-            if {$direction > 0} {
+            if {[dict exists $tapped $index]} {
+                if {[trunk_resize [$iterm getInst] $direction]} {
+                    set undo [list tap [expr {-$direction}]]
+                }
+            } elseif {$direction > 0} {
                 set choice ""
                 foreach cell $cells {
                     if {[dict get $delays $cell] <= -$error} {
@@ -776,6 +789,9 @@ proc trunk_undo {undo iterm pairs_name pads_name index} {
         }
         resize {
             trunk_resize [lindex $pair 1] $value
+        }
+        tap {
+            trunk_resize [$iterm getInst] $value
         }
     }
 }
