@@ -4,6 +4,7 @@ module event_ctrl
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            load_last,
   input  logic            load_half,
   input  count_t [11:0]   load_counts,
@@ -70,17 +71,26 @@ module event_ctrl
   assign x_free = ~x_taken;
   assign s_free = ~s_taken;
 
-  // layer counts
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int h = 0; h < 2; h++) begin
+  // layer counts, each half behind a gate that opens at the last word of an event loaded into it
+  for (genvar h = 0; h < 2; h++) begin : g_counts
+    logic counts_clk;
+
+    clk_gate u_counts_gate (
+      .clk     (clk),
+      .enable  (load_last && load_half == 1'(h)),
+      .scan_en (scan_en),
+      .gclk    (counts_clk)
+    );
+
+    always_ff @(posedge counts_clk or negedge rst_n) begin
+      if (!rst_n) begin
         for (int t = 0; t < 12; t++) begin
           counts[h][t] <= '0;
         end
-      end
-    end else if (load_last) begin
-      for (int t = 0; t < 12; t++) begin
-        counts[load_half][t] <= load_counts[t];
+      end else begin
+        for (int t = 0; t < 12; t++) begin
+          counts[h][t] <= load_counts[t];
+        end
       end
     end
   end

@@ -249,6 +249,7 @@ module flint_hse
   event_ctrl u_event_ctrl (
     .clk                 (clk),
     .rst_n               (core_rst_n[RST_EVENTS]),
+    .scan_en             (scan_en),
     .load_last           (load_last),
     .load_half           (load_half),
     .load_counts         (load_counts),

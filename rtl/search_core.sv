@@ -107,6 +107,7 @@ module search_core
   xtrack_merge u_merge (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .close_valid         (close_valid),
     .close_half          (close_half),
     .close_seq           (close_seq),

@@ -632,11 +632,26 @@ module triplet_former
         if (rd_ret[c][w+1]) begin
           win_last[c][w] <= rd_ret_x[c][w+1];
         end
-        for (int i = 0; i < WINDOW_DEPTH; i++) begin
-          if (rd_ret[c][w+1] && win_tptr[c][w] == 3'(i)) begin
-            win_x[c][w][i] <= rd_ret_x[c][w+1];
-            win_same[c][w][i] <= (win_count[c][w] != 4'(win_drop[c][w])) && rd_ret_x[c][w+1] == win_last[c][w];
-          end
+      end
+    end
+  end
+
+  // each window slot behind a gate that opens when a hit enters it
+  for (genvar c = 0; c < 2; c++) begin : g_window
+    for (genvar w = 0; w < 2; w++) begin : g_side
+      for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_slot
+        logic slot_clk;
+
+        clk_gate u_slot_gate (
+          .clk     (clk),
+          .enable  (rd_ret[c][w+1] && win_tptr[c][w] == 3'(i)),
+          .scan_en (scan_en),
+          .gclk    (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          win_x[c][w][i] <= rd_ret_x[c][w+1];
+          win_same[c][w][i] <= (win_count[c][w] != 4'(win_drop[c][w])) && rd_ret_x[c][w+1] == win_last[c][w];
         end
       end
     end

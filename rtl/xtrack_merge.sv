@@ -6,6 +6,7 @@ module xtrack_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // event close, from the dispatcher
   input  logic                          close_valid,
@@ -113,12 +114,17 @@ module xtrack_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_now) begin
-      xt_data <= end_record;
-    end else if (load && |pick) begin
-      xt_data <= picked;
-    end
+  logic data_clk;
+
+  clk_gate u_data_gate (
+    .clk     (clk),
+    .enable  (close_now || (load && |pick)),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    xt_data <= close_now ? end_record : picked;
   end
 
 endmodule

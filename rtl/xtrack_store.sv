@@ -93,12 +93,17 @@ module xtrack_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= slot_data[read_pointer];
-    end else if (bypass && in_valid) begin
-      out_data <= in_data;
-    end
+  logic out_gclk;
+
+  clk_gate u_out_gate (
+    .clk(clk),
+    .enable(pop || (bypass && in_valid)),
+    .scan_en(scan_en),
+    .gclk(out_gclk)
+  );
+
+  always_ff @(posedge out_gclk) begin
+    out_data <= pop ? slot_data[read_pointer] : in_data;
   end
 
   always_ff @(posedge clk) begin
