@@ -594,9 +594,9 @@ proc trunk_units {} {
 # TRUNK_TOLERANCE of a target TRUNK_LEAD under the latest one at the slow corner. The first inverter of a pair has
 # about the tap's own input capacitance, so the trunk keeps its loads and the other taps do not move. A cell's delay
 # depends on its input edge, so each round measures again and a tap that ends too late is sped up by a step. A tap
-# that overshoots on a fine step keeps the better of its last two states and is left alone from then on. A tap that
-# lacks less than a pair's own delay ends later with the pair than without it; it loses the pair and its own inverter
-# is made smaller instead, a step at a time.
+# that overshoots on a fine step keeps the better of its last two states and is left alone from then on. A tap whose
+# pair overshoots loses it, and its own cell is made smaller instead, a step at a time; where the pair ended nearer the
+# target, the tap gets it back.
 proc balance_clock_units {corner} {
     set units [trunk_units]
     set sizes [lsort -real -stride 2 -index 1 $::env(TRUNK_PAD_CELLS)]
@@ -654,14 +654,30 @@ proc balance_clock_units {corner} {
                 lassign [dict get $moves $index] last undo before
                 if {$last != $direction && [lindex $undo 0] in {unpair resize tap}} {
                     set worse [expr {abs($error) > abs($before)}]
+
+                    # A pair that overshoots comes out, and the tap's own cell is stepped instead. The pair's
+                    # result stays as the one to fall back on.
+                    if {[lindex $undo 0] eq "unpair"} {
+                        trunk_undo $undo $iterm pairs pads $index
+                        incr changes
+                        set master [[[$iterm getInst] getMaster] getName]
+                        if {[trunk_resize [$iterm getInst] 1]} {
+                            dict set tapped $index [list $master [expr {$worse ? "" : $error}]]
+                            dict set moves $index [list 1 [list tap -1] $before]
+                            continue
+                        }
+                        if {!$worse} {
+                            dict set pairs $index [trunk_pair $iterm]
+                        }
+                        dict set frozen $index 1
+                        continue
+                    }
                     if {$worse} {
                         trunk_undo $undo $iterm pairs pads $index
                         incr changes
                     }
-                    if {$worse && [lindex $undo 0] eq "unpair" && [trunk_resize [$iterm getInst] 1]} {
-                        dict set tapped $index 1
-                        dict set moves $index [list 1 [list tap -1] $before]
-                        continue
+                    if {[lindex $undo 0] eq "tap"} {
+                        incr changes [trunk_tap_fallback $iterm $index tapped pairs [expr {$worse ? $before : $error}]]
                     }
                     dict set frozen $index 1
                     continue
@@ -673,6 +689,8 @@ proc balance_clock_units {corner} {
             if {[dict exists $tapped $index]} {
                 if {[trunk_resize [$iterm getInst] $direction]} {
                     set undo [list tap [expr {-$direction}]]
+                } else {
+                    incr changes [trunk_tap_fallback $iterm $index tapped pairs $error]
                 }
             } elseif {$direction > 0} {
                 set choice ""
@@ -746,6 +764,19 @@ proc trunk_pair {iterm} {
     }
     set second [trunk_insert $iterm $::env(TRUNK_INVERTER)]
     return [list [trunk_insert [$second findITerm A] $first] $second]
+}
+
+# A tap whose own cell was stepped in place of an overshooting pair gets its cell and pair back where the pair ended
+# nearer the target
+proc trunk_tap_fallback {iterm index tapped_name pairs_name error} {
+    upvar $tapped_name tapped $pairs_name pairs
+    lassign [dict get $tapped $index] master paired
+    if {$paired eq "" || abs($paired) >= abs($error)} {
+        return 0
+    }
+    [$iterm getInst] swapMaster [trunk_master $master]
+    dict set pairs $index [trunk_pair $iterm]
+    return 1
 }
 
 # Cell in front of an input, at its place
