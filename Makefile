@@ -175,9 +175,11 @@ readme-picture: $(B)/6_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen RESOLUTION=4 DEF=$(B)/6_final.def IMAGE=runs/layout.png \
 	    openroad -no_splash -exit flow/picture.tcl > $(B)/readme_picture.log 2>&1
 
-# make power-table POWER_RUNS="LABEL=SIGNOFF_OUT_DIR,NETLIST ..." POWER_BASE=LABEL writes runs/power_compact.rst (an underscore in a label prints as a space)
+# make power-table POWER_RUNS="LABEL=SIGNOFF_OUT_DIR,NETLIST ..." POWER_BASE=LABEL writes runs/power_compact.rst, or
+# POWER_TABLE (an underscore in a label prints as a space)
 POWER_RUNS ?= $(LEVEL)=build/signoff/$(TOP)_$(LEVEL),$(B)/6_final.v
 POWER_BASE ?=
+POWER_TABLE ?= runs/power_compact.rst
 .PHONY: power-table
 power-table:
-	$(PYTHON) flow/power_table.py $(addprefix --run ,$(POWER_RUNS)) $(if $(POWER_BASE),--base $(POWER_BASE)) --output runs/power_compact.rst
+	$(PYTHON) flow/power_table.py $(addprefix --run ,$(POWER_RUNS)) $(if $(POWER_BASE),--base $(POWER_BASE)) --output $(POWER_TABLE)
