@@ -143,9 +143,12 @@ Second set of cases
    * - RC-4
      - With stereo hits interleaved, the third event's first stereo word waited about 1,300 cycles for a stereo half.
      - serious
-     - An event's x hits precede its stereo hits at the port, and the projector takes tracks as they are accepted behind
-       a queue of about twelve, so the stereo half is free after the 768 x words.
-     - ``test=workload`` (``event_cycles`` against the goal).
+     - An event's x hits precede its stereo hits at the port, and the projector takes tracks as they are accepted
+       behind a store of 32 and a queue of twelve, so the stereo half is free after the 768 x words. Where the event
+       before last accepted 40 tracks at the very end of its search, the loader waits up to about 530 cycles for it,
+       and the event still takes fewer than 2,100 cycles.
+     - ``test=workload`` (``event_cycles`` against the goal) and ``make event-rate``, whose four placements of 40
+       tracks include that one.
    * - RC-5
      - A track of the next event could leave before the last tracks of the current one.
      - serious
@@ -557,7 +560,7 @@ kit's SRAM netlist, the SRAM wrappers and the records of release 3.0.
        port after a write, a read and reset and check the next access, on the RTL and on the wrappers' netlists
        from synthesis. On the same copy both fail with 12 errors, among them port 1 reading the word that port 0
        wrote last. ``make equiv-release-rtl`` proves ``rtl/`` equal to release 3.0's RTL from reset at every output
-       and macro pin, the macro clock pins left out (commit a46b51d).
+       and macro pin, the macro clock pins and the x-track store left out.
    * - P-2
      - The gate copies were already the kit's largest clock gate. Copies of 18 to 24 registers gave an edge of 240 ps
        at tt against 150 ps (run 37), and copies of 10 give 141.4 ps (run 46). A hit port leaf driver of size 1

@@ -362,8 +362,10 @@ the floorplan instead (``flow/clock_trunk.tcl``):
   of its own from the foot of its column. Every trunk node that also drives the next one has a copy beside it for its
   taps and branches, so that the trunk's stages stay light.
 - The tree builder builds the trees below the taps. An early tap then gets a pair of inverters in front of it, with
-  delay cells between them, until every tap ends within 0.02 ns of a target 0.03 ns under the latest one. An SRAM's
-  tap aims 0.06 ns lower, since the port gates read later on the final extraction than on estimated wires.
+  delay cells between them, until every tap ends within 0.02 ns of a target 0.03 ns under the latest one. A tap whose
+  pair overshoots the target loses it, and its own cell is made smaller a step at a time instead, unless the pair had
+  ended nearer. An SRAM's tap aims 0.06 ns lower, since the port gates read later on the final extraction than on
+  estimated wires.
 - The ``pclk`` tree clocks the register file's gated registers through their gates' own trees, and its ungated port
   registers (``apb_prdata``) about 1.2 ns earlier, at sign-off's limit for port registers. Those more than 0.9 ns
   before ``pclk``'s mean get a ``clkdlybuf4s50_2`` in front of their clock pins.
@@ -388,6 +390,13 @@ run 56 the mean insertion is 3.369 ns at a spread of 0.380 ns after the tree sta
 final database, against 3.218 ns with the copies at the registers (run 47). The gated registers stay within 0.018 ns
 of the ungated ones and the SRAM pins within 0.074 ns of the lanes at ss, and the hit port reads setup +0.036 ns and
 hold +0.026 ns on the final database. The insertion, spread and hit port rows of the pending list carry these figures.
+
+Release 3.2 adds the x-track store and gates for four groups of registers, which put 11,597 of the 15,630 ``clk``
+registers behind gates. One gate clocks the whole store and one the projector's queue, since a gate for each of their
+entries, whose bits placement spreads along the whole bus, was copied for about 20 subtrees each. With the tap
+balance's own-cell steps the mean insertion is 3.232 ns at a spread of 0.304 ns after the tree stage and 3.212 and
+0.336 ns on the final database (run 64), the gated registers within 0.014 ns of the ungated ones and the SRAM pins
+within 0.076 ns of the lanes, and the hit port reads setup +0.009 ns and hold +0.030 ns on the final database.
 
 Closure stage
 -------------

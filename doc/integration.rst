@@ -123,11 +123,10 @@ Clocks and resets
 ``clk`` and ``pclk`` are asynchronous and need no relation at the top. The block is timed at their fastest, 10 ns and
 40 ns, and the specification gives their ranges (section Clocks and resets). The block's own trees start at its
 south-edge clock pins. The flow checks the ``clk`` tree against a mean insertion of 3.0 ns at most at the slow
-corner (specification, section Compact outline). The release database of release 3.1 misses it: 3.331 ns at ss on the
-final stage's parasitics (run 58, commit 2f964d3), and that miss stands in the pending list. On the same layout
-sign-off measures the mean ``clk`` arrival at 3.370 ns at ss, 1.907 ns at tt and 1.292 ns at ff, and the ``pclk``
-arrival at 2.583, 1.470 and 0.995 ns. Release 3.0's tree was 0.13 ns shallower at ss (3.242 ns, run 46), since its
-clock gates stood beside their registers instead of at the root of their subtrees.
+corner (specification, section Compact outline). The release database of release 3.2 misses it: 3.212 ns at ss on the
+final stage's parasitics (run 64, commit 961bf63), and that miss stands in the pending list. On the same layout
+sign-off measures the mean ``clk`` arrival at 3.249 ns at ss, 1.837 ns at tt and 1.243 ns at ff, and the ``pclk``
+arrival at 2.078, 1.183 and 0.797 ns.
 
 The port budgets are closed against the mean arrival at the block's registers, so the top should treat each clock
 pin as a sink with that mean insertion and deliver the clock to it that much before its own registers see the clock.
@@ -162,7 +161,7 @@ Inside the block the hit port keeps only about 0.1 ns between setup at ss and ho
 one cell, or a delay cell and a buffer, on each hit input and chooses them so that the worse of the two slacks is as
 large as it can be, in the tree stage and again on the routed layout, and it clocks the hit port registers that the
 tree leaves early through leaf drivers of their own (floorplan document, section Search step and port registers). On
-the release database (run 58) sign-off gives the hit port setup +0.064 ns at ss and hold +0.002 ns at ff, the
+the release database (run 64) sign-off gives the hit port setup +0.013 ns at ss and hold +0.018 ns at ff, the
 block's worst slacks of either kind. The narrowest inputs are ``hit_data[24]`` to ``hit_data[31]``, whose registers
 the tree clocks earliest.
 
@@ -173,24 +172,25 @@ The block's supply pins are its met5 straps, ``vccd1`` and ``vssd1``, 3.2 um wid
 ``vccd1`` and 33 of ``vssd1``. They run from the west edge of the core to the east edge (x = 10.12 to 2,570.48 um).
 The abstract blocks met5 over the outline like every other layer, so the top's met5 grid joins the straps at those
 edges. The chip allows 3% static IR drop per rail, shared between the levels because their drops add, and the grade's
-limit gives the block 1.5% of it with 7.5 mW for each SRAM. Sign-off of the release database read 0.43% (7.73 mV)
-on the worst rail (run 58), against 0.55% (9.97 mV) for release 3.0 (run 46).
+limit gives the block 1.5% of it with 7.5 mW for each SRAM. Sign-off of the release database read 0.46% (8.37 mV)
+on the worst rail (run 64), against 0.43% (7.73 mV) for release 3.1 (run 58).
 
-The block draws 144.2 mW on the bench's sustained workload (run 58), of which 67.5 mW is the fixed SRAM estimate. The
-SRAM figures rest on the kit's typical views, and the saving at the SRAM clock pins is the views' figure (specification,
-section Power). Sign-off's groups, in mW:
+The block draws 148.1 mW on the bench's sustained workload of about 40 accepted tracks an event (run 64), of which
+67.5 mW is the fixed SRAM estimate. The SRAM figures rest on the kit's typical views, and the saving at the SRAM clock
+pins is the views' figure (specification, section Power). Release 3.1's figures are on its lighter workload of 20
+tracks an event. Sign-off's groups, in mW:
 
 =============  =====================  =====================
-group          release 3.1, run 58    release 3.0, run 46
+group          release 3.2, run 64    release 3.1, run 58
 =============  =====================  =====================
-total          144.2                  184.7
-internal       52.3                   86.7
-switching      24.3                   30.4
+total          148.1                  144.2
+internal       54.3                   52.3
+switching      26.2                   24.3
 leakage        0.1                    0.1
-clock          32.0                   42.9
-sequential     23.2                   23.2
-combinational  8.9                    11.1
-macro          80.1                   107.4
+clock          32.4                   32.0
+sequential     20.5                   23.2
+combinational  11.3                   8.9
+macro          84.0                   80.1
 =============  =====================  =====================
 
 Sign-off feeds every second met5 strap of each net at both ends, as a chip grid at twice the block's strap pitch would

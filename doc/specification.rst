@@ -341,10 +341,24 @@ of three cycles, with the three searched layers interleaved), so an event of 256
 search. Three lanes at three different phases never want one bank in the same cycle, whatever their cases. Loading
 takes one cycle a hit, so a full event of 1,536 hits loads in 1,536 cycles under the search of the previous event, and
 the projector has about 2,048 cycles for the event's tracks. The limit is ``event_cycles * lanes <= 6,300``, that is
-2,100 cycles per event at three lanes, measured on the sustained workload of the testbench.
+2,100 cycles per event at three lanes, measured on the sustained workload of the testbench, whose full events hold 128
+hits in every layer, x hits first, 256 candidates, about 40 accepted tracks and about six entries in each stereo
+window.
 
 The projector finishes a track in 50 cycles or fewer on average while its six windows hold about six entries each,
-so an event of up to about 40 accepted tracks never holds the search back.
+so an event of up to about 40 accepted tracks never holds the search back. Such an event keeps the projector busy for
+about 1,950 of its 2,048 cycles, so the projector cannot catch up after a burst, and tracks that lie close together
+are accepted close together. Two rows of five positions that the two cases search at the same time give 40 tracks
+within a few hundred cycles. Accepted tracks therefore wait in a store of 32 entries in front of the projector's
+queue of twelve, so that 45 can wait between the lanes' merge and the projector. Of the single queues tried, 40
+entries was the shallowest that met the limit for such rows. The store is read only at its head, so it adds nothing
+to the projector's paths.
+
+``make event-rate`` sends 64 such events for each placement of the tracks and measures the rate over the last 32.
+Drawn at random they take 2,048 cycles per event, in rows 2,056, and in rows that both cases search together 2,064.
+With those rows at the very end of the search the projector ends each event about 1,280 cycles after its search, the
+loader then waits about 480 cycles an event for the stereo half, and the events take 2,078 cycles, as they did with
+any single queue of 28 entries or more.
 
 Dead x layers
 -------------
@@ -503,9 +517,10 @@ SRAM port clock gating               27.2 mW, from each port's duty on      -31.
 gates at the root of their subtree   about 12 mW: the copies' 5.3 mW and    -9.5 mW, 153.7 to 144.2 mW (run 49); the
                                      the share of the tree builder's        clock group goes from 41.5 to 32.0 mW
                                      buffers that clocks them
-register clock gating                about 6.3 mW: 1,597 registers of 11    not taken: the proof of the changed RTL
-                                     groups with enables open 0.04% to      against release 3.0 gave no answer
-                                     38% of the cycles                      within its budget
+register clock gating                about 6.3 mW: 1,597 registers of 11    not taken in release 3.1: the proof of
+                                     groups with enables open 0.04% to      the changed RTL against release 3.0 gave
+                                     38% of the cycles                      no answer within its budget; four groups
+                                                                            taken in release 3.2 (below)
 power recovery sizing                1 to 2 mW of the 7.9 mW of repair      -0.34 mW (run 53), not taken: it resized
                                      cells and 3.2 mW of logic              7,052 cells and routed 14,459 nets again
 ===================================  =====================================  =========================================
@@ -520,3 +535,26 @@ shift. The selects are register outputs, so the gate's enable has the whole cycl
 The register groups of measure 3 are listed in the run record "Power recovery on the compact outline", which gives
 their enables and duties. Release 3.1 gates 61.2% of the ``clk`` registers (7,332 of 11,980), as release 3.0 did
 (61.3% of 11,962). The 18 new registers hold the SRAM ports' selects of the previous cycle.
+
+Release 3.2 adds the projector's x-track store (section Event rate) and keeps the goal of 150 mW on the sustained
+workload, which now carries about 40 accepted tracks an event. The store with a clock gate for each entry, as the
+queue had, took sign-off power from 144.2 to 148.9 mW on release 3.1's workload, and the new workload took the same
+layout to 155.6 mW (run 60, run record "Event rate at 40 accepted tracks"). Synthesis and placement spread each
+entry's bits along the whole bus, so each entry's gate was copied for about 20 subtrees, and every copy is clocked in
+every cycle.
+
+===================================  =====================================  =========================================
+measure                              what it takes away                     result
+===================================  =====================================  =========================================
+one gate each for the store and      the 857 copies of the 44 entry gates   -5.0 mW, 155.6 to 150.6 mW (run 62); 217
+the queue, the write pointer         on the free-running tree               copies remain
+picking the entry
+gates for four register groups       953 registers clocked in every         -2.5 mW, 150.6 to 148.1 mW (run 63)
+                                     cycle and loaded in about 1% of the
+                                     cycles
+===================================  =====================================  =========================================
+
+The four groups are the triplet former's window slots (544 registers, a gate for each of 32 slots), the layer counts
+of each half (192), the merge's output record (113) and the store's output register (104). They keep their register
+names, and the proof against release 3.0's RTL decides in under a minute. Release 3.2 draws 148.1 mW (run
+64) and gates 75.2% of the ``clk`` registers (11,597 of 15,429).

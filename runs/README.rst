@@ -135,6 +135,17 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      the working build
 58   release run of 2f964d3,       sign-off        +0.064    0         +0.002                   0
      144.2 mW
+59   x-track queue of 48           placement       -2.36     -590.7
+60   store of 32, a gate for each  sign-off        +0.015              -0.014
+     entry, 155.6 mW
+61   one gate each for store and   clock tree
+     queue, port window missed
+62   tap balance without an        sign-off        +0.004    0         +0.024
+     overshooting pair, 150.6 mW
+63   gates for four register       sign-off        +0.013    0         +0.018     178 / 170     0
+     groups, 148.1 mW
+64   release run of 961bf63,       sign-off        +0.013    0         +0.018     178 / 170     0      2,909,155
+     148.1 mW
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -241,6 +252,9 @@ Records
 ``power_recovery.rst``
     The trials of the power recovery (runs 47 to 56), what each measure saved, and the closure that the gated
     subtrees needed.
+``event_rate.rst``
+    Runs 59 to 63: the event rate at 40 accepted tracks, the depth of the x-track store, the power of its gates on
+    the heavier workload and the tap balance that its tree needed.
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a
     session of its own, the runs that saw it fail and pass on release 2.0's databases, and their figures.
@@ -248,4 +262,4 @@ Records
 Pictures of each stage are drawn into the build folder by make (``3_3_place.png``, ``5_1_grt_congestion.png``,
 ``6_final.png``).
 
-``layout.png``, the README's picture, is drawn from the final DEF of run 58 by ``make readme-picture``.
+``layout.png``, the README's picture, is drawn from the final DEF of run 64 by ``make readme-picture``.

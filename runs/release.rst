@@ -1,6 +1,74 @@
 Release runs
 ============
 
+Release 3.2
+-----------
+
+Run 64 is the release run of 3.2, which meets the event rate with about 40 accepted tracks an event: ``make signoff
+THREADS=8 SIGNOFF_ARGS="--record -j 8"`` in a fresh clone of commit 961bf63, with an empty build folder and an empty
+``HOME``. It took 33 minutes (06:26:09 to 06:59:38 UTC) and ended with SIGNOFF PASS: 29 checks passed, and frozen,
+rebuilt, levels, faults and record had nothing to judge (``--record`` wrote the 16 figures into ``runs/signoff.csv`` in
+place of comparing them). Its layout is that of run 63, whose flow reports it repeats.
+
+Before the sign-off command, make built the layout to GDS with the hand-off views and passed every project check:
+``make xprop``; ``make scan-sim`` (8 chains shift intact); ``make equiv-final`` ("EQUIVALENT (exit 0)", the final
+netlist against the placed one register by register and the placed one against the RTL); ``make gate-proof`` (both
+wrapper kinds proved); ``make wrapper-bench`` and ``make wrapper-bench-netlist`` ("SRAM WRAPPER PASS"); ``make
+equiv-release-rtl`` ("EQUIVALENT (exit 0)" on both proofs, registers free, the x-track store taken out); the tree check
+on the final database and its extracted parasitics, which prints three pending misses and no other (mean insertion
+3.212 ns at ss, spread 0.336 ns, hit port setup +0.009 ns at ss and hold +0.030 ns at ff against +0.05; the port
+registers within 0.115 ns of the reference, gated against ungated +0.014 ns, the SRAM pins within 0.076 ns of the lanes
+are met); the floorplan check (2,580.60 by 1,811.52 um, 4,674,809 um2, aspect 1.425, utilization 59.27% reported); the
+power sources; the spare count (2,682 cells in 107 groups, all free, 23,192 um2 and 402 um2 of ties); and the empty
+change through the ECO stage (0 cells added, removed, resized or moved, 0 nets rerouted).
+
+Its figures: power 148.1 mW on the workload of 40 tracks an event (goal 150 mW at most; internal 54.3, switching 26.2,
+clock 32.4, sequential 20.5, combinational 11.3 and macro 84.0 mW), setup +0.013 ns (``hit_data[6]``) and hold +0.018
+ns (``hit_data[27]``), shift mode +1.929 ns (``rst_n`` to an SRAM port gate's enable), worst clock slew 132.9 ps at
+tt, ``pclk`` port skew 1.011 ns against 1.2, IR drop 0.46% (8.37 mV), 53,921 cells synthesized, cell area 911,264 um2,
+die 4.675 mm2, wire 4.946 m, DRC 0 markers, LVS clean, coverage 98.97% lines and 97.92% branches, mutants 90% and
+95%, bench 16 of 16 with 2,075 event cycles on 3 lanes (6,225), all four goals met. ``runs/handoff_compact_lp.rst``
+was then written from this build with ``make handoff-excerpt COMMIT=961bf63``, the README's picture with ``make
+readme-picture``, and ``runs/power_event_rate.rst`` with ``make power-table``.
+
+Lines of the sign-off report, in the order the checks ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  bench        16 of 16 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  placement    4 of 4 items passed, 152 s
+    PASS  antenna      1 of 1 items passed, 164 s
+    PASS  crossings    9 of 9 items passed, 168 s
+    PASS  parasitics   3 of 3 items passed, 244 s
+    PASS  equiv        6 of 6 items passed, 246 s
+    PASS  electrical   19 of 19 items passed, 246 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  corners      12 of 12 items passed, 252 s
+    PASS  slack        45 of 45 items passed, 252 s
+    PASS  macros       11 of 11 items passed, 376 s
+    PASS  exceptions   3 of 3 items passed, 435 s
+    PASS  clocks       16 of 16 items passed, 437 s
+    PASS  constrained  19 of 19 items passed, 437 s
+    PASS  sdc          21 of 21 items passed, 438 s
+    PASS  power        4 of 4 items passed, 566 s
+    PASS  routing      6 of 6 items passed, 626 s
+    PASS  gatesim      24 of 24 items passed, 796 s
+    PASS  ir           2 of 2 items passed, 816 s
+    PASS  rtl          7 of 7 items passed, 883 s
+    PASS  mutants      2 of 2 items passed, 976 s
+    PASS  lvs          11 of 11 items passed, 1144 s
+    PASS  drc          3 of 3 items passed, 1532 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS flint_hse_compact_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Release 3.1
 -----------
 

@@ -95,19 +95,19 @@ flint_hse_compact,setup_slack_ns,0.029089
 flint_hse_compact,synth_cells,43414
 flint_hse_compact,timed_endpoints,64072
 flint_hse_compact,wire_length_um,4.22287e+06
-flint_hse_compact_lp,bench_event_cycles,2067
+flint_hse_compact_lp,bench_event_cycles,2075
 flint_hse_compact_lp,bench_lanes,3
-flint_hse_compact_lp,cell_area_um2,753336
+flint_hse_compact_lp,cell_area_um2,911264
 flint_hse_compact_lp,core_area_um2,4.58243e+06
 flint_hse_compact_lp,die_area_um2,4.67481e+06
-flint_hse_compact_lp,event_lane_cycles,6201
-flint_hse_compact_lp,excepted_endpoints,9626
+flint_hse_compact_lp,event_lane_cycles,6225
+flint_hse_compact_lp,excepted_endpoints,9656
 flint_hse_compact_lp,exceptions,10
-flint_hse_compact_lp,hold_slack_ns,0.001577
+flint_hse_compact_lp,hold_slack_ns,0.018251
 flint_hse_compact_lp,max_delays_ns,10
 flint_hse_compact_lp,period_ns,10
-flint_hse_compact_lp,power_mw,144.187
-flint_hse_compact_lp,setup_slack_ns,0.064392
-flint_hse_compact_lp,synth_cells,43660
-flint_hse_compact_lp,timed_endpoints,62285
-flint_hse_compact_lp,wire_length_um,4.41363e+06
+flint_hse_compact_lp,power_mw,148.095
+flint_hse_compact_lp,setup_slack_ns,0.012591
+flint_hse_compact_lp,synth_cells,53921
+flint_hse_compact_lp,timed_endpoints,76268
+flint_hse_compact_lp,wire_length_um,4.94595e+06

@@ -54,7 +54,7 @@ similar amount, and the router ends without a violation.
 Spare count
 -----------
 
-``make spare-count`` on the five databases gives these totals (the release databases of 3.0 and 3.1 from their
+``make spare-count`` on the six databases gives these totals (the release databases of 3.0, 3.1 and 3.2 from their
 release runs):
 
 ==============================  ======  ======  =====  =====  ==========
@@ -63,6 +63,7 @@ database                        groups  spares  free   taken  area (um2)
 compact level, final (29dc11a)  126     3,267   3,267  0      28,366
 release 3.0, run 46 (4f1e9f2)   115     2,935   2,935  0      25,601
 release 3.1, run 58 (2f964d3)   123     3,183   3,183  0      27,873
+release 3.2, run 64 (961bf63)   107     2,682   2,682  0      23,192
 release 2.0                     121     2,929   2,929  0      24,846
 release 2.1, revision eco3      121     2,929   2,902  27     24,846
 ==============================  ======  ======  =====  =====  ==========
