@@ -146,6 +146,8 @@ run  change                        stage reached   WNS (ns)  TNS (ns)  hold (ns)
      groups, 148.1 mW
 64   release run of 961bf63,       sign-off        +0.013    0         +0.018     178 / 170     0      2,909,155
      148.1 mW
+65   spare grid of 190 um, port    clock tree
+     window missed
 ===  ============================  ==============  ========  ========  =========  ============  =====  ===========
 
 The DRC column counts the router's markers in the flow's rows and those of the kit's deck in sign-off's. From run 18
@@ -253,7 +255,7 @@ Records
     The trials of the power recovery (runs 47 to 56), what each measure saved, and the closure that the gated
     subtrees needed.
 ``event_rate.rst``
-    Runs 59 to 63: the event rate at 40 accepted tracks, the depth of the x-track store, the power of its gates on
+    Runs 59 to 65: the event rate at 40 accepted tracks, the depth of the x-track store, the power of its gates on
     the heavier workload and the tap balance that its tree needed.
 ``tree_check.rst``
     The tree stage's check of its tree against the targets of the compact outline, why each corner is timed in a

@@ -2,7 +2,8 @@ Event rate at 40 accepted tracks
 ================================
 
 Runs 59 to 64 give the block the event rate of the specification's section Event rate on events of about 40 accepted
-tracks, and keep the power goal on the workload that now carries that load.
+tracks, and keep the power goal on the workload that now carries that load. Run 65 tried a finer grid of spare
+cells.
 
 Cause
 -----
@@ -104,6 +105,25 @@ spread (ns)                    0.380        0.316         0.304
 port registers from the        within       -0.104        -0.066
 reference (ns)
 =============================  ===========  ============  ============
+
+Spare cells
+-----------
+
+The spare plan put 2,682 spares in 107 groups on the release's placement, 2.91% of the other cells' 810,555 um2
+against the plan's about 4% (3,183 in 123 groups in release 3.1). Finer spare grids at global placement gave:
+
+============  ======  ======  =========================================  =====
+grid (um)     groups  spares  general, loader, control, lane, output     share
+============  ======  ======  =========================================  =====
+220 (flow)    107     2,682   56, 8, 12, 25, 6                           2.91%
+200           120     2,984                                              3.24%
+190           144     3,561   79, 10, 13, 33, 9                          3.86%
+180           162     4,065   85, 11, 18, 37, 11                         4.43%
+============  ======  ======  =========================================  =====
+
+A layout with the grid of 190 um (run 65) stopped at the tree stage: the track port registers ended 0.156 ns early
+against the reference (target 0.130), with several taps left 0.07 ns under the balance's target after a step that
+overshot. The grid stays at 220 um in this release.
 
 Not checked
 -----------
