@@ -144,11 +144,15 @@ Second set of cases
      - With stereo hits interleaved, the third event's first stereo word waited about 1,300 cycles for a stereo half.
      - serious
      - An event's x hits precede its stereo hits at the port, and the projector takes tracks as they are accepted
-       behind a store of 32 and a queue of twelve, so the stereo half is free after the 768 x words. Where the event
-       before last accepted 40 tracks at the very end of its search, the loader waits up to about 530 cycles for it,
-       and the event still takes fewer than 2,100 cycles.
+       behind a store of 32 and a queue of twelve, so with the tracks spread over the search the stereo half is free
+       after the 768 x words. The projector holds an event's stereo half until its last track is done, and the event
+       after next needs that half: where every event accepts its 40 tracks in the last sixth of its search, the loader
+       waits for it, and events take about 2,080 cycles with six or seven entries in every window and about 2,135 with
+       the stereo hits at random, over the limit of 2,100. 32 such tracks take 2,048.
      - ``test=workload`` (``event_cycles`` against the goal) and ``make event-rate``, whose four placements of 40
-       tracks include that one.
+       tracks include that one with six or seven entries in every window. The stereo hits at random were a bench
+       trial on release 3.2's RTL (run record "Event rate at 40 accepted tracks", section Stereo hits at random),
+       not a test.
    * - RC-5
      - A track of the next event could leave before the last tracks of the current one.
      - serious

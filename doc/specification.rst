@@ -343,22 +343,23 @@ takes one cycle a hit, so a full event of 1,536 hits loads in 1,536 cycles under
 the projector has about 2,048 cycles for the event's tracks. The limit is ``event_cycles * lanes <= 6,300``, that is
 2,100 cycles per event at three lanes, measured on the sustained workload of the testbench, whose full events hold 128
 hits in every layer, x hits first, 256 candidates, about 40 accepted tracks and about six entries in each stereo
-window.
+window, with the tracks spread, in rows or at the end of the search from event to event.
 
-The projector finishes a track in 50 cycles or fewer on average while its six windows hold about six entries each,
-so an event of up to about 40 accepted tracks never holds the search back. Such an event keeps the projector busy for
+The projector finishes a track in 50 cycles or fewer on average while its six windows hold about six entries each, so
+it keeps up with about 40 accepted tracks an event spread over the search. Such an event keeps the projector busy for
 about 1,950 of its 2,048 cycles, so the projector cannot catch up after a burst, and tracks that lie close together
 are accepted close together. Two rows of five positions that the two cases search at the same time give 40 tracks
-within a few hundred cycles. Accepted tracks therefore wait in a store of 32 entries in front of the projector's
-queue of twelve, so that 45 can wait between the lanes' merge and the projector. Of the single queues tried, 40
-entries was the shallowest that met the limit for such rows. The store is read only at its head, so it adds nothing
-to the projector's paths.
+within a few hundred cycles. Accepted tracks therefore wait in a store of 32 entries in front of the projector's queue
+of twelve, so that 45 can wait between the lanes' merge and the projector. Of the single queues tried, 40 entries was
+the shallowest that met the limit for such rows. The store is read only at its head, so it adds nothing to the
+projector's paths.
 
 ``make event-rate`` sends 64 such events for each placement of the tracks and measures the rate over the last 32.
 Drawn at random they take 2,048 cycles per event, in rows 2,056, and in rows that both cases search together 2,064.
-With those rows at the very end of the search the projector ends each event about 1,280 cycles after its search, the
-loader then waits about 480 cycles an event for the stereo half, and the events take 2,078 cycles, as they did with
-any single queue of 28 entries or more.
+The projector holds an event's stereo half until its last track is done, and the event after next needs that half.
+Where every event accepts its 40 tracks in the last sixth of its search, the loader waits for it, and events take
+about 2,080 cycles with six or seven entries in every window and about 2,135 with the stereo hits at random, over the
+limit. 32 such tracks take 2,048 (run record "Event rate at 40 accepted tracks", section Stereo hits at random).
 
 Dead x layers
 -------------

@@ -3,7 +3,7 @@ Event rate at 40 accepted tracks
 
 Runs 59 to 64 give the block the event rate of the specification's section Event rate on events of about 40 accepted
 tracks, and keep the power goal on the workload that now carries that load. Run 65 tried a finer grid of spare
-cells.
+cells. A bench trial on release 3.2's RTL drew the stereo hits at random.
 
 Cause
 -----
@@ -124,6 +124,43 @@ grid (um)     groups  spares  general, loader, control, lane, output     share
 A layout with the grid of 190 um (run 65) stopped at the tree stage: the track port registers ended 0.156 ns early
 against the reference (target 0.130), with several taps left 0.07 ns under the balance's target after a step that
 overshot. The grid stays at 220 um in this release.
+
+Stereo hits at random
+---------------------
+
+The events of ``make event-rate`` space the 64 stereo hits of each layer that fall in the tracks' windows evenly, so
+that every window holds six or seven entries. The trial drew them instead uniformly at random between the event's
+first x position less 2,048 and its last plus 2,048, sorted, with 64 hits above every window as before; every event
+still sent 40 tracks, whose windows held 6.15 to 6.38 entries on average for each placement and draw, and up to 14 to
+18. It ran the bench of ``make event-rate`` on the RTL of commit 01cbe8b (release 3.2's), at ``clk`` 10 ns, on copies
+of the case generator and the bench changed for it (the changes are not in the repository): 64 distinct events sent
+once for each placement, and the mean taken over trailers 4 to 64 after a lead of four events, four draws of the
+random numbers each. Every track word and trailer matched the model. The bench's check that the projector lags by the
+same at both ends of the span does not hold for distinct events and failed on some.
+
+Cycles per event, one figure a draw (limit 2,100); the evenly spaced events were drawn once, and the last two
+rows twice:
+
+=====================================  ==================================  =============
+placement                              stereo hits at random               evenly spaced
+=====================================  ==================================  =============
+drawn                                  2,051.9, 2,055.7, 2,056.0, 2,050.8  2,042.8
+in rows                                2,040.4, 2,057.5, 2,046.8, 2,048.0  2,051.6
+rows searched together                 2,073.7, 2,061.1, 2,061.8, 2,089.6  2,055.9
+rows at the end (26 to 30, 58 to 62)   2,135.6, 2,130.9, 2,130.0, 2,131.7  2,076.2
+the same rows three positions earlier  2,065.3, 2,066.2
+rows of four at the end (32 tracks)    2,046.2, 2,047.8
+=====================================  ==================================  =============
+
+With the rows at the end of the search the loader waited about 515 cycles an event for a stereo half with the hits at
+random, longest 708 to 855, against about 460 and 559 with them evenly spaced. The projector holds an event's
+stereo half until the event's last track is done, and the event after next needs that half for its stereo words, so
+tracks accepted at the end of the search keep it past the point where those words arrive, at any depth of the store.
+
+Measured as ``make event-rate`` measures (a block of 16 events sent four times, the mean over trailers 32 to 64), the
+four draws with the stereo hits at random gave 2,113.3 to 2,160.3 cycles an event for the rows at the end of the
+search, and 2,067.4, 2,073.0, 2,086.1 and 2,100.9 for the rows that both cases search together; the drawn placement
+gave 2,048.2 to 2,048.8 and the rows 2,047.5 to 2,061.9.
 
 Not checked
 -----------
